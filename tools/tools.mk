@@ -1,0 +1,52 @@
+# TOOL PROGRAMS
+# The layout flow hands PNR to the stock flow as its OpenROAD program, which needs the full path.
+SYNTH   := gatesyn
+PNR     := $(shell command -v laypnr)
+SIM     := poppy
+EQUIV   := eqcheck
+THREADS ?= 4
+
+# SOURCES
+# Both levels take their file lists from the sign-off design files, so synthesis and sign-off read the same RTL.
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL = $(call design_files,designs/lrc_slice.json)
+TOP_RTL   = $(call design_files,design.json)
+
+SYNTH_OUT := $(BUILD)/synth
+
+# SYNTHESIS
+# Each level is built on its own. The top sees lrc_slice as a black box, since the slice is hardened apart.
+.PHONY: synth synth-slice synth-top
+synth: synth-slice synth-top
+synth-slice: $(SYNTH_OUT)/lrc_slice/synth.v
+synth-top: $(SYNTH_OUT)/lrc_top/synth.v
+
+$(SYNTH_OUT)/lrc_slice/synth.v: tools/synth.tcl designs/lrc_slice.json $(SLICE_RTL) constraints/lrc_slice_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(SLICE_RTL) >$(@D)/files.f
+	set -o pipefail; $(SYNTH) tools/synth.tcl lrc_slice $(@D) $(@D)/files.f $(THREADS) 2>&1 | tee $(@D)/synth.log
+	test -s $@
+
+$(SYNTH_OUT)/lrc_top/synth.v: tools/synth.tcl design.json $(TOP_RTL) constraints/lrc_top_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) >$(@D)/files.f
+	set -o pipefail; $(SYNTH) tools/synth.tcl lrc_top $(@D) $(@D)/files.f $(THREADS) TRACKED_BURSTS=$(TRACKED_BURSTS) 2>&1 | tee $(@D)/synth.log
+	test -s $@
+
+# AREA BY MODULE
+# A second build that keeps the modules, for the area report alone. Its netlist is not used.
+.PHONY: synth-area
+synth-area: $(SYNTH_OUT)/lrc_slice/synth.v $(SYNTH_OUT)/lrc_top/synth.v
+	$(SYNTH) tools/synth.tcl lrc_slice $(SYNTH_OUT)/lrc_slice $(SYNTH_OUT)/lrc_slice/files.f $(THREADS) by_module
+	$(SYNTH) tools/synth.tcl lrc_top $(SYNTH_OUT)/lrc_top $(SYNTH_OUT)/lrc_top/files.f $(THREADS) \
+	  TRACKED_BURSTS=$(TRACKED_BURSTS) by_module
+
+# EQUIVALENCE
+# The checker refuses inputs reached through a link and inputs in its own folder, so each job runs in the
+# real build folder with its reference and netlist one folder below.
+.PHONY: eqcheck eqcheck-slice eqcheck-top
+eqcheck: eqcheck-slice eqcheck-top
+eqcheck-slice: $(SYNTH_OUT)/lrc_slice/synth.v
+	EQUIV=$(EQUIV) sh tools/eqcheck.sh lrc_slice $(SYNTH_OUT)/lrc_slice $(THREADS) $(SLICE_RTL)
+eqcheck-top: $(SYNTH_OUT)/lrc_top/synth.v
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(SYNTH_OUT)/lrc_top $(THREADS) $(TOP_RTL)
