@@ -1,0 +1,197 @@
+include = "signoff/lrc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+synth = "build/lrc_top/results/ihp-sg13g2/lrc_top/base/1_2_yosys.v"
+layout = "build/lrc_top/results/ihp-sg13g2/lrc_top/base/6_final"
+slice_views = "build/lrc_slice/views"
+
+[files]
+synth = "$synth"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lrc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrc_top_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "lrc_slice"
+lef = "$slice_views/lrc_slice.lef"
+gds = "build/lrc_slice/results/ihp-sg13g2/lrc_slice/base/6_final.gds"
+lib = { slow = "$slice_views/lrc_slice_slow.lib", typical = "$slice_views/lrc_slice_typ.lib", fast = "$slice_views/lrc_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, in the layout flow"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the registers are 32-bit words at word-aligned offsets, so the two low address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+         "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "every writable field lies in bits 4 to 0 (DEADLINE is the widest), so only that part of byte 0 and its strobe are read"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_phy_n"]
+modes = ["func"]
+reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_phy_sync on clk_phy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_core_sync on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_cfg_sync on clk_cfg"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_phy_n", "rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift scan_mode holds every internal reset inactive, and the synchronizer flops are chain stages on scan_clk"
+
+# POWER
+# The chip grid feeds the top at both ends of its horizontal TopMetal2 straps, on the east and west edges.
+# The straps lie every 40 um, VSS from 10 um and VDD from 30 um above the core's lower edge (y = 30.24), and
+# span the core (x = 30.24 to 3570.24) of the 3600.48 x 1871.1 um outline. The points move with the outline.
+[power]
+sources.VDD = [
+  ["TopMetal2", 32.0, 60.24], ["TopMetal2", 3568.0, 60.24],
+  ["TopMetal2", 32.0, 100.24], ["TopMetal2", 3568.0, 100.24],
+  ["TopMetal2", 32.0, 140.24], ["TopMetal2", 3568.0, 140.24],
+  ["TopMetal2", 32.0, 180.24], ["TopMetal2", 3568.0, 180.24],
+  ["TopMetal2", 32.0, 220.24], ["TopMetal2", 3568.0, 220.24],
+  ["TopMetal2", 32.0, 260.24], ["TopMetal2", 3568.0, 260.24],
+  ["TopMetal2", 32.0, 300.24], ["TopMetal2", 3568.0, 300.24],
+  ["TopMetal2", 32.0, 340.24], ["TopMetal2", 3568.0, 340.24],
+  ["TopMetal2", 32.0, 380.24], ["TopMetal2", 3568.0, 380.24],
+  ["TopMetal2", 32.0, 420.24], ["TopMetal2", 3568.0, 420.24],
+  ["TopMetal2", 32.0, 460.24], ["TopMetal2", 3568.0, 460.24],
+  ["TopMetal2", 32.0, 500.24], ["TopMetal2", 3568.0, 500.24],
+  ["TopMetal2", 32.0, 540.24], ["TopMetal2", 3568.0, 540.24],
+  ["TopMetal2", 32.0, 580.24], ["TopMetal2", 3568.0, 580.24],
+  ["TopMetal2", 32.0, 620.24], ["TopMetal2", 3568.0, 620.24],
+  ["TopMetal2", 32.0, 660.24], ["TopMetal2", 3568.0, 660.24],
+  ["TopMetal2", 32.0, 700.24], ["TopMetal2", 3568.0, 700.24],
+  ["TopMetal2", 32.0, 740.24], ["TopMetal2", 3568.0, 740.24],
+  ["TopMetal2", 32.0, 780.24], ["TopMetal2", 3568.0, 780.24],
+  ["TopMetal2", 32.0, 820.24], ["TopMetal2", 3568.0, 820.24],
+  ["TopMetal2", 32.0, 860.24], ["TopMetal2", 3568.0, 860.24],
+  ["TopMetal2", 32.0, 900.24], ["TopMetal2", 3568.0, 900.24],
+  ["TopMetal2", 32.0, 940.24], ["TopMetal2", 3568.0, 940.24],
+  ["TopMetal2", 32.0, 980.24], ["TopMetal2", 3568.0, 980.24],
+  ["TopMetal2", 32.0, 1020.24], ["TopMetal2", 3568.0, 1020.24],
+  ["TopMetal2", 32.0, 1060.24], ["TopMetal2", 3568.0, 1060.24],
+  ["TopMetal2", 32.0, 1100.24], ["TopMetal2", 3568.0, 1100.24],
+  ["TopMetal2", 32.0, 1140.24], ["TopMetal2", 3568.0, 1140.24],
+  ["TopMetal2", 32.0, 1180.24], ["TopMetal2", 3568.0, 1180.24],
+  ["TopMetal2", 32.0, 1220.24], ["TopMetal2", 3568.0, 1220.24],
+  ["TopMetal2", 32.0, 1260.24], ["TopMetal2", 3568.0, 1260.24],
+  ["TopMetal2", 32.0, 1300.24], ["TopMetal2", 3568.0, 1300.24],
+  ["TopMetal2", 32.0, 1340.24], ["TopMetal2", 3568.0, 1340.24],
+  ["TopMetal2", 32.0, 1380.24], ["TopMetal2", 3568.0, 1380.24],
+  ["TopMetal2", 32.0, 1420.24], ["TopMetal2", 3568.0, 1420.24],
+  ["TopMetal2", 32.0, 1460.24], ["TopMetal2", 3568.0, 1460.24],
+  ["TopMetal2", 32.0, 1500.24], ["TopMetal2", 3568.0, 1500.24],
+  ["TopMetal2", 32.0, 1540.24], ["TopMetal2", 3568.0, 1540.24],
+  ["TopMetal2", 32.0, 1580.24], ["TopMetal2", 3568.0, 1580.24],
+  ["TopMetal2", 32.0, 1620.24], ["TopMetal2", 3568.0, 1620.24],
+  ["TopMetal2", 32.0, 1660.24], ["TopMetal2", 3568.0, 1660.24],
+  ["TopMetal2", 32.0, 1700.24], ["TopMetal2", 3568.0, 1700.24],
+  ["TopMetal2", 32.0, 1740.24], ["TopMetal2", 3568.0, 1740.24],
+  ["TopMetal2", 32.0, 1780.24], ["TopMetal2", 3568.0, 1780.24],
+  ["TopMetal2", 32.0, 1820.24], ["TopMetal2", 3568.0, 1820.24],
+]
+sources.VSS = [
+  ["TopMetal2", 32.0, 40.24], ["TopMetal2", 3568.0, 40.24],
+  ["TopMetal2", 32.0, 80.24], ["TopMetal2", 3568.0, 80.24],
+  ["TopMetal2", 32.0, 120.24], ["TopMetal2", 3568.0, 120.24],
+  ["TopMetal2", 32.0, 160.24], ["TopMetal2", 3568.0, 160.24],
+  ["TopMetal2", 32.0, 200.24], ["TopMetal2", 3568.0, 200.24],
+  ["TopMetal2", 32.0, 240.24], ["TopMetal2", 3568.0, 240.24],
+  ["TopMetal2", 32.0, 280.24], ["TopMetal2", 3568.0, 280.24],
+  ["TopMetal2", 32.0, 320.24], ["TopMetal2", 3568.0, 320.24],
+  ["TopMetal2", 32.0, 360.24], ["TopMetal2", 3568.0, 360.24],
+  ["TopMetal2", 32.0, 400.24], ["TopMetal2", 3568.0, 400.24],
+  ["TopMetal2", 32.0, 440.24], ["TopMetal2", 3568.0, 440.24],
+  ["TopMetal2", 32.0, 480.24], ["TopMetal2", 3568.0, 480.24],
+  ["TopMetal2", 32.0, 520.24], ["TopMetal2", 3568.0, 520.24],
+  ["TopMetal2", 32.0, 560.24], ["TopMetal2", 3568.0, 560.24],
+  ["TopMetal2", 32.0, 600.24], ["TopMetal2", 3568.0, 600.24],
+  ["TopMetal2", 32.0, 640.24], ["TopMetal2", 3568.0, 640.24],
+  ["TopMetal2", 32.0, 680.24], ["TopMetal2", 3568.0, 680.24],
+  ["TopMetal2", 32.0, 720.24], ["TopMetal2", 3568.0, 720.24],
+  ["TopMetal2", 32.0, 760.24], ["TopMetal2", 3568.0, 760.24],
+  ["TopMetal2", 32.0, 800.24], ["TopMetal2", 3568.0, 800.24],
+  ["TopMetal2", 32.0, 840.24], ["TopMetal2", 3568.0, 840.24],
+  ["TopMetal2", 32.0, 880.24], ["TopMetal2", 3568.0, 880.24],
+  ["TopMetal2", 32.0, 920.24], ["TopMetal2", 3568.0, 920.24],
+  ["TopMetal2", 32.0, 960.24], ["TopMetal2", 3568.0, 960.24],
+  ["TopMetal2", 32.0, 1000.24], ["TopMetal2", 3568.0, 1000.24],
+  ["TopMetal2", 32.0, 1040.24], ["TopMetal2", 3568.0, 1040.24],
+  ["TopMetal2", 32.0, 1080.24], ["TopMetal2", 3568.0, 1080.24],
+  ["TopMetal2", 32.0, 1120.24], ["TopMetal2", 3568.0, 1120.24],
+  ["TopMetal2", 32.0, 1160.24], ["TopMetal2", 3568.0, 1160.24],
+  ["TopMetal2", 32.0, 1200.24], ["TopMetal2", 3568.0, 1200.24],
+  ["TopMetal2", 32.0, 1240.24], ["TopMetal2", 3568.0, 1240.24],
+  ["TopMetal2", 32.0, 1280.24], ["TopMetal2", 3568.0, 1280.24],
+  ["TopMetal2", 32.0, 1320.24], ["TopMetal2", 3568.0, 1320.24],
+  ["TopMetal2", 32.0, 1360.24], ["TopMetal2", 3568.0, 1360.24],
+  ["TopMetal2", 32.0, 1400.24], ["TopMetal2", 3568.0, 1400.24],
+  ["TopMetal2", 32.0, 1440.24], ["TopMetal2", 3568.0, 1440.24],
+  ["TopMetal2", 32.0, 1480.24], ["TopMetal2", 3568.0, 1480.24],
+  ["TopMetal2", 32.0, 1520.24], ["TopMetal2", 3568.0, 1520.24],
+  ["TopMetal2", 32.0, 1560.24], ["TopMetal2", 3568.0, 1560.24],
+  ["TopMetal2", 32.0, 1600.24], ["TopMetal2", 3568.0, 1600.24],
+  ["TopMetal2", 32.0, 1640.24], ["TopMetal2", 3568.0, 1640.24],
+  ["TopMetal2", 32.0, 1680.24], ["TopMetal2", 3568.0, 1680.24],
+  ["TopMetal2", 32.0, 1720.24], ["TopMetal2", 3568.0, 1720.24],
+  ["TopMetal2", 32.0, 1760.24], ["TopMetal2", 3568.0, 1760.24],
+  ["TopMetal2", 32.0, 1800.24], ["TopMetal2", 3568.0, 1800.24],
+  ["TopMetal2", 32.0, 1840.24], ["TopMetal2", 3568.0, 1840.24],
+]
