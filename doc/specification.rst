@@ -1,0 +1,986 @@
+Sokoto-LRC specification
+========================
+
+Sokoto-LRC is the lockstep read comparator and return buffer of our
+dual-channel LPDDR2 controller. Both channels return the same read bursts. We
+store both raw copies, check each with (72,64) SEC-DED, compare them, settle a
+disagreement by retry and bitwise vote, and return the data in order on a
+256-bit AXI4 read-data port. The block is one hardened top, ``lrc_top``, with
+four identical hardened slices, ``lrc_slice`` (``u_slice0`` to ``u_slice3``,
+west to east), in IHP SG13G2. It has 25 SRAMs and about 118,000 cells, and
+runs at 216 MHz on ``clk_phy``.
+
+The port-level behaviour is given in the interface document and the
+chip-level view in the integration notes.
+
+Data flow
+---------
+
+A burst is eight beats of 72 bits per channel (64 data bits and a check
+byte). It takes four ``clk_phy`` cycles at the pins and two ``clk_core``
+cycles inside. The scheduler sends one descriptor for every read that it
+issues to both channels, and both channels return the reads in issue order
+with some skew between them.
+
+The top, on its ``clk_phy`` side, contains these units:
+
+* PHY capture registers at the pins (290 inputs).
+* Framing per channel. A count of descriptors seen gives each new burst its
+  tag, and a four-entry retry insertion queue marks the positions in the
+  stream that belong to retried reads.
+* The gearbox. Each channel has a pin register and two delayed copies. At
+  every ``clk_core`` edge a 2:1 select that follows the burst's phase hands one
+  beat per channel to each slice. Beats 0 to 3 go out in the first core cycle
+  of a burst and beats 4 to 7 in the second, so slice k takes beat k and then
+  beat k+4.
+* Descriptor intake, which allocates tags, and the retry request port.
+
+On its ``clk_core`` and ``clk_cfg`` side the top contains:
+
+* The scoreboard, ``TRACKED_BURSTS`` entries in flops. An entry holds an
+  arrival mark per channel and the intake stamp (6 bits, in units of 64
+  cycles). The plan also kept classes, verdict and retry count per entry,
+  but classes and verdicts travel with the burst in the slices' FIFO heads,
+  and only the head is ever in retry, so the RTL keeps 8 bits an entry
+  instead of the planned 19.
+* The descriptor SRAM (one 256x48), indexed by tag. A word holds the AXI ID,
+  the retry address and five parity bits, one per byte of the two, so that
+  each byte with its bit has even parity.
+* The sequencer with its allocation, read and release pointers.
+* The AXI4 R output with its two-entry skid buffer, and the AXI4-Lite
+  registers on ``clk_cfg``.
+
+Each slice runs on ``clk_core`` only. Per channel it holds two 256x64 data
+SRAMs (beat k and beat k+4) and one 256x16 SRAM for both check bytes, all
+addressed by tag. The read path registers the SRAM output with no logic in
+front, decodes both copies, compares the corrected words and their classes,
+re-encodes the check byte and writes one entry per burst into a four-entry
+output FIFO. A two-slot retry buffer in flops holds the copies for a vote.
+
+A clean burst goes through the block as follows:
+
+#. The descriptor arrives at least 8 ``clk_phy`` cycles ahead of its data.
+   Intake gives it the next tag, writes the ID and address into the descriptor
+   SRAM and stamps the scoreboard entry.
+#. Each channel's copy is framed, tagged and written into the slices' SRAMs.
+   The scoreboard records each arrival.
+#. When both copies of the burst at the read pointer are in, the sequencer
+   commands all four slices to READ it. The read pointer runs up to four
+   bursts ahead of release.
+#. When all four FIFO heads hold a settled verdict, the burst leaves as two
+   AXI beats, and its tag is freed as its last beat enters the output stage.
+
+Sizing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Value
+     - Note
+   * - ``TRACKED_BURSTS``
+     - 256 planned
+     - 128 to 256 accepted, set after the first synthesis
+   * - Tag
+     - 8 bits
+     - tags run 0 to ``TRACKED_BURSTS``-1 and wrap
+   * - AXI ID
+     - 8 bits
+     -
+   * - Retry address
+     - 32 bits
+     - stored and returned unchanged on a retry
+   * - Epoch
+     - 3 bits
+     - see Ordering rules
+   * - Cells
+     - 6,362 per slice, top not yet synthesized
+     - slice first synthesis (planned 20,000 a slice and 38,000 at the top)
+
+Rate and the full-rate window
+-----------------------------
+
+The block takes one 64-byte burst per channel every two ``clk_core`` cycles
+and returns one 256-bit beat every ``clk_core`` cycle, which is 3.46 GB/s at
+108 MHz. The workload run on the RTL measured 999 beats per 1,000 cycles. Each SRAM sees one write and one read every two cycles at that rate.
+A one-word hold register ahead of each SRAM moves a write into the free cycle
+when a read wants the same cycle.
+
+Full rate needs a free tag every two cycles, so a tag may live at most
+``2 x TRACKED_BURSTS`` core cycles, which is 512 cycles (4.74 us) at 256. A tag
+lives from intake until its burst's last beat enters the AXI output stage.
+Part of that lifetime is fixed and the rest is channel skew plus any retry
+round trip. The fixed part, with clean copies, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the tag's lifetime
+     - clk_core cycles
+     - Source
+   * - Descriptor lead ahead of the first beat (8 ``clk_phy`` cycles at least)
+     - 4
+     - scheduler protocol
+   * - Burst length at the pins
+     - 2
+     - PHY protocol
+   * - Last beat of the later copy to RVALID of the first beat
+     - 9
+     - latency run on the RTL
+   * - Second beat into the output stage, where the tag is freed
+     - 1
+     - sequencer RTL
+   * - Free to ``sched_free_tags`` at the south pins
+     - 1
+     - sequencer and intake RTL
+   * - Total
+     - 17
+     -
+
+The window for skew plus retry round trip is therefore 512 - 17 = 495 core
+cycles, or 4.58 us, against the 4.7 us that the requirements allow. The
+shortfall is 0.12 us (13 cycles, about 6 tags). It comes from the fixed part
+of a tag's lifetime, which the requirements' figure leaves out. The release
+latency here is the 9 cycles that the latency run measured on the RTL. At the
+limit of 14 cycles the window would be 4.53 us and the shortfall 0.17 us. A
+retried burst also holds its tag through the block's own retry steps (drain,
+LOAD, lookup, request, VOTE and the second pass through the slice pipeline),
+and those cycles come out of the window as well. Any read latency of the
+memory and the PHY beyond the 8-cycle minimum lead comes out of the window
+cycle for cycle.
+Beyond the window the block keeps working, and the rate falls to one burst per
+(lifetime / ``TRACKED_BURSTS``) core cycles. The window run reports the rate
+with skew plus retry round trip at 4.60 and 4.69 us.
+
+Release latency
+---------------
+
+We count from the ``clk_phy`` edge that captures the last beat pair of the
+later copy into the pin register to RVALID of that burst's first beat, with
+clean copies and no earlier burst pending. The limit is 14 ``clk_core``
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Stage
+     - clk_core cycles
+     - Source
+   * - Gearbox select and slice capture register at the next ``clk_core``
+       edge. The top registers the arrival at the same edge.
+     - 1
+     - gearbox, slice and control RTL
+   * - Sequencer issues READ (the arrival mark being written counts at once)
+       and the command register
+     - 1
+     - sequencer RTL
+   * - Slice SRAM read of beat k and its output register
+     - 2
+     - slice RTL
+   * - Decode register
+     - 1
+     - slice RTL
+   * - Compare and re-encode of beat k
+     - 1
+     - slice RTL
+   * - Compare and re-encode of beat k+4, one cycle behind
+     - 1
+     - slice RTL
+   * - FIFO entry and head register
+     - 1
+     - slice RTL
+   * - Pop raised ahead of the head, AXI output register
+     - 1
+     - sequencer and AXI output RTL
+   * - Total
+     - 9
+     -
+
+The latency run on the RTL measured 9 cycles over 16 isolated bursts, as the
+table gives, against the sign-off limit of 14. The ID lookup in the
+descriptor SRAM runs beside the slice pipeline and is ready four cycles
+before the head.
+
+Ordering rules
+--------------
+
+Tags
+~~~~
+
+* Tags are allocated in order. The k-th new read after a reset gets tag
+  k mod ``TRACKED_BURSTS``, and after a resync allocation continues from the
+  next tag in order.
+* Bursts are released in tag order and tags are freed in order. A tag and its
+  SRAM slots are freed when the burst's last beat and ID enter the AXI output
+  stage, never earlier. A tag in retry or in read-ahead stays allocated.
+* ``sched_free_tags`` starts at ``TRACKED_BURSTS`` after a reset, falls by one
+  for each accepted new read and rises by one for each freed tag. It reads 0
+  while ``CTRL.INTAKE_EN`` is 0, and a new read is accepted only if the count
+  was at least 1 in the cycle it was presented.
+
+Read-ahead and release
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The scoreboard marks a copy as arrived in the cycle that its half-1 beat is
+  at the slice inputs, never with the half-0 beat. The command register then
+  keeps a READ at least one cycle behind the half-1 capture, and a read that
+  meets the last write of its own burst takes the word by write-through.
+* The sequencer issues READ for the tag at the read pointer when both copies
+  have arrived, fewer than four bursts are outstanding in the FIFOs and no
+  command was issued in the cycle before. The AXI ID of every READ is looked
+  up in the descriptor SRAM and queued beside the FIFOs, four deep.
+* Release happens when every slice's FIFO head is valid. If all four verdicts
+  are CLEAN, CORRECTED, ECC_SETTLED or VOTED, the burst leaves with OKAY. The
+  two words are popped one a cycle while the AXI output has room.
+* A burst waiting for RREADY is not subject to the deadline, because the
+  deadline watches only missing copies.
+
+Retry
+~~~~~
+
+Only the burst at the release pointer is ever retried. A RETRY verdict on the
+head stops read-ahead, waits until the read pipeline is empty and flushes all
+four FIFOs. Younger read-ahead results are discarded and read again later,
+and their tags stay allocated. The sequencer then loads the head's two copies
+into retry slot 0, clears its arrival bits, re-stamps it, counts the retry and
+sends a retry request with the tag, the address from the descriptor SRAM and
+the current epoch.
+
+The flush also drops every entry of the ID queue behind the head. The head's
+entry stays for the vote result. The retry request is pushed only while the
+retry port holds no request that the scheduler has not taken.
+
+When both retried copies are in, the slices VOTE and vote each bit over the
+four copies in both slots. LOAD writes slot 0, the first VOTE writes slot 1,
+and every later VOTE writes the slot that was not written last, so each vote
+uses the two latest reads. All four VOTED releases the burst with OKAY. Any
+SPLIT flushes the vote's FIFO entries, clears the arrival bits and asks for
+another retry while the burst's retry count is below ``RETRY_LIMIT``.
+``RETRY_LIMIT`` counts retry requests, so with the reset value of 3 a burst
+gets at most three, and a SPLIT after the last one releases it with SLVERR and
+the voted data. Read-ahead stays stopped until the head has left and then
+resumes at the head plus one.
+
+A RETRY verdict on a read-ahead burst is discarded with the flush. That burst
+is read again when it reaches the head.
+
+Epochs
+~~~~~~
+
+The epoch is a 3-bit counter that only the block reset clears. It counts up
+at the start of every resync and at the end of every core reset. A retry
+request carries the epoch, and the scheduler returns it with the retried
+read's descriptor. A retried read from an older epoch is framed, so it keeps
+its place in both channel streams, but its data is dropped. A retried read of
+the current epoch that answers no outstanding request (a wrong tag, or a
+second retried read for one request) is a protocol error and starts a
+resync. The scheduler must send or drop an accepted retry within four
+epochs, because the counter wraps after eight.
+
+Loss of lockstep and resync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A resync starts on any of these:
+
+* a tracked burst with a copy missing whose stamp is ``DEADLINE`` units old,
+  or a retry whose copies are missing ``DEADLINE`` units after its request
+  (the deadline)
+* a framing error on either channel, which is a valid run that is not a
+  multiple of four cycles or a burst with no descriptor ahead of it
+* a protocol error, which is an overflow of the retry insertion queue, a
+  current-epoch retried read that answers no outstanding retry request, or a
+  new read presented while ``sched_free_tags`` is 0
+* a write of 1 to ``CTRL.FORCE_RESYNC``
+
+The block then counts the epoch up, closes intake, withdraws a retry request
+that was not taken, and drops PHY arrivals for the drain interval of
+``DEADLINE`` + 1 units of the tick, which covers at least ``DEADLINE`` whole
+units. It flushes the slices and ends every tracked burst that has
+not reached the AXI output stage with SLVERR, in order, with its own ID and
+zero data. Both channels' framing is then realigned to the allocation pointer,
+the retry insertion queue is cleared, the event is logged and
+``IRQ_STATUS.LOCKSTEP`` is set. Intake reopens once the drain interval has
+passed and every tracked burst has been ended. Because every copy arrives
+within the deadline, the drain interval of ``DEADLINE`` units covers every read
+that was issued before the resync.
+
+One double fault is left open. A lost burst on one channel shifts that
+channel's framing by one burst until the deadline passes. If inside that
+window the other channel's copy of a burst has an uncorrectable word, the
+compare gives ECC_SETTLED with the shifted channel's word, which belongs to
+the next read, and the burst leaves with OKAY and another address's data. The
+window is at most one deadline (7.1 us at the reset value), and the case needs
+two independent faults. It could be closed by treating ECC_SETTLED as RETRY
+while a copy on the other channel is missing beyond its expected arrival. We
+state it as a residual risk.
+
+The deadline is counted in units of 64 core cycles from a free-running tick,
+so it fires between (``DEADLINE``-1) x 64 + 1 and ``DEADLINE`` x 64 cycles after
+the stamp. With the reset value of 12 it fires after 705 to 768 cycles (6.5
+to 7.1 us). Note that the floor of 8 fires after 449 to 512 cycles (4.16 to
+4.74 us), which is less than the 4.7 us allowed for skew plus a retry round
+trip. The register should be set to 9 or more where the system uses the whole
+window.
+
+Error checking
+--------------
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The code is an extended Hamming (72,64) code:
+
+* Codeword positions 1 to 71 carry the Hamming code, and an overall parity bit
+  comes on top. Check bit c\ :sub:`j` (j = 0 to 6) sits at position 2\ :sup:`j`.
+  Data bit i (0 to 63) sits at the i-th position, in ascending order, of the
+  positions 3 to 71 that are not powers of two. So data bit 0 is at position
+  3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9, and bit 63 at 71.
+* c\ :sub:`j` is the XOR of the data bits whose position has bit j set.
+  c\ :sub:`7` is the XOR of all 64 data bits and c\ :sub:`0` to c\ :sub:`6`.
+* The check byte is {c\ :sub:`7`, ..., c\ :sub:`0`}, and a beat is
+  {check byte, data}.
+
+Decoding computes the 7-bit syndrome s over positions 1 to 71 and the parity p
+over all 72 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Syndrome and parity
+     - Class
+     - Corrected word
+   * - s = 0, p = 0
+     - 0 CLEAN
+     - data as read
+   * - p = 1, s = 0 or s a position from 1 to 71
+     - 1 CORRECTED
+     - bit at position s flipped (s = 0 means c\ :sub:`7`)
+   * - p = 0, s not 0
+     - 2 UNCORRECTABLE
+     - data as read
+   * - p = 1, s above 71
+     - 2 UNCORRECTABLE
+     - data as read
+
+Reference vectors for the encoder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Data
+     - Check byte
+   * - 0x0000000000000000
+     - 0x00
+   * - 0x0000000000000001
+     - 0x83
+   * - 0x8000000000000000
+     - 0xC7
+   * - 0x0123456789ABCDEF
+     - 0x9C
+   * - 0xFFFFFFFFFFFFFFFF
+     - 0xFF
+
+Compare and vote
+~~~~~~~~~~~~~~~~
+
+Per word, a READ compares the two decoded copies:
+
+* Neither copy uncorrectable and the corrected words equal gives CLEAN if both
+  are clean and CORRECTED otherwise. Different corrected words give RETRY.
+* Exactly one copy uncorrectable gives the other copy's corrected word with
+  ECC_SETTLED.
+* Both copies uncorrectable gives RETRY.
+
+A slice's verdict for the burst is the higher of its two words' verdicts in
+the order RETRY, ECC_SETTLED, CORRECTED, CLEAN. A VOTE settles each bit by
+three or four agreeing copies out of the four in both retry slots. A two-two
+split on any bit of either word gives SPLIT, otherwise VOTED. The output word
+is the bitwise majority, and on a split bit it takes the new pair's channel A
+bit. Voted words are re-encoded before they leave. Verdict codes are 0 CLEAN,
+1 CORRECTED, 2 ECC_SETTLED, 3 RETRY, 4 VOTED and 5 SPLIT.
+
+A parity error in the descriptor SRAM (on the ID or on the retry address)
+ends the burst with SLVERR and its data, and is logged as an SLVERR.
+
+Where requests meet
+-------------------
+
+Several requests can reach one entry, register or port in the same cycle. The
+outcome in each case is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Read and held write on one SRAM in the same cycle
+     - The read wins. The write waits one cycle in the hold register, and
+       never more than one write waits.
+   * - Read of an SRAM address whose write is waiting or due in that cycle
+     - The write goes ahead in the read's cycle and the read takes the new
+       word by write-through, so a read may follow the last beat of its burst
+       at once.
+   * - Arrivals on both channels in one cycle
+     - Both are recorded. The scoreboard has one arrival write port per
+       channel.
+   * - Arrival mark and clear of one entry in one cycle
+     - The mark wins, since a clear (a free, or the head going into retry)
+       always comes before the arrivals that it waits for.
+   * - New-read descriptor and retry request in the same cycle
+     - Independent. The descriptor is taken by intake and the request is
+       held on the retry port until ``sched_retry_ready``.
+   * - Retried-read descriptor with no free tag
+     - Accepted while ``sched_desc_open`` is 1. A retried read needs no free
+       tag.
+   * - New-read descriptor while ``sched_desc_open`` is 0
+     - Ignored. The scheduler must not present it.
+   * - Retry in flight that reaches its deadline
+     - Loss of lockstep. The burst ends with SLVERR in the resync with every
+       other tracked burst.
+   * - Copy arriving in the cycle its deadline fires
+     - The deadline wins over a copy that arrives in the last two cycles
+       before the resync starts, because the check is registered. The resync
+       drops the copy.
+   * - RETRY verdict on the head while RREADY is low
+     - The retry goes ahead. Only the final release waits for room in the
+       output stage.
+   * - RREADY low for a long time
+     - Release stops when the skid buffer is full, tags stop being freed and
+       the scheduler runs out of free tags. No deadline fires for bursts
+       whose copies are in.
+   * - Resync while a retry request is not yet taken
+     - The request is withdrawn (``sched_retry_valid`` falls without a
+       handshake).
+   * - Resync after the scheduler took a retry request
+     - The retried read returns with the old epoch and its data is dropped.
+   * - Register write during traffic
+     - Takes effect from the next ``clk_cfg`` edge. A ``DEADLINE`` change
+       applies to every stamp from then on, so lowering it can start a
+       resync at once. A ``RETRY_LIMIT`` change applies at the next SPLIT.
+   * - ``CTRL.INTAKE_EN`` cleared while a new read is presented
+     - The new read is accepted if and only if ``sched_desc_open`` was 1 and
+       ``sched_free_tags`` was at least 1 in the cycle it was presented.
+   * - ``CTRL.INTAKE_EN`` at 0 while a retry is outstanding
+     - The retried read is accepted, because ``INTAKE_EN`` closes intake to
+       new reads only.
+   * - New read presented while ``sched_free_tags`` is 0
+     - Refused, logged as a protocol error, and a resync starts.
+   * - Second retried read for one retry request
+     - A protocol error, since the first one answered the request.
+   * - Framing errors on both channels in one cycle
+     - Both are reported, channel A first, one ``clk_core`` cycle apart.
+       One resync follows, and ``ERR_LOG`` keeps channel B's.
+   * - A fault, a deadline or ``CTRL.FORCE_RESYNC`` while a resync runs
+     - Ignored and not logged, because the drain and the realignment clear
+       its cause.
+   * - ``IRQ_STATUS`` write of 1 in the cycle that the same event sets the bit
+     - The bit stays set, so no event is lost.
+   * - AXI4-Lite read and write of one register in the same cycle
+     - The read returns the value from before the write.
+   * - Two logged events in one ``clk_cfg`` cycle
+     - ``ERR_LOG`` keeps the later one. Both are counted.
+   * - Register read while a counter changes
+     - The read returns the value at the ``clk_cfg`` edge that samples it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - Clock
+     - Source
+     - Period
+     - Setup and hold uncertainty
+   * - ``clk_phy``
+     - port, south edge, from the chip PLL through the PHY
+     - 4.6296 ns
+     - 140 and 50 ps
+   * - ``clk_core``
+     - ``clk_phy`` divided by 2 on the block
+     - 9.2592 ns
+     - 280 and 50 ps
+   * - ``clk_cfg``
+     - ``clk_phy`` divided by 4 on the block
+     - 18.5185 ns
+     - 550 and 50 ps
+   * - ``scan_clk``
+     - port, west edge, shift mode only
+     - 40 ns
+     - 550 and 50 ps
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at both the slow
+and the fast corner (1.32 V, -40 C), with 5% on-chip variation. The kit
+characterizes its SRAMs' fast view at -55 C rather than -40 C, and we use that
+view at the fast corner as it is.
+
+The divider is a two-bit counter on the root clock, reset by the block reset.
+It drives the enables of two clock gates at the root. The ``clk_core`` gate is
+enabled in every other ``clk_phy`` cycle and the ``clk_cfg`` gate in every
+fourth. Every rising edge of ``clk_core`` and ``clk_cfg`` is therefore a rising
+edge of ``clk_phy``, and the high phase is one ``clk_phy`` high phase (2.31 ns,
+well above the SRAM's 0.4 ns minimum pulse). The generated clocks are declared
+on the gate outputs with their edges. ``clk_core_out`` and ``clk_cfg_out`` are
+taps of the two gated trees buffered to the north edge.
+
+One clock mux at the root selects ``scan_clk`` instead of ``clk_phy`` when
+``scan_mode`` is 1, and both gate enables are then forced on. There are two
+modes:
+
+* ``func``, with ``scan_mode`` at 0 and every clock as in the table
+* ``shift``, with ``scan_mode`` and ``scan_en`` at 1 and every flop and SRAM on
+  ``scan_clk`` through the functional trees
+
+All paths between ``clk_phy``, ``clk_core`` and ``clk_cfg`` are synchronous and
+timed, and there is no multicycle or false path between them. The crossing
+rules are these:
+
+* A ``clk_phy`` register read by ``clk_core`` logic is launched one ``clk_phy``
+  cycle before the capturing ``clk_core`` edge, and every ``clk_phy`` event is
+  seen by ``clk_core`` logic exactly once.
+* A ``clk_core`` register is stable for two ``clk_phy`` cycles, and
+  ``clk_phy`` logic counts a ``clk_core`` pulse once by qualifying it with the
+  divider phase.
+* ``clk_core`` and ``clk_cfg`` follow the same rules, with ``clk_cfg`` edges a
+  subset of ``clk_core`` edges. Configuration fields drive ``clk_phy`` and
+  ``clk_core`` logic directly over paths timed at one ``clk_phy`` cycle.
+
+Resets
+------
+
+The three reset pins are active low and sit on the west edge. Each passes
+through a two-flop synchronizer in its own domain, so it is asserted and
+released on an edge of its own clock. The synchronized resets drive the
+asynchronous reset pins of the flops. The core and cfg resets pass through one
+more register after their synchronizers. Their synchronizers have no reset and
+their clocks stop during the block reset, so after it each of them is ignored
+for the first two edges of its clock, and the core and cfg domains stay in
+reset for at least three of their own edges. In shift mode ``scan_mode`` holds
+every internal reset inactive. Every port refuses transfers while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - What it clears and what the other domains see
+     - Minimum length
+   * - ``rst_phy_n``
+     - Every domain, since the core and cfg resets are combined with it. The
+       divider is held, so ``clk_core``, ``clk_cfg`` and the forwarded clocks
+       stop after a whole pulse. The epoch goes to 0.
+     - 8 ``clk_phy`` cycles (37 ns) with ``clk_phy`` running
+   * - ``rst_core_n``
+     - The whole tracked-burst state as one unit: scoreboard, sequencer,
+       descriptor intake, framing counters, retry insertion queue, gearbox
+       control, retry request port, AXI R output, slices and event counters.
+       While it is asserted, ``sched_desc_open``, ``sched_retry_valid`` and
+       ``axi_rvalid`` are 0 and framing drops every PHY arrival. Register fields
+       keep their values and the counters read 0. The epoch counts up when
+       it ends.
+     - 2,048 ``clk_core`` cycles (19.0 us)
+   * - ``rst_cfg_n``
+     - Register fields return to their reset values, ``ERR_LOG`` and the
+       interrupt state are cleared and the AXI4-Lite port goes idle.
+       ``clk_phy`` and ``clk_core`` logic see the reset values from the next
+       ``clk_cfg`` edge on, and traffic goes on under them.
+     - 4 ``clk_cfg`` cycles (74 ns)
+
+The minimum lengths are derived as follows.
+
+* ``rst_phy_n`` clears every flop directly, so no pipeline has to drain. Two
+  ``clk_phy`` cycles let the synchronizer see the low level whatever its
+  phase. The divider counter is cleared at the first synchronized edge, and
+  the reset then holds both gates off for one whole ``clk_cfg`` period (four
+  cycles), so the AXI bridges see a gap in both forwarded clocks. Two more
+  cycles cover the synchronizer at release. That gives 8 cycles.
+* ``rst_core_n`` must outlast every read that was accepted before it, so that
+  no copy of an old read lands on a new tag. A copy that is later than the
+  deadline causes a loss of lockstep, so the deadline bounds the read latency
+  seen by the block. The largest deadline is 31 units of 64 cycles, or 1,984
+  cycles from intake. Another 64 cycles cover the three cycles of
+  synchronizer and release register, the intake pipeline and the capture
+  pipeline up to the point where framing drops arrivals, which gives 2,048
+  cycles. A retried read that the scheduler
+  took before the reset returns with the old epoch and is dropped whatever
+  the reset's length.
+* ``rst_cfg_n`` also clears its flops directly and nothing has to drain. The
+  synchronizer needs the pin low over one ``clk_cfg`` edge. We take 4 cycles
+  so that the internal reset lasts at least three whole ``clk_cfg`` cycles
+  whatever the pin's phase, which is margin over the single edge that the
+  clear needs.
+
+Floorplan
+---------
+
+The block is a rectangle with its long edges north and south, laid out along
+the data flow from south to north. The plan sized it at about 3,600 x 1,870 um
+(6.73 mm2) from the planned 20,000 cells a slice. The slice's first synthesis
+gave 6,362 cells, so the slice and the outline have been derived again from
+that figure, and the outline is now about 3,190 x 1,610 um (5.14 mm2). The
+strip heights still rest on the plan's estimate of the top and are derived
+again from the top's first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Edge band
+     - 30 all round
+     - pins and the TopMetal2 feed
+   * - South strip
+     - 3,130 x 150
+     - PHY and scheduler pins and registers, framing, gearbox, intake, retry
+       port, clock root
+   * - Slice row
+     - four slices of 760 x 1,138 with three channels of 30
+     - data storage and checking
+   * - North strip
+     - 3,130 x 260
+     - scoreboard, descriptor SRAM, sequencer, AXI4 output, AXI4-Lite
+       registers, forwarded clocks
+
+The heights add up as 30 + 150 + 1,138 + 260 + 30 = 1,608 um, or 1,610 um
+on whole rows. Across, the row takes 4 x 759.84 + 3 x 30 = 3,129.6 um on the
+site grid, and the edge bands make the width 3,190 um. That is a ratio of
+1.98 to 1.
+
+Each slice takes its gearbox inputs on its south edge, directly above the
+phase registers that feed it, and gives its data, verdicts and log on its
+north edge. Control between the strips runs in the three channels and around
+the row ends. Nothing of the top is placed in the channels, which stay plain
+at 30 um against the 40 um limit.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The four 256x64 SRAMs (784.48 x 118.78 um) are turned R90 into columns of
+118.78 x 784.48 um. From west to east they stand as the beat-k pair of
+channels A and B and the beat-k+4 pair. Each pair faces a vertical logic band
+between its columns, and the two middle columns stand back to back. Each band
+runs unobstructed from the gearbox inputs near the south edge to the output
+FIFO at the north. The two 256x16 SRAMs are also turned R90 (118.78 x 236.8
+um) and stand below the middle columns with their pins toward the bands.
+Rotated, the SRAM supply pins on Metal4 run east to west, so the slice grid
+reaches them with TopMetal1 straps and via stacks.
+
+The SRAM stack and the cells set the size:
+
+* The height is the stack (236.8 um of check SRAM under 784.48 um of data
+  SRAM) plus 100 um for a strip under it and one over it, rounded to rows,
+  which gives a core of 1,122.66 um.
+* The SRAMs with 20 um halos on their pin sides take 0.501 mm2. The cells take
+  0.211 mm2 when placed (the synthesized area with scan flops in place of
+  plain ones, plus 6% for repair), which is 0.334 mm2 at 63%. The core width
+  is the sum over the core height, 744.48 um.
+* That leaves 94.7 um for each band between the pin-side halos. Two rows of
+  margin at the top and bottom and 7.68 um at each side give a slice of
+  759.84 x 1,137.78 um.
+
+The bands narrowed from the planned 145 um to 94.7 um, so the first global
+route of the slice decides whether the columns hold. If it overflows beside
+the SRAMs or leaves a supply pin unconnected, the fallback is unrotated SRAMs
+in mirrored pairs, each pair facing its own band, at the cost of a taller
+slice.
+
+Area budget
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - mm2
+     - Source
+   * - Slice SRAMs, 4 x 256x64 and 2 x 256x16
+     - 0.429
+     - SRAM views
+   * - Slice SRAMs with 20 um halos on the pin sides
+     - 0.501
+     - derived
+   * - Slice cells as synthesized (6,362 cells, 2,460 flops)
+     - 0.163
+     - slice first synthesis
+   * - Slice cells placed, with scan flops and 6% repair
+     - 0.211
+     - estimate from the synthesis
+   * - Slice core, 744.48 x 1,122.66 um, at 63%
+     - 0.836
+     - derived
+   * - Slice, 759.84 x 1,137.78 um
+     - 0.865
+     - derived
+   * - Top cells after repair at 65% (plan's 38,000 cells)
+     - about 1.23
+     - estimate
+   * - Top SRAM 256x48 (596.48 x 118.78 um) with halo
+     - about 0.09
+     - derived
+   * - Top strips, 3,130 x 410 um
+     - 1.28
+     - derived
+   * - Four slices, channels, strips and edge band
+     - 5.14
+     - derived
+   * - Limit
+     - 7.00
+     - requirements, section Targets
+
+The outline now has 1.86 mm2 (27%) of margin against 7 mm2. Slice utilization
+is the standard-cell area over the slice core less the SRAMs and their halos,
+and the target is 63%. At the plan's estimate the top would need 1.32 mm2 of
+strips, about 420 um of strip height at the new width against 410 um, so the
+strips are set again from the top's first synthesis before placement. The
+outline joins the locked limits at RTL freeze.
+
+The slice has about a third of the planned 20,000 cells. The design is
+neither padded nor cut for that, and the block's total will be well under the
+118,000 cells of the requirements.
+
+Pins by edge
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Pins
+     - Count
+   * - South
+     - ``phy_*``, ``sched_*``, ``clk_phy``
+     - 399
+   * - North
+     - ``axi_*``, ``cfg_*``, ``clk_core_out``, ``clk_cfg_out``
+     - 402
+   * - West
+     - ``rst_*``, ``scan_*``, ``scan_clk``
+     - 70
+
+A slice has its pins on its south edge (gearbox, clock, reset, commands) and
+its north edge (data, verdicts, log).
+
+Power grid
+----------
+
+* Slices have Metal1 rails and straps on Metal5 and TopMetal1, with their
+  supply pins on TopMetal1. The SRAM supply pins are reached by TopMetal1
+  straps with via stacks.
+* The top has Metal1 rails in the strips, vertical TopMetal1 straps and
+  horizontal TopMetal2 straps joined to the slices' TopMetal1 pins. Signals
+  route up to TopMetal1.
+* TopMetal2 lines wider than 5 um keep 5 um from a neighbour that runs beside
+  them for more than 50 um, in straps and rings too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 42
+
+   * - Level
+     - Layer
+     - Width and pitch (um)
+     - Role
+   * - Slice
+     - Metal1
+     - 0.44, every row
+     - rails
+   * - Slice
+     - Metal5
+     - 1.0, 52.92
+     - straps between the rails, kept narrow so the rails' via stacks pass
+   * - Slice
+     - TopMetal1
+     - 2.2, 25
+     - straps and supply pins, via stacks to the turned SRAMs' Metal4 pins
+   * - Top
+     - Metal1
+     - 0.44, every row
+     - rails in the strips
+   * - Top
+     - TopMetal1
+     - 2.2, 50
+     - vertical straps in the strips
+   * - Top
+     - TopMetal2
+     - 4.0, 40
+     - horizontal straps and supply pins, joined to the slices' TopMetal1
+
+The TopMetal2 straps are 4 um wide, under the 5 um at which the kit's
+wide-line spacing applies. The static IR drop limit of 3% per rail is shared
+equally between the levels because their drops add, 1.5% (16.2 mV at 1.08 V)
+in the top and 1.5% in a slice. The top is analysed fed from its TopMetal2
+pins on the east and west edges, as the chip grid feeds it, and a slice from
+its TopMetal1 pins.
+
+A TopMetal2 strap runs 3,190 um across the block at 0.0145 ohm per square,
+which is 11.6 ohm for a 4 um strap. Fed from both ends and loaded evenly, its
+middle drops I x R / 8, so the whole top budget of 16.2 mV allows 11 mA on
+each strap. With about 38 straps per net over the core height, the straps
+alone carry about 0.43 A, before the via stacks and the TopMetal1 straps take
+their share of the drop. These are estimates. The block's current is not
+known yet, and the IR run with the workload's activity gives the real drop.
+
+
+Clock tree
+----------
+
+The clock root (mux, divider and the two gates) sits in the south strip near
+the ``clk_phy`` pin. Insertion is counted from the ``clk_phy`` pin to every
+flop and SRAM clock pin, divided clocks included, and must stay at or below
+5.1 ns. The budget below splits it (estimates, until the clock report of the
+first routed top gives the figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Budget (ns)
+     - Status
+   * - Root mux and clock gate
+     - 0.5
+     - estimate
+   * - Top tree to the slice clock pins and the strip registers
+     - 2.1
+     - estimate
+   * - Slice tree from its clock pin
+     - 1.8
+     - estimate
+   * - Margin
+     - 0.7
+     -
+   * - Insertion limit
+     - 5.1
+     - requirements, section Targets
+
+Skew within each domain must stay at or below 0.8 ns. On every
+``clk_phy``/``clk_core`` path the skew between launch and capture must stay at
+or below 0.5 ns. The gearbox is the hard case. It launches on ``clk_phy`` phase
+registers in the south strip and captures on ``clk_core`` registers inside the
+slices, behind the slices' own trees and behind the gate that the ``clk_phy``
+branch does not have. We give the top 0.3 ns of that (gate delay
+against the ``clk_phy`` branch, plus the spread of its tree to the four slice
+pins) and each slice 0.2 ns (the spread of its insertion across slices and
+corners). The forwarded clock pins must land within 0.4 ns of the port
+registers of their own domain.
+
+Test
+----
+
+The block has full scan with every flop scanned and every clock gate's test
+enable on ``scan_en``. Chains stay under 1,200 flops. Each chain keeps to one
+clock domain, so no chain crosses from one clock tree to another and no
+lockup latch is needed. The top's chains take the divided clocks first,
+since ``clk_phy`` also reaches their registers through the gates. The
+synchronizer flops are never the last flop of a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Count
+     - Ports
+   * - Slice k
+     - 4
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+   * - Top
+     - 16
+     - ``scan_in[31:16]``, ``scan_out[31:16]``
+
+In RTL ``scan_out`` is tied to 0 and the flow stitches the chains. The flow
+leaves ``scan_en`` and ``scan_mode`` free, and the ``shift`` constraints hold
+them at 1 by case analysis. Capture cycles run with ``scan_mode`` at 1 and
+``scan_en`` at 0 on ``scan_clk``. That is not a timed mode of its own, and the
+functional mode's checks cover its paths at a far longer period.
+
+Protocol models
+---------------
+
+The ordering and replay rules were model-checked in Murphi before the
+framing, scoreboard and sequencer RTL. The Makefile's model target runs both
+models outside CI.
+
+* The message model covers descriptors, both channel streams with independent
+  skew, the retry request and its handshake, release into the AXI output
+  stage, the deadline, loss of lockstep with its resync, ``CTRL.INTAKE_EN``
+  and one core reset. A message that a state does not expect is an error.
+* The pipeline model is a cycle model of the scoreboard pipeline, one step per
+  ``clk_core`` cycle. It covers allocation, arrival marks, the slice SRAM
+  writes with their hold registers, READ with read-ahead, the output FIFO,
+  the ID queue, release into the two-entry output stage with RREADY free, the
+  tag free and the retry of the head.
+
+Both check ownership (one owner per tag, freed in order), data (a released
+burst carries its own copies, no SRAM word is read before its write, a vote
+uses only the head's copies), order (release in tag order, RID matching the
+read) and progress (all tags can return and every retry can end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 12 14
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - messages
+     - 2 tags, 3 reads in flight per channel, retry limit 2, 2-bit epoch,
+       output stage of 2 bursts, one channel fault, one core reset
+     - 672,912
+     - 9 s
+     - no error
+   * - pipeline
+     - 3 tags, FIFO and read-ahead of 2, retry limit 2, 3 cycles from
+       command to FIFO entry, output stage of 2 beats
+     - 685,461
+     - 144 s
+     - no error
+
+Every cover point was reached. Seven altered copies of the models (four of
+them the counterexamples below) each fail with their own violation, which
+shows that the properties can fail.
+
+The models found four faults in the first version of these rules, and each is
+now a directed testbench case:
+
+* The ID queue kept its entries at a retry flush, so the re-read bursts
+  pushed their IDs twice and a later burst left with another burst's RID. The
+  flush now drops the entries behind the head.
+* An arrival mark written with the half-0 beat let a READ meet the half-1
+  write still in the capture register. The mark is now written with the
+  half-1 beat.
+* ``CTRL.INTAKE_EN`` at 0 closed the port to retried reads, so a retry taken
+  before the write ended in a loss of lockstep. It now closes intake to new
+  reads only.
+* A scheduler that keeps issue order holds a retried read behind a new read
+  that waits for a tag, and with every tag in use nothing moves again. The
+  scheduler protocol now forbids that.
+
+The models leave out these parts, so they are covered only by the testbench:
+
+* The message model has no timing. It allows one channel fault and one core
+  reset per run, a 2-bit epoch, a retry insertion queue of 2 and framing as a
+  list of expected arrivals. It leaves out ``CTRL.FORCE_RESYNC``, descriptor
+  parity errors, the cfg reset and the AXI4-Lite side, and treats ECC only
+  as copies that agree or ask for a retry.
+* The pipeline model stands one slice for four, chooses READ and VOTE
+  outcomes freely and uses 3 cycles from command to FIFO entry where the
+  slice takes 6. It leaves out resync, core reset, the deadline, the
+  descriptor SRAM timing and the retry insertion queue.
+* Neither model covers a scheduler that breaks its stated rules, nor the
+  double fault described under Loss of lockstep.
