@@ -50,3 +50,8 @@ eqcheck-slice: $(SYNTH_OUT)/lrc_slice/synth.v
 	EQUIV=$(EQUIV) sh tools/eqcheck.sh lrc_slice $(SYNTH_OUT)/lrc_slice $(THREADS) $(SLICE_RTL)
 eqcheck-top: $(SYNTH_OUT)/lrc_top/synth.v
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(SYNTH_OUT)/lrc_top $(THREADS) $(TOP_RTL)
+
+# FOUR-STATE SIMULATION
+# A zero-delay run of a file list, every register starting unknown, for the
+# own checks in scripts/checks.mk: $(call sim_four_state,FILE_LIST,TOP,LOG)
+sim_four_state = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify > $(3) 2>&1
