@@ -1,0 +1,25 @@
+// Clock gates of the kit, which the cell models built from the Liberty leave out.
+
+// LATCHED ENABLE, TRANSPARENT WHILE CLK IS LOW
+module sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK);
+  input CLK;
+  input GATE;
+  input SCE;
+  output GCLK;
+  reg enable;
+  always @*
+    if (!CLK)
+      enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (CLK, GATE, GCLK);
+  input CLK;
+  input GATE;
+  output GCLK;
+  reg enable;
+  always @*
+    if (!CLK)
+      enable = GATE;
+  assign GCLK = CLK & enable;
+endmodule
