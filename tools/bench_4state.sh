@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Four-state run of the top-level testbench in poppy from a random start state of lrc_top.
-# Usage: tools/bench_4state.sh [SEED] [TEST]   (from any folder; writes only under build/tb/poppy)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,14 +21,24 @@ list="$work/files.f"
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-poppy sim -f "$list" --top lrc_tb --seed "$seed" --timescale 1ns/1ps -nospecify \
-  --two-state=random:"$seed" --two-state-module lrc_top \
-  +test="$test" +seed="$seed" +period_ns="$period" 2>&1 | tee "$work/run_${test}_${seed}.log"
-status=${PIPESTATUS[0]}
+# one run: the bench and design start from unknowns, or lrc_top from a random state
+run() {
+  local name=$1
+  shift
+  local log="$work/run_${test}_${seed}_${name}.log"
+  local status=0
+  poppy sim -f "$list" --top lrc_tb --seed "$seed" --timescale 1ns/1ps -nospecify "$@" \
+    +test="$test" +seed="$seed" +period_ns="$period" > "$log" 2>&1 || status=$?
+  grep -v '^poppy: ' "$log" || true
+  local last
+  last=$(grep -v '^poppy: ' "$log" | tail -n 1)
+  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
+    echo "four-state bench run ($name start) failed (exit $status, last line: $last)"
+    return 1
+  fi
+}
 
-# the run passes on a last line of BENCH PASS
-last=$(grep -v '^poppy: ' "$work/run_${test}_${seed}.log" | tail -n 1)
-if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
-  echo "four-state bench run failed (exit $status, last line: $last)"
-  exit 1
-fi
+failed=0
+run unknown || failed=1
+run random --two-state=random:"$seed" --two-state-module lrc_top || failed=1
+exit $failed
