@@ -1,0 +1,1904 @@
+`timescale 1ns/1ps
+
+module lrc_tb;
+  import lrc_ref_pkg::*;
+
+  // PLANS OF INJECTED ERRORS
+  localparam int PLAN_CLEAN         = 0;
+  localparam int PLAN_SINGLE_A      = 1;   // one flipped bit, channel A
+  localparam int PLAN_SINGLE_B      = 2;
+  localparam int PLAN_DOUBLE_A      = 3;   // two flipped bits, channel A
+  localparam int PLAN_DOUBLE_B      = 4;
+  localparam int PLAN_DOUBLE_BOTH   = 5;   // both copies uncorrectable in one word, first read only
+  localparam int PLAN_MISMATCH      = 6;   // channel B differs with a valid code, first read only
+  localparam int PLAN_SPLIT_ONCE    = 7;   // channel B differs in the first read and the first retry
+  localparam int PLAN_SPLIT_ALWAYS  = 8;   // channel B differs in every read
+  localparam int PLAN_WRITE_BETWEEN = 9;   // mismatch, then memory rewritten before the retry
+  localparam int PLANS              = 10;
+
+  localparam int RECORDS = 4096;
+
+  // READY POLICIES
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_DROPS  = 2;   // one-cycle drops at a stride that walks over both beats
+  localparam int READY_LOW    = 3;
+
+  // CLOCKS
+  real  period_ns;
+  logic clk_phy;
+  logic scan_clk;
+
+  initial begin
+    period_ns = 4.6296;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_phy = 1'b0;
+    forever #(period_ns / 2.0) clk_phy = ~clk_phy;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #20.0 scan_clk = ~scan_clk;
+  end
+
+  // DESIGN
+  logic         clk_core_out;
+  logic         clk_cfg_out;
+  logic         rst_phy_n;
+  logic         rst_core_n;
+  logic         rst_cfg_n;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+  logic         phy_a_valid;
+  logic [143:0] phy_a_data;
+  logic         phy_b_valid;
+  logic [143:0] phy_b_data;
+  logic         sched_desc_valid;
+  logic         sched_desc_retry;
+  logic [7:0]   sched_desc_id;
+  logic [31:0]  sched_desc_addr;
+  logic [7:0]   sched_desc_tag;
+  logic [2:0]   sched_desc_epoch;
+  logic         sched_desc_open;
+  logic [8:0]   sched_free_tags;
+  logic         sched_retry_valid;
+  logic         sched_retry_ready;
+  logic [7:0]   sched_retry_tag;
+  logic [31:0]  sched_retry_addr;
+  logic [2:0]   sched_retry_epoch;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [31:0]  axi_ruser;
+  logic [7:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         cfg_awvalid;
+  logic         cfg_awready;
+  logic [7:0]   cfg_awaddr;
+  logic         cfg_wvalid;
+  logic         cfg_wready;
+  logic [31:0]  cfg_wdata;
+  logic [3:0]   cfg_wstrb;
+  logic         cfg_bvalid;
+  logic         cfg_bready;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arvalid;
+  logic         cfg_arready;
+  logic [7:0]   cfg_araddr;
+  logic         cfg_rvalid;
+  logic         cfg_rready;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+  logic         cfg_irq;
+
+  lrc_top dut (.*);
+
+  int protocol_failures;
+
+  lrc_protocol_checker u_checker (
+    .clk_phy           (clk_phy),
+    .clk_core          (clk_core_out),
+    .clk_cfg           (clk_cfg_out),
+    .rst_phy_n         (rst_phy_n),
+    .rst_core_n        (rst_core_n),
+    .rst_cfg_n         (rst_cfg_n),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_ruser         (axi_ruser),
+    .axi_rid           (axi_rid),
+    .axi_rresp         (axi_rresp),
+    .axi_rlast         (axi_rlast),
+    .cfg_awvalid       (cfg_awvalid),
+    .cfg_awready       (cfg_awready),
+    .cfg_awaddr        (cfg_awaddr),
+    .cfg_wvalid        (cfg_wvalid),
+    .cfg_wready        (cfg_wready),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_bvalid        (cfg_bvalid),
+    .cfg_bready        (cfg_bready),
+    .cfg_bresp         (cfg_bresp),
+    .cfg_arvalid       (cfg_arvalid),
+    .cfg_arready       (cfg_arready),
+    .cfg_araddr        (cfg_araddr),
+    .cfg_rvalid        (cfg_rvalid),
+    .cfg_rready        (cfg_rready),
+    .cfg_rdata         (cfg_rdata),
+    .cfg_rresp         (cfg_rresp),
+    .sched_retry_valid (sched_retry_valid),
+    .sched_retry_ready (sched_retry_ready),
+    .sched_retry_tag   (sched_retry_tag),
+    .sched_retry_addr  (sched_retry_addr),
+    .sched_retry_epoch (sched_retry_epoch),
+    .failures          (protocol_failures)
+  );
+
+  // RANDOM NUMBERS
+  // A generator of our own keeps both simulators on the same sequence.
+  logic [63:0] random_state;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % $unsigned(limit));
+  endfunction
+
+  // STATISTICS
+  int released_count;
+  int slverr_count;
+  int window_slverr_count;
+  int retry_requests;
+  int resyncs_seen;
+  int resyncs_expected;
+  int max_latency;
+  int beats_total;
+  int drops_at_beat [2];
+  int credit_excess;
+  int window_okay_count;
+  bit window_zero_data;      // no misaligned retry can end a read in this fault case         // cycles in which sched_free_tags counted a tag not yet released
+
+  // FAILURES
+  int    failures;
+  string test_name;
+
+  task automatic finish_bench();
+    int total;
+    total = failures + protocol_failures;
+    if (credit_excess > 0)
+      $display("BENCH FAIL free tags above the unreleased reads in %0d clk_phy cycles", credit_excess);
+    $display("BENCH SUMMARY test=%s failures=%0d released=%0d slverr=%0d retries=%0d resyncs=%0d",
+             test_name, total, released_count, slverr_count, retry_requests, resyncs_seen);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", total);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %0t %s", $time, message);
+  endfunction
+
+  always @(posedge clk_phy)
+    if (failures + protocol_failures > 20)
+      finish_bench();
+
+  // TIME
+  int phy_cycle;
+  int core_cycle;
+  int cfg_cycle;
+  bit core_edge_pending;
+  bit cfg_edge_pending;
+
+  initial begin
+    phy_cycle = 0;
+    core_cycle = 0;
+    cfg_cycle = 0;
+    core_edge_pending = 0;
+    cfg_edge_pending = 0;
+  end
+
+  always @(posedge clk_phy)
+    phy_cycle <= phy_cycle + 1;
+
+  always @(posedge clk_core_out) begin
+    core_cycle <= core_cycle + 1;
+    core_edge_pending <= 1'b1;
+  end
+
+  always @(posedge clk_cfg_out) begin
+    cfg_cycle <= cfg_cycle + 1;
+    cfg_edge_pending <= 1'b1;
+  end
+
+  // READ RECORDS
+  typedef struct {
+    logic [7:0]  id;
+    logic [31:0] address;
+    logic [7:0]  tag;
+    int          plan;
+    int          beat;
+    int          bit_index;
+    int          bit_other;
+    int          attempts;        // reads sent to both channels
+    bit          retry_waiting;   // request taken, retried read not sent yet
+    bit          window;          // may end SLVERR from a loss of lockstep
+    bit          live;
+    int          arrival [2];     // capture cycle of the first read's last beat, per channel
+    bit          measured;
+  } read_t;
+
+  read_t reads [RECORDS];
+  int    next_serial;
+  int    expect_q [$];
+  int    tag_owner [256];
+
+  function automatic int slot(int serial);
+    return serial % RECORDS;
+  endfunction
+
+  // Copy of a read as the PHY returns it on one channel
+  function automatic burst_t copy_for(int serial, int channel, int attempt);
+    burst_t copy;
+    int     version;
+    int     plan;
+    int     beat;
+    int     index;
+    int     other;
+    if (serial < 0) begin
+      for (int b = 0; b < 8; b++)
+        copy[b] = ecc_encode(mix64(64'(phy_cycle) + 64'(b)));
+      return copy;
+    end
+    plan  = reads[slot(serial)].plan;
+    beat  = reads[slot(serial)].beat;
+    index = reads[slot(serial)].bit_index;
+    other = reads[slot(serial)].bit_other;
+    version = (plan == PLAN_WRITE_BETWEEN && attempt > 0) ? 1 : 0;
+    for (int b = 0; b < 8; b++) begin
+      logic [63:0] data;
+      data = memory_word(reads[slot(serial)].address, version, b);
+      if (b == beat && channel == 1) begin
+        if ((plan == PLAN_MISMATCH || plan == PLAN_WRITE_BETWEEN) && attempt == 0)
+          data[index % 64] = ~data[index % 64];
+        if (plan == PLAN_SPLIT_ONCE && attempt <= 1)
+          data[index % 64] = ~data[index % 64];
+        if (plan == PLAN_SPLIT_ALWAYS)
+          data[index % 64] = ~data[index % 64];
+      end
+      copy[b] = ecc_encode(data);
+      if (b == beat && attempt == 0) begin
+        if ((plan == PLAN_SINGLE_A && channel == 0) || (plan == PLAN_SINGLE_B && channel == 1))
+          copy[b][index] = ~copy[b][index];
+        if ((plan == PLAN_DOUBLE_A && channel == 0) || (plan == PLAN_DOUBLE_B && channel == 1) ||
+            plan == PLAN_DOUBLE_BOTH) begin
+          int first;
+          first = (channel == 0) ? index : (index + 17) % 72;
+          copy[b][first] = ~copy[b][first];
+          copy[b][(first + other) % 72] = ~copy[b][(first + other) % 72];
+        end
+      end
+    end
+    return copy;
+  endfunction
+
+  // Outcome of a read from the copies sent so far: 0 when settled, else a retry is owed
+  function automatic int read_outcome(int serial, int count, output result_t result);
+    burst_t copies_a [MAX_ATTEMPTS];
+    burst_t copies_b [MAX_ATTEMPTS];
+    int     retries;
+    for (int attempt = 0; attempt < MAX_ATTEMPTS; attempt++) begin
+      copies_a[attempt] = (attempt < count) ? copy_for(serial, 0, attempt) : '0;
+      copies_b[attempt] = (attempt < count) ? copy_for(serial, 1, attempt) : '0;
+    end
+    return burst_outcome(copies_a, copies_b, count, retry_limit, result, retries);
+  endfunction
+
+  // Memory contents of a read's latest version, as one AXI beat
+  function automatic logic [255:0] clean_data(int serial, int count, int half);
+    logic [255:0] data;
+    int           version;
+    version = (reads[slot(serial)].plan == PLAN_WRITE_BETWEEN && count > 1) ? 1 : 0;
+    for (int k = 0; k < 4; k++)
+      data[64 * k +: 64] = memory_word(reads[slot(serial)].address, version, 4 * half + k);
+    return data;
+  endfunction
+
+  // REGISTER MIRROR
+  int retry_limit;
+  int deadline_units;
+
+  // SCHEDULER AND PHY KNOBS
+  int tracked;               // TRACKED_BURSTS, read from sched_free_tags after reset
+  int alloc_pointer;
+  int latency [2];           // clk_phy cycles from descriptor to first valid, per channel
+  int retry_delay;           // clk_phy cycles from a taken retry request to its descriptor
+  int gen_remaining;
+  int gen_gap;
+  int gen_plan;              // a plan, or -1 for single errors, -2 for every kind
+  int plan_q [$];
+  int retry_ready_policy;
+  int rready_policy;
+  bit channel_hold [2];
+  int drop_serial [2];       // the channel skips this read's first copy
+  int short_serial [2];      // the channel gives this read's first copy a 3-cycle valid
+  int last_desc_cycle;
+  int last_new_cycle;
+  int outstanding;           // accepted and not fully handed over on AXI
+  logic [7:0]  next_id;
+  logic [31:0] next_address;
+
+  typedef struct {
+    int         serial;
+    logic [7:0] tag;
+    logic [2:0] epoch;
+    int         due;
+  } retry_t;
+
+  retry_t retry_q [$];
+
+  typedef struct {
+    int serial;
+    int attempt;
+    int start;
+    int length;   // 4, 3 for a framing fault, 0 for a lost copy
+  } job_t;
+
+  job_t channel_q [2][$];
+  bit     emitting [2];
+  int     emit_index [2];
+  int     emit_length [2];
+  int     emit_serial [2];
+  int     emit_attempt [2];
+  burst_t emit_copy [2];
+  int     channel_gap [2];
+
+  // RESET AND RESYNC STATE
+  bit phy_reset_active;
+  bit core_reset_active;
+  bit cfg_reset_active;
+  int core_reset_age;        // clk_phy cycles since rst_core_n fell
+  int cfg_reset_age;
+  int phy_reset_age;
+  bit window_open;           // a fault was injected and its resync has not ended
+  bit intake_enabled;        // CTRL.INTAKE_EN as written
+  bit open_seen;
+  bit judging;
+  int closed_cycle;
+  int closed_run;            // clk_phy cycles with intake closed and no reason known to the bench
+  int grace_until;           // intake may stay closed until this cycle after a reset or CTRL write
+
+  // SCHEDULER
+  task automatic new_read();
+    int     serial;
+    read_t  record;
+    serial = next_serial;
+    next_serial++;
+    record.id        = next_id;
+    record.address   = next_address;
+    record.tag       = 8'(alloc_pointer);
+    record.beat      = random_below(8);
+    record.bit_index = random_below(72);
+    record.bit_other = 1 + random_below(70);
+    record.attempts  = 1;
+    record.retry_waiting = 0;
+    record.window    = window_open;
+    record.live      = 1;
+    record.arrival[0] = -1;
+    record.arrival[1] = -1;
+    record.measured  = 0;
+    if (plan_q.size() > 0)
+      record.plan = plan_q.pop_front();
+    else if (gen_plan == -1)
+      record.plan = (random_below(4) == 0) ? 1 + random_below(4) : PLAN_CLEAN;
+    else if (gen_plan == -2)
+      record.plan = (random_below(3) == 0) ? 1 + random_below(PLANS - 1) : PLAN_CLEAN;
+    else
+      record.plan = gen_plan;
+    if ((record.plan == PLAN_MISMATCH || record.plan == PLAN_SPLIT_ONCE || record.plan == PLAN_SPLIT_ALWAYS ||
+         record.plan == PLAN_WRITE_BETWEEN))
+      record.bit_index = random_below(64);
+    if (tag_owner[alloc_pointer] >= 0) begin
+      int owner;
+      owner = tag_owner[alloc_pointer];
+      if (reads[slot(owner)].live && !(expect_q.size() > 0 && expect_q[0] == owner))
+        fail($sformatf("tag %0d handed out again while read %0d still waits for release", alloc_pointer, owner));
+    end
+    tag_owner[alloc_pointer] = serial;
+    reads[slot(serial)] = record;
+    expect_q.push_back(serial);
+    alloc_pointer = (alloc_pointer + 1) % tracked;
+    outstanding++;
+    sched_desc_valid = 1'b1;
+    sched_desc_retry = 1'b0;
+    sched_desc_id    = next_id;
+    sched_desc_addr  = next_address;
+    sched_desc_tag   = 8'(random_word());
+    sched_desc_epoch = 3'(random_word());
+    next_id      = next_id + 8'd1;
+    next_address = next_address + 32'h40;
+    for (int channel = 0; channel < 2; channel++) begin
+      job_t job;
+      job.serial  = serial;
+      job.attempt = 0;
+      job.start   = phy_cycle + latency[channel];
+      job.length  = (drop_serial[channel] == serial) ? 0 : (short_serial[channel] == serial) ? 3 : 4;
+      channel_q[channel].push_back(job);
+    end
+    last_new_cycle = phy_cycle;
+  endtask
+
+  task automatic retried_read();
+    retry_t request;
+    int     attempt;
+    request = retry_q.pop_front();
+    attempt = 0;
+    if (request.serial >= 0) begin
+      attempt = reads[slot(request.serial)].attempts;
+      if (attempt >= MAX_ATTEMPTS)
+        fail($sformatf("read %0d retried more than %0d times", request.serial, MAX_ATTEMPTS - 1));
+      else
+        reads[slot(request.serial)].attempts = attempt + 1;
+      reads[slot(request.serial)].retry_waiting = 0;
+    end
+    sched_desc_valid = 1'b1;
+    sched_desc_retry = 1'b1;
+    sched_desc_id    = 8'(random_word());
+    sched_desc_addr  = random_word();
+    sched_desc_tag   = request.tag;
+    sched_desc_epoch = request.epoch;
+    for (int channel = 0; channel < 2; channel++) begin
+      job_t job;
+      job.serial  = request.serial;
+      job.attempt = (attempt < MAX_ATTEMPTS) ? attempt : MAX_ATTEMPTS - 1;
+      job.start   = phy_cycle + latency[channel];
+      job.length  = 4;
+      channel_q[channel].push_back(job);
+    end
+  endtask
+
+  task automatic scheduler_step();
+    sched_desc_valid = 1'b0;
+    if (phy_reset_active || sched_desc_open !== 1'b1 || phy_cycle - last_desc_cycle < 4)
+      return;
+    if (retry_q.size() > 0 && retry_q[0].due <= phy_cycle) begin
+      retried_read();
+      last_desc_cycle = phy_cycle;
+    end else if (gen_remaining > 0 && phy_cycle - last_new_cycle >= gen_gap && sched_free_tags >= 9'd1) begin
+      new_read();
+      gen_remaining--;
+      last_desc_cycle = phy_cycle;
+    end
+  endtask
+
+  // PHY CHANNELS
+  task automatic channel_step(int channel);
+    logic         valid;
+    logic [143:0] data;
+    valid = 1'b0;
+    data  = {random_word(), random_word(), random_word(), random_word(), random_word()};
+    if (channel_gap[channel] > 0) begin
+      channel_gap[channel]--;
+    end else if (!emitting[channel] && !channel_hold[channel]) begin
+      while (channel_q[channel].size() > 0 && channel_q[channel][0].start <= phy_cycle && !emitting[channel]) begin
+        job_t job;
+        job = channel_q[channel].pop_front();
+        if (job.length != 4 && job.serial >= 0 && job.attempt == 0)
+          open_window();
+        if (job.length > 0) begin
+          emitting[channel]     = 1;
+          emit_index[channel]   = 0;
+          emit_length[channel]  = job.length;
+          emit_serial[channel]  = job.serial;
+          emit_attempt[channel] = job.attempt;
+          emit_copy[channel]    = copy_for(job.serial, channel, job.attempt);
+        end
+      end
+    end
+    if (emitting[channel]) begin
+      valid = 1'b1;
+      data  = {emit_copy[channel][2 * emit_index[channel] + 1], emit_copy[channel][2 * emit_index[channel]]};
+      emit_index[channel]++;
+      if (emit_index[channel] == emit_length[channel]) begin
+        emitting[channel] = 0;
+        if (emit_length[channel] < 4)
+          channel_gap[channel] = 1;
+        else if (emit_serial[channel] >= 0 && emit_attempt[channel] == 0)
+          reads[slot(emit_serial[channel])].arrival[channel] = phy_cycle + 1;
+      end
+    end
+    if (channel == 0) begin
+      phy_a_valid = valid;
+      phy_a_data  = data;
+    end else begin
+      phy_b_valid = valid;
+      phy_b_data  = data;
+    end
+  endtask
+
+  // RETRY REQUESTS
+  bit retry_valid_before;
+  bit retry_taken_before;
+  int withdraw_cycle;
+
+  task automatic retry_port_step();
+    bit ready;
+    case (retry_ready_policy)
+      0:       ready = 1;
+      default: ready = random_below(3) != 0;
+    endcase
+    if (phy_reset_active)
+      ready = 0;
+
+    // withdrawal only at an epoch change, which closes intake
+    if (retry_valid_before && !retry_taken_before && sched_retry_valid !== 1'b1 && !phy_reset_active &&
+        !core_reset_active)
+      withdraw_cycle = phy_cycle;
+    if (withdraw_cycle >= 0 && sched_desc_open === 1'b0)
+      withdraw_cycle = -1;
+    if (withdraw_cycle >= 0 && phy_cycle - withdraw_cycle > 8) begin
+      fail("retry request withdrawn with no epoch change");
+      withdraw_cycle = -1;
+    end
+
+    if (sched_retry_valid === 1'b1 && ready)
+      take_retry();
+    retry_valid_before = sched_retry_valid === 1'b1;
+    retry_taken_before = ready;
+    sched_retry_ready = ready;
+  endtask
+
+  task automatic take_retry();
+    int      serial;
+    retry_t  request;
+    result_t result;
+    retry_requests++;
+    serial = tag_owner[sched_retry_tag];
+    request.tag   = sched_retry_tag;
+    request.epoch = sched_retry_epoch;
+    request.due   = phy_cycle + retry_delay;
+    request.serial = serial;
+    if (serial < 0 || !reads[slot(serial)].live) begin
+      if (!window_open)
+        fail($sformatf("retry request for tag %0d, which holds no read", sched_retry_tag));
+      request.serial = -1;
+    end else begin
+      read_t record;
+      record = reads[slot(serial)];
+      if (record.address != sched_retry_addr)
+        fail($sformatf("retry request for tag %0d gives address %h, expected %h", sched_retry_tag,
+                       sched_retry_addr, record.address));
+      if (record.retry_waiting)
+        fail($sformatf("second retry request for tag %0d before its retried read was sent", sched_retry_tag));
+      if (!record.window && !window_open) begin
+        if (read_outcome(serial, record.attempts, result) != record.attempts + 1)
+          fail($sformatf("retry request for tag %0d (read %0d, plan %0d, %0d reads) that the model does not owe",
+                         sched_retry_tag, serial, record.plan, record.attempts));
+        foreach (expect_q[i]) begin
+          if (expect_q[i] == serial)
+            break;
+          if (read_outcome(expect_q[i], reads[slot(expect_q[i])].attempts, result) != 0)
+            fail($sformatf("retry request for tag %0d while the older read %0d is unsettled", sched_retry_tag,
+                           expect_q[i]));
+        end
+      end
+      reads[slot(serial)].retry_waiting = 1;
+    end
+    retry_q.push_back(request);
+  endtask
+
+  // AXI4 R
+  int      beat_index;
+  bit      first_beat_seen;
+  result_t current_result;
+  bit      current_settled;
+  bit      rready_drive;
+
+  task automatic read_port_step();
+    bit ready;
+    case (rready_policy)
+      READY_ALWAYS: ready = 1;
+      READY_RANDOM: ready = random_below(4) != 0;
+      READY_DROPS:  ready = (core_cycle % 7) != 3 && (core_cycle % 13) != 5;
+      default:      ready = 0;
+    endcase
+
+    if (rready_policy == READY_DROPS && !ready && axi_rvalid === 1'b1)
+      drops_at_beat[beat_index]++;
+
+    if (axi_rvalid === 1'b1 && beat_index == 0 && !first_beat_seen && expect_q.size() > 0) begin
+      int serial;
+      first_beat_seen = 1;
+      serial = expect_q[0];
+      if (reads[slot(serial)].arrival[0] >= 0 && reads[slot(serial)].arrival[1] >= 0 &&
+          !reads[slot(serial)].measured) begin
+        int capture;
+        int cycles;
+        capture = reads[slot(serial)].arrival[0];
+        if (reads[slot(serial)].arrival[1] > capture)
+          capture = reads[slot(serial)].arrival[1];
+        cycles = (phy_cycle - capture + 1) / 2;
+        reads[slot(serial)].measured = 1;
+        if (reads[slot(serial)].plan == PLAN_CLEAN && cycles > max_latency)
+          max_latency = cycles;
+      end
+    end
+
+    if (axi_rvalid === 1'b1 && ready)
+      check_beat();
+    axi_rready   = ready;
+    rready_drive = ready;
+  endtask
+
+  task automatic check_beat();
+    int      serial;
+    read_t   record;
+    logic [255:0] data;
+    logic [31:0]  user;
+    beats_total++;
+    // beats that leave before the core reset synchronizer acts are dropped with their reads
+    if (core_reset_active)
+      return;
+    if (expect_q.size() == 0) begin
+      fail($sformatf("AXI beat with RID %h and no read outstanding", axi_rid));
+      return;
+    end
+    serial = expect_q[0];
+    record = reads[slot(serial)];
+    if (beat_index == 0) begin
+      current_settled = read_outcome(serial, record.attempts, current_result) == 0;
+      if (!current_settled && !(record.window && axi_rresp == RESP_SLVERR))
+        fail($sformatf("read %0d (tag %0d, plan %0d) released after %0d reads, the model owes a retry",
+                       serial, record.tag, record.plan, record.attempts));
+    end
+    data = current_result.data[256 * beat_index +: 256];
+    user = current_result.user[32 * beat_index +: 32];
+    if (axi_rid !== record.id)
+      fail($sformatf("read %0d beat %0d: RID %h, expected %h", serial, beat_index, axi_rid, record.id));
+    if (axi_rlast !== (beat_index == 1))
+      fail($sformatf("read %0d beat %0d: RLAST %b", serial, beat_index, axi_rlast));
+    if (record.window && axi_rresp == RESP_SLVERR) begin
+      // ended by a loss of lockstep, or by the retry limit while channels were misaligned
+      if (window_zero_data && (axi_rdata !== '0 || axi_ruser !== '0))
+        fail($sformatf("read %0d ended by a loss of lockstep with RDATA %h RUSER %h, expected zeros", serial,
+                       axi_rdata, axi_ruser));
+    end else if (record.window && axi_rresp == RESP_OKAY && axi_rdata === clean_data(serial, record.attempts, beat_index)) begin
+      // settled by a retry that the misaligned channels forced
+    end else if (axi_rresp !== current_result.resp || axi_rdata !== data || axi_ruser !== user) begin
+      fail($sformatf("read %0d (tag %0d, plan %0d, beat %0d, %0d reads) beat %0d: RRESP %0d RDATA %h RUSER %h, expected RRESP %0d RDATA %h RUSER %h",
+                     serial, record.tag, record.plan, record.beat, record.attempts, beat_index, axi_rresp,
+                     axi_rdata, axi_ruser, current_result.resp, data, user));
+    end
+    if (beat_index == 1) begin
+      expect_q.pop_front();
+      reads[slot(serial)].live = 0;
+      if (tag_owner[record.tag] == serial)
+        tag_owner[record.tag] = -1;
+      outstanding--;
+      released_count++;
+      if (axi_rresp == RESP_SLVERR) begin
+        slverr_count++;
+        if (record.window)
+          window_slverr_count++;
+      end else if (record.window) begin
+        window_okay_count++;
+      end
+      first_beat_seen = 0;
+    end
+    beat_index = 1 - beat_index;
+  endtask
+
+  // PORT CHECKS DURING RESET
+  function automatic void scheduler_ports_idle(string what);
+    if (sched_desc_open !== 1'b0)
+      fail($sformatf("descriptor port open during the %s", what));
+    if (sched_retry_valid !== 1'b0)
+      fail($sformatf("retry request during the %s", what));
+    if (axi_rvalid !== 1'b0)
+      fail($sformatf("RVALID during the %s", what));
+  endfunction
+
+  function automatic void cfg_port_idle(string what);
+    if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0 || cfg_bvalid !== 1'b0 ||
+        cfg_rvalid !== 1'b0)
+      fail($sformatf("AXI4-Lite port active during the %s", what));
+  endfunction
+
+  task automatic reset_checks();
+    bit closed_expected;
+    if (phy_reset_active) begin
+      phy_reset_age++;
+    end
+    if (core_reset_active)
+      core_reset_age++;
+    // Judging starts once the first reset has reached every domain: a random start state can leave a
+    // divided-clock register untouched until its clock runs after the block reset.
+    if (!judging)
+      return;
+    // A reset must reach its ports within its minimum length: 8 clk_phy cycles for the block reset.
+    if (phy_reset_age >= 8 || core_reset_age > 8)
+      scheduler_ports_idle("reset");
+    if (cfg_reset_age > 12 || phy_reset_age >= 8)
+      cfg_port_idle("reset");
+
+    // no unknown control output once reset has acted
+    begin
+      if ($isunknown({sched_desc_open, sched_free_tags, sched_retry_valid, axi_rvalid, cfg_awready, cfg_wready,
+                      cfg_bvalid, cfg_arready, cfg_rvalid, cfg_irq, clk_core_out, clk_cfg_out}))
+        fail("control output unknown after reset");
+      if (sched_retry_valid === 1'b1 && $isunknown({sched_retry_tag, sched_retry_epoch, sched_retry_addr}))
+        fail("retry request payload unknown");
+      if (axi_rvalid === 1'b1 && $isunknown({axi_rdata, axi_ruser, axi_rid, axi_rresp, axi_rlast}))
+        fail("R payload unknown");
+    end
+
+    // tags come back only after release; one burst may sit in the output stage
+    if (!phy_reset_active && !core_reset_active && sched_desc_open === 1'b1 && tracked > 0) begin
+      if (int'(sched_free_tags) > tracked - outstanding + 1) begin
+        if (credit_excess == 0)
+          fail($sformatf("%0d free tags with %0d reads unreleased of %0d (last new read accepted %0d cycles ago)",
+                         sched_free_tags, outstanding, tracked, phy_cycle - last_new_cycle));
+        credit_excess++;
+      end
+    end
+
+    // a loss of lockstep shows as intake closing by itself
+    closed_expected = phy_reset_active || core_reset_active || !intake_enabled || phy_cycle < grace_until;
+    if (sched_desc_open === 1'b1)
+      open_seen = 1;
+    if (sched_desc_open === 1'b0 && open_seen && !closed_expected)
+      closed_run++;
+    else
+      closed_run = 0;
+    if (closed_run == 8 && closed_cycle < 0) begin
+      resyncs_seen++;
+      $display("BENCH NOTE %0t loss of lockstep %0d seen (%0d expected so far)", $time, resyncs_seen, resyncs_expected);
+      closed_cycle = phy_cycle;
+      window_open = 1;
+      foreach (expect_q[i])
+        reads[slot(expect_q[i])].window = 1;
+      for (int channel = 0; channel < 2; channel++)
+        channel_hold[channel] = 0;
+    end
+    if (sched_desc_open === 1'b1 && closed_cycle >= 0) begin
+      closed_cycle = -1;
+      window_open = 0;
+    end
+  endtask
+
+  // MAIN LOOP
+  // Inputs change on the falling edge of clk_phy, half a cycle from every clock edge of the design.
+  always @(negedge clk_phy) begin
+    reset_checks();
+    scheduler_step();
+    channel_step(0);
+    channel_step(1);
+    retry_port_step();
+    if (core_edge_pending) begin
+      core_edge_pending = 0;
+      read_port_step();
+    end
+  end
+
+  // AXI4-LITE MASTER
+  task automatic cfg_edge();
+    @(posedge clk_cfg_out);
+    @(negedge clk_phy);
+  endtask
+
+  task automatic cfg_write(input logic [7:0] address, input logic [31:0] value, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    cfg_edge();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = address;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = value;
+    cfg_wstrb   = 4'hF;
+    cfg_bready  = 1'b0;
+    address_done = 0;
+    data_done    = 0;
+    while (!(address_done && data_done)) begin
+      bit address_now;
+      bit data_now;
+      address_now = cfg_awvalid && cfg_awready === 1'b1;
+      data_now    = cfg_wvalid && cfg_wready === 1'b1;
+      cfg_edge();
+      if (address_now) begin
+        cfg_awvalid  = 1'b0;
+        address_done = 1;
+      end
+      if (data_now) begin
+        cfg_wvalid = 1'b0;
+        data_done  = 1;
+      end
+    end
+    forever begin
+      cfg_bready = random_below(3) != 0;
+      if (cfg_bvalid === 1'b1 && cfg_bready) begin
+        response = cfg_bresp;
+        cfg_edge();
+        cfg_bready = 1'b0;
+        break;
+      end
+      cfg_edge();
+    end
+  endtask
+
+  task automatic cfg_read(input logic [7:0] address, output logic [31:0] value, output logic [1:0] response);
+    cfg_edge();
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = address;
+    cfg_rready  = 1'b0;
+    forever begin
+      bit taken;
+      taken = cfg_arready === 1'b1;
+      cfg_edge();
+      if (taken) begin
+        cfg_arvalid = 1'b0;
+        break;
+      end
+    end
+    forever begin
+      cfg_rready = random_below(3) != 0;
+      if (cfg_rvalid === 1'b1 && cfg_rready) begin
+        value    = cfg_rdata;
+        response = cfg_rresp;
+        cfg_edge();
+        cfg_rready = 1'b0;
+        break;
+      end
+      cfg_edge();
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    cfg_write(address, value, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("write of register %h answered %0d", address, response));
+    if (address == REG_RETRY_LIMIT)
+      retry_limit = int'(register_written(address, value));
+    if (address == REG_DEADLINE)
+      deadline_units = int'(register_written(address, value));
+    if (address == REG_CTRL) begin
+      intake_enabled = value[0];
+      grace_until = phy_cycle + 32;
+    end
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    cfg_read(address, value, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of register %h answered %0d", address, response));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  // WAITING
+  task automatic wait_phy(int cycles);
+    repeat (cycles) @(negedge clk_phy);
+  endtask
+
+  // Waits until every read is issued and released, or fails after the limit
+  task automatic drain(int limit_cycles, string what);
+    int start;
+    start = phy_cycle;
+    while (gen_remaining > 0 || expect_q.size() > 0 || retry_q.size() > 0) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d reads still unreleased after %0d cycles (%0d to issue, %0d retries queued)",
+                       what, expect_q.size(), limit_cycles, gen_remaining, retry_q.size()));
+        expect_q.delete();
+        retry_q.delete();
+        gen_remaining = 0;
+        outstanding = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_open(int limit_cycles, string what);
+    int start;
+    start = phy_cycle;
+    while (sched_desc_open !== 1'b1) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: descriptor port still closed after %0d cycles", what, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic traffic(int count, int plan);
+    gen_plan = plan;
+    gen_remaining = gen_remaining + count;
+  endtask
+
+  // RESETS
+  // Forget every read that the core reset drops; the PHY keeps returning those already issued.
+  task automatic forget_reads();
+    foreach (expect_q[i])
+      reads[slot(expect_q[i])].live = 0;
+    expect_q.delete();
+    for (int tag = 0; tag < 256; tag++)
+      tag_owner[tag] = -1;
+    alloc_pointer = 0;
+    outstanding = 0;
+    beat_index = 0;
+    first_beat_seen = 0;
+  endtask
+
+  task automatic mirror_cfg_reset();
+    retry_limit    = int'(register_reset(REG_RETRY_LIMIT));
+    deadline_units = int'(register_reset(REG_DEADLINE));
+    intake_enabled = 1;
+  endtask
+
+  // phase: clk_phy cycles after a clk_cfg edge at which the reset pin falls
+  task automatic align_to_cfg(int phase);
+    @(posedge clk_cfg_out);
+    @(negedge clk_phy);
+    repeat (phase) @(negedge clk_phy);
+  endtask
+
+  task automatic core_reset(int phase, int core_cycles);
+    align_to_cfg(phase);
+    rst_core_n = 1'b0;
+    core_reset_active = 1;
+    core_reset_age = 0;
+    forget_reads();
+    repeat (2 * core_cycles) @(negedge clk_phy);
+    scheduler_ports_idle("core reset");
+    rst_core_n = 1'b1;
+    core_reset_active = 0;
+    core_reset_age = 0;
+    grace_until = phy_cycle + 64;
+  endtask
+
+  task automatic cfg_reset(int phase, int cfg_cycles);
+    align_to_cfg(phase);
+    rst_cfg_n = 1'b0;
+    cfg_reset_active = 1;
+    cfg_reset_age = 0;
+    repeat (4 * cfg_cycles) begin
+      @(negedge clk_phy);
+      cfg_reset_age++;
+    end
+    cfg_port_idle("cfg reset");
+    mirror_cfg_reset();
+    rst_cfg_n = 1'b1;
+    cfg_reset_active = 0;
+    cfg_reset_age = 0;
+  endtask
+
+  // The block reset is the chip's: the PHY and the scheduler start again with it.
+  task automatic phy_reset(int phase, int phy_cycles, bit with_core, bit with_cfg);
+    align_to_cfg(phase);
+    rst_phy_n = 1'b0;
+    if (with_core)
+      rst_core_n = 1'b0;
+    if (with_cfg)
+      rst_cfg_n = 1'b0;
+    phy_reset_active = 1;
+    phy_reset_age = 0;
+    forget_reads();
+    retry_q.delete();
+    for (int channel = 0; channel < 2; channel++) begin
+      channel_q[channel].delete();
+      emitting[channel] = 0;
+    end
+    gen_remaining = 0;
+    mirror_cfg_reset();
+    repeat (phy_cycles) @(negedge clk_phy);
+    scheduler_ports_idle("block reset");
+    cfg_port_idle("block reset");
+    rst_phy_n = 1'b1;
+    phy_reset_active = 0;
+    phy_reset_age = 0;
+    open_seen = 0;
+  endtask
+
+  task automatic all_resets(int phase);
+    align_to_cfg(phase);
+    rst_phy_n  = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    phy_reset_active  = 1;
+    core_reset_active = 1;
+    cfg_reset_active  = 1;
+    phy_reset_age  = 0;
+    core_reset_age = 0;
+    forget_reads();
+    retry_q.delete();
+    for (int channel = 0; channel < 2; channel++) begin
+      channel_q[channel].delete();
+      emitting[channel] = 0;
+    end
+    gen_remaining = 0;
+    mirror_cfg_reset();
+    repeat (8) @(negedge clk_phy);
+    scheduler_ports_idle("block reset");
+    cfg_port_idle("block reset");
+    rst_phy_n = 1'b1;
+    phy_reset_active = 0;
+    phy_reset_age = 0;
+    // the divided clocks run again only from here
+    repeat (16) @(negedge clk_phy);
+    rst_cfg_n = 1'b1;
+    cfg_reset_active = 0;
+    repeat (2 * 2048 - 16) @(negedge clk_phy);
+    rst_core_n = 1'b1;
+    core_reset_active = 0;
+    core_reset_age = 0;
+    open_seen = 0;
+  endtask
+
+  // Power-on: every reset at its minimum length, then read TRACKED_BURSTS
+  task automatic start_up();
+    rst_phy_n  = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    phy_reset_active  = 1;
+    core_reset_active = 1;
+    cfg_reset_active  = 1;
+    repeat (16) @(negedge clk_phy);
+    rst_phy_n = 1'b1;
+    phy_reset_active = 0;
+    phy_reset_age = 0;
+    repeat (16) @(negedge clk_phy);
+    core_reset_age = 0;
+    open_seen = 0;
+    judging = 1;
+    rst_cfg_n = 1'b1;
+    cfg_reset_active = 0;
+    repeat (2 * 2048) @(negedge clk_phy);
+    rst_core_n = 1'b1;
+    core_reset_active = 0;
+    core_reset_age = 0;
+    grace_until = phy_cycle + 64;
+    wait_open(400, "start-up");
+    tracked = int'(sched_free_tags);
+    if (tracked < 128 || tracked > 256) begin
+      fail($sformatf("sched_free_tags gives %0d after reset, outside 128 to 256", tracked));
+      tracked = 256;
+    end
+  endtask
+
+  // TESTS
+  task automatic wait_released(int count, int limit_cycles, string what);
+    int start;
+    start = phy_cycle;
+    while (released_count < count) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d bursts released, %0d expected within %0d cycles", what, released_count, count,
+                       limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_resync_end(int limit_cycles, string what);
+    int start;
+    start = phy_cycle;
+    while (resyncs_seen < resyncs_expected || window_open) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: no complete loss-of-lockstep recovery within %0d cycles (%0d seen)", what,
+                       limit_cycles, resyncs_seen));
+        window_open = 0;
+        return;
+      end
+    end
+  endtask
+
+  // A fault of the PHY or a forced resync: every tracked read may now end SLVERR
+  task automatic open_window();
+    window_open = 1;
+    foreach (expect_q[i])
+      reads[slot(expect_q[i])].window = 1;
+  endtask
+
+  task automatic check_counters(string what);
+    expect_register(REG_CNT_BURSTS, released_count, 32'hFFFF_FFFF);
+    expect_register(REG_CNT_RETRIES, retry_requests, 32'hFFFF_FFFF);
+    expect_register(REG_CNT_SLVERR, slverr_count, 32'hFFFF_FFFF);
+    expect_register(REG_CNT_LOCKSTEP, resyncs_seen, 32'hFFFF_FFFF);
+  endtask
+
+  // Sustained clean traffic at the full input rate, channel B behind A
+  task automatic test_workload();
+    int start_cycle;
+    int start_beats;
+    int cycles;
+    latency[0] = 12;
+    latency[1] = 12 + 37;
+    rready_policy = READY_ALWAYS;
+    traffic(1700, PLAN_CLEAN);
+    wait_released(300, 4000, "workload warm-up");
+    start_cycle = core_cycle;
+    start_beats = beats_total;
+    while (core_cycle - start_cycle < 2400)
+      @(negedge clk_phy);
+    cycles = core_cycle - start_cycle;
+    if (gen_remaining == 0)
+      fail("workload: the window outlasted the input traffic");
+    $display("FIGURE rdata_beats_per_kcycle %0d", (beats_total - start_beats) * 1000 / cycles);
+    drain(6000, "workload");
+    $display("FIGURE cycles %0d", core_cycle);
+    check_counters("workload");
+  endtask
+
+  // Isolated clean reads with the later copy on either channel and at either clk_core phase
+  task automatic test_latency();
+    int skews [8] = '{0, 1, 2, 3, -1, -2, -3, 9};
+    rready_policy = READY_ALWAYS;
+    for (int round = 0; round < 16; round++) begin
+      int skew;
+      skew = skews[round % 8];
+      latency[0] = (skew < 0) ? 12 - skew : 12;
+      latency[1] = (skew < 0) ? 12 : 12 + skew;
+      last_new_cycle = -100;
+      traffic(1, PLAN_CLEAN);
+      drain(2000, "latency");
+      wait_phy(8 + round % 4);
+    end
+    $display("FIGURE release_latency_cycles %0d", max_latency);
+    if (max_latency == 0)
+      fail("latency: nothing measured");
+    if (max_latency > 14)
+      fail($sformatf("release latency %0d clk_core cycles, above the limit of 14", max_latency));
+  endtask
+
+  // Single and double errors on either channel, mismatches, retries, votes and the retry limit
+  task automatic test_ecc();
+    logic [31:0] value;
+    rready_policy = READY_ALWAYS;
+    latency[1] = 27;
+
+    // correctable and ECC-settled words at the full rate
+    for (int i = 0; i < 24; i++) begin
+      plan_q.push_back(PLAN_SINGLE_A);
+      plan_q.push_back(PLAN_CLEAN);
+      plan_q.push_back(PLAN_SINGLE_B);
+      plan_q.push_back(PLAN_DOUBLE_A);
+      plan_q.push_back(PLAN_DOUBLE_B);
+    end
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(8000, "ecc single and double");
+    if (retry_requests != 0)
+      fail($sformatf("ecc: %0d retries for errors that ECC settles", retry_requests));
+
+    // mismatches and double errors on both copies, back to back
+    for (int i = 0; i < 6; i++) begin
+      plan_q.push_back(PLAN_MISMATCH);
+      plan_q.push_back(PLAN_CLEAN);
+      plan_q.push_back(PLAN_DOUBLE_BOTH);
+      plan_q.push_back(PLAN_MISMATCH);
+      plan_q.push_back(PLAN_SINGLE_B);
+    end
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(20000, "ecc retries");
+
+    // a two-two split settled by a second retry, then the retry limit at 3, 2 and 7
+    plan_q = '{PLAN_SPLIT_ONCE, PLAN_CLEAN, PLAN_SPLIT_ONCE, PLAN_SPLIT_ALWAYS, PLAN_CLEAN};
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(20000, "ecc split at limit 3");
+    write_register(REG_RETRY_LIMIT, 32'd1);
+    expect_register(REG_RETRY_LIMIT, 32'd2, 32'hFFFF_FFFF);
+    plan_q = '{PLAN_SPLIT_ALWAYS, PLAN_SPLIT_ONCE, PLAN_CLEAN};
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(20000, "ecc split at limit 2");
+
+    // memory rewritten between a read and its retry: the second vote takes the two newest reads
+    plan_q = '{PLAN_WRITE_BETWEEN, PLAN_CLEAN, PLAN_WRITE_BETWEEN, PLAN_WRITE_BETWEEN};
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(20000, "ecc write between read and retry");
+    write_register(REG_RETRY_LIMIT, 32'd7);
+    plan_q = '{PLAN_SPLIT_ALWAYS, PLAN_WRITE_BETWEEN};
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(30000, "ecc split at limit 7");
+    write_register(REG_RETRY_LIMIT, 32'd3);
+
+    // logs and interrupt causes
+    check_counters("ecc");
+    expect_register(REG_IRQ_STATUS, IRQ_SLVERR | IRQ_RETRY | IRQ_UNCORRECTABLE,
+                    IRQ_SLVERR | IRQ_RETRY | IRQ_UNCORRECTABLE | IRQ_LOCKSTEP);
+    for (int k = 0; k < 4; k++) begin
+      read_register(REG_SLICE_ECC + 8'(4 * k), value);
+      if (value[15:0] == 0 && value[31:16] == 0)
+        fail($sformatf("SLICE_ECC[%0d] counted nothing after injected errors", k));
+    end
+    begin
+      int retried;
+      int split;
+      retried = 0;
+      split = 0;
+      for (int k = 0; k < 4; k++) begin
+        read_register(REG_SLICE_VOTE + 8'(4 * k), value);
+        retried += int'(value[15:0]);
+        split += int'(value[31:16]);
+      end
+      if (retried == 0 || split == 0)
+        fail($sformatf("SLICE_VOTE counts %0d retry verdicts and %0d splits after mismatches and splits", retried,
+                       split));
+    end
+    read_register(REG_ERR_LOG, value);
+    if (!value[31] || (value[10:8] != 3'(LOG_RETRY) && value[10:8] != 3'(LOG_SLVERR)))
+      fail($sformatf("ERR_LOG %h after retries and SLVERR", value));
+    write_register(REG_IRQ_STATUS, 32'hF);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hF);
+
+    // every kind mixed, with the retry request taken at random
+    retry_ready_policy = 1;
+    traffic(300, -2);
+    drain(60000, "ecc mixed");
+    check_counters("ecc mixed");
+  endtask
+
+  // RREADY drops at every beat position and retries behind read-ahead
+  task automatic test_rready();
+    latency[1] = 31;
+    rready_policy = READY_DROPS;
+    traffic(400, -2);
+    drain(60000, "rready drops");
+    if (drops_at_beat[0] == 0 || drops_at_beat[1] == 0)
+      fail($sformatf("rready: drops at beat 0 %0d, at beat 1 %0d", drops_at_beat[0], drops_at_beat[1]));
+
+    // retry on read N with N+1 to N+4 already read ahead
+    rready_policy = READY_RANDOM;
+    retry_ready_policy = 1;
+    for (int i = 0; i < 8; i++) begin
+      plan_q.push_back(PLAN_CLEAN);
+      plan_q.push_back(PLAN_CLEAN);
+      plan_q.push_back(PLAN_MISMATCH);
+      for (int j = 0; j < 5; j++)
+        plan_q.push_back(PLAN_SINGLE_A);
+    end
+    traffic(plan_q.size(), PLAN_CLEAN);
+    drain(40000, "rready retries behind read-ahead");
+    check_counters("rready");
+  endtask
+
+  // Tag lifetime: freed only after release, retries accepted with no free tag, retries back to back
+  task automatic test_tags();
+    int start;
+    latency[1] = 24;
+
+    // every tag in use, head retried, RREADY low: the retry is still accepted
+    rready_policy = READY_LOW;
+    plan_q.push_back(PLAN_MISMATCH);
+    traffic(tracked + 6, PLAN_CLEAN);
+    start = phy_cycle;
+    while (!(gen_remaining > 0 && sched_free_tags == 0 && retry_q.size() == 0 && retry_requests > 0 &&
+             expect_q.size() > 0 && reads[slot(expect_q[0])].attempts > 1)) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > 8000) begin
+        fail("tags: scoreboard never full with the head retried");
+        break;
+      end
+    end
+    wait_phy(600);
+    if (outstanding > tracked + 1)
+      fail($sformatf("tags: %0d reads accepted with %0d tags and RREADY low", outstanding, tracked));
+    rready_policy = READY_ALWAYS;
+    drain(20000, "tags full");
+
+    // retries of reads that were read ahead, each behind an older retry
+    rready_policy = READY_RANDOM;
+    plan_q = '{PLAN_MISMATCH, PLAN_MISMATCH, PLAN_DOUBLE_BOTH, PLAN_SPLIT_ONCE, PLAN_MISMATCH, PLAN_CLEAN,
+               PLAN_WRITE_BETWEEN, PLAN_MISMATCH};
+    traffic(40, PLAN_CLEAN);
+    drain(40000, "tags retry behind retry");
+
+    // a long round trip with the scoreboard filling behind the retry
+    retry_delay = 900;
+    rready_policy = READY_ALWAYS;
+    plan_q = '{PLAN_MISMATCH};
+    traffic(tracked + 40, PLAN_CLEAN);
+    drain(40000, "tags long retry");
+    retry_delay = 40;
+    check_counters("tags");
+  endtask
+
+  // rst_core_n with 40 reads outstanding, channel B 1 us behind, and a retry taken before it
+  task automatic test_core_reset();
+    int start;
+    logic [31:0] value;
+    latency[0] = 12;
+    latency[1] = 12 + int'(1000.0 / period_ns);
+    retry_delay = 3000;
+    plan_q = '{PLAN_MISMATCH};
+    traffic(40, PLAN_CLEAN);
+    start = phy_cycle;
+    while (retry_requests == 0) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > 4000) begin
+        fail("core reset: no retry request for the first read");
+        break;
+      end
+    end
+    if (outstanding < 40)
+      fail($sformatf("core reset: only %0d reads outstanding", outstanding));
+    core_reset(1, 2048);
+    wait_open(200, "after the core reset");
+    if (sched_free_tags != 9'(tracked))
+      fail($sformatf("%0d free tags after the core reset", sched_free_tags));
+    read_register(REG_CNT_BURSTS, value);
+    if (value != 0)
+      fail($sformatf("CNT_BURSTS %0d after the core reset", value));
+    released_count = 0;
+    slverr_count = 0;
+    retry_requests = 0;
+    retry_delay = 40;
+    traffic(300, -2);
+    drain(60000, "after the core reset");
+    check_counters("core reset");
+  endtask
+
+  // Loss of lockstep: a lost copy, a 3-cycle valid, both channels held, and a forced resync
+  task automatic lockstep_case(string what, int log_kind, bit all_slverr);
+    logic [31:0] value;
+    wait_resync_end(30000, what);
+    traffic(300, PLAN_CLEAN);
+    drain(30000, what);
+    read_register(REG_IRQ_STATUS, value);
+    if (!value[0])
+      fail($sformatf("%s: IRQ_STATUS.LOCKSTEP not set", what));
+    read_register(REG_ERR_LOG, value);
+    if (log_kind > 0 && (!value[31] || value[10:8] != 3'(log_kind)))
+      fail($sformatf("%s: ERR_LOG %h, expected kind %0d", what, value, log_kind));
+    write_register(REG_IRQ_STATUS, 32'hF);
+    if (window_slverr_count > tracked + 4)
+      fail($sformatf("%s: %0d reads ended SLVERR", what, window_slverr_count));
+    if (all_slverr && (window_okay_count != 0 || window_slverr_count == 0))
+      fail($sformatf("%s: %0d tracked reads left OKAY and %0d SLVERR, expected every one SLVERR", what,
+                     window_okay_count, window_slverr_count));
+    window_slverr_count = 0;
+    window_okay_count = 0;
+    window_zero_data = 0;
+  endtask
+
+  task automatic test_lockstep();
+    int start;
+    logic [31:0] value;
+    latency[1] = 30;
+    rready_policy = READY_ALWAYS;
+
+    drop_serial[1] = next_serial + 40;
+    resyncs_expected++;
+    traffic(120, PLAN_CLEAN);
+    while (next_serial <= drop_serial[1])
+      @(negedge clk_phy);
+    lockstep_case("lost copy on channel B", 0, 0);
+
+    short_serial[0] = next_serial + 25;
+    window_zero_data = 1;
+    resyncs_expected++;
+    traffic(100, PLAN_CLEAN);
+    while (next_serial <= short_serial[0])
+      @(negedge clk_phy);
+    lockstep_case("3-cycle valid on channel A", LOG_FRAMING_A, 0);
+
+    short_serial[1] = next_serial + 9;
+    window_zero_data = 1;
+    resyncs_expected++;
+    traffic(40, PLAN_CLEAN);
+    while (next_serial <= short_serial[1])
+      @(negedge clk_phy);
+    lockstep_case("3-cycle valid on channel B", LOG_FRAMING_B, 0);
+
+    // both channels held past the deadline with every tag in use; the hold ends with the resync
+    channel_hold[0] = 1;
+    channel_hold[1] = 1;
+    window_zero_data = 1;
+    open_window();
+    resyncs_expected++;
+    traffic(tracked + 20, PLAN_CLEAN);
+    lockstep_case("channels held past the deadline", LOG_DEADLINE, 1);
+
+    // a retry taken before a forced resync returns later in the old epoch
+    retry_delay = 2500;
+    plan_q = '{PLAN_CLEAN, PLAN_MISMATCH};
+    traffic(10, PLAN_CLEAN);
+    start = phy_cycle;
+    while (retry_requests == 0 || retry_q.size() == 0) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > 4000) begin
+        fail("forced resync: no retry request");
+        break;
+      end
+    end
+    open_window();
+    window_zero_data = 1;
+    resyncs_expected++;
+    write_register(REG_CTRL, 32'h3);
+    retry_delay = 40;
+    lockstep_case("forced resync", LOG_FORCED, 0);
+    if (retry_q.size() != 0)
+      fail("forced resync: the old-epoch retry was never sent");
+    read_register(REG_CNT_LOCKSTEP, value);
+    if (value != 32'(resyncs_expected))
+      fail($sformatf("CNT_LOCKSTEP %0d, expected %0d", value, resyncs_expected));
+  endtask
+
+  // Each reset alone in traffic at every clk_phy phase of a clk_cfg period, then all together
+  task automatic traffic_then(int count);
+    int start;
+    traffic(count, -1);
+    start = phy_cycle;
+    while (outstanding < 12 && phy_cycle - start < 400)
+      @(negedge clk_phy);
+  endtask
+
+  task automatic first_cycle_access(string what);
+    logic [31:0] value;
+    logic [1:0]  response;
+    cfg_write(REG_IRQ_ENABLE, 32'h5, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("%s: first write answered %0d", what, response));
+    cfg_read(REG_IRQ_ENABLE, value, response);
+    if (response !== RESP_OKAY || value != 32'h5)
+      fail($sformatf("%s: IRQ_ENABLE reads %h (%0d)", what, value, response));
+    expect_register(REG_DEADLINE, deadline_units, 32'hFFFF_FFFF);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic test_resets();
+    for (int phase = 0; phase < 4; phase++) begin
+      write_register(REG_DEADLINE, 32'd20);
+      traffic_then(60);
+      cfg_reset(phase, 4);
+      first_cycle_access($sformatf("cfg reset at phase %0d", phase));
+      if (deadline_units != 12)
+        fail("cfg reset mirror");
+      drain(20000, "cfg reset");
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_then(60);
+      core_reset(phase, 2048);
+      gen_remaining = 0;
+      first_cycle_access($sformatf("core reset at phase %0d", phase));
+      released_count = 0;
+      slverr_count = 0;
+      retry_requests = 0;
+      traffic(60, -1);
+      drain(20000, "core reset");
+      expect_register(REG_CNT_BURSTS, released_count, 32'hFFFF_FFFF);
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_then(60);
+      phy_reset(phase, 8, 0, 0);
+      first_cycle_access($sformatf("phy reset at phase %0d", phase));
+      released_count = 0;
+      slverr_count = 0;
+      retry_requests = 0;
+      traffic(60, -1);
+      drain(20000, "phy reset");
+      expect_register(REG_CNT_BURSTS, released_count, 32'hFFFF_FFFF);
+      if (sched_free_tags != 9'(tracked) && outstanding == 0)
+        fail("phy reset: free tags not back to TRACKED_BURSTS");
+    end
+
+    for (int phase = 0; phase < 4; phase += 2) begin
+      traffic_then(60);
+      all_resets(phase);
+      first_cycle_access($sformatf("all resets at phase %0d", phase));
+      released_count = 0;
+      slverr_count = 0;
+      retry_requests = 0;
+      traffic(60, -1);
+      drain(20000, "all resets");
+      check_counters("all resets");
+    end
+  endtask
+
+  // Register map, then writes while reads flow
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [7:0]  holes [4] = '{8'h1C, 8'h50, 8'h80, 8'hFC};
+    logic [7:0]  read_only [3] = '{REG_STATUS, REG_CNT_BURSTS, REG_SLICE_ECC};
+
+    // reset values
+    foreach (holes[i]) begin
+      cfg_read(holes[i], value, response);
+      if (response !== RESP_SLVERR || value !== 32'h0)
+        fail($sformatf("read of hole %h gives %h with response %0d", holes[i], value, response));
+      cfg_write(holes[i], 32'hFFFF_FFFF, response);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write of hole %h answered %0d", holes[i], response));
+    end
+    for (int offset = 0; offset < 8'h50; offset += 4) begin
+      if (register_exists(8'(offset)) && offset != REG_STATUS)
+        expect_register(8'(offset), register_reset(8'(offset)), 32'hFFFF_FFFF);
+    end
+    expect_register(REG_STATUS, 32'h0, 32'h7FF);
+
+    // stored values
+    write_register(REG_RETRY_LIMIT, 32'd0);
+    expect_register(REG_RETRY_LIMIT, 32'd2, 32'hFFFF_FFFF);
+    write_register(REG_RETRY_LIMIT, 32'hFFFF_FFFD);
+    expect_register(REG_RETRY_LIMIT, 32'd5, 32'hFFFF_FFFF);
+    write_register(REG_DEADLINE, 32'd3);
+    expect_register(REG_DEADLINE, 32'd8, 32'hFFFF_FFFF);
+    write_register(REG_DEADLINE, 32'h2A);
+    expect_register(REG_DEADLINE, 32'd10, 32'hFFFF_FFFF);
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'hF, 32'hFFFF_FFFF);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    foreach (read_only[i]) begin
+      cfg_write(read_only[i], 32'hFFFF_FFFF, response);
+      if (response !== RESP_OKAY)
+        fail($sformatf("write of read-only %h answered %0d", read_only[i], response));
+    end
+    expect_register(REG_CNT_BURSTS, 32'h0, 32'hFFFF_FFFF);
+    write_register(REG_RETRY_LIMIT, 32'd3);
+    write_register(REG_DEADLINE, 32'd12);
+
+    // writes while reads flow
+    latency[1] = 40;
+    rready_policy = READY_RANDOM;
+    for (int i = 0; i < 40; i++) begin
+      plan_q.push_back(PLAN_CLEAN);
+      plan_q.push_back(PLAN_SINGLE_B);
+      plan_q.push_back(PLAN_CLEAN);
+      plan_q.push_back((i % 4 == 0) ? PLAN_MISMATCH : PLAN_DOUBLE_A);
+    end
+    traffic(plan_q.size(), PLAN_CLEAN);
+    write_register(REG_IRQ_ENABLE, 32'h4);
+    write_register(REG_DEADLINE, 32'd20);
+    read_register(REG_STATUS, value);
+    if (int'(value[10:2]) > tracked)
+      fail($sformatf("STATUS gives %0d tags in use", value[10:2]));
+    write_register(REG_DEADLINE, 32'd12);
+    while (retry_requests == 0)
+      @(negedge clk_phy);
+    wait_phy(40);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low with IRQ_STATUS.RETRY enabled");
+    write_register(REG_CTRL, 32'h0);
+    wait_phy(16);
+    begin
+      int accepted;
+      accepted = next_serial;
+      repeat (200) begin
+        @(negedge clk_phy);
+        if (sched_desc_open === 1'b1 && sched_free_tags != 0)
+          fail("new reads accepted with CTRL.INTAKE_EN clear");
+      end
+      if (next_serial != accepted)
+        fail("new reads issued with CTRL.INTAKE_EN clear");
+    end
+    write_register(REG_CTRL, 32'h1);
+    write_register(REG_IRQ_STATUS, 32'h4);
+    wait_phy(16);
+    read_register(REG_IRQ_STATUS, value);
+    if (!value[2] && cfg_irq !== 1'b0)
+      fail("cfg_irq high with its cause cleared");
+    drain(30000, "registers");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF);
+    check_counters("registers");
+  endtask
+
+  // Skew plus retry round trip near the full-rate window
+  task automatic window_case(real total_ns);
+    int skew;
+    int start_cycle;
+    int start_reads;
+    int accepted;
+    skew = int'(1000.0 / period_ns);
+    latency[0] = 12;
+    latency[1] = 12 + skew;
+    retry_delay = int'(total_ns / period_ns) - skew - latency[1] - 4;
+    rready_policy = READY_ALWAYS;
+    for (int i = 0; i < 200; i++)
+      plan_q.push_back(PLAN_CLEAN);
+    plan_q.push_back(PLAN_MISMATCH);
+    traffic(1400, PLAN_CLEAN);
+    while (retry_requests == 0)
+      @(negedge clk_phy);
+    start_cycle = core_cycle;
+    start_reads = next_serial;
+    while (core_cycle - start_cycle < 2000)
+      @(negedge clk_phy);
+    accepted = next_serial - start_reads;
+    $display("FIGURE window_%0dns_beats_per_kcycle %0d", int'(total_ns), accepted * 2 * 1000 / (core_cycle - start_cycle));
+    drain(40000, "window");
+    retry_requests = 0;
+  endtask
+
+  task automatic test_window();
+    window_case(4600.0);
+    window_case(4690.0);
+  endtask
+
+  // Cases found by the protocol models
+  task automatic case_retry_read_ahead();
+    latency[0] = 12;
+    latency[1] = 12;
+    for (int ahead = 2; ahead <= 4; ahead += 2) begin
+      next_id = 8'h10;
+      plan_q.push_back(PLAN_MISMATCH);
+      traffic(1 + ahead, PLAN_CLEAN);
+      drain(8000, $sformatf("retry with %0d reads ahead", ahead));
+    end
+  endtask
+
+  task automatic case_reused_tag();
+    latency[0] = 14;
+    latency[1] = 14;
+    traffic(tracked + 8, -1);
+    drain(20000, "reused tag: cycling the tags");
+    max_latency = 0;
+    for (int round = 0; round < 4; round++) begin
+      traffic(1, PLAN_CLEAN);
+      drain(2000, "reused tag alone");
+      wait_phy(10);
+    end
+    if (max_latency > 14 || max_latency == 0)
+      fail($sformatf("reused tag: release latency %0d", max_latency));
+    for (int gap = 4; gap <= 7; gap++) begin
+      gen_gap = gap;
+      traffic(2, PLAN_CLEAN);
+      drain(2000, "reused tag behind a read");
+      wait_phy(10);
+    end
+    gen_gap = 4;
+  endtask
+
+  task automatic case_every_tag_in_use();
+    int start;
+    int requests;
+    bit seen_full;
+    latency[0] = 12;
+    latency[1] = 20;
+    retry_delay = 1100;
+    plan_q.push_back(PLAN_MISMATCH);
+    traffic(tracked + 20, PLAN_CLEAN);
+    start = phy_cycle;
+    seen_full = 0;
+    requests = retry_requests;
+    while (retry_q.size() > 0 || retry_requests == requests) begin
+      @(negedge clk_phy);
+      if (retry_q.size() > 0 && retry_q[0].due <= phy_cycle + 1 && sched_free_tags == 0 && gen_remaining > 0)
+        seen_full = 1;
+      if (phy_cycle - start > 10000)
+        break;
+    end
+    if (!seen_full)
+      fail("every tag in use: the retried read was not sent with the tags all in use and a new read waiting");
+    retry_delay = 40;
+    drain(20000, "every tag in use");
+  endtask
+
+  task automatic case_credit_read_ahead();
+    latency[0] = 12;
+    latency[1] = 16;
+    traffic(500, -1);
+    for (int round = 0; round < 4; round++) begin
+      wait_phy(300 + 37 * round);
+      rready_policy = READY_LOW;
+      repeat (50) @(posedge clk_core_out);
+      rready_policy = READY_ALWAYS;
+    end
+    drain(20000, "credit at read-ahead");
+  endtask
+
+  task automatic case_old_epoch_after_core_reset();
+    int start;
+    latency[0] = 12;
+    latency[1] = 20;
+    retry_delay = 1000000;
+    plan_q.push_back(PLAN_MISMATCH);
+    traffic(1, PLAN_CLEAN);
+    start = phy_cycle;
+    while (retry_q.size() == 0 && phy_cycle - start < 2000)
+      @(negedge clk_phy);
+    if (retry_q.size() == 0)
+      fail("old epoch: no retry request before the core reset");
+    core_reset(0, 2048);
+    wait_open(200, "old epoch: after the core reset");
+    retry_delay = 40;
+    plan_q.push_back(PLAN_MISMATCH);
+    traffic(1, PLAN_CLEAN);
+    while (gen_remaining > 0)
+      @(negedge clk_phy);
+    if (reads[slot(next_serial - 1)].tag != 0)
+      fail("old epoch: the first read after the core reset did not get tag 0");
+    if (retry_q.size() > 0)
+      retry_q[0].due = phy_cycle;
+    released_count = 0;
+    drain(8000, "old epoch after a core reset");
+    if (released_count != 1)
+      fail($sformatf("old epoch: %0d bursts released, expected 1", released_count));
+    traffic(40, -1);
+    drain(8000, "old epoch: traffic after");
+  endtask
+
+  task automatic test_cases();
+    logic [31:0] value;
+    rready_policy = READY_ALWAYS;
+    case_retry_read_ahead();
+    case_reused_tag();
+    case_every_tag_in_use();
+    case_credit_read_ahead();
+    case_old_epoch_after_core_reset();
+    read_register(REG_CNT_LOCKSTEP, value);
+    if (value != 0)
+      fail($sformatf("cases: %0d losses of lockstep", value));
+  endtask
+
+  // Intake closed by software while a retry is outstanding
+  task automatic test_intake_retry();
+    logic [31:0] value;
+    int start;
+    rready_policy = READY_ALWAYS;
+    latency[1] = 20;
+    traffic(20, PLAN_CLEAN);
+    drain(4000, "intake retry: warm-up");
+    retry_delay = 300;
+    plan_q.push_back(PLAN_MISMATCH);
+    traffic(8, PLAN_CLEAN);
+    start = phy_cycle;
+    while (retry_q.size() == 0 && phy_cycle - start < 2000)
+      @(negedge clk_phy);
+    if (retry_q.size() == 0)
+      fail("intake retry: no retry request");
+    write_register(REG_CTRL, 32'h0);
+    wait_phy(2 * 64 * deadline_units + 400);
+    if (retry_q.size() != 0)
+      fail("intake retry: the retried read could not be sent with INTAKE_EN clear");
+    write_register(REG_CTRL, 32'h1);
+    drain(8000, "intake retry");
+    read_register(REG_CNT_LOCKSTEP, value);
+    if (value != 0)
+      fail($sformatf("intake retry: %0d losses of lockstep", value));
+  endtask
+
+  // START
+  initial begin
+    int seed;
+    int watchdog_us;
+    failures = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9e3779b97f4a7c15 ^ 64'(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    rst_phy_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    phy_a_valid = 1'b0;
+    phy_b_valid = 1'b0;
+    phy_a_data = '0;
+    phy_b_data = '0;
+    sched_desc_valid = 1'b0;
+    sched_desc_retry = 1'b0;
+    sched_desc_id = '0;
+    sched_desc_addr = '0;
+    sched_desc_tag = '0;
+    sched_desc_epoch = '0;
+    sched_retry_ready = 1'b0;
+    axi_rready = 1'b0;
+    cfg_awvalid = 1'b0;
+    cfg_awaddr = '0;
+    cfg_wvalid = 1'b0;
+    cfg_wdata = '0;
+    cfg_wstrb = '0;
+    cfg_bready = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_araddr = '0;
+    cfg_rready = 1'b0;
+
+    next_serial = 0;
+    for (int tag = 0; tag < 256; tag++)
+      tag_owner[tag] = -1;
+    tracked = 0;
+    alloc_pointer = 0;
+    latency[0] = 12;
+    latency[1] = 20;
+    retry_delay = 40;
+    gen_remaining = 0;
+    gen_gap = 4;
+    gen_plan = PLAN_CLEAN;
+    retry_ready_policy = 0;
+    rready_policy = READY_ALWAYS;
+    for (int channel = 0; channel < 2; channel++) begin
+      channel_hold[channel] = 0;
+      drop_serial[channel] = -1;
+      short_serial[channel] = -1;
+      emitting[channel] = 0;
+      channel_gap[channel] = 0;
+      drops_at_beat[channel] = 0;
+    end
+    last_desc_cycle = -100;
+    last_new_cycle = -100;
+    outstanding = 0;
+    next_id = 8'h10;
+    next_address = 32'h0010_0000 + 32'(seed) * 32'h1_0000;
+    released_count = 0;
+    slverr_count = 0;
+    window_slverr_count = 0;
+    retry_requests = 0;
+    resyncs_seen = 0;
+    resyncs_expected = 0;
+    max_latency = 0;
+    beats_total = 0;
+    credit_excess = 0;
+    window_okay_count = 0;
+    window_zero_data = 0;
+    phy_reset_active = 1;
+    core_reset_active = 1;
+    cfg_reset_active = 1;
+    phy_reset_age = 0;
+    core_reset_age = 0;
+    cfg_reset_age = 0;
+    window_open = 0;
+    open_seen = 0;
+    judging = 0;
+    closed_cycle = -1;
+    closed_run = 0;
+    grace_until = 0;
+    withdraw_cycle = -1;
+    retry_valid_before = 0;
+    retry_taken_before = 0;
+    beat_index = 0;
+    first_beat_seen = 0;
+    mirror_cfg_reset();
+
+    watchdog_us = 1000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+        finish_bench();
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "ecc":        test_ecc();
+      "rready":     test_rready();
+      "tags":       test_tags();
+      "core_reset": test_core_reset();
+      "lockstep":   test_lockstep();
+      "resets":     test_resets();
+      "registers":  test_registers();
+      "window":     test_window();
+      "cases":      test_cases();
+      "intake_retry": test_intake_retry();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (resyncs_seen != resyncs_expected)
+      fail($sformatf("%0d losses of lockstep seen, %0d expected", resyncs_seen, resyncs_expected));
+    finish_bench();
+  end
+
+endmodule
