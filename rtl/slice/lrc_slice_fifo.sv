@@ -22,17 +22,24 @@ module lrc_slice_fifo
   logic [1:0]         write_pointer;
   logic [1:0]         read_pointer;
   logic [2:0]         count;            // entries held, the presented one included
+  logic               head_pop;
   logic               accept;
   logic               pop_word;
   logic               pop_entry;
   logic               out_enable;
+  logic               data_enable;
   logic               out_clk;
   slice_entry_t       source;
+  logic               source_half;
   logic               next_valid;
   logic               next_half;
 
+  // flush arrives late from the top, so it only reaches the pointers and the
+  // valid flags. The storage and the head word are loaded as if there were no
+  // flush, and whatever they take in a flush cycle is never presented.
+  assign head_pop = pop & out_valid;
   assign accept = write & ~flush;
-  assign pop_word = pop & out_valid & ~flush;
+  assign pop_word = head_pop & ~flush;
   assign pop_entry = pop_word & out_half;
 
   // STORAGE
@@ -41,7 +48,7 @@ module lrc_slice_fifo
     logic         entry_clk;
     slice_entry_t stored;
 
-    assign entry_enable = accept & (write_pointer == 2'(e));
+    assign entry_enable = write & (write_pointer == 2'(e));
 
     lrc_clock_gate u_gate (
       .clk         (clk),
@@ -84,6 +91,17 @@ module lrc_slice_fifo
   // presented in the cycle after its write.
   always_comb begin
     source = entries[read_pointer];
+    source_half = 1'b0;
+    if (head_pop && !out_half) begin
+      source_half = 1'b1;
+    end else if (head_pop && count > 3'd1) begin
+      source = entries[read_pointer + 2'd1];
+    end else if (write) begin
+      source = entry;
+    end
+  end
+
+  always_comb begin
     next_valid = 1'b0;
     next_half = 1'b0;
     if (flush) begin
@@ -92,15 +110,14 @@ module lrc_slice_fifo
       next_valid = 1'b1;
       next_half = 1'b1;
     end else if (pop_entry && count > 3'd1) begin
-      source = entries[read_pointer + 2'd1];
       next_valid = 1'b1;
     end else if (accept) begin
-      source = entry;
       next_valid = 1'b1;
     end
   end
 
   assign out_enable = flush | pop_word | (~out_valid & accept);
+  assign data_enable = head_pop | (~out_valid & write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,7 +131,7 @@ module lrc_slice_fifo
 
   lrc_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_enable),
+    .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -127,8 +144,8 @@ module lrc_slice_fifo
       out_class_a <= CLASS_CLEAN;
       out_class_b <= CLASS_CLEAN;
     end else begin
-      out_data <= next_half ? source.high_word : source.low_word;
-      out_check <= next_half ? source.high_check : source.low_check;
+      out_data <= source_half ? source.high_word : source.low_word;
+      out_check <= source_half ? source.high_check : source.low_check;
       out_verdict <= source.verdict;
       out_class_a <= source.class_a;
       out_class_b <= source.class_b;

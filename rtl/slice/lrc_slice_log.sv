@@ -26,6 +26,8 @@ module lrc_slice_log
   logic [1:0]  uncorrectable_count;
   logic        retry_seen;
   logic        split_seen;
+  logic        retry_event;
+  logic        split_event;
   logic        error_seen;
   logic        syndrome_seen;
   logic [16:0] corrected_sum;
@@ -43,11 +45,23 @@ module lrc_slice_log
   assign error_seen = entry_valid & (entry_verdict != VERDICT_CLEAN);
   assign syndrome_seen = decode_valid & ((class_a != CLASS_CLEAN) | (class_b != CLASS_CLEAN));
 
+  // The retry and split events are registered before their counters, because
+  // entry_valid carries the flush input, which arrives late from the top.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_event <= 1'b0;
+      split_event <= 1'b0;
+    end else begin
+      retry_event <= retry_seen;
+      split_event <= split_seen;
+    end
+  end
+
   // SATURATING COUNTERS
   assign corrected_sum = {1'b0, log_corrected} + 17'(corrected_count);
   assign uncorrectable_sum = {1'b0, log_uncorrectable} + 17'(uncorrectable_count);
-  assign retry_sum = {1'b0, log_retry} + 17'(retry_seen);
-  assign split_sum = {1'b0, log_split} + 17'(split_seen);
+  assign retry_sum = {1'b0, log_retry} + 17'(retry_event);
+  assign split_sum = {1'b0, log_split} + 17'(split_event);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

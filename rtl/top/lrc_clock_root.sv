@@ -11,6 +11,7 @@ module lrc_clock_root (
   output logic clk_core_out,
   output logic clk_cfg_out,
   output logic core_first,       // this clk_phy cycle begins on a clk_core edge
+  output logic cfg_last,         // this clk_phy cycle ends on a clk_cfg edge
   output logic core_phase_cfg    // clk_core cycle that ends on a clk_cfg edge
 );
 
@@ -39,6 +40,7 @@ module lrc_clock_root (
   end
 
   assign core_first = ~div_count[0];
+  assign cfg_last = &div_count;
 
   always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,7 +52,7 @@ module lrc_clock_root (
 
   // GATES
   assign core_enable = div_count[0] | scan_mode;
-  assign cfg_enable = &div_count | scan_mode;
+  assign cfg_enable = cfg_last | scan_mode;
 
   lrc_clock_gate u_core_gate (
     .clk         (clk_root),

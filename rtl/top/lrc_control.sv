@@ -56,6 +56,8 @@ module lrc_control #(
   input  logic [7:0]   out_class_b,
   input  logic [3:0]   load_done,
   input  logic [255:0] log_counts,
+  input  logic [31:0]  log_last_tag,
+  input  logic [31:0]  log_last_syndrome,
 
   // AXI4 R
   output logic         axi_rvalid,
@@ -322,6 +324,8 @@ module lrc_control #(
     .tags_in_use         (tags_in_use_seen),
     .epoch               (epoch_seen),
     .log_counts          (log_counts),
+    .log_last_tag        (log_last_tag),
+    .log_last_syndrome   (log_last_syndrome),
     .intake_enable       (intake_enable),
     .force_resync        (force_resync),
     .retry_limit         (retry_limit_field),

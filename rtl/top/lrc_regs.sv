@@ -23,6 +23,8 @@ module lrc_regs (
   input  logic [8:0]   tags_in_use,
   input  logic [2:0]   epoch,
   input  logic [255:0] log_counts,
+  input  logic [31:0]  log_last_tag,
+  input  logic [31:0]  log_last_syndrome,
 
   // fields
   output logic         intake_enable,
@@ -165,7 +167,7 @@ module lrc_regs (
   end
 
   // Every written field lies in byte 0, so only that lane is kept.
-  assign write_known = (aw_word <= ADDR_ERR_LOG) | (aw_word >= ADDR_CNT_BURSTS) & (aw_word <= 6'h13);
+  assign write_known = (aw_word <= ADDR_ERR_LOG) | (aw_word >= ADDR_CNT_BURSTS) & (aw_word <= 6'h17);
 
   logic write_byte0;
 
@@ -329,6 +331,7 @@ module lrc_regs (
       ADDR_CNT_LOCKSTEP: read_data = count_lockstep;
       6'h0c, 6'h0d, 6'h0e, 6'h0f: read_data = log_counts[64 * ar_word[1:0] +: 32];
       6'h10, 6'h11, 6'h12, 6'h13: read_data = log_counts[64 * ar_word[1:0] + 32 +: 32];
+      6'h14, 6'h15, 6'h16, 6'h17: read_data = {16'd0, log_last_syndrome[8 * ar_word[1:0] +: 8], log_last_tag[8 * ar_word[1:0] +: 8]};
       default: read_known = 1'b0;
     endcase
   end

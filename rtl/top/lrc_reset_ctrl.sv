@@ -3,6 +3,7 @@ module lrc_reset_ctrl (
   input  logic clk_root,
   input  logic clk_core,
   input  logic clk_cfg,
+  input  logic cfg_last,         // this clk_root cycle ends on a clk_cfg edge
   input  logic scan_mode,
   input  logic rst_phy_n,
   input  logic rst_core_n,
@@ -13,6 +14,9 @@ module lrc_reset_ctrl (
 );
 
   logic       phy_sync;
+  logic [2:0] phy_low_seen;
+  logic       phy_assert;
+  logic       phy_hold_n;
   logic       core_sync;
   logic       cfg_sync;
   logic [1:0] core_started;
@@ -27,7 +31,25 @@ module lrc_reset_ctrl (
     .q   (phy_sync)
   );
 
-  assign phy_reset_n = phy_sync | scan_mode;
+  // The phy reset is asserted only at the clk_root edge that ends a clk_cfg
+  // period. That edge is also a clk_core edge, so the flops of every domain
+  // see the reset just after their own edge and both gates close after a
+  // whole pulse. Release follows the synchronizer at any clk_root edge.
+  always_ff @(posedge clk_root) begin
+    phy_low_seen <= {phy_low_seen[1:0], ~phy_sync};
+  end
+
+  // A counting divider passes its clk_cfg edge within four clk_root edges of
+  // the synchronizer going low, so phy_low_seen never decides while the
+  // clocks run. It asserts the reset at power-up, before the divider has ever
+  // been reset, when a four-state simulation sees the divider as unknown.
+  assign phy_assert = ~phy_sync & (cfg_last | &phy_low_seen);
+
+  always_ff @(posedge clk_root) begin
+    phy_hold_n <= phy_sync | phy_hold_n & ~phy_assert;
+  end
+
+  assign phy_reset_n = phy_hold_n | scan_mode;
 
   // CORE RESET
   // clk_core stops during the phy reset, so its synchronizer holds a stale

@@ -71,6 +71,7 @@ module lrc_top #(
   logic clk_core;
   logic clk_cfg;
   logic core_first;
+  logic cfg_last;
   logic core_phase_cfg;
   logic phy_reset_n;
   logic core_reset_n;
@@ -154,8 +155,9 @@ module lrc_top #(
   logic [31:0]  log_last_syndrome;
   logic [15:0]  slice_scan_out;
 
-  // Scan chains are stitched by the flow.
-  assign scan_out = '0;
+  // Slice chains pass straight to the pins. The top's own chains on bits 31
+  // to 16 are stitched by the flow, so they are tied low here.
+  assign scan_out = {16'b0, slice_scan_out};
 
   // CLOCK ROOT AND RESETS
   lrc_clock_root u_clock_root (
@@ -170,6 +172,7 @@ module lrc_top #(
     .clk_core_out   (clk_core_out),
     .clk_cfg_out    (clk_cfg_out),
     .core_first     (core_first),
+    .cfg_last       (cfg_last),
     .core_phase_cfg (core_phase_cfg)
   );
 
@@ -177,6 +180,7 @@ module lrc_top #(
     .clk_root     (clk_root),
     .clk_core     (clk_core),
     .clk_cfg      (clk_cfg),
+    .cfg_last     (cfg_last),
     .scan_mode    (scan_mode),
     .rst_phy_n    (rst_phy_n),
     .rst_core_n   (rst_core_n),
@@ -545,6 +549,8 @@ module lrc_top #(
     .out_class_b    (out_class_b),
     .load_done      (load_done),
     .log_counts     (log_counts),
+    .log_last_tag      (log_last_tag),
+    .log_last_syndrome (log_last_syndrome),
     .axi_rvalid     (axi_rvalid),
     .axi_rready     (axi_rready),
     .axi_rdata      (axi_rdata),
