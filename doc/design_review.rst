@@ -7,9 +7,9 @@ fails, and the plan now carries its fix. The plan was then reviewed a second
 time for ordering and replay hazards, and those cases follow. The last table
 lists faults that the protocol models and the design work found later.
 
-Test names refer to the testbench runs in the test plan. Physical checks name
-the flow run that reports them. Where a case is not yet in any run, the table
-says so.
+A run name in the last column is either a testbench run of Sokoto-LRC test
+plan, section Runs, or a flow run of the run table in runs/. Where no run
+covers a case yet, the table says so.
 
 First review
 ------------
@@ -33,18 +33,18 @@ First review
        logic band (beat k and beat k+4). Check-bit SRAMs at the south end
        facing the bands. Supply pins reached by TopMetal1 straps and via
        stacks. Fallback with mirrored unrotated pairs.
-     - slice floorplan and global route run (no overflow beside the SRAMs,
-       every SRAM pin connected), floorplan check of macro orientation in CI
+     - slice_trial_columns (2 tracks over the adjusted capacity) against
+       slice_trial_rows (6,201), slice_place_5 with the floorplan check of
+       macro orientation and keep-outs
    * - DR-2
      - high
      - A slice of 860 x 1,330 um holds 0.429 mm2 of SRAMs and 0.42 mm2 of
        cells only with 5 um halos at 63%. With 20 um halos it reaches 78%.
        The outline was also stated as 6.4 mm2 for a 6.85 mm2 rectangle.
-     - Slice sized as SRAMs with halos plus cells at 63%, about 860 x 1,400
-       um. Outline about 3,600 x 1,870 um (6.73 mm2). Re-plan before
-       placement if the first synthesis does not fit.
-     - first synthesis with area by hierarchy, floorplan and placement runs
-       reporting slice utilization and the outline
+     - Slice sized as SRAMs with halos plus cells at 63%. Outline about
+       3,600 x 1,870 um (6.73 mm2). Re-plan before placement if the first
+       synthesis does not fit (see LF-8 and LF-11).
+     - slice_place_5 (62.9% utilization), top_place_2 (3,600 x 1,867 um)
    * - DR-3
      - medium
      - The scoreboard (about 5,100 flops, 0.56 mm2 after repair) fills 91 to
@@ -53,8 +53,7 @@ First review
      - Framing counts new bursts per channel, since tags are handed out and
        freed in order, and keeps only a small retry insertion queue. North
        strip about 260 um, south strip about 150 um.
-     - top placement run with the strip regions (density per strip,
-       global-route overflow)
+     - top_place_1 and top_place_2 (see LF-12)
    * - DR-4
      - high
      - With RREADY registered at the pin, the master drops RREADY in cycle t,
@@ -63,9 +62,10 @@ First review
      - Handshake ready inputs drive the enables of a two-entry output skid
        buffer directly over a timed path (about 4.4 ns for RREADY). Every
        other input is registered at the pin.
-     - workload (one beat per cycle with RREADY high), rready (a one-cycle
-       drop at each beat position, AXI assertions), timing run reporting the
-       RREADY paths
+     - workload (999 beats per 1,000 cycles with RREADY high), rready (a
+       one-cycle drop at each beat position, AXI assertions), top_place_2
+       (no failing clk_core path, worst +0.496 ns). The RREADY path is not
+       yet timed with a clock tree.
    * - DR-5
      - high
      - Back-to-back clean bursts. The sequencer reads the head, waits about 7
@@ -75,8 +75,8 @@ First review
      - Read pointer up to four bursts ahead of release, an 8-word output
        FIFO per slice popped by credit. A RETRY verdict stops read-ahead and
        the settled words replace the head entry.
-     - workload (1,700 bursts at two beats per two cycles), rready (retry
-       on burst N with N+1 to N+4 already read), cases (retry with read-ahead)
+     - workload (1,700 bursts), rready (retry on burst N with N+1 to N+4
+       already read), cases (retry with read-ahead)
    * - DR-6
      - high
      - ``rst_core_n`` alone with 40 reads outstanding and channel B 1 us
@@ -101,8 +101,8 @@ First review
        resets every domain and stops the divided clocks, acts on every
        domain at once.
      - resets (each reset at every ``clk_phy`` phase of a ``clk_cfg`` period,
-       at RTL), the sign-off crossings check. The gate-level sweep in 100 ps
-       steps is not written yet.
+       at RTL), the sign-off crossings check on the synthesized top. The
+       gate-level sweep in 100 ps steps is not written yet.
    * - DR-8
      - high
      - The PHY port carries no tag. Channel B drops one burst, or its valid
@@ -123,24 +123,26 @@ First review
        tags) to skew plus retry round trip. At 4.69 us of skew plus retry the
        rate is about 3.38 GB/s, not 3.46.
      - Tags are freed as the last beat enters the AXI output stage. The
-       specification derives the full-rate window (4.58 us with the RTL's
-       release latency) and states the shortfall of 0.12 us against 4.7 us.
-     - window (skew plus retry round trip at 4.60 and 4.69 us, rate
-       reported without a bound)
+       full-rate window is derived (4.58 us with the measured release
+       latency), with its shortfall of 0.12 us against 4.7 us (see LF-9).
+     - window (980 and 976 beats per 1,000 cycles at 4.60 and 4.69 us, no
+       bound yet)
    * - DR-10
      - medium
      - The top's only power layer over its strips was TopMetal2, horizontal
        like the Metal1 rails, so the top's rows had no connection between
        straps.
      - Vertical TopMetal1 straps in the strips, joined to TopMetal2.
-     - power-grid check of the first top floorplan
+     - top_place_2 builds this grid. The static IR-drop run is not made
+       yet.
 
 The latency plan's stages were also found to add up to 9 or 10 cycles rather
-than the 11 first stated. The specification now counts the stages of the
-RTL.
+than the 11 first stated. The bench run latency measured 9.
 
 Second review
 -------------
+
+Every case of the second review is fixed. None is open.
 
 .. list-table::
    :header-rows: 1
@@ -148,41 +150,41 @@ Second review
 
    * - Case
      - Failing case
-     - Fix
+     - Status and fix
      - Covered by
    * - 1
      - A tag freed when its words leave the SRAMs, before its burst's verdict
        and release. A read-ahead burst is freed, its tag is reallocated and
        overwritten, and then a retry of the head flushes the FIFOs and the
        burst must be read again from a slot that now holds another read.
-     - A tag is freed only when its burst's last beat and ID enter the AXI
-       output stage, strictly in order. Tags in read-ahead or retry stay
-       allocated. The pipeline model finds the fault in 7 cycles when the
-       credit comes back at READ.
+     - Fixed. A tag is freed only when its burst's last beat and ID enter
+       the AXI output stage, strictly in order. Tags in read-ahead or retry
+       stay allocated. The pipeline model finds the fault in 7 cycles when
+       the credit comes back at READ.
      - cases (tag credit at read-ahead), tags
    * - 2
      - A retry verdict on a read-ahead burst starts a retry while an older
        burst is still pending. When the older burst retries too, its copies
        overwrite the retry buffer that holds the younger burst's data.
-     - Only the burst at the release pointer is retried. A retry of the head
-       flushes every FIFO, and a younger burst's RETRY verdict is discarded
-       and found again when it reaches the head.
+     - Fixed. Only the burst at the release pointer is retried. A retry of
+       the head flushes every FIFO, and a younger burst's RETRY verdict is
+       discarded and found again when it reaches the head.
      - rready (retry behind read-ahead), tags (retries of read-ahead bursts),
        cases (retry with read-ahead)
    * - 3
      - Every tag in use and the head waiting for its retry. The scheduler
        holds a new read that waits for a free tag, and the retried read
        queued behind it never comes, so no tag is ever freed.
-     - A retried read needs no free tag and is always accepted while intake
-       is open. The scheduler must never hold a retried read behind a new
-       read that waits for a tag.
+     - Fixed. A retried read needs no free tag and is always accepted while
+       intake is open, and the scheduler sends it ahead of any new read
+       that waits for a tag (LF-4).
      - tags (every tag in use, head retried), cases (retry with every tag in
        use)
    * - 4
      - The scheduler takes a retry request, then a resync or a core reset
        frees and reallocates the tag. The old retried read arrives later and
        its copies are taken as the new read's data.
-     - Epochs. A retry request carries the 3-bit epoch, which counts up at
+     - Fixed. A retry request carries the 3-bit epoch, which counts up at
        every resync and at the end of every core reset. A retried read of an
        older epoch is framed and dropped, an untaken request is withdrawn at
        an epoch change, and the scheduler sends or drops an accepted retry
@@ -193,19 +195,22 @@ Second review
      - ``rst_phy_n`` asserted asynchronously clears the divider in the middle
        of a ``clk_core`` or ``clk_cfg`` high phase, and the forwarded clocks
        give the AXI bridges a runt pulse.
-     - ``rst_phy_n`` is synchronized and asserted on a ``clk_phy`` edge. The
-       gate enables fall on that edge, so the divided and forwarded clocks
-       stop only after a whole pulse.
-     - not covered yet. The resets run asserts ``rst_phy_n`` at every phase
-       but does not check the forwarded clocks' pulses.
+     - Fixed. The block reset is synchronized and asserted only at a
+       ``clk_phy`` edge that is also a ``clk_cfg`` edge, so the gate enables
+       fall there and the divided and forwarded clocks stop after a whole
+       pulse. The AXI4 and AXI4-Lite port registers change only on their own
+       edge.
+     - resets (``rst_phy_n`` at its minimum length at every ``clk_phy`` phase
+       of a ``clk_cfg`` period, ports idle, traffic afterwards). The bench
+       does not yet check the pulse widths of the forwarded clocks.
    * - 6
      - A write to the address between a read and its retry. The retried
        copies agree with each other but differ from the first pair, every
        vote over all four copies splits on the changed bits, and healthy
        memory returns SLVERR.
-     - Each further retry writes the newest pair over the older retry slot,
-       so a vote uses the two latest reads. ``RETRY_LIMIT`` has a floor of 2,
-       so the second retry settles the new data.
+     - Fixed. Each further retry writes the newest pair over the older retry
+       slot, so a vote uses the two latest reads. ``RETRY_LIMIT`` has a
+       floor of 2, so the second retry settles the new data.
      - ecc (memory rewritten between a read and its retry), tags
 
 Later findings
@@ -257,8 +262,8 @@ first version of the ordering rules. The rest come from the design work.
        issue order holds the retried read behind a new read that waits for a
        tag. The liveness properties fail in the message model, and on silicon
        the retry's deadline would pass.
-     - The scheduler protocol requires a retried read to be sent even while
-       a new read waits for ``sched_free_tags``.
+     - The scheduler must send a retried read ahead of any new read that
+       waits for a tag.
      - cases (retry with every tag in use), tags
    * - LF-5
      - medium
@@ -280,10 +285,9 @@ first version of the ordering rules. The rest come from the design work.
        is 4.2 to 4.7 us can be declared lost, although the requirements
        allow 4.7 us of skew plus retry.
      - None in the design. The floor stays at 8 as the register map gives
-       it, and the integration notes ask for 9 or more where the system uses
-       the whole window.
-     - not covered yet (a copy just inside and just outside the deadline at
-       ``DEADLINE`` 8)
+       it, and Sokoto-LRC integration notes ask for 9 or more where the
+       system uses the whole window.
+     - No run yet. It is listed in Sokoto-LRC test plan, section Gaps.
    * - LF-7
      - medium
      - A lost burst on one channel shifts its framing until the deadline. An
@@ -291,39 +295,66 @@ first version of the ordering rules. The rest come from the design work.
        ECC_SETTLED with the next read's word, and the burst leaves with OKAY
        and another address's data. Found by reasoning, outside the models'
        single-fault runs.
-     - None so far. It needs two independent faults within one deadline, and
-       the specification states it as a residual risk with a possible fix
-       (ECC_SETTLED treated as RETRY while the other channel owes a copy).
-     - not covered, no run
+     - None so far. It needs two independent faults within one deadline.
+       It is stated as a residual risk with a possible fix (ECC_SETTLED
+       treated as RETRY while the other channel owes a copy).
+     - No run. The models and the bench inject one fault at a time.
    * - LF-8
      - medium
-     - The slice's first synthesis gave 6,362 cells (0.163 mm2 of cells),
-       about a third of the planned 20,000. A slice of 860 x 1,400 um would
-       sit far below 63% utilization.
-     - The slice is derived again from the SRAM stack and the synthesized
-       cells, 759.84 x 1,137.78 um with logic bands of 94.7 um, and the
-       outline is about 3,190 x 1,610 um. The narrower bands must pass the
-       first global route, or the fallback floorplan is taken.
-     - slice floorplan and global route run, placement run reporting slice
-       utilization
+     - The first synthesis gave 6,678 cells a slice (0.164 mm2) and 16,551
+       at the top, 43,263 in all against the planned 118,000. A slice of
+       860 x 1,400 um would sit far below 63% utilization.
+     - None for the size, which is the function's and is reported as it is
+       (``TRACKED_BURSTS`` stays at 256). The slice is derived again from
+       the SRAM stack and the synthesized cells, 778.6 x 1,137.8 um with
+       logic bands of 104 um.
+     - slice_place_5 (62.9% utilization, no gcell edge short)
    * - LF-9
      - low
-     - The full-rate window is 4.58 us with the RTL's release latency of 9
-       cycles (4.53 us at the limit of 14), 0.12 us short of the 4.7 us in
-       the requirements, because a
+     - The full-rate window is 4.58 us with the measured release latency of
+       9 cycles, 0.12 us short of the 4.7 us in the requirements, because a
        tag's lifetime also holds the descriptor lead, the burst and the
        release pipeline.
      - None, since the fixed part of the lifetime cannot be removed without
-       more tags. It is stated in the specification and the integration
-       notes.
-     - window
+       more tags. It is stated in Sokoto-LRC specification, section Rate
+       and the full-rate window.
+     - window (976 beats per 1,000 cycles at 4.69 us)
    * - LF-10
      - low
      - A core reset drops a presented AXI beat and a presented retry request
        without a handshake, which an unreset master sees as a protocol
        violation.
      - None in the design, because a port must refuse transfers while the
-       logic behind it is in reset. The integration notes require the AXI4
-       bridge's R channel to be reset with ``rst_core_n``, and the scheduler
+       logic behind it is in reset. Sokoto-LRC integration notes require the
+       AXI4 bridge's R channel to be reset with ``rst_core_n``, and the scheduler
        protocol states the withdrawal.
      - core_reset, and the reset checks of every run
+   * - LF-11
+     - high
+     - An outline drawn round the shorter slice row with the plan's strips
+       (3,266 x 1,610 um) does not route. About 580 gearbox bits run the
+       length of a 150 um south strip: 54,522 tracks over the adjusted
+       capacity and 13,797 gcell edges short.
+     - The plan's outline of 3,600 x 1,870 um is kept with the slice row
+       centred, and the freed height goes to the strips (257 um south,
+       412 um north).
+     - top_standin_1 against top_standin_2 (no gcell edge short),
+       top_place_2
+   * - LF-12
+     - medium
+     - Left to connectivity, the placer puts 512 scoreboard cells in the
+       south strip beside framing. Fencing the whole control side north
+       keeps its repair buffers out and does not route (450,670 tracks
+       over).
+     - Only the scoreboard is fenced, into the lower 60% of the north
+       strip. Clock and repair buffers added later join no group and must
+       be watched at the clock-tree stage.
+     - top_place_1, top_place_fence_trial, top_place_2
+   * - LF-13
+     - high
+     - ``lrc_top`` tied all 32 ``scan_out`` bits to 0, so the slices' 16
+       chains never reached ``scan_out[15:0]``.
+     - ``lrc_top`` drives ``scan_out[15:0]`` from the slices. The top placed
+       in top_place_2 predates the fix.
+     - the scan shift check, which fails on top_place_2 and must be run
+       again on the next placed top

@@ -5,7 +5,7 @@ Sokoto-LRC sits between the LPDDR2 PHY and scheduler on its south edge and
 the AXI bridges on its north edge. It is delivered as the routed ``lrc_top``
 with its four ``lrc_slice`` instances inside. Each chip carries one. These
 notes give what the chip integrator receives and what the chip must provide.
-The port-level rules are in the interface document.
+The port-level rules are in Sokoto-LRC interface.
 
 Hand-off views
 --------------
@@ -43,10 +43,10 @@ every figure that missed its target is listed there with its value.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 3,190 x 1,610 um with its long edges north
-and south. The outline is fixed at RTL freeze, once the top's first synthesis
-has set the strip heights. A 30 um band all round holds the pins and the
-supply feed.
+The block is a rectangle of 3,600 x 1,867 um (6.72 mm2) with its long edges
+north and south, as placed in run top_place_2. The outline joins the locked
+limits at RTL freeze. A 30 um band all round holds the pins and the supply
+feed.
 
 .. list-table::
    :header-rows: 1
@@ -96,42 +96,11 @@ rising edge of ``clk_phy``.
 Port timing budgets
 -------------------
 
-The block was closed against these external delays, counted from the mean
-clock arrival at its port registers, with a ``sg13g2_buf_4`` driving each
-input and 20 fF on each output. The chip side must meet the same figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 16 20 20
-
-   * - Interface
-     - Clock
-     - Period (ns)
-     - Input delay (ns)
-     - Output delay (ns)
-   * - PHY read data
-     - ``clk_phy``
-     - 4.63
-     - 1.9
-     -
-   * - Scheduler descriptors and retries
-     - ``clk_phy``
-     - 4.63
-     - 2.3
-     - 2.3
-   * - AXI4 read data
-     - ``clk_core``
-     - 9.26
-     - 4.6
-     - 4.6
-   * - AXI4-Lite
-     - ``clk_cfg``
-     - 18.52
-     - 6.5
-     - 6.5
-
-Minimum delays are 0 on both sides, so the chip must hold every input for the
-hold time of the block's port register after the clock edge. The ready inputs
+The block is constrained with the external delays in the first table of
+Sokoto-LRC interface, counted from the mean clock arrival at its port
+registers. The chip side must meet the same figures. Minimum delays are 0 on
+both sides, so the chip must hold every input for the hold time of the
+block's port register after the clock edge. The ready inputs
 ``axi_rready``, ``cfg_bready``, ``cfg_rready`` and ``sched_retry_ready`` are
 not registered at the pin but reach the skid buffer enables over a timed
 path inside the same budget.
@@ -152,8 +121,9 @@ one in its own domain, so the chip may drive them from any clock or none.
    * - ``rst_phy_n``
      - 8 ``clk_phy`` cycles
      - Resets every domain. ``clk_phy`` must run while it is asserted. The
-       forwarded clocks stop during it, so both AXI bridges must be reset
-       with it.
+       block acts on it at a ``clk_cfg`` edge up to 6 ``clk_phy`` edges
+       after the pin is sampled low, and the forwarded clocks then stop
+       after a whole pulse, so both AXI bridges must be reset with it.
    * - ``rst_core_n``
      - 2,048 ``clk_core`` cycles
      - Resets the tracked-burst state. ``axi_rvalid`` falls without a
@@ -174,17 +144,18 @@ What the chip must provide
 
 * ``clk_phy`` from the PLL, balanced with the PHY and scheduler sinks as
   above, and running whenever any reset is released.
-* A scheduler that keeps the scheduler protocol of the interface document.
+* A scheduler that keeps the rules of Sokoto-LRC interface, section
+  Scheduler protocol.
   In particular it sends a descriptor at least 8 ``clk_phy`` cycles ahead of
-  its data, never holds a retried read behind a new read that waits for a
-  free tag, and sends or drops an accepted retry within four epochs.
+  its data, sends a retried read ahead of any new read that waits for a
+  tag, and sends or drops an accepted retry within four epochs.
 * A PHY that returns both channels in descriptor order and within the
   deadline. Full rate holds while channel skew plus a retry round trip stays
-  within the window derived in the specification, section Rate and the
-  full-rate window (4.58 us, or 4.53 us with the release latency at its
-  limit).
-* Software that may close intake (``CTRL.INTAKE_EN`` at 0) only stops new
-  reads. Retries go on, and the scheduler sees ``sched_free_tags`` at 0.
+  within the window derived in Sokoto-LRC specification, section Rate and the
+  full-rate window (4.58 us with the measured release latency).
+* Software should note that closing intake (``CTRL.INTAKE_EN`` at 0) stops
+  new reads only. Retries go on, and the scheduler sees ``sched_free_tags``
+  at 0.
 * Register settings. ``DEADLINE`` should be 9 or more where the system uses
   the whole window, because the floor of 8 can fire after 4.16 us.
   ``RETRY_LIMIT`` of 2 or more (the floor) lets a retry settle data that a
@@ -205,5 +176,5 @@ each under about 1,200 flops. Shift runs on ``scan_clk`` at 25 MHz with
 ``scan_mode`` and ``scan_en`` at 1. With ``scan_mode`` at 1 the root mux takes
 ``scan_clk``, the divider gates are forced on and the resets are held
 inactive. In functional operation ``scan_mode`` and ``scan_en`` must be held
-at 0. The scan shift simulation in the test plan runs a pattern through every
-chain.
+at 0. The scan shift check of Sokoto-LRC test plan, section Own checks,
+runs a pattern through every chain.

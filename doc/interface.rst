@@ -3,7 +3,7 @@ Sokoto-LRC interface
 
 This document gives what is seen at the ports and registers of ``lrc_top``
 and at the ports of ``lrc_slice``, fully enough to verify the block from it.
-The design itself is in the specification.
+The design itself is in Sokoto-LRC specification.
 
 Every output comes from a register. Every input goes into a register at the
 pin, except the handshake ready inputs (``axi_rready``, ``cfg_bready``,
@@ -91,7 +91,8 @@ Clocks, resets and test
      - in
      - 1
      - west
-     - block reset, active low, synchronized on ``clk_phy``
+     - block reset, active low, synchronized on ``clk_phy`` and asserted at
+       a ``clk_cfg`` edge
    * - ``rst_core_n``
      - in
      - 1
@@ -127,10 +128,12 @@ Clocks, resets and test
      - out
      - 32
      - west
-     - same order, stitched by the flow
+     - same order. ``[15:0]`` come from the slices, ``[31:16]`` are tied
+       to 0 in RTL and stitched by the flow
 
 The minimum reset lengths are 8 ``clk_phy`` cycles, 2,048 ``clk_core`` cycles
-and 4 ``clk_cfg`` cycles, derived in the specification, section Resets.
+and 4 ``clk_cfg`` cycles, derived in Sokoto-LRC specification, section
+Resets.
 
 PHY read data
 -------------
@@ -258,8 +261,9 @@ Scheduler protocol
   scheduler can therefore keep its own copy of the tags.
 * A retried read needs no free tag and is always accepted while
   ``sched_desc_open`` is 1. It carries the tag and epoch of its retry request.
-  The scheduler must never hold a retried read behind a new read that waits
-  for a free tag.
+  The scheduler must send a retried read ahead of any new read that waits
+  for a tag. Otherwise, with every tag in use and the head in retry, no tag
+  is freed again and the retry ends in a loss of lockstep.
 * A retry request follows valid and ready. While valid is 1 and ready is 0
   the payload holds. At an epoch change (a resync or the end of a core reset)
   a request that was not taken is withdrawn, and valid falls without a
@@ -322,8 +326,8 @@ The RREADY path to the skid buffer enables has about 4.4 ns left of the
 * An SLVERR burst from a resync carries zero data and zero ``axi_ruser``. An
   SLVERR burst after the retry limit carries the voted data and its check
   bytes.
-* ``axi_ruser`` always matches ``axi_rdata`` under the SEC-DED code of the
-  specification.
+* ``axi_ruser`` always matches ``axi_rdata`` under the SEC-DED code of
+  Sokoto-LRC specification, section Error checking.
 * ``axi_rvalid`` is 0 during the core reset. A beat that was presented when
   the reset starts is dropped without a handshake, so the master's R channel
   must be reset with it.
@@ -483,6 +487,14 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
      - RO
      - 0
      - [15:0] RETRY verdicts and [31:16] SPLIT verdicts of slice k
+   * - 0x50 + 4k
+     - ``SLICE_LAST[k]``
+     - RO
+     - 0
+     - [7:0] tag of the last burst whose FIFO entry in slice k was not
+       CLEAN. [15:8] syndrome {overall parity, 7-bit position} of the last
+       word of a READ or VOTE in slice k with a copy that was not clean,
+       channel A's if A was not clean, else channel B's.
 
 The ``ERR_LOG`` kinds are 1 retry, 2 SLVERR, 3 deadline, 4 framing on channel
 A, 5 framing on channel B, 6 forced resync and 7 protocol error.
@@ -490,13 +502,14 @@ A, 5 framing on channel B, 6 forced resync and 7 protocol error.
 * ``cfg_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered.
 * Every writable field lies in byte 0. A write with ``cfg_wstrb[0]`` at 0
   changes nothing and is answered with OKAY.
-* A read of an unlisted offset (0x1C, or 0x50 and above) returns 0 with
+* A read of an unlisted offset (0x1C, or 0x60 to 0xFC) returns 0 with
   SLVERR. A write to an unlisted offset is ignored with SLVERR. A write to a
   read-only register is ignored with OKAY.
 * The four ``CNT_*`` counters are 32 bits wide and wrap. The slice logs in
-  ``SLICE_ECC`` and ``SLICE_VOTE`` are 16 bits wide and saturate. Both are
-  cleared by the core reset. The other registers are cleared by the cfg reset,
-  and the ``STATUS`` epoch only by the block reset.
+  ``SLICE_ECC`` and ``SLICE_VOTE`` are 16 bits wide and saturate. These and
+  ``SLICE_LAST`` are cleared by the core reset. The other registers are
+  cleared by the cfg reset, and the ``STATUS`` epoch only by the block
+  reset.
 * ``ERR_LOG`` holds the last event and keeps ``[31]`` set until the cfg reset.
   Of two events in one ``clk_cfg`` cycle the later is kept.
 * A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event sets
@@ -655,8 +668,7 @@ slice sees ``clk_phy`` and ``clk_cfg`` as virtual clocks.
      - out
      - 8
      - north
-     - tag of the last burst with an error and syndrome of the last
-       corrected or uncorrectable word
+     - the fields of ``SLICE_LAST``
 
 Slice command rules
 ~~~~~~~~~~~~~~~~~~~
@@ -668,7 +680,8 @@ Slice command rules
   word of an empty FIFO is valid in t+6.
 * ``flush`` drops every command issued before the flush cycle and empties the
   FIFO. A command presented in the flush cycle itself is kept. A ``pop`` in
-  the flush cycle is ignored.
+  the flush cycle is ignored, and so is a ``pop`` while ``out_valid`` is 0,
+  so the top may raise it ahead of the head.
 * A command in cycle t reads the beat-k and check SRAMs at t and the beat-k+4
   SRAMs at t+1.
 * A beat's SRAM write happens in the cycle after its capture. A one-word hold

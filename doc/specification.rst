@@ -7,11 +7,11 @@ store both raw copies, check each with (72,64) SEC-DED, compare them, settle a
 disagreement by retry and bitwise vote, and return the data in order on a
 256-bit AXI4 read-data port. The block is one hardened top, ``lrc_top``, with
 four identical hardened slices, ``lrc_slice`` (``u_slice0`` to ``u_slice3``,
-west to east), in IHP SG13G2. It has 25 SRAMs and about 118,000 cells, and
-runs at 216 MHz on ``clk_phy``.
+west to east), in IHP SG13G2. It has 25 SRAMs and about 43,000 cells after
+synthesis, and runs at 216 MHz on ``clk_phy``.
 
-The port-level behaviour is given in the interface document and the
-chip-level view in the integration notes.
+The port-level behaviour is given in Sokoto-LRC interface and the
+chip-level view in Sokoto-LRC integration notes.
 
 Data flow
 ---------
@@ -81,8 +81,8 @@ Sizing
      - Value
      - Note
    * - ``TRACKED_BURSTS``
-     - 256 planned
-     - 128 to 256 accepted, set after the first synthesis
+     - 256
+     - 128 to 256 accepted
    * - Tag
      - 8 bits
      - tags run 0 to ``TRACKED_BURSTS``-1 and wrap
@@ -95,18 +95,58 @@ Sizing
    * - Epoch
      - 3 bits
      - see Ordering rules
-   * - Cells
-     - 6,362 per slice, top not yet synthesized
-     - slice first synthesis (planned 20,000 a slice and 38,000 at the top)
+
+We keep ``TRACKED_BURSTS`` at 256. It is the top of the accepted range and
+gives the size nearest the plan, and the scoreboard adds about 24 cells per
+tracked burst (the first synthesis gives the top 12,876 cells at 128).
+
+Size
+~~~~
+
+The first synthesis at ``TRACKED_BURSTS`` = 256 gives these figures (slow
+corner, before scan and placement). Logic cells leave out buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells
+     - Logic cells
+     - Registers
+     - Cell area (mm2)
+   * - ``lrc_slice``, each
+     - 6,678
+     - 6,434
+     - 2,460
+     - 0.164
+   * - ``lrc_top``, own logic
+     - 16,551
+     - 15,547
+     - 4,754
+     - 0.343
+   * - All levels
+     - 43,263
+     - 41,283
+     - 14,594
+     - 1.00
+
+The plan estimated about 20,000 cells a slice and 38,000 at the top, 118,000
+in all. Those were estimates made before any RTL, and the logic that the
+function needs is about a third of them. The planned size is therefore
+corrected to about 6,700 cells a slice, 16,600 at the top and 43,000 in all.
+The design is neither padded nor cut to meet the old figure, and no value of
+``TRACKED_BURSTS`` in range comes near it (39,588 cells in all at 128).
 
 Rate and the full-rate window
 -----------------------------
 
 The block takes one 64-byte burst per channel every two ``clk_core`` cycles
 and returns one 256-bit beat every ``clk_core`` cycle, which is 3.46 GB/s at
-108 MHz. The workload run on the RTL measured 999 beats per 1,000 cycles. Each SRAM sees one write and one read every two cycles at that rate.
-A one-word hold register ahead of each SRAM moves a write into the free cycle
-when a read wants the same cycle.
+108 MHz. The bench run workload measured 999 beats per 1,000 ``clk_core``
+cycles on the RTL. Each SRAM sees one write and one read every two cycles at
+that rate. A one-word hold register ahead of each SRAM moves a write into
+the free cycle when a read wants the same cycle.
 
 Full rate needs a free tag every two cycles, so a tag may live at most
 ``2 x TRACKED_BURSTS`` core cycles, which is 512 cycles (4.74 us) at 256. A tag
@@ -129,7 +169,7 @@ round trip. The fixed part, with clean copies, is:
      - PHY protocol
    * - Last beat of the later copy to RVALID of the first beat
      - 9
-     - latency run on the RTL
+     - bench run latency
    * - Second beat into the output stage, where the tag is freed
      - 1
      - sequencer RTL
@@ -143,8 +183,7 @@ round trip. The fixed part, with clean copies, is:
 The window for skew plus retry round trip is therefore 512 - 17 = 495 core
 cycles, or 4.58 us, against the 4.7 us that the requirements allow. The
 shortfall is 0.12 us (13 cycles, about 6 tags). It comes from the fixed part
-of a tag's lifetime, which the requirements' figure leaves out. The release
-latency here is the 9 cycles that the latency run measured on the RTL. At the
+of a tag's lifetime, which the requirements' figure leaves out. At the
 limit of 14 cycles the window would be 4.53 us and the shortfall 0.17 us. A
 retried burst also holds its tag through the block's own retry steps (drain,
 LOAD, lookup, request, VOTE and the second pass through the slice pipeline),
@@ -152,8 +191,10 @@ and those cycles come out of the window as well. Any read latency of the
 memory and the PHY beyond the 8-cycle minimum lead comes out of the window
 cycle for cycle.
 Beyond the window the block keeps working, and the rate falls to one burst per
-(lifetime / ``TRACKED_BURSTS``) core cycles. The window run reports the rate
-with skew plus retry round trip at 4.60 and 4.69 us.
+(lifetime / ``TRACKED_BURSTS``) core cycles. The bench run window measured
+980 beats per 1,000 ``clk_core`` cycles with skew plus retry round trip at
+4.60 us and 976 at 4.69 us, so the shortfall costs about 2% of the rate at
+the edge of the requirements' window.
 
 Release latency
 ---------------
@@ -200,8 +241,8 @@ cycles.
      - 9
      -
 
-The latency run on the RTL measured 9 cycles over 16 isolated bursts, as the
-table gives, against the sign-off limit of 14. The ID lookup in the
+The bench run latency measured 9 cycles over 16 isolated bursts on the RTL,
+as the table gives, against the limit of 14. The ID lookup in the
 descriptor SRAM runs beside the slice pipeline and is ready four cycles
 before the head.
 
@@ -445,9 +486,10 @@ outcome in each case is as follows.
      - Loss of lockstep. The burst ends with SLVERR in the resync with every
        other tracked burst.
    * - Copy arriving in the cycle its deadline fires
-     - The deadline wins over a copy that arrives in the last two cycles
-       before the resync starts, because the check is registered. The resync
-       drops the copy.
+     - The deadline wins over a copy that arrives up to four ``clk_core``
+       cycles before the resync starts, because the arrival and the check
+       are each registered and both channels share one stamp read port. The
+       resync drops the copy.
    * - RETRY verdict on the head while RREADY is low
      - The retry goes ahead. Only the final release waits for room in the
        output stage.
@@ -557,13 +599,20 @@ Resets
 ------
 
 The three reset pins are active low and sit on the west edge. Each passes
-through a two-flop synchronizer in its own domain, so it is asserted and
-released on an edge of its own clock. The synchronized resets drive the
-asynchronous reset pins of the flops. The core and cfg resets pass through one
-more register after their synchronizers. Their synchronizers have no reset and
-their clocks stop during the block reset, so after it each of them is ignored
-for the first two edges of its clock, and the core and cfg domains stay in
-reset for at least three of their own edges. In shift mode ``scan_mode`` holds
+through a two-flop synchronizer in its own domain, and the synchronized
+resets drive the asynchronous reset pins of the flops. The core and cfg
+resets are asserted and released on an edge of their own clock. The block
+reset is asserted only at a ``clk_phy`` edge that is also a ``clk_cfg`` edge,
+so the flops of every domain see it just after their own edge, and both
+clock gates close after a whole pulse. It is released at a ``clk_phy``
+edge. At power-up, before the divider has ever been reset, it is asserted
+after four low samples whatever the divider shows.
+
+The core and cfg resets pass through one more register after their
+synchronizers. Their synchronizers have no reset and their clocks stop
+during the block reset, so after it each of them is ignored for the first
+two edges of its clock, and the core and cfg domains stay in reset for at
+least three of their own edges. In shift mode ``scan_mode`` holds
 every internal reset inactive. Every port refuses transfers while the logic
 behind it is in reset.
 
@@ -575,9 +624,11 @@ behind it is in reset.
      - What it clears and what the other domains see
      - Minimum length
    * - ``rst_phy_n``
-     - Every domain, since the core and cfg resets are combined with it. The
-       divider is held, so ``clk_core``, ``clk_cfg`` and the forwarded clocks
-       stop after a whole pulse. The epoch goes to 0.
+     - Every domain, since the core and cfg resets are combined with it.
+       It acts at a ``clk_cfg`` edge 3 to 6 ``clk_phy`` edges after the pin
+       is first sampled low. The divider is held, so ``clk_core``,
+       ``clk_cfg`` and the forwarded clocks stop after a whole pulse. The
+       epoch goes to 0.
      - 8 ``clk_phy`` cycles (37 ns) with ``clk_phy`` running
    * - ``rst_core_n``
      - The whole tracked-burst state as one unit: scoreboard, sequencer,
@@ -597,12 +648,17 @@ behind it is in reset.
 
 The minimum lengths are derived as follows.
 
-* ``rst_phy_n`` clears every flop directly, so no pipeline has to drain. Two
-  ``clk_phy`` cycles let the synchronizer see the low level whatever its
-  phase. The divider counter is cleared at the first synchronized edge, and
-  the reset then holds both gates off for one whole ``clk_cfg`` period (four
-  cycles), so the AXI bridges see a gap in both forwarded clocks. Two more
-  cycles cover the synchronizer at release. That gives 8 cycles.
+* ``rst_phy_n`` clears every flop directly, so no pipeline has to drain. We
+  count the first ``clk_phy`` edge that samples the pin low as edge 1. The
+  synchronizer output is low after edge 2, and the block reset is asserted
+  at the first ``clk_cfg`` edge from edge 3 on, which is one of edges 3 to 6.
+  The divider counter is cleared there and both gates stay off. When the pin
+  is sampled high again, the reset is released at the third ``clk_phy`` edge,
+  counting the sampling edge as the first. With the pin low for 8 cycles the
+  reset therefore lasts at least 5 ``clk_phy`` cycles even when it is
+  asserted at edge 6, and ``clk_cfg`` has a gap of at least 9 cycles, so the
+  AXI bridges see a whole gap in both forwarded clocks. A shorter pulse can
+  end before a ``clk_cfg`` edge has come and then resets nothing.
 * ``rst_core_n`` must outlast every read that was accepted before it, so that
   no copy of an old read lands on a new tag. A copy that is later than the
   deadline causes a loss of lockstep, so the deadline bounds the read latency
@@ -610,9 +666,8 @@ The minimum lengths are derived as follows.
   cycles from intake. Another 64 cycles cover the three cycles of
   synchronizer and release register, the intake pipeline and the capture
   pipeline up to the point where framing drops arrivals, which gives 2,048
-  cycles. A retried read that the scheduler
-  took before the reset returns with the old epoch and is dropped whatever
-  the reset's length.
+  cycles. A retried read that the scheduler took before the reset returns
+  with the old epoch and is dropped whatever the reset's length.
 * ``rst_cfg_n`` also clears its flops directly and nothing has to drain. The
   synchronizer needs the pin low over one ``clk_cfg`` edge. We take 4 cycles
   so that the internal reset lasts at least three whole ``clk_cfg`` cycles
@@ -622,13 +677,10 @@ The minimum lengths are derived as follows.
 Floorplan
 ---------
 
-The block is a rectangle with its long edges north and south, laid out along
-the data flow from south to north. The plan sized it at about 3,600 x 1,870 um
-(6.73 mm2) from the planned 20,000 cells a slice. The slice's first synthesis
-gave 6,362 cells, so the slice and the outline have been derived again from
-that figure, and the outline is now about 3,190 x 1,610 um (5.14 mm2). The
-strip heights still rest on the plan's estimate of the top and are derived
-again from the top's first synthesis.
+The block is a rectangle of 3,600 x 1,867 um (the plan's 3,600 x 1,870 on
+whole rows, 6.72 mm2, 1.93 to 1) with its long edges north and south. It is
+laid out along the data flow from south to north. The figures below are
+those of the placement runs top_place_2 and slice_place_5.
 
 .. list-table::
    :header-rows: 1
@@ -638,30 +690,51 @@ again from the top's first synthesis.
      - Size (um)
      - Contents
    * - Edge band
-     - 30 all round
+     - 30.24 all round
      - pins and the TopMetal2 feed
    * - South strip
-     - 3,130 x 150
+     - 3,539.5 x 257.0
      - PHY and scheduler pins and registers, framing, gearbox, intake, retry
        port, clock root
    * - Slice row
-     - four slices of 760 x 1,138 with three channels of 30
+     - four slices of 778.6 x 1,137.8 with three channels of 30.24, about
+       168 free at each end
      - data storage and checking
    * - North strip
-     - 3,130 x 260
-     - scoreboard, descriptor SRAM, sequencer, AXI4 output, AXI4-Lite
-       registers, forwarded clocks
+     - 3,539.5 x 412.0
+     - scoreboard in its lower 60%, descriptor SRAM, sequencer, AXI4
+       output, AXI4-Lite registers, forwarded clocks
 
-The heights add up as 30 + 150 + 1,138 + 260 + 30 = 1,608 um, or 1,610 um
-on whole rows. Across, the row takes 4 x 759.84 + 3 x 30 = 3,129.6 um on the
-site grid, and the edge bands make the width 3,190 um. That is a ratio of
-1.98 to 1.
+The heights add up as 30.24 + 257.04 + 1,137.78 + 412.02 + 30.24 = 1,867.32
+um. Across, the row takes 4 x 778.56 + 3 x 30.24 = 3,204.96 um and is
+centred in the core.
+
+We first drew the outline round the shorter slice row with the plan's strips
+of 150 and 260 um, which gave 3,266 x 1,610 um (5.26 mm2). That outline did
+not route (run top_standin_1: 54,522 tracks over the adjusted capacity and
+13,797 gcell edges short), because about 580 gearbox bits run the length of
+the south strip. We therefore keep the plan's outline and give the height
+that the shorter slice frees to the strips: each strip gets its planned
+minimum (150 south, 260 north) and the rest is shared 40:60, which comes to
+257 and 412 um on whole rows. This outline left no gcell edge short with a
+stand-in control side (run top_standin_2) and with the real top (run
+top_place_2, 7,642 tracks over the adjusted capacity). The outline joins the
+locked limits at RTL freeze.
+
+Left to connectivity, the placer put 512 scoreboard cells in the south
+strip beside framing (run top_place_1). The scoreboard is fenced into the
+lower 60% of the north strip, and the upper 40% stays open for the
+sequencer, descriptor store, AXI output and registers (run top_place_2).
+Fencing all of the control side did not route, because the placer keeps
+every unfenced repair buffer out of a fence (run top_place_fence_trial).
+Clock and repair buffers added after placement join no group, so their
+legalization must be watched at the clock-tree stage.
 
 Each slice takes its gearbox inputs on its south edge, directly above the
 phase registers that feed it, and gives its data, verdicts and log on its
-north edge. Control between the strips runs in the three channels and around
-the row ends. Nothing of the top is placed in the channels, which stay plain
-at 30 um against the 40 um limit.
+north edge. Control between the strips runs in the channels and around the
+row ends. Nothing of the top is placed in the channels, which stay plain at
+30.2 um against the 40 um limit.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -674,26 +747,26 @@ runs unobstructed from the gearbox inputs near the south edge to the output
 FIFO at the north. The two 256x16 SRAMs are also turned R90 (118.78 x 236.8
 um) and stand below the middle columns with their pins toward the bands.
 Rotated, the SRAM supply pins on Metal4 run east to west, so the slice grid
-reaches them with TopMetal1 straps and via stacks.
+reaches them with TopMetal1 straps and via stacks. The columns routed with 2
+tracks over the adjusted capacity against 6,201 for the fallback of
+unrotated rows (runs slice_trial_columns and slice_trial_rows).
 
 The SRAM stack and the cells set the size:
 
 * The height is the stack (236.8 um of check SRAM under 784.48 um of data
   SRAM) plus 100 um for a strip under it and one over it, rounded to rows,
   which gives a core of 1,122.66 um.
-* The SRAMs with 20 um halos on their pin sides take 0.501 mm2. The cells take
-  0.211 mm2 when placed (the synthesized area with scan flops in place of
-  plain ones, plus 6% for repair), which is 0.334 mm2 at 63%. The core width
-  is the sum over the core height, 744.48 um.
-* That leaves 94.7 um for each band between the pin-side halos. Two rows of
+* The SRAMs with 20 um halos on their pin sides take 0.501 mm2. The cells are
+  estimated at 0.224 mm2 when placed, which is the synthesized area with scan
+  flops in place of plain ones plus 12% for repair and port buffers (the
+  growth seen in run slice_place_1). At 63% that needs 0.356 mm2. The core
+  width is the sum of the two areas over the core height, 763.2 um.
+* That leaves 104 um for each band between the pin-side halos. Two rows of
   margin at the top and bottom and 7.68 um at each side give a slice of
-  759.84 x 1,137.78 um.
+  778.56 x 1,137.78 um.
 
-The bands narrowed from the planned 145 um to 94.7 um, so the first global
-route of the slice decides whether the columns hold. If it overflows beside
-the SRAMs or leaves a supply pin unconnected, the fallback is unrotated SRAMs
-in mirrored pairs, each pair facing its own band, at the cost of a taller
-slice.
+As placed, the cells take 223,746 um2, which is 62.9% of the 355,607 um2 of
+core left by the SRAMs and their halos (run slice_place_5, floorplan check).
 
 Area budget
 ~~~~~~~~~~~
@@ -711,44 +784,37 @@ Area budget
    * - Slice SRAMs with 20 um halos on the pin sides
      - 0.501
      - derived
-   * - Slice cells as synthesized (6,362 cells, 2,460 flops)
-     - 0.163
-     - slice first synthesis
-   * - Slice cells placed, with scan flops and 6% repair
-     - 0.211
-     - estimate from the synthesis
-   * - Slice core, 744.48 x 1,122.66 um, at 63%
-     - 0.836
-     - derived
-   * - Slice, 759.84 x 1,137.78 um
-     - 0.865
-     - derived
-   * - Top cells after repair at 65% (plan's 38,000 cells)
-     - about 1.23
-     - estimate
-   * - Top SRAM 256x48 (596.48 x 118.78 um) with halo
-     - about 0.09
-     - derived
-   * - Top strips, 3,130 x 410 um
-     - 1.28
-     - derived
-   * - Four slices, channels, strips and edge band
-     - 5.14
-     - derived
+   * - Slice cells as synthesized
+     - 0.164
+     - first synthesis
+   * - Slice cells placed
+     - 0.224
+     - slice_place_5
+   * - Slice, 778.56 x 1,137.78 um
+     - 0.886
+     - slice_place_5
+   * - Top cells as synthesized
+     - 0.343
+     - first synthesis
+   * - Top cells placed
+     - 0.446
+     - top_place_2
+   * - Top SRAM 256x48 (596.48 x 118.78 um)
+     - 0.071
+     - SRAM views
+   * - Strips, 2 x 3,539.5 um wide, 669 um high in all
+     - 2.37
+     - top_place_2
+   * - Outline, 3,600 x 1,867.32 um
+     - 6.72
+     - top_place_2
    * - Limit
      - 7.00
      - requirements, section Targets
 
-The outline now has 1.86 mm2 (27%) of margin against 7 mm2. Slice utilization
-is the standard-cell area over the slice core less the SRAMs and their halos,
-and the target is 63%. At the plan's estimate the top would need 1.32 mm2 of
-strips, about 420 um of strip height at the new width against 410 um, so the
-strips are set again from the top's first synthesis before placement. The
-outline joins the locked limits at RTL freeze.
-
-The slice has about a third of the planned 20,000 cells. The design is
-neither padded nor cut for that, and the block's total will be well under the
-118,000 cells of the requirements.
+The outline keeps 0.28 mm2 (4%) of margin against 7 mm2. The strips are far
+larger than the top's cells need, because their height was set by routing
+and not by area.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -825,11 +891,11 @@ in the top and 1.5% in a slice. The top is analysed fed from its TopMetal2
 pins on the east and west edges, as the chip grid feeds it, and a slice from
 its TopMetal1 pins.
 
-A TopMetal2 strap runs 3,190 um across the block at 0.0145 ohm per square,
-which is 11.6 ohm for a 4 um strap. Fed from both ends and loaded evenly, its
-middle drops I x R / 8, so the whole top budget of 16.2 mV allows 11 mA on
-each strap. With about 38 straps per net over the core height, the straps
-alone carry about 0.43 A, before the via stacks and the TopMetal1 straps take
+A TopMetal2 strap runs 3,600 um across the block at 0.0145 ohm per square,
+which is 13.1 ohm for a 4 um strap. Fed from both ends and loaded evenly, its
+middle drops I x R / 8, so the whole top budget of 16.2 mV allows 9.9 mA on
+each strap. With about 45 straps per net over the core height, the straps
+alone carry about 0.45 A, before the via stacks and the TopMetal1 straps take
 their share of the drop. These are estimates. The block's current is not
 known yet, and the IR run with the workload's activity gives the real drop.
 
@@ -895,13 +961,15 @@ synchronizer flops are never the last flop of a chain.
      - Count
      - Ports
    * - Slice k
-     - 4
+     - 4 of 615 flops
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
    * - Top
-     - 16
+     - 16 of 270 to 313 flops
      - ``scan_in[31:16]``, ``scan_out[31:16]``
 
-In RTL ``scan_out`` is tied to 0 and the flow stitches the chains. The flow
+In the RTL of ``lrc_top`` the slices' ``scan_out`` pins drive
+``scan_out[15:0]``, and ``scan_out[31:16]`` is tied to 0 until the flow
+stitches the top's chains. The flow
 leaves ``scan_en`` and ``scan_mode`` free, and the ``shift`` constraints hold
 them at 1 by case analysis. Capture cycles run with ``scan_mode`` at 1 and
 ``scan_en`` at 0 on ``scan_clk``. That is not a timed mode of its own, and the
@@ -948,7 +1016,7 @@ read) and progress (all tags can return and every retry can end).
      - 3 tags, FIFO and read-ahead of 2, retry limit 2, 3 cycles from
        command to FIFO entry, output stage of 2 beats
      - 685,461
-     - 144 s
+     - 155 s
      - no error
 
 Every cover point was reached. Seven altered copies of the models (four of

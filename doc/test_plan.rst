@@ -2,9 +2,9 @@ Sokoto-LRC test plan
 ====================
 
 The self-checking testbench drives ``lrc_top`` at its ports from models of
-the PHY, the scheduler and both AXI masters. It was written from the
-specification and the interface document, and a reference model predicts
-every AXI beat (ID, RRESP, RDATA and RUSER), every retry request and the
+the PHY, the scheduler and both AXI masters. It was written from
+Sokoto-LRC specification and Sokoto-LRC interface, and a reference model
+predicts every AXI beat (ID, RRESP, RDATA and RUSER), every retry request and the
 register values. The bench drives its inputs on the falling edge of
 ``clk_phy`` and takes ``clk_core`` and ``clk_cfg`` from the forwarded clocks.
 Protocol assertions watch the AXI4 R channel, the AXI4-Lite port and the retry
@@ -105,39 +105,65 @@ Each run is selected by its name and has a fixed seed.
        for two deadlines
      - the retried read accepted, no loss of lockstep
 
-The intake_retry run checks the rule that ``CTRL.INTAKE_EN`` closes intake to
-new reads only. It runs on its own so that a failure there does not hide the
-other runs.
-
 Own checks
 ----------
 
-* A scan shift simulation on the routed netlist shifts a pattern through every
-  one of the 32 chains in ``shift`` and compares it at ``scan_out``.
-* A short four-state simulation starts ``lrc_top`` from a random state with the
-  kit's cell and SRAM models, applies the resets at their minimum lengths and
-  checks that no control output is unknown afterwards.
-* The protocol models run outside CI through the Makefile's model target, and
-  their altered copies must each fail.
+These checks cover what sign-off does not measure. Each one has been seen to
+fail on a bad input (a broken chain, two close wide straps, a slice moved
+20 um, a register reset to unknown).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - What it does
+     - Last result
+   * - scan shift
+     - Traces every chain in the placed DEF from its ``scan_in`` bit to
+       exactly one ``scan_out`` bit and shifts a stream through it in
+       ``shift``, chain length plus 256 cycles
+     - slice_place_5: 4 chains of 615, 0 bits wrong. top_place_2: the top's
+       16 chains (4,754 flops) pass, the slices' chains fail (LF-13, fixed in
+       RTL after that placement)
+   * - unknown outputs
+     - ``lrc_top`` RTL with the kit's cell and SRAM models, every register
+       starting unknown, the resets at or above their minimum lengths, 21
+       control outputs sampled at every ``clk_phy`` falling edge
+     - pass, 4,707 samples over 2,354 ``clk_core`` cycles, with every input
+       at 0 and no traffic
+   * - TopMetal2 spacing
+     - Wide TopMetal2 parts against their neighbours over 50 um of run
+     - top_place_2: no line wider than 5 um, no violation. No GDS yet.
+   * - floorplan
+     - Utilization, channels, keep-outs, pin sides, macro orientation,
+       strips and chain ends of the placed levels
+     - slice_place_5 and top_place_2 pass (62.9%, channels of 30.2 um)
+
+The protocol models run outside CI through the Makefile's model target, and
+their seven altered copies must each fail. Not covered by any own check are
+scan capture and ATPG, and hold on the shift paths, which is left to
+sign-off timing.
 
 Gaps
 ----
 
-These cases are asked for by the design review or the specification and are
-not yet in any run:
+These cases are asked for by Sokoto-LRC design review or Sokoto-LRC
+specification and are not yet in any run:
 
 * the gate-level sweep of each reset's assertion across a ``clk_cfg`` period
   in 100 ps steps with slow-corner delays (DR-7)
 * a check of whole pulses on ``clk_core_out`` and ``clk_cfg_out`` at every
-  assertion phase of ``rst_phy_n`` (second review, case 5)
+  assertion phase of ``rst_phy_n``, and of AXI4 and AXI4-Lite outputs
+  changing only on their own clock edge (second review, case 5)
 * a copy arriving just inside and just outside the deadline at ``DEADLINE`` 8
   (LF-6 of the review)
 * a current-epoch retried read for the wrong tag, a second retried read for
   one request, a burst with no descriptor and a new read presented with no
   free tag, each of which must start a resync
-* a bound in the window run. The specification now derives the window (4.58
-  us, or 4.53 us with the release latency at its limit), so the run can
-  check the rate inside it.
+* a bound in the window run. The window is derived (4.58 us with the
+  measured release latency), so the run can check the rate inside it.
+* the ``SLICE_LAST`` fields after an injected error in a known slice
 * the ``IRQ_STATUS`` clear in the cycle that its event sets the bit, and an
   AXI4-Lite read in the cycle that a write to the same register takes effect
 * a register write with ``cfg_wstrb[0]`` at 0, which must change nothing
@@ -145,9 +171,11 @@ not yet in any run:
 Status
 ------
 
-The runs below were made on the RTL with the simulator's state set to zero at
-the start, each with the seed of the run list. They are a first bring-up of
-the bench against the complete RTL, not a sign-off run.
+The runs below were made on the RTL with the block reset asserted on
+``clk_cfg`` edges and ``SLICE_LAST`` in place, with the bench as first
+added, the simulator's state set to zero at the start and the seeds of the
+run list. They are a bring-up of the bench on the complete RTL, not a
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -161,47 +189,49 @@ the bench against the complete RTL, not a sign-off run.
      - 999 beats per 1,000 ``clk_core`` cycles, 1,700 bursts
    * - latency
      - pass
-     - release latency 9 ``clk_core`` cycles
+     - release latency 9 ``clk_core`` cycles, 16 bursts
    * - ecc
      - pass
-     - 164 bursts, 44 retry requests, 3 SLVERR
+     - 464 bursts, 157 retry requests, 20 SLVERR
    * - rready
      - fail
-     - 1 failure: 145 free tags with 113 reads unreleased of 256
+     - free-tag check: 243 free tags with 15 reads unreleased, in 59 cycles
    * - tags
      - fail
-     - 1 failure: 214 free tags with 44 reads unreleased of 256
+     - free-tag check: 214 free tags with 44 reads unreleased, in 214 cycles
    * - core_reset
      - pass
      - 300 bursts after the reset
    * - lockstep
      - pass
-     - 4 losses of lockstep, 359 SLVERR inside the drain windows
+     - 5 losses of lockstep, all expected, 372 SLVERR inside the drain
+       windows
    * - resets
      - pass
-     - 60 bursts after each reset
+     - 60 bursts after the resets
    * - registers
      - fail
-     - 1 failure: 241 free tags with 17 reads unreleased of 256
+     - offset 0x50 read as a hole (2 failures), free-tag check in 10 cycles
    * - window
      - pass
      - 980 beats per 1,000 cycles at 4.60 us, 976 at 4.69 us (no bound)
    * - cases
      - fail
-     - 1 failure: 247 free tags with 11 reads unreleased of 256
+     - free-tag check: 247 free tags with 11 reads unreleased, in 99 cycles
    * - intake_retry
      - pass
      - retried read accepted with ``INTAKE_EN`` at 0, no loss of lockstep
 
-The four failures are the same check, and each time the free count exceeds
-the tags not yet released by exactly 2. The bench allows one burst in the
-output stage. The interface lets ``sched_free_tags`` lag a presented
-descriptor by two cycles, which could account for the other one, but the
-cause has not been found yet, and the runs stay listed as failing.
+The free-tag failures are a fault of the check, not of the design. Every
+excess falls in the ``clk_phy`` cycle right after a new read was accepted,
+and there the count may still leave that read out, because
+``sched_free_tags`` includes only descriptors presented two or more cycles
+before. The check allows one tag too few in that cycle. The registers run
+also still treats 0x50 as a hole, which is now ``SLICE_LAST[0]``, and its
+hole list should take 0x60 instead. The four runs stay listed as failing
+until the bench is changed and they pass.
 
-From a random start state the latency run stops at start-up with 22
-failures ("RVALID during reset" and "AXI4-Lite port active during its
-reset"). This is not diagnosed either. One possible cause is that the
-simulator applies an asynchronous reset only on its falling edge, and a reset
-that starts low from a random state has none. The four-state run and the
-gate-level runs have not been made.
+From a random start state the bench judges nothing during the first block
+reset, because a register whose asynchronous reset starts low sees no reset
+edge in simulation. We have not run the bench from a random start on this
+RTL, nor on any netlist.
