@@ -1,0 +1,6 @@
+# Scan twin of every flop the synthesis maps to
+set ::scan_cells [dict create \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]

@@ -1,0 +1,166 @@
+set block [ord::get_db_block]
+set max_length $::env(SCAN_MAX_LENGTH)
+set chain_count $::env(SCAN_CHAINS)
+set first_bit $::env(SCAN_FIRST_BIT)
+
+# SCAN FLOPS BY CLOCK
+# Chains keep to one clock domain, since no lockup latches are inserted
+set domains [dict create]
+set assigned [dict create]
+foreach clock $::env(SCAN_CLOCKS) {
+  dict set domains $clock {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if { $inst eq "NULL" || [$inst findITerm SCD] eq "NULL" || [dict exists $assigned [$inst getName]] } {
+      continue
+    }
+    dict set assigned [$inst getName] $clock
+    dict lappend domains $clock $inst
+  }
+}
+set total [dict size $assigned]
+set unclocked 0
+foreach inst [$block getInsts] {
+  if { [$inst findITerm SCD] ne "NULL" && ![dict exists $assigned [$inst getName]] } {
+    utl::warn FLW 940 "Scan flop [$inst getName] is on none of $::env(SCAN_CLOCKS)."
+    incr unclocked
+  }
+}
+if { $unclocked > 0 } {
+  utl::error FLW 941 "$unclocked scan flops have no clock domain."
+}
+
+# CHAINS PER DOMAIN
+# Domains share the chains by flop count. Each domain is then cut into
+# strips from west to east, with a chain winding up each strip.
+set shares [dict create]
+set given 0
+dict for {clock flops} $domains {
+  set share [expr { int(ceil(double([llength $flops]) / $max_length)) }]
+  dict set shares $clock $share
+  incr given $share
+}
+while { $given < $chain_count } {
+  # Next chain to the domain with the longest chains
+  set longest ""
+  set longest_length 0
+  dict for {clock flops} $domains {
+    set length [expr { double([llength $flops]) / max(1, [dict get $shares $clock]) }]
+    if { $length > $longest_length } {
+      set longest $clock
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+  incr given
+}
+if { $given > $chain_count } {
+  utl::error FLW 942 "$total scan flops need $given chains of at most $max_length, only $chain_count ports."
+}
+
+proc location_x { inst } { return [lindex [$inst getLocation] 0] }
+
+# Serpentine order: bands four rows high from south to north, run west to
+# east and east to west in turn
+proc serpentine { insts } {
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set band [expr { 4 * [$site getHeight] }]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $band }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc matches_any { name patterns } {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } { return 1 }
+  }
+  return 0
+}
+
+# Remove a net that only its driver holds, with the driver and what
+# drives that in turn (the tie cell and buffer of a tied scan output)
+proc remove_dangling { net } {
+  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 } {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if { [$pin isInputSignal] && [$pin getNet] ne "NULL" } {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling $input
+  }
+}
+
+proc scan_port { block bterm_name } {
+  set bterm [$block findBTerm $bterm_name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 943 "No scan port $bterm_name."
+  }
+  return $bterm
+}
+
+# STITCH
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain clock length first last"
+set chain $first_bit
+dict for {clock flops} $domains {
+  set share [dict get $shares $clock]
+  if { $share == 0 } { continue }
+  set flops [lsort -command {apply {{a b} { expr { [location_x $a] - [location_x $b] } }}} $flops]
+  set per_chain [expr { int(ceil(double([llength $flops]) / $share)) }]
+  for {set part 0} {$part < $share} {incr part} {
+    set members [lrange $flops [expr { $part * $per_chain }] [expr { ($part + 1) * $per_chain - 1 }]]
+    if { [llength $members] == 0 } {
+      utl::error FLW 946 "Chain $chain on $clock gets no flops."
+    }
+    set members [serpentine $members]
+
+    # A chain that ends on a synchronizer's first stage fails the crossing
+    # check, so synchronizer flops move off the end
+    set end [llength $members]
+    while { $end > 0 && [matches_any [[lindex $members [expr { $end - 1 }]] getName] $::env(SCAN_NO_END)] } {
+      incr end -1
+    }
+    if { $end == 0 } {
+      utl::error FLW 944 "Chain $chain holds only synchronizer flops."
+    }
+    set members [concat [lrange $members $end end] [lrange $members 0 [expr { $end - 1 }]]]
+
+    set scan_in [scan_port $block "$::env(SCAN_IN)\[$chain\]"]
+    set scan_out [scan_port $block "$::env(SCAN_OUT)\[$chain\]"]
+    set in_net [$scan_in getNet]
+    if { $in_net eq "NULL" } {
+      set in_net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
+      $scan_in connect $in_net
+    }
+    set previous $in_net
+    foreach inst $members {
+      set scd [$inst findITerm SCD]
+      $scd disconnect
+      $scd connect $previous
+      set previous [[$inst findITerm Q] getNet]
+    }
+
+    # The scan output was tied low in the netlist: the last Q drives it now
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    remove_dangling $tie_net
+    $scan_out connect $previous
+    puts $report "$chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+    utl::info FLW 945 "Scan chain $chain on $clock: [llength $members] flops."
+    incr chain
+  }
+}
+close $report
