@@ -41,6 +41,7 @@ package lrc_ref_pkg;
   localparam logic [7:0] REG_CNT_LOCKSTEP = 8'h2C;
   localparam logic [7:0] REG_SLICE_ECC    = 8'h30;
   localparam logic [7:0] REG_SLICE_VOTE   = 8'h40;
+  localparam logic [7:0] REG_SLICE_LAST   = 8'h50;
 
   localparam logic [31:0] IRQ_LOCKSTEP      = 32'h1;
   localparam logic [31:0] IRQ_SLVERR        = 32'h2;
@@ -278,7 +279,7 @@ package lrc_ref_pkg;
   function automatic bit register_exists(logic [7:0] offset);
     if (offset[1:0] != 2'b00)
       return 0;
-    if (offset <= REG_ERR_LOG || (offset >= REG_CNT_BURSTS && offset <= 8'h4C))
+    if (offset <= REG_ERR_LOG || (offset >= REG_CNT_BURSTS && offset <= 8'h5C))
       return 1;
     return 0;
   endfunction

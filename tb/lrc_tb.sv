@@ -156,14 +156,16 @@ module lrc_tb;
   int slverr_count;
   int window_slverr_count;
   int retry_requests;
+  int retried_sent;          // retried reads presented to the scheduler port
   int resyncs_seen;
   int resyncs_expected;
   int max_latency;
   int beats_total;
   int drops_at_beat [2];
-  int credit_excess;
+  int credit_excess;         // cycles in which sched_free_tags counted a tag not yet released
+  int splits_expected [4];   // SPLIT verdicts per slice of the votes behind the released reads
   int window_okay_count;
-  bit window_zero_data;      // no misaligned retry can end a read in this fault case         // cycles in which sched_free_tags counted a tag not yet released
+  bit window_zero_data;      // no misaligned retry can end a read in this fault case
 
   // FAILURES
   int    failures;
@@ -303,6 +305,41 @@ module lrc_tb;
     return burst_outcome(copies_a, copies_b, count, retry_limit, result, retries);
   endfunction
 
+  // Each retried read is voted with the one before it. A slice reports SPLIT when either of its words does.
+  function automatic void count_splits(int serial, int count);
+    logic [63:0] word;
+    burst_t      first_a;
+    burst_t      first_b;
+    bit          retry;
+    retry = 0;
+    first_a = copy_for(serial, 0, 0);
+    first_b = copy_for(serial, 1, 0);
+    for (int beat = 0; beat < 8; beat++)
+      if (compare_word(first_a[beat], first_b[beat], word) == VERDICT_RETRY)
+        retry = 1;
+    if (!retry)
+      return;
+    for (int attempt = 1; attempt < count; attempt++) begin
+      burst_t old_a;
+      burst_t old_b;
+      burst_t new_a;
+      burst_t new_b;
+      bit     split [4];
+      old_a = copy_for(serial, 0, attempt - 1);
+      old_b = copy_for(serial, 1, attempt - 1);
+      new_a = copy_for(serial, 0, attempt);
+      new_b = copy_for(serial, 1, attempt);
+      split = '{0, 0, 0, 0};
+      for (int beat = 0; beat < 8; beat++)
+        if (vote_word(corrected_word(old_a[beat]), corrected_word(old_b[beat]), corrected_word(new_a[beat]),
+                      corrected_word(new_b[beat]), word))
+          split[beat % 4] = 1;
+      for (int k = 0; k < 4; k++)
+        if (split[k])
+          splits_expected[k]++;
+    end
+  endfunction
+
   // Memory contents of a read's latest version, as one AXI beat
   function automatic logic [255:0] clean_data(int serial, int count, int half);
     logic [255:0] data;
@@ -331,6 +368,15 @@ module lrc_tb;
   bit channel_hold [2];
   int drop_serial [2];       // the channel skips this read's first copy
   int short_serial [2];      // the channel gives this read's first copy a 3-cycle valid
+
+  typedef struct {
+    int plan;
+    int beat;
+    int bit_index;
+    int bit_other;
+  } placement_t;
+
+  placement_t placement_q [$];   // errors placed by hand, ahead of plan_q
   int last_desc_cycle;
   int last_new_cycle;
   int outstanding;           // accepted and not fully handed over on AXI
@@ -407,6 +453,14 @@ module lrc_tb;
     if ((record.plan == PLAN_MISMATCH || record.plan == PLAN_SPLIT_ONCE || record.plan == PLAN_SPLIT_ALWAYS ||
          record.plan == PLAN_WRITE_BETWEEN))
       record.bit_index = random_below(64);
+    if (placement_q.size() > 0) begin
+      placement_t placement;
+      placement = placement_q.pop_front();
+      record.plan      = placement.plan;
+      record.beat      = placement.beat;
+      record.bit_index = placement.bit_index;
+      record.bit_other = placement.bit_other;
+    end
     if (tag_owner[alloc_pointer] >= 0) begin
       int owner;
       owner = tag_owner[alloc_pointer];
@@ -441,6 +495,7 @@ module lrc_tb;
     retry_t request;
     int     attempt;
     request = retry_q.pop_front();
+    retried_sent++;
     attempt = 0;
     if (request.serial >= 0) begin
       attempt = reads[slot(request.serial)].attempts;
@@ -611,6 +666,9 @@ module lrc_tb;
       READY_DROPS:  ready = (core_cycle % 7) != 3 && (core_cycle % 13) != 5;
       default:      ready = 0;
     endcase
+    // the master's R channel is reset with the block
+    if (phy_reset_active)
+      ready = 0;
 
     if (rready_policy == READY_DROPS && !ready && axi_rvalid === 1'b1)
       drops_at_beat[beat_index]++;
@@ -679,6 +737,8 @@ module lrc_tb;
                      axi_rdata, axi_ruser, current_result.resp, data, user));
     end
     if (beat_index == 1) begin
+      if (!record.window)
+        count_splits(serial, record.attempts);
       expect_q.pop_front();
       reads[slot(serial)].live = 0;
       if (tag_owner[record.tag] == serial)
@@ -742,8 +802,12 @@ module lrc_tb;
     end
 
     // tags come back only after release; one burst may sit in the output stage
+    // The count may still leave out a new read presented in the previous cycle, since it includes
+    // only descriptors presented two or more cycles before.
     if (!phy_reset_active && !core_reset_active && sched_desc_open === 1'b1 && tracked > 0) begin
-      if (int'(sched_free_tags) > tracked - outstanding + 1) begin
+      int uncounted;
+      uncounted = (phy_cycle - last_new_cycle == 1) ? 1 : 0;
+      if (int'(sched_free_tags) > tracked - outstanding + uncounted + 1) begin
         if (credit_excess == 0)
           fail($sformatf("%0d free tags with %0d reads unreleased of %0d (last new read accepted %0d cycles ago)",
                          sched_free_tags, outstanding, tracked, phy_cycle - last_new_cycle));
@@ -752,7 +816,7 @@ module lrc_tb;
     end
 
     // a loss of lockstep shows as intake closing by itself
-    closed_expected = phy_reset_active || core_reset_active || !intake_enabled || phy_cycle < grace_until;
+    closed_expected = phy_reset_active || core_reset_active || phy_cycle < grace_until;
     if (sched_desc_open === 1'b1)
       open_seen = 1;
     if (sched_desc_open === 1'b0 && open_seen && !closed_expected)
@@ -775,9 +839,107 @@ module lrc_tb;
     end
   endtask
 
+  // CLOCK AND OUTPUT TIMING
+  // The forwarded clocks keep whole phases through every reset, and the AXI R and AXI4-Lite outputs
+  // change only in the time step of their own clock's rising edge.
+  realtime phy_rise_time;
+  realtime phy_half;
+  realtime phy_period;
+  realtime core_rise_time;
+  realtime core_fall_time;
+  realtime cfg_rise_time;
+  realtime cfg_fall_time;
+  logic [299:0] r_before;
+  logic [41:0]  lite_before;
+  localparam realtime EDGE_TOLERANCE = 0.002;
+
+  initial begin
+    phy_rise_time = 0.0;
+    phy_half = 0.0;
+    phy_period = 0.0;
+    core_rise_time = -1.0;
+    core_fall_time = -1.0;
+    cfg_rise_time = -1.0;
+    cfg_fall_time = -1.0;
+  end
+
+  always @(posedge clk_phy) begin
+    if (phy_rise_time > 0.0)
+      phy_period = $realtime - phy_rise_time;
+    phy_rise_time = $realtime;
+  end
+
+  always @(negedge clk_phy)
+    phy_half = $realtime - phy_rise_time;
+
+  always @(posedge clk_core_out) begin
+    if (judging && core_fall_time >= 0.0) begin
+      if (clk_phy !== 1'b1)
+        fail("clk_core_out rose away from a clk_phy rising edge");
+      if ($realtime - core_fall_time < 3.0 * phy_half - EDGE_TOLERANCE)
+        fail($sformatf("clk_core_out low for %0.3f ns only", $realtime - core_fall_time));
+    end
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge clk_core_out) begin
+    if (judging && core_rise_time >= 0.0 && ($realtime - core_rise_time < phy_half - EDGE_TOLERANCE ||
+                                              $realtime - core_rise_time > phy_half + EDGE_TOLERANCE))
+      fail($sformatf("clk_core_out high for %0.3f ns", $realtime - core_rise_time));
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge clk_cfg_out) begin
+    if (judging && cfg_fall_time >= 0.0) begin
+      if (clk_phy !== 1'b1)
+        fail("clk_cfg_out rose away from a clk_phy rising edge");
+      if ($realtime - cfg_fall_time < 7.0 * phy_half - EDGE_TOLERANCE)
+        fail($sformatf("clk_cfg_out low for %0.3f ns only", $realtime - cfg_fall_time));
+    end
+    cfg_rise_time = $realtime;
+  end
+
+  always @(negedge clk_cfg_out) begin
+    if (judging && cfg_rise_time >= 0.0 && ($realtime - cfg_rise_time < phy_half - EDGE_TOLERANCE ||
+                                             $realtime - cfg_rise_time > phy_half + EDGE_TOLERANCE))
+      fail($sformatf("clk_cfg_out high for %0.3f ns", $realtime - cfg_rise_time));
+    cfg_fall_time = $realtime;
+  end
+
+  // Outputs can change only at a clk_phy rising edge. Called on the falling edge, so a change since the
+  // last call happened at the rising edge in between, which must also be an edge of the output's clock.
+  function automatic void output_timing_checks();
+    logic [299:0] r_now;
+    logic [41:0]  lite_now;
+    r_now    = {axi_rvalid, axi_rdata, axi_ruser, axi_rid, axi_rresp, axi_rlast};
+    lite_now = {cfg_awready, cfg_wready, cfg_bvalid, cfg_bresp, cfg_arready, cfg_rvalid, cfg_rdata, cfg_rresp,
+                cfg_irq};
+    if (judging && r_now !== r_before && core_rise_time != phy_rise_time)
+      fail($sformatf("AXI R output changed at the clk_phy edge at %0.3f ns, not a clk_core edge", phy_rise_time));
+    if (judging && lite_now !== lite_before && cfg_rise_time != phy_rise_time)
+      fail($sformatf("AXI4-Lite output changed at the clk_phy edge at %0.3f ns, not a clk_cfg edge",
+                     phy_rise_time));
+    r_before    = r_now;
+    lite_before = lite_now;
+  endfunction
+
+  // The block reset is asserted at a clk_cfg edge 3 to 6 clk_phy edges after the pin falls, and both
+  // divided clocks stop after that edge's pulse. Called at the end of a minimum-length pulse.
+  function automatic void check_reset_assertion(realtime pin_fall_time, string what);
+    int edge_count;
+    edge_count = int'((cfg_rise_time - pin_fall_time) / phy_period + 0.5);
+    if (cfg_rise_time < pin_fall_time || edge_count < 3 || edge_count > 6)
+      fail($sformatf("%s: clk_cfg_out last rose %0d clk_phy edges after the pin fell, expected 3 to 6", what,
+                     edge_count));
+    if (core_rise_time != cfg_rise_time)
+      fail($sformatf("%s: clk_core_out last rose at %0.3f ns, clk_cfg_out at %0.3f ns", what, core_rise_time,
+                     cfg_rise_time));
+  endfunction
+
   // MAIN LOOP
   // Inputs change on the falling edge of clk_phy, half a cycle from every clock edge of the design.
   always @(negedge clk_phy) begin
+    output_timing_checks();
     reset_checks();
     scheduler_step();
     channel_step(0);
@@ -874,6 +1036,90 @@ module lrc_tb;
       intake_enabled = value[0];
       grace_until = phy_cycle + 32;
     end
+  endtask
+
+  // Two reads outstanding: RREADY stays low at first, so the second response waits in the spare entry
+  task automatic cfg_read_pair(input logic [7:0] first, input logic [7:0] second, input logic [31:0] values [2],
+                               input logic [1:0] responses [2]);
+    int issued;
+    int answered;
+    int waited;
+    cfg_edge();
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = first;
+    cfg_rready  = 1'b0;
+    issued   = 0;
+    answered = 0;
+    waited   = 0;
+    while (answered < 2) begin
+      bit address_taken;
+      bit response_taken;
+      address_taken = cfg_arvalid && cfg_arready === 1'b1;
+      if (waited >= 8)
+        cfg_rready = random_below(2) != 0;
+      response_taken = cfg_rvalid === 1'b1 && cfg_rready;
+      if (response_taken) begin
+        if (cfg_rdata !== values[answered] || cfg_rresp !== responses[answered])
+          fail($sformatf("read %0d of the pair %h, %h gives %h with response %0d, expected %h with %0d", answered,
+                         first, second, cfg_rdata, cfg_rresp, values[answered], responses[answered]));
+        answered++;
+      end
+      cfg_edge();
+      waited++;
+      if (address_taken) begin
+        issued++;
+        if (issued == 1)
+          cfg_araddr = second;
+        else
+          cfg_arvalid = 1'b0;
+      end
+      if (waited > 200) begin
+        fail($sformatf("read pair %h, %h: %0d addresses taken and %0d responses after 200 cycles", first, second,
+                       issued, answered));
+        break;
+      end
+    end
+    cfg_arvalid = 1'b0;
+    cfg_rready  = 1'b0;
+  endtask
+
+  // Reads in a loop until the block reset, which resets this master too
+  bit poll_busy;
+
+  task automatic cfg_poll_edge();
+    int start;
+    start = cfg_cycle;
+    while (cfg_cycle == start && !phy_reset_active)
+      @(negedge clk_phy);
+  endtask
+
+  task automatic cfg_poll();
+    poll_busy = 1;
+    while (!phy_reset_active) begin
+      cfg_arvalid = 1'b1;
+      cfg_araddr  = 8'(4 * random_below(4));
+      cfg_rready  = 1'b0;
+      while (!phy_reset_active) begin
+        bit taken;
+        taken = cfg_arready === 1'b1;
+        cfg_poll_edge();
+        if (taken)
+          break;
+      end
+      cfg_arvalid = 1'b0;
+      while (!phy_reset_active) begin
+        bit done;
+        cfg_rready = random_below(2) != 0;
+        done = cfg_rvalid === 1'b1 && cfg_rready;
+        cfg_poll_edge();
+        if (done)
+          break;
+      end
+      cfg_rready = 1'b0;
+    end
+    cfg_arvalid = 1'b0;
+    cfg_rready  = 1'b0;
+    poll_busy = 0;
   endtask
 
   task automatic read_register(input logic [7:0] address, output logic [31:0] value);
@@ -989,8 +1235,10 @@ module lrc_tb;
 
   // The block reset is the chip's: the PHY and the scheduler start again with it.
   task automatic phy_reset(int phase, int phy_cycles, bit with_core, bit with_cfg);
+    realtime fall_time;
     align_to_cfg(phase);
     rst_phy_n = 1'b0;
+    fall_time = $realtime;
     if (with_core)
       rst_core_n = 1'b0;
     if (with_cfg)
@@ -1008,6 +1256,7 @@ module lrc_tb;
     repeat (phy_cycles) @(negedge clk_phy);
     scheduler_ports_idle("block reset");
     cfg_port_idle("block reset");
+    check_reset_assertion(fall_time, $sformatf("block reset at phase %0d", phase));
     rst_phy_n = 1'b1;
     phy_reset_active = 0;
     phy_reset_age = 0;
@@ -1015,8 +1264,10 @@ module lrc_tb;
   endtask
 
   task automatic all_resets(int phase);
+    realtime fall_time;
     align_to_cfg(phase);
     rst_phy_n  = 1'b0;
+    fall_time = $realtime;
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
     phy_reset_active  = 1;
@@ -1035,6 +1286,7 @@ module lrc_tb;
     repeat (8) @(negedge clk_phy);
     scheduler_ports_idle("block reset");
     cfg_port_idle("block reset");
+    check_reset_assertion(fall_time, $sformatf("all resets at phase %0d", phase));
     rst_phy_n = 1'b1;
     phy_reset_active = 0;
     phy_reset_age = 0;
@@ -1159,6 +1411,19 @@ module lrc_tb;
       drain(2000, "latency");
       wait_phy(8 + round % 4);
     end
+
+    // descriptors at their minimum lead of 8 clk_phy cycles, alone and back to back
+    latency[0] = 8;
+    latency[1] = 8;
+    for (int round = 0; round < 4; round++) begin
+      last_new_cycle = -100;
+      traffic(1 + 3 * round, PLAN_CLEAN);
+      drain(2000, "latency at the minimum lead");
+      wait_phy(9 + round);
+    end
+    latency[1] = 9;
+    traffic(8, PLAN_CLEAN);
+    drain(2000, "latency at the minimum lead");
     $display("FIGURE release_latency_cycles %0d", max_latency);
     if (max_latency == 0)
       fail("latency: nothing measured");
@@ -1227,17 +1492,15 @@ module lrc_tb;
     end
     begin
       int retried;
-      int split;
       retried = 0;
-      split = 0;
       for (int k = 0; k < 4; k++) begin
         read_register(REG_SLICE_VOTE + 8'(4 * k), value);
         retried += int'(value[15:0]);
-        split += int'(value[31:16]);
+        if (int'(value[31:16]) != splits_expected[k])
+          fail($sformatf("SLICE_VOTE[%0d] counts %0d splits, expected %0d", k, value[31:16], splits_expected[k]));
       end
-      if (retried == 0 || split == 0)
-        fail($sformatf("SLICE_VOTE counts %0d retry verdicts and %0d splits after mismatches and splits", retried,
-                       split));
+      if (retried == 0)
+        fail("SLICE_VOTE counts no retry verdict after mismatches");
     end
     read_register(REG_ERR_LOG, value);
     if (!value[31] || (value[10:8] != 3'(LOG_RETRY) && value[10:8] != 3'(LOG_SLVERR)))
@@ -1250,6 +1513,12 @@ module lrc_tb;
     traffic(300, -2);
     drain(60000, "ecc mixed");
     check_counters("ecc mixed");
+    for (int k = 0; k < 4; k++) begin
+      read_register(REG_SLICE_VOTE + 8'(4 * k), value);
+      if (int'(value[31:16]) != splits_expected[k])
+        fail($sformatf("ecc mixed: SLICE_VOTE[%0d] counts %0d splits, expected %0d", k, value[31:16],
+                       splits_expected[k]));
+    end
   endtask
 
   // RREADY drops at every beat position and retries behind read-ahead
@@ -1484,9 +1753,27 @@ module lrc_tb;
       expect_register(REG_CNT_BURSTS, released_count, 32'hFFFF_FFFF);
     end
 
-    for (int phase = 0; phase < 4; phase++) begin
+    // minimum-length block resets at every phase, RREADY at random and AXI4-Lite reads in flight
+    rready_policy = READY_RANDOM;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      int phase;
+      phase = pulse % 4;
       traffic_then(60);
+      fork
+        cfg_poll();
+      join_none
+      begin
+        int start;
+        start = phy_cycle;
+        while (axi_rvalid !== 1'b1 && phy_cycle - start < 2000)
+          @(negedge clk_phy);
+        if (axi_rvalid !== 1'b1)
+          fail("resets: no burst on the R channel before the block reset");
+      end
+      wait_phy(random_below(6));
       phy_reset(phase, 8, 0, 0);
+      while (poll_busy)
+        @(negedge clk_phy);
       first_cycle_access($sformatf("phy reset at phase %0d", phase));
       released_count = 0;
       slverr_count = 0;
@@ -1497,6 +1784,7 @@ module lrc_tb;
       if (sched_free_tags != 9'(tracked) && outstanding == 0)
         fail("phy reset: free tags not back to TRACKED_BURSTS");
     end
+    rready_policy = READY_ALWAYS;
 
     for (int phase = 0; phase < 4; phase += 2) begin
       traffic_then(60);
@@ -1515,7 +1803,7 @@ module lrc_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [1:0]  response;
-    logic [7:0]  holes [4] = '{8'h1C, 8'h50, 8'h80, 8'hFC};
+    logic [7:0]  holes [4] = '{8'h1C, 8'h60, 8'h80, 8'hFC};
     logic [7:0]  read_only [3] = '{REG_STATUS, REG_CNT_BURSTS, REG_SLICE_ECC};
 
     // reset values
@@ -1527,11 +1815,13 @@ module lrc_tb;
       if (response !== RESP_SLVERR)
         fail($sformatf("write of hole %h answered %0d", holes[i], response));
     end
-    for (int offset = 0; offset < 8'h50; offset += 4) begin
+    for (int offset = 0; offset < 8'h60; offset += 4) begin
       if (register_exists(8'(offset)) && offset != REG_STATUS)
         expect_register(8'(offset), register_reset(8'(offset)), 32'hFFFF_FFFF);
     end
     expect_register(REG_STATUS, 32'h0, 32'h7FF);
+    cfg_read_pair(REG_RETRY_LIMIT, REG_DEADLINE, '{32'd3, 32'd12}, '{RESP_OKAY, RESP_OKAY});
+    cfg_read_pair(8'h1C, REG_CTRL, '{32'd0, 32'd1}, '{RESP_SLVERR, RESP_OKAY});
 
     // stored values
     write_register(REG_RETRY_LIMIT, 32'd0);
@@ -1554,8 +1844,11 @@ module lrc_tb;
     write_register(REG_RETRY_LIMIT, 32'd3);
     write_register(REG_DEADLINE, 32'd12);
 
-    // writes while reads flow
+    slice_last_checks();
+
+    // writes while reads flow, with a retried read due while intake is closed
     latency[1] = 40;
+    retry_delay = 300;
     rready_policy = READY_RANDOM;
     for (int i = 0; i < 40; i++) begin
       plan_q.push_back(PLAN_CLEAN);
@@ -1575,20 +1868,38 @@ module lrc_tb;
     wait_phy(40);
     if (cfg_irq !== 1'b1)
       fail("cfg_irq low with IRQ_STATUS.RETRY enabled");
+
+    // INTAKE_EN clear closes intake to new reads only
+    while (retry_q.size() == 0)
+      @(negedge clk_phy);
     write_register(REG_CTRL, 32'h0);
-    wait_phy(16);
+    wait_phy(4);
     begin
       int accepted;
+      int sent;
+      int closed;
       accepted = next_serial;
-      repeat (200) begin
+      sent = retried_sent;
+      closed = 0;
+      while (closed < 200 || retry_q.size() > 0) begin
         @(negedge clk_phy);
-        if (sched_desc_open === 1'b1 && sched_free_tags != 0)
-          fail("new reads accepted with CTRL.INTAKE_EN clear");
+        closed++;
+        if (sched_desc_open !== 1'b1)
+          fail("descriptor port closed by CTRL.INTAKE_EN");
+        if (sched_free_tags !== 9'd0)
+          fail($sformatf("sched_free_tags reads %0d with CTRL.INTAKE_EN clear", sched_free_tags));
+        if (closed > 2000) begin
+          fail("the retried read was not taken with CTRL.INTAKE_EN clear");
+          break;
+        end
       end
       if (next_serial != accepted)
         fail("new reads issued with CTRL.INTAKE_EN clear");
+      if (retried_sent == sent)
+        fail("no retried read sent with CTRL.INTAKE_EN clear");
     end
     write_register(REG_CTRL, 32'h1);
+    retry_delay = 40;
     write_register(REG_IRQ_STATUS, 32'h4);
     wait_phy(16);
     read_register(REG_IRQ_STATUS, value);
@@ -1598,6 +1909,125 @@ module lrc_tb;
     write_register(REG_IRQ_ENABLE, 32'h0);
     expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF);
     check_counters("registers");
+
+    // the core reset clears the counters and SLICE_LAST, not the cfg registers
+    write_register(REG_RETRY_LIMIT, 32'd6);
+    core_reset(2, 2048);
+    wait_open(200, "registers: after the core reset");
+    for (int offset = 8'h20; offset < 8'h60; offset += 4)
+      expect_register(8'(offset), 32'h0, 32'hFFFF_FFFF);
+    expect_register(REG_RETRY_LIMIT, 32'd6, 32'hFFFF_FFFF);
+    write_register(REG_RETRY_LIMIT, 32'd3);
+  endtask
+
+  // SLICE_LAST after errors placed in known slices and tags, one read at a time
+  function automatic logic [15:0] slice_last_of(int serial);
+    burst_t      copy_a;
+    burst_t      copy_b;
+    beat_t       word;
+    logic [63:0] data;
+    int          class_code;
+    logic [6:0]  syndrome;
+    int          beat;
+    beat   = reads[slot(serial)].beat;
+    copy_a = copy_for(serial, 0, 0);
+    copy_b = copy_for(serial, 1, 0);
+    word   = copy_a[beat];
+    ecc_decode(word, data, class_code, syndrome);
+    if (class_code == CLASS_CLEAN) begin
+      word = copy_b[beat];
+      ecc_decode(word, data, class_code, syndrome);
+    end
+    return {^word, syndrome, reads[slot(serial)].tag};
+  endfunction
+
+  task automatic place(int plan, int beat, int bit_index, int bit_other);
+    placement_t placement;
+    placement.plan      = plan;
+    placement.beat      = beat;
+    placement.bit_index = bit_index;
+    placement.bit_other = bit_other;
+    placement_q.push_back(placement);
+  endtask
+
+  task automatic expect_slice_last(const ref logic [15:0] expected [4], input string what);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      read_register(REG_SLICE_LAST + 8'(4 * k), value);
+      if (value !== {16'h0, expected[k]})
+        fail($sformatf("%s: SLICE_LAST[%0d] reads %h, expected %h", what, k, value, expected[k]));
+    end
+  endtask
+
+  task automatic slice_last_checks();
+    logic [15:0] expected [4];
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          head;
+    latency[0] = 12;
+    latency[1] = 16;
+    expected = '{16'h0, 16'h0, 16'h0, 16'h0};
+
+    // one read at a time: clean ones, then single and double errors on chosen bits
+    place(PLAN_CLEAN, 0, 0, 1);
+    place(PLAN_CLEAN, 0, 0, 1);
+    place(PLAN_SINGLE_A, 1, 5, 1);
+    place(PLAN_SINGLE_B, 6, 66, 1);
+    place(PLAN_DOUBLE_A, 3, 0, 1);
+    place(PLAN_CLEAN, 0, 0, 1);
+    place(PLAN_SINGLE_B, 4, 71, 1);
+    place(PLAN_SINGLE_A, 5, 64, 1);
+
+    // then an uncorrectable word in each slice, word and channel
+    for (int word = 0; word < 8; word++)
+      for (int channel = 0; channel < 2; channel++)
+        place(channel == 0 ? PLAN_DOUBLE_A : PLAN_DOUBLE_B, word, random_below(72), 1 + random_below(70));
+
+    while (placement_q.size() > 0) begin
+      int serial;
+      int plan;
+      int beat;
+      serial = next_serial;
+      plan = placement_q[0].plan;
+      beat = placement_q[0].beat;
+      write_register(REG_IRQ_STATUS, 32'hF);
+      traffic(1, PLAN_CLEAN);
+      drain(2000, "SLICE_LAST");
+      if (plan != PLAN_CLEAN)
+        expected[beat % 4] = slice_last_of(serial);
+      expect_slice_last(expected, $sformatf("read %0d (plan %0d, beat %0d)", serial, plan, beat));
+      read_register(REG_IRQ_STATUS, value);
+      if (value[3] !== (plan == PLAN_DOUBLE_A || plan == PLAN_DOUBLE_B))
+        fail($sformatf("read %0d (plan %0d, beat %0d): IRQ_STATUS %h", serial, plan, beat, value));
+    end
+
+    // read-only: a write is answered OKAY and changes nothing
+    for (int k = 0; k < 4; k++) begin
+      cfg_write(REG_SLICE_LAST + 8'(4 * k), 32'h0000_5A5A, response);
+      if (response !== RESP_OKAY)
+        fail($sformatf("write of SLICE_LAST[%0d] answered %0d", k, response));
+    end
+    expect_slice_last(expected, "after writes");
+
+    // A read-ahead burst with an error in slice 2 stays the last one there while the head, which
+    // differs in slice 0, waits for its retried read (a LOAD makes no entry).
+    retry_delay = 300;
+    head = next_serial;
+    place(PLAN_MISMATCH, 0, 7, 1);
+    place(PLAN_SINGLE_A, 2, 9, 1);
+    traffic(5, PLAN_CLEAN);
+    while (retry_q.size() == 0)
+      @(negedge clk_phy);
+    expected[0][7:0] = reads[slot(head)].tag;
+    expected[2] = slice_last_of(head + 1);
+    expect_slice_last(expected, "during a retry");
+    drain(4000, "SLICE_LAST with a retry");
+    // the VOTE entries are VOTED, so not CLEAN, in every slice, and slice 2 reads its burst again after them
+    for (int k = 0; k < 4; k++)
+      expected[k][7:0] = reads[slot(head)].tag;
+    expected[2] = slice_last_of(head + 1);
+    expect_slice_last(expected, "after a retry");
+    retry_delay = 40;
   endtask
 
   // Skew plus retry round trip near the full-rate window
@@ -1765,7 +2195,15 @@ module lrc_tb;
     if (retry_q.size() == 0)
       fail("intake retry: no retry request");
     write_register(REG_CTRL, 32'h0);
-    wait_phy(2 * 64 * deadline_units + 400);
+    wait_phy(4);
+    repeat (2 * 64 * deadline_units + 400) begin
+      @(negedge clk_phy);
+      if (sched_desc_open !== 1'b1 || sched_free_tags !== 9'd0) begin
+        fail($sformatf("intake retry: open %b and %0d free tags with INTAKE_EN clear", sched_desc_open,
+                       sched_free_tags));
+        break;
+      end
+    end
     if (retry_q.size() != 0)
       fail("intake retry: the retried read could not be sent with INTAKE_EN clear");
     write_register(REG_CTRL, 32'h1);
@@ -1844,11 +2282,13 @@ module lrc_tb;
     slverr_count = 0;
     window_slverr_count = 0;
     retry_requests = 0;
+    retried_sent = 0;
     resyncs_seen = 0;
     resyncs_expected = 0;
     max_latency = 0;
     beats_total = 0;
     credit_excess = 0;
+    splits_expected = '{0, 0, 0, 0};
     window_okay_count = 0;
     window_zero_data = 0;
     phy_reset_active = 1;
@@ -1868,6 +2308,7 @@ module lrc_tb;
     retry_taken_before = 0;
     beat_index = 0;
     first_beat_seen = 0;
+    poll_busy = 0;
     mirror_cfg_reset();
 
     watchdog_us = 1000;
