@@ -9,7 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test test-top test-slice early early-slice early-top ci clean
+.PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
 all: test
 
@@ -37,7 +37,9 @@ early-top:
 	$(SIGNOFF) run signoff/lrc_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top.early
 
 # CONTINUOUS INTEGRATION
-ci: test synth eqcheck flow-place early floorplan-check floorplan-check-bad
+ci: test ci-flow
+
+ci-flow: synth eqcheck flow-place early floorplan-check floorplan-check-bad
 
 clean:
 	rm -rf $(BUILD)/*
