@@ -15,7 +15,7 @@ clock trees, routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
-Figures are from commit `FIGURE_COMMIT` unless stated.
+Figures are from commit `c6314a5` unless stated.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures are from commit `FIGURE_COMMIT` unless stated.
 
 ## Open items
 
-- The testbench: RUNS_OPEN.
+- Mutants: survivors remain (slice 8, top 2) although both levels pass the bars; each gets a better test or a written reason.
 - Clock trees, detailed routing, GDS, the timing views of the routed slice, the
   full sign-off run, the clock report and flat timing across the hierarchy.
 - The cell count is a third of the plan's estimate. `TRACKED_BURSTS` is at the
