@@ -201,8 +201,9 @@ Every case of the second review is fixed. None is open.
        pulse. The AXI4 and AXI4-Lite port registers change only on their own
        edge.
      - resets (``rst_phy_n`` at its minimum length at every ``clk_phy`` phase
-       of a ``clk_cfg`` period, ports idle, traffic afterwards). The bench
-       does not yet check the pulse widths of the forwarded clocks.
+       of a ``clk_cfg`` period in traffic, ports idle, traffic afterwards).
+       Every run checks that both forwarded clocks keep whole pulses and
+       that the AXI4 and AXI4-Lite outputs change only on their own edge.
    * - 6
      - A write to the address between a read and its retry. The retried
        copies agree with each other but differ from the first pair, every
