@@ -16,6 +16,11 @@ module lrc_tb;
   localparam int PLAN_WRITE_BETWEEN = 9;   // mismatch, then memory rewritten before the retry
   localparam int PLANS              = 10;
 
+  // PLANS PLACED BY HAND ONLY
+  localparam int PLAN_VOTE_NEW_A    = 10;  // B differs in the first read, A in the first retry
+  localparam int PLAN_VOTE_DOUBLE_B = 11;  // B differs in the first read, two B check bits wrong in the first retry
+  localparam int PLAN_TRIPLE_B      = 12;  // two data bits and c7 flipped on B, first read only
+
   localparam int RECORDS = 4096;
 
   // READY POLICIES
@@ -164,6 +169,9 @@ module lrc_tb;
   int drops_at_beat [2];
   int credit_excess;         // cycles in which sched_free_tags counted a tag not yet released
   int splits_expected [4];   // SPLIT verdicts per slice of the votes behind the released reads
+  int retries_expected [4];  // exact only while no retry flushes a read ahead
+  int corrected_expected [4];
+  int uncorrectable_expected [4];
   int window_okay_count;
   bit window_zero_data;      // no misaligned retry can end a read in this fault case
 
@@ -276,8 +284,23 @@ module lrc_tb;
           data[index % 64] = ~data[index % 64];
         if (plan == PLAN_SPLIT_ALWAYS)
           data[index % 64] = ~data[index % 64];
+        if ((plan == PLAN_VOTE_NEW_A && attempt == 0) || (plan == PLAN_VOTE_DOUBLE_B && attempt == 0))
+          data[other % 64] = ~data[other % 64];
       end
+      if (b == beat && channel == 0 && plan == PLAN_VOTE_NEW_A && attempt == 1)
+        data[index % 64] = ~data[index % 64];
       copy[b] = ecc_encode(data);
+
+      // The check bits set in the data bit's position are flipped, so the syndrome names that bit with even parity.
+      if (b == beat && channel == 1 && plan == PLAN_VOTE_DOUBLE_B && attempt == 1)
+        for (int j = 0; j < 7; j++)
+          if (((data_position(index % 64) >> j) & 1) != 0)
+            copy[b][64 + j] = ~copy[b][64 + j];
+      if (b == beat && channel == 1 && plan == PLAN_TRIPLE_B && attempt == 0) begin
+        copy[b][index] = ~copy[b][index];
+        copy[b][other] = ~copy[b][other];
+        copy[b][71]    = ~copy[b][71];
+      end
       if (b == beat && attempt == 0) begin
         if ((plan == PLAN_SINGLE_A && channel == 0) || (plan == PLAN_SINGLE_B && channel == 1))
           copy[b][index] = ~copy[b][index];
@@ -337,6 +360,31 @@ module lrc_tb;
       for (int k = 0; k < 4; k++)
         if (split[k])
           splits_expected[k]++;
+    end
+  endfunction
+
+  // Slice logs of a read that no retry flushed: copies decoded by its READ and VOTEs, and its RETRY verdicts
+  function automatic void count_logs(int serial);
+    burst_t copy_a;
+    burst_t copy_b;
+    for (int attempt = 0; attempt < reads[slot(serial)].attempts; attempt++) begin
+      copy_a = copy_for(serial, 0, attempt);
+      copy_b = copy_for(serial, 1, attempt);
+      for (int beat = 0; beat < 8; beat++) begin
+        int classes [2];
+        classes[0] = ecc_class(copy_a[beat]);
+        classes[1] = ecc_class(copy_b[beat]);
+        foreach (classes[channel]) begin
+          if (classes[channel] == CLASS_CORRECTED)
+            corrected_expected[beat % 4]++;
+          if (classes[channel] == CLASS_UNCORRECTABLE)
+            uncorrectable_expected[beat % 4]++;
+        end
+      end
+      if (attempt == 0)
+        for (int k = 0; k < 4; k++)
+          if (slice_read_verdict(copy_a, copy_b, k) == VERDICT_RETRY)
+            retries_expected[k]++;
     end
   endfunction
 
@@ -1374,6 +1422,20 @@ module lrc_tb;
     expect_register(REG_CNT_LOCKSTEP, resyncs_seen, 32'hFFFF_FFFF);
   endtask
 
+  task automatic check_slice_logs(string what);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      read_register(REG_SLICE_ECC + 8'(4 * k), value);
+      if (value !== {16'(uncorrectable_expected[k]), 16'(corrected_expected[k])})
+        fail($sformatf("%s: SLICE_ECC[%0d] reads %h, expected %0d uncorrectable and %0d corrected", what, k, value,
+                       uncorrectable_expected[k], corrected_expected[k]));
+      read_register(REG_SLICE_VOTE + 8'(4 * k), value);
+      if (value !== {16'(splits_expected[k]), 16'(retries_expected[k])})
+        fail($sformatf("%s: SLICE_VOTE[%0d] reads %h, expected %0d splits and %0d retries", what, k, value,
+                       splits_expected[k], retries_expected[k]));
+    end
+  endtask
+
   // Sustained clean traffic at the full input rate, channel B behind A
   task automatic test_workload();
     int start_cycle;
@@ -1434,10 +1496,50 @@ module lrc_tb;
   // Single and double errors on either channel, mismatches, retries, votes and the retry limit
   task automatic test_ecc();
     logic [31:0] value;
+    int          first;
+    int          requests;
+    int          pairs [15] = '{3, 5, 6, 9, 10, 12, 17, 18, 20, 24, 33, 34, 36, 40, 48};   // positions with two bits set
     rready_policy = READY_ALWAYS;
     latency[1] = 27;
 
+    // One read in eight retries and the other seven are clean, so no retry flushes a read ahead of it
+    // and the slice logs are exact. Most retries are in slice 0, enough to carry its RETRY count past 32.
+    first = next_serial;
+    for (int i = 0; i < 44; i++) begin
+      logic [31:0] address;
+      logic [63:0] word;
+      int          beat;
+      int          bit_index;
+      address = next_address + 32'h40 * 32'(placement_q.size());
+      word = memory_word(address, 0, 0);
+      beat = 4 * (i % 2);
+      case (i % 5)
+        0: place(PLAN_MISMATCH, beat, random_below(64), 1);
+        1: place(PLAN_DOUBLE_BOTH, 0, random_below(72), 1 + random_below(70));
+        2: begin
+          // bit 7 of a slice-0 word that reads 1, so three copies outvote the new channel A copy
+          beat = word[7] ? 0 : 4;
+          place(PLAN_VOTE_NEW_A, beat, 7, 8 + random_below(56));
+        end
+        3: begin
+          bit_index = data_index(pairs[random_below(15)]);
+          place(PLAN_VOTE_DOUBLE_B, beat, bit_index, bit_index);
+        end
+        default: place(PLAN_MISMATCH, 1 + random_below(3) + beat, random_below(64), 1);
+      endcase
+      repeat (7)
+        place(PLAN_CLEAN, 0, 0, 1);
+    end
+    traffic(placement_q.size(), PLAN_CLEAN);
+    drain(30000, "ecc exact logs");
+    for (int serial = first; serial < next_serial; serial++)
+      count_logs(serial);
+    if (retries_expected[0] < 32)
+      fail($sformatf("ecc exact logs: only %0d RETRY verdicts in slice 0", retries_expected[0]));
+    check_slice_logs("ecc exact logs");
+
     // correctable and ECC-settled words at the full rate
+    requests = retry_requests;
     for (int i = 0; i < 24; i++) begin
       plan_q.push_back(PLAN_SINGLE_A);
       plan_q.push_back(PLAN_CLEAN);
@@ -1447,8 +1549,8 @@ module lrc_tb;
     end
     traffic(plan_q.size(), PLAN_CLEAN);
     drain(8000, "ecc single and double");
-    if (retry_requests != 0)
-      fail($sformatf("ecc: %0d retries for errors that ECC settles", retry_requests));
+    if (retry_requests != requests)
+      fail($sformatf("ecc: %0d retries for errors that ECC settles", retry_requests - requests));
 
     // mismatches and double errors on both copies, back to back
     for (int i = 0; i < 6; i++) begin
@@ -1983,6 +2085,15 @@ module lrc_tb;
       for (int channel = 0; channel < 2; channel++)
         place(channel == 0 ? PLAN_DOUBLE_A : PLAN_DOUBLE_B, word, random_below(72), 1 + random_below(70));
 
+    // Uncorrectable words on channel B whose syndrome could be mistaken for a position: two errors that
+    // name data bit 0 (c0, c1) and data bit 2 (data bits 0, 1), and three errors that name 72, 80 and 127
+    // with odd parity.
+    place(PLAN_DOUBLE_B, 0, 47, 1);
+    place(PLAN_DOUBLE_B, 4, 55, 1);
+    place(PLAN_TRIPLE_B, 0, data_index(65), data_index(9));
+    place(PLAN_TRIPLE_B, 4, data_index(65), data_index(17));
+    place(PLAN_TRIPLE_B, 2, data_index(71), data_index(56));
+
     while (placement_q.size() > 0) begin
       int serial;
       int plan;
@@ -1997,8 +2108,10 @@ module lrc_tb;
         expected[beat % 4] = slice_last_of(serial);
       expect_slice_last(expected, $sformatf("read %0d (plan %0d, beat %0d)", serial, plan, beat));
       read_register(REG_IRQ_STATUS, value);
-      if (value[3] !== (plan == PLAN_DOUBLE_A || plan == PLAN_DOUBLE_B))
+      if (value[3] !== (plan == PLAN_DOUBLE_A || plan == PLAN_DOUBLE_B || plan == PLAN_TRIPLE_B))
         fail($sformatf("read %0d (plan %0d, beat %0d): IRQ_STATUS %h", serial, plan, beat, value));
+      count_logs(serial);
+      check_slice_logs($sformatf("read %0d (plan %0d, beat %0d)", serial, plan, beat));
     end
 
     // read-only: a write is answered OKAY and changes nothing
@@ -2289,6 +2402,9 @@ module lrc_tb;
     beats_total = 0;
     credit_excess = 0;
     splits_expected = '{0, 0, 0, 0};
+    retries_expected = '{0, 0, 0, 0};
+    corrected_expected = '{0, 0, 0, 0};
+    uncorrectable_expected = '{0, 0, 0, 0};
     window_okay_count = 0;
     window_zero_data = 0;
     phy_reset_active = 1;
