@@ -8,6 +8,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 

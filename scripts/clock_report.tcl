@@ -1,0 +1,699 @@
+set failures 0
+
+proc fail { message } {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc stop { message } {
+  puts "FAIL $message"
+  puts "clock_report: could not run"
+  exit 1
+}
+
+proc setting { name {default ""} } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default eq "" } {
+    stop "$name is not set"
+  }
+  return $default
+}
+
+# INPUTS
+set level [setting LEVEL]
+set def [setting DEF]
+set corner [setting CORNER]
+set mode [setting MODE]
+set out [setting OUT]
+set platform [setting PLATFORM_DIR]
+set sram_dir [setting SRAM_DIR]
+set root [file normalize [file join [file dirname [info script]] ..]]
+set sdc [setting SDC $root/constraints/${level}_${mode}.sdc]
+set stage [setting STAGE [file rootname [file tail $def]]]
+set spef [setting SPEF none]
+if { $level ni {lrc_slice lrc_top} } {
+  stop "unknown level $level"
+}
+if { $mode ni {func shift} } {
+  stop "unknown mode $mode"
+}
+set libraries [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+if { ![dict exists $libraries $corner] } {
+  stop "unknown corner $corner (slow or fast)"
+}
+lassign [dict get $libraries $corner] cell_corner sram_corner
+if { $level eq "lrc_top" } {
+  set slice_views [setting SLICE_VIEWS]
+  set slice_sinks [setting SLICE_SINKS]
+  foreach file [list $slice_views/lrc_slice.lef $slice_views/lrc_slice_$corner.lib $slice_sinks] {
+    if { ![file readable $file] } {
+      stop "$file cannot be read"
+    }
+  }
+}
+foreach file [list $def $sdc] {
+  if { ![file readable $file] } {
+    stop "$file cannot be read"
+  }
+}
+if { $spef ne "none" && ![file readable $spef] } {
+  stop "$spef cannot be read"
+}
+file mkdir $out
+
+# LIMITS
+# The specification's figures. The overrides exist for the bad-input test only.
+set limit_insertion [setting LIMIT_INSERTION 5.1]
+set limit_domain_skew [setting LIMIT_DOMAIN_SKEW 0.8]
+set limit_path_skew [setting LIMIT_PATH_SKEW 0.5]
+set limit_forwarded [setting LIMIT_FORWARDED 0.4]
+
+# LOAD
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/$cell_corner.lib
+foreach size {16 48 64} {
+  read_lef $sram_dir/lef/RM_IHPSG13_1P_256x${size}_c2_bm_bist.lef
+  read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x${size}_c2_bm_bist_$sram_corner.lib
+}
+if { $level eq "lrc_top" } {
+  read_lef $slice_views/lrc_slice.lef
+  read_liberty $slice_views/lrc_slice_$corner.lib
+}
+if { [catch { read_def $def } message] } {
+  stop "$def: $message"
+}
+
+# CONSTRAINTS
+# A clock-path slew limit in the SDC is kept aside to judge the clock pins against it.
+set clock_slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition { args } {
+  if { "-clock_path" in $args } {
+    set value [lindex [lsearch -inline -all -not -glob $args -*] 0]
+    set objects [lindex [lsearch -inline -all -not -glob $args -*] 1]
+    foreach clock [get_clocks $objects] {
+      dict set ::clock_slew_limits [get_name $clock] $value
+    }
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+set ::clock_tree_built 1
+if { [catch { read_sdc $sdc } message] } {
+  stop "$sdc: $message"
+}
+foreach clock [all_clocks] {
+  if { ![$clock is_virtual] } {
+    set_propagated_clock $clock
+  }
+}
+
+# Insertion and skew are taken at the corner's own delays, without the SDC's 5% derates, which are the timing
+# margin for variation and are applied by the timing checks.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+
+# PARASITICS
+if { $spef eq "none" } {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+} else {
+  read_spef $spef
+  set parasitics "extracted ([file tail $spef])"
+}
+
+# The flat timing reads each level's netlist and parasitics from here while the layouts have no extraction.
+if { [info exists ::env(EXPORT_DIR)] && $::env(EXPORT_DIR) ne "" } {
+  file mkdir $::env(EXPORT_DIR)
+  write_verilog $::env(EXPORT_DIR)/$level.v
+  if { $spef eq "none" } {
+    estimate_parasitics -placement -spef_file $::env(EXPORT_DIR)/$level.spef
+  }
+}
+
+# CLOCK ARRIVALS
+# {clock {min max}} in ns at a pin for the given transition, from the clock's own edge.
+proc arrivals { pin transition } {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator $transition $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark] } {
+        continue
+      }
+      set edge [expr { $mark eq "^" ? "rise" : "fall" }]
+      set time [expr { ([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9 }]
+      if { ![dict exists $found $clock $side] } {
+        dict set found $clock $side $time
+      } else {
+        dict set found $clock $side [tcl::mathfunc::$side [dict get $found $clock $side] $time]
+      }
+    }
+    $paths finish
+  }
+  set result {}
+  dict for {clock times} $found {
+    if { [dict exists $times min] && [dict exists $times max] } {
+      dict set result $clock [list [dict get $times min] [dict get $times max]]
+    }
+  }
+  return $result
+}
+
+# The transition of the clock pin that launches or captures
+proc active_edge { pin } {
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set active ""
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] in {"Reg Clk to Q" setup hold recovery removal} } {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return [expr { $active eq "fall" ? "fall" : "rise" }]
+}
+
+# SINKS
+sta::worst_slack_cmd max
+
+# Every register, SRAM and slice clock pin. Clock gates pass a clock on, so they belong to the tree.
+set sinks {}
+set sink_of {}
+foreach pin [all_registers -clock_pins] {
+  set instance [$pin instance]
+  set master [get_property $instance ref_name]
+  set forwards 0
+  foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+    if { [sta::is_clock $output] } {
+      set forwards 1
+    }
+  }
+  if { $forwards } {
+    continue
+  }
+  set kind [expr { [string match RM_IHPSG13_* $master] ? "SRAM" : ($master eq "lrc_slice" ? "slice" : "flop") }]
+  set name [get_full_name $pin]
+  dict set sinks $name [dict create kind $kind pin $pin instance [get_full_name $instance] \
+    arrivals [arrivals $pin [active_edge $pin]]]
+  dict set sink_of [get_full_name $instance] $name
+}
+if { ![dict size $sinks] } {
+  stop "no register clock pins in $def"
+}
+
+set domains {}
+foreach clock [expr { $mode eq "func" ? {clk_phy clk_core clk_cfg} : {scan_clk} }] {
+  if { [llength [get_clocks -quiet $clock]] && ![[get_clocks $clock] is_virtual] } {
+    lappend domains $clock
+  }
+}
+set path_clocks [expr { $mode eq "func" ? {clk_phy clk_core} : {} }]
+
+# Per clock: {sink {min max}} over the sinks it reaches
+proc by_clock { sinks } {
+  set result {}
+  dict for {name sink} $sinks {
+    dict for {clock range} [dict get $sink arrivals] {
+      dict set result $clock $name $range
+    }
+  }
+  return $result
+}
+
+# SLICE CLOCK PINS
+# At the top, a slice's registers see the top's arrival at its clock pin plus the slice's own insertion.
+set slice_file {}
+if { $level eq "lrc_top" } {
+  set handle [open $slice_sinks]
+  while { [gets $handle line] >= 0 } {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+      sink { dict set slice_file sink [lindex $fields 2] [lrange $fields 3 4] }
+      capture { dict set slice_file capture [lindex $fields 1] [lrange $fields 2 3] }
+      launch { dict set slice_file launch [lindex $fields 1] [lrange $fields 2 3] }
+      pathskew { dict set slice_file pathskew [lrange $fields 1 end] }
+      context { dict set slice_file context [lrange $fields 1 end] }
+    }
+  }
+  close $handle
+  foreach key {sink context pathskew} {
+    if { ![dict exists $slice_file $key] } {
+      stop "$slice_sinks has no $key lines"
+    }
+  }
+  lassign [dict get $slice_file context] slice_stage slice_corner slice_mode slice_parasitics
+  if { $slice_corner ne $corner || $slice_mode ne $mode } {
+    stop "$slice_sinks is for $slice_corner/$slice_mode, not $corner/$mode"
+  }
+}
+
+proc slice_pins { sinks } {
+  set result {}
+  dict for {name sink} $sinks {
+    if { [dict get $sink kind] eq "slice" } {
+      lappend result $name
+    }
+  }
+  return $result
+}
+
+set hierarchy $sinks
+if { $level eq "lrc_top" } {
+  foreach name [slice_pins $sinks] {
+    set instance [dict get $sinks $name instance]
+    dict for {clock range} [dict get $sinks $name arrivals] {
+      lassign $range top_min top_max
+      dict for {inner times} [dict get $slice_file sink] {
+        lassign $times inner_min inner_max
+        dict set hierarchy $instance/$inner [dict create kind "slice flop" pin {} instance $instance \
+          arrivals [dict create $clock [list [expr { $top_min + $inner_min }] [expr { $top_max + $inner_max }]]]]
+      }
+    }
+  }
+  dict for {name sink} $sinks {
+    if { [dict get $sink kind] eq "slice" } {
+      dict unset hierarchy $name
+    }
+  }
+}
+
+# PATH SKEW
+# For every register pair on a timed path, capture arrival less launch arrival, both from the clock pin.
+# {worst launch capture pairs}
+proc skew_of { launch capture } {
+  lassign $launch launch_min launch_max
+  lassign $capture capture_min capture_max
+  expr { max(abs($capture_max - $launch_min), abs($capture_min - $launch_max)) }
+}
+
+proc pair_skew { launch_sink capture_sink launch_offset capture_offset } {
+  set worst {}
+  dict for {launch_clock launch} [dict get $launch_sink arrivals] {
+    if { $launch_clock ni $::path_clocks } continue
+    dict for {capture_clock capture} [dict get $capture_sink arrivals] {
+      if { $capture_clock ni $::path_clocks } continue
+      set launch [list [expr { [lindex $launch 0] + [lindex $launch_offset 0] }] \
+        [expr { [lindex $launch 1] + [lindex $launch_offset 1] }]]
+      set capture [list [expr { [lindex $capture 0] + [lindex $capture_offset 0] }] \
+        [expr { [lindex $capture 1] + [lindex $capture_offset 1] }]]
+      set skew [skew_of $launch $capture]
+      if { $worst eq "" || $skew > $worst } {
+        set worst $skew
+      }
+    }
+  }
+  return $worst
+}
+
+proc track { key skew launch capture } {
+  global path_results
+  if { $skew eq "" } return
+  if { ![dict exists $path_results $key] } {
+    dict set path_results $key [list $skew $launch $capture 0]
+  }
+  lassign [dict get $path_results $key] worst old_launch old_capture count
+  incr count
+  if { $skew > $worst } {
+    dict set path_results $key [list $skew $launch $capture $count]
+  } else {
+    dict set path_results $key [list $worst $old_launch $old_capture $count]
+  }
+}
+
+proc data_inputs { instance clock_pin } {
+  set result {}
+  foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == input"] {
+    if { [get_full_name $pin] ne $clock_pin } {
+      lappend result $pin
+    }
+  }
+  return $result
+}
+
+set path_results {}
+set zero {0.0 0.0}
+if { [llength $path_clocks] } {
+  dict for {name sink} $sinks {
+    if { [dict get $sink kind] eq "slice" } continue
+    set inputs [data_inputs [dict get $sink instance] $name]
+    if { ![llength $inputs] } continue
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+      set start_name [get_full_name $start]
+      if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
+        track own [pair_skew [dict get $sinks $start_name] $sink $zero $zero] $start_name $name
+      }
+    }
+  }
+}
+
+# Slice ports: the top's registers against the slice registers behind each port
+if { [llength $path_clocks] && $level eq "lrc_top" } {
+  foreach name [slice_pins $sinks] {
+    set slice [dict get $sinks $name]
+    set instance [dict get $slice instance]
+    foreach pin [data_inputs $instance $name] {
+      set port [get_property $pin lib_pin_name]
+      if { ![dict exists $slice_file capture $port] } continue
+      set inner [dict get $slice_file capture $port]
+      foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
+        set start_name [get_full_name $start]
+        if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
+          track boundary [pair_skew [dict get $sinks $start_name] $slice $zero $inner] $start_name $instance/$port
+        }
+      }
+    }
+    foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == output"] {
+      set port [get_property $pin lib_pin_name]
+      if { ![dict exists $slice_file launch $port] } continue
+      set inner [dict get $slice_file launch $port]
+      foreach end [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled] {
+        set end_instance [get_full_name [$end instance]]
+        if { $end_instance eq "" || ![dict exists $sink_of $end_instance] } continue
+        set end_name [dict get $sink_of $end_instance]
+        if { [dict get $sinks $end_name kind] eq "slice" } continue
+        track boundary [pair_skew $slice [dict get $sinks $end_name] $inner $zero] $instance/$port $end_name
+      }
+    }
+  }
+}
+
+# PORT REGISTERS OF THE SLICE
+# The registers behind each slice port, for the top's run
+proc port_range { names clock } {
+  set low ""
+  set high ""
+  foreach name $names {
+    if { ![dict exists $::sinks $name arrivals $clock] } continue
+    lassign [dict get $::sinks $name arrivals $clock] early late
+    if { $low eq "" || $early < $low } { set low $early }
+    if { $high eq "" || $late > $high } { set high $late }
+  }
+  if { $low eq "" } {
+    return {}
+  }
+  return [list $low $high]
+}
+
+proc registers_from { port } {
+  set names {}
+  foreach end [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
+    set instance [$end instance]
+    if { $instance eq "NULL" || $instance eq "" } continue
+    set instance_name [get_full_name $instance]
+    if { [dict exists $::sink_of $instance_name] } {
+      lappend names [dict get $::sink_of $instance_name]
+    }
+  }
+  lsort -unique $names
+}
+
+proc registers_to { port } {
+  set names {}
+  foreach start [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
+    if { [dict exists $::sinks [get_full_name $start]] } {
+      lappend names [get_full_name $start]
+    }
+  }
+  lsort -unique $names
+}
+
+# REPORT
+set report_lines {}
+proc say { line } {
+  lappend ::report_lines $line
+  puts $line
+}
+
+proc fmt { value } {
+  if { $value eq "" } { return "-" }
+  format %.3f $value
+}
+
+proc verdict { value limit } {
+  if { $value eq "" } { return "none" }
+  expr { $value <= $limit ? "ok" : "OVER" }
+}
+
+proc domain_table { title sinks } {
+  global domains limit_insertion limit_domain_skew level corner mode
+  say ""
+  say $title
+  say [format "| %-9s | %6s | %6s | %5s | %6s | %7s | %7s | %6s | %-60s | %-8s |" \
+    clock sinks flops SRAMs blocks "min ns" "max ns" "skew" "latest sink" result]
+  set per_clock [by_clock $sinks]
+  foreach clock $domains {
+    if { ![dict exists $per_clock $clock] } {
+      say [format "| %-9s | %6s | %6s | %5s | %6s | %7s | %7s | %6s | %-60s | %-8s |" $clock 0 - - - - - - - "FAIL"]
+      fail "$level $corner $mode: clock $clock reaches no register"
+      continue
+    }
+    set count [dict create flop 0 SRAM 0 block 0]
+    set low ""
+    set high ""
+    set latest ""
+    dict for {name range} [dict get $per_clock $clock] {
+      set kind [dict get $sinks $name kind]
+      if { $kind in {flop "slice flop"} } {
+        dict incr count flop
+      } elseif { $kind eq "SRAM" } {
+        dict incr count SRAM
+      } else {
+        dict incr count block
+      }
+      lassign $range early late
+      if { $low eq "" || $early < $low } { set low $early }
+      if { $high eq "" || $late > $high } { set high $late; set latest $name }
+    }
+    set skew [expr { $high - $low }]
+    set result ok
+    if { $high > $limit_insertion } {
+      set result FAIL
+      fail "$level $corner $mode: insertion of $clock [fmt $high] ns at $latest, limit $limit_insertion"
+    }
+    # A slice clock pin is a sink of the top's own tree, not a register, so the skew of the own table leaves it out.
+    if { [dict get $count block] == 0 || [dict get $count flop] + [dict get $count SRAM] == 0 } {
+      set spread $skew
+    } else {
+      set spread [domain_spread $sinks $clock]
+    }
+    if { $spread > $limit_domain_skew } {
+      set result FAIL
+      fail "$level $corner $mode: skew within $clock [fmt $spread] ns, limit $limit_domain_skew"
+    }
+    say [format "| %-9s | %6d | %6d | %5d | %6d | %7s | %7s | %6s | %-60s | %-8s |" $clock \
+      [expr { [dict get $count flop] + [dict get $count SRAM] + [dict get $count block] }] \
+      [dict get $count flop] [dict get $count SRAM] [dict get $count block] [fmt $low] [fmt $high] [fmt $spread] \
+      [string range $latest 0 59] $result]
+  }
+}
+
+proc domain_spread { sinks clock } {
+  set low ""
+  set high ""
+  dict for {name sink} $sinks {
+    if { [dict get $sink kind] eq "slice" } continue
+    if { ![dict exists $sink arrivals $clock] } continue
+    lassign [dict get $sink arrivals $clock] early late
+    if { $low eq "" || $early < $low } { set low $early }
+    if { $high eq "" || $late > $high } { set high $late }
+  }
+  expr { $high - $low }
+}
+
+say "Clock report $level, stage $stage, corner $corner, mode $mode"
+say "Parasitics $parasitics. Times in ns from the root clock pin, at the corner's own delays (no OCV derate)."
+say "Limits: insertion $limit_insertion, skew within a clock $limit_domain_skew, launch to capture $limit_path_skew,\
+forwarded clocks $limit_forwarded."
+domain_table "Insertion and skew, $level own registers and SRAMs" $sinks
+if { $level eq "lrc_top" } {
+  domain_table "Insertion and skew across the hierarchy (slice registers: top arrival at the slice clock pin plus\
+the slice's own insertion, slice stage $slice_stage, $slice_parasitics)" $hierarchy
+}
+
+# LAUNCH TO CAPTURE
+say ""
+say "Launch-to-capture skew on clk_phy and clk_core paths"
+say [format "| %-14s | %7s | %6s | %-55s | %-55s | %-6s |" paths pairs "worst" launch capture result]
+if { ![llength $path_clocks] } {
+  say "| not judged in $mode mode: the limit applies to clk_phy and clk_core paths |"
+} else {
+  set rows [list [list own "$level own"]]
+  if { $level eq "lrc_top" } {
+    lappend rows [list boundary "top to slice ports"]
+  }
+  foreach row $rows {
+    lassign $row key label
+    if { ![dict exists $path_results $key] } {
+      say [format "| %-14s | %7s | %6s | %-55s | %-55s | %-6s |" $label 0 - - - FAIL]
+      fail "$level $corner $mode: no register pairs found for $label"
+      continue
+    }
+    lassign [dict get $path_results $key] worst launch capture count
+    set result [expr { $worst <= $limit_path_skew ? "ok" : "FAIL" }]
+    if { $result ne "ok" } {
+      fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns from $launch to $capture ($label),\
+limit $limit_path_skew"
+    }
+    say [format "| %-14s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
+      [string range $launch 0 54] [string range $capture 0 54] $result]
+  }
+  if { $level eq "lrc_top" } {
+    lassign [dict get $slice_file pathskew] worst launch capture count
+    set result [expr { $worst <= $limit_path_skew ? "ok" : "FAIL" }]
+    if { $result ne "ok" } {
+      fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns inside the slice, limit $limit_path_skew"
+    }
+    say [format "| %-14s | %7d | %6s | %-55s | %-55s | %-6s |" "inside slices" $count [fmt $worst] \
+      [string range $launch 0 54] [string range $capture 0 54] $result]
+  }
+}
+
+# FORWARDED CLOCKS
+if { $level eq "lrc_top" } {
+  say ""
+  say "Forwarded clocks against the port registers of their clock"
+  say [format "| %-12s | %-9s | %7s | %9s | %8s | %-55s | %-6s |" port clock "pin ns" registers "offset" "farthest register" result]
+  foreach {port pattern clock} {clk_core_out axi_* clk_core clk_cfg_out cfg_* clk_cfg} {
+    if { $mode eq "shift" } {
+      set clock scan_clk
+    }
+    # The forwarded clock is declared on the port, so the port carries that clock's tag and not its master's.
+    set pin_arrivals [arrivals [sta::find_pin $port] rise]
+    if { [dict exists $pin_arrivals $clock] } {
+      set at_pin [dict get $pin_arrivals $clock]
+    } elseif { [dict exists $pin_arrivals $port] } {
+      set at_pin [dict get $pin_arrivals $port]
+    } else {
+      fail "$level $corner $mode: neither $clock nor $port reaches the port $port"
+      continue
+    }
+    set registers {}
+    foreach port_object [get_ports $pattern -filter "direction == output"] {
+      lappend registers {*}[registers_to $port_object]
+    }
+    foreach port_object [get_ports $pattern -filter "direction == input"] {
+      lappend registers {*}[registers_from $port_object]
+    }
+    set registers [lsort -unique $registers]
+    set worst ""
+    set farthest ""
+    foreach name $registers {
+      if { ![dict exists $sinks $name arrivals $clock] } continue
+      set offset [skew_of $at_pin [dict get $sinks $name arrivals $clock]]
+      if { $worst eq "" || $offset > $worst } {
+        set worst $offset
+        set farthest $name
+      }
+    }
+    if { $worst eq "" } {
+      fail "$level $corner $mode: no port register of $pattern on $clock"
+      continue
+    }
+    set result [expr { $worst <= $limit_forwarded ? "ok" : "FAIL" }]
+    if { $result ne "ok" } {
+      fail "$level $corner $mode: $port lies [fmt $worst] ns from $farthest, limit $limit_forwarded"
+    }
+    say [format "| %-12s | %-9s | %7s | %9d | %8s | %-55s | %-6s |" $port $clock [fmt [lindex $at_pin 1]] \
+      [llength $registers] [fmt $worst] [string range $farthest 0 54] $result]
+  }
+}
+
+# CLOCK-PIN SLEW
+# Every pin that carries a clock: buffers, gates, the root mux, register, SRAM and slice clock pins.
+say ""
+say "Slew at the clock-tree pins"
+set clock_pins 0
+set per_clock_slew {}
+set port_pins [lmap port [get_ports *] { sta::find_pin [get_name $port] }]
+foreach pin [concat [get_pins -hierarchical *] $port_pins] {
+  if { ![sta::is_clock $pin] } continue
+  incr clock_pins
+  set slew [get_property $pin slew_max]
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if { ![dict exists $per_clock_slew $name] } {
+      dict set per_clock_slew $name [list $slew [get_full_name $pin] 0]
+    }
+    lassign [dict get $per_clock_slew $name] worst worst_name count
+    if { $slew > $worst } {
+      set worst $slew
+      set worst_name [get_full_name $pin]
+    }
+    dict set per_clock_slew $name [list $worst $worst_name [incr count]]
+  }
+}
+say [format "| %-12s | %9s | %8s | %-60s | %-28s |" clock "pins" "worst ns" pin "limit"]
+dict for {name worst} $per_clock_slew {
+  lassign $worst slew pin count
+  if { [dict exists $clock_slew_limits $name] } {
+    set limit [dict get $clock_slew_limits $name]
+    set judged [expr { $slew <= $limit ? "$limit ok" : "$limit OVER" }]
+    if { $slew > $limit } {
+      fail "$level $corner $mode: clock slew [fmt $slew] ns at $pin on $name, limit $limit"
+    }
+  } else {
+    set judged "none in the SDC, not judged"
+  }
+  say [format "| %-12s | %9d | %8s | %-60s | %-28s |" $name $count [fmt $slew] [string range $pin 0 59] $judged]
+}
+if { !$clock_pins } {
+  fail "$level $corner $mode: no clock-tree pins found"
+}
+# SLICE FILE
+# Per-register insertion, and the registers behind each port, for the top's run
+if { $level eq "lrc_slice" } {
+  set clock [lindex [expr { $mode eq "func" ? {clk_core} : {scan_clk} }] 0]
+  set handle [open $out/lrc_slice_${corner}_$mode.sinks w]
+  puts $handle "context $stage $corner $mode [string map {" " _} $parasitics]"
+  dict for {name sink} $sinks {
+    if { [dict exists $sink arrivals $clock] } {
+      puts $handle "sink $clock $name [join [lmap value [dict get $sink arrivals $clock] { format %.5f $value }] " "]"
+    }
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    if { [sta::is_clock [sta::find_pin [get_name $port]]] } continue
+    set range [port_range [registers_from $port] $clock]
+    if { [llength $range] } {
+      puts $handle "capture [get_full_name $port] [join [lmap value $range { format %.5f $value }] " "]"
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    set range [port_range [registers_to $port] $clock]
+    if { [llength $range] } {
+      puts $handle "launch [get_full_name $port] [join [lmap value $range { format %.5f $value }] " "]"
+    }
+  }
+  if { $mode eq "func" } {
+    if { ![dict exists $path_results own] } {
+      fail "$level $corner $mode: no register pairs for the slice file"
+    } else {
+      lassign [dict get $path_results own] worst launch capture count
+      puts $handle "pathskew [format %.5f $worst] $launch $capture $count"
+    }
+  } else {
+    puts $handle "pathskew 0 - - 0"
+  }
+  close $handle
+}
+
+say ""
+if { $failures } {
+  say "clock_report $level $corner $mode: $failures failed"
+} else {
+  say "clock_report $level $corner $mode: pass"
+}
+set handle [open $out/clock_${level}_${corner}_$mode.rpt w]
+puts $handle [join $report_lines "\n"]
+close $handle
+exit [expr { $failures ? 1 : 0 }]
