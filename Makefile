@@ -9,6 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include tools/eqcheck_layout.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
@@ -40,7 +41,7 @@ early-top:
 # CONTINUOUS INTEGRATION
 ci: test ci-flow
 
-ci-flow: synth eqcheck flow-place early floorplan-check floorplan-check-bad
+ci-flow: synth eqcheck flow-route route-check route-check-bad early floorplan-check floorplan-check-bad eqcheck-layout
 
 clean:
 	rm -rf $(BUILD)/*

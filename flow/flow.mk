@@ -30,8 +30,9 @@ results = $(FLOW_BUILD)/$(1)/results/$(PLATFORM_NAME)/$(1)/$(2)
 reports = $(FLOW_BUILD)/$(1)/reports/$(PLATFORM_NAME)/$(1)/$(2)
 
 # One call of the stock flow. The synthesized netlist is copied in by the
-# rules below, so make is told never to rebuild it (-o), and a hook that is
-# newer than its stage's database removes that database.
+# rules below, so make is told never to rebuild it (-o). The stock flow
+# judges its hooks and inputs by date; they are marked old here too (-o),
+# since flow/common/stale.sh judges them by content instead.
 define orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) \
@@ -46,62 +47,96 @@ define orfs
 	  -o $(call results,$(1),$(2))/1_1_yosys_canonicalize.rtlil \
 	  -o $(call results,$(1),$(2))/1_2_yosys.v \
 	  -o $(call results,$(1),$(2))/1_2_yosys.sdc \
+	  $(foreach file,$(call stage_files,$(1),$(2)),-o $(file)) \
 	  $(4)
 endef
 
-# Stage databases removed when a hook of that stage changes
-define stale_hooks
-	@mkdir -p $(2)
-	@for pair in \
-	  "1_synth.odb:flow/$(1)/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl $(3)" \
-	  "2_1_floorplan.odb:flow/common/scan_swap.tcl flow/common/scan_cells.tcl flow/$(1)/pins.tcl" \
-	  "2_2_floorplan_macro.odb:flow/$(1)/macros.tcl flow/common/macro_utils.tcl" \
-	  "2_3_floorplan_tapcell.odb:flow/common/tapcell.tcl" \
-	  "2_4_floorplan_pdn.odb:flow/$(1)/pdn.tcl" \
-	  "3_1_place_gp_skip_io.odb:flow/common/scan_stitch.tcl" \
-	  "3_5_place_dp.odb:flow/common/place_repair.tcl" ; do \
-	  odb=$(2)/$${pair%%:*}; \
-	  for hook in $${pair#*:}; do \
-	    if [ -f $$odb ] && [ -f $$hook ] && [ $$hook -nt $$odb ]; then rm -f $$odb; echo "$$hook changed: $$odb removed"; fi; \
-	  done; \
-	done
+# STAGE INPUTS
+# Each stage database lists the hooks and inputs it is built from and the
+# sections of its level's config.mk that set it. A database is removed
+# when their content changes; the stock flow then rebuilds it and every
+# later stage.
+stage_inputs = \
+  "1_synth.odb|HEAD,SRAMS,MACROS|$(call results,$(1),$(2))/1_2_yosys.v $(call results,$(1),$(2))/1_2_yosys.sdc \
+    $(FLOW_BUILD)/$(1)/size_$(2).mk flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/parasitics.tcl $(3)" \
+  "2_1_floorplan.odb|FLOORPLAN,SCAN|flow/common/scan_swap.tcl flow/common/scan_cells.tcl flow/$(1)/pins.tcl" \
+  "2_2_floorplan_macro.odb||flow/$(1)/macros.tcl flow/common/macro_utils.tcl" \
+  "2_3_floorplan_tapcell.odb||flow/common/tapcell.tcl" \
+  "2_4_floorplan_pdn.odb||flow/$(1)/pdn.tcl" \
+  "3_1_place_gp_skip_io.odb|PLACE|flow/common/scan_stitch.tcl" \
+  "3_5_place_dp.odb||flow/common/place_repair.tcl" \
+  "4_1_cts.odb|CLOCK TREE|flow/common/cts_repair.tcl $(wildcard flow/$(1)/cts.tcl)" \
+  "5_1_grt.odb|ROUTE|$(wildcard flow/$(1)/antennas.tcl)" \
+  "5_2_route.odb||flow/common/route_repair.tcl" \
+  "5_3_fillcell.odb|FINISH|flow/common/hold_fix.tcl $(wildcard flow/$(1)/balance.tcl)"
+
+# Every file named above, for the stock flow's -o
+stage_files = $(abspath $(foreach word,$(subst |, ,$(subst ",,$(call stage_inputs,$(1),$(2),$(call level_inputs,$(1))))),$(if $(findstring /,$(word)),$(word))))
+
+# The top is also built from the slice's views
+level_inputs = $(if $(filter lrc_top,$(1)),$(addprefix $(SLICE_VIEWS)/,lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib))
+
+define stale
+	@flow/common/stale.sh $(call results,$(1),$(2)) flow/$(1)/config.mk $(call stage_inputs,$(1),$(2),$(call level_inputs,$(1)))
 endef
 
-# Netlist and constraints into a results folder
+# Routing in two calls of the stock flow: the ends that miss hold in shift
+# are listed on the routed design (shift_hold.tcl), and the hold fix ahead
+# of the fill cells takes them with the functional ones.
+define route_level
+	$(call orfs,$(1),$(2),$(3),$(call results,$(1),$(2))/5_2_route.odb)
+	if [ ! -f $(call results,$(1),$(2))/shift_hold.txt ] || \
+	   [ $(call results,$(1),$(2))/5_2_route.odb -nt $(call results,$(1),$(2))/shift_hold.txt ]; then \
+	  rm -f $(call results,$(1),$(2))/shift_hold.txt; \
+	  $(call orfs,$(1),$(2),$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold,run) && \
+	  grep -qx end $(call results,$(1),$(2))/shift_hold.txt; \
+	fi
+	$(call orfs,$(1),$(2),$(3),finish)
+endef
+
+# Netlist and constraints into a results folder, only when they differ
 define netlist_in
 	@mkdir -p $(3)
 	@if ! cmp -s $(1) $(3)/1_2_yosys.v || ! cmp -s $(2) $(3)/1_2_yosys.sdc; then \
 	  cp $(1) $(3)/1_2_yosys.v; cp $(dir $(2))*.sdc $(3)/; cp $(2) $(3)/1_2_yosys.sdc; \
-	  rm -f $(3)/1_synth.odb; echo "netlist or constraints changed: $(3) starts again"; \
+	  echo "netlist or constraints copied into $(3)"; \
 	fi
 endef
 
-.PHONY: slice-floorplan slice-place slice-views top-floorplan top-place flow-place floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad
+.PHONY: slice-floorplan slice-place slice-route slice-views top-floorplan top-place top-route flow-place flow-route floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad
 
 # SLICE
 SLICE_RESULTS = $(call results,lrc_slice,$(SLICE_VARIANT))
 SLICE_SIZE = $(FLOW_BUILD)/lrc_slice/size_$(SLICE_VARIANT).mk
+SLICE_SRAM_GAP = $(shell sed -n 's/^export SLICE_SRAM_GAP = //p' flow/lrc_slice/config.mk)
 
-$(SLICE_SIZE): $(SLICE_NETLIST) flow/lrc_slice/size.tcl
+$(SLICE_SIZE): $(SLICE_NETLIST) flow/lrc_slice/size.tcl flow/lrc_slice/config.mk
 	@mkdir -p $(dir $@)
-	SLICE_NETLIST=$(SLICE_NETLIST) SLICE_CELL_AREA_UM2=$(SLICE_CELL_AREA_UM2) SRAM_DIR=$(SRAM_DIR) \
+	SLICE_NETLIST=$(SLICE_NETLIST) SLICE_CELL_AREA_UM2=$(SLICE_CELL_AREA_UM2) SRAM_DIR=$(SRAM_DIR) SLICE_SRAM_GAP=$(SLICE_SRAM_GAP) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) $(PNR) -exit -no_init flow/lrc_slice/size.tcl > $@.log && grep '^export' $@.log > $@
 
 slice-floorplan slice-place: $(SLICE_SIZE)
 	$(call netlist_in,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_RESULTS))
-	$(call stale_hooks,lrc_slice,$(SLICE_RESULTS),$(SLICE_SIZE))
+	$(call stale,lrc_slice,$(SLICE_VARIANT))
 	$(call orfs,lrc_slice,$(SLICE_VARIANT),SIZE_MK=$(SLICE_SIZE) SLICE_MACRO_STYLE=$(SLICE_MACRO_STYLE),$(if $(filter slice-floorplan,$@),floorplan,place))
 	$(MAKE) --no-print-directory layout-report LEVEL=lrc_slice VARIANT=$(SLICE_VARIANT) STAGE=$(if $(filter slice-floorplan,$@),2_floorplan,3_place)
 
-# Abstract and timing views of the placed slice, one corner a session
+# Clock tree, routing, fill cells and GDS
+slice-route: $(SLICE_SIZE)
+	$(call netlist_in,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_RESULTS))
+	$(call stale,lrc_slice,$(SLICE_VARIANT))
+	$(call route_level,lrc_slice,$(SLICE_VARIANT),SIZE_MK=$(SLICE_SIZE) SLICE_MACRO_STYLE=$(SLICE_MACRO_STYLE))
+	$(MAKE) --no-print-directory final-report LEVEL=lrc_slice VARIANT=$(SLICE_VARIANT)
+
+# Abstract and timing views of the routed slice, one corner a session
 SLICE_VIEWS = $(FLOW_BUILD)/lrc_slice/views
 
 # The views are written aside and replace the old ones only when they
 # differ, so that the top does not start again for nothing.
-slice-views: slice-place
+slice-views: slice-route
 	rm -rf $(SLICE_VIEWS)/new
 	for corner in slow typ fast; do \
-	  $(call orfs,lrc_slice,$(SLICE_VARIANT),SIZE_MK=$(SLICE_SIZE) CORNERS=$$corner VIEWS_STAGE=3_place \
+	  $(call orfs,lrc_slice,$(SLICE_VARIANT),SIZE_MK=$(SLICE_SIZE) CORNERS=$$corner VIEWS_STAGE=6_final \
 	    VIEWS_SDC=$(SLICE_SDC) VIEWS_DIR=$(SLICE_VIEWS)/new RUN_SCRIPT=$(FLOW_ROOT)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner,run) || exit 1; \
 	  test -s $(SLICE_VIEWS)/new/lrc_slice_$$corner.lib || exit 1; \
@@ -126,11 +161,19 @@ $(TOP_SIZE): $(SLICE_VIEWS)/lrc_slice.lef flow/lrc_top/size.tcl
 
 top-floorplan top-place: $(TOP_SIZE)
 	$(call netlist_in,$(TOP_NETLIST),$(TOP_SDC),$(TOP_RESULTS))
-	$(call stale_hooks,lrc_top,$(TOP_RESULTS),$(TOP_SIZE) $(SLICE_VIEWS)/lrc_slice_slow.lib $(SLICE_VIEWS)/lrc_slice_fast.lib)
+	$(call stale,lrc_top,$(TOP_VARIANT))
 	$(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE),$(if $(filter top-floorplan,$@),floorplan,place))
 	$(MAKE) --no-print-directory layout-report LEVEL=lrc_top VARIANT=$(TOP_VARIANT) STAGE=$(if $(filter top-floorplan,$@),2_floorplan,3_place)
 
 flow-place: slice-views top-place
+
+top-route: $(TOP_SIZE)
+	$(call netlist_in,$(TOP_NETLIST),$(TOP_SDC),$(TOP_RESULTS))
+	$(call stale,lrc_top,$(TOP_VARIANT))
+	$(call route_level,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE))
+	$(MAKE) --no-print-directory final-report LEVEL=lrc_top VARIANT=$(TOP_VARIANT)
+
+flow-route: slice-views top-route
 
 # REPORTS
 # Timing and global route of the placed design, its DEF for the open tools
@@ -146,6 +189,52 @@ layout-report:
 	  PNG=$(call reports,$(LEVEL),$(VARIANT))/$(STAGE).png FLOW_BUILD=$(FLOW_BUILD) SRAM_DIR=$(SRAM_DIR) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
 	  $(OPENROAD) -exit -no_init flow/common/picture.tcl
+
+# Timing of the routed design by mode and corner, one session each, from
+# extracted parasitics, and a picture of the routed level
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+
+.PHONY: final-report
+final-report:
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  rm -f $(call reports,$(LEVEL),$(VARIANT))/final_$${mode}_$$corner.txt; \
+	  $(call orfs,$(LEVEL),$(VARIANT),SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(VARIANT).mk TIMING_MODE=$$mode \
+	    CORNERS=$$corner RUN_SCRIPT=$(FLOW_ROOT)/flow/common/final_report.tcl \
+	    RUN_LOG_NAME_STEM=final_$${mode}_$$corner,run) || exit 1; \
+	  grep -q '^unrouted_nets ' $(call reports,$(LEVEL),$(VARIANT))/final_$${mode}_$$corner.txt || exit 1; \
+	done; done
+	QT_QPA_PLATFORM=offscreen LEVEL=$(LEVEL) DEF=$(call results,$(LEVEL),$(VARIANT))/6_final.def PICTURE_WIDTH=800 \
+	  PNG=$(call reports,$(LEVEL),$(VARIANT))/6_final.png FLOW_BUILD=$(FLOW_BUILD) SRAM_DIR=$(SRAM_DIR) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+	  $(OPENROAD) -exit -no_init flow/common/picture.tcl
+
+# CI check of the routed levels: router DRC, unrouted nets and negative
+# slack in the final reports that signoff/pending does not list
+ROUTE_CHECK = LEVEL=$(1) REPORTS=$(call reports,$(1),$(2)) LOGS=$(FLOW_BUILD)/$(1)/logs/$(PLATFORM_NAME)/$(1)/$(2) \
+  RESULTS=$(call results,$(1),$(2)) PENDING=$(3) tclsh scripts/check_route.tcl
+
+.PHONY: route-check route-check-bad
+route-check:
+	$(call ROUTE_CHECK,lrc_slice,$(SLICE_VARIANT),signoff/pending)
+	$(call ROUTE_CHECK,lrc_top,$(TOP_VARIANT),signoff/pending)
+
+# The check must fail on the slice's reports with one hold slack made
+# negative and no pending rows.
+ROUTE_BAD = $(FLOW_BUILD)/lrc_slice/route_check_bad
+
+route-check-bad:
+	rm -rf $(ROUTE_BAD) && mkdir -p $(ROUTE_BAD)/reports
+	cp $(call reports,lrc_slice,$(SLICE_VARIANT))/final_*.txt $(ROUTE_BAD)/reports/
+	cp $(call reports,lrc_slice,$(SLICE_VARIANT))/5_route_drc.rpt $(ROUTE_BAD)/reports/
+	sed -i 's/^hold_wns .*/hold_wns -0.012/' $(ROUTE_BAD)/reports/final_func_fast.txt
+	: > $(ROUTE_BAD)/pending
+	if LEVEL=lrc_slice REPORTS=$(ROUTE_BAD)/reports LOGS=$(FLOW_BUILD)/lrc_slice/logs/$(PLATFORM_NAME)/lrc_slice/$(SLICE_VARIANT) \
+	  RESULTS=$(call results,lrc_slice,$(SLICE_VARIANT)) PENDING=$(ROUTE_BAD)/pending \
+	  tclsh scripts/check_route.tcl > $(ROUTE_BAD)/check.log 2>&1; then \
+	  echo "check_route passed a negative hold slack"; exit 1; \
+	fi
+	grep '^FAIL flow/lrc_slice:slack final_func_fast hold_wns -0.012' $(ROUTE_BAD)/check.log
 
 # CI check of the placed design and the flow settings against the
 # floorplan and scan targets

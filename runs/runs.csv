@@ -11,3 +11,16 @@ slice_place_5,lrc_slice,placed with setup repair and globally routed (serpentine
 top_place_1,lrc_top,placed with setup repair and globally routed (no fence),+0.712,0.000,-0.218,6855,not routed,437020
 top_place_fence_trial,lrc_top,placed with setup repair and globally routed (all of u_control fenced north),-1.785,-131.905,+0.090,450670,not routed,489512
 top_place_2,lrc_top,placed with setup repair and globally routed (scoreboard fence),+0.496,0.000,+0.097,7642,not routed,445647
+slice_route_1,lrc_slice,routed with fill cells and GDS (first clock tree),-0.320,-3.378,-0.444,not kept,0,not read
+slice_route_2,lrc_slice,routed with fill cells and GDS (estimates from the extraction rules),+0.400,0.000,-0.570,not kept,0,not read
+slice_route_5,lrc_slice,routed with fill cells and GDS (hold fix on extracted wires),+0.400,0.000,+0.019,2057,0,246944
+slice_route_7,lrc_slice,routed with fill cells and GDS (outline for 24% growth; 810.72 x 1137.78),+0.140,0.000,+0.057,1061,0,252744
+slice_route_8,lrc_slice,routed with fill cells and GDS (padded gearbox inputs trimmed),+0.493,0.000,+0.057,1061,0,250135
+slice_route_9,lrc_slice,routed with fill cells and GDS (middle SRAM columns 3.84 um apart),+0.276,0.000,+0.050,720,0,249070
+slice_route_10,lrc_slice,routed with fill cells and GDS (check-bit SRAMs 3.78 um below the columns; variant gap),+0.378,0.000,+0.050,807,0,246677
+top_route_3,lrc_top,routed with fill cells and GDS (first; slice views of slice_route_7),+0.522,0.000,-0.070,6369,0,513049
+top_route_4,lrc_top,routed with fill cells and GDS (shift hold list; views of slice_route_8),+0.211,0.000,+0.026,7624,0,507584
+top_route_5,lrc_top,routed with fill cells and GDS (slice clock pins delayed at the tree),+0.679,0.000,+0.026,8297,0,499228
+top_route_6,lrc_top,routed with fill cells and GDS (slice clock delay trimmed on extracted wires),+0.449,0.000,+0.026,8297,0,499134
+top_route_7,lrc_top,routed with fill cells and GDS (views of slice_route_9),+0.358,0.000,+0.016,7661,0,506885
+slice_route_11,lrc_slice,routed with fill cells and GDS (rows cut 3 um beside macros; variant gap),+0.654,0.000,+0.050,1214,0,not read

@@ -35,7 +35,29 @@ Only the scoreboard is fenced, into the lower 60% of the north strip
 (``TOP_FENCE_CELLS``, ``TOP_FENCE_SHARE``); the upper 40% stays open for the
 sequencer, descriptor store, AXI output and registers.
 
-====================================  ===========================================  =====================================  ======
+====================================  ===========  ==============  ===========
+figure                                run 1        fence trial     run 2
+====================================  ===========  ==============  ===========
+clk_phy setup WNS                     +0.712 ns    +0.713 ns       +1.032 ns
+clk_core setup WNS                    +0.999 ns    -1.785 ns       +0.496 ns
+clk_cfg setup WNS                     +2.067 ns    +1.188 ns       +2.619 ns
+setup TNS                             0            -131.9 ns       0
+tracks over the adjusted capacity     6,855        450,670         7,642
+gcell edges short of tracks           0            148,438         0
+u_control cells in the north strip    86%          99.9%           95.6%
+placed cells                          20,060       23,202          20,948
+placed cell area (um2)                437,020      489,512         445,647
+====================================  ===========  ==============  ===========
+
+Run 2 meets the placed target on every clock (at most 5% of the period
+negative), and ``scripts/check_floorplan.tcl`` passes on both levels.
+
+Worst paths
+-----------
+
+Slow corner, run 2, by capture clock:
+
+========  ===========================================  =====================================  ======
 clock     start                                        end                                    slack
 ========  ===========================================  =====================================  ======
 clk_core  u_clock_root.core_phase_cfg (clk_phy)        u_control.u_sequencer.retry_addr[30]   +0.496

@@ -129,16 +129,21 @@ foreach bterm [$block getBTerms] {
 check { $pin_misses == 0 && $pin_count > 0 } "$pin_count signal pins on their edges and layers"
 
 # SIGNAL WIRES
+# Read from the DEF's NETS section, since the database gives no shapes of
+# a routed wire here
+set def_handle [open $::env(DEF)]
+set def_text [read $def_handle]
+close $def_handle
 set high_wires 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } { continue }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } { continue }
-  foreach shape [$wire getShapes] {
-    if { [[$shape getTechLayer] getRoutingLevel] > $max_level } { incr high_wires }
+set nets_start [string first "\nNETS " $def_text]
+if { $nets_start >= 0 } {
+  set nets_text [string range $def_text $nets_start [string first "\nEND NETS" $def_text $nets_start]]
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $nets_text] {
+    set tech_layer [$tech findLayer $layer]
+    if { $tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > $max_level } { incr high_wires }
   }
 }
-check { $high_wires == 0 } "$high_wires signal wire shapes above [dict get $target max_layer]"
+check { $high_wires == 0 } "$high_wires signal wire segments above [dict get $target max_layer]"
 
 # TOPMETAL2 SPACING
 # Lines wider than 5 um keep 5 um from a neighbour they run beside for more

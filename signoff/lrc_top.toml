@@ -12,6 +12,10 @@ synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The top holds about 60,000 cells with its slices, so the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lrc_top_func.sdc"]

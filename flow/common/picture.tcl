@@ -9,7 +9,8 @@ if { $::env(LEVEL) eq "lrc_top" } {
 read_def $::env(DEF)
 
 # Outlines alone keep the picture small enough to commit
-save_image -width 340 \
+set width [expr { [info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 340 }]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/* false} \

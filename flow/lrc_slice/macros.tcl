@@ -21,14 +21,20 @@ switch $::env(SLICE_MACRO_STYLE) {
     # check-bit SRAMs under the middle columns, facing the bands too
     lassign $columns a_k b_k a_k4 b_k4
     lassign $checks check_a check_b
-    set band [expr { ($x1 - $x0 - 4 * $short - 4 * $halo) / 2 }]
-    set spare [expr { $y1 - $y0 - $check_long - $long }]
+    # The two middle columns stand apart, and the check-bit SRAMs apart
+    # from the columns above them: abutted, the SRAMs' n-wells lie closer
+    # than the kit's rule NW.b1 allows (1.8 um between wells of different
+    # nets). Each gap is narrower than the rows' cut on both sides, so that
+    # no cell stands in it.
+    set middle_gap $::env(SLICE_SRAM_GAP)
+    set band [expr { ($x1 - $x0 - 4 * $short - 4 * $halo - $middle_gap) / 2 }]
+    set spare [expr { $y1 - $y0 - $check_long - $long - $::env(SLICE_SRAM_GAP) }]
     set y_check [row_above [expr { $y0 + 0.4 * $spare }]]
-    set y_column [row_above [expr { $y_check + $check_long }]]
+    set y_column [row_above [expr { $y_check + $check_long + $::env(SLICE_SRAM_GAP) }]]
 
     place_macro_at $a_k $x0 $y_column east
     place_macro_at $b_k [expr { [east_of $a_k] + 2 * $halo + $band }] $y_column west
-    place_macro_at $a_k4 [east_of $b_k] $y_column east
+    place_macro_at $a_k4 [expr { [east_of $b_k] + $middle_gap }] $y_column east
     place_macro_at $b_k4 [site_left [expr { $x1 - $short }]] $y_column west
     place_macro_at $check_a [um [[$b_k getBBox] xMin]] $y_check west
     place_macro_at $check_b [um [[$a_k4 getBBox] xMin]] $y_check east

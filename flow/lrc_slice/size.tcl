@@ -29,10 +29,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Placement repair and port buffers grew the scan netlist by 11.6% in the
-# first placement of the slice; the trial stand-in gives the planned cell
-# area instead.
-set growth 1.12
+# The clock tree, hold repair into the SRAMs and on the gearbox inputs,
+# and the port buffers grew the scan netlist by 24% up to the routed slice
+# (run slice_route_5), so the routed slice meets the target utilization.
+# The trial stand-in gives the planned cell area instead.
+set growth 1.24
 if { [info exists ::env(SLICE_CELL_AREA_UM2)] && $::env(SLICE_CELL_AREA_UM2) ne "" } {
   set placed_area $::env(SLICE_CELL_AREA_UM2)
 } else {
@@ -47,7 +48,9 @@ set narrow [$db findMaster RM_IHPSG13_1P_256x16_c2_bm_bist]
 set column [expr { [$wide getHeight] / double($dbu) }]
 set column_length [expr { [$wide getWidth] / double($dbu) }]
 set check_length [expr { [$narrow getWidth] / double($dbu) }]
-set keepout [expr { 4 * ($column + $halo) * $column_length + 2 * ($column + $halo) * $check_length }]
+set middle_gap $::env(SLICE_SRAM_GAP)
+set keepout [expr { 4 * ($column + $halo) * $column_length + 2 * ($column + $halo) * $check_length \
+  + $middle_gap * ($column_length + $check_length) }]
 
 # OUTLINE
 # The SRAM stack (a check-bit SRAM under a column) and two strips of at
@@ -61,13 +64,13 @@ set site 0.48
 set strips 100.0
 set band_max 150.0
 set band_min 60.0
-set stack [expr { $check_length + $column_length }]
+set stack [expr { $check_length + $middle_gap + $column_length }]
 set core_height [expr { ceil(($stack + $strips) / $row) * $row }]
 set core_width [expr { ($keepout + $placed_area / $utilization) / $core_height }]
-set band [expr { ($core_width - 4 * $column - 4 * $halo) / 2 }]
+set band [expr { ($core_width - 4 * $column - 4 * $halo - $middle_gap) / 2 }]
 if { $band > $band_max } {
   set band $band_max
-  set core_width [expr { 4 * $column + 4 * $halo + 2 * $band }]
+  set core_width [expr { 4 * $column + 4 * $halo + 2 * $band + $middle_gap }]
   set core_height [expr { ceil(($keepout + $placed_area / $utilization) / $core_width / $row) * $row }]
 }
 if { $band < $band_min } {

@@ -1,0 +1,23 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# HOLD IN SHIFT
+# The flow repairs against the functional constraints alone. Ends that
+# miss hold in shift, such as ports timed on scan_clk, are listed here for
+# the hold fix before the fill cells go in.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_ROOT)/constraints/$::env(DESIGN_NAME)_shift.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set list [open $::env(RESULTS_DIR)/shift_hold.txt w]
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ROUTED_HOLD_MARGIN) \
+  -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set kind [expr { [get_ports -quiet [get_full_name $pin]] ne "" ? "port" : "pin" }]
+  puts $list [list $kind [get_full_name $pin] [format %.3f [get_property $path slack]]]
+}
+puts $list end
+close $list

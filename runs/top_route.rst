@@ -1,0 +1,98 @@
+Top clock tree, routing and GDS
+===============================
+
+The top netlist of the present RTL (16,175 cells, TRACKED_BURSTS = 256)
+went from placement through the clock tree, routing to TopMetal1, fill
+cells and the GDS merge with the routed slice's GDS, with
+``make top-route``. The four slices come in as the routed slice's abstract
+and its timing views for slow, typical and fast, each written in a session
+with one corner loaded. Timing is the flow's final report, one session for
+each mode and corner on extracted parasitics, with the slices' own clock
+insertion taken from the slice's final report of the same mode and
+corner. A run took about seven minutes at 4 threads.
+
+The tree is one clk_phy tree through the scan clock mux and the two
+divider gates at the root, clusters of at most 8 sinks. Before routing,
+an sg13g2_antennanp is placed beside each slice input and each gate that a
+slice output drives (1,413 diodes), since the slice abstract carries no
+antenna values.
+
+Run 3
+-----
+
+Every functional figure was met at both corners, but shift mode missed
+hold at the ports timed on scan_clk::
+
+  u_retry_port.sched_retry_addr[14] -> sched_retry_addr[14]  -0.053 (shift, fast)
+  g_slice[2].u_gearbox.gb_a_tag[4]   -> scan_out[30]         -0.065 (shift, fast)
+
+The flow repairs against the functional constraints alone. Ends that miss
+hold in shift are now listed on the routed design and padded with the
+functional ones (``flow/common/shift_hold.tcl``).
+
+The clock report then gave the gearbox crossing 0.695 ns between the
+clk_phy launch registers (3.06 to 3.44 ns) and the slices' clk_core
+capture registers (2.75 to 3.32 ns) at the slow corner, against the limit
+of 0.5 ns. The tree builder balances the slice clock pins, not the
+registers 0.94 to 1.29 ns behind them.
+
+Runs 5 to 7
+-----------
+
+* Run 5 delays each slice clock pin by buffers after the tree
+  (``flow/lrc_top/cts.tcl``) until the capture registers centre on the
+  launch registers by the estimate. Estimated wires read the top's tree
+  about 1.3 ns later than extraction, and the crossing came out at
+  0.548 ns, capture now late.
+* Run 6 takes delay buffers out again on extracted wires while the gap
+  narrows (``flow/lrc_top/balance.tcl``): 0.421 ns.
+* Run 7, with the views of slice_route_9, placed the slices one site
+  further apart, and its tree came out about 0.7 ns later throughout. The
+  trim removed all the delay in front of u_slice3 and still left it
+  0.589 ns, capture late. The balance has no step that adds delay after
+  routing, so this run misses the limit.
+
+==================================  ==========  ==========  ==========  ==========
+figure                              run 3       run 5       run 6       run 7
+==================================  ==========  ==========  ==========  ==========
+setup WNS func slow (ns)            +0.522      +0.679      +0.449      +0.358
+setup WNS func fast (ns)            +1.633      +1.564      +1.564      +1.537
+hold WNS func slow / fast (ns)      +0.162 /    +0.133 /    +0.133 /    +0.148 /
+                                    +0.055      +0.028      +0.050      +0.016
+hold WNS shift slow / fast (ns)     -0.070 /    +0.056 /    +0.056 /    +0.121 /
+                                    -0.065      +0.026      +0.026      +0.023
+gearbox launch to capture, slow     0.695       0.548       0.421       0.589
+insertion from clk_phy, slow (ns)   1.87-3.44   2.58-3.70   2.58-3.70   3.57-4.22
+router DRC markers                  0           0           0           0
+global route overflow               6,369       8,297       8,297       7,661
+==================================  ==========  ==========  ==========  ==========
+
+Run 7 in detail, slow corner (fast in brackets):
+
+======================  ===============================  ==============
+clock                   insertion (ns)                   spread (ns)
+======================  ===============================  ==============
+clk_phy registers       3.586-4.093                      0.507
+clk_core registers      3.572-3.887                      0.314
+clk_cfg registers       4.120-4.222                      0.102
+slice registers         3.803-4.224                      0.421
+all                     3.572-4.224 (1.545-1.827)        0.651 (0.282)
+======================  ===============================  ==============
+
+The forwarded clocks are 0.271 ns (clk_core_out) and 0.188 ns
+(clk_cfg_out) from the mean of their port registers. Every register is
+within the 5.1 ns insertion limit.
+
+Not checked
+-----------
+
+* The figures rest on the slice's timing views and its own final report;
+  no flat timing of the top with the slice netlists was run.
+* Run 7 merges the GDS of slice_route_9, whose check-bit SRAMs still abut
+  the columns (5 NW.b1 markers in the slice). slice_route_10 fixes that and
+  was not yet taken into the top.
+* Skew within a domain is read as the spread of register insertion; the
+  sign-off clock check was not read for this record.
+
+Picture: ``top_route_7.png`` (outlines of the slices, the descriptor SRAM
+and the scoreboard fence).
