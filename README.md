@@ -10,8 +10,10 @@ block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
 ![Placed top](runs/top_place_2.png)
 
-The design is **not signed off**. Both levels are synthesized and placed; the
-clock trees, routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. Both levels are routed to GDS with no router
+violation (runs `slice_route_9`, `top_route_7`); the slice's full sign-off run
+fails on the items in `signoff/pending`, and the top's full run has not
+finished. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -26,10 +28,10 @@ Figures are from commit `c6314a5` unless stated.
 | Channels between slices | at most 40 um | 30.2 um | `top_place_2` |
 | Setup, slow corner, placed (ideal clocks) | within 5% of the period | clk_phy +1.03 ns, clk_core +0.50 ns, clk_cfg +2.62 ns at the top; clk_core +1.27 ns in the slice | `top_place_2`, `slice_place_5` |
 | Cells, synthesized | plan: 118,000 | 43,263 (slice 6,678 each, top 16,551) at `TRACKED_BURSTS` = 256 | first synthesis |
-| Insertion delay, skew, port skew | 5.1 ns, 0.8 ns, 0.5 ns, 0.4 ns | not built yet (no clock tree) | |
-| Hold, both corners | no negative slack | not judged before the clock tree | |
-| Static IR drop | 1.5% per level | not run | |
-| DRC, LVS, antennas | clean | not run (no GDS) | |
+| Insertion delay, gearbox launch-to-capture skew, forwarded clocks | 5.1 ns, 0.5 ns, 0.4 ns | 4.22 ns, **0.589 ns (missed)**, 0.27 ns (flow report); the project's clock report read 6.1 ns on an earlier top layout | `top_route_7` |
+| Setup and hold after routing, both corners and modes | no negative slack | slice +0.276 / +0.050 ns, top +0.358 / +0.016 ns (flow report) | `slice_route_9`, `top_route_7` |
+| Static IR drop, LVS | 1.5% per level, clean | slice passes both in sign-off | slice sign-off on `slice_route_8` |
+| DRC | clean | slice: 5 NW.b1 markers (none on variant `slice_route_11`) | |
 
 ## Open items
 
