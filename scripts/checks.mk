@@ -6,19 +6,36 @@ CHECKS_THREADS ?= 1
 STDCELL_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)
 
-.PHONY: own-checks own-checks-bad scan-shift scan-shift-slice scan-shift-top scan-shift-bad tm2-spacing tm2-spacing-bad \
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-slice scan-shift-top scan-shift-bad scan-shift-rules-bad \
+  tm2-spacing tm2-spacing-bad \
   floorplan-util-bad floorplan-channel-bad xcheck xcheck-bad
 
 own-checks: scan-shift tm2-spacing xcheck
-own-checks-bad: scan-shift-bad tm2-spacing-bad floorplan-util-bad floorplan-channel-bad xcheck-bad
+own-checks-bad: scan-shift-bad scan-shift-rules-bad tm2-spacing-bad floorplan-util-bad floorplan-channel-bad xcheck-bad
 
 # SCAN SHIFT
-# Chains are traced in the placed or routed DEF of each level, and every
-# chain is then shifted through the netlist written from that DEF.
+# Chains are traced in the routed (or, with SCAN_STAGE, an earlier) DEF of
+# each level, and every chain is then shifted through the netlist written
+# from that DEF. The trace also holds the chains to the test rules: fewer
+# than SCAN_LENGTH_LIMIT flops, a lockup latch wherever the clock tree
+# changes, and no end on a synchronizer's first stage.
 SCAN_DIR = $(CHECKS_DIR)/scan
-SCAN_STAGE ?= 3_place
+SCAN_STAGE ?= 6_final
+SCAN_CPUS ?= 0-$$(($(CHECKS_THREADS) - 1))
 SCAN_SLICE_DEF = $(SLICE_RESULTS)/$(SCAN_STAGE).def
 SCAN_TOP_DEF = $(TOP_RESULTS)/$(SCAN_STAGE).def
+SCAN_SLICE_LEF ?= $(SLICE_VIEWS)/lrc_slice.lef
+SCAN_LENGTH_LIMIT ?= 1200
+SCAN_SYNC_PATTERN ?= *sync*
+
+# The divided clocks start their own trees at the gates named in the SDC
+SCAN_TOP_TREES = u_clock_root.u_core_gate.u_gate/GCLK u_clock_root.u_cfg_gate.u_gate/GCLK
+
+SCAN_RULES = LENGTH_LIMIT=$(SCAN_LENGTH_LIMIT) SYNC_PATTERN='$(SCAN_SYNC_PATTERN)'
+SCAN_SLICE_ENV = SCAN_CLOCK=clk_core SCAN_HIGH="scan_en rst_n"
+SCAN_TOP_ENV = SCAN_CLOCK=scan_clk SCAN_HIGH="scan_en scan_mode rst_phy_n rst_core_n rst_cfg_n" \
+  TREE_ROOTS="$(SCAN_TOP_TREES)" SLICE_LEF=$(SCAN_SLICE_LEF) SLICE_CLOCK=clk_core \
+  SLICE_CHAINS=$(SCAN_DIR)/lrc_slice/chains.txt SLICE_NETLIST=$(SCAN_DIR)/lrc_slice/netlist.v
 
 # Cell models from the Liberty functions; the clock gates are modelled in
 # scripts/scan_shift.v, since the Liberty describes them by a state table
@@ -27,41 +44,58 @@ $(SCAN_DIR)/cells.v: $(STDCELL_LIB)
 	TMPDIR=/tmp $(YOSYS) -q -p 'read_liberty -ignore_miss_func -ignore_miss_dir $(STDCELL_LIB); write_verilog -noattr $@.part'
 	mv $@.part $@
 
+# Trace of one level: $(call scan_trace,LEVEL,DEF,ENVIRONMENT,FOLDER)
+define scan_trace
+	rm -rf $(4) && mkdir -p $(4)
+	set -o pipefail; start=$$(date +%s); \
+	  LEVEL=$(1) DEF=$(2) OUT=$(4) PLATFORM_DIR=$(CHECKS_PLATFORM) SRAM_DIR=$(SRAM_DIR) $(SCAN_RULES) $(3) \
+	  taskset -c $(SCAN_CPUS) $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/scan_shift.tcl \
+	  2>&1 | tee $(4)/trace.log | grep -E '^(chain|FAIL|lrc_|scan_shift)'; echo $$? > $(4)/trace.status; \
+	  echo $$(($$(date +%s) - start)) > $(4)/trace.seconds
+endef
+
 # Trace, netlist, bench and simulation of one level:
 # $(call scan_level,LEVEL,DEF,ENVIRONMENT,MORE_FILES)
 define scan_level
 	@if [ -z '$(value sim_four_state)' ]; then echo "FAIL scan shift: tools/tools.mk defines no sim_four_state"; exit 1; fi
-	rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
-	set -o pipefail; LEVEL=$(1) DEF=$(2) OUT=$(SCAN_DIR)/$(1) PLATFORM_DIR=$(CHECKS_PLATFORM) SRAM_DIR=$(SRAM_DIR) $(3) \
-	  taskset -c 0-$$(($(CHECKS_THREADS) - 1)) $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) scripts/scan_shift.tcl \
-	  2>&1 | tee $(SCAN_DIR)/$(1)/trace.log | grep -E '^(chain|FAIL|lrc_|scan_shift)'; echo $$? > $(SCAN_DIR)/$(1)/trace.status
+	$(call scan_trace,$(1),$(2),$(3),$(SCAN_DIR)/$(1))
 	test -s $(SCAN_DIR)/$(1)/bench.v
 	printf '%s\n' $(SCAN_DIR)/cells.v $(abspath scripts/scan_shift.v) $(4) $(SCAN_DIR)/$(1)/stubs.v \
 	  $(SCAN_DIR)/$(1)/netlist.v $(SCAN_DIR)/$(1)/bench.v > $(SCAN_DIR)/$(1)/files.f
 	$(call scan_simulate,$(SCAN_DIR)/$(1))
+	$(call scan_summary,$(SCAN_DIR)/$(1),$(1))
 	$(call scan_passed,$(SCAN_DIR)/$(1))
 	test "$$(cat $(SCAN_DIR)/$(1)/trace.status)" = 0
 endef
 
 # Simulation of a prepared folder; it passes only on the bench's PASS line
 define scan_simulate
-	-$(call sim_four_state,$(1)/files.f,scan_shift_bench,$(1)/sim.log)
+	start=$$(date +%s); $(call sim_four_state,$(1)/files.f,scan_shift_bench,$(1)/sim.log); \
+	  echo $$(($$(date +%s) - start)) > $(1)/sim.seconds; true
 	grep -E '^(chain|MISMATCH|SCAN SHIFT)' $(1)/sim.log
 endef
 scan_passed = ! grep -q -E '^MISMATCH|SCAN SHIFT FAIL' $(1)/sim.log && grep -q '^SCAN SHIFT PASS' $(1)/sim.log
 
+# One line a chain from the trace and the simulation, in summary.txt
+define scan_summary
+	{ echo "chain out   flops  latches result"; \
+	  awk '/^chain [0-9]+ in / { line[$$2] = sprintf("%-5s %-5s %-6s %-7s", $$2, $$6, $$8, $$12) } \
+	    /^chain [0-9]+: [0-9]+ flops, / { sub(":", "", $$2); result[$$2] = ($$8 == 0 && $$5 > 0) ? "pass" : "FAIL" } \
+	    END { for (chain in line) print line[chain], (chain in result ? result[chain] : "FAIL") }' \
+	    $(1)/chains.txt $(1)/sim.log | sort -n; } > $(1)/summary.txt
+	cat $(1)/summary.txt
+	echo "scan shift $(2): trace $$(cat $(1)/trace.seconds) s, simulation $$(cat $(1)/sim.seconds) s" | tee -a $(1)/summary.txt
+endef
+
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice: $(SCAN_DIR)/cells.v
-	$(call scan_level,lrc_slice,$(SCAN_SLICE_DEF),SCAN_CLOCK=clk_core SCAN_HIGH="scan_en rst_n",)
+	$(call scan_level,lrc_slice,$(SCAN_SLICE_DEF),$(SCAN_SLICE_ENV),)
 
 # The top carries the slices' netlist, so its chains on scan_in[15:0] run
 # through the slices as they are placed
 scan-shift-top: $(SCAN_DIR)/cells.v scan-shift-slice
-	$(call scan_level,lrc_top,$(SCAN_TOP_DEF),SCAN_CLOCK=scan_clk \
-	  SCAN_HIGH="scan_en scan_mode rst_phy_n rst_core_n rst_cfg_n" SLICE_LEF=$(SLICE_VIEWS)/lrc_slice.lef \
-	  SLICE_CHAINS=$(SCAN_DIR)/lrc_slice/chains.txt SLICE_NETLIST=$(SCAN_DIR)/lrc_slice/netlist.v,\
-	  $(SCAN_DIR)/lrc_slice/stubs.v $(SCAN_DIR)/lrc_slice/netlist.v)
+	$(call scan_level,lrc_top,$(SCAN_TOP_DEF),$(SCAN_TOP_ENV),$(SCAN_DIR)/lrc_slice/stubs.v $(SCAN_DIR)/lrc_slice/netlist.v)
 
 # The slice netlist with the link into the middle flop of chain 0 cut (its
 # SCD tied low) must fail
@@ -69,8 +103,8 @@ SCAN_BAD = $(SCAN_DIR)/bad
 
 scan-shift-bad: scan-shift-slice
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
-	awk '$$1 == 0 { name[++count] = $$2 } END { print name[int(count / 2)] }' $(SCAN_DIR)/lrc_slice/members.txt \
-	  | tr -d '\\' > $(SCAN_BAD)/cut.txt
+	awk '$$1 == 0 && $$5 == "flop" { name[++count] = $$2 } END { print name[int(count / 2)] }' \
+	  $(SCAN_DIR)/lrc_slice/members.txt | tr -d '\\' > $(SCAN_BAD)/cut.txt
 	awk -v target="\\$$(cat $(SCAN_BAD)/cut.txt) " 'index($$0, target) { inside = 1 } \
 	  inside && sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") { inside = 0; cut++ } { print } END { exit cut != 1 }' \
 	  $(SCAN_DIR)/lrc_slice/netlist.v > $(SCAN_BAD)/netlist.v
@@ -81,6 +115,71 @@ scan-shift-bad: scan-shift-slice
 	$(call scan_simulate,$(SCAN_BAD))
 	if $(call scan_passed,$(SCAN_BAD)); then echo "scan shift passed a slice with a cut chain"; exit 1; fi
 	grep -q '^SCAN SHIFT FAIL' $(SCAN_BAD)/sim.log
+	grep -q '^chain 0: .* [1-9][0-9]* wrong$$' $(SCAN_BAD)/sim.log
+
+# A copy of the top restitched against the rules must fail each of them:
+# chains 16 to 19 joined into one of over 1,200 flops that runs from
+# clk_cfg into clk_core without a lockup latch, the first stage of the phy
+# reset synchronizer swapped with the flop that drives scan_out[20], and
+# one flop without scan added beside the divider
+SCAN_RULES_BAD = $(SCAN_DIR)/rules_bad
+
+define scan_restitch
+read_lef $$::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $$::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef [glob $$::env(SRAM_DIR)/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef] { read_lef $$lef }
+read_lef $$::env(SLICE_LEF)
+read_def $$::env(DEF)
+set block [ord::get_db_block]
+
+foreach chain {16 17 18} {
+  set scan_out [$$block findBTerm "scan_out\[$$chain\]"]
+  set end_net [$$scan_out getNet]
+  $$scan_out disconnect
+  set next_net [[$$block findBTerm "scan_in\[[expr { $$chain + 1 }]\]"] getNet]
+  foreach iterm [$$next_net getITerms] {
+    $$iterm disconnect
+    $$iterm connect $$end_net
+  }
+}
+
+set net [[$$block findBTerm "scan_out\[20\]"] getNet]
+while { 1 } {
+  foreach iterm [$$net getITerms] {
+    if { [$$iterm isOutputSignal] } { set last [$$iterm getInst] }
+  }
+  if { ![regexp {^sg13g2_(buf|dlygate|inv)} [[$$last getMaster] getName]] } { break }
+  set net [[$$last findITerm A] getNet]
+}
+set first [$$block findInst {u_reset_ctrl.u_phy_sync.first$$_DFF_P_}]
+set first_q [$$first findITerm Q]
+set last_q [$$last findITerm Q]
+set first_net [$$first_q getNet]
+set last_net [$$last_q getNet]
+$$first_q disconnect
+$$last_q disconnect
+$$first_q connect $$last_net
+$$last_q connect $$first_net
+
+set plain [odb::dbInst_create $$block [[ord::get_db] findMaster sg13g2_dfrbpq_1] u_clock_root.unscanned]
+[$$plain findITerm CLK] connect [[[$$block findInst u_clock_root.u_core_gate.u_gate] findITerm CLK] getNet]
+write_def $$::env(OUT)
+endef
+
+scan-shift-rules-bad: export SCAN_RESTITCH = $(scan_restitch)
+scan-shift-rules-bad: scan-shift-slice
+	rm -rf $(SCAN_RULES_BAD) && mkdir -p $(SCAN_RULES_BAD)
+	printf '%s\n' "$$SCAN_RESTITCH" > $(SCAN_RULES_BAD)/restitch.tcl
+	PLATFORM_DIR=$(CHECKS_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_LEF=$(SCAN_SLICE_LEF) DEF=$(SCAN_TOP_DEF) \
+	  OUT=$(SCAN_RULES_BAD)/lrc_top.def taskset -c $(SCAN_CPUS) $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) \
+	  $(SCAN_RULES_BAD)/restitch.tcl > $(SCAN_RULES_BAD)/restitch.log 2>&1
+	$(call scan_trace,lrc_top,$(SCAN_RULES_BAD)/lrc_top.def,$(SCAN_TOP_ENV),$(SCAN_RULES_BAD)/trace)
+	test "$$(cat $(SCAN_RULES_BAD)/trace/trace.status)" != 0
+	grep '^FAIL chain 16: [0-9]* flops, not under $(SCAN_LENGTH_LIMIT)$$' $(SCAN_RULES_BAD)/trace/trace.log
+	grep '^FAIL chain 16: clock tree changes from u_clock_root.u_cfg_gate.u_gate/GCLK to u_clock_root.u_core_gate.u_gate/GCLK .* without a lockup latch' \
+	  $(SCAN_RULES_BAD)/trace/trace.log
+	grep '^FAIL chain [0-9]*: ends on the synchronizer first stage u_reset_ctrl.u_phy_sync.first' $(SCAN_RULES_BAD)/trace/trace.log
+	grep '^FAIL sg13g2_dfrbpq_1 u_clock_root.unscanned is not scanned' $(SCAN_RULES_BAD)/trace/trace.log
 
 # TOPMETAL2 SPACING
 # The top's layout, DEF until the GDS is written (TM2_LAYOUT=.../6_final.gds)
