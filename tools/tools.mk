@@ -6,6 +6,12 @@ SIM     := poppy
 EQUIV   := eqcheck
 THREADS ?= 4
 
+# The router's own timing repair on extracted wires, run after detailed routing
+ROUTE_REPAIR_HOOK := $(abspath tools/route_repair.tcl)
+
+# Wire estimates from the extraction rules, sourced by flow/common/parasitics.tcl
+ESTIMATE_HOOK := $(abspath tools/estimates.tcl)
+
 # SOURCES
 # Both levels take their file lists from the sign-off design files, so synthesis and sign-off read the same RTL.
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -55,3 +61,10 @@ eqcheck-top: $(SYNTH_OUT)/lrc_top/synth.v
 # A zero-delay run of a file list, every register starting unknown, for the
 # own checks in scripts/checks.mk: $(call sim_four_state,FILE_LIST,TOP,LOG)
 sim_four_state = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify > $(3) 2>&1
+
+# RESET SWEEP
+# A run with slow-corner delays: $(call sim_timed,FILE_LIST,TOP,SDF_OPTIONS,CHECK_REPORT,PLUSARGS,LOG), with
+# SDF_OPTIONS from $(call sim_sdf,SCOPE,FILE) for each annotated instance. Notifiers are kept at rest, so a
+# timing-check violation is written to CHECK_REPORT and never turns a flop unknown; the report is the check.
+sim_sdf = -sdf max:$(1)=$(2)
+sim_timed = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 +no_notifier $(3) -tchk_report $(4) $(5) > $(6) 2>&1
