@@ -9,6 +9,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/reset_sweep.mk
 include tools/eqcheck_layout.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
@@ -41,7 +42,47 @@ early-top:
 # CONTINUOUS INTEGRATION
 ci: test ci-flow
 
-ci-flow: synth eqcheck flow-route route-check route-check-bad early floorplan-check floorplan-check-bad eqcheck-layout
+ci-flow: synth eqcheck flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad eqcheck-layout
+
+# HAND-OFF VIEWS
+# What a level above or the chip needs of each routed level: GDS, netlist,
+# SPEF and constraints, and for the slice its abstract and timing views.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lrc_slice $(HANDOFF)/lrc_top
+	for level in lrc_slice lrc_top; do \
+	  results=$$( [ $$level = lrc_slice ] && echo $(SLICE_RESULTS) || echo $(TOP_RESULTS) ); \
+	  for file in 6_final.gds 6_final.v 6_final.spef; do \
+	    test -s $$results/$$file || { echo "missing $$results/$$file"; exit 1; }; \
+	    cp $$results/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.}; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	for view in lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib; do \
+	  test -s $(SLICE_VIEWS)/$$view || { echo "missing $(SLICE_VIEWS)/$$view"; exit 1; }; \
+	  cp $(SLICE_VIEWS)/$$view $(HANDOFF)/lrc_slice/; \
+	done
+	ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, the sign-off command in full on each level,
+# one at a time, then the project's own checks. Every part runs, and the
+# target fails at the end if any part failed. Outside CI.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CHECKS = own-checks own-checks-bad floorplan-check floorplan-check-bad clock-report clock-report-bad \
+  flat-timing flat-timing-bad reset-sweep reset-sweep-bad
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth flow-route place-def handoff
+	status=0; \
+	for level in lrc_slice lrc_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -37,10 +37,30 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# VIRTUAL CLOCK LATENCY
+# The top balances its clk_phy launch registers and its clk_cfg log registers against this slice's
+# clk_core registers, so the virtual clocks arrive when clk_core does on average here: their source
+# latency is the mean clk_core arrival, and the port budgets count from it. With one corner loaded (the
+# sign-off, the timing views and the final reports) that corner's mean serves every check.
+# With the flow's two corners loaded, the launch clock clk_phy takes the slow corner's mean late (setup)
+# and the fast one's early (hold). Hold at the slow corner then sees the launch 0.5 to 0.7 ns early, and
+# the flow adds delay there that sign-off does not need. The capture clock clk_cfg takes the fast mean
+# alone: a capture clock is early in setup and late in hold, and the timer keeps early at or below late,
+# so the slow mean could only be had for setup by putting it into hold at the fast corner too. Setup of
+# the log outputs at the slow corner is then 0.5 to 0.7 ns pessimistic.
+if {[catch {mean_clock_arrival clk_core} slice_slow]} {
+  set slice_slow [mean_clock_arrival clk_core slow]
+  set slice_fast [mean_clock_arrival clk_core fast]
+} else {
+  set slice_fast $slice_slow
+}
+set_clock_latency -source -late $slice_slow [get_clocks clk_phy]
+set_clock_latency -source -early $slice_fast [get_clocks clk_phy]
+set_clock_latency -source $slice_fast [get_clocks clk_cfg]
+
 # GEARBOX
 # A beat launched on clk_phy at the top is captured on the next clk_core edge, one clk_phy cycle later.
-# The top's launch takes 2.3 ns of it, counted from the clock edge at this block's clock pin. A virtual
-# clock has no registers here, so the delay counts from its ideal edge.
+# The top's launch takes 2.3 ns of it, counted from the mean clock arrival at this block's registers.
 set gearbox_launch 2.3
 set_input_delay -clock clk_phy -max $gearbox_launch [get_ports gb_*]
 set_input_delay -clock clk_phy -min 0.0 [get_ports gb_*]

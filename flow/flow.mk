@@ -42,7 +42,7 @@ define orfs
 	  OPENROAD_EXE=$(PNR) \
 	  NUM_CORES=$(FLOW_THREADS) \
 	  FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) SRAM_DIR=$(SRAM_DIR) \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ROUTE_REPAIR_HOOK=$(ROUTE_REPAIR_HOOK) ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
 	  $(3) \
 	  -o $(call results,$(1),$(2))/1_1_yosys_canonicalize.rtlil \
 	  -o $(call results,$(1),$(2))/1_2_yosys.v \
@@ -58,7 +58,7 @@ endef
 # later stage.
 stage_inputs = \
   "1_synth.odb|HEAD,SRAMS,MACROS|$(call results,$(1),$(2))/1_2_yosys.v $(call results,$(1),$(2))/1_2_yosys.sdc \
-    $(FLOW_BUILD)/$(1)/size_$(2).mk flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/parasitics.tcl $(3)" \
+    $(FLOW_BUILD)/$(1)/size_$(2).mk flow/common/config.mk flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/parasitics.tcl $(ESTIMATE_HOOK) $(3)" \
   "2_1_floorplan.odb|FLOORPLAN,SCAN|flow/common/scan_swap.tcl flow/common/scan_cells.tcl flow/$(1)/pins.tcl" \
   "2_2_floorplan_macro.odb||flow/$(1)/macros.tcl flow/common/macro_utils.tcl" \
   "2_3_floorplan_tapcell.odb||flow/common/tapcell.tcl" \
@@ -67,8 +67,8 @@ stage_inputs = \
   "3_5_place_dp.odb||flow/common/place_repair.tcl" \
   "4_1_cts.odb|CLOCK TREE|flow/common/cts_repair.tcl $(wildcard flow/$(1)/cts.tcl)" \
   "5_1_grt.odb|ROUTE|$(wildcard flow/$(1)/antennas.tcl)" \
-  "5_2_route.odb||flow/common/route_repair.tcl" \
-  "5_3_fillcell.odb|FINISH|flow/common/hold_fix.tcl $(wildcard flow/$(1)/balance.tcl)"
+  "5_2_route.odb||$(ROUTE_REPAIR_HOOK)" \
+  "5_3_fillcell.odb|FINISH|flow/common/hold_fix.tcl flow/common/shift_hold.tcl flow/common/extract.tcl $(wildcard flow/$(1)/balance.tcl)"
 
 # Every file named above, for the stock flow's -o
 stage_files = $(abspath $(foreach word,$(subst |, ,$(subst ",,$(call stage_inputs,$(1),$(2),$(call level_inputs,$(1))))),$(if $(findstring /,$(word)),$(word))))
@@ -85,12 +85,9 @@ endef
 # of the fill cells takes them with the functional ones.
 define route_level
 	$(call orfs,$(1),$(2),$(3),$(call results,$(1),$(2))/5_2_route.odb)
-	if [ ! -f $(call results,$(1),$(2))/shift_hold.txt ] || \
-	   [ $(call results,$(1),$(2))/5_2_route.odb -nt $(call results,$(1),$(2))/shift_hold.txt ]; then \
-	  rm -f $(call results,$(1),$(2))/shift_hold.txt; \
-	  $(call orfs,$(1),$(2),$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold,run) && \
-	  grep -qx end $(call results,$(1),$(2))/shift_hold.txt; \
-	fi
+	rm -f $(call results,$(1),$(2))/shift_hold.txt
+	$(call orfs,$(1),$(2),$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold,run)
+	grep -qx end $(call results,$(1),$(2))/shift_hold.txt
 	$(call orfs,$(1),$(2),$(3),finish)
 endef
 
@@ -174,6 +171,19 @@ top-route: $(TOP_SIZE)
 	$(MAKE) --no-print-directory final-report LEVEL=lrc_top VARIANT=$(TOP_VARIANT)
 
 flow-route: slice-views top-route
+
+# DEF OF THE PLACED LEVELS
+# The routing targets leave no DEF of the placement; the placed-design checks
+# and the early sign-off read it. It is written afresh each time.
+.PHONY: place-def
+place-def:
+	rm -f $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
+	$(call orfs,lrc_slice,$(SLICE_VARIANT),SIZE_MK=$(SLICE_SIZE) STAGE=3_place \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def,run)
+	$(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) STAGE=3_place \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def,run)
+	test -s $(SLICE_RESULTS)/3_place.def
+	test -s $(TOP_RESULTS)/3_place.def
 
 # REPORTS
 # Timing and global route of the placed design, its DEF for the open tools

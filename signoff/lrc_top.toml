@@ -75,6 +75,8 @@ names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wd
 reason = "every writable field lies in bits 4 to 0 (DEADLINE is the widest), so only that part of byte 0 and its strobe are read"
 
 # RESETS
+# In shift, scan_mode holds every internal reset inactive, so the reset pins reach no register and
+# the shift mode has no crossing from them (an entry for it would match nothing).
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_phy_n"]
@@ -92,12 +94,6 @@ scheme = "synchroniser"
 from = ["rst_cfg_n"]
 modes = ["func"]
 reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_cfg_sync on clk_cfg"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_phy_n", "rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in shift scan_mode holds every internal reset inactive, and the synchronizer flops are chain stages on scan_clk"
 
 # POWER
 # The chip grid feeds the top at both ends of its horizontal TopMetal2 straps, on the east and west edges.

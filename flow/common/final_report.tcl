@@ -6,11 +6,15 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # divided clock takes the slow corner's latency at the fast one too.
 set mode $::env(TIMING_MODE)
 set corner [lindex $::env(CORNERS) 0]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/extract.tcl
+time_on_extracted_wires final_${mode}_$corner
+
+# The port budgets count from the mean clock arrival, so the constraints
+# are read once the wires are in.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/$::env(DESIGN_NAME)_$mode.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 set summary [open $::env(REPORTS_DIR)/final_${mode}_$corner.txt w]
 puts $summary "mode $mode corner $corner"

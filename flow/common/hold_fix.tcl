@@ -5,7 +5,8 @@
 # cell goes in front of each input still short of hold, and the touched
 # nets are routed again.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_ROOT)/flow/common/extract.tcl
+time_on_extracted_wires hold_fix
 set block [ord::get_db_block]
 set delay_cell sg13g2_dlygate4sd3_1
 set delay_slow 0.65
@@ -78,6 +79,32 @@ if { [file exists $::env(FLOW_ROOT)/flow/$::env(DESIGN_NAME)/balance.tcl] } {
   incr trimmed $removed
 }
 
+# SLEW AND LOAD
+# Sign-off reads the slow corner with 12% more capacitance than the
+# extraction rules give, and a weak driver on a long net then breaks the
+# Liberty slew limit there. Slew and load are repaired here with a margin
+# beyond that; new and resized cells are legalized and their nets routed
+# again with the rest.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 20 -cap_margin 20
+set repaired 0
+if { ![info exists ::balance_cells] } { set ::balance_cells {} }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } { continue }
+  lappend ::balance_cells $name
+  incr repaired
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } { lappend touched $net }
+  }
+}
+utl::info FLW 976 "Slew and load repair added or resized $repaired cells."
+incr trimmed $repaired
+
 # SHORT PATHS
 # The SRAMs ask about 1 ns of hold at the slow corner, which the estimates
 # hid.
@@ -143,10 +170,12 @@ foreach entry [lrange $shift_ends 0 end-1] {
 utl::info FLW 972 "[llength $paths] hold paths under the margin; [dict size $pins] endpoints, scan inputs included, get delay cells."
 
 if { [dict size $pins] > 0 || $trimmed > 0 } {
-  # Only the new cells move: the rest is locked while they are legalized
+  # Only the new cells move, the slice clock delay buffers of the balance
+  # step among them: the rest is locked while they are legalized
   set fixed {}
+  if { ![info exists ::balance_cells] } { set ::balance_cells {} }
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
+    if { [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::balance_cells } {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
     }

@@ -7,3 +7,16 @@ detailed_placement
 optimize_mirroring
 utl::info FLW 950 "Placement violations after setup repair: [check_placement -verbose]."
 estimate_parasitics -placement
+
+# FENCES
+# The placement fences have done their work once the cells are placed.
+# Left in, they keep the clock tree's buffers out: at the top each gated
+# branch of the scoreboard then ran out of its fence and back, up to
+# 0.5 ns late, and clk_core spread over 1.7 ns at the slow corner.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}

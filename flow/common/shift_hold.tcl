@@ -6,11 +6,15 @@ read_db $::env(RESULTS_DIR)/5_2_route.odb
 # The flow repairs against the functional constraints alone. Ends that
 # miss hold in shift, such as ports timed on scan_clk, are listed here for
 # the hold fix before the fill cells go in.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/extract.tcl
+time_on_extracted_wires shift_hold
+
+# The port budgets count from the mean clock arrival, so the constraints
+# are read once the wires are in.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set list [open $::env(RESULTS_DIR)/shift_hold.txt w]
 foreach path [find_timing_paths -path_delay min -slack_max $::env(ROUTED_HOLD_MARGIN) \

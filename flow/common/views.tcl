@@ -5,12 +5,13 @@ read_db $::env(RESULTS_DIR)/$::env(VIEWS_STAGE).odb
 # The constraints are read afresh with LRC_VIEWS set, which leaves out the
 # driving cells: a model counts the driver into every arc. Behind the tree
 # the clock is propagated, so the models carry the slice's own insertion.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/extract.tcl
+time_on_extracted_wires views_$::env(CORNERS)
 set ::env(LRC_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # One corner a session: with several loaded, the fast model takes the slow
 # clock-to-output.

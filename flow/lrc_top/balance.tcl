@@ -1,9 +1,10 @@
 # GEARBOX CLOCK BALANCE ON EXTRACTED WIRES
-# The clock tree step delays each slice's clock pin by estimated wires,
-# which read the top's tree later than extraction does. Here, on extracted
-# wires at the slow corner, delay buffers in front of a slice clock pin
-# come out while that narrows the gap between the gearbox launch
-# registers and the slice's capture registers.
+# The clock tree step balances each slice's clock pin on estimated wires,
+# and routing moves the top's tree and the slice pins apart by up to
+# 0.3 ns. Here, on extracted wires at the slow corner, delay buffers in
+# front of a slice clock pin come out, or more go in, while that narrows
+# the gap between the gearbox launch registers and the slice's capture
+# registers. The nets whose pins change are routed again by the hold fix.
 set slice_variant [expr { [info exists ::env(SLICE_VARIANT)] ? $::env(SLICE_VARIANT) : "base" }]
 set slice_report $::env(FLOW_BUILD)/lrc_slice/reports/ihp-sg13g2/lrc_slice/$slice_variant/final_func_slow.txt
 set handle [open $slice_report]
@@ -23,6 +24,9 @@ proc gap { launch_low launch_high capture_low capture_high } {
 }
 
 set removed 0
+set ::balance_cells {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach slice [get_cells -filter "ref_name == lrc_slice"] {
   set name [get_full_name $slice]
   set clock_pin [get_pins $name/clk_core]
@@ -36,6 +40,7 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
   set launch_low [tcl::mathfunc::min {*}$launches]
   set launch_high [tcl::mathfunc::max {*}$launches]
   set pin_time [slow_arrival $clock_pin]
+  set before [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
 
   # Delay buffers in front of the pin, nearest first
   set chain {}
@@ -51,21 +56,50 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
     set net [$input getNet]
   }
 
+  # Fewer buffers while the capture registers are late
   set pin_time [slow_arrival $clock_pin]
-  set before [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
   set shift 0.0
+  set taken 0
   foreach entry $chain {
     lassign $entry inst step
     set now [gap $launch_low $launch_high [expr { $pin_time - $shift + $inner_low }] [expr { $pin_time - $shift + $inner_high }]]
     set next [gap $launch_low $launch_high [expr { $pin_time - $shift - $step + $inner_low }] [expr { $pin_time - $shift - $step + $inner_high }]]
     if { $next >= $now } { break }
+    lappend touched [[$inst findITerm A] getNet]
     remove_buffers [$inst getName]
     set shift [expr { $shift + $step }]
+    incr taken
     incr removed
   }
+
+  # More buffers while they are early
+  set added 0
+  if { $shift == 0.0 } {
+    for {set step 0} {$step < 6} {incr step} {
+      set pin_time [slow_arrival $clock_pin]
+      set now [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
+      set old_net [[sta::sta_to_db_pin $clock_pin] getNet]
+      set bbox [[sta::sta_to_db_pin $clock_pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
+        -location [list [expr { [$bbox xMin] / double($dbu) }] [expr { [$bbox yMin] / double($dbu) - 8.0 }]] \
+        -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+      set buffer [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+      set pin_time [slow_arrival $clock_pin]
+      set next [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
+      if { $next >= $now } {
+        remove_buffers [$buffer getName]
+        break
+      }
+      lappend ::balance_cells [$buffer getName]
+      lappend touched $old_net
+      incr added
+      incr removed
+    }
+  }
   lappend touched [[sta::sta_to_db_pin $clock_pin] getNet]
-  set after [gap $launch_low $launch_high [expr { $pin_time - $shift + $inner_low }] [expr { $pin_time - $shift + $inner_high }]]
-  utl::info FLW 984 [format "%s: launch %.3f to %.3f ns, gap %.3f ns, %.3f ns after %.3f ns less delay." \
-    $name $launch_low $launch_high $before $after $shift]
+  set pin_time [slow_arrival $clock_pin]
+  set after [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
+  utl::info FLW 984 [format "%s: launch %.3f to %.3f ns, gap %.3f ns, %.3f ns after %d buffers out and %d in." \
+    $name $launch_low $launch_high $before $after $taken $added]
 }
-utl::info FLW 985 "Removed $removed slice clock delay buffers."
+utl::info FLW 985 "Changed $removed slice clock delay buffers."

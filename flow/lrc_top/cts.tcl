@@ -54,3 +54,53 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
   utl::info FLW 982 [format "%s: launch centre %.3f ns, capture centre %.3f ns after %d delay buffers." \
     $name $launch_mid [expr { [latest $clock_pin] + $inner_mid }] $added]
 }
+
+# DIVIDER COUNTER AHEAD OF THE TREE
+# The divider's clock gates stand at the root of the tree, while the tree
+# delays the divider counter like any other clk_phy register, so the gate
+# enables have a clk_phy cycle less the tree's whole latency. The counter's
+# clock pins move up the tree to the net that arrives up to
+# TOP_COUNTER_AHEAD earlier. At 0.55 ns the reset register that clears the
+# counter was 0.60 ns away, over the 0.5 ns launch-to-capture limit; 0.40
+# keeps that and the 0.8 ns skew limit. Hold repair pads the counter's
+# paths to the other registers.
+set counter_ahead $::env(TOP_COUNTER_AHEAD)
+set moved 0
+foreach pin [expr { $counter_ahead > 0 ? [get_pins -of_objects [get_cells u_clock_root.div_count*] -filter "is_clock"] : {} }] {
+  set leaf [get_property $pin arrival_max_rise]
+  set iterm [sta::sta_to_db_pin $pin]
+  set target [$iterm getNet]
+  set net $target
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } { break }
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } { break }
+    set before [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
+    if { $leaf - $before > $counter_ahead } { break }
+    set net [$input getNet]
+    set target $net
+  }
+  if { $target ne [$iterm getNet] } {
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 986 "Divider counter: $moved clock pins moved up the tree."
+
+# FORWARDED CLOCK DRIVERS
+# Port buffering leaves a single-strength buffer in front of each
+# forwarded clock port, 0.38 ns of the 0.4 ns allowed against the port
+# registers at the slow corner. A strong one takes its place.
+foreach port {clk_core_out clk_cfg_out} {
+  set driver [[[sta::sta_to_db_port [get_ports $port]] getNet] getFirstOutput]
+  if { $driver eq "NULL" } { continue }
+  set inst [$driver getInst]
+  if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    replace_cell [$inst getName] sg13g2_buf_16
+    utl::info FLW 987 "$port is driven by [$inst getName], now a sg13g2_buf_16."
+  }
+}
+estimate_parasitics -placement

@@ -46,10 +46,15 @@ foreach sram [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
 # the north strip instead; the rest of that strip stays free for the
 # sequencer, descriptor store, AXI output and registers. Note that the
 # placer keeps every other cell out of the fence, buffers added later too.
+# The fence and the north pins take the middle TOP_NORTH_WIDTH of the
+# strip: spread over the full width, the north logic put clock sinks 3.4 mm
+# from the root, and the tree's insertion over 5.1 ns at the slow corner.
 set region [odb::dbRegion_create $::block scoreboard]
 $region setRegionType INCLUSIVE
 set fence_top [expr { [$row_box yMax] + round($::env(TOP_FENCE_SHARE) * ([$core yMax] - [$row_box yMax])) }]
-odb::dbBox_create $region [$core xMin] [$row_box yMax] [$core xMax] $fence_top
+set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set half_width [dbu [expr { $::env(TOP_NORTH_WIDTH) / 2.0 }]]
+odb::dbBox_create $region [expr { $middle - $half_width }] [$row_box yMax] [expr { $middle + $half_width }] $fence_top
 set group [odb::dbGroup_create $region scoreboard]
 set count 0
 foreach inst [$::block getInsts] {
@@ -60,3 +65,40 @@ foreach inst [$::block getInsts] {
   }
 }
 utl::info FLW 936 "Scoreboard fence holds $count cells."
+
+# CLOCK ROOT
+# Left free, the placer drew the root mux and the divider gates to the
+# scan and reset pins at the west edge, and the tree then ran 4.8 mm to
+# the far corner (5.4 ns of insertion at the slow corner). The root mux is
+# held at the middle of the south edge, beside the clk_phy pin. The divider
+# and its two gates go where TOP_GATES_NORTH puts them: with the mux, or at
+# the middle of the north strip, over the scoreboard fence, where most of
+# the clk_core and clk_cfg registers are.
+proc clock_region { name box patterns } {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$::block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if { [string match $pattern $inst_name] } {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  utl::info FLW 937 "Region $name holds $count cells."
+}
+set root_half [dbu $::env(TOP_ROOT_HALF_WIDTH)]
+set root_height [dbu $::env(TOP_ROOT_HEIGHT)]
+set south_box [list [expr { $middle - $root_half }] [$core yMin] [expr { $middle + $root_half }] [expr { [$core yMin] + $root_height }]]
+if { $::env(TOP_GATES_NORTH) } {
+  clock_region clock_root $south_box u_clock_root.u_root_mux.*
+  clock_region clock_gates [list [expr { $middle - $root_half }] $fence_top [expr { $middle + $root_half }] \
+    [expr { $fence_top + [dbu 24] }]] {u_clock_root.u_core_gate.* u_clock_root.u_cfg_gate.* u_clock_root.div_count* u_clock_root.core_phase_cfg*}
+} else {
+  clock_region clock_root $south_box u_clock_root.*
+}
