@@ -1,69 +1,24 @@
-set failures 0
-
-proc fail { message } {
-  puts "FAIL $message"
-  incr ::failures
-}
-
-proc stop { message } {
-  puts "FAIL $message"
-  puts "clock_report: could not run"
-  exit 1
-}
-
-proc setting { name {default ""} } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  if { $default eq "" } {
-    stop "$name is not set"
-  }
-  return $default
-}
+set check clock_report
+source [file join [file dirname [info script]] timing_common.tcl]
 
 # INPUTS
 set level [setting LEVEL]
 set def [setting DEF]
-set corner [setting CORNER]
-set mode [setting MODE]
-set out [setting OUT]
-set platform [setting PLATFORM_DIR]
-set sram_dir [setting SRAM_DIR]
-set root [file normalize [file join [file dirname [info script]] ..]]
 set sdc [setting SDC $root/constraints/${level}_${mode}.sdc]
 set stage [setting STAGE [file rootname [file tail $def]]]
 set spef [setting SPEF none]
 if { $level ni {lrc_slice lrc_top} } {
   stop "unknown level $level"
 }
-if { $mode ni {func shift} } {
-  stop "unknown mode $mode"
-}
-set libraries [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-if { ![dict exists $libraries $corner] } {
-  stop "unknown corner $corner (slow or fast)"
-}
-lassign [dict get $libraries $corner] cell_corner sram_corner
 if { $level eq "lrc_top" } {
   set slice_views [setting SLICE_VIEWS]
   set slice_sinks [setting SLICE_SINKS]
-  foreach file [list $slice_views/lrc_slice.lef $slice_views/lrc_slice_$corner.lib $slice_sinks] {
-    if { ![file readable $file] } {
-      stop "$file cannot be read"
-    }
-  }
+  require_files [list $slice_views/lrc_slice.lef $slice_views/lrc_slice_$corner.lib $slice_sinks]
 }
-foreach file [list $def $sdc] {
-  if { ![file readable $file] } {
-    stop "$file cannot be read"
-  }
+require_files [list $def $sdc]
+if { $spef ne "none" } {
+  require_files [list $spef]
 }
-if { $spef ne "none" && ![file readable $spef] } {
-  stop "$spef cannot be read"
-}
-file mkdir $out
 
 # LIMITS
 # The specification's figures. The overrides exist for the bad-input test only.
@@ -73,13 +28,7 @@ set limit_path_skew [setting LIMIT_PATH_SKEW 0.5]
 set limit_forwarded [setting LIMIT_FORWARDED 0.4]
 
 # LOAD
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/$cell_corner.lib
-foreach size {16 48 64} {
-  read_lef $sram_dir/lef/RM_IHPSG13_1P_256x${size}_c2_bm_bist.lef
-  read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x${size}_c2_bm_bist_$sram_corner.lib
-}
+read_libraries 1
 if { $level eq "lrc_top" } {
   read_lef $slice_views/lrc_slice.lef
   read_liberty $slice_views/lrc_slice_$corner.lib
@@ -102,22 +51,18 @@ proc set_max_transition { args } {
   }
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
-set ::clock_tree_built 1
-if { [catch { read_sdc $sdc } message] } {
-  stop "$sdc: $message"
-}
-foreach clock [all_clocks] {
-  if { ![$clock is_virtual] } {
-    set_propagated_clock $clock
-  }
-}
+read_constraints $sdc
 
 # Insertion and skew are taken at the corner's own delays, without the SDC's 5% derates, which are the timing
-# margin for variation and are applied by the timing checks.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+# margin for variation and are applied by the timing checks. KEEP_DERATES=1 keeps them, to compare with
+# reports that do.
+set keep_derates [setting KEEP_DERATES 0]
+if { !$keep_derates } {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+}
 
 # PARASITICS
 if { $spef eq "none" } {
@@ -127,6 +72,10 @@ if { $spef eq "none" } {
 } else {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
+  set missing [unannotated_drivers]
+  if { [llength $missing] } {
+    stop "[llength $missing] drivers with loads have no parasitics in $spef, first [lindex $missing 0]"
+  }
 }
 
 # The flat timing reads each level's netlist and parasitics from here while the layouts have no extraction.
@@ -232,7 +181,10 @@ proc by_clock { sinks } {
 }
 
 # SLICE CLOCK PINS
-# At the top, a slice's registers see the top's arrival at its clock pin plus the slice's own insertion.
+# At the top, a slice's registers see the top's arrival at its clock pin plus the slice's own insertion behind
+# that pin. The slice's figures include the SDC's driving cell at its clock port, while the top's last buffer
+# sees only the view's pin capacitance and not the slice's wire behind the pin. The two nearly cancel, which the
+# flat timing's clock table shows.
 set slice_file {}
 if { $level eq "lrc_top" } {
   set handle [open $slice_sinks]
@@ -240,8 +192,8 @@ if { $level eq "lrc_top" } {
     set fields [split $line " "]
     switch -- [lindex $fields 0] {
       sink { dict set slice_file sink [lindex $fields 2] [lrange $fields 3 4] }
-      capture { dict set slice_file capture [lindex $fields 1] [lrange $fields 2 3] }
-      launch { dict set slice_file launch [lindex $fields 1] [lrange $fields 2 3] }
+      capture { dict set slice_file capture [lindex $fields 1] [lrange $fields 2 end] }
+      launch { dict set slice_file launch [lindex $fields 1] [lrange $fields 2 end] }
       pathskew { dict set slice_file pathskew [lrange $fields 1 end] }
       context { dict set slice_file context [lrange $fields 1 end] }
     }
@@ -357,54 +309,65 @@ if { [llength $path_clocks] } {
   }
 }
 
-# Slice ports: the top's registers against the slice registers behind each port
+# The gearbox as one block: every launch register of a slice's gb_* ports against every capture register
+# behind them. This bounds the per-pair figure and is reported for comparison only.
+set gearbox {}
+proc widen { table instance side arrivals } {
+  upvar #0 $table ranges
+  dict for {clock range} $arrivals {
+    if { $clock ni $::path_clocks } continue
+    lassign $range early late
+    if { [dict exists $ranges $instance $side] } {
+      lassign [dict get $ranges $instance $side] low high
+      set early [expr { min($low, $early) }]
+      set late [expr { max($high, $late) }]
+    }
+    dict set ranges $instance $side [list $early $late]
+  }
+}
+
+# Slice ports: each top register against each slice register that it shares a path with through the port
 if { [llength $path_clocks] && $level eq "lrc_top" } {
   foreach name [slice_pins $sinks] {
-    set slice [dict get $sinks $name]
-    set instance [dict get $slice instance]
+    set instance [dict get $sinks $name instance]
     foreach pin [data_inputs $instance $name] {
       set port [get_property $pin lib_pin_name]
       if { ![dict exists $slice_file capture $port] } continue
-      set inner [dict get $slice_file capture $port]
+      set captures [dict get $slice_file capture $port]
       foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
         set start_name [get_full_name $start]
-        if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
-          track boundary [pair_skew [dict get $sinks $start_name] $slice $zero $inner] $start_name $instance/$port
+        if { ![dict exists $sinks $start_name] || [dict get $sinks $start_name kind] eq "slice" } continue
+        foreach inner $captures {
+          if { ![dict exists $hierarchy $instance/$inner] } continue
+          track "into $instance" [pair_skew [dict get $sinks $start_name] [dict get $hierarchy $instance/$inner] \
+            $zero $zero] $start_name $instance/$inner
+          if { [string match gb_* $port] } {
+            widen gearbox $instance launch [dict get $sinks $start_name arrivals]
+            widen gearbox $instance capture [dict get $hierarchy $instance/$inner arrivals]
+          }
         }
       }
     }
     foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == output"] {
       set port [get_property $pin lib_pin_name]
       if { ![dict exists $slice_file launch $port] } continue
-      set inner [dict get $slice_file launch $port]
+      set launches [dict get $slice_file launch $port]
       foreach end [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled] {
         set end_instance [get_full_name [$end instance]]
         if { $end_instance eq "" || ![dict exists $sink_of $end_instance] } continue
         set end_name [dict get $sink_of $end_instance]
         if { [dict get $sinks $end_name kind] eq "slice" } continue
-        track boundary [pair_skew $slice [dict get $sinks $end_name] $inner $zero] $instance/$port $end_name
+        foreach inner $launches {
+          if { ![dict exists $hierarchy $instance/$inner] } continue
+          track "out of $instance" [pair_skew [dict get $hierarchy $instance/$inner] [dict get $sinks $end_name] \
+            $zero $zero] $instance/$inner $end_name
+        }
       }
     }
   }
 }
 
-# PORT REGISTERS OF THE SLICE
-# The registers behind each slice port, for the top's run
-proc port_range { names clock } {
-  set low ""
-  set high ""
-  foreach name $names {
-    if { ![dict exists $::sinks $name arrivals $clock] } continue
-    lassign [dict get $::sinks $name arrivals $clock] early late
-    if { $low eq "" || $early < $low } { set low $early }
-    if { $high eq "" || $late > $high } { set high $late }
-  }
-  if { $low eq "" } {
-    return {}
-  }
-  return [list $low $high]
-}
-
+# PORT REGISTERS
 proc registers_from { port } {
   set names {}
   foreach end [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
@@ -429,23 +392,8 @@ proc registers_to { port } {
 }
 
 # REPORT
-set report_lines {}
-proc say { line } {
-  lappend ::report_lines $line
-  puts $line
-}
-
-proc fmt { value } {
-  if { $value eq "" } { return "-" }
-  format %.3f $value
-}
-
-proc verdict { value limit } {
-  if { $value eq "" } { return "none" }
-  expr { $value <= $limit ? "ok" : "OVER" }
-}
-
-proc domain_table { title sinks } {
+# With across set, only the clocks that reach slice registers, since the rest repeat the own table
+proc domain_table { title sinks {across 0} } {
   global domains limit_insertion limit_domain_skew level corner mode
   say ""
   say $title
@@ -456,6 +404,10 @@ proc domain_table { title sinks } {
     if { ![dict exists $per_clock $clock] } {
       say [format "| %-9s | %6s | %6s | %5s | %6s | %7s | %7s | %6s | %-60s | %-8s |" $clock 0 - - - - - - - "FAIL"]
       fail "$level $corner $mode: clock $clock reaches no register"
+      continue
+    }
+    if { $across && ![llength [lmap name [dict keys [dict get $per_clock $clock]] {
+      expr { [dict get $sinks $name kind] eq "slice flop" ? 1 : [continue] } }]] } {
       continue
     }
     set count [dict create flop 0 SRAM 0 block 0]
@@ -477,7 +429,8 @@ proc domain_table { title sinks } {
     }
     set skew [expr { $high - $low }]
     set result ok
-    if { $high > $limit_insertion } {
+    # The insertion limit counts from the clk_phy pin, which clocks nothing in shift.
+    if { $mode eq "func" && $high > $limit_insertion } {
       set result FAIL
       fail "$level $corner $mode: insertion of $clock [fmt $high] ns at $latest, limit $limit_insertion"
     }
@@ -487,7 +440,8 @@ proc domain_table { title sinks } {
     } else {
       set spread [domain_spread $sinks $clock]
     }
-    if { $spread > $limit_domain_skew } {
+    # In shift the three trees run as one scan_clk domain, which is shown and not judged.
+    if { $mode eq "func" && $spread > $limit_domain_skew } {
       set result FAIL
       fail "$level $corner $mode: skew within $clock [fmt $spread] ns, limit $limit_domain_skew"
     }
@@ -512,30 +466,32 @@ proc domain_spread { sinks clock } {
 }
 
 say "Clock report $level, stage $stage, corner $corner, mode $mode"
-say "Parasitics $parasitics. Times in ns from the root clock pin, at the corner's own delays (no OCV derate)."
+say "Parasitics $parasitics. Times in ns from the root clock pin,\
+[expr { $keep_derates ? "with the SDC's OCV derates" : "at the corner's own delays (no OCV derate)" }]."
 say "Limits: insertion $limit_insertion, skew within a clock $limit_domain_skew, launch to capture $limit_path_skew,\
 forwarded clocks $limit_forwarded."
 domain_table "Insertion and skew, $level own registers and SRAMs" $sinks
 if { $level eq "lrc_top" } {
   domain_table "Insertion and skew across the hierarchy (slice registers: top arrival at the slice clock pin plus\
-the slice's own insertion, slice stage $slice_stage, $slice_parasitics)" $hierarchy
+the slice's own insertion from its clock port, slice stage $slice_stage, $slice_parasitics)" $hierarchy 1
 }
 
 # LAUNCH TO CAPTURE
 say ""
 say "Launch-to-capture skew on clk_phy and clk_core paths"
-say [format "| %-14s | %7s | %6s | %-55s | %-55s | %-6s |" paths pairs "worst" launch capture result]
+say [format "| %-17s | %7s | %6s | %-55s | %-55s | %-6s |" paths pairs "worst" launch capture result]
 if { ![llength $path_clocks] } {
   say "| not judged in $mode mode: the limit applies to clk_phy and clk_core paths |"
 } else {
   set rows [list [list own "$level own"]]
   if { $level eq "lrc_top" } {
-    lappend rows [list boundary "top to slice ports"]
+    foreach instance [lsort [lmap name [slice_pins $sinks] { dict get $sinks $name instance }]] {
+      lappend rows [list "into $instance" "top to $instance" "out of $instance" "$instance to top"]
+    }
   }
-  foreach row $rows {
-    lassign $row key label
+  foreach {key label} [concat {*}$rows] {
     if { ![dict exists $path_results $key] } {
-      say [format "| %-14s | %7s | %6s | %-55s | %-55s | %-6s |" $label 0 - - - FAIL]
+      say [format "| %-17s | %7s | %6s | %-55s | %-55s | %-6s |" $label 0 - - - FAIL]
       fail "$level $corner $mode: no register pairs found for $label"
       continue
     }
@@ -545,8 +501,16 @@ if { ![llength $path_clocks] } {
       fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns from $launch to $capture ($label),\
 limit $limit_path_skew"
     }
-    say [format "| %-14s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
+    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
       [string range $launch 0 54] [string range $capture 0 54] $result]
+  }
+  dict for {instance ranges} $gearbox {
+    lassign [dict get $ranges launch] launch_low launch_high
+    lassign [dict get $ranges capture] capture_low capture_high
+    say [format "| %-17s | %7s | %6s | %-55s | %-55s | %-6s |" "gearbox bound" - \
+      [fmt [expr { max($launch_high - $capture_low, $capture_high - $launch_low) }]] \
+      "$instance launch [fmt $launch_low] to [fmt $launch_high]" "capture [fmt $capture_low] to [fmt $capture_high]" \
+      "info"]
   }
   if { $level eq "lrc_top" } {
     lassign [dict get $slice_file pathskew] worst launch capture count
@@ -554,7 +518,7 @@ limit $limit_path_skew"
     if { $result ne "ok" } {
       fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns inside the slice, limit $limit_path_skew"
     }
-    say [format "| %-14s | %7d | %6s | %-55s | %-55s | %-6s |" "inside slices" $count [fmt $worst] \
+    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" "inside the slice" $count [fmt $worst] \
       [string range $launch 0 54] [string range $capture 0 54] $result]
   }
 }
@@ -563,7 +527,9 @@ limit $limit_path_skew"
 if { $level eq "lrc_top" } {
   say ""
   say "Forwarded clocks against the port registers of their clock"
-  say [format "| %-12s | %-9s | %7s | %9s | %8s | %-55s | %-6s |" port clock "pin ns" registers "offset" "farthest register" result]
+  say "The limit holds for every register. The gap to the registers' mean arrival is given for comparison."
+  say [format "| %-12s | %-9s | %7s | %9s | %8s | %8s | %-55s | %-6s |" port clock "pin ns" registers "mean gap" "offset" \
+    "farthest register" result]
   foreach {port pattern clock} {clk_core_out axi_* clk_core clk_cfg_out cfg_* clk_cfg} {
     if { $mode eq "shift" } {
       set clock scan_clk
@@ -588,8 +554,12 @@ if { $level eq "lrc_top" } {
     set registers [lsort -unique $registers]
     set worst ""
     set farthest ""
+    set total 0.0
+    set timed 0
     foreach name $registers {
       if { ![dict exists $sinks $name arrivals $clock] } continue
+      set total [expr { $total + [lindex [dict get $sinks $name arrivals $clock] 1] }]
+      incr timed
       set offset [skew_of $at_pin [dict get $sinks $name arrivals $clock]]
       if { $worst eq "" || $offset > $worst } {
         set worst $offset
@@ -600,12 +570,16 @@ if { $level eq "lrc_top" } {
       fail "$level $corner $mode: no port register of $pattern on $clock"
       continue
     }
+    # The forwarded clocks time the AXI ports, which carry nothing in shift.
     set result [expr { $worst <= $limit_forwarded ? "ok" : "FAIL" }]
-    if { $result ne "ok" } {
+    if { $mode eq "shift" } {
+      set result "shown"
+    } elseif { $result ne "ok" } {
       fail "$level $corner $mode: $port lies [fmt $worst] ns from $farthest, limit $limit_forwarded"
     }
-    say [format "| %-12s | %-9s | %7s | %9d | %8s | %-55s | %-6s |" $port $clock [fmt [lindex $at_pin 1]] \
-      [llength $registers] [fmt $worst] [string range $farthest 0 54] $result]
+    say [format "| %-12s | %-9s | %7s | %9d | %8s | %8s | %-55s | %-6s |" $port $clock [fmt [lindex $at_pin 1]] \
+      [llength $registers] [fmt [expr { [lindex $at_pin 1] - $total / $timed }]] [fmt $worst] \
+      [string range $farthest 0 54] $result]
   }
 }
 
@@ -650,10 +624,11 @@ dict for {name worst} $per_clock_slew {
 if { !$clock_pins } {
   fail "$level $corner $mode: no clock-tree pins found"
 }
+
 # SLICE FILE
-# Per-register insertion, and the registers behind each port, for the top's run
+# Per-register insertion and the registers behind each port, for the top's run
 if { $level eq "lrc_slice" } {
-  set clock [lindex [expr { $mode eq "func" ? {clk_core} : {scan_clk} }] 0]
+  set clock [expr { $mode eq "func" ? "clk_core" : "scan_clk" }]
   set handle [open $out/lrc_slice_${corner}_$mode.sinks w]
   puts $handle "context $stage $corner $mode [string map {" " _} $parasitics]"
   dict for {name sink} $sinks {
@@ -663,15 +638,15 @@ if { $level eq "lrc_slice" } {
   }
   foreach port [get_ports -filter "direction == input"] {
     if { [sta::is_clock [sta::find_pin [get_name $port]]] } continue
-    set range [port_range [registers_from $port] $clock]
-    if { [llength $range] } {
-      puts $handle "capture [get_full_name $port] [join [lmap value $range { format %.5f $value }] " "]"
+    set names [registers_from $port]
+    if { [llength $names] } {
+      puts $handle "capture [get_full_name $port] [join $names " "]"
     }
   }
   foreach port [get_ports -filter "direction == output"] {
-    set range [port_range [registers_to $port] $clock]
-    if { [llength $range] } {
-      puts $handle "launch [get_full_name $port] [join [lmap value $range { format %.5f $value }] " "]"
+    set names [registers_to $port]
+    if { [llength $names] } {
+      puts $handle "launch [get_full_name $port] [join $names " "]"
     }
   }
   if { $mode eq "func" } {
@@ -687,13 +662,4 @@ if { $level eq "lrc_slice" } {
   close $handle
 }
 
-say ""
-if { $failures } {
-  say "clock_report $level $corner $mode: $failures failed"
-} else {
-  say "clock_report $level $corner $mode: pass"
-}
-set handle [open $out/clock_${level}_${corner}_$mode.rpt w]
-puts $handle [join $report_lines "\n"]
-close $handle
-exit [expr { $failures ? 1 : 0 }]
+finish "clock_report $level $corner $mode" $out/clock_${level}_${corner}_$mode.rpt

@@ -1,33 +1,7 @@
-set failures 0
-
-proc fail { message } {
-  puts "FAIL $message"
-  incr ::failures
-}
-
-proc stop { message } {
-  puts "FAIL $message"
-  puts "flat_timing: could not run"
-  exit 1
-}
-
-proc setting { name {default ""} } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  if { $default eq "" } {
-    stop "$name is not set"
-  }
-  return $default
-}
+set check flat_timing
+source [file join [file dirname [info script]] timing_common.tcl]
 
 # INPUTS
-set corner [setting CORNER]
-set mode [setting MODE]
-set out [setting OUT]
-set platform [setting PLATFORM_DIR]
-set sram_dir [setting SRAM_DIR]
-set root [file normalize [file join [file dirname [info script]] ..]]
 set sdc [setting SDC $root/constraints/lrc_top_$mode.sdc]
 set top_netlist [setting TOP_NETLIST]
 set top_spef [setting TOP_SPEF]
@@ -36,35 +10,19 @@ set slice_spef [setting SLICE_SPEF]
 set top_stage [setting TOP_STAGE [file rootname [file tail $top_netlist]]]
 set slice_stage [setting SLICE_STAGE [file rootname [file tail $slice_netlist]]]
 set path_count [setting PATH_COUNT 10]
-set libraries [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-if { ![dict exists $libraries $corner] } {
-  stop "unknown corner $corner (slow or fast)"
-}
-if { $mode ni {func shift} } {
-  stop "unknown mode $mode"
-}
-lassign [dict get $libraries $corner] cell_corner sram_corner
-foreach file [list $sdc $top_netlist $top_spef $slice_netlist $slice_spef] {
-  if { ![file readable $file] } {
-    stop "$file cannot be read"
-  }
-}
-file mkdir $out
+require_files [list $sdc $top_netlist $top_spef $slice_netlist $slice_spef]
 
 # LOAD
 # Both levels as netlists, linked at the top, so the slices are timed through their own cells and wires.
-read_liberty $platform/lib/$cell_corner.lib
-foreach size {16 48 64} {
-  read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x${size}_c2_bm_bist_$sram_corner.lib
-}
+read_libraries
 read_verilog $slice_netlist
 read_verilog $top_netlist
 if { [catch { link_design lrc_top } message] } {
   stop "link: $message"
 }
-set slices [lsort [lmap cell [get_cells -filter "ref_name == lrc_slice" *] { get_full_name $cell }]]
+set slices [lsort [lmap cell [get_cells *] {
+  expr { [get_property $cell ref_name] eq "lrc_slice" ? [get_full_name $cell] : [continue] }
+}]]
 if { [llength $slices] != 4 } {
   stop "expected 4 lrc_slice instances in the top, found [llength $slices]: $slices"
 }
@@ -74,63 +32,73 @@ read_spef $top_spef
 foreach slice $slices {
   read_spef -path $slice $slice_spef
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
-  set unannotated ""
+
+# The routed netlists leave out the physical-only cells, so the antenna diodes that the extraction
+# names are not in the design and their pin load (about 1 fF each) is lost. Any other cell of the
+# SPEF that the netlist lacks stops the run.
+proc absent_cells { spef prefix } {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set header [string range $text 0 [string first "\n*D_NET" $text]]
+  foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $header] {
+    dict set names $index $name
+  }
+  set masters {}
+  foreach {line index master} [regexp -all -inline -line {^\*I \*(\d+):\S+ [IOB] \*D (\S+)} $text] {
+    dict set masters $index $master
+  }
+  set absent {}
+  dict for {index master} $masters {
+    set name $prefix[dict get $names $index]
+    if { ![llength [get_cells -quiet $name]] } {
+      dict lappend absent $master $name
+    }
+  }
+  return $absent
+}
+set absent [absent_cells $top_spef ""]
+foreach slice $slices {
+  dict for {master names} [absent_cells $slice_spef $slice/] {
+    dict lappend absent $master {*}$names
+  }
+}
+set lost_diodes 0
+dict for {master names} $absent {
+  if { $master ne "sg13g2_antennanp" } {
+    stop "[llength $names] cells of $master in the SPEF are not in the netlist, first [lindex $names 0]"
+  }
+  set lost_diodes [llength $names]
 }
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-if { [catch { read_sdc $sdc } message] } {
-  stop "$sdc: $message"
-}
-foreach clock [all_clocks] {
-  if { ![$clock is_virtual] } {
-    set_propagated_clock $clock
-  }
-}
+read_constraints $sdc
+set unannotated [unannotated_drivers]
 
 # REPORT
-set report_lines {}
-proc say { line } {
-  lappend ::report_lines $line
-  puts $line
-}
-
-proc fmt { value } {
-  if { $value eq "" } { return "-" }
-  format %.3f $value
-}
-
 say "Flat timing lrc_top with [llength $slices] slices, corner $corner, mode $mode"
 say "Top: $top_stage ([file tail $top_netlist], [file tail $top_spef]). Slices: $slice_stage\
 ([file tail $slice_netlist], [file tail $slice_spef], read with -path at $slices)."
 say "Constraints: [file tail $sdc], clocks propagated, the SDC's derates."
-say ""
-say "Parasitic annotation"
-foreach line [split [string trim $annotation] "\n"] {
-  say "  $line"
+say "Parasitics: [llength $unannotated] loaded drivers without parasitics; $lost_diodes antenna diodes of the SPEF\
+are not in the netlist and their pin load is left out."
+
+# Drivers left without parasitics are timed with pin loads alone, which is optimistic, so they fail the run.
+if { [llength $unannotated] } {
+  foreach pin [lrange $unannotated 0 19] {
+    say "  no parasitics: $pin"
+  }
+  fail "$corner $mode: [llength $unannotated] drivers with loads have no parasitics"
 }
 
 # SLACK PER CLOCK
 # Every constrained endpoint's worst path, grouped by the capture clock
-proc launch_clock { path_end } {
-  set path [$path_end path]
-  while { [set previous [$path start_path]] ne "NULL" && $previous ne "" } {
-    set path $previous
+proc name_of { object } {
+  if { $object eq "" || $object eq "NULL" } {
+    return "none"
   }
-  if { [regexp {^\S+ \S+ \S+ (\S+) [v^]} [$path tag] -> clock] } {
-    return $clock
-  }
-  return "-"
-}
-
-proc start_pin { path_end } {
-  set path [$path_end path]
-  while { [set previous [$path start_path]] ne "NULL" && $previous ne "" } {
-    set path $previous
-  }
-  get_full_name [$path pin]
+  get_name $object
 }
 
 proc in_slice { pin } {
@@ -146,14 +114,14 @@ proc in_slice { pin } {
 set table {}
 set crossing {}
 foreach check {max min} {
-  set ends [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
   foreach path_end $ends {
-    if { [$path_end is_unconstrained] } continue
-    set target [$path_end target_clk]
-    set clock [expr { $target eq "NULL" || $target eq "" ? "none" : [get_name $target] }]
-    set slack [expr { [$path_end slack] * 1e9 }]
+    set slack [get_property $path_end slack]
+    if { $slack eq "" || [string is alpha $slack] } continue
+    set clock [name_of [get_property $path_end endpoint_clock]]
+    set end_pin [get_full_name [get_property $path_end endpoint]]
     if { ![dict exists $table $check $clock] } {
-      dict set table $check $clock [list $slack 0.0 0 0 [get_full_name [$path_end pin]]]
+      dict set table $check $clock [list $slack 0.0 0 0 $end_pin]
     }
     lassign [dict get $table $check $clock] worst total count failing worst_pin
     incr count
@@ -163,14 +131,13 @@ foreach check {max min} {
     }
     if { $slack < $worst } {
       set worst $slack
-      set worst_pin [get_full_name [$path_end pin]]
+      set worst_pin $end_pin
     }
     dict set table $check $clock [list $worst $total $count $failing $worst_pin]
-    set end_pin [get_full_name [$path_end pin]]
-    set start [start_pin $path_end]
+    set start [get_full_name [get_property $path_end startpoint]]
     if { [in_slice $start] ne [in_slice $end_pin] } {
-      dict lappend crossing $check [list $slack [launch_clock $path_end] $clock \
-        [expr { [$path_end clk_skew] * 1e9 }] $start $end_pin]
+      dict lappend crossing $check [list $slack [name_of [get_property $path_end startpoint_clock]] $clock \
+        $start $end_pin]
     }
   }
 }
@@ -203,38 +170,60 @@ foreach check {max min} {
   set label [expr { $check eq "max" ? "setup" : "hold" }]
   say ""
   say "Worst $label paths across the slice boundary"
-  say [format "| %8s | %-9s | %-9s | %6s | %-55s | %-55s |" slack launch capture skew startpoint endpoint]
   if { ![dict exists $crossing $check] } {
     fail "$corner $mode: no constrained $label path crosses the slice boundary"
     continue
   }
   set rows [lsort -real -index 0 [dict get $crossing $check]]
-  say "  [llength $rows] endpoints have their worst $label path across the boundary"
+  set failing [llength [lmap row $rows { expr { [lindex $row 0] < 0 ? 1 : [continue] } }]]
+  say "[llength $rows] endpoints have their worst $label path across the boundary, $failing of them with negative slack."
+  say [format "| %8s | %-9s | %-9s | %-62s | %-62s |" slack launch capture startpoint endpoint]
   foreach row [lrange $rows 0 [expr { $path_count - 1 }]] {
-    lassign $row slack launch capture skew start end
-    say [format "| %8s | %-9s | %-9s | %6s | %-55s | %-55s |" [fmt $slack] $launch $capture [fmt $skew] \
-      [string range $start 0 54] [string range $end 0 54]]
+    lassign $row slack launch capture start end
+    say [format "| %8s | %-9s | %-9s | %-62s | %-62s |" [fmt $slack] $launch $capture \
+      [string range $start 0 61] [string range $end 0 61]]
   }
 }
 
-if { $unannotated eq "" } {
-  fail "$corner $mode: the parasitic annotation report could not be read"
-} elseif { $unannotated > 0 } {
-  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-  say ""
-  foreach line [split [string trim $listing] "\n"] {
-    say "  $line"
+# CLOCK ARRIVALS
+# Insertion at every register and SRAM clock pin of both levels, timed flat and without the OCV derates, as a
+# check on the clock report, which adds the slice's own insertion to the top's arrival at the slice pin.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set instance [get_property $pin instance]
+  if { [llength [get_pins -quiet -of_objects $instance -filter "direction == output && is_clock"]] } continue
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] != 1 } continue
+  set clock [get_name [lindex $clocks 0]]
+  set part [in_slice [get_full_name $pin]]
+  if { $part eq "" } {
+    set part top
   }
-  fail "$corner $mode: $unannotated drivers have no parasitics"
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  foreach key [list [list $clock $part] [list $clock all]] {
+    if { ![dict exists $arrivals $key] } {
+      dict set arrivals $key [list $early $late 0 [get_full_name $pin]]
+    }
+    lassign [dict get $arrivals $key] low high count latest
+    if { $late > $high } {
+      set high $late
+      set latest [get_full_name $pin]
+    }
+    dict set arrivals $key [list [expr { min($low, $early) }] $high [incr count] $latest]
+  }
 }
-
 say ""
-if { $failures } {
-  say "flat_timing $corner $mode: $failures failed"
-} else {
-  say "flat_timing $corner $mode: pass"
+say "Clock insertion timed flat, without derates (ns from the root pin)"
+say [format "| %-9s | %-8s | %6s | %7s | %7s | %6s | %-60s |" clock part sinks "min" "max" spread "latest sink"]
+foreach key [lsort [dict keys $arrivals]] {
+  lassign [dict get $arrivals $key] low high count latest
+  say [format "| %-9s | %-8s | %6d | %7s | %7s | %6s | %-60s |" {*}$key $count [fmt $low] [fmt $high] \
+    [fmt [expr { $high - $low }]] [string range $latest 0 59]]
 }
-set handle [open $out/flat_${corner}_$mode.rpt w]
-puts $handle [join $report_lines "\n"]
-close $handle
-exit [expr { $failures ? 1 : 0 }]
+
+finish "flat_timing $corner $mode" $out/flat_${corner}_$mode.rpt

@@ -6,10 +6,22 @@ TIMING_DIR = $(abspath $(BUILD))/timing/$(TIMING_STAGE)
 TIMING_CORNERS ?= slow fast
 TIMING_MODES ?= func shift
 TIMING_CPU ?= 0
+TIMING_TIMEOUT ?= 900
 TIMING_PLATFORM = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)
-STA ?= sta
 
-.PHONY: clock-report clock-report-slice clock-report-top clock-report-bad flat-timing timing-checks
+.PHONY: clock-report clock-report-slice clock-report-top clock-report-bad flat-timing flat-timing-bad timing-checks
+
+# $(call timing_session,LOG,PROGRAM SCRIPT): one session under the time-out and on the given cores. It sets
+# failed=1 when the session fails, crashes or runs out of time, and says which.
+define timing_session
+	timeout -k 10 $(TIMING_TIMEOUT) taskset -c $(TIMING_CPU) $(2) > $(1) 2>&1; status=$$?; \
+	  if [ $$status = 124 ] || [ $$status = 137 ]; then \
+	    echo "FAIL $(notdir $(1)): no result within $(TIMING_TIMEOUT) s" >> $(1); \
+	  elif [ $$status -gt 1 ]; then \
+	    echo "FAIL $(notdir $(1)): exit status $$status" >> $(1); \
+	  fi; \
+	  [ $$status = 0 ] || failed=1
+endef
 
 timing-checks: clock-report flat-timing
 
@@ -26,7 +38,7 @@ define timing_def
 	else \
 	  echo 'read_db $(call timing_results,$(1))/$(TIMING_STAGE).odb; write_def $(TIMING_DIR)/$(1).def' \
 	    > $(TIMING_DIR)/$(1)_def.tcl; \
-	  $(PNR) -exit -no_init $(TIMING_DIR)/$(1)_def.tcl; \
+	  timeout -k 10 $(TIMING_TIMEOUT) $(PNR) -exit -no_init $(TIMING_DIR)/$(1)_def.tcl; \
 	fi
 	test -s $(TIMING_DIR)/$(1).def
 endef
@@ -39,11 +51,10 @@ timing_spef = $(wildcard $(call timing_results,$(1))/$(TIMING_STAGE).spef)
 # $(call clock_runs,LEVEL,MORE_ENVIRONMENT)
 define clock_runs
 	failed=0; for corner in $(TIMING_CORNERS); do for mode in $(TIMING_MODES); do \
-	  LEVEL=$(1) DEF=$(TIMING_DIR)/$(1).def STAGE=$(TIMING_STAGE) SPEF=$(call timing_spef,$(1)) \
+	  export LEVEL=$(1) DEF=$(TIMING_DIR)/$(1).def STAGE=$(TIMING_STAGE) SPEF=$(call timing_spef,$(1)) \
 	    CORNER=$$corner MODE=$$mode OUT=$(TIMING_DIR) EXPORT_DIR=$(if $(call timing_spef,$(1)),,$(TIMING_DIR)/export) \
-	    PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR) $(2) \
-	    taskset -c $(TIMING_CPU) $(OPENROAD) -exit -no_init scripts/clock_report.tcl \
-	    > $(TIMING_DIR)/clock_$(1)_$${corner}_$$mode.log 2>&1 || failed=1; \
+	    PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR) $(2); \
+	  $(call timing_session,$(TIMING_DIR)/clock_$(1)_$${corner}_$$mode.log,$(OPENROAD) -exit -no_init scripts/clock_report.tcl); \
 	  grep -E '^(FAIL|clock_report)' $(TIMING_DIR)/clock_$(1)_$${corner}_$$mode.log; \
 	  grep -q '^clock_report $(1) '$$corner' '$$mode': ' $(TIMING_DIR)/clock_$(1)_$${corner}_$$mode.log || failed=1; \
 	done; done; test $$failed = 0
@@ -64,30 +75,42 @@ clock-report-top: clock-report-slice
 clock-report-bad:
 	$(call timing_def,lrc_slice)
 	mkdir -p $(TIMING_DIR)/bad
-	if LEVEL=lrc_slice DEF=$(TIMING_DIR)/lrc_slice.def STAGE=$(TIMING_STAGE) SPEF=$(call timing_spef,lrc_slice) \
-	  CORNER=slow MODE=func OUT=$(TIMING_DIR)/bad LIMIT_DOMAIN_SKEW=0.1 PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
-	  taskset -c $(TIMING_CPU) $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(TIMING_DIR)/bad/clock.log 2>&1; then \
-	  echo "clock report passed a skew limit below the measured skew"; exit 1; \
-	fi
+	failed=0; export LEVEL=lrc_slice DEF=$(TIMING_DIR)/lrc_slice.def STAGE=$(TIMING_STAGE) \
+	  SPEF=$(call timing_spef,lrc_slice) CORNER=slow MODE=func OUT=$(TIMING_DIR)/bad LIMIT_DOMAIN_SKEW=0.1 \
+	  PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR); \
+	$(call timing_session,$(TIMING_DIR)/bad/clock.log,$(OPENROAD) -exit -no_init scripts/clock_report.tcl); \
+	if [ $$failed = 0 ]; then echo "clock report passed a skew limit below the measured skew"; exit 1; fi
 	grep '^FAIL lrc_slice slow func: skew within clk_core' $(TIMING_DIR)/bad/clock.log
 	test "$$(grep -c '^FAIL' $(TIMING_DIR)/bad/clock.log)" = 1
+	grep -q '^clock_report lrc_slice slow func: 1 failed' $(TIMING_DIR)/bad/clock.log
 
 # FLAT TIMING
-# Both levels' netlists linked at the top, each slice's parasitics read by
-# instance path. Routed stages bring their own netlist and SPEF; earlier
-# ones take those written by the clock report.
+# Both levels' netlists linked at the top, each slice's parasitics read by instance path, one corner and mode
+# a session. It runs in the layout program, which takes seconds where the stock timer took over 20 minutes.
+# Routed stages bring their own netlist and SPEF; earlier ones take those written by the clock report.
 timing_netlist = $(if $(call timing_spef,$(1)),$(call timing_results,$(1))/$(TIMING_STAGE).v,$(TIMING_DIR)/export/$(1).v)
 timing_parasitics = $(or $(call timing_spef,$(1)),$(TIMING_DIR)/export/$(1).spef)
+flat_inputs = PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
+  TOP_NETLIST=$(call timing_netlist,lrc_top) TOP_SPEF=$(call timing_parasitics,lrc_top) TOP_STAGE=$(TIMING_STAGE) \
+  SLICE_NETLIST=$(call timing_netlist,lrc_slice) SLICE_SPEF=$(call timing_parasitics,lrc_slice) \
+  SLICE_STAGE=$(TIMING_STAGE)
 
 flat-timing: $(if $(and $(call timing_spef,lrc_slice),$(call timing_spef,lrc_top)),,clock-report)
 	mkdir -p $(TIMING_DIR)
 	failed=0; for corner in $(TIMING_CORNERS); do for mode in $(TIMING_MODES); do \
-	  CORNER=$$corner MODE=$$mode OUT=$(TIMING_DIR) PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
-	    TOP_NETLIST=$(call timing_netlist,lrc_top) TOP_SPEF=$(call timing_parasitics,lrc_top) TOP_STAGE=$(TIMING_STAGE) \
-	    SLICE_NETLIST=$(call timing_netlist,lrc_slice) SLICE_SPEF=$(call timing_parasitics,lrc_slice) \
-	    SLICE_STAGE=$(TIMING_STAGE) \
-	    taskset -c $(TIMING_CPU) $(STA) -no_init -exit scripts/flat_timing.tcl \
-	    > $(TIMING_DIR)/flat_$${corner}_$$mode.log 2>&1 || failed=1; \
+	  export CORNER=$$corner MODE=$$mode OUT=$(TIMING_DIR) $(flat_inputs); \
+	  $(call timing_session,$(TIMING_DIR)/flat_$${corner}_$$mode.log,$(PNR) -exit -no_init scripts/flat_timing.tcl); \
 	  grep -E '^(FAIL|flat_timing)' $(TIMING_DIR)/flat_$${corner}_$$mode.log; \
 	  grep -q '^flat_timing '$$corner' '$$mode': ' $(TIMING_DIR)/flat_$${corner}_$$mode.log || failed=1; \
 	done; done; test $$failed = 0
+
+# The functional constraints with 8 ns of setup uncertainty on clk_cfg, far beyond the 1.8 to 2.5 ns that
+# the routed tops have left on its paths at the slow corner, must fail the clk_cfg setup line
+flat-timing-bad: $(if $(and $(call timing_spef,lrc_slice),$(call timing_spef,lrc_top)),,clock-report)
+	mkdir -p $(TIMING_DIR)/bad
+	failed=0; export CORNER=slow MODE=func OUT=$(TIMING_DIR)/bad SDC=$(CURDIR)/tests/cases/flat_timing_tight_cfg.sdc \
+	  $(flat_inputs); \
+	$(call timing_session,$(TIMING_DIR)/bad/flat.log,$(PNR) -exit -no_init scripts/flat_timing.tcl); \
+	if [ $$failed = 0 ]; then echo "flat timing passed 8 ns of clk_cfg setup uncertainty"; exit 1; fi
+	grep '^FAIL slow func: setup WNS -[0-9.]* ns, TNS -[0-9.]* ns on clk_cfg' $(TIMING_DIR)/bad/flat.log
+	grep -q '^flat_timing slow func: [0-9]* failed' $(TIMING_DIR)/bad/flat.log

@@ -1,0 +1,145 @@
+set failures 0
+set report_lines {}
+
+proc fail { message } {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc stop { message } {
+  puts "FAIL $message"
+  puts "$::check: could not run"
+  exit 1
+}
+
+proc setting { name {default ""} } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default eq "" } {
+    stop "$name is not set"
+  }
+  return $default
+}
+
+proc require_files { files } {
+  foreach file $files {
+    if { ![file readable $file] } {
+      stop "$file cannot be read"
+    }
+  }
+}
+
+proc say { line } {
+  lappend ::report_lines $line
+  puts $line
+}
+
+proc fmt { value } {
+  if { $value eq "" } { return "-" }
+  format %.3f $value
+}
+
+# Summary line, report file and exit status. The make targets look for the summary line.
+proc finish { title report } {
+  say ""
+  if { $::failures } {
+    say "$title: $::failures failed"
+  } else {
+    say "$title: pass"
+  }
+  set handle [open $report w]
+  puts $handle [join $::report_lines "\n"]
+  close $handle
+  exit [expr { $::failures ? 1 : 0 }]
+}
+
+# INPUTS
+set corner [setting CORNER]
+set mode [setting MODE]
+set out [setting OUT]
+set platform [setting PLATFORM_DIR]
+set sram_dir [setting SRAM_DIR]
+set root [file normalize [file join [file dirname [info script]] ..]]
+if { $mode ni {func shift} } {
+  stop "unknown mode $mode"
+}
+set libraries [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+if { ![dict exists $libraries $corner] } {
+  stop "unknown corner $corner (slow or fast)"
+}
+lassign [dict get $libraries $corner] cell_corner sram_corner
+set sram_sizes {16 48 64}
+set cell_liberty $platform/lib/$cell_corner.lib
+set sram_liberties [lmap size $sram_sizes { string cat $sram_dir/lib/RM_IHPSG13_1P_256x${size}_c2_bm_bist_$sram_corner.lib }]
+require_files [concat $cell_liberty $sram_liberties]
+file mkdir $out
+
+# Cells and SRAMs of the corner, with their LEF views where the layout is read from DEF
+proc read_libraries { {with_lef 0} } {
+  global platform sram_dir sram_sizes cell_liberty sram_liberties
+  if { $with_lef } {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach size $sram_sizes {
+      read_lef $sram_dir/lef/RM_IHPSG13_1P_256x${size}_c2_bm_bist.lef
+    }
+  }
+  read_liberty $cell_liberty
+  foreach file $sram_liberties {
+    read_liberty $file
+  }
+}
+
+# The constraints of the mode with the clocks propagated from the root pin
+proc read_constraints { sdc } {
+  set ::clock_tree_built 1
+  if { [catch { read_sdc $sdc } message] } {
+    stop "$sdc: $message"
+  }
+  foreach clock [all_clocks] {
+    if { ![$clock is_virtual] } {
+      set_propagated_clock $clock
+    }
+  }
+}
+
+# Driver pins without parasitics whose net has a load. An SRAM output left open has no wire and is not listed.
+proc unannotated_drivers {} {
+  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers} $listing -> count] } {
+    stop "the parasitic annotation report could not be read"
+  }
+  set missing {}
+  set in_list 0
+  foreach line [split $listing "\n"] {
+    if { [regexp {^Found \d+ unannotated} $line] } {
+      set in_list 1
+      continue
+    }
+    if { [regexp {^Found} $line] } {
+      set in_list 0
+      continue
+    }
+    if { !$in_list || [string trim $line] eq "" } continue
+    set name [string trim $line]
+    if { [llength [get_pins -quiet $name]] == 1 } {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif { [llength [get_ports -quiet $name]] == 1 } {
+      set net [get_nets -quiet $name]
+    } else {
+      stop "unannotated driver $name is neither a pin nor a port"
+    }
+    if { ![llength $net] } continue
+    if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] } {
+      lappend missing $name
+    }
+  }
+  if { [llength $missing] == 0 && $count > 0 } {
+    puts "$count unannotated drivers drive no load"
+  }
+  return $missing
+}
