@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--log", required=True)
+parser.add_argument("--checks", required=True)
+parser.add_argument("--steps", type=int, required=True)
+parser.add_argument("--allow", default="", help="instance of the first synchronizer flop of the swept reset")
+parser.add_argument("--report", required=True)
+args = parser.parse_args()
+
+lines = []
+failed = []
+
+
+def out(text):
+    lines.append(text)
+
+
+# BENCH LOG
+step_re = re.compile(r"^STEP (\d+) offset (\d+) ps from (\d+) to (\d+) ps: (\d+) reads released, (\d+) beats in the reset, (\d+) failures, (\d+) unknown, (\d+) late changes, (\d+) other")
+end_re = re.compile(r"^SWEEP END \w+: (\d+) steps run, (\d+) without a bench failure, (\d+) reads released, (\d+) failures, (\d+) late")
+steps = []
+end = None
+try:
+    log_lines = open(args.log, errors="replace").read().splitlines()
+except OSError as error:
+    print(f"FAIL reset sweep: {error}")
+    sys.exit(1)
+for line in log_lines:
+    match = step_re.match(line)
+    if match:
+        steps.append([int(value) for value in match.groups()])
+        continue
+    match = end_re.match(line)
+    if match:
+        end = [int(value) for value in match.groups()]
+
+# TIMING-CHECK REPORT
+violations = []
+try:
+    check_lines = open(args.checks).read().splitlines()
+except OSError as error:
+    check_lines = None
+    failed.append(f"timing-check report missing: {error}")
+if check_lines is not None:
+    if not check_lines or check_lines[0].split("\t")[:2] != ["t", "instance"]:
+        failed.append("timing-check report has no header")
+    else:
+        for line in check_lines[1:]:
+            fields = line.split("\t")
+            if len(fields) < 8:
+                failed.append(f"unparsed timing-check row: {line}")
+                continue
+            violations.append((int(fields[0]), fields[1], fields[3]))
+
+# PER STEP
+out("| step | offset ps | reads | beats in reset | violations | first-stage | X | late changes | other failures |")
+out("| ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: |")
+totals = {"violations": 0, "allowed": 0, "x": 0, "late": 0, "other": 0}
+examples = []
+clean = 0
+for number, offset, start, stop, reads, stale, step_failures, unknown, late, other in steps:
+    inside = [v for v in violations if start <= v[0] < stop]
+    allowed = [v for v in inside if args.allow and args.allow in v[1]]
+    counted = len(inside) - len(allowed)
+    kind = {"x": unknown, "late": late, "other": other}
+    totals["violations"] += counted
+    totals["allowed"] += len(allowed)
+    for name in ("x", "late", "other"):
+        totals[name] += kind[name]
+    for violation in inside:
+        if violation not in allowed and len(examples) < 20:
+            examples.append(f"step {number}: {violation[2]} at {violation[0]} ps on {violation[1]}")
+    if counted == 0 and step_failures == 0:
+        clean += 1
+    out(f"| {number} | {offset} | {reads} | {stale} | {counted} | {len(allowed)} | {unknown} | {late} | {other} |")
+
+first_start = steps[0][2] if steps else None
+before = [v for v in violations if first_start is None or v[0] < first_start]
+out("")
+out(f"steps run {len(steps)} of {args.steps}, clean {clean}")
+out(f"timing-check violations in steps {totals['violations']}, on the first synchronizer flop {totals['allowed']}, before the first step {len(before)}")
+out(f"bench failures in steps: unknown outputs {totals['x']}, late output changes {totals['late']}, other failures {totals['other']}")
+for example in examples:
+    out(f"  {example}")
+by_instance = {}
+for violation in violations:
+    if first_start is not None and violation[0] >= first_start:
+        by_instance[violation[1]] = by_instance.get(violation[1], 0) + 1
+for instance, count in sorted(by_instance.items(), key=lambda item: -item[1]):
+    out(f"violations on {instance}: {count}")
+
+# VERDICT
+if end is None:
+    failed.append("the bench never reached SWEEP END (crash or time-out)")
+if len(steps) != args.steps:
+    failed.append(f"{len(steps)} steps run, {args.steps} asked")
+if totals["violations"]:
+    failed.append(f"{totals['violations']} timing-check violations")
+if totals["x"]:
+    failed.append(f"{totals['x']} unknown outputs")
+if totals["late"]:
+    failed.append(f"{totals['late']} late output changes")
+if totals["other"]:
+    failed.append(f"{totals['other']} traffic or reset-port failures, see the log")
+if end is not None and end[3] > sum(step[6] for step in steps):
+    failed.append(f"{end[3] - sum(step[6] for step in steps)} bench failures outside the steps")
+for reason in failed:
+    out(f"FAIL reset sweep: {reason}")
+out(f"reset sweep: {'FAIL' if failed else 'PASS'}")
+open(args.report, "w").write("\n".join(lines) + "\n")
+print("\n".join(line for line in lines if not line.startswith("|")))
+sys.exit(1 if failed else 0)
