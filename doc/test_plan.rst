@@ -47,10 +47,11 @@ Each run is selected by its name and has a fixed seed.
        mismatches and double errors on both copies back to back, a two-two
        split settled by a second retry, ``RETRY_LIMIT`` at 3, 2 and 7 (a
        write of 1 stores 2), memory rewritten between a read and its retry,
-       logs and interrupt causes
+       logs and interrupt causes, and every data bit of every decoder named
+       by an uncorrectable retried copy that decides its vote
      - classes and verdicts, corrected and voted data, ``axi_ruser``
        against ``axi_rdata``, SLVERR after the limit, the newest pair used by
-       the second vote
+       the second vote, slice ECC and vote counts
    * - rready
      - RREADY drops at every beat position, then random RREADY with a retry
        on read N while N+1 to N+4 are read ahead
@@ -153,9 +154,6 @@ specification and are not yet in any run:
 
 * the gate-level sweep of each reset's assertion across a ``clk_cfg`` period
   in 100 ps steps with slow-corner delays (DR-7)
-* a check of whole pulses on ``clk_core_out`` and ``clk_cfg_out`` at every
-  assertion phase of ``rst_phy_n``, and of AXI4 and AXI4-Lite outputs
-  changing only on their own clock edge (second review, case 5)
 * a copy arriving just inside and just outside the deadline at ``DEADLINE`` 8
   (LF-6 of the review)
 * a current-epoch retried read for the wrong tag, a second retried read for
@@ -163,7 +161,6 @@ specification and are not yet in any run:
   free tag, each of which must start a resync
 * a bound in the window run. The window is derived (4.58 us with the
   measured release latency), so the run can check the rate inside it.
-* the ``SLICE_LAST`` fields after an injected error in a known slice
 * the ``IRQ_STATUS`` clear in the cycle that its event sets the bit, and an
   AXI4-Lite read in the cycle that a write to the same register takes effect
 * a register write with ``cfg_wstrb[0]`` at 0, which must change nothing
@@ -171,11 +168,10 @@ specification and are not yet in any run:
 Status
 ------
 
-The runs below were made on the RTL with the block reset asserted on
-``clk_cfg`` edges and ``SLICE_LAST`` in place, with the bench as first
-added, the simulator's state set to zero at the start and the seeds of the
-run list. They are a bring-up of the bench on the complete RTL, not a
-sign-off run.
+The runs below are the bench check of the sign-off command on the RTL of
+both levels, from the same bench and run list (build/mutants-d/slice2 and
+build/mutants-d/top2, 2026-12-24). The twelve runs together take 7.9 s of
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +179,22 @@ sign-off run.
 
    * - Run
      - Result
-     - Figures and failures
+     - Figures
    * - workload
      - pass
      - 999 beats per 1,000 ``clk_core`` cycles, 1,700 bursts
    * - latency
      - pass
-     - release latency 9 ``clk_core`` cycles, 16 bursts
+     - release latency 9 ``clk_core`` cycles, 46 bursts
    * - ecc
      - pass
-     - 464 bursts, 157 retry requests, 20 SLVERR
+     - 1,328 bursts, 252 retry requests, 11 SLVERR
    * - rready
-     - fail
-     - free-tag check: 243 free tags with 15 reads unreleased, in 59 cycles
+     - pass
+     - 464 bursts, 143 retry requests, 14 SLVERR
    * - tags
-     - fail
-     - free-tag check: 214 free tags with 44 reads unreleased, in 214 cycles
+     - pass
+     - 598 bursts, 11 retry requests
    * - core_reset
      - pass
      - 300 bursts after the reset
@@ -210,28 +206,129 @@ sign-off run.
      - pass
      - 60 bursts after the resets
    * - registers
-     - fail
-     - offset 0x50 read as a hole (2 failures), free-tag check in 10 cycles
+     - pass
+     - 194 bursts, 11 retry requests
    * - window
      - pass
      - 980 beats per 1,000 cycles at 4.60 us, 976 at 4.69 us (no bound)
    * - cases
-     - fail
-     - free-tag check: 247 free tags with 11 reads unreleased, in 99 cycles
+     - pass
+     - 41 bursts, 5 retry requests
    * - intake_retry
      - pass
      - retried read accepted with ``INTAKE_EN`` at 0, no loss of lockstep
-
-The free-tag failures are a fault of the check, not of the design. Every
-excess falls in the ``clk_phy`` cycle right after a new read was accepted,
-and there the count may still leave that read out, because
-``sched_free_tags`` includes only descriptors presented two or more cycles
-before. The check allows one tag too few in that cycle. The registers run
-also still treats 0x50 as a hole, which is now ``SLICE_LAST[0]``, and its
-hole list should take 0x60 instead. The four runs stay listed as failing
-until the bench is changed and they pass.
 
 From a random start state the bench judges nothing during the first block
 reset, because a register whose asynchronous reset starts low sees no reset
 edge in simulation. We have not run the bench from a random start on this
 RTL, nor on any netlist.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules of a level and 20 more in its
+control logic, and runs the twelve runs on each. The slice is tested where it
+stands in the top, with every slice instance carrying the mutant. A mutant
+that no run catches gets a better test unless no legal input can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - All, before
+     - All, now
+     - Control, before
+     - Control, now
+   * - ``lrc_slice``
+     - 29 of 30
+     - 30 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``lrc_top``
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 19 of 20
+
+"Before" is the bench without the decoder sweep below (build/mutants-d/slice
+and build/mutants-d/top), "now" the bench described here
+(build/mutants-d/slice2 and build/mutants-d/top2), all run on 2026-12-24 with
+the draw's default seed.
+
+The decoder survivor flipped data bit 19 (position 25) on an even-parity
+syndrome of channel B. An uncorrectable copy keeps its data bits as read, and
+these bits matter only where they reach the vote. The ecc run now sends 64
+reads in which one channel has one bit wrong in every word, and the retried
+copy of that channel has its check bits flipped so that the syndrome names
+that bit with even parity. A decoder that corrects it turns the vote into a
+two-two split and an extra retry request. Over the 64 reads every data bit of
+every decoder is named once. With the decoder changed to flip one chosen bit
+on one channel, the ecc run failed for each of the 128 bits.
+
+These mutants still survive. The first is out of reach of a run's time, and
+no legal input at the top's ports can show the others:
+
+* ``u_log.split_sum[16]`` stuck at 0 (slice log). It matters only at the
+  65,536th SPLIT verdict of one slice after a core reset. The sequencer
+  issues one VOTE for each retry round trip of the head burst, and VOTEs
+  came at least 50 ``clk_core`` cycles apart in the runs, so this takes
+  about 30 ms of simulated time. At the bench's simulation speed that is
+  two to four minutes, against a budget of 40 s for all twelve runs. It can be
+  reached, but not in a run of the bench.
+* ``write_through`` with its read input stuck at 0 (slice write port of the
+  beat-k SRAM). The control registers every arrival before the sequencer sees
+  it and registers every command, so a command reaches an SRAM at least one
+  cycle after the write of its tag. A write that a read displaces waits one
+  cycle, and commands are at least two cycles apart, so its tag is not read
+  in that cycle either. A probe over the twelve runs saw no cycle with a read
+  and a write of the same tag on any of the six SRAM ports. The write-through
+  can be used only at the slice's own ports, which have no bench of their
+  own.
+* ``stage1_valid`` with no reset (slice command pipeline). It loads
+  ``cmd_valid`` at every ``clk_core`` edge, and every slice reset spans at
+  least one such edge, in which the sequencer, reset by the same signal,
+  holds ``cmd_valid`` at 0. Until that edge it drives only the read of the
+  beat k+4 SRAMs and the enable of a read register, and everything these
+  feed is held in reset.
+* ``u_control.arrive_b_tag`` with no reset (top). Every reader qualifies it
+  with ``arrive_b_valid``, which is reset and is loaded at the same edge.
+* ``hold_valid`` of the descriptor store stuck at 1 (top). Each descriptor is
+  then written one or two cycles late and rewritten while the port is idle.
+  A probe over the twelve runs saw every lookup at least 6 ``clk_core``
+  cycles after the allocation of its tag (latency run, at the minimum
+  descriptor lead), so no lookup can see the late write.
+
+Sign-off also set aside ``stage5_tag`` with no reset, which changes only
+idle SRAM pins, and proved two top mutants equivalent (``captured_half`` of
+a slice capture and ``pin_open`` of intake, both with no reset).
+
+Coverage
+--------
+
+The twelve runs give the line and branch coverage below (build/mutants-d/cov_slice
+and build/mutants-d/cov_top, 2026-12-24). The slice's figures count its own
+RTL, the top's every module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - ``lrc_slice``
+     - 258 of 258 (100%)
+     - 99 of 103 (96.1%)
+     - saturation of the four slice log counters
+   * - ``lrc_top``
+     - 1,024 of 1,028 (99.6%)
+     - 416 of 423 (98.3%)
+     - the same four, the descriptor store's hold reload while a write
+       waits (lines 65 to 67), the sequencer waiting in ``RETRY_CLEAR``
+       (it always leaves in its first cycle) and its default state
+
+The counters saturate only after 65,536 events, like the split counter
+among the mutants. The hold reload needs an allocation while a displaced
+write still waits, which allocations two or more cycles apart do not allow.

@@ -20,6 +20,8 @@ module lrc_tb;
   localparam int PLAN_VOTE_NEW_A    = 10;  // B differs in the first read, A in the first retry
   localparam int PLAN_VOTE_DOUBLE_B = 11;  // B differs in the first read, two B check bits wrong in the first retry
   localparam int PLAN_TRIPLE_B      = 12;  // two data bits and c7 flipped on B, first read only
+  localparam int PLAN_SWEEP_A       = 13;  // A differs in every word of the first read, its check bits name that bit in the first retry
+  localparam int PLAN_SWEEP_B       = 14;
 
   localparam int RECORDS = 4096;
 
@@ -256,6 +258,21 @@ module lrc_tb;
     return serial % RECORDS;
   endfunction
 
+  // Check bits flipped so that the syndrome names a data bit with even parity: an uncorrectable copy
+  // whose data must pass the decoder unchanged
+  function automatic beat_t name_with_even_parity(beat_t word, int index);
+    int flips;
+    flips = 0;
+    for (int j = 0; j < 7; j++)
+      if (((data_position(index) >> j) & 1) != 0) begin
+        word[64 + j] = ~word[64 + j];
+        flips++;
+      end
+    if (flips % 2 != 0)
+      word[71] = ~word[71];
+    return word;
+  endfunction
+
   // Copy of a read as the PHY returns it on one channel
   function automatic burst_t copy_for(int serial, int channel, int attempt);
     burst_t copy;
@@ -276,7 +293,13 @@ module lrc_tb;
     version = (plan == PLAN_WRITE_BETWEEN && attempt > 0) ? 1 : 0;
     for (int b = 0; b < 8; b++) begin
       logic [63:0] data;
+      int          sweep;
+      bit          swept;
       data = memory_word(reads[slot(serial)].address, version, b);
+      sweep = (index + b / 4) % 64;
+      swept = (plan == PLAN_SWEEP_A && channel == 0) || (plan == PLAN_SWEEP_B && channel == 1);
+      if (swept && attempt == 0)
+        data[sweep] = ~data[sweep];
       if (b == beat && channel == 1) begin
         if ((plan == PLAN_MISMATCH || plan == PLAN_WRITE_BETWEEN) && attempt == 0)
           data[index % 64] = ~data[index % 64];
@@ -291,11 +314,10 @@ module lrc_tb;
         data[index % 64] = ~data[index % 64];
       copy[b] = ecc_encode(data);
 
-      // The check bits set in the data bit's position are flipped, so the syndrome names that bit with even parity.
       if (b == beat && channel == 1 && plan == PLAN_VOTE_DOUBLE_B && attempt == 1)
-        for (int j = 0; j < 7; j++)
-          if (((data_position(index % 64) >> j) & 1) != 0)
-            copy[b][64 + j] = ~copy[b][64 + j];
+        copy[b] = name_with_even_parity(copy[b], index % 64);
+      if (swept && attempt == 1)
+        copy[b] = name_with_even_parity(copy[b], sweep);
       if (b == beat && channel == 1 && plan == PLAN_TRIPLE_B && attempt == 0) begin
         copy[b][index] = ~copy[b][index];
         copy[b][other] = ~copy[b][other];
@@ -1527,6 +1549,15 @@ module lrc_tb;
         end
         default: place(PLAN_MISMATCH, 1 + random_below(3) + beat, random_below(64), 1);
       endcase
+      repeat (7)
+        place(PLAN_CLEAN, 0, 0, 1);
+    end
+
+    // Every data bit of every decoder: in sweep r each slice gets bit 2r wrong in its beat-k word and
+    // bit 2r+1 in its beat k+4 word. The retried copy is uncorrectable with a syndrome that names that
+    // bit, so a decoder that flips it turns the vote into a two-two split.
+    for (int sweep = 0; sweep < 64; sweep++) begin
+      place((sweep < 32) ? PLAN_SWEEP_A : PLAN_SWEEP_B, 0, 2 * (sweep % 32), 0);
       repeat (7)
         place(PLAN_CLEAN, 0, 0, 1);
     end
