@@ -5,6 +5,7 @@ module lrc_control #(
   input  logic         clk_core,
   input  logic         clk_cfg,
   input  logic         rst_core_n,
+  input  logic         rst_axi_n,           // core reset of the AXI R output registers
   input  logic         rst_cfg_n,
   input  logic         scan_en,
   input  logic         core_phase_cfg,
@@ -286,7 +287,7 @@ module lrc_control #(
   // AXI4 R
   lrc_axi_out u_axi_out (
     .clk_core   (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_axi_n),
     .push       (push),
     .push_data  (push_blank ? 256'd0 : out_data),
     .push_user  (push_blank ? 32'd0 : out_check),

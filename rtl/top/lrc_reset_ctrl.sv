@@ -10,6 +10,8 @@ module lrc_reset_ctrl (
   input  logic rst_cfg_n,
   output logic phy_reset_n,
   output logic core_reset_n,
+  output logic sched_reset_n,    // core reset of the scheduler port registers
+  output logic axi_reset_n,      // core reset of the AXI R output registers
   output logic cfg_reset_n
 );
 
@@ -22,6 +24,8 @@ module lrc_reset_ctrl (
   logic [1:0] core_started;
   logic [1:0] cfg_started;
   logic       core_release;
+  logic       sched_release;
+  logic       axi_release;
   logic       cfg_release;
 
   // PHY RESET
@@ -78,6 +82,30 @@ module lrc_reset_ctrl (
   end
 
   assign core_reset_n = core_release | scan_mode;
+
+  // PORT COPIES
+  // The core reset clears the scheduler and AXI R port registers through
+  // reset trees of their own, each from a copy of core_release beside them.
+  // Through the whole core tree the clear reached those ports later than
+  // their output budgets, mid-cycle.
+  always_ff @(posedge clk_core or negedge phy_reset_n) begin
+    if (!phy_reset_n) begin
+      sched_release <= 1'b0;
+    end else begin
+      sched_release <= core_sync & core_started[1];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge phy_reset_n) begin
+    if (!phy_reset_n) begin
+      axi_release <= 1'b0;
+    end else begin
+      axi_release <= core_sync & core_started[1];
+    end
+  end
+
+  assign sched_reset_n = sched_release | scan_mode;
+  assign axi_reset_n = axi_release | scan_mode;
 
   // CFG RESET
   lrc_sync u_cfg_sync (

@@ -75,6 +75,8 @@ module lrc_top #(
   logic core_phase_cfg;
   logic phy_reset_n;
   logic core_reset_n;
+  logic sched_reset_n;
+  logic axi_reset_n;
   logic cfg_reset_n;
 
   // PHY SIDE
@@ -186,8 +188,10 @@ module lrc_top #(
     .rst_core_n   (rst_core_n),
     .rst_cfg_n    (rst_cfg_n),
     .phy_reset_n  (phy_reset_n),
-    .core_reset_n (core_reset_n),
-    .cfg_reset_n  (cfg_reset_n)
+    .core_reset_n  (core_reset_n),
+    .sched_reset_n (sched_reset_n),
+    .axi_reset_n   (axi_reset_n),
+    .cfg_reset_n   (cfg_reset_n)
   );
 
   // PHY CAPTURE
@@ -221,7 +225,7 @@ module lrc_top #(
   ) u_intake (
     .clk                (clk_root),
     .phy_reset_n        (phy_reset_n),
-    .rst_n              (core_reset_n),
+    .rst_n              (sched_reset_n),
     .scan_en            (scan_en),
     .core_first         (core_first),
     .sched_desc_valid   (sched_desc_valid),
@@ -291,7 +295,7 @@ module lrc_top #(
   // RETRY PORT
   lrc_retry_port u_retry_port (
     .clk               (clk_root),
-    .rst_n             (core_reset_n),
+    .rst_n             (sched_reset_n),
     .scan_en           (scan_en),
     .core_first        (core_first),
     .retry_push        (retry_push),
@@ -508,6 +512,7 @@ module lrc_top #(
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
     .rst_core_n     (core_reset_n),
+    .rst_axi_n      (axi_reset_n),
     .rst_cfg_n      (cfg_reset_n),
     .scan_en        (scan_en),
     .core_phase_cfg (core_phase_cfg),
