@@ -101,8 +101,8 @@ First review
        resets every domain and stops the divided clocks, acts on every
        domain at once.
      - resets (each reset at every ``clk_phy`` phase of a ``clk_cfg`` period,
-       at RTL), the sign-off crossings check on the synthesized top. The
-       gate-level sweep in 100 ps steps is not written yet.
+       at RTL), the sign-off crossings check, and the gate-level sweep with
+       slow-corner delays in 100 ps steps (``make reset-sweep``, see LF-16).
    * - DR-8
      - high
      - The PHY port carries no tag. Channel B drops one burst, or its valid
@@ -348,8 +348,9 @@ first version of the ordering rules. The rest come from the design work.
        keeps its repair buffers out and does not route (450,670 tracks
        over).
      - Only the scoreboard is fenced, into the lower 60% of the north
-       strip. Clock and repair buffers added later join no group and must
-       be watched at the clock-tree stage.
+       strip. The fence kept the clock tree's buffers out, and each gated
+       branch of the scoreboard ran out of the fence and back (LF-15), so
+       the fences are removed once the cells are placed.
      - top_place_1, top_place_fence_trial, top_place_2
    * - LF-13
      - high
@@ -357,5 +358,42 @@ first version of the ordering rules. The rest come from the design work.
        chains never reached ``scan_out[15:0]``.
      - ``lrc_top`` drives ``scan_out[15:0]`` from the slices. The top placed
        in top_place_2 predates the fix.
-     - the scan shift check, which fails on top_place_2 and must be run
-       again on the next placed top
+     - the scan shift check on the routed top_route_7: every chain of
+       both levels shifts with no wrong bit
+   * - LF-14
+     - high
+     - The flow's own timing after routing (final report, hold fix, shift
+       hold list, the slice timing views) had no wires: extraction reaches
+       the timer only through a SPEF, and the platform's settings made the
+       cut resistances a thousand times too small. Every routed figure of
+       slice_route_1 to 11 and top_route_1 to 7 was optimistic; with wires
+       the top missed setup by 0.97 ns and insertion reached 5.59 ns.
+     - The flow writes and reads back the SPEF with the kit's cut
+       resistances, and reads the constraints after it.
+     - top_route_8; the project's clock report and flat timing, which
+       read the SPEF, agree with the flow's report since
+   * - LF-15
+     - high
+     - The divider's gates sit at the root while the divider counter is a
+       leaf of the same tree, so the gate enables have one clk_phy cycle
+       less the whole insertion. With the root at the west edge the tree
+       ran 4.8 mm and the enable missed by 0.97 ns.
+     - The root is held beside the ``clk_phy`` pin in the middle of the
+       south edge, the north logic in the middle 2.2 mm, the counter is
+       clocked 0.4 ns ahead of the tree, and the placement fences come off
+       before the tree.
+     - top_route_13: setup +0.313 ns, insertion at most 3.77 ns, the clock
+       report passes
+   * - LF-16
+     - high
+     - In the gate-level sweep a core reset reached the scheduler and AXI R
+       port registers through the whole core reset tree, and those ports
+       changed 2.9 ns and 5.2 ns after their clock edges, past their output
+       budgets of 2.33 ns and 4.66 ns. The timer does not follow a clear
+       from a reset pin to the output, so the timing reports did not show it.
+     - The scheduler port registers (descriptor intake and retry port) and
+       the AXI R output take the core reset from copies of the core release
+       register, each with a reset tree of its own.
+     - reset-sweep on top_route_13 (rst_cfg_n passes all 186 steps); the
+       core sweep is run again on the next routed top
+

@@ -616,6 +616,14 @@ least three of their own edges. In shift mode ``scan_mode`` holds
 every internal reset inactive. Every port refuses transfers while the logic
 behind it is in reset.
 
+The core reset reaches the scheduler port registers (descriptor intake and
+retry port) and the AXI R output registers from two copies of its release
+register, each with a short reset tree of its own, so that their outputs
+clear within the ports' output budgets after the ``clk_core`` edge that
+asserts it. Through the whole core reset tree they cleared up to 0.6 ns
+past those budgets, mid-cycle. The copies take the same input as the
+release register and change on the same edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
@@ -903,34 +911,46 @@ known yet, and the IR run with the workload's activity gives the real drop.
 Clock tree
 ----------
 
-The clock root (mux, divider and the two gates) sits in the south strip near
-the ``clk_phy`` pin. Insertion is counted from the ``clk_phy`` pin to every
+The root mux, the divider and its two gates are held at the middle of the
+south edge, beside the ``clk_phy`` pin, and the north logic is held to the
+middle 2.2 mm of the north strip, so that no sink lies more than about
+2.5 mm from the root. Insertion is counted from the ``clk_phy`` pin to every
 flop and SRAM clock pin, divided clocks included, and must stay at or below
-5.1 ns. The budget below splits it (estimates, until the clock report of the
-first routed top gives the figures).
+5.1 ns. The table splits it at the slow corner; the measured column is the
+project's clock report on ``top_route_13`` and ``slice_route_12`` (no
+on-chip-variation derate).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 32
 
    * - Part
      - Budget (ns)
-     - Status
+     - Measured (ns)
    * - Root mux and clock gate
      - 0.5
-     - estimate
+     - 0.4
    * - Top tree to the slice clock pins and the strip registers
      - 2.1
-     - estimate
+     - 1.9 to 2.0 (slice pins), 3.3 to 3.8 (top registers)
    * - Slice tree from its clock pin
      - 1.8
-     - estimate
+     - 1.4 to 1.6
    * - Margin
      - 0.7
-     -
+     - 1.3 (latest register 3.77)
    * - Insertion limit
      - 5.1
      - requirements, section Targets
+
+The top registers sit later in the tree than the slice pins, since the tree
+balances them against the slices' own insertion, which it reads from the
+slice timing views. The divider's gates are clocked from the root, while
+the divider counter that drives their enables is a register of the same
+tree. So that the enables meet setup, the counter is clocked 0.4 ns ahead
+of the other ``clk_phy`` registers, from a net higher up the tree. This
+keeps the domain within its skew limit and its pair with the reset register
+within the launch-to-capture limit.
 
 Skew within each domain must stay at or below 0.8 ns. On every
 ``clk_phy``/``clk_core`` path the skew between launch and capture must stay at
