@@ -246,18 +246,18 @@ route-check-bad:
 	fi
 	grep '^FAIL flow/lrc_slice:slack final_func_fast hold_wns -0.012' $(ROUTE_BAD)/check.log
 
-# CI check of the placed design and the flow settings against the
+# CI check of the routed design and the flow settings against the
 # floorplan and scan targets
 CHECK_ENV = FLOW_BUILD=$(FLOW_BUILD) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME)
 
 floorplan-check: floorplan-check-slice floorplan-check-top
 
 floorplan-check-slice:
-	LEVEL=lrc_slice DEF=$(SLICE_RESULTS)/3_place.def CONFIG=flow/lrc_slice/config.mk $(CHECK_ENV) \
+	LEVEL=lrc_slice DEF=$(SLICE_RESULTS)/6_final.def CONFIG="flow/lrc_slice/config.mk flow/common/config.mk" $(CHECK_ENV) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 floorplan-check-top:
-	LEVEL=lrc_top DEF=$(TOP_RESULTS)/3_place.def CONFIG=flow/lrc_top/config.mk $(CHECK_ENV) \
+	LEVEL=lrc_top DEF=$(TOP_RESULTS)/6_final.def CONFIG="flow/lrc_top/config.mk flow/common/config.mk" $(CHECK_ENV) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # The check must fail on a slice whose beat-k SRAM of channel A is left
@@ -267,9 +267,9 @@ CHECK_BAD = $(FLOW_BUILD)/lrc_slice/check_bad
 floorplan-check-bad:
 	@mkdir -p $(CHECK_BAD)
 	sed -E 's/^( *- u_channel_a\.u_low_sram\.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) [A-Z]+ ;/\1 N ;/' \
-	  $(SLICE_RESULTS)/3_place.def > $(CHECK_BAD)/3_place.def
-	! cmp -s $(SLICE_RESULTS)/3_place.def $(CHECK_BAD)/3_place.def
-	if LEVEL=lrc_slice DEF=$(CHECK_BAD)/3_place.def CONFIG=flow/lrc_slice/config.mk $(CHECK_ENV) \
+	  $(SLICE_RESULTS)/6_final.def > $(CHECK_BAD)/6_final.def
+	! cmp -s $(SLICE_RESULTS)/6_final.def $(CHECK_BAD)/6_final.def
+	if LEVEL=lrc_slice DEF=$(CHECK_BAD)/6_final.def CONFIG="flow/lrc_slice/config.mk flow/common/config.mk" $(CHECK_ENV) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CHECK_BAD)/check.log 2>&1; then \
 	  echo "check_floorplan passed a slice with an unturned SRAM"; exit 1; \
 	fi

@@ -22,7 +22,7 @@ foreach name {LEVEL DEF CONFIG PLATFORM_DIR SRAM_DIR} {
     exit 1
   }
 }
-foreach file [list $::env(DEF) $::env(CONFIG)] {
+foreach file [list $::env(DEF) {*}$::env(CONFIG)] {
   if { ![file readable $file] } {
     puts "FAIL $file cannot be read"
     exit 1
@@ -67,14 +67,20 @@ proc area_um2 { box } {
 }
 
 # FLOW SETTINGS
+# CONFIG lists the level's settings and then the shared ones that it
+# includes at its end, where a plain assignment wins and ?= does not.
 set settings [dict create]
-set config [open $::env(CONFIG)]
-foreach line [split [read $config] \n] {
-  if { [regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+foreach file $::env(CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if { [regexp {^\s*export\s+([A-Z_0-9]+)\s*(\??)=\s*(.*?)\s*$} $line -> name weak value] } {
+      if { $weak eq "" || ![dict exists $settings $name] } {
+        dict set settings $name $value
+      }
+    }
   }
+  close $config
 }
-close $config
 foreach {name expected} [list MIN_ROUTING_LAYER [dict get $target min_layer] \
   MAX_ROUTING_LAYER [dict get $target max_layer] SCAN_CHAINS [dict get $target chains] \
   SCAN_MAX_LENGTH $max_chain] {

@@ -185,7 +185,7 @@ scan-shift-rules-bad: scan-shift-slice
 # The top's layout, DEF until the GDS is written (TM2_LAYOUT=.../6_final.gds)
 CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TM2_DIR = $(CHECKS_DIR)/tm2
-TM2_LAYOUT ?= $(TOP_RESULTS)/3_place.def
+TM2_LAYOUT ?= $(TOP_RESULTS)/6_final.def
 TM2_LEFS = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach size,16 48 64,$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x$(size)_c2_bm_bist.lef) $(SLICE_VIEWS)/lrc_slice.lef
 
@@ -213,9 +213,9 @@ FLOORPLAN_BAD = $(CHECKS_DIR)/floorplan
 
 floorplan-util-bad:
 	mkdir -p $(FLOORPLAN_BAD)
-	sed 's/ sg13g2_buf_1 + / sg13g2_buf_16 + /' $(SLICE_RESULTS)/3_place.def > $(FLOORPLAN_BAD)/slice.def
-	! cmp -s $(SLICE_RESULTS)/3_place.def $(FLOORPLAN_BAD)/slice.def
-	LEVEL=lrc_slice DEF=$(FLOORPLAN_BAD)/slice.def CONFIG=flow/lrc_slice/config.mk $(CHECK_ENV) \
+	sed 's/ sg13g2_buf_1 + / sg13g2_buf_16 + /' $(SLICE_RESULTS)/6_final.def > $(FLOORPLAN_BAD)/slice.def
+	! cmp -s $(SLICE_RESULTS)/6_final.def $(FLOORPLAN_BAD)/slice.def
+	LEVEL=lrc_slice DEF=$(FLOORPLAN_BAD)/slice.def CONFIG="flow/lrc_slice/config.mk flow/common/config.mk" $(CHECK_ENV) \
 	  taskset -c 0 $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/slice.log 2>&1 || true
 	grep '^FAIL utilization' $(FLOORPLAN_BAD)/slice.log
 	grep -q '^check_floorplan lrc_slice: [0-9]* failed' $(FLOORPLAN_BAD)/slice.log
@@ -223,9 +223,9 @@ floorplan-util-bad:
 floorplan-channel-bad:
 	mkdir -p $(FLOORPLAN_BAD)
 	awk '$$2 == "u_slice0" && $$3 == "lrc_slice" && $$6 == "(" { $$7 -= 20000 } { print }' \
-	  $(TOP_RESULTS)/3_place.def > $(FLOORPLAN_BAD)/top.def
-	! cmp -s $(TOP_RESULTS)/3_place.def $(FLOORPLAN_BAD)/top.def
-	LEVEL=lrc_top DEF=$(FLOORPLAN_BAD)/top.def CONFIG=flow/lrc_top/config.mk $(CHECK_ENV) \
+	  $(TOP_RESULTS)/6_final.def > $(FLOORPLAN_BAD)/top.def
+	! cmp -s $(TOP_RESULTS)/6_final.def $(FLOORPLAN_BAD)/top.def
+	LEVEL=lrc_top DEF=$(FLOORPLAN_BAD)/top.def CONFIG="flow/lrc_top/config.mk flow/common/config.mk" $(CHECK_ENV) \
 	  taskset -c 0 $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/top.log 2>&1 || true
 	grep '^FAIL channel u_slice0 to u_slice1' $(FLOORPLAN_BAD)/top.log
 	grep -q '^check_floorplan lrc_top: [0-9]* failed' $(FLOORPLAN_BAD)/top.log
