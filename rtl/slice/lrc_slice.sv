@@ -279,7 +279,6 @@ module lrc_slice
   lrc_slice_log u_log (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .scan_en           (scan_en),
     .decode_valid      (log_decode_valid),
     .class_a           (class_a),
     .class_b           (class_b),

@@ -4,7 +4,6 @@ module lrc_slice_log
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic                 decode_valid,     // a decoded pair of a READ or VOTE
   input  logic [1:0]           class_a,
   input  logic [1:0]           class_b,
@@ -34,8 +33,6 @@ module lrc_slice_log
   logic [16:0] uncorrectable_sum;
   logic [16:0] retry_sum;
   logic [16:0] split_sum;
-  logic        tag_clk;
-  logic        syndrome_clk;
 
   // EVENTS
   assign corrected_count = decode_valid ? 2'(class_a == CLASS_CORRECTED) + 2'(class_b == CLASS_CORRECTED) : 2'd0;
@@ -78,33 +75,23 @@ module lrc_slice_log
   end
 
   // LAST ERROR
-  lrc_clock_gate u_tag_gate (
-    .clk         (clk),
-    .enable      (error_seen),
-    .test_enable (scan_en),
-    .gated_clk   (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk or negedge rst_n) begin
+  // These registers are read by software after reset, so they run on the
+  // free clock with an enable rather than behind a clock gate: behind a gate
+  // they saw no clock edge during a reset that was low from power-up, and a
+  // simulation from a random start kept its random value there.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_last_tag <= '0;
-    end else begin
+    end else if (error_seen) begin
       log_last_tag <= entry_tag;
     end
   end
 
   // Channel A is logged when both copies of a word have errors.
-  lrc_clock_gate u_syndrome_gate (
-    .clk         (clk),
-    .enable      (syndrome_seen),
-    .test_enable (scan_en),
-    .gated_clk   (syndrome_clk)
-  );
-
-  always_ff @(posedge syndrome_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_last_syndrome <= '0;
-    end else begin
+    end else if (syndrome_seen) begin
       log_last_syndrome <= (class_a != CLASS_CLEAN) ? syndrome_a : syndrome_b;
     end
   end
