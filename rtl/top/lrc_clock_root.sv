@@ -18,6 +18,7 @@ module lrc_clock_root (
   logic [1:0] div_count;
   logic       core_enable;
   logic       cfg_enable;
+  logic       gate_test;
 
   // ROOT SELECT
   lrc_clock_mux u_root_mux (
@@ -51,20 +52,24 @@ module lrc_clock_root (
   end
 
   // GATES
-  assign core_enable = div_count[0] | scan_mode;
-  assign cfg_enable = cfg_last | scan_mode;
+  // Scan mode opens the gates through their test enable, so that the counter
+  // reaches the enable pins with no gate between: the gates sit at the root of
+  // the tree while the counter is one of its registers.
+  assign core_enable = div_count[0];
+  assign cfg_enable = cfg_last;
+  assign gate_test = scan_en | scan_mode;
 
   lrc_clock_gate u_core_gate (
     .clk         (clk_root),
     .enable      (core_enable),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (clk_core)
   );
 
   lrc_clock_gate u_cfg_gate (
     .clk         (clk_root),
     .enable      (cfg_enable),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (clk_cfg)
   );
 
