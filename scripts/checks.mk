@@ -8,10 +8,11 @@ CHECKS_PLATFORM = $(FLOW_HOME)/platforms/$(PLATFORM_NAME)
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-slice scan-shift-top scan-shift-bad scan-shift-rules-bad \
   tm2-spacing tm2-spacing-bad \
-  floorplan-util-bad floorplan-channel-bad xcheck xcheck-bad
+  floorplan-util-bad floorplan-channel-bad xcheck xcheck-bad offgrid-check offgrid-check-bad
 
-own-checks: scan-shift tm2-spacing xcheck
-own-checks-bad: scan-shift-bad scan-shift-rules-bad tm2-spacing-bad floorplan-util-bad floorplan-channel-bad xcheck-bad
+own-checks: scan-shift tm2-spacing xcheck offgrid-check
+own-checks-bad: scan-shift-bad scan-shift-rules-bad tm2-spacing-bad floorplan-util-bad floorplan-channel-bad xcheck-bad \
+  offgrid-check-bad
 
 # SCAN SHIFT
 # Chains are traced in the routed (or, with SCAN_STAGE, an earlier) DEF of
@@ -263,3 +264,27 @@ xcheck-bad:
 	$(call xcheck_run,$(XCHECK_DIR)/bad,$(patsubst $(abspath $(XCHECK_PLANT)),$(XCHECK_DIR)/lrc_intake.sv,$(abspath $(TOP_RTL))))
 	if $(call xcheck_passed,$(XCHECK_DIR)/bad); then echo "unknown-output check passed a planted x"; exit 1; fi
 	grep -q '^UNKNOWN sched_desc_open' $(XCHECK_DIR)/bad/sim.log
+
+# PIN SHAPES ON THE DRAWING GRID
+# The kit's SRAM layouts carry Metal1 pin shapes off the 5 nm grid. The slice
+# run takes the SRAMs as black boxes and the top run does not look inside
+# them either once they sit in a slice's GDS, but it does (drc rule
+# metal1_pin_Offgrid). This check counts those shapes and fails on any pin
+# shape off the grid outside the kit's SRAMs.
+OFFGRID_DIR = $(CHECKS_DIR)/offgrid
+
+offgrid-check:
+	mkdir -p $(OFFGRID_DIR)
+	taskset -c 0 $(CHECKS_PYTHON) scripts/check_offgrid.py $(SLICE_RESULTS)/6_final.gds lrc_slice | tee $(OFFGRID_DIR)/slice.log
+	taskset -c 0 $(CHECKS_PYTHON) scripts/check_offgrid.py $(TOP_RESULTS)/6_final.gds lrc_top | tee $(OFFGRID_DIR)/top.log
+
+# A Metal1 pin shape 1 nm off the grid, added to the slice beside its SRAMs, must fail
+offgrid-check-bad:
+	mkdir -p $(OFFGRID_DIR)
+	taskset -c 0 $(CHECKS_PYTHON) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell("lrc_slice").shapes(layout.layer(8, 2)).insert(db.Box(1001, 1001, 1481, 1481)); layout.write(sys.argv[2])' \
+	  $(SLICE_RESULTS)/6_final.gds $(OFFGRID_DIR)/bad.gds
+	if taskset -c 0 $(CHECKS_PYTHON) scripts/check_offgrid.py $(OFFGRID_DIR)/bad.gds lrc_slice > $(OFFGRID_DIR)/bad.log; then \
+	  echo "the off-grid check passed a pin shape 1 nm off the grid"; exit 1; fi
+	grep '^FAIL 1 Metal1.pin shapes off the 5 nm grid outside' $(OFFGRID_DIR)/bad.log
+

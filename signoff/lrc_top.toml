@@ -98,7 +98,8 @@ reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_cfg_s
 # POWER
 # The chip grid feeds the top at both ends of its horizontal TopMetal2 straps, on the east and west edges.
 # The straps lie every 40 um, VSS from 10 um and VDD from 30 um above the core's lower edge (y = 30.24), and
-# span the core (x = 30.24 to 3570.24) of the 3600.48 x 1871.1 um outline. The points move with the outline.
+# span the core (x = 30.24 to 3569.76, y up to 1837.08) of the 3600 x 1867.32 um outline, so the last strap is VDD at
+# y = 1820.24. The points move with the outline.
 [power]
 sources.VDD = [
   ["TopMetal2", 32.0, 60.24], ["TopMetal2", 3568.0, 60.24],
@@ -193,5 +194,4 @@ sources.VSS = [
   ["TopMetal2", 32.0, 1720.24], ["TopMetal2", 3568.0, 1720.24],
   ["TopMetal2", 32.0, 1760.24], ["TopMetal2", 3568.0, 1760.24],
   ["TopMetal2", 32.0, 1800.24], ["TopMetal2", 3568.0, 1800.24],
-  ["TopMetal2", 32.0, 1840.24], ["TopMetal2", 3568.0, 1840.24],
 ]
