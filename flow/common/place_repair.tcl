@@ -13,8 +13,16 @@ estimate_parasitics -placement
 # Left in, they keep the clock tree's buffers out: at the top each gated
 # branch of the scoreboard then ran out of its fence and back, up to
 # 0.5 ns late, and clk_core spread over 1.7 ns at the slow corner.
+# The clock root's cells keep their place, since later steps moved them
+# once their region was gone (to the east edge in one run, 1.7 mm from the
+# clk_phy pin).
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
+  if { [$group getName] eq "clock_root" } {
+    foreach inst [$group getInsts] {
+      $inst setPlacementStatus FIRM
+    }
+  }
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {

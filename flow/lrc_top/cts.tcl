@@ -87,6 +87,17 @@ foreach pin [expr { $counter_ahead > 0 ? [get_pins -of_objects [get_cells u_cloc
     incr moved
   }
 }
+# The counter and its enable gates are also made strong
+foreach inst [get_cells u_clock_root.div_count*] {
+  replace_cell [get_full_name $inst] sg13g2_sdfrbpq_2
+}
+foreach gate {u_core_gate u_cfg_gate} {
+  set enable_driver [[[sta::sta_to_db_pin [get_pins u_clock_root.$gate.u_gate/GATE]] getNet] getFirstOutput]
+  set master [[[$enable_driver getInst] getMaster] getName]
+  if { [regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> family] } {
+    replace_cell [[$enable_driver getInst] getName] ${family}_2
+  }
+}
 estimate_parasitics -placement
 utl::info FLW 986 "Divider counter: $moved clock pins moved up the tree."
 
