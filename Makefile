@@ -25,10 +25,10 @@ CHECK_OUT := $(BUILD)/check
 test: test-top test-slice
 
 test-top:
-	$(SIGNOFF) run signoff/lrc_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/lrc_top
+	$(SIGNOFF) run signoff/lrc_top.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_top
 
 test-slice:
-	$(SIGNOFF) run signoff/lrc_slice.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/lrc_slice
+	$(SIGNOFF) run signoff/lrc_slice.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_slice
 
 # CONSTRAINTS ON THE PLACED LEVELS
 early: early-slice early-top
