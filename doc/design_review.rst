@@ -396,4 +396,24 @@ first version of the ordering rules. The rest come from the design work.
        register, each with a reset tree of its own.
      - reset-sweep on top_route_13 (rst_cfg_n passes all 186 steps); the
        core sweep is run again on the next routed top
+   * - LF-17
+     - medium
+     - ``SLICE_LAST`` read a random value after reset in gate-level runs
+       from a random start, and at RTL from random starts. Its registers
+       sat behind clock gates that open only on an error, so a reset that
+       was low from power-up reached them with no clock edge, and an
+       edge-triggered simulation of the asynchronous reset never cleared
+       them.
+     - The last-error registers run on the free clock with an enable.
+     - sign-off gatesim (registers run, random starts), and the RTL bench
+       from random starts 1, 2, 5 and 6
+   * - LF-18
+     - low
+     - The kit's 256x64 and 256x16 SRAM layouts carry Metal1 pin shapes off
+       the 5 nm grid. The slice's sign-off takes them as black boxes; the
+       top's looks into them inside the slices and reports 18,432 markers.
+     - None in the design, since the shapes are the kit's. A pending row
+       with the reason starting 'tool:' and ``make offgrid-check``, which
+       finds no pin shape off the grid outside the kit's SRAMs.
+     - offgrid-check on both levels, offgrid-check-bad
 

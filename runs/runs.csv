@@ -24,3 +24,13 @@ top_route_5,lrc_top,routed with fill cells and GDS (slice clock pins delayed at 
 top_route_6,lrc_top,routed with fill cells and GDS (slice clock delay trimmed on extracted wires),+0.449,0.000,+0.026,8297,0,499134
 top_route_7,lrc_top,routed with fill cells and GDS (views of slice_route_9),+0.358,0.000,+0.016,7661,0,506885
 slice_route_11,lrc_slice,routed with fill cells and GDS (rows cut 3 um beside macros; variant gap),+0.654,0.000,+0.050,1214,0,not read
+top_route_8,lrc_top,routed with fill cells and GDS (first timed on extracted wires; root at the west edge),-0.974,not read,-0.024,not read,0,not read
+top_route_10,lrc_top,routed with fill cells and GDS (root in the middle of the south edge; north logic 2.2 mm wide),+0.034,0.000,+0.061,not read,0,not read
+top_route_11,lrc_top,routed with fill cells and GDS (tree skew limit 0.15 ns; divider counter ahead),+0.207,0.000,+0.043,not read,0,not read
+top_route_12,lrc_top,routed with fill cells and GDS (8 threads; clk_core spread 1.67 ns),-1.014,not read,-0.037,not read,0,not read
+slice_route_12,lrc_slice,routed with fill cells and GDS (virtual clock latency; extracted wires; slew repair),+0.181,0.000,+0.033,not read,0,240760
+top_route_13,lrc_top,routed with fill cells and GDS (placement fences removed before the tree),+0.313,0.000,+0.050,9579,0,not read
+top_route_14,lrc_top,routed with fill cells and GDS (core reset port copies),+0.274,0.000,+0.030,not read,0,not read
+slice_route_13,lrc_slice,routed with fill cells and GDS (last-error registers on the free clock),+0.469,0.000,+0.102,540,0,not read
+top_route_15,lrc_top,routed with fill cells and GDS (clock root moved to the east edge after placement),-0.478,not read,-0.007,not read,0,not read
+top_route_16,lrc_top,routed with fill cells and GDS (gate enables without scan_mode; root fixed after placement),+0.340,0.000,+0.055,8299,0,not read

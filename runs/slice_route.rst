@@ -106,3 +106,36 @@ Not checked
   variant). It is not yet the base layout that the top takes.
 
 Picture: ``slice_route_9.png``.
+
+Runs 12 and 13: extracted wires and port budgets
+------------------------------------------------
+
+Run 11's geometry (rows cut 3 um from every macro, 3.84 um between the
+middle columns and between the check-bit SRAMs and the columns) is the
+base from run 12 on. The kit's deck finds no NW.b1 marker on it.
+
+Run 12 is timed on extracted wires (see the top's record, runs 8 to 16):
+the flow had timed the slice without wires, which put its clk_core tree
+at 0.91 to 1.16 ns where the SPEF gives 1.43 to 1.64 ns. The virtual
+clk_phy and clk_cfg now take the mean clk_core arrival as source latency,
+so the gearbox inputs and log outputs count from it and the sign-off sdc
+check passes; the gearbox inputs lost most of their hold delay cells. A
+hold-fix pass repairs slew and load with a 20% margin, after sign-off
+found one nand4_1 driving 550 um (2.64 ns against 2.51 ns of slew).
+Sign-off of run 12 passed every check but the record.
+
+Run 13 moves the last-error registers of the log onto the free clock (RTL).
+
+==============================  ==========  ==========
+figure                          run 12      run 13
+==============================  ==========  ==========
+die (um)                        812x1142    812x1142
+utilization (routed, own check) 61.1%       not read
+setup WNS func slow (ns)        +0.181      +0.469
+hold WNS func fast (ns)         +0.033      +0.102
+router DRC markers              0           0
+global route overflow           not read    540
+clk_core insertion slow (ns)    1.43-1.64   1.20-1.40
+==============================  ==========  ==========
+
+Picture: ``slice_route_13.png``.

@@ -96,3 +96,66 @@ Not checked
 
 Picture: ``top_route_7.png`` (outlines of the slices, the descriptor SRAM
 and the scoreboard fence).
+
+Runs 8 to 16: timing on real wires
+----------------------------------
+
+Runs 1 to 7 were timed without wires. The flow's final report, hold fix,
+shift hold list and the slice's timing views ran ``extract_parasitics`` and
+then timed, but extraction reaches the timer only through a SPEF, so every
+net had its pin loads alone. The extraction also used the platform's cut
+resistances, a thousand times below the kit's. With the SPEF written and
+read back, and the kit's cut resistances restored (``flow/common/extract.tcl``),
+the top of run 8 gave::
+
+  setup WNS func slow  -0.974 ns  u_clock_root.div_count[0] -> u_core_gate/GATE
+  insertion clk_core   4.34 to 5.59 ns (limit 5.1), spread 1.25 ns (limit 0.8)
+
+The clock root stood at the west edge (x = 120 um), drawn there by the scan
+and reset pins, and the tree ran 4.8 mm to the far corner. The divider's
+gates sit at the root while the divider counter is a leaf of the same
+tree, so its enable has one clk_phy cycle less the tree's whole latency.
+
+Each later run put in the fix that the paths and the tree called for:
+
+* Run 10: root mux and divider held at the middle of the south edge with
+  clk_phy entering there; scoreboard fence and north pins in the middle
+  2.2 mm of the north strip. Insertion 3.36 to 4.66 ns, setup +0.034 ns.
+* Run 11: tree built at a 0.15 ns skew limit, divider counter clocked from
+  up the tree, stronger forwarded-clock port buffers. The clock report
+  then failed on the reset register to counter pair (0.60 ns at a 0.55 ns
+  lead), so the lead is 0.40 ns.
+* Run 12, at 8 threads, spread clk_core over 1.67 ns: each scoreboard gated
+  branch had its tree buffers outside the fence, up to 200 um away. Trial
+  ``exp_h`` (divider gates in the north strip) raised the latency to 6.6 ns
+  and was dropped; a buffer distance of 400 um (``exp_b``) gained nothing.
+* Run 13 removes the placement fences once cells are placed. Run 14 adds
+  the port copies of the core release register (RTL, from the reset sweep).
+* Run 15 (new slice, last-error registers on the free clock) moved the
+  root mux and gates to the east edge once their region was gone, and
+  setup missed by 0.48 ns: the clock root's cells are now fixed after
+  placement. With the root back in place the tree still came out later
+  (insertion to 4.8 ns) and the counter enable missed by 0.2 ns; trials
+  with a 0.5 and 0.75 ns counter lead (``exp_x5``, ``exp_y``) and a 0.1 ns
+  skew limit (``exp_z``) missed by 0.20, 0.03 and 0.25 ns.
+* Run 16 takes the OR with scan_mode off the gate enables (RTL: scan mode
+  opens the gates through their test enable) and makes the counter and
+  the cfg enable gate strong.
+
+===============================  ==========  ==========  ==========  ==========  ==========
+figure (slow corner unless said)  run 8       run 10      run 11      run 14      run 16
+===============================  ==========  ==========  ==========  ==========  ==========
+setup WNS func (ns)               -0.974      +0.034      +0.207      +0.274      +0.340
+hold WNS func fast (ns)           -0.024      +0.061      +0.055      +0.088      +0.081
+hold WNS shift fast (ns)          +0.000      +0.061      +0.043      +0.030      +0.055
+insertion, all top regs (ns)      4.34-5.59   3.36-4.66   3.42-4.33   3.70-4.35   3.47-3.80
+spread clk_core / clk_phy (ns)    1.25/0.46   1.05/0.65   0.74/0.66   0.59/0.33   0.31/0.27
+forwarded clk_core_out (mean)     0.146       0.525       0.400       0.165       0.191
+router DRC markers                0           0           0           0           0
+===============================  ==========  ==========  ==========  ==========  ==========
+
+Insertion here is the flow's report, with the SDC's 5% late derate. Run 16
+is the base of the last sign-off runs. Its global route reports 8,299
+over the adjusted capacity (0.7% of the die above 100%).
+
+Picture: ``top_route_16.png``.
