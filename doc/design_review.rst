@@ -394,8 +394,13 @@ first version of the ordering rules. The rest come from the design work.
      - The scheduler port registers (descriptor intake and retry port) and
        the AXI R output take the core reset from copies of the core release
        register, each with a reset tree of its own.
-     - reset-sweep on top_route_13 (rst_cfg_n passes all 186 steps); the
-       core sweep is run again on the next routed top
+     - reset-sweep on top_route_16: ``rst_cfg_n`` passes all 186 steps.
+       ``rst_core_n`` has no unknown output, no traffic failure and no late
+       scheduler output, but an AXI R output still changes 5.17 ns after
+       ``clk_core_out`` in 92 of 186 steps (budget 4.66 ns), and
+       ``u_framing.fault_kind[1]`` has one setup violation in every step.
+       Open; timing the reset's clear arcs to the ports would show it in
+       the timer.
    * - LF-17
      - medium
      - ``SLICE_LAST`` read a random value after reset in gate-level runs

@@ -619,10 +619,12 @@ behind it is in reset.
 The core reset reaches the scheduler port registers (descriptor intake and
 retry port) and the AXI R output registers from two copies of its release
 register, each with a short reset tree of its own, so that their outputs
-clear within the ports' output budgets after the ``clk_core`` edge that
-asserts it. Through the whole core reset tree they cleared up to 0.6 ns
-past those budgets, mid-cycle. The copies take the same input as the
-release register and change on the same edge.
+clear close to the ``clk_core`` edge that asserts it. Through the whole core
+reset tree they cleared up to 0.6 ns past the ports' output budgets,
+mid-cycle. The copies take the same input as the release register and
+change on the same edge. The gate-level sweep on ``top_route_16`` still
+shows an AXI R output clearing 0.5 ns past its budget in half of the
+offsets, which is open (Sokoto-LRC design review, LF-16).
 
 .. list-table::
    :header-rows: 1
@@ -1072,3 +1074,11 @@ The models leave out these parts, so they are covered only by the testbench:
   descriptor SRAM timing and the retry insertion queue.
 * Neither model covers a scheduler that breaks its stated rules, nor the
   double fault described under Loss of lockstep.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``56068ac``. After it, an RTL change needs a
+reason from a report, a review or a failing test, given in its commit
+message.
+

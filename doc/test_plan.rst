@@ -121,12 +121,11 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
      - What it does
      - Last result
    * - scan shift
-     - Traces every chain in the placed DEF from its ``scan_in`` bit to
-       exactly one ``scan_out`` bit and shifts a stream through it in
-       ``shift``, chain length plus 256 cycles
-     - slice_place_5: 4 chains of 615, 0 bits wrong. top_place_2: the top's
-       16 chains (4,754 flops) pass, the slices' chains fail (LF-13, fixed in
-       RTL after that placement)
+     - Traces every chain in the routed netlist from its ``scan_in`` bit to
+       exactly one ``scan_out`` bit, checks chain length, clock trees and
+       chain ends, and shifts a stream through it in ``shift``
+     - slice_route_13 and top_route_16: 4 slice chains, 32 top chains
+       (2,462 and 4,756 flops), 0 bits wrong, longest 616 flops
    * - unknown outputs
      - ``lrc_top`` RTL with the kit's cell and SRAM models, every register
        starting unknown, the resets at or above their minimum lengths, 21
@@ -135,11 +134,29 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
        at 0 and no traffic
    * - TopMetal2 spacing
      - Wide TopMetal2 parts against their neighbours over 50 um of run
-     - top_place_2: no line wider than 5 um, no violation. No GDS yet.
+     - top_route_16: no violation
    * - floorplan
      - Utilization, channels, keep-outs, pin sides, macro orientation,
-       strips and chain ends of the placed levels
-     - slice_place_5 and top_place_2 pass (62.9%, channels of 30.2 um)
+       strips and chain ends of the routed levels
+     - slice_route_13 61.0%, top_route_16 channels of 30.2 um: pass
+   * - pin shapes on the grid
+     - Pin shapes off the 5 nm grid, inside and outside the kit's SRAMs
+     - top_route_16: none outside the kit's SRAMs
+   * - clock report
+     - Insertion, skew within each domain, launch-to-capture skew per
+       register pair across the hierarchy, forwarded clocks, clock slew
+     - slice_route_13 and top_route_16: pass at both corners and modes
+   * - flat timing
+     - Both levels' routed netlists and SPEFs linked, both modes, slow and
+       fast
+     - top_route_16: setup +0.336 ns, hold +0.081 ns (functional),
+       +0.049 ns (shift)
+   * - reset sweep
+     - Routed netlists with slow-corner SDF; each of ``rst_core_n`` and
+       ``rst_cfg_n`` swept across a ``clk_cfg`` period in 186 steps of 100 ps
+       during traffic
+     - top_route_16: ``rst_cfg_n`` passes; ``rst_core_n`` fails (92 late AXI
+       R output changes, 186 setup violations on one flop), see LF-16
 
 The protocol models run outside CI through the Makefile's model target, and
 their seven altered copies must each fail. Not covered by any own check are
@@ -152,8 +169,6 @@ Gaps
 These cases are asked for by Sokoto-LRC design review or Sokoto-LRC
 specification and are not yet in any run:
 
-* the gate-level sweep of each reset's assertion across a ``clk_cfg`` period
-  in 100 ps steps with slow-corner delays (DR-7)
 * a copy arriving just inside and just outside the deadline at ``DEADLINE`` 8
   (LF-6 of the review)
 * a current-epoch retried read for the wrong tag, a second retried read for
