@@ -65,12 +65,15 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
 # keeps that and the 0.8 ns skew limit. Hold repair pads the counter's
 # paths to the other registers.
 set counter_ahead $::env(TOP_COUNTER_AHEAD)
+proc loads_of { net } {
+  return [llength [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]]
+}
 set moved 0
 foreach pin [expr { $counter_ahead > 0 ? [get_pins -of_objects [get_cells u_clock_root.div_count*] -filter "is_clock"] : {} }] {
   set leaf [get_property $pin arrival_max_rise]
   set iterm [sta::sta_to_db_pin $pin]
-  set target [$iterm getNet]
-  set net $target
+  set candidates {}
+  set net [$iterm getNet]
   while { 1 } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } { break }
@@ -79,7 +82,15 @@ foreach pin [expr { $counter_ahead > 0 ? [get_pins -of_objects [get_cells u_cloc
     set before [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
     if { $leaf - $before > $counter_ahead } { break }
     set net [$input getNet]
-    set target $net
+    lappend candidates $net
+  }
+  # The highest net that still has room under the kit's fanout limit of 8
+  set target [$iterm getNet]
+  foreach net [lreverse $candidates] {
+    if { [loads_of $net] < 8 } {
+      set target $net
+      break
+    }
   }
   if { $target ne [$iterm getNet] } {
     $iterm disconnect
