@@ -124,7 +124,7 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
      - Traces every chain in the routed netlist from its ``scan_in`` bit to
        exactly one ``scan_out`` bit, checks chain length, clock trees and
        chain ends, and shifts a stream through it in ``shift``
-     - slice_route_13 and top_route_16: 4 slice chains, 32 top chains
+     - slice_route_13 and top_route_17: 4 slice chains, 32 top chains
        (2,462 and 4,756 flops), 0 bits wrong, longest 616 flops
    * - unknown outputs
      - ``lrc_top`` RTL with the kit's cell and SRAM models, every register
@@ -134,28 +134,28 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
        at 0 and no traffic
    * - TopMetal2 spacing
      - Wide TopMetal2 parts against their neighbours over 50 um of run
-     - top_route_16: no violation
+     - top_route_17: no violation
    * - floorplan
      - Utilization, channels, keep-outs, pin sides, macro orientation,
        strips and chain ends of the routed levels
-     - slice_route_13 61.0%, top_route_16 channels of 30.2 um: pass
+     - slice_route_13 61.0%, top_route_17 channels of 30.2 um: pass
    * - pin shapes on the grid
      - Pin shapes off the 5 nm grid, inside and outside the kit's SRAMs
-     - top_route_16: none outside the kit's SRAMs
+     - top_route_17: none outside the kit's SRAMs
    * - clock report
      - Insertion, skew within each domain, launch-to-capture skew per
        register pair across the hierarchy, forwarded clocks, clock slew
-     - slice_route_13 and top_route_16: pass at both corners and modes
+     - slice_route_13 and top_route_17: pass at both corners and modes
    * - flat timing
      - Both levels' routed netlists and SPEFs linked, both modes, slow and
        fast
-     - top_route_16: setup +0.336 ns, hold +0.081 ns (functional),
-       +0.049 ns (shift)
+     - top_route_17: setup +0.266 ns, hold +0.089 ns (functional),
+       +0.033 ns (shift)
    * - reset sweep
      - Routed netlists with slow-corner SDF; each of ``rst_core_n`` and
        ``rst_cfg_n`` swept across a ``clk_cfg`` period in 186 steps of 100 ps
        during traffic
-     - top_route_16: ``rst_cfg_n`` passes; ``rst_core_n`` fails (92 late AXI
+     - top_route_17: ``rst_cfg_n`` passes; ``rst_core_n`` fails (92 late AXI
        R output changes, 186 setup violations on one flop), see LF-16
 
 The protocol models run outside CI through the Makefile's model target, and

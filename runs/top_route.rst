@@ -140,22 +140,29 @@ Each later run put in the fix that the paths and the tree called for:
   skew limit (``exp_z``) missed by 0.20, 0.03 and 0.25 ns.
 * Run 16 takes the OR with scan_mode off the gate enables (RTL: scan mode
   opens the gates through their test enable) and makes the counter and
-  the cfg enable gate strong.
+  the cfg enable gate strong. Its sign-off failed electrical: both counter
+  pins had moved to one clock net, whose buffer then drove 9 pins against
+  the kit's limit of 8.
+* Run 17 moves the counter only to a net with room under the limit (one
+  pin moved).
 
-===============================  ==========  ==========  ==========  ==========  ==========
-figure (slow corner unless said)  run 8       run 10      run 11      run 14      run 16
-===============================  ==========  ==========  ==========  ==========  ==========
-setup WNS func (ns)               -0.974      +0.034      +0.207      +0.274      +0.340
-hold WNS func fast (ns)           -0.024      +0.061      +0.055      +0.088      +0.081
-hold WNS shift fast (ns)          +0.000      +0.061      +0.043      +0.030      +0.055
-insertion, all top regs (ns)      4.34-5.59   3.36-4.66   3.42-4.33   3.70-4.35   3.47-3.80
-spread clk_core / clk_phy (ns)    1.25/0.46   1.05/0.65   0.74/0.66   0.59/0.33   0.31/0.27
-forwarded clk_core_out (mean)     0.146       0.525       0.400       0.165       0.191
-router DRC markers                0           0           0           0           0
-===============================  ==========  ==========  ==========  ==========  ==========
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+figure (slow corner unless said)  run 8       run 10      run 11      run 14      run 16      run 17
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+setup WNS func (ns)               -0.974      +0.034      +0.207      +0.274      +0.340      +0.231
+hold WNS func fast (ns)           -0.024      +0.061      +0.055      +0.088      +0.081      +0.076
+hold WNS shift fast (ns)          +0.000      +0.061      +0.043      +0.030      +0.055      +0.041
+insertion, all top regs (ns)      4.34-5.59   3.36-4.66   3.42-4.33   3.70-4.35   3.47-3.80   3.44-3.82
+spread clk_core / clk_phy (ns)    1.25/0.46   1.05/0.65   0.74/0.66   0.59/0.33   0.31/0.27   0.35/0.26
+forwarded clk_core_out (mean)     0.146       0.525       0.400       0.165       0.191       0.186
+router DRC markers                0           0           0           0           0           0
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Insertion here is the flow's report, with the SDC's 5% late derate. Run 16
-is the base of the last sign-off runs. Its global route reports 8,299
-over the adjusted capacity (0.7% of the die above 100%).
+Insertion here is the flow's report, with the SDC's 5% late derate. Run 17
+is the base of the last sign-off run. Its global route reports 7,526 over
+the adjusted capacity. On it the project's clock report passes at both
+corners and modes (latest register 3.50 ns, worst launch-to-capture pair
+0.31 ns, without derates), and flat timing gives setup +0.266 ns (slow)
+and hold +0.089 ns functional, +0.033 ns shift (fast).
 
-Picture: ``top_route_16.png``.
+Picture: ``top_route_17.png``.

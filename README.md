@@ -8,54 +8,97 @@ on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
 block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
-![Placed top](runs/top_place_2.png)
+![Routed top](runs/top_route_17.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no router
-violation (runs `slice_route_9`, `top_route_7`); the slice's full sign-off run
-fails on the items in `signoff/pending`, and the top's full run has not
-finished. RTL freeze is not declared.
+The design is **not signed off**. Both levels are routed to GDS with no
+router violation, from commit `@COMMIT@` (runs `slice_route_13` and
+`top_route_17`). @VERDICTS@ What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `c6314a5` unless stated.
+Figures are from commit `@COMMIT@` unless a run is named: the flow's final
+reports (slow and fast corner, functional and shift), the project's clock
+report and flat timing, and the sign-off runs recorded in `runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, sustained | at least 990 AXI beats per 1,000 clk_core cycles | 999 | bench `workload` |
 | Release latency | at most 14 clk_core cycles | 9 | bench `latency` |
-| Outline | under 7 mm2, about 2:1 | 3,600 x 1,867 um, 6.72 mm2 | `top_place_2` |
-| Slice utilization | 63% | 62.9% | `slice_place_5` |
-| Channels between slices | at most 40 um | 30.2 um | `top_place_2` |
-| Setup, slow corner, placed (ideal clocks) | within 5% of the period | clk_phy +1.03 ns, clk_core +0.50 ns, clk_cfg +2.62 ns at the top; clk_core +1.27 ns in the slice | `top_place_2`, `slice_place_5` |
+| Full-rate window | 4.7 us of skew plus retry | 980 beats per 1,000 cycles at 4.60 us, 976 at 4.69 us | bench `window` |
+| Outline | under 7 mm2, about 2:1 | top 3,600 x 1,867.3 um (6.72 mm2), core 3,539.5 x 1,806.8 um | `top_route_17` |
+| Slice outline | | 811.7 x 1,141.6 um, core 796.3 x 1,126.4 um | `slice_route_13` |
+| Slice utilization | 63% | 61.0% of the core less SRAMs and halos (routed) | `slice_route_13` |
+| Channels between slices | at most 40 um | 30.2 um | `top_route_17` |
+| Setup, slow corner | no negative slack | slice +0.469 ns, top +0.231 ns (flow, with the SDC's derates); flat across the hierarchy +0.266 ns | `slice_route_13`, `top_route_17` |
+| Hold, fast corner | no negative slack | slice +0.102 ns, top +0.076 ns functional, +0.041 ns shift (flow); flat +0.089 / +0.033 ns | same |
+| Insertion from clk_phy | at most 5.1 ns | latest register 3.50 ns at the slow corner (top 3.25 to 3.50, slice registers 3.15 to 3.50) | clock report |
+| Skew within a domain | at most 0.8 ns | clk_phy 0.25 ns, clk_core 0.35 ns across the hierarchy, clk_cfg 0.13 ns | clock report |
+| Launch-to-capture skew, clk_phy/clk_core paths | at most 0.5 ns | worst pair 0.31 ns (top own and across each slice boundary) | clock report |
+| Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.21 ns, clk_cfg_out 0.17 ns (worst register) | clock report |
+| Static IR drop | 1.5% per level | @IR@ | sign-off |
+| DRC, LVS | clean | @DRCLVS@ | sign-off |
 | Cells, synthesized | plan: 118,000 | 43,263 (slice 6,678 each, top 16,551) at `TRACKED_BURSTS` = 256 | first synthesis |
-| Insertion delay, gearbox launch-to-capture skew, forwarded clocks | 5.1 ns, 0.5 ns, 0.4 ns | 4.22 ns, **0.589 ns (missed)**, 0.27 ns (flow report); the project's clock report read 6.1 ns on an earlier top layout | `top_route_7` |
-| Setup and hold after routing, both corners and modes | no negative slack | slice +0.276 / +0.050 ns, top +0.358 / +0.016 ns (flow report) | `slice_route_9`, `top_route_7` |
-| Static IR drop, LVS | 1.5% per level, clean | slice passes both in sign-off | slice sign-off on `slice_route_8` |
-| DRC | clean | slice: 5 NW.b1 markers (none on variant `slice_route_11`) | |
+| Coverage | 90% lines and branches | slice 100% / 96.1%, top 99.6% / 98.3% | sign-off coverage |
+| Mutants | 85% all, 70% control | slice 30/30, 17/20; top 29/30, 19/20 | sign-off mutants |
+| Scan shift | every chain | 4 slice chains, 32 top chains (2,462 and 4,756 flops), no wrong bit; longest 616 flops | `make scan-shift` |
+| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | `rst_cfg_n`: all 186 steps pass. `rst_core_n`: no unknown output, no traffic failure; **an AXI R output changes 5.17 ns after `clk_core_out` in 92 of 186 steps (budget 4.66 ns) and one flop has a setup violation per step (missed)** | `make reset-sweep` |
 
 ## Open items
 
-- Mutants: survivors remain (slice 8, top 2) although both levels pass the bars; each gets a better test or a written reason.
-- Clock trees, detailed routing, GDS, the timing views of the routed slice, the
-  full sign-off run, the clock report and flat timing across the hierarchy.
-- The cell count is a third of the plan's estimate. `TRACKED_BURSTS` is at the
-  top of its range, and the design is neither padded nor cut.
+- Core reset at gate level (design review DR-7, LF-16): the sweep on
+  `top_route_17` shows an AXI R output clearing 5.17 ns after `clk_core_out`
+  in 92 of 186 steps, 0.5 ns past its budget, and one setup violation per
+  step at `u_framing.fault_kind[1]`, both from the core reset's asynchronous
+  clear, which the timer does not follow to the outputs. Listed in
+  `signoff/pending`. The sweep also leaves unjudged the violations during
+  power-up before its first step, presents no new read while `rst_core_n`
+  is low, and does not model metastability.
+- Top DRC: 18,432 Metal1 pin markers off the 5 nm grid lie inside the kit's
+  256x64 SRAMs within the slices; the slice run takes those SRAMs as black
+  boxes and the top run looks into them. Pending with a reason starting
+  'tool:'; `make offgrid-check` stands in and finds no pin shape off the grid
+  outside the kit's SRAMs.
 - A lost burst on one channel together with an uncorrectable word on the other,
   within one deadline, can return another address's data with OKAY (design
   review table, LF-7).
+- The cell count is a third of the plan's estimate. `TRACKED_BURSTS` is at the
+  top of its range, and the design is neither padded nor cut.
+- Mutant survivors: one at the slice (split counter saturation, reachable only
+  after 65,536 verdicts) and one at the top, with reasons in the test plan.
+- The clock tree's outcome moves by up to 1 ns of insertion between layouts
+  that differ little (runs 12, 15 and 16); every figure above comes from the
+  one layout named, and a change to either level needs the clock report again.
+- Flat timing reads the routed netlists, which leave out the top's 1,418
+  antenna diodes (about 0.016 ns on clk_phy insertion).
+- `make signoff` chains the runs above; its parts were run one by one for
+  these figures, not as the one command.
+
+## RTL freeze
+
+The RTL is frozen at commit `56068ac` (the last RTL change, the clock root's
+gate enables). From here an RTL change needs a reason from a report, a review
+or a failing test, written in its commit message. The specification states
+the same in its section RTL freeze.
 
 ## Building
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Verilator, KLayout, and the `signoff` command, which is the
-project's sign-off. The synthesis, layout, simulation and equivalence programs
-are named in `tools/` (see `tools/README.rst`).
+`$FLOW_HOME`, OpenROAD, Verilator, KLayout, and the `signoff` command, which is
+the project's sign-off: only its `SIGNOFF PASS` counts as signed off. The
+synthesis, layout, simulation and equivalence programs are named in `tools/`
+(see `tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: lock, design and testbench checks of both levels by `signoff` |
-| `make ci` | what CI runs: `make test`, synthesis, equivalence, both levels through placement, the early sign-off run on each placed level and the floorplan checks |
+| `make test` | the test command: lock, design, testbench, mutant and coverage checks of both levels by `signoff` |
+| `make ci` | what CI runs: `make test`, synthesis, equivalence, both levels through routing and GDS, the route check, the early sign-off run on each placed level, the floorplan checks and the equivalence of the routed netlists |
+| `make signoff` | outside CI: both levels rebuilt to GDS, `signoff run` in full on each level, then the project's own checks below |
+| `make handoff` | GDS, netlist, SPEF and constraints of both levels, and the slice's abstract and timing views, in `build/handoff/` |
+| `make clock-report`, `make flat-timing` | insertion, skew and forwarded clocks per partition; flat timing across the hierarchy, both modes, slow and fast |
+| `make reset-sweep` | gate-level run with slow-corner delays that sweeps `rst_core_n` and `rst_cfg_n` across a `clk_cfg` period in 100 ps steps |
+| `make own-checks` | scan shift through every chain of the routed netlists, TopMetal2 spacing, unknown outputs after reset |
 | `make model` | the Murphi models of the ordering rules (outside CI, needs `rumur`) |
-| `make own-checks` | scan shift through every chain, TopMetal2 spacing, unknown outputs after reset |
 
-`build/` holds every output. Documents are in `doc/` and run records in `runs/`.
+Each own check has a `-bad` target that must fail on a broken input. `build/`
+holds every output. Documents are in `doc/` and run records in `runs/`.
