@@ -394,13 +394,14 @@ first version of the ordering rules. The rest come from the design work.
      - The scheduler port registers (descriptor intake and retry port) and
        the AXI R output take the core reset from copies of the core release
        register, each with a reset tree of its own.
-     - reset-sweep on top_route_16: ``rst_cfg_n`` passes all 186 steps.
-       ``rst_core_n`` has no unknown output, no traffic failure and no late
-       scheduler output, but an AXI R output still changes 5.17 ns after
-       ``clk_core_out`` in 92 of 186 steps (budget 4.66 ns), and
-       ``u_framing.fault_kind[1]`` has one setup violation in every step.
-       Open; timing the reset's clear arcs to the ports would show it in
-       the timer.
+     - reset-sweep on top_route_17: ``rst_cfg_n`` passes all 186 steps.
+       ``rst_core_n`` has no unknown output, no traffic failure, no timing-
+       check violation inside the steps and no late scheduler output, but
+       at the reset's assertion the AXI R outputs clear 5.17 to 6.43 ns
+       after ``clk_core_out`` in every step, against 4.66 ns (0 steps on
+       top_route_14, 92 on top_route_16: the clear's delay follows the
+       layout). Open; timing the reset's clear arcs to the ports would show
+       it in the timer.
    * - LF-17
      - medium
      - ``SLICE_LAST`` read a random value after reset in gate-level runs
@@ -415,10 +416,13 @@ first version of the ordering rules. The rest come from the design work.
    * - LF-18
      - low
      - The kit's 256x64 and 256x16 SRAM layouts carry Metal1 pin shapes off
-       the 5 nm grid. The slice's sign-off takes them as black boxes; the
-       top's looks into them inside the slices and reports 18,432 markers.
-     - None in the design, since the shapes are the kit's. A pending row
-       with the reason starting 'tool:' and ``make offgrid-check``, which
-       finds no pin shape off the grid outside the kit's SRAMs.
-     - offgrid-check on both levels, offgrid-check-bad
-
+       the 5 nm grid. The top's sign-off drc looked into the slices and
+       reported 18,432 markers in them while the slice had no passing run of
+       its own on that GDS; once it had, the top took the slice as a black
+       box.
+     - None in the design, since the shapes are the kit's. Each top run
+       follows a passing slice run on the same GDS, and ``make
+       offgrid-check`` finds no pin shape off the grid outside the kit's
+       SRAMs.
+     - offgrid-check on both levels, offgrid-check-bad; top sign-off on
+       top_route_17 (drc pass)

@@ -622,9 +622,9 @@ register, each with a short reset tree of its own, so that their outputs
 clear close to the ``clk_core`` edge that asserts it. Through the whole core
 reset tree they cleared up to 0.6 ns past the ports' output budgets,
 mid-cycle. The copies take the same input as the release register and
-change on the same edge. The gate-level sweep on ``top_route_16`` still
-shows an AXI R output clearing 0.5 ns past its budget in half of the
-offsets, which is open (Sokoto-LRC design review, LF-16).
+change on the same edge. The gate-level sweep on ``top_route_17`` still
+shows the AXI R outputs clearing up to 1.8 ns past their budget, which is
+open (Sokoto-LRC design review, LF-16).
 
 .. list-table::
    :header-rows: 1

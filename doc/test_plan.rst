@@ -155,8 +155,9 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
      - Routed netlists with slow-corner SDF; each of ``rst_core_n`` and
        ``rst_cfg_n`` swept across a ``clk_cfg`` period in 186 steps of 100 ps
        during traffic
-     - top_route_17: ``rst_cfg_n`` passes; ``rst_core_n`` fails (92 late AXI
-       R output changes, 186 setup violations on one flop), see LF-16
+     - top_route_17: ``rst_cfg_n`` passes; ``rst_core_n`` fails (AXI R
+       outputs clear up to 6.43 ns after ``clk_core_out`` in all 186 steps),
+       see LF-16
 
 The protocol models run outside CI through the Makefile's model target, and
 their seven altered copies must each fail. Not covered by any own check are

@@ -34,4 +34,4 @@ top_route_14,lrc_top,routed with fill cells and GDS (core reset port copies),+0.
 slice_route_13,lrc_slice,routed with fill cells and GDS (last-error registers on the free clock),+0.469,0.000,+0.102,540,0,not read
 top_route_15,lrc_top,routed with fill cells and GDS (clock root moved to the east edge after placement),-0.478,not read,-0.007,not read,0,not read
 top_route_16,lrc_top,routed with fill cells and GDS (gate enables without scan_mode; root fixed after placement),+0.340,0.000,+0.055,8299,0,not read
-top_route_17,lrc_top,routed with fill cells and GDS (divider counter moved only under the fanout limit),+0.231,0.000,+0.041,7526,0,not read
+top_route_17,lrc_top,routed with fill cells and GDS (divider counter moved only under the fanout limit),+0.231,0.000,+0.041,7526,0,484795

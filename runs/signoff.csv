@@ -21,16 +21,16 @@ lrc_top,bench_rdata_beats_per_kcycle,999
 lrc_top,bench_release_latency_cycles,9
 lrc_top,bench_window_4600ns_beats_per_kcycle,980
 lrc_top,bench_window_4690ns_beats_per_kcycle,976
-lrc_top,cell_area_um2,483788
+lrc_top,cell_area_um2,484795
 lrc_top,core_area_um2,6.39535e+06
 lrc_top,die_area_um2,6.72235e+06
 lrc_top,excepted_endpoints,60
 lrc_top,exceptions,12
-lrc_top,hold_slack_ns,0.049446
+lrc_top,hold_slack_ns,0.045273
 lrc_top,max_delays_ns,72.4072
 lrc_top,period_ns,4.6296
-lrc_top,power_mw,47.275
-lrc_top,setup_slack_ns,0.241744
+lrc_top,power_mw,164.685
+lrc_top,setup_slack_ns,0.24302
 lrc_top,synth_cells,16056
 lrc_top,timed_endpoints,26648
-lrc_top,wire_length_um,4.4837e+06
+lrc_top,wire_length_um,4.4915e+06

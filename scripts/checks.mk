@@ -266,9 +266,9 @@ xcheck-bad:
 	grep -q '^UNKNOWN sched_desc_open' $(XCHECK_DIR)/bad/sim.log
 
 # PIN SHAPES ON THE DRAWING GRID
-# The kit's SRAM layouts carry Metal1 pin shapes off the 5 nm grid. The slice
-# run takes the SRAMs as black boxes and the top run does not look inside
-# them either once they sit in a slice's GDS, but it does (drc rule
+# The kit's SRAM layouts carry Metal1 pin shapes off the 5 nm grid. Sign-off
+# takes the SRAMs as black boxes, and at the top the slice too once its own
+# run has passed on the same GDS; before that the top reported them (drc rule
 # metal1_pin_Offgrid). This check counts those shapes and fails on any pin
 # shape off the grid outside the kit's SRAMs.
 OFFGRID_DIR = $(CHECKS_DIR)/offgrid

@@ -10,14 +10,16 @@ block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
 ![Routed top](runs/top_route_17.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation, from commit `@COMMIT@` (runs `slice_route_13` and
-`top_route_17`). @VERDICTS@ What is open is listed below and in
+Both levels pass the sign-off command in full: `SIGNOFF PASS lrc_slice` on
+`slice_route_13` and `SIGNOFF PASS lrc_top` on `top_route_17`, both routed to
+GDS from commit `5cd43c9` and recorded in `runs/signoff.csv`. The project's
+own gate-level reset sweep still fails for `rst_core_n` (design review DR-7,
+LF-16); that and the other open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `@COMMIT@` unless a run is named: the flow's final
+Figures are from commit `5cd43c9` unless a run is named: the flow's final
 reports (slow and fast corner, functional and shift), the project's clock
 report and flat timing, and the sign-off runs recorded in `runs/signoff.csv`.
 
@@ -36,29 +38,25 @@ report and flat timing, and the sign-off runs recorded in `runs/signoff.csv`.
 | Skew within a domain | at most 0.8 ns | clk_phy 0.25 ns, clk_core 0.35 ns across the hierarchy, clk_cfg 0.13 ns | clock report |
 | Launch-to-capture skew, clk_phy/clk_core paths | at most 0.5 ns | worst pair 0.31 ns (top own and across each slice boundary) | clock report |
 | Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.21 ns, clk_cfg_out 0.17 ns (worst register) | clock report |
-| Static IR drop | 1.5% per level | @IR@ | sign-off |
-| DRC, LVS | clean | @DRCLVS@ | sign-off |
+| Static IR drop | 1.5% per level | slice 0.028% VDD, 0.022% VSS; top 0.92% VDD, 0.75% VSS | sign-off |
+| DRC, LVS | clean | clean at both levels (the top without the kit's extra rules, which sign-off runs below 10,000 cells only) | sign-off |
 | Cells, synthesized | plan: 118,000 | 43,263 (slice 6,678 each, top 16,551) at `TRACKED_BURSTS` = 256 | first synthesis |
 | Coverage | 90% lines and branches | slice 100% / 96.1%, top 99.6% / 98.3% | sign-off coverage |
 | Mutants | 85% all, 70% control | slice 30/30, 17/20; top 29/30, 19/20 | sign-off mutants |
 | Scan shift | every chain | 4 slice chains, 32 top chains (2,462 and 4,756 flops), no wrong bit; longest 616 flops | `make scan-shift` |
-| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | `rst_cfg_n`: all 186 steps pass. `rst_core_n`: no unknown output, no traffic failure; **an AXI R output changes 5.17 ns after `clk_core_out` in 92 of 186 steps (budget 4.66 ns) and one flop has a setup violation per step (missed)** | `make reset-sweep` |
+| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | `rst_cfg_n`: all 186 steps pass. `rst_core_n`: no unknown output, no traffic failure, no timing-check violation; **the AXI R outputs clear up to 6.43 ns after `clk_core_out` at the reset's assertion in all 186 steps (budget 4.66 ns, missed)** | `make reset-sweep` |
 
 ## Open items
 
-- Core reset at gate level (design review DR-7, LF-16): the sweep on
-  `top_route_17` shows an AXI R output clearing 5.17 ns after `clk_core_out`
-  in 92 of 186 steps, 0.5 ns past its budget, and one setup violation per
-  step at `u_framing.fault_kind[1]`, both from the core reset's asynchronous
-  clear, which the timer does not follow to the outputs. Listed in
+- Core reset at gate level (design review DR-7, LF-16): in the sweep on
+  `top_route_17` the AXI R outputs clear 5.17 to 6.43 ns after `clk_core_out`
+  when `rst_core_n` is asserted, in every step, against 4.66 ns. The clear is
+  asynchronous and the timer does not follow it to the outputs, so neither
+  the flow nor sign-off sees it; the port copies of the core release register
+  brought the scheduler ports within budget but not the AXI R port. Listed in
   `signoff/pending`. The sweep also leaves unjudged the violations during
-  power-up before its first step, presents no new read while `rst_core_n`
-  is low, and does not model metastability.
-- Top DRC: 18,432 Metal1 pin markers off the 5 nm grid lie inside the kit's
-  256x64 SRAMs within the slices; the slice run takes those SRAMs as black
-  boxes and the top run looks into them. Pending with a reason starting
-  'tool:'; `make offgrid-check` stands in and finds no pin shape off the grid
-  outside the kit's SRAMs.
+  power-up before its first step, presents no new read while `rst_core_n` is
+  low, and does not model metastability.
 - A lost burst on one channel together with an uncorrectable word on the other,
   within one deadline, can return another address's data with OKAY (design
   review table, LF-7).
@@ -67,12 +65,14 @@ report and flat timing, and the sign-off runs recorded in `runs/signoff.csv`.
 - Mutant survivors: one at the slice (split counter saturation, reachable only
   after 65,536 verdicts) and one at the top, with reasons in the test plan.
 - The clock tree's outcome moves by up to 1 ns of insertion between layouts
-  that differ little (runs 12, 15 and 16); every figure above comes from the
+  that differ little (runs 12, 15 and 17); every figure above comes from the
   one layout named, and a change to either level needs the clock report again.
 - Flat timing reads the routed netlists, which leave out the top's 1,418
   antenna diodes (about 0.016 ns on clk_phy insertion).
 - `make signoff` chains the runs above; its parts were run one by one for
-  these figures, not as the one command.
+  these figures, not as the one command. Each top sign-off run must follow a
+  passing slice run on the same GDS: before that, the top looks into the
+  slice and reports the kit's SRAM pin shapes off the drawing grid (LF-18).
 
 ## RTL freeze
 
