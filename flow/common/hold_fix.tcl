@@ -173,7 +173,6 @@ if { [dict size $pins] > 0 || $trimmed > 0 } {
   # Only the new cells move, the slice clock delay buffers of the balance
   # step among them: the rest is locked while they are legalized
   set fixed {}
-  if { ![info exists ::balance_cells] } { set ::balance_cells {} }
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::balance_cells } {
       $inst setPlacementStatus LOCKED

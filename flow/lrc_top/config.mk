@@ -21,7 +21,6 @@ export TOP_FENCE_SHARE = 0.6
 export TOP_NORTH_WIDTH = 2200
 export TOP_ROOT_HALF_WIDTH = 50
 export TOP_ROOT_HEIGHT = 60
-export TOP_GATES_NORTH ?= 0
 
 # SCAN
 # The slices carry their own chains on scan_in[15:0]; the top's flops take

@@ -69,36 +69,19 @@ utl::info FLW 936 "Scoreboard fence holds $count cells."
 # CLOCK ROOT
 # Left free, the placer drew the root mux and the divider gates to the
 # scan and reset pins at the west edge, and the tree then ran 4.8 mm to
-# the far corner (5.4 ns of insertion at the slow corner). The root mux is
-# held at the middle of the south edge, beside the clk_phy pin. The divider
-# and its two gates go where TOP_GATES_NORTH puts them: with the mux, or at
-# the middle of the north strip, over the scoreboard fence, where most of
-# the clk_core and clk_cfg registers are.
-proc clock_region { name box patterns } {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$::block getInsts] {
-    set inst_name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if { [string match $pattern $inst_name] } {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  utl::info FLW 937 "Region $name holds $count cells."
-}
+# the far corner (5.4 ns of insertion at the slow corner). The clock root
+# is held at the middle of the south edge, beside the clk_phy pin.
 set root_half [dbu $::env(TOP_ROOT_HALF_WIDTH)]
-set root_height [dbu $::env(TOP_ROOT_HEIGHT)]
-set south_box [list [expr { $middle - $root_half }] [$core yMin] [expr { $middle + $root_half }] [expr { [$core yMin] + $root_height }]]
-if { $::env(TOP_GATES_NORTH) } {
-  clock_region clock_root $south_box u_clock_root.u_root_mux.*
-  clock_region clock_gates [list [expr { $middle - $root_half }] $fence_top [expr { $middle + $root_half }] \
-    [expr { $fence_top + [dbu 24] }]] {u_clock_root.u_core_gate.* u_clock_root.u_cfg_gate.* u_clock_root.div_count* u_clock_root.core_phase_cfg*}
-} else {
-  clock_region clock_root $south_box u_clock_root.*
+set region [odb::dbRegion_create $::block clock_root]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { $middle - $root_half }] [$core yMin] [expr { $middle + $root_half }] \
+  [expr { [$core yMin] + [dbu $::env(TOP_ROOT_HEIGHT)] }]
+set group [odb::dbGroup_create $region clock_root]
+set count 0
+foreach inst [$::block getInsts] {
+  if { [string match u_clock_root.* [string map {\\ {}} [$inst getName]]] } {
+    $group addInst $inst
+    incr count
+  }
 }
+utl::info FLW 937 "Region clock_root holds $count cells."
