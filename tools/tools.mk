@@ -50,11 +50,11 @@ synth-area: $(SYNTH_OUT)/lrc_slice/synth.v $(SYNTH_OUT)/lrc_top/synth.v
 # EQUIVALENCE
 # The checker refuses inputs reached through a link and inputs in its own folder, so each job runs in the
 # real build folder with its reference and netlist one folder below.
-.PHONY: eqcheck eqcheck-slice eqcheck-top
-eqcheck: eqcheck-slice eqcheck-top
-eqcheck-slice: $(SYNTH_OUT)/lrc_slice/synth.v
+.PHONY: equivalence equivalence-slice equivalence-top
+equivalence: equivalence-slice equivalence-top
+equivalence-slice: $(SYNTH_OUT)/lrc_slice/synth.v
 	EQUIV=$(EQUIV) sh tools/eqcheck.sh lrc_slice $(SYNTH_OUT)/lrc_slice $(THREADS) $(SLICE_RTL)
-eqcheck-top: $(SYNTH_OUT)/lrc_top/synth.v
+equivalence-top: $(SYNTH_OUT)/lrc_top/synth.v
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(SYNTH_OUT)/lrc_top $(THREADS) $(TOP_RTL)
 
 # FOUR-STATE SIMULATION

@@ -1,10 +1,10 @@
 # EQUIVALENCE OF THE LAYOUT
 # The last netlist of the layout flow (6_final.v) of each level against the RTL, with scan held off.
 # Include after flow/flow.mk, which gives SLICE_RESULTS and TOP_RESULTS.
-.PHONY: eqcheck-layout eqcheck-layout-slice eqcheck-layout-top
-eqcheck-layout: eqcheck-layout-slice eqcheck-layout-top
-eqcheck-layout-slice:
+.PHONY: equivalence-layout equivalence-layout-slice equivalence-layout-top
+equivalence-layout: equivalence-layout-slice equivalence-layout-top
+equivalence-layout-slice:
 	EQUIV=$(EQUIV) sh tools/eqcheck_layout.sh lrc_slice $(SLICE_RESULTS) $(SYNTH_OUT)/lrc_slice $(THREADS) $(SLICE_RTL)
-eqcheck-layout-top:
+equivalence-layout-top:
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(TOP_RESULTS) \
 	  $(SYNTH_OUT)/lrc_top $(THREADS) $(TOP_RTL)
