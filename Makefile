@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/reset_sweep.mk
-include tools/eqcheck_layout.mk
+include tools/equivalence_layout.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
@@ -42,7 +42,7 @@ early-top:
 # CONTINUOUS INTEGRATION
 ci: test ci-flow
 
-ci-flow: synth eqcheck flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad eqcheck-layout
+ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 
 # HAND-OFF VIEWS
 # What a level above or the chip needs of each routed level: GDS, netlist,
