@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 40000                  # twice the slice estimate of 20,000
+cells = 13400                  # twice the slice estimate of 6,700
 
 [limits]
 ir_drop_pct = 1.5              # 3% per rail, shared equally with the top
@@ -38,3 +38,7 @@ uncertainty_ns = [0.05, 0.55]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[goal]]
+figure = "die_area_um2"   # about 63% of the core less SRAMs and halos in standard cells (241,000 um2 routed)
+max = 915000

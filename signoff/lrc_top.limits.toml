@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 76000                  # twice the top's estimate of 38,000
+cells = 33200                  # twice the top estimate of 16,600 (own cells, slices apart)
 
 [limits]
 ir_drop_pct = 1.5              # 3% per rail, shared equally with the slices
@@ -68,3 +68,11 @@ min = 990
 [[goal]]
 figure = "bench_release_latency_cycles"   # last beat of the later copy to RVALID, clean isolated bursts
 max = 14
+
+[[goal]]
+figure = "bench_window_4690ns_beats_per_kcycle"   # full rate with 4.69 us of channel skew plus retry round trip
+min = 990
+
+[[goal]]
+figure = "die_area_um2"   # outline under 7 mm2, SRAMs included
+max = 7000000
