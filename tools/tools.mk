@@ -62,6 +62,12 @@ equivalence-top: $(SYNTH_OUT)/lrc_top/synth.v
 # own checks in scripts/checks.mk: $(call sim_four_state,FILE_LIST,TOP,LOG)
 sim_four_state = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify > $(3) 2>&1
 
+# LONG BENCH RUN
+# One run of the RTL bench on one thread, four-state, for runs too long for sign-off:
+# $(call sim_bench,FILE_LIST,TOP,PLUSARGS,LOG). The run's own lines decide, since the bench reports a
+# failure by printing it.
+sim_bench = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads 1 $(3) > $(4) 2>&1
+
 # RESET SWEEP
 # A run with slow-corner delays: $(call sim_timed,FILE_LIST,TOP,SDF_OPTIONS,CHECK_REPORT,PLUSARGS,LOG), with
 # SDF_OPTIONS from $(call sim_sdf,SCOPE,FILE) for each annotated instance. Notifiers are kept at rest, so a
