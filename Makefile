@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/reset_sweep.mk
+include scripts/split_saturation.mk
 include tools/equivalence_layout.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean

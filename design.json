@@ -90,7 +90,7 @@
       "+test=registers +seed=19",
       "+test=window +seed=23",
       "+test=cases +seed=29",
-      "+test=intake_retry +seed=31"
+      "+test=lockstep_ecc +seed=37"
     ]
   },
   "spec": "doc/specification.rst",

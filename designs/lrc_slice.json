@@ -73,8 +73,7 @@
       "+period_ns=4.6296 +test=resets +seed=17",
       "+period_ns=4.6296 +test=registers +seed=19",
       "+period_ns=4.6296 +test=window +seed=23",
-      "+period_ns=4.6296 +test=cases +seed=29",
-      "+period_ns=4.6296 +test=intake_retry +seed=31"
+      "+period_ns=4.6296 +test=cases +seed=29"
     ]
   },
   "spec": "doc/specification.rst",

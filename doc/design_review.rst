@@ -256,7 +256,7 @@ first version of the ordering rules. The rest come from the design work.
        neither channel failed (7 steps in the message model).
      - ``INTAKE_EN`` = 0 closes intake to new reads only. ``sched_free_tags``
        reads 0 and ``sched_desc_open`` stays 1.
-     - intake_retry
+     - cases (intake closed with a retry outstanding)
    * - LF-4
      - high
      - With every tag in use and the head in retry, a scheduler that keeps
@@ -299,7 +299,12 @@ first version of the ordering rules. The rest come from the design work.
      - None so far. It needs two independent faults within one deadline.
        It is stated as a residual risk with a possible fix (ECC_SETTLED
        treated as RETRY while the other channel owes a copy).
-     - No run. The models and the bench inject one fault at a time.
+     - lockstep_ecc, which fails on this RTL with OKAY and the next read's
+       word for both channel orders, and passes each fault alone. It also
+       fails with the faults 992 ``clk_core`` cycles apart, because traffic
+       that brings every stamp's copies in time keeps the shift going past
+       the deadline. It stays in the run list as a listed miss until the
+       design closes the case.
    * - LF-8
      - medium
      - The first synthesis gave 6,678 cells a slice (0.164 mm2) and 16,551

@@ -97,14 +97,63 @@ Each run is selected by its name and has a fixed seed.
      - The model counterexamples: a retry with two and four reads ahead,
        arrival to read on a reused tag (alone and behind a read), a retry
        with every tag in use and a new read waiting, RREADY low for 50 cycles
-       with read-ahead full, an old-epoch retry after a core reset
+       with read-ahead full, an old-epoch retry after a core reset, and
+       ``CTRL.INTAKE_EN`` written to 0 while a retry is outstanding and kept
+       for two deadlines
      - RID order after the re-read, latency on a reused tag, the retried
        read sent with no free tag, no early tag credit, the old-epoch read
-       dropped, no loss of lockstep
-   * - intake_retry
-     - ``CTRL.INTAKE_EN`` written to 0 while a retry is outstanding and kept
-       for two deadlines
-     - the retried read accepted, no loss of lockstep
+       dropped, the retried read accepted with ``INTAKE_EN`` at 0, no loss
+       of lockstep
+   * - lockstep_ecc
+     - Reads one every 32 ``clk_core`` cycles through the zeroed lines of a
+       sparse page up to its one data line, so that a shifted channel's
+       copies match their own reads' until that line. The cases are an
+       uncorrectable word on channel A alone, a lost burst on channel B
+       alone, a lost burst on B with an uncorrectable word on A in the read
+       just before the data line 224 ``clk_core`` cycles later (inside one
+       deadline), the same with the channels swapped, and the first order
+       again 992 cycles apart (past the largest deadline at the reset
+       value). Every loss is followed by 300 reads.
+     - no read leaves with OKAY and data other than its own address's
+       (RDATA and RUSER), SLVERR only in a loss-of-lockstep window and with
+       zero data, one loss of lockstep for each lost burst, at most
+       ``TRACKED_BURSTS`` + 4 SLVERR reads, ``IRQ_STATUS.LOCKSTEP``,
+       ``CNT_LOCKSTEP``, every read after reopening exact
+
+Sign-off takes at most twelve runs at each level, so the checks of
+intake_retry run inside cases. The bench still runs intake_retry alone when
+it is named.
+
+Long runs
+---------
+
+This run is too long for the sign-off bench, whose runs must take under
+40 s together. It runs as its own make target, and sign-off's mutants and
+coverage checks do not include it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - split_saturation (``make split-saturation``)
+     - ``RETRY_LIMIT`` at 7, descriptors at their minimum lead, retried reads
+       sent at once, and 9,365 reads in which channel B is one bit off in
+       beats 0 to 3 in every copy. Each read gives seven SPLIT verdicts in
+       every slice and ends with SLVERR, 65,555 verdicts a slice in all.
+     - the SPLIT count of ``SLICE_VOTE`` in every slice, exactly 65,534
+       before the last three reads and 0xFFFF after them, every read's
+       SLVERR and voted data, the ``CNT_*`` counters
+
+The run took 141 s on one core for 15.9 ms of simulated time
+(build/checks/split_saturation/good, 172 s in an earlier run on a busier
+machine). ``make split-saturation-bad`` runs it
+against a copy of the slice log whose SPLIT count wraps instead of
+saturating. That target passes only if the run is clean up to 65,534 and
+then fails on the read-back of ``SLICE_VOTE``. It did, with every slice
+reading 0x0013 after 65,555 verdicts (build/checks/split_saturation/bad).
 
 Own checks
 ----------
@@ -185,9 +234,10 @@ Status
 ------
 
 The runs below are the bench check of the sign-off command on the RTL of
-both levels, from the same bench and run list (build/mutants-d/slice2 and
-build/mutants-d/top2, 2026-12-24). The twelve runs together take 7.9 s of
-simulation.
+both levels (build/check-tb/lrc_top and build/check-tb/lrc_slice,
+2026-12-24). The slice takes the same runs except lockstep_ecc, which is not in
+its list while it fails. The top's twelve runs together take 8.4 s of
+simulation and the slice's eleven 5.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +279,16 @@ simulation.
      - 980 beats per 1,000 cycles at 4.60 us, 976 at 4.69 us (no bound)
    * - cases
      - pass
-     - 41 bursts, 5 retry requests
-   * - intake_retry
-     - pass
-     - retried read accepted with ``INTAKE_EN`` at 0, no loss of lockstep
+     - 69 bursts, 6 retry requests, the retried read accepted with
+       ``INTAKE_EN`` at 0, no loss of lockstep
+   * - lockstep_ecc
+     - fail (listed in signoff/pending)
+     - Each fault alone passes. All three double faults fail, each with one
+       read that leaves with OKAY and the next read's word in place of the
+       uncorrectable one (B lost and A uncorrectable 224 ``clk_core`` cycles
+       apart, A lost and B uncorrectable 224 cycles apart, B lost and A
+       uncorrectable 992 cycles apart). 4 losses of lockstep, all expected,
+       16 SLVERR.
 
 From a random start state the bench judges nothing during the first block
 reset, because a register whose asynchronous reset starts low sees no reset
@@ -243,9 +299,12 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules of a level and 20 more in its
-control logic, and runs the twelve runs on each. The slice is tested where it
+control logic, and runs the level's runs on each. The slice is tested where it
 stands in the top, with every slice instance carrying the mutant. A mutant
 that no run catches gets a better test unless no legal input can show it.
+The figures below come from the twelve runs before lockstep_ecc was added and
+intake_retry moved into cases. Since every run must pass with no mutant on,
+the top's mutants check fails while lockstep_ecc fails (signoff/pending).
 
 .. list-table::
    :header-rows: 1
@@ -282,16 +341,18 @@ two-two split and an extra retry request. Over the 64 reads every data bit of
 every decoder is named once. With the decoder changed to flip one chosen bit
 on one channel, the ecc run failed for each of the 128 bits.
 
-These mutants still survive. The first is out of reach of a run's time, and
-no legal input at the top's ports can show the others:
+These mutants still survive. The first is out of reach of a sign-off run's
+time, and no legal input at the top's ports can show the others:
 
 * ``u_log.split_sum[16]`` stuck at 0 (slice log). It matters only at the
   65,536th SPLIT verdict of one slice after a core reset. The sequencer
-  issues one VOTE for each retry round trip of the head burst, and VOTEs
-  came at least 50 ``clk_core`` cycles apart in the runs, so this takes
-  about 30 ms of simulated time. At the bench's simulation speed that is
-  two to four minutes, against a budget of 40 s for all twelve runs. It can be
-  reached, but not in a run of the bench.
+  issues one VOTE for each retry round trip of the head burst, so this takes
+  9,363 reads of seven VOTEs each. With the shortest round trip a read takes
+  183 ``clk_core`` cycles, about 16 ms of simulated time in all. The run
+  split_saturation (section Long runs) reaches it, and it fails on a copy of
+  the slice log with the same change. It takes about three minutes against
+  40 s for all sign-off runs, so sign-off's mutants check does not run it,
+  and the survivor stays listed until that check catches it.
 * ``write_through`` with its read input stuck at 0 (slice write port of the
   beat-k SRAM). The control registers every arrival before the sequencer sees
   it and registers every command, so a command reaches an SRAM at least one
@@ -322,9 +383,10 @@ a slice capture and ``pin_open`` of intake, both with no reset).
 Coverage
 --------
 
-The twelve runs give the line and branch coverage below (build/mutants-d/cov_slice
-and build/mutants-d/cov_top, 2026-12-24). The slice's figures count its own
-RTL, the top's every module.
+The twelve runs before lockstep_ecc give the line and branch coverage below
+(build/mutants-d/cov_slice and build/mutants-d/cov_top, 2026-12-24). The
+slice's figures count its own RTL, the top's every module. Coverage has not
+been run on the present run list.
 
 .. list-table::
    :header-rows: 1
@@ -346,5 +408,7 @@ RTL, the top's every module.
        (it always leaves in its first cycle) and its default state
 
 The counters saturate only after 65,536 events, like the split counter
-among the mutants. The hold reload needs an allocation while a displaced
-write still waits, which allocations two or more cycles apart do not allow.
+among the mutants. The split counter's saturation is reached by
+split_saturation, which sign-off's coverage does not run. The hold reload
+needs an allocation while a displaced write still waits, which allocations
+two or more cycles apart do not allow.

@@ -300,7 +300,14 @@ package lrc_ref_pkg;
   endfunction
 
   // Memory contents: a word per address, version and beat
+  // From SPARSE_BASE up the memory reads as zeros, except the last line of each 4 KiB page, which holds
+  // data in the one word that bits 14:12 of the address name. Neighbouring lines there differ in one word
+  // at most, as in a zeroed buffer.
+  localparam logic [31:0] SPARSE_BASE = 32'h8000_0000;
+
   function automatic logic [63:0] memory_word(logic [31:0] address, int version, int beat);
+    if (address >= SPARSE_BASE && (address[11:6] != 6'h3F || beat != int'(address[14:12])))
+      return '0;
     return mix64({address, 8'(version), 16'h5a3c, 8'(beat)});
   endfunction
 

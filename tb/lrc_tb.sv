@@ -22,6 +22,7 @@ module lrc_tb;
   localparam int PLAN_TRIPLE_B      = 12;  // two data bits and c7 flipped on B, first read only
   localparam int PLAN_SWEEP_A       = 13;  // A differs in every word of the first read, its check bits name that bit in the first retry
   localparam int PLAN_SWEEP_B       = 14;
+  localparam int PLAN_SPLIT_SLICES  = 15;  // channel B differs in beats 0 to 3 in every read, one bit each
 
   localparam int RECORDS = 4096;
 
@@ -312,6 +313,8 @@ module lrc_tb;
       end
       if (b == beat && channel == 0 && plan == PLAN_VOTE_NEW_A && attempt == 1)
         data[index % 64] = ~data[index % 64];
+      if (b < 4 && channel == 1 && plan == PLAN_SPLIT_SLICES)
+        data[(index + b) % 64] = ~data[(index + b) % 64];
       copy[b] = ecc_encode(data);
 
       if (b == beat && channel == 1 && plan == PLAN_VOTE_DOUBLE_B && attempt == 1)
@@ -420,6 +423,13 @@ module lrc_tb;
     return data;
   endfunction
 
+  function automatic logic [31:0] check_bytes(logic [255:0] data);
+    logic [31:0] user;
+    for (int k = 0; k < 4; k++)
+      user[8 * k +: 8] = ecc_check(data[64 * k +: 64]);
+    return user;
+  endfunction
+
   // REGISTER MIRROR
   int retry_limit;
   int deadline_units;
@@ -521,7 +531,7 @@ module lrc_tb;
     else
       record.plan = gen_plan;
     if ((record.plan == PLAN_MISMATCH || record.plan == PLAN_SPLIT_ONCE || record.plan == PLAN_SPLIT_ALWAYS ||
-         record.plan == PLAN_WRITE_BETWEEN))
+         record.plan == PLAN_WRITE_BETWEEN || record.plan == PLAN_SPLIT_SLICES))
       record.bit_index = random_below(64);
     if (placement_q.size() > 0) begin
       placement_t placement;
@@ -799,8 +809,14 @@ module lrc_tb;
       if (window_zero_data && (axi_rdata !== '0 || axi_ruser !== '0))
         fail($sformatf("read %0d ended by a loss of lockstep with RDATA %h RUSER %h, expected zeros", serial,
                        axi_rdata, axi_ruser));
-    end else if (record.window && axi_rresp == RESP_OKAY && axi_rdata === clean_data(serial, record.attempts, beat_index)) begin
-      // settled by a retry that the misaligned channels forced
+    end else if (record.window && axi_rresp == RESP_OKAY) begin
+      // Misaligned channels can force retries here, but OKAY must still carry the read's own address's data.
+      logic [255:0] own;
+      own = clean_data(serial, record.attempts, beat_index);
+      if (axi_rdata !== own || axi_ruser !== check_bytes(own))
+        fail($sformatf("read %0d (tag %0d, plan %0d, address %h) beat %0d left OKAY with data that is not its address's: RDATA %h RUSER %h, expected RDATA %h RUSER %h",
+                       serial, record.tag, record.plan, record.address, beat_index, axi_rdata, axi_ruser, own,
+                       check_bytes(own)));
     end else if (axi_rresp !== current_result.resp || axi_rdata !== data || axi_ruser !== user) begin
       fail($sformatf("read %0d (tag %0d, plan %0d, beat %0d, %0d reads) beat %0d: RRESP %0d RDATA %h RUSER %h, expected RRESP %0d RDATA %h RUSER %h",
                      serial, record.tag, record.plan, record.beat, record.attempts, beat_index, axi_rresp,
@@ -2317,6 +2333,7 @@ module lrc_tb;
     case_every_tag_in_use();
     case_credit_read_ahead();
     case_old_epoch_after_core_reset();
+    test_intake_retry();
     read_register(REG_CNT_LOCKSTEP, value);
     if (value != 0)
       fail($sformatf("cases: %0d losses of lockstep", value));
@@ -2355,6 +2372,138 @@ module lrc_tb;
     read_register(REG_CNT_LOCKSTEP, value);
     if (value != 0)
       fail($sformatf("intake retry: %0d losses of lockstep", value));
+  endtask
+
+  // Lost burst on one channel and an uncorrectable word on the other
+  // The reads run through the zeroed lines of a sparse page up to its data line, one every 32 clk_core
+  // cycles, so a shifted channel's copies agree with their own reads' until that line, and no stamp waits
+  // long enough for its deadline. Read 4 of the run can lose its copy on one channel, and read 4 + span, the
+  // last zeroed line, can carry an uncorrectable word on the other, in the word that the data line holds.
+  int lockstep_ecc_pages;
+
+  task automatic lockstep_ecc_case(string what, int lost_channel, bit lose, bit corrupt, int span);
+    int          first;
+    int          beat;
+    int          count;
+    int          corrupt_read;
+    int          lost_cycle;
+    int          other;
+    logic [31:0] value;
+    logic [31:0] resume_address;
+    other = 1 - lost_channel;
+    beat = random_below(8);
+    first = next_serial;
+    corrupt_read = first + 4 + span;
+    count = 4 + span + 5;
+    resume_address = next_address;
+    next_address = SPARSE_BASE + 32'h1000 * 32'(8 * lockstep_ecc_pages + beat) + 32'h40 * 32'(63 - (5 + span));
+    lockstep_ecc_pages++;
+    for (int i = 0; i < count; i++) begin
+      if (i == 4 + span && corrupt)
+        place(other == 0 ? PLAN_DOUBLE_A : PLAN_DOUBLE_B, beat, random_below(72), 1 + random_below(70));
+      else
+        place(PLAN_CLEAN, 0, 0, 1);
+    end
+    if (lose) begin
+      drop_serial[lost_channel] = first + 4;
+      window_zero_data = 1;
+      resyncs_expected++;
+    end
+
+    gen_gap = 64;
+    traffic(count, PLAN_CLEAN);
+    while (gen_remaining > 0)
+      @(negedge clk_phy);
+    gen_gap = 4;
+    next_address = resume_address;
+    lost_cycle = phy_cycle;
+    if (lose)
+      lost_cycle = reads[slot(first + 4)].arrival[other];
+    while (reads[slot(corrupt_read)].arrival[other] < 0 && phy_cycle - lost_cycle < 8000)
+      @(negedge clk_phy);
+    if (lose && corrupt)
+      $display("BENCH NOTE %s: reads %0d and %0d arrived %0d clk_core cycles apart, deadline %0d units of 64 cycles",
+               what, first + 4, corrupt_read, (reads[slot(corrupt_read)].arrival[other] - lost_cycle) / 2,
+               deadline_units);
+
+    if (lose) begin
+      lockstep_case(what, 0, 0);
+      drop_serial[lost_channel] = -1;
+    end else begin
+      drain(20000, what);
+      read_register(REG_CNT_LOCKSTEP, value);
+      if (value != 32'(resyncs_seen))
+        fail($sformatf("%s: CNT_LOCKSTEP %0d, expected %0d", what, value, resyncs_seen));
+    end
+  endtask
+
+  // Seven reads apart the two faults come 224 clk_core cycles apart, inside one deadline. At 31 reads they
+  // come 992 cycles apart, past the largest deadline at the reset value (768), since traffic that keeps
+  // every stamp's copies in time keeps the shift going.
+  task automatic test_lockstep_ecc();
+    string faults;
+    logic [31:0] value;
+    latency[0] = 12;
+    latency[1] = 30;
+    rready_policy = READY_ALWAYS;
+    lockstep_ecc_pages = 0;
+    faults = "all";
+    void'($value$plusargs("faults=%s", faults));
+    if (faults != "all" && faults != "lost" && faults != "uncorrectable" && faults != "both" && faults != "late")
+      fail($sformatf("unknown fault set %s", faults));
+    if (faults == "all" || faults == "uncorrectable")
+      lockstep_ecc_case("uncorrectable word on channel A alone", 1, 0, 1, 7);
+    if (faults == "all" || faults == "lost")
+      lockstep_ecc_case("lost burst on channel B alone", 1, 1, 0, 7);
+    if (faults == "all" || faults == "both") begin
+      lockstep_ecc_case("lost burst on channel B, uncorrectable word on channel A", 1, 1, 1, 7);
+      lockstep_ecc_case("lost burst on channel A, uncorrectable word on channel B", 0, 1, 1, 7);
+    end
+    if (faults == "all" || faults == "late")
+      lockstep_ecc_case("lost burst on channel B, uncorrectable word on channel A past the deadline", 1, 1, 1, 31);
+    read_register(REG_CNT_LOCKSTEP, value);
+    if (value != 32'(resyncs_expected))
+      fail($sformatf("CNT_LOCKSTEP %0d, expected %0d", value, resyncs_expected));
+  endtask
+
+  // SPLIT verdicts in every slice past the saturation of SLICE_VOTE
+  // At RETRY_LIMIT 7 each read gives seven SPLITs in every slice before it ends SLVERR. The split counts
+  // are checked at 65,534, just below the largest count, and then past 65,536, where they must hold at
+  // 0xFFFF rather than wrap. The RETRY counts also take the read-ahead bursts that each retry flushes, so
+  // they are not checked.
+  task automatic check_split_counts(string what);
+    logic [31:0] value;
+    logic [31:0] values [4];
+    for (int k = 0; k < 4; k++) begin
+      int expected;
+      expected = (splits_expected[k] > 16'hFFFF) ? 16'hFFFF : splits_expected[k];
+      read_register(REG_SLICE_VOTE + 8'(4 * k), value);
+      if (value[31:16] !== 16'(expected))
+        fail($sformatf("%s: SLICE_VOTE[%0d] reads %h, expected %0d splits (%0d verdicts)", what, k, value,
+                       expected, splits_expected[k]));
+      values[k] = value;
+    end
+    $display("BENCH NOTE %0t %s: %0d SPLIT verdicts a slice, SLICE_VOTE %h %h %h %h", $time, what,
+             splits_expected[0], values[0], values[1], values[2], values[3]);
+  endtask
+
+  task automatic test_split_saturation();
+    int reads_short;
+    latency[0] = 8;
+    latency[1] = 8;
+    retry_delay = 0;
+    rready_policy = READY_ALWAYS;
+    write_register(REG_RETRY_LIMIT, 32'd7);
+    reads_short = (65535 - 1) / 7;
+    traffic(reads_short, PLAN_SPLIT_SLICES);
+    drain(600 * reads_short, "split saturation");
+    check_split_counts("below saturation");
+    traffic(3, PLAN_SPLIT_SLICES);
+    drain(2000, "split saturation");
+    if (splits_expected[0] <= 65536)
+      fail($sformatf("split saturation: only %0d SPLIT verdicts", splits_expected[0]));
+    check_split_counts("past saturation");
+    check_counters("split saturation");
   endtask
 
   // START
@@ -2458,7 +2607,7 @@ module lrc_tb;
     poll_busy = 0;
     mirror_cfg_reset();
 
-    watchdog_us = 1000;
+    watchdog_us = (test_name == "split_saturation") ? 200000 : 1000;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
@@ -2482,6 +2631,8 @@ module lrc_tb;
       "window":     test_window();
       "cases":      test_cases();
       "intake_retry": test_intake_retry();
+      "lockstep_ecc": test_lockstep_ecc();
+      "split_saturation": test_split_saturation();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (resyncs_seen != resyncs_expected)
