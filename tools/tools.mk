@@ -74,3 +74,12 @@ sim_bench = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threa
 # timing-check violation is written to CHECK_REPORT and never turns a flop unknown; the report is the check.
 sim_sdf = -sdf max:$(1)=$(2)
 sim_timed = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 +no_notifier $(3) -tchk_report $(4) $(5) > $(6) 2>&1
+
+# POWER
+# The bench beside the window marker on the routed netlists, without delays and with the SRAM models' functional
+# view: $(call sim_power,FILE_LIST,PLUSARGS,LOG). The second form also writes the activity of the design under
+# test in SAIF, from START_PS to the end of the run: $(call sim_power_activity,FILE_LIST,PLUSARGS,LOG,START_PS,SAIF)
+sim_power = $(SIM) sim -f $(1) --top lrc_tb --top power_window --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+  --threads 1 $(2) > $(3) 2>&1
+sim_power_activity = $(SIM) sim -f $(1) --top lrc_tb --top power_window --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+  --threads 1 --activity $(5) --activity-scope lrc_tb.dut --activity-from $(4) $(2) > $(3) 2>&1
