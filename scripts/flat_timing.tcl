@@ -14,63 +14,7 @@ require_files [list $sdc $top_netlist $top_spef $slice_netlist $slice_spef]
 
 # LOAD
 # Both levels as netlists, linked at the top, so the slices are timed through their own cells and wires.
-read_libraries
-read_verilog $slice_netlist
-read_verilog $top_netlist
-if { [catch { link_design lrc_top } message] } {
-  stop "link: $message"
-}
-set slices [lsort [lmap cell [get_cells *] {
-  expr { [get_property $cell ref_name] eq "lrc_slice" ? [get_full_name $cell] : [continue] }
-}]]
-if { [llength $slices] != 4 } {
-  stop "expected 4 lrc_slice instances in the top, found [llength $slices]: $slices"
-}
-
-# PARASITICS
-read_spef $top_spef
-foreach slice $slices {
-  read_spef -path $slice $slice_spef
-}
-
-# The routed netlists leave out the physical-only cells, so the antenna diodes that the extraction
-# names are not in the design and their pin load (about 1 fF each) is lost. Any other cell of the
-# SPEF that the netlist lacks stops the run.
-proc absent_cells { spef prefix } {
-  set handle [open $spef]
-  set text [read $handle]
-  close $handle
-  set names {}
-  set header [string range $text 0 [string first "\n*D_NET" $text]]
-  foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $header] {
-    dict set names $index $name
-  }
-  set masters {}
-  foreach {line index master} [regexp -all -inline -line {^\*I \*(\d+):\S+ [IOB] \*D (\S+)} $text] {
-    dict set masters $index $master
-  }
-  set absent {}
-  dict for {index master} $masters {
-    set name $prefix[dict get $names $index]
-    if { ![llength [get_cells -quiet $name]] } {
-      dict lappend absent $master $name
-    }
-  }
-  return $absent
-}
-set absent [absent_cells $top_spef ""]
-foreach slice $slices {
-  dict for {master names} [absent_cells $slice_spef $slice/] {
-    dict lappend absent $master {*}$names
-  }
-}
-set lost_diodes 0
-dict for {master names} $absent {
-  if { $master ne "sg13g2_antennanp" } {
-    stop "[llength $names] cells of $master in the SPEF are not in the netlist, first [lindex $names 0]"
-  }
-  set lost_diodes [llength $names]
-}
+lassign [read_flat_layout $top_netlist $top_spef $slice_netlist $slice_spef] slices lost_diodes
 
 # CONSTRAINTS
 read_constraints $sdc

@@ -143,3 +143,68 @@ proc unannotated_drivers {} {
   }
   return $missing
 }
+
+# Both levels linked at the top, each with its SPEF, the slices' read by instance path. It returns the slice
+# instances and the number of antenna diodes left out.
+proc read_flat_layout { top_netlist top_spef slice_netlist slice_spef } {
+  read_libraries
+  read_verilog $slice_netlist
+  read_verilog $top_netlist
+  if { [catch { link_design lrc_top } message] } {
+    stop "link: $message"
+  }
+  set slices [lsort [lmap cell [get_cells *] {
+    expr { [get_property $cell ref_name] eq "lrc_slice" ? [get_full_name $cell] : [continue] }
+  }]]
+  if { [llength $slices] != 4 } {
+    stop "expected 4 lrc_slice instances in the top, found [llength $slices]: $slices"
+  }
+
+  read_spef $top_spef
+  foreach slice $slices {
+    read_spef -path $slice $slice_spef
+  }
+
+  # The routed netlists leave out the physical-only cells, so the antenna diodes that the extraction
+  # names are not in the design and their pin load (about 1 fF each) is lost. Any other cell of the
+  # SPEF that the netlist lacks stops the run.
+  set absent [absent_cells $top_spef ""]
+  foreach slice $slices {
+    dict for {master names} [absent_cells $slice_spef $slice/] {
+      dict lappend absent $master {*}$names
+    }
+  }
+  set lost_diodes 0
+  dict for {master names} $absent {
+    if { $master ne "sg13g2_antennanp" } {
+      stop "[llength $names] cells of $master in the SPEF are not in the netlist, first [lindex $names 0]"
+    }
+    set lost_diodes [llength $names]
+  }
+  return [list $slices $lost_diodes]
+}
+
+proc absent_cells { spef prefix } {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set header [string range $text 0 [string first "\n*D_NET" $text]]
+  foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $header] {
+    dict set names $index $name
+  }
+  set masters {}
+  foreach {line index master} [regexp -all -inline -line {^\*I \*(\d+):\S+ [IOB] \*D (\S+)} $text] {
+    dict set masters $index $master
+  }
+  # The SPEF escapes every special character of a name. It is looked up with its brackets alone escaped,
+  # which the router and OpenSTA both accept.
+  set absent {}
+  dict for {index master} $masters {
+    set name $prefix[regsub -all {\\([^][])} [dict get $names $index] {\1}]
+    if { ![llength [get_cells -quiet $name]] } {
+      dict lappend absent $master $name
+    }
+  }
+  return $absent
+}
