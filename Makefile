@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/timing.mk
 include scripts/reset_sweep.mk
 include scripts/split_saturation.mk
+include scripts/power.mk
 include tools/equivalence_layout.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
@@ -47,24 +48,40 @@ ci-flow: synth equivalence flow-route route-check route-check-bad place-def earl
 
 # HAND-OFF VIEWS
 # What a level above or the chip needs of each routed level: GDS, netlist,
-# SPEF and constraints, and for the slice its abstract and timing views.
+# SPEF, constraints, abstract and timing views, checked against the routed
+# level, and the clock report. The SPEF is the one the views were timed on,
+# and the clock report is made on it too. The clock report is written
+# whatever its result, but every corner and mode must have run.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TIMING = $(abspath $(BUILD))/timing/6_final_views
 
 .PHONY: handoff
-handoff:
+handoff: top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lrc_slice $(HANDOFF)/lrc_top
 	for level in lrc_slice lrc_top; do \
 	  results=$$( [ $$level = lrc_slice ] && echo $(SLICE_RESULTS) || echo $(TOP_RESULTS) ); \
-	  for file in 6_final.gds 6_final.v 6_final.spef; do \
+	  test -s $$results/6_final.record || { echo "$$results has no layout record: make layout-record"; exit 1; }; \
+	  for file in 6_final.gds 6_final.v 6_final.record; do \
 	    test -s $$results/$$file || { echo "missing $$results/$$file"; exit 1; }; \
 	    cp $$results/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.}; \
 	  done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
 	done
-	for view in lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib; do \
+	for view in lrc_slice.lef lrc_slice.spef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib; do \
 	  test -s $(SLICE_VIEWS)/$$view || { echo "missing $(SLICE_VIEWS)/$$view"; exit 1; }; \
 	  cp $(SLICE_VIEWS)/$$view $(HANDOFF)/lrc_slice/; \
 	done
+	for view in lrc_top.lef lrc_top.spef lrc_top_slow.lib lrc_top_fast.lib; do \
+	  test -s $(TOP_VIEWS)/$$view || { echo "missing $(TOP_VIEWS)/$$view"; exit 1; }; \
+	  cp $(TOP_VIEWS)/$$view $(HANDOFF)/lrc_top/; \
+	done
+	$(MAKE) --no-print-directory views-check
+	rm -f $(HANDOFF_TIMING)/clock_*.rpt
+	-$(MAKE) --no-print-directory clock-report TIMING_PARASITICS=views TIMING_STAGE=6_final
+	python3 scripts/clock_handoff.py --reports $(HANDOFF_TIMING) \
+	  --top-record $(TOP_RESULTS)/6_final.record --slice-record $(SLICE_RESULTS)/6_final.record \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" \
+	  --parasitics "the SPEF files of this hand-off" --output $(HANDOFF)/clock_report.rst
 	ls -l $(HANDOFF)/*
 
 # SIGN-OFF
@@ -73,7 +90,7 @@ handoff:
 # target fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad floorplan-check floorplan-check-bad clock-report clock-report-bad \
-  flat-timing flat-timing-bad reset-sweep reset-sweep-bad
+  flat-timing flat-timing-bad reset-sweep reset-sweep-bad views-check views-check-bad power power-bad
 
 .PHONY: signoff
 signoff:

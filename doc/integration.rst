@@ -10,6 +10,10 @@ The port-level rules are in Sokoto-LRC interface.
 Hand-off views
 --------------
 
+``make handoff`` writes the views below into ``build/handoff`` from the
+routed levels. Each level's folder also holds a record of the layout's name
+and the commit it was routed from.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -20,25 +24,77 @@ Hand-off views
      - ``lrc_top`` with the four slices merged, the kit's SRAMs and cells by
        reference
    * - LEF
-     - abstract of ``lrc_top`` with its pins, its TopMetal2 supply pins and
-       its obstructions
+     - abstract of ``lrc_top`` with every signal pin on its edge and layer
+       as routed, obstructions over the whole block from Metal1 to
+       TopMetal1, and the TopMetal2 supply straps as ``VDD`` and ``VSS``
+       pins. TopMetal2 is otherwise left open. The slice's abstract has its
+       supply pins on TopMetal1, under full obstructions.
    * - Liberty
      - timing models of ``lrc_top`` at the slow corner (1.08 V, 125 C) and
-       the fast corner (1.32 V, -40 C)
+       the fast corner (1.32 V, -40 C), and of ``lrc_slice`` at slow,
+       typical and fast
    * - Netlist
      - the routed netlist of ``lrc_top`` and ``lrc_slice``, with the scan
        chains stitched
    * - SPEF
-     - parasitics of the top and of the slice, for flat timing
+     - parasitics of the top and of the slice, from the same extraction as
+       the timing models
    * - SDC
      - the block's constraints for ``func`` and ``shift``
    * - Clock report
-     - insertion delay from the ``clk_phy`` pin and crossing skew, per
-       partition, at both corners
+     - ``clock_report.rst``: insertion delay from the ``clk_phy`` pin,
+       skew within each domain, launch-to-capture skew across each slice
+       boundary and the forwarded clocks, at both corners and modes, headed
+       by the layout's name and commit
 
 The Makefile builds these views from the repository and the installed tools.
 The README states whether the database they come from is signed off, and
 every figure that missed its target is listed there with its value.
+
+Limits of the views
+-------------------
+
+The timing models are written from the routed level with its extracted
+parasitics, one corner at a time, in functional mode, with the clocks
+propagated and no driving cell on the inputs. Read with the block's 5% OCV
+derates, they agree with the routed netlist and its SPEF within 8 ps on
+every port budget of both levels at both corners (``make views-check`` on
+top_route_17 and slice_route_13). Their setup and hold
+arcs already carry the derates, while the clock-to-output arcs take them
+from the reader.
+
+We checked each of the following on the written Liberty of top_route_17:
+
+* The resets have no asynchronous arcs. ``rst_phy_n``, ``rst_core_n`` and
+  ``rst_cfg_n`` carry only a setup arc against ``clk_phy``, which is the
+  setup of their first synchronizer stage, and no hold, recovery or
+  removal arc. The block's constraints treat the pins as asynchronous and
+  bound each at one period of its own clock with the clock latency ignored
+  (4.63, 9.26 and 18.52 ns). Liberty cannot carry that bound, so the chip
+  must keep it on the paths to these pins or cut them.
+* Scan shift is not modelled. With ``scan_mode`` and ``scan_en`` at 0,
+  ``scan_clk``, ``scan_en``, ``scan_mode`` and ``scan_in`` have no arc,
+  and shift must be timed on the netlist and SPEF with the ``shift``
+  constraints. The ``scan_out`` pins do carry clock-to-output arcs from
+  ``clk_phy`` although the functional constraints cut them, because a
+  model has no place for an exception.
+* The forwarded clocks are not generated clocks in the model.
+  ``clk_core_out`` and ``clk_cfg_out`` are clock outputs with an arc from
+  ``clk_phy`` that gives their insertion delay but not the division. The
+  chip must declare them on the model's pins as generated clocks of
+  ``clk_phy`` with ``-edges {1 2 5}`` and ``-edges {1 2 9}``.
+* Every arc is related to ``clk_phy``, the ports of ``clk_core`` and
+  ``clk_cfg`` included, so a chip timer gives the ``axi_*`` and ``cfg_*``
+  ports one ``clk_phy`` period where the block allows two or four. Read
+  alone at the slow corner, the model makes ``axi_rready`` at its 4.6 ns
+  input delay miss by 2.46 ns. Multicycle paths restore the block's
+  relation: from ``clk_core_out`` to ``clk_phy`` setup 2 and hold 1 with
+  ``-end``, from ``clk_phy`` to ``clk_core_out`` setup 2 and hold 1 with
+  ``-start``, and 4 and 3 for ``clk_cfg_out``. With them, ``axi_rready``
+  meets setup by 2.17 ns and hold at the launching edge.
+
+The top has no typical model, because its own flow reads no typical view of
+the slice.
 
 Outline and pins
 ----------------

@@ -160,7 +160,7 @@ Own checks
 
 These checks cover what sign-off does not measure. Each one has been seen to
 fail on a bad input (a broken chain, two close wide straps, a slice moved
-20 um, a register reset to unknown).
+20 um, a register reset to unknown, a setup arc moved by 0.1 ns).
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +200,14 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
        fast
      - top_route_17: setup +0.266 ns, hold +0.089 ns (functional),
        +0.033 ns (shift)
+   * - views
+     - Each level's Liberty models against its routed netlist with the
+       SPEF of the views at slow and fast: setup and hold of every input,
+       clock to output of every output and the forwarded clocks' insertion,
+       within 15 ps. Its abstract against its routed DEF: size, every pin's
+       name, layer, shape and edge, supply pins and obstructions.
+     - top_route_17 and slice_route_13: largest difference 7.2 ps (top,
+       slow, clock to output), abstracts equal to the DEF
    * - reset sweep
      - Routed netlists with slow-corner SDF; each of ``rst_core_n`` and
        ``rst_cfg_n`` swept across a ``clk_cfg`` period in 186 steps of 100 ps

@@ -15,7 +15,6 @@ SLICE_VARIANT ?= base
 SLICE_MACRO_STYLE ?= columns
 SLICE_CELL_AREA_UM2 ?=
 TOP_VARIANT ?= base
-TOP_DIE_WIDTH ?= 3600
 TOP_DIE_HEIGHT ?= 1870
 
 PLATFORM_NAME := ihp-sg13g2
@@ -65,7 +64,7 @@ stage_inputs = \
   "2_4_floorplan_pdn.odb||flow/$(1)/pdn.tcl" \
   "3_1_place_gp_skip_io.odb|PLACE|flow/common/scan_stitch.tcl" \
   "3_5_place_dp.odb||flow/common/place_repair.tcl" \
-  "4_1_cts.odb|CLOCK TREE|flow/common/cts_repair.tcl $(wildcard flow/$(1)/cts.tcl)" \
+  "4_1_cts.odb|CLOCK TREE|flow/common/cts_repair.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_plan.tcl)" \
   "5_1_grt.odb|ROUTE|$(wildcard flow/$(1)/antennas.tcl)" \
   "5_2_route.odb||$(ROUTE_REPAIR_HOOK)" \
   "5_3_fillcell.odb|FINISH|flow/common/hold_fix.tcl flow/common/shift_hold.tcl flow/common/extract.tcl $(wildcard flow/$(1)/balance.tcl)"
@@ -89,7 +88,30 @@ define route_level
 	$(call orfs,$(1),$(2),$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=shift_hold,run)
 	grep -qx end $(call results,$(1),$(2))/shift_hold.txt
 	$(call orfs,$(1),$(2),$(3),finish)
+	$(call layout_record,$(1),$(2),$(or $(LAYOUT_NAME),$(1)_$(2)),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
 endef
+
+# The name of a routed layout (LAYOUT_NAME on the routing target's command
+# line, or level and variant) and the commit it was routed from, for the
+# hand-off. It is written only when the layout is newer than the record.
+# $(call layout_record,LEVEL,VARIANT,NAME,COMMIT)
+define layout_record
+	record=$(call results,$(1),$(2))/6_final.record; \
+	if [ ! -f $$record ] || [ $(call results,$(1),$(2))/6_final.odb -nt $$record ]; then \
+	  printf 'layout %s\ncommit %s\n' "$(3)" "$(4)" > $$record; \
+	fi; \
+	cat $$record
+endef
+
+# A layout routed before its record was kept, or renamed afterwards:
+# make layout-record LEVEL=lrc_top NAME=top_route_17 COMMIT=5cd43c9
+.PHONY: layout-record
+layout-record:
+	test -s $(call results,$(LEVEL),$(if $(filter lrc_slice,$(LEVEL)),$(SLICE_VARIANT),$(TOP_VARIANT)))/6_final.odb
+	test -n "$(NAME)" && test -n "$(COMMIT)"
+	git cat-file -e $(COMMIT)^{commit}
+	printf 'layout %s\ncommit %s\n' "$(NAME)" "$(COMMIT)" \
+	  > $(call results,$(LEVEL),$(if $(filter lrc_slice,$(LEVEL)),$(SLICE_VARIANT),$(TOP_VARIANT)))/6_final.record
 
 # Netlist and constraints into a results folder, only when they differ
 define netlist_in
@@ -100,7 +122,7 @@ define netlist_in
 	fi
 endef
 
-.PHONY: slice-floorplan slice-place slice-route slice-views top-floorplan top-place top-route flow-place flow-route floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad
+.PHONY: slice-floorplan slice-place slice-route slice-views top-views top-floorplan top-place top-route flow-place flow-route floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad
 
 # SLICE
 SLICE_RESULTS = $(call results,lrc_slice,$(SLICE_VARIANT))
@@ -139,7 +161,8 @@ slice-views: slice-route
 	  test -s $(SLICE_VIEWS)/new/lrc_slice_$$corner.lib || exit 1; \
 	done
 	test -s $(SLICE_VIEWS)/new/lrc_slice.lef
-	for view in lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib; do \
+	test -s $(SLICE_VIEWS)/new/lrc_slice.spef
+	for view in lrc_slice.lef lrc_slice.spef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib; do \
 	  cmp -s $(SLICE_VIEWS)/new/$$view $(SLICE_VIEWS)/$$view || cp $(SLICE_VIEWS)/new/$$view $(SLICE_VIEWS)/$$view; \
 	done
 
@@ -153,7 +176,7 @@ TOP_SIZE = $(FLOW_BUILD)/lrc_top/size_$(TOP_VARIANT).mk
 $(TOP_SIZE): $(SLICE_VIEWS)/lrc_slice.lef flow/lrc_top/size.tcl
 	@mkdir -p $(dir $@)
 	SLICE_LEF=$(SLICE_VIEWS)/lrc_slice.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
-	  TOP_DIE_WIDTH=$(TOP_DIE_WIDTH) TOP_DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
+	  TOP_DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
 	  $(PNR) -exit -no_init flow/lrc_top/size.tcl > $@.log && grep '^export' $@.log > $@
 
 top-floorplan top-place: $(TOP_SIZE)
@@ -171,6 +194,30 @@ top-route: $(TOP_SIZE)
 	$(MAKE) --no-print-directory final-report LEVEL=lrc_top VARIANT=$(TOP_VARIANT)
 
 flow-route: slice-views top-route
+
+# Abstract, parasitics and timing views of the routed top for the chip, one
+# corner a session. The typical corner is left out: the top's flow has no
+# typical view of the slice, and the chip times the block at slow and fast.
+# Its TopMetal2 carries supply alone and is left open in the abstract.
+TOP_VIEWS = $(FLOW_BUILD)/lrc_top/views
+TOP_VIEW_CORNERS = slow fast
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory top-route
+
+top-views: $(TOP_SIZE) $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) CORNERS=$$corner VIEWS_STAGE=6_final \
+	    VIEWS_SDC=$(TOP_SDC) VIEWS_DIR=$(TOP_VIEWS) VIEWS_OPEN_LAYERS=TopMetal2 \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner,run) || exit 1; \
+	  test -s $(TOP_VIEWS)/lrc_top_$$corner.lib || exit 1; \
+	done
+	test -s $(TOP_VIEWS)/lrc_top.lef
+	test -s $(TOP_VIEWS)/lrc_top.spef
+
+$(TOP_VIEWS)/lrc_top.lef:
+	$(MAKE) --no-print-directory top-views
 
 # DEF OF THE PLACED LEVELS
 # The routing targets leave no DEF of the placement; the placed-design checks
@@ -218,6 +265,28 @@ final-report:
 	  PNG=$(call reports,$(LEVEL),$(VARIANT))/6_final.png FLOW_BUILD=$(FLOW_BUILD) SRAM_DIR=$(SRAM_DIR) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
 	  $(OPENROAD) -exit -no_init flow/common/picture.tcl
+
+# PICTURES
+# A small picture of each routed level from its GDS, with the placed cells,
+# the SRAMs and slices and the upper metals, named after the layout record
+# where there is one
+PICTURES = $(FLOW_BUILD)/pictures
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory slice-route
+
+.PHONY: pictures
+pictures: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	test -n "$(PICTURE_PYTHON)"
+	mkdir -p $(PICTURES)
+	for entry in lrc_slice:$(SLICE_RESULTS):1000 lrc_top:$(TOP_RESULTS):1400; do \
+	  IFS=: read level results width <<< "$$entry"; \
+	  name=$$(sed -n 's/^layout //p' $$results/6_final.record 2>/dev/null); \
+	  test -s $$results/6_final.gds || exit 1; \
+	  $(PICTURE_PYTHON) flow/common/picture.py $$results/6_final.gds $(PICTURES)/$${name:-$$level}.png $$width || exit 1; \
+	done
+	ls -l $(PICTURES)
 
 # CI check of the routed levels: router DRC, unrouted nets and negative
 # slack in the final reports that signoff/pending does not list
