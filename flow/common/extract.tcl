@@ -23,11 +23,16 @@ proc restore_cut_resistances {} {
   close $handle
 }
 
-proc time_on_extracted_wires { name } {
+# With keep, the SPEF stays under that name.
+proc time_on_extracted_wires { name { keep "" } } {
   restore_cut_resistances
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
   read_spef $spef
-  file delete $spef
+  if { $keep ne "" } {
+    file rename -force $spef $keep
+  } else {
+    file delete $spef
+  }
 }

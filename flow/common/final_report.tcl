@@ -8,7 +8,12 @@ set mode $::env(TIMING_MODE)
 set corner [lindex $::env(CORNERS) 0]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_ROOT)/flow/common/extract.tcl
-time_on_extracted_wires final_${mode}_$corner
+# The stock 6_final.spef is extracted with the platform's cut resistances,
+# a quarter to a third of the wire resistance, so the first session's
+# extraction takes its place for the clock report, flat timing, the reset
+# sweep and power.
+time_on_extracted_wires final_${mode}_$corner \
+  [expr { $mode eq "func" && $corner eq "slow" ? "$::env(RESULTS_DIR)/6_final.spef" : "" }]
 
 # The port budgets count from the mean clock arrival, so the constraints
 # are read once the wires are in.
