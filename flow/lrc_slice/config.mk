@@ -36,4 +36,9 @@ export MAX_ROUTING_LAYER = Metal5
 # CLOCK TREE
 export CTS_MAX_SKEW = 0.15
 
+# VIEWS
+# TopMetal1 holds only the supply straps, so the top may cross the slice
+# on it between them.
+export VIEWS_OPEN_LAYERS = TopMetal1
+
 include $(FLOW_ROOT)/flow/common/config.mk

@@ -30,10 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # The clock tree, hold repair into the SRAMs and on the gearbox inputs,
-# and the port buffers grew the scan netlist by 24% up to the routed slice
-# (run slice_route_5), so the routed slice meets the target utilization.
+# and the port buffers grew the scan netlist's 198,789 um2 to 241,438 um2
+# in the routed slice of run slice_route_13, and to 238,927 um2 in its
+# 2% narrower successor, so the routed slice meets the target utilization.
 # The trial stand-in gives the planned cell area instead.
-set growth 1.24
+set growth 1.20
 if { [info exists ::env(SLICE_CELL_AREA_UM2)] && $::env(SLICE_CELL_AREA_UM2) ne "" } {
   set placed_area $::env(SLICE_CELL_AREA_UM2)
 } else {
@@ -42,6 +43,8 @@ if { [info exists ::env(SLICE_CELL_AREA_UM2)] && $::env(SLICE_CELL_AREA_UM2) ne 
 
 # SRAM KEEP-OUTS
 # Column width is the 256x64 height; each SRAM keeps 20 um on its pin side.
+# Utilization counts the core less the SRAMs and these keep-outs, so the
+# narrow gaps between SRAMs count as free area.
 set halo 20.0
 set wide [$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set narrow [$db findMaster RM_IHPSG13_1P_256x16_c2_bm_bist]
@@ -49,8 +52,7 @@ set column [expr { [$wide getHeight] / double($dbu) }]
 set column_length [expr { [$wide getWidth] / double($dbu) }]
 set check_length [expr { [$narrow getWidth] / double($dbu) }]
 set middle_gap $::env(SLICE_SRAM_GAP)
-set keepout [expr { 4 * ($column + $halo) * $column_length + 2 * ($column + $halo) * $check_length \
-  + $middle_gap * ($column_length + $check_length) }]
+set keepout [expr { 4 * ($column + $halo) * $column_length + 2 * ($column + $halo) * $check_length }]
 
 # OUTLINE
 # The SRAM stack (a check-bit SRAM under a column) and two strips of at

@@ -6,20 +6,20 @@ set slice_width [expr { [$slice getWidth] / double($dbu) }]
 set slice_height [expr { [$slice getHeight] / double($dbu) }]
 
 # OUTLINE
-# The outline is the plan's, with an edge band for pins and the TopMetal2
-# feed all round. The slice row is centred in it with its channels, and
-# the height the row leaves goes to the strips: at least 150 um south for
-# the PHY side and 260 um north for the control side, and what remains is
-# shared 40:60 between them.
-set die_width $::env(TOP_DIE_WIDTH)
+# The slice row with its channels and a 100 um strip at each end sets the
+# width, and an edge band for pins and the TopMetal2 feed runs all round.
+# The height is the plan's. The height the row leaves goes to the strips:
+# at least 150 um south for the PHY side and 260 um north for the control
+# side, and what remains is shared 40:60 between them.
 set die_height $::env(TOP_DIE_HEIGHT)
-set channel 30.0
+set channel 39.84
+set end_strip 100.0
 set edge 30.0
 set row 3.78
 set site 0.48
 set margin_x [expr { ceil($edge / $site) * $site }]
 set margin_y [expr { ceil($edge / $row) * $row }]
-set core_width [expr { floor(($die_width - 2 * $margin_x) / $site) * $site }]
+set core_width [expr { ceil((4 * $slice_width + 3 * $channel + 2 * $end_strip) / $site) * $site }]
 set core_height [expr { floor(($die_height - 2 * $margin_y) / $row) * $row }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 set die_height [expr { $core_height + 2 * $margin_y }]
