@@ -41,8 +41,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # clk_phy launch registers and the slices' clk_core capture registers
 # arrive together. At a skew limit of 0.3 ns the registers of clk_core
 # spread over 1.05 ns at the slow corner; 0.15 ns kept them within 0.74.
+# The clock root's cells are placed beside the clk_phy pin by
+# clock_plan.tcl before the tree is built.
 export CTS_MAX_SKEW = 0.15
 export TOP_COUNTER_AHEAD ?= 0.40
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/lrc_top/clock_plan.tcl
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/lrc_top/antennas.tcl

@@ -98,10 +98,8 @@ foreach pin [expr { $counter_ahead > 0 ? [get_pins -of_objects [get_cells u_cloc
     incr moved
   }
 }
-# The counter and its enable gates are also made strong
-foreach inst [get_cells u_clock_root.div_count*] {
-  replace_cell [get_full_name $inst] sg13g2_sdfrbpq_2
-}
+# The drivers of the gate enables are made strong; the counter was made
+# strong before its cluster was placed.
 foreach gate {u_core_gate u_cfg_gate} {
   set enable_driver [[[sta::sta_to_db_pin [get_pins u_clock_root.$gate.u_gate/GATE]] getNet] getFirstOutput]
   set master [[[$enable_driver getInst] getMaster] getName]
