@@ -3,53 +3,309 @@ Sokoto-LRC integration notes
 
 Sokoto-LRC sits between the LPDDR2 PHY and scheduler on its south edge and
 the AXI bridges on its north edge. It is delivered as the routed ``lrc_top``
-with its four ``lrc_slice`` instances inside. Each chip carries one. These
-notes give what the chip integrator receives and what the chip must provide.
+with its four ``lrc_slice`` instances inside, and each chip carries one.
 The port-level rules are in Sokoto-LRC interface.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 3,567.36 x 1,867.32 um (6.66 mm2, 1.91 to 1) with
+its long edges north and south, as read from the routed DEF of the layout
+that the README names. A band of 30.24 um on every side holds the pins and
+the ends of the supply straps. The core's width is four slices (796.8 um
+each, from the slice abstract), three channels of 39.84 um and a 100 um strip
+at each end of the row, rounded up to the 0.48 um site. Its height is the
+flow's 1,870 um (``TOP_DIE_HEIGHT``) less the bands, rounded down to whole
+3.78 um rows. A new slice layout can therefore change the block's width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 42 8 11 30
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Placement
+   * - South
+     - ``clk_phy``, ``phy_*`` (290), ``sched_*`` (108)
+     - 399
+     - Metal4
+     - ``clk_phy`` within 20 um of the middle of the edge, beside the clock
+       root
+   * - North
+     - ``axi_*`` (301), ``cfg_*`` (99), ``clk_core_out``, ``clk_cfg_out``
+     - 402
+     - Metal4
+     - the middle 2,000 um of the edge, over the north logic
+   * - West
+     - ``rst_phy_n``, ``rst_core_n``, ``rst_cfg_n``, ``scan_clk``,
+       ``scan_mode``, ``scan_en``, ``scan_in`` (32), ``scan_out`` (32)
+     - 70
+     - Metal3
+     - anywhere on the edge
+   * - East
+     - none
+     -
+     -
+     -
+
+The exact position of each pin is in the abstract. Signals route inside the
+block up to TopMetal1. TopMetal2 carries power and is the chip's to use over
+the block only where the abstract leaves it free.
+
+Clocks
+------
+
+``clk_phy`` (216 MHz, 4.6296 ns) comes from the chip PLL through the PHY. The
+block divides it by 2 for ``clk_core`` (108 MHz) and by 4 for ``clk_cfg``
+(54 MHz) with two clock gates at its root, so every rising edge of the
+divided clocks is a rising edge of ``clk_phy`` and their high phase is one
+``clk_phy`` high phase.
+
+* The PHY and the scheduler balance their own ``clk_phy`` sinks to the same
+  root. The insertion delay from the ``clk_phy`` pin to any flop or SRAM in
+  the block, divided clocks included, is at most 5.1 ns. The clock report
+  gives the figure per partition, and the chip's tree must take it as the
+  block's latency.
+* ``clk_core_out`` and ``clk_cfg_out`` are taps of the two gated trees,
+  buffered to the north edge. The block's constraints declare them as
+  generated clocks of the gate outputs with a ratio of 1. The AXI4 bridge
+  must run on ``clk_core_out`` and the AXI4-Lite bridge on ``clk_cfg_out``,
+  so that both see the same edges as the block's port registers.
+* Each forwarded clock pin lands within 0.4 ns of the port registers of its
+  own domain. The clock report gives the figure for the layout handed off.
+* The forwarded clocks stop after a whole pulse while the block reset is
+  asserted and restart with whole pulses. In ``shift`` they carry
+  ``scan_clk``.
+* Every path between the three functional clocks is synchronous and timed.
+  The chip must not treat them as asynchronous or insert synchronizers on
+  the block's ports.
+
+``scan_clk`` (25 MHz, 40 ns) enters on the west edge and is used only while
+``scan_mode`` is 1.
+
+Port timing budgets
+-------------------
+
+The block is constrained with the external delays in the first table of
+Sokoto-LRC interface, counted from the mean clock arrival at its port
+registers, with the driver and load given there. The chip side must meet the
+same figures. Minimum delays are 0 on both sides, so the chip must hold every
+input for the hold time of the block's port register after the clock edge.
+The ready inputs ``axi_rready``, ``cfg_bready``, ``cfg_rready`` and
+``sched_retry_ready`` are not registered at the pin but reach the skid buffer
+enables over a timed path inside the same budget.
+
+Scheduler and PHY
+-----------------
+
+* The scheduler must keep the rules of Sokoto-LRC interface, section
+  Scheduler protocol. In particular it sends a descriptor at least 8
+  ``clk_phy`` cycles ahead of its data, sends a retried read ahead of any new
+  read that waits for a tag, and sends or drops an accepted retry within four
+  epochs.
+* The PHY must return both channels in descriptor order and within the
+  deadline. Full rate holds while channel skew plus a retry round trip stays
+  within the window derived in Sokoto-LRC specification, section Rate and the
+  full-rate window (4.58 us with the measured release latency).
+* ``DEADLINE`` should be set to 9 or more where the system uses the whole
+  window, because the floor of 8 can fire after 4.16 us.
+
+Resets
+------
+
+The three resets are active low on the west edge. The block synchronizes each
+one in its own domain, so the chip may drive them from any clock or none.
+``clk_phy`` must run while any reset is asserted and whenever one is
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Reset
+     - Minimum length
+     - Outside logic
+   * - ``rst_phy_n``
+     - 8 ``clk_phy`` cycles (37 ns)
+     - Resets every domain. The block acts on it at a ``clk_cfg`` edge 3 to
+       6 ``clk_phy`` edges after the pin is first sampled low, and the
+       forwarded clocks then stop after a whole pulse, so both AXI bridges
+       must be reset with it.
+   * - ``rst_core_n``
+     - 2,048 ``clk_core`` cycles (19.0 us)
+     - Resets the tracked-burst state. ``axi_rvalid`` falls without a
+       handshake, so the AXI4 bridge's R channel must share this reset. The
+       scheduler sees ``sched_desc_open`` low and a pending retry request
+       withdrawn. Tags are allocated from 0 again afterwards, so a scheduler
+       that keeps its own copy of the tags must restart it with this reset.
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles (74 ns)
+     - Returns the registers to their reset values while traffic goes on.
+       The AXI4-Lite bridge must be reset with it.
+
+The core reset's length covers the largest deadline, so every read issued
+before it has arrived and been dropped by the time it ends. After the block
+reset the core and cfg resets stay asserted for at least three edges of their
+own clock, until their synchronizers hold fresh values. In ``shift`` the block
+holds every internal reset inactive whatever the pins do.
+
+At the assertion of ``rst_core_n`` the AXI R outputs clear later in the
+``clk_core`` cycle than their output budget allows. This is open (Sokoto-LRC
+design review, LF-16).
+
+Test
+----
+
+The block has full scan with every flop scanned and every clock gate's test
+enable on ``scan_en``. Each chain keeps to one clock domain, so no chain needs
+a lockup latch, and every chain is under 1,200 flops. The chains as traced in
+the routed layouts by ``make scan-shift`` are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 26 24
+
+   * - Chains
+     - Ports
+     - Domain
+     - Length (flops)
+   * - 4 in slice k
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+     - ``clk_core``
+     - 614 to 616
+   * - 1 in the top
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk_cfg``
+     - 277
+   * - 10 in the top
+     - ``scan_in[26:17]``, ``scan_out[26:17]``
+     - ``clk_core``
+     - 312 to 313
+   * - 5 in the top
+     - ``scan_in[31:27]``, ``scan_out[31:27]``
+     - ``clk_phy``
+     - 270
+
+That is 2,462 flops in each slice and 4,756 in the top. The top's chains are
+stitched by the layout flow, and ``scan_out[31:16]`` is tied to 0 in the RTL,
+so test patterns must come from the routed netlist.
+
+* Shift runs on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. With
+  ``scan_mode`` at 1 the root mux takes ``scan_clk``, the divider gates are
+  forced on and the resets are held inactive.
+* Capture runs on ``scan_clk`` with ``scan_mode`` at 1 and ``scan_en`` at 0.
+  It is not a timed mode of its own.
+* In ``shift`` every data port, the scan ports included, has 10 ns of input
+  and output delay against ``scan_clk``, a quarter of its period.
+* In functional operation ``scan_mode`` and ``scan_en`` must be held at 0.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with its pins on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 22 42
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width and pitch
+     - Position
+   * - ``VDD``
+     - TopMetal2
+     - 45
+     - 4.0 um at 40 um
+     - horizontal, centred at y = 60.24 to 1,820.24 um
+   * - ``VSS``
+     - TopMetal2
+     - 45
+     - 4.0 um at 40 um
+     - horizontal, centred at y = 40.24 to 1,800.24 um
+
+Every strap runs from x = 30.24 to 3,537.12 um, across the core. The chip grid
+must feed both ends of every strap, on the east and west edges. Inside the
+top, Metal1 rails reach vertical TopMetal1 straps (2.2 um at 50 um), which
+join the TopMetal2 straps, and the descriptor SRAM is reached by Metal5
+straps over its Metal4 pins. Each slice has its own grid on Metal1, Metal5
+and TopMetal1, and its TopMetal1 straps join the top's TopMetal2 straps where
+they cross.
+
+The static IR drop limit is 3% per rail from the ends of the TopMetal2 straps
+to any cell. Because the drops of the two levels add, it is shared equally,
+1.5% (16.2 mV at 1.08 V) in the top and 1.5% in a slice. The drop in the chip
+grid up to the strap ends is outside that share and belongs to the chip. The
+README gives the measured drop of each level.
+
+The block's straps are 4 um wide, under the 5 um at which the kit's wide-line
+spacing applies. A TopMetal2 line of the chip that is wider than 5 um and
+runs beside a block strap for more than 50 um must keep 5 um from it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` from the
-routed levels. Each level's folder also holds a record of the layout's name
-and the commit it was routed from.
+``make handoff`` copies the views below from the routed levels into
+``build/handoff``, checks the abstracts and timing models against the layouts
+(``make views-check``) and writes the clock report. The README states
+whether the database they come from is signed off, and lists every figure
+that missed its target with its value.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 48 22
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - ``lrc_top`` with the four slices merged, the kit's SRAMs and cells by
-       reference
-   * - LEF
-     - abstract of ``lrc_top`` with every signal pin on its edge and layer
-       as routed, obstructions over the whole block from Metal1 to
-       TopMetal1, and the TopMetal2 supply straps as ``VDD`` and ``VSS``
-       pins. TopMetal2 is otherwise left open. The slice's abstract has its
-       supply pins on TopMetal1, under full obstructions.
-   * - Liberty
-     - timing models of ``lrc_top`` at the slow corner (1.08 V, 125 C) and
-       the fast corner (1.32 V, -40 C), and of ``lrc_slice`` at slow,
-       typical and fast
-   * - Netlist
-     - the routed netlist of ``lrc_top`` and ``lrc_slice``, with the scan
-       chains stitched
-   * - SPEF
-     - parasitics of the top and of the slice, from the same extraction as
-       the timing models
-   * - SDC
+     - Corners
+   * - ``lrc_top/lrc_top.gds``
+     - ``lrc_top`` with the four slices, the kit's SRAMs and the standard
+       cells merged in
+     -
+   * - ``lrc_top/lrc_top.lef``
+     - abstract with every signal pin on its edge and layer as routed,
+       obstructions over the whole block from Metal1 to TopMetal1, and the
+       TopMetal2 supply straps as ``VDD`` and ``VSS`` pins. TopMetal2 is
+       otherwise left open.
+     -
+   * - ``lrc_top/lrc_top_slow.lib``, ``lrc_top/lrc_top_fast.lib``
+     - timing models
+     - slow (1.08 V, 125 C), fast (1.32 V, -40 C)
+   * - ``lrc_top/lrc_top.v``
+     - routed netlist with the scan chains stitched
+     -
+   * - ``lrc_top/lrc_top.spef``
+     - parasitics, from the extraction that the timing models were written
+       on
+     - one extraction for every corner
+   * - ``lrc_top/lrc_top_func.sdc``, ``lrc_top/lrc_top_shift.sdc``
      - the block's constraints for ``func`` and ``shift``
-   * - Clock report
-     - ``clock_report.rst``: insertion delay from the ``clk_phy`` pin,
-       skew within each domain, launch-to-capture skew across each slice
-       boundary and the forwarded clocks, at both corners and modes, headed
-       by the layout's name and commit
+     -
+   * - ``lrc_top/lrc_top.record``
+     - name of the layout and the commit it was routed from
+     -
+   * - ``lrc_slice/lrc_slice.gds``, ``.v``, ``.spef``, ``.record``,
+       ``_func.sdc``, ``_shift.sdc``
+     - the same for the slice
+     - as for the top
+   * - ``lrc_slice/lrc_slice.lef``
+     - abstract with its signal pins on Metal4 on the south and north edges,
+       obstructions from Metal1 to Metal5, and its TopMetal1 supply straps
+       as pins. TopMetal1 is otherwise left open.
+     -
+   * - ``lrc_slice/lrc_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models
+     - slow, typical (1.20 V, 25 C), fast
+   * - ``clock_report.rst``
+     - insertion delay from the ``clk_phy`` pin, skew within each domain,
+       launch-to-capture skew across each slice boundary and the forwarded
+       clocks, headed by the layouts' names and commit
+     - slow and fast, ``func`` and ``shift``
 
-The Makefile builds these views from the repository and the installed tools.
-The README states whether the database they come from is signed off, and
-every figure that missed its target is listed there with its value.
+The top has no typical model, because its own flow reads no typical view of
+the slice.
 
 Limits of the views
 -------------------
@@ -59,9 +315,8 @@ parasitics, one corner at a time, in functional mode, with the clocks
 propagated and no driving cell on the inputs. Read with the block's 5% OCV
 derates, they agree with the routed netlist and its SPEF within 8 ps on
 every port budget of both levels at both corners (``make views-check`` on
-top_route_17 and slice_route_13). Their setup and hold
-arcs already carry the derates, while the clock-to-output arcs take them
-from the reader.
+top_route_17 and slice_route_13). Their setup and hold arcs already carry the
+derates, while the clock-to-output arcs take them from the reader.
 
 We checked each of the following on the written Liberty of top_route_17:
 
@@ -93,144 +348,6 @@ We checked each of the following on the written Liberty of top_route_17:
   ``-start``, and 4 and 3 for ``clk_cfg_out``. With them, ``axi_rready``
   meets setup by 2.17 ns and hold at the launching edge.
 
-The top has no typical model, because its own flow reads no typical view of
-the slice.
-
-Outline and pins
-----------------
-
-The block is a rectangle of 3,600 x 1,867 um (6.72 mm2) with its long edges
-north and south, as placed in run top_place_2. The outline joins the locked
-limits at RTL freeze. A 30 um band all round holds the pins and the supply
-feed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 45 43
-
-   * - Edge
-     - Pins
-     - Facing
-   * - South
-     - ``clk_phy``, ``phy_*`` (290), ``sched_*``
-     - LPDDR2 PHY and scheduler
-   * - North
-     - ``axi_*``, ``cfg_*``, ``clk_core_out``, ``clk_cfg_out``
-     - AXI bridges
-   * - West
-     - ``rst_phy_n``, ``rst_core_n``, ``rst_cfg_n``, ``scan_*``,
-       ``scan_clk``
-     - chip reset and test control
-
-Signals route inside the block up to TopMetal1. TopMetal2 carries power and
-is the chip's to use over the block only where the LEF leaves it free.
-
-Clocks
-------
-
-``clk_phy`` (216 MHz) comes from the chip PLL through the PHY. The block
-divides it by 2 for ``clk_core`` (108 MHz) and by 4 for ``clk_cfg`` (54 MHz)
-with clock gates at its root, so every rising edge of the divided clocks is a
-rising edge of ``clk_phy``.
-
-* The PHY and the scheduler balance their own ``clk_phy`` sinks to the same
-  root. The insertion delay from the ``clk_phy`` pin to any flop or SRAM in
-  the block, divided clocks included, is at most 5.1 ns. The clock report
-  gives the figure per partition, and the chip's tree must take it as the
-  block's latency.
-* ``clk_core_out`` and ``clk_cfg_out`` are taps of the block's own divided
-  trees, and land within 0.4 ns of the port registers of their domain. The
-  AXI4 bridge must run on ``clk_core_out`` and the AXI4-Lite bridge on
-  ``clk_cfg_out``, so that both see the same edges as the block's port
-  registers.
-* The forwarded clocks stop while the block reset is asserted, and they stop
-  and restart with whole pulses only. In ``shift`` they carry ``scan_clk``.
-* Every path between the three functional clocks is synchronous and timed.
-  The chip must not treat them as asynchronous or insert synchronizers on
-  the block's ports.
-
-Port timing budgets
--------------------
-
-The block is constrained with the external delays in the first table of
-Sokoto-LRC interface, counted from the mean clock arrival at its port
-registers. The chip side must meet the same figures. Minimum delays are 0 on
-both sides, so the chip must hold every input for the hold time of the
-block's port register after the clock edge. The ready inputs
-``axi_rready``, ``cfg_bready``, ``cfg_rready`` and ``sched_retry_ready`` are
-not registered at the pin but reach the skid buffer enables over a timed
-path inside the same budget.
-
-Resets
-------
-
-The three resets are active low on the west edge. The block synchronizes each
-one in its own domain, so the chip may drive them from any clock or none.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 62
-
-   * - Reset
-     - Minimum length
-     - Chip-level notes
-   * - ``rst_phy_n``
-     - 8 ``clk_phy`` cycles
-     - Resets every domain. ``clk_phy`` must run while it is asserted. The
-       block acts on it at a ``clk_cfg`` edge up to 6 ``clk_phy`` edges
-       after the pin is sampled low, and the forwarded clocks then stop
-       after a whole pulse, so both AXI bridges must be reset with it.
-   * - ``rst_core_n``
-     - 2,048 ``clk_core`` cycles
-     - Resets the tracked-burst state. ``axi_rvalid`` falls without a
-       handshake, so the AXI4 bridge's R channel must be reset with it. The
-       scheduler sees ``sched_desc_open`` low and a pending retry request
-       withdrawn.
-   * - ``rst_cfg_n``
-     - 4 ``clk_cfg`` cycles
-     - Returns the registers to their reset values while traffic goes on.
-       The AXI4-Lite bridge must be reset with it.
-
-After the block reset the core and cfg resets stay asserted for at least three
-edges of their own clock, until their synchronizers hold fresh values. In
-``shift`` the block holds every internal reset inactive whatever the pins do.
-
-What the chip must provide
---------------------------
-
-* ``clk_phy`` from the PLL, balanced with the PHY and scheduler sinks as
-  above, and running whenever any reset is released.
-* A scheduler that keeps the rules of Sokoto-LRC interface, section
-  Scheduler protocol.
-  In particular it sends a descriptor at least 8 ``clk_phy`` cycles ahead of
-  its data, sends a retried read ahead of any new read that waits for a
-  tag, and sends or drops an accepted retry within four epochs.
-* A PHY that returns both channels in descriptor order and within the
-  deadline. Full rate holds while channel skew plus a retry round trip stays
-  within the window derived in Sokoto-LRC specification, section Rate and the
-  full-rate window (4.58 us with the measured release latency).
-* Software should note that closing intake (``CTRL.INTAKE_EN`` at 0) stops
-  new reads only. Retries go on, and the scheduler sees ``sched_free_tags``
-  at 0.
-* Register settings. ``DEADLINE`` should be 9 or more where the system uses
-  the whole window, because the floor of 8 can fire after 4.16 us.
-  ``RETRY_LIMIT`` of 2 or more (the floor) lets a retry settle data that a
-  write changed between a read and its retry.
-* Supply on the block's TopMetal2 pins on the east and west edges. The block
-  takes 3% of static drop from those pins to any cell, shared between the top
-  and a slice. The drop in the chip grid up to the pins is the chip's own
-  budget.
-* TopMetal2 lines of the chip next to the block keep the kit's spacing to the
-  block's straps (5 um where a line is wider than 5 um and runs beside
-  another for more than 50 um).
-
-Test
-----
-
-The block has full scan with 32 chains (four per slice and 16 in the top),
-each under about 1,200 flops. Shift runs on ``scan_clk`` at 25 MHz with
-``scan_mode`` and ``scan_en`` at 1. With ``scan_mode`` at 1 the root mux takes
-``scan_clk``, the divider gates are forced on and the resets are held
-inactive. In functional operation ``scan_mode`` and ``scan_en`` must be held
-at 0. The scan shift check of Sokoto-LRC test plan, section Own checks,
-runs a pattern through every chain.
+The constraint files take their port budgets from ``at_mean_arrival``, which
+they read from the sign-off command's installation on their first line, so
+a timer can read them only where that file is present.

@@ -98,100 +98,100 @@ reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_cfg_s
 # POWER
 # The chip grid feeds the top at both ends of its horizontal TopMetal2 straps, on the east and west edges.
 # The straps lie every 40 um, VSS from 10 um and VDD from 30 um above the core's lower edge (y = 30.24), and
-# span the core (x = 30.24 to 3569.76, y up to 1837.08) of the 3600 x 1867.32 um outline, so the last strap is VDD at
+# span the core (x = 30.24 to 3537.12, y up to 1837.08) of the 3567.36 x 1867.32 um outline, so the last strap is VDD at
 # y = 1820.24. The points move with the outline.
 [power]
 sources.VDD = [
-  ["TopMetal2", 32.0, 60.24], ["TopMetal2", 3568.0, 60.24],
-  ["TopMetal2", 32.0, 100.24], ["TopMetal2", 3568.0, 100.24],
-  ["TopMetal2", 32.0, 140.24], ["TopMetal2", 3568.0, 140.24],
-  ["TopMetal2", 32.0, 180.24], ["TopMetal2", 3568.0, 180.24],
-  ["TopMetal2", 32.0, 220.24], ["TopMetal2", 3568.0, 220.24],
-  ["TopMetal2", 32.0, 260.24], ["TopMetal2", 3568.0, 260.24],
-  ["TopMetal2", 32.0, 300.24], ["TopMetal2", 3568.0, 300.24],
-  ["TopMetal2", 32.0, 340.24], ["TopMetal2", 3568.0, 340.24],
-  ["TopMetal2", 32.0, 380.24], ["TopMetal2", 3568.0, 380.24],
-  ["TopMetal2", 32.0, 420.24], ["TopMetal2", 3568.0, 420.24],
-  ["TopMetal2", 32.0, 460.24], ["TopMetal2", 3568.0, 460.24],
-  ["TopMetal2", 32.0, 500.24], ["TopMetal2", 3568.0, 500.24],
-  ["TopMetal2", 32.0, 540.24], ["TopMetal2", 3568.0, 540.24],
-  ["TopMetal2", 32.0, 580.24], ["TopMetal2", 3568.0, 580.24],
-  ["TopMetal2", 32.0, 620.24], ["TopMetal2", 3568.0, 620.24],
-  ["TopMetal2", 32.0, 660.24], ["TopMetal2", 3568.0, 660.24],
-  ["TopMetal2", 32.0, 700.24], ["TopMetal2", 3568.0, 700.24],
-  ["TopMetal2", 32.0, 740.24], ["TopMetal2", 3568.0, 740.24],
-  ["TopMetal2", 32.0, 780.24], ["TopMetal2", 3568.0, 780.24],
-  ["TopMetal2", 32.0, 820.24], ["TopMetal2", 3568.0, 820.24],
-  ["TopMetal2", 32.0, 860.24], ["TopMetal2", 3568.0, 860.24],
-  ["TopMetal2", 32.0, 900.24], ["TopMetal2", 3568.0, 900.24],
-  ["TopMetal2", 32.0, 940.24], ["TopMetal2", 3568.0, 940.24],
-  ["TopMetal2", 32.0, 980.24], ["TopMetal2", 3568.0, 980.24],
-  ["TopMetal2", 32.0, 1020.24], ["TopMetal2", 3568.0, 1020.24],
-  ["TopMetal2", 32.0, 1060.24], ["TopMetal2", 3568.0, 1060.24],
-  ["TopMetal2", 32.0, 1100.24], ["TopMetal2", 3568.0, 1100.24],
-  ["TopMetal2", 32.0, 1140.24], ["TopMetal2", 3568.0, 1140.24],
-  ["TopMetal2", 32.0, 1180.24], ["TopMetal2", 3568.0, 1180.24],
-  ["TopMetal2", 32.0, 1220.24], ["TopMetal2", 3568.0, 1220.24],
-  ["TopMetal2", 32.0, 1260.24], ["TopMetal2", 3568.0, 1260.24],
-  ["TopMetal2", 32.0, 1300.24], ["TopMetal2", 3568.0, 1300.24],
-  ["TopMetal2", 32.0, 1340.24], ["TopMetal2", 3568.0, 1340.24],
-  ["TopMetal2", 32.0, 1380.24], ["TopMetal2", 3568.0, 1380.24],
-  ["TopMetal2", 32.0, 1420.24], ["TopMetal2", 3568.0, 1420.24],
-  ["TopMetal2", 32.0, 1460.24], ["TopMetal2", 3568.0, 1460.24],
-  ["TopMetal2", 32.0, 1500.24], ["TopMetal2", 3568.0, 1500.24],
-  ["TopMetal2", 32.0, 1540.24], ["TopMetal2", 3568.0, 1540.24],
-  ["TopMetal2", 32.0, 1580.24], ["TopMetal2", 3568.0, 1580.24],
-  ["TopMetal2", 32.0, 1620.24], ["TopMetal2", 3568.0, 1620.24],
-  ["TopMetal2", 32.0, 1660.24], ["TopMetal2", 3568.0, 1660.24],
-  ["TopMetal2", 32.0, 1700.24], ["TopMetal2", 3568.0, 1700.24],
-  ["TopMetal2", 32.0, 1740.24], ["TopMetal2", 3568.0, 1740.24],
-  ["TopMetal2", 32.0, 1780.24], ["TopMetal2", 3568.0, 1780.24],
-  ["TopMetal2", 32.0, 1820.24], ["TopMetal2", 3568.0, 1820.24],
+  ["TopMetal2", 32.0, 60.24], ["TopMetal2", 3535.36, 60.24],
+  ["TopMetal2", 32.0, 100.24], ["TopMetal2", 3535.36, 100.24],
+  ["TopMetal2", 32.0, 140.24], ["TopMetal2", 3535.36, 140.24],
+  ["TopMetal2", 32.0, 180.24], ["TopMetal2", 3535.36, 180.24],
+  ["TopMetal2", 32.0, 220.24], ["TopMetal2", 3535.36, 220.24],
+  ["TopMetal2", 32.0, 260.24], ["TopMetal2", 3535.36, 260.24],
+  ["TopMetal2", 32.0, 300.24], ["TopMetal2", 3535.36, 300.24],
+  ["TopMetal2", 32.0, 340.24], ["TopMetal2", 3535.36, 340.24],
+  ["TopMetal2", 32.0, 380.24], ["TopMetal2", 3535.36, 380.24],
+  ["TopMetal2", 32.0, 420.24], ["TopMetal2", 3535.36, 420.24],
+  ["TopMetal2", 32.0, 460.24], ["TopMetal2", 3535.36, 460.24],
+  ["TopMetal2", 32.0, 500.24], ["TopMetal2", 3535.36, 500.24],
+  ["TopMetal2", 32.0, 540.24], ["TopMetal2", 3535.36, 540.24],
+  ["TopMetal2", 32.0, 580.24], ["TopMetal2", 3535.36, 580.24],
+  ["TopMetal2", 32.0, 620.24], ["TopMetal2", 3535.36, 620.24],
+  ["TopMetal2", 32.0, 660.24], ["TopMetal2", 3535.36, 660.24],
+  ["TopMetal2", 32.0, 700.24], ["TopMetal2", 3535.36, 700.24],
+  ["TopMetal2", 32.0, 740.24], ["TopMetal2", 3535.36, 740.24],
+  ["TopMetal2", 32.0, 780.24], ["TopMetal2", 3535.36, 780.24],
+  ["TopMetal2", 32.0, 820.24], ["TopMetal2", 3535.36, 820.24],
+  ["TopMetal2", 32.0, 860.24], ["TopMetal2", 3535.36, 860.24],
+  ["TopMetal2", 32.0, 900.24], ["TopMetal2", 3535.36, 900.24],
+  ["TopMetal2", 32.0, 940.24], ["TopMetal2", 3535.36, 940.24],
+  ["TopMetal2", 32.0, 980.24], ["TopMetal2", 3535.36, 980.24],
+  ["TopMetal2", 32.0, 1020.24], ["TopMetal2", 3535.36, 1020.24],
+  ["TopMetal2", 32.0, 1060.24], ["TopMetal2", 3535.36, 1060.24],
+  ["TopMetal2", 32.0, 1100.24], ["TopMetal2", 3535.36, 1100.24],
+  ["TopMetal2", 32.0, 1140.24], ["TopMetal2", 3535.36, 1140.24],
+  ["TopMetal2", 32.0, 1180.24], ["TopMetal2", 3535.36, 1180.24],
+  ["TopMetal2", 32.0, 1220.24], ["TopMetal2", 3535.36, 1220.24],
+  ["TopMetal2", 32.0, 1260.24], ["TopMetal2", 3535.36, 1260.24],
+  ["TopMetal2", 32.0, 1300.24], ["TopMetal2", 3535.36, 1300.24],
+  ["TopMetal2", 32.0, 1340.24], ["TopMetal2", 3535.36, 1340.24],
+  ["TopMetal2", 32.0, 1380.24], ["TopMetal2", 3535.36, 1380.24],
+  ["TopMetal2", 32.0, 1420.24], ["TopMetal2", 3535.36, 1420.24],
+  ["TopMetal2", 32.0, 1460.24], ["TopMetal2", 3535.36, 1460.24],
+  ["TopMetal2", 32.0, 1500.24], ["TopMetal2", 3535.36, 1500.24],
+  ["TopMetal2", 32.0, 1540.24], ["TopMetal2", 3535.36, 1540.24],
+  ["TopMetal2", 32.0, 1580.24], ["TopMetal2", 3535.36, 1580.24],
+  ["TopMetal2", 32.0, 1620.24], ["TopMetal2", 3535.36, 1620.24],
+  ["TopMetal2", 32.0, 1660.24], ["TopMetal2", 3535.36, 1660.24],
+  ["TopMetal2", 32.0, 1700.24], ["TopMetal2", 3535.36, 1700.24],
+  ["TopMetal2", 32.0, 1740.24], ["TopMetal2", 3535.36, 1740.24],
+  ["TopMetal2", 32.0, 1780.24], ["TopMetal2", 3535.36, 1780.24],
+  ["TopMetal2", 32.0, 1820.24], ["TopMetal2", 3535.36, 1820.24],
 ]
 sources.VSS = [
-  ["TopMetal2", 32.0, 40.24], ["TopMetal2", 3568.0, 40.24],
-  ["TopMetal2", 32.0, 80.24], ["TopMetal2", 3568.0, 80.24],
-  ["TopMetal2", 32.0, 120.24], ["TopMetal2", 3568.0, 120.24],
-  ["TopMetal2", 32.0, 160.24], ["TopMetal2", 3568.0, 160.24],
-  ["TopMetal2", 32.0, 200.24], ["TopMetal2", 3568.0, 200.24],
-  ["TopMetal2", 32.0, 240.24], ["TopMetal2", 3568.0, 240.24],
-  ["TopMetal2", 32.0, 280.24], ["TopMetal2", 3568.0, 280.24],
-  ["TopMetal2", 32.0, 320.24], ["TopMetal2", 3568.0, 320.24],
-  ["TopMetal2", 32.0, 360.24], ["TopMetal2", 3568.0, 360.24],
-  ["TopMetal2", 32.0, 400.24], ["TopMetal2", 3568.0, 400.24],
-  ["TopMetal2", 32.0, 440.24], ["TopMetal2", 3568.0, 440.24],
-  ["TopMetal2", 32.0, 480.24], ["TopMetal2", 3568.0, 480.24],
-  ["TopMetal2", 32.0, 520.24], ["TopMetal2", 3568.0, 520.24],
-  ["TopMetal2", 32.0, 560.24], ["TopMetal2", 3568.0, 560.24],
-  ["TopMetal2", 32.0, 600.24], ["TopMetal2", 3568.0, 600.24],
-  ["TopMetal2", 32.0, 640.24], ["TopMetal2", 3568.0, 640.24],
-  ["TopMetal2", 32.0, 680.24], ["TopMetal2", 3568.0, 680.24],
-  ["TopMetal2", 32.0, 720.24], ["TopMetal2", 3568.0, 720.24],
-  ["TopMetal2", 32.0, 760.24], ["TopMetal2", 3568.0, 760.24],
-  ["TopMetal2", 32.0, 800.24], ["TopMetal2", 3568.0, 800.24],
-  ["TopMetal2", 32.0, 840.24], ["TopMetal2", 3568.0, 840.24],
-  ["TopMetal2", 32.0, 880.24], ["TopMetal2", 3568.0, 880.24],
-  ["TopMetal2", 32.0, 920.24], ["TopMetal2", 3568.0, 920.24],
-  ["TopMetal2", 32.0, 960.24], ["TopMetal2", 3568.0, 960.24],
-  ["TopMetal2", 32.0, 1000.24], ["TopMetal2", 3568.0, 1000.24],
-  ["TopMetal2", 32.0, 1040.24], ["TopMetal2", 3568.0, 1040.24],
-  ["TopMetal2", 32.0, 1080.24], ["TopMetal2", 3568.0, 1080.24],
-  ["TopMetal2", 32.0, 1120.24], ["TopMetal2", 3568.0, 1120.24],
-  ["TopMetal2", 32.0, 1160.24], ["TopMetal2", 3568.0, 1160.24],
-  ["TopMetal2", 32.0, 1200.24], ["TopMetal2", 3568.0, 1200.24],
-  ["TopMetal2", 32.0, 1240.24], ["TopMetal2", 3568.0, 1240.24],
-  ["TopMetal2", 32.0, 1280.24], ["TopMetal2", 3568.0, 1280.24],
-  ["TopMetal2", 32.0, 1320.24], ["TopMetal2", 3568.0, 1320.24],
-  ["TopMetal2", 32.0, 1360.24], ["TopMetal2", 3568.0, 1360.24],
-  ["TopMetal2", 32.0, 1400.24], ["TopMetal2", 3568.0, 1400.24],
-  ["TopMetal2", 32.0, 1440.24], ["TopMetal2", 3568.0, 1440.24],
-  ["TopMetal2", 32.0, 1480.24], ["TopMetal2", 3568.0, 1480.24],
-  ["TopMetal2", 32.0, 1520.24], ["TopMetal2", 3568.0, 1520.24],
-  ["TopMetal2", 32.0, 1560.24], ["TopMetal2", 3568.0, 1560.24],
-  ["TopMetal2", 32.0, 1600.24], ["TopMetal2", 3568.0, 1600.24],
-  ["TopMetal2", 32.0, 1640.24], ["TopMetal2", 3568.0, 1640.24],
-  ["TopMetal2", 32.0, 1680.24], ["TopMetal2", 3568.0, 1680.24],
-  ["TopMetal2", 32.0, 1720.24], ["TopMetal2", 3568.0, 1720.24],
-  ["TopMetal2", 32.0, 1760.24], ["TopMetal2", 3568.0, 1760.24],
-  ["TopMetal2", 32.0, 1800.24], ["TopMetal2", 3568.0, 1800.24],
+  ["TopMetal2", 32.0, 40.24], ["TopMetal2", 3535.36, 40.24],
+  ["TopMetal2", 32.0, 80.24], ["TopMetal2", 3535.36, 80.24],
+  ["TopMetal2", 32.0, 120.24], ["TopMetal2", 3535.36, 120.24],
+  ["TopMetal2", 32.0, 160.24], ["TopMetal2", 3535.36, 160.24],
+  ["TopMetal2", 32.0, 200.24], ["TopMetal2", 3535.36, 200.24],
+  ["TopMetal2", 32.0, 240.24], ["TopMetal2", 3535.36, 240.24],
+  ["TopMetal2", 32.0, 280.24], ["TopMetal2", 3535.36, 280.24],
+  ["TopMetal2", 32.0, 320.24], ["TopMetal2", 3535.36, 320.24],
+  ["TopMetal2", 32.0, 360.24], ["TopMetal2", 3535.36, 360.24],
+  ["TopMetal2", 32.0, 400.24], ["TopMetal2", 3535.36, 400.24],
+  ["TopMetal2", 32.0, 440.24], ["TopMetal2", 3535.36, 440.24],
+  ["TopMetal2", 32.0, 480.24], ["TopMetal2", 3535.36, 480.24],
+  ["TopMetal2", 32.0, 520.24], ["TopMetal2", 3535.36, 520.24],
+  ["TopMetal2", 32.0, 560.24], ["TopMetal2", 3535.36, 560.24],
+  ["TopMetal2", 32.0, 600.24], ["TopMetal2", 3535.36, 600.24],
+  ["TopMetal2", 32.0, 640.24], ["TopMetal2", 3535.36, 640.24],
+  ["TopMetal2", 32.0, 680.24], ["TopMetal2", 3535.36, 680.24],
+  ["TopMetal2", 32.0, 720.24], ["TopMetal2", 3535.36, 720.24],
+  ["TopMetal2", 32.0, 760.24], ["TopMetal2", 3535.36, 760.24],
+  ["TopMetal2", 32.0, 800.24], ["TopMetal2", 3535.36, 800.24],
+  ["TopMetal2", 32.0, 840.24], ["TopMetal2", 3535.36, 840.24],
+  ["TopMetal2", 32.0, 880.24], ["TopMetal2", 3535.36, 880.24],
+  ["TopMetal2", 32.0, 920.24], ["TopMetal2", 3535.36, 920.24],
+  ["TopMetal2", 32.0, 960.24], ["TopMetal2", 3535.36, 960.24],
+  ["TopMetal2", 32.0, 1000.24], ["TopMetal2", 3535.36, 1000.24],
+  ["TopMetal2", 32.0, 1040.24], ["TopMetal2", 3535.36, 1040.24],
+  ["TopMetal2", 32.0, 1080.24], ["TopMetal2", 3535.36, 1080.24],
+  ["TopMetal2", 32.0, 1120.24], ["TopMetal2", 3535.36, 1120.24],
+  ["TopMetal2", 32.0, 1160.24], ["TopMetal2", 3535.36, 1160.24],
+  ["TopMetal2", 32.0, 1200.24], ["TopMetal2", 3535.36, 1200.24],
+  ["TopMetal2", 32.0, 1240.24], ["TopMetal2", 3535.36, 1240.24],
+  ["TopMetal2", 32.0, 1280.24], ["TopMetal2", 3535.36, 1280.24],
+  ["TopMetal2", 32.0, 1320.24], ["TopMetal2", 3535.36, 1320.24],
+  ["TopMetal2", 32.0, 1360.24], ["TopMetal2", 3535.36, 1360.24],
+  ["TopMetal2", 32.0, 1400.24], ["TopMetal2", 3535.36, 1400.24],
+  ["TopMetal2", 32.0, 1440.24], ["TopMetal2", 3535.36, 1440.24],
+  ["TopMetal2", 32.0, 1480.24], ["TopMetal2", 3535.36, 1480.24],
+  ["TopMetal2", 32.0, 1520.24], ["TopMetal2", 3535.36, 1520.24],
+  ["TopMetal2", 32.0, 1560.24], ["TopMetal2", 3535.36, 1560.24],
+  ["TopMetal2", 32.0, 1600.24], ["TopMetal2", 3535.36, 1600.24],
+  ["TopMetal2", 32.0, 1640.24], ["TopMetal2", 3535.36, 1640.24],
+  ["TopMetal2", 32.0, 1680.24], ["TopMetal2", 3535.36, 1680.24],
+  ["TopMetal2", 32.0, 1720.24], ["TopMetal2", 3535.36, 1720.24],
+  ["TopMetal2", 32.0, 1760.24], ["TopMetal2", 3535.36, 1760.24],
+  ["TopMetal2", 32.0, 1800.24], ["TopMetal2", 3535.36, 1800.24],
 ]

@@ -39,11 +39,14 @@ export MAX_ROUTING_LAYER = TopMetal1
 # gates at the root. The slices' own clk_core insertion comes from their
 # timing views, and the tree is balanced against it, so that the gearbox's
 # clk_phy launch registers and the slices' clk_core capture registers
-# arrive together. At a skew limit of 0.3 ns the registers of clk_core
-# spread over 1.05 ns at the slow corner; 0.15 ns kept them within 0.74.
+# arrive together. At a skew limit of 0.15 ns the builder padded the
+# whole tree to the latest sink (latency 2.3 to 4.3 ns, the divider enable
+# 0.43 ns short, run top_route_19); at 0.3 ns it reached 1.6 to 3.5 ns and
+# every path met (run top_skew_3). Routing repair evens the routed tree
+# out to 0.4 ns.
 # The clock root's cells are placed beside the clk_phy pin by
 # clock_plan.tcl before the tree is built.
-export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SKEW = 0.3
 export TOP_COUNTER_AHEAD ?= 0.40
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/lrc_top/clock_plan.tcl
 
