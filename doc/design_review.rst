@@ -291,15 +291,26 @@ first version of the ordering rules. The rest come from the design work.
      - No run yet. It is listed in Sokoto-LRC test plan, section Gaps.
    * - LF-7
      - medium
-     - A lost burst on one channel shifts its framing until the deadline. An
-       uncorrectable word on the other channel inside that window gives
-       ECC_SETTLED with the next read's word, and the burst leaves with OKAY
-       and another address's data. Found by reasoning, outside the models'
-       single-fault runs.
-     - None so far. It needs two independent faults within one deadline.
-       It is stated as a residual risk with a possible fix (ECC_SETTLED
-       treated as RETRY while the other channel owes a copy).
-     - No run. The models and the bench inject one fault at a time.
+     - A lost burst on one channel shifts its framing by one place. An
+       uncorrectable word on the other channel then gives ECC_SETTLED with
+       the next read's word, and the burst leaves with OKAY and another
+       address's data. Traffic that fills each stamp's place in time keeps
+       the shift going past the deadline. Found by reasoning, outside the
+       models' single-fault runs.
+     - Settle wait. An ECC_SETTLED head leaves only once the channel whose
+       copy it takes has started a burst for every descriptor, so a lost
+       burst holds it until the resync ends it with SLVERR. Treating
+       ECC_SETTLED as RETRY was not taken: a retried read is framed one
+       place early too, a hard fault on one channel would end in SLVERR,
+       and a single uncorrectable word would cost a retry. Counting new
+       reads alone fails in the message model (an old-epoch retried read
+       fills the lost place), and a wait whose channel owes only a retried
+       read's burst gets a deadline of its own.
+     - lockstep_ecc: fails on the RTL before the fix (3 reads OKAY with the
+       next read's word, both channel orders and 992 cycles apart), passes
+       after it. The message model with one uncorrectable copy, and its
+       altered copies messages_settle_unconfirmed and
+       messages_settle_new_reads_only.
    * - LF-8
      - medium
      - The first synthesis gave 6,678 cells a slice (0.164 mm2) and 16,551
@@ -391,17 +402,22 @@ first version of the ordering rules. The rest come from the design work.
        changed 2.9 ns and 5.2 ns after their clock edges, past their output
        budgets of 2.33 ns and 4.66 ns. The timer does not follow a clear
        from a reset pin to the output, so the timing reports did not show it.
-     - The scheduler port registers (descriptor intake and retry port) and
-       the AXI R output take the core reset from copies of the core release
-       register, each with a reset tree of its own.
-     - reset-sweep on top_route_17: ``rst_cfg_n`` passes all 186 steps.
-       ``rst_core_n`` has no unknown output, no traffic failure, no timing-
-       check violation inside the steps and no late scheduler output, but
-       at the reset's assertion the AXI R outputs clear 5.17 to 6.43 ns
-       after ``clk_core_out`` in every step, against 4.66 ns (0 steps on
-       top_route_14, 92 on top_route_16: the clear's delay follows the
-       layout). Open; timing the reset's clear arcs to the ports would show
-       it in the timer.
+     - A first fix gave the scheduler and AXI R port registers copies of
+       the core release register with reset trees of their own, which only
+       moved the clear's delay. Now these registers have no asynchronous
+       reset. They clear synchronously while the next state of the core
+       release register or of the block reset register is low, so the clear
+       reaches each output over a timed register-to-output path, and the
+       copies are gone.
+     - reset-sweep on top_route_17, with the copies: ``rst_cfg_n`` passes
+       all 186 steps. ``rst_core_n`` has no unknown output, no traffic
+       failure, no timing-check violation inside the steps and no late
+       scheduler output, but at the reset's assertion the AXI R outputs
+       clear 5.17 to 6.43 ns after ``clk_core_out`` in every step, against
+       4.66 ns (0 steps on top_route_14, 92 on top_route_16: the clear's
+       delay follows the layout). With the synchronous clear: core_reset
+       and the unknown-output check pass at RTL. Open until the sweep
+       passes on a top routed with it.
    * - LF-17
      - medium
      - ``SLICE_LAST`` read a random value after reset in gate-level runs

@@ -246,6 +246,12 @@ Scheduler protocol
 * A descriptor is accepted in a cycle in which ``sched_desc_open`` is 1. One
   presented while it is 0 is ignored, and the scheduler must not present one
   then. ``sched_desc_open`` is 0 during the core reset and a resync.
+* Every scheduler output is 0 from the third ``clk_phy`` edge after the first
+  ``clk_core`` edge that samples ``rst_core_n`` low, one ``clk_phy`` cycle
+  before the R outputs clear, and from the ``clk_phy`` edge at which the block
+  reset acts. A retry request that was not taken is withdrawn there. A
+  descriptor accepted after ``rst_core_n`` falls and before that edge is
+  dropped with the rest of the tracked-burst state.
 * While ``CTRL.INTAKE_EN`` is 0, ``sched_free_tags`` reads 0 and
   ``sched_desc_open`` stays 1, so new reads wait and retried reads are still
   accepted.
@@ -328,9 +334,15 @@ The RREADY path to the skid buffer enables has about 4.4 ns left of the
   bytes.
 * ``axi_ruser`` always matches ``axi_rdata`` under the SEC-DED code of
   Sokoto-LRC specification, section Error checking.
-* ``axi_rvalid`` is 0 during the core reset. A beat that was presented when
-  the reset starts is dropped without a handshake, so the master's R channel
-  must be reset with it.
+* Every R output is 0 from the second ``clk_core`` edge after the first one
+  that samples ``rst_core_n`` low, which is the third or fourth edge after
+  the pin falls. They stay 0 through the reset and until the first beat
+  after it. A beat can still be taken up to that
+  edge. One that is presented then and not taken is dropped without a
+  handshake, so the master's R channel must be reset with ``rst_core_n``.
+* The block reset clears every R output at the ``clk_core`` edge at which it
+  acts, the last edge before ``clk_core_out`` stops. They stay 0 while the
+  clock is stopped and until the first beat after the reset.
 
 AXI4-Lite registers
 -------------------

@@ -275,8 +275,9 @@ Read-ahead and release
   command was issued in the cycle before. The AXI ID of every READ is looked
   up in the descriptor SRAM and queued beside the FIFOs, four deep.
 * Release happens when every slice's FIFO head is valid. If all four verdicts
-  are CLEAN, CORRECTED, ECC_SETTLED or VOTED, the burst leaves with OKAY. The
-  two words are popped one a cycle while the AXI output has room.
+  are CLEAN, CORRECTED, ECC_SETTLED or VOTED, the burst leaves with OKAY,
+  after a settle wait where an ECC_SETTLED word needs one (below). The two
+  words are popped one a cycle while the AXI output has room.
 * A burst waiting for RREADY is not subject to the deadline, because the
   deadline watches only missing copies.
 
@@ -309,6 +310,45 @@ resumes at the head plus one.
 A RETRY verdict on a read-ahead burst is discarded with the flush. That burst
 is read again when it reaches the head.
 
+Settle wait
+~~~~~~~~~~~
+
+An ECC_SETTLED word rests on one copy, and one copy cannot show that its
+channel is framed correctly. A channel that has lost a burst frames every
+later burst one place early, so its copy of a read is the next read's data.
+As long as reads keep coming inside the deadline, the missing burst is not
+found, because each stamp's place is filled in time by the next burst. An
+uncorrectable word on the other channel would then release the next read's
+word with OKAY.
+
+The head therefore leaves with an ECC_SETTLED word only once the channel
+whose copy that word takes has started a burst for every descriptor accepted
+so far (framing's burst count equals the descriptor count). A channel that
+has lost a burst never gets there before the resync.
+
+* The check is made while the head shows its first word. When the channel
+  still owes a burst, the first word is not pushed, and the sequencer stops
+  read-ahead, waits for an empty read pipeline and flushes the FIFOs as for a
+  retry. The head's ID entry stays, and read-ahead resumes at the head plus
+  one.
+* Once that channel owes no burst, the sequencer issues READ for the head
+  again and releases it, whatever the channel owes by then. No retry request
+  is sent, ``STATUS`` shows no retry, and nothing is logged beyond the
+  second READ's decode counts.
+* Under continuous traffic the wait can last until every tag is in use and
+  the scheduler stops, about ``TRACKED_BURSTS`` descriptors. Only a burst
+  with an uncorrectable copy pays it.
+* After a loss the deadline of the missing new read ends the head with
+  SLVERR in the resync. If the channel has framed every new read and only a
+  retried read's burst is owed, which is how a loss behind an old-epoch
+  retried read shows, the wait itself gets a deadline of ``DEADLINE`` units
+  and then starts a resync.
+
+Counting new reads alone is not enough. The message model found a loss
+followed by an old-epoch retried read, whose burst took the lost read's
+place, so that every new read was counted in while the channel was still one
+place early.
+
 Epochs
 ~~~~~~
 
@@ -328,8 +368,9 @@ Loss of lockstep and resync
 A resync starts on any of these:
 
 * a tracked burst with a copy missing whose stamp is ``DEADLINE`` units old,
-  or a retry whose copies are missing ``DEADLINE`` units after its request
-  (the deadline)
+  a retry whose copies are missing ``DEADLINE`` units after its request, or a
+  settle wait whose channel has owed only a retried read's burst for
+  ``DEADLINE`` units (the deadline)
 * a framing error on either channel, which is a valid run that is not a
   multiple of four cycles or a burst with no descriptor ahead of it
 * a protocol error, which is an overflow of the retry insertion queue, a
@@ -348,16 +389,6 @@ the retry insertion queue is cleared, the event is logged and
 passed and every tracked burst has been ended. Because every copy arrives
 within the deadline, the drain interval of ``DEADLINE`` units covers every read
 that was issued before the resync.
-
-One double fault is left open. A lost burst on one channel shifts that
-channel's framing by one burst until the deadline passes. If inside that
-window the other channel's copy of a burst has an uncorrectable word, the
-compare gives ECC_SETTLED with the shifted channel's word, which belongs to
-the next read, and the burst leaves with OKAY and another address's data. The
-window is at most one deadline (7.1 us at the reset value), and the case needs
-two independent faults. It could be closed by treating ECC_SETTLED as RETRY
-while a copy on the other channel is missing beyond its expected arrival. We
-state it as a residual risk.
 
 The deadline is counted in units of 64 core cycles from a free-running tick,
 so it fires between (``DEADLINE``-1) x 64 + 1 and ``DEADLINE`` x 64 cycles after
@@ -435,7 +466,7 @@ Per word, a READ compares the two decoded copies:
 * Neither copy uncorrectable and the corrected words equal gives CLEAN if both
   are clean and CORRECTED otherwise. Different corrected words give RETRY.
 * Exactly one copy uncorrectable gives the other copy's corrected word with
-  ECC_SETTLED.
+  ECC_SETTLED. The burst may then need a settle wait before it leaves.
 * Both copies uncorrectable gives RETRY.
 
 A slice's verdict for the burst is the higher of its two words' verdicts in
@@ -600,7 +631,8 @@ Resets
 
 The three reset pins are active low and sit on the west edge. Each passes
 through a two-flop synchronizer in its own domain, and the synchronized
-resets drive the asynchronous reset pins of the flops. The core and cfg
+resets drive the asynchronous reset pins of the flops, except those of the
+scheduler and AXI R port registers (below). The core and cfg
 resets are asserted and released on an edge of their own clock. The block
 reset is asserted only at a ``clk_phy`` edge that is also a ``clk_cfg`` edge,
 so the flops of every domain see it just after their own edge, and both
@@ -616,15 +648,30 @@ least three of their own edges. In shift mode ``scan_mode`` holds
 every internal reset inactive. Every port refuses transfers while the logic
 behind it is in reset.
 
-The core reset reaches the scheduler port registers (descriptor intake and
-retry port) and the AXI R output registers from two copies of its release
-register, each with a short reset tree of its own, so that their outputs
-clear close to the ``clk_core`` edge that asserts it. Through the whole core
-reset tree they cleared up to 0.6 ns past the ports' output budgets,
-mid-cycle. The copies take the same input as the release register and
-change on the same edge. The gate-level sweep on ``top_route_17`` still
-shows the AXI R outputs clearing up to 1.8 ns past their budget, which is
-open (Sokoto-LRC design review, LF-16).
+The scheduler and AXI R port registers have no asynchronous reset. They
+are cleared synchronously while the next state of the core release register
+or of the block reset register is low, so every change at those ports follows
+a clock edge over a path that the timer checks against the output budget.
+With an asynchronous clear the AXI R outputs changed up to 1.8 ns past their
+budget in the gate-level sweep on ``top_route_17``, because the timer does not
+follow a clear from a reset pin to the output (Sokoto-LRC design review,
+LF-16).
+
+* The AXI R registers clear at the ``clk_core`` edge at which the core
+  domain enters reset. For the block reset this is the edge at which it is
+  asserted, the last one before ``clk_core`` stops, so the R outputs are 0
+  while the clock is stopped and when it returns.
+* The scheduler registers run on ``clk_phy`` and clear one ``clk_phy`` cycle
+  before the core domain enters reset, or at the edge at which the block
+  reset is asserted.
+* Both groups leave the clear as they entered it, the AXI R registers at
+  the edge at which the release register is set and the scheduler
+  registers one ``clk_phy`` cycle before. Intake keeps ``sched_desc_open``
+  at 0 until the epoch has advanced, and no beat reaches the R port before
+  the sequencer has left reset.
+* ``scan_mode`` does not hold the clear off. In shift the scan enable
+  already selects the scan input of every flop, and in capture the clear is
+  ordinary logic for the test patterns.
 
 .. list-table::
    :header-rows: 1
@@ -1006,8 +1053,9 @@ models outside CI.
 
 * The message model covers descriptors, both channel streams with independent
   skew, the retry request and its handshake, release into the AXI output
-  stage, the deadline, loss of lockstep with its resync, ``CTRL.INTAKE_EN``
-  and one core reset. A message that a state does not expect is an error.
+  stage, the deadline, loss of lockstep with its resync, ``CTRL.INTAKE_EN``,
+  one core reset, and an uncorrectable copy with the settle wait. A message
+  that a state does not expect is an error.
 * The pipeline model is a cycle model of the scoreboard pipeline, one step per
   ``clk_core`` cycle. It covers allocation, arrival marks, the slice SRAM
   writes with their hold registers, READ with read-ahead, the output FIFO,
@@ -1030,9 +1078,10 @@ read) and progress (all tags can return and every retry can end).
      - Result
    * - messages
      - 2 tags, 3 reads in flight per channel, retry limit 2, 2-bit epoch,
-       output stage of 2 bursts, one channel fault, one core reset
-     - 672,912
-     - 9 s
+       output stage of 2 bursts, one channel fault, one uncorrectable copy,
+       one core reset
+     - 1,859,504
+     - 35 s
      - no error
    * - pipeline
      - 3 tags, FIFO and read-ahead of 2, retry limit 2, 3 cycles from
@@ -1041,7 +1090,7 @@ read) and progress (all tags can return and every retry can end).
      - 155 s
      - no error
 
-Every cover point was reached. Seven altered copies of the models (four of
+Every cover point was reached. Nine altered copies of the models (six of
 them the counterexamples below) each fail with their own violation, which
 shows that the properties can fail.
 
@@ -1061,13 +1110,23 @@ now a directed testbench case:
   that waits for a tag, and with every tag in use nothing moves again. The
   scheduler protocol now forbids that.
 
+The message model was extended for the settle wait, and shows the double
+fault that it closes. Without the wait, a lost burst and an uncorrectable
+copy on the other channel release another read's data with OKAY in 7 steps.
+A wait on new reads alone fails in 14 steps, where an old-epoch retried read
+after a core reset takes the lost read's place. The testbench case is
+lockstep_ecc.
+
 The models leave out these parts, so they are covered only by the testbench:
 
-* The message model has no timing. It allows one channel fault and one core
-  reset per run, a 2-bit epoch, a retry insertion queue of 2 and framing as a
-  list of expected arrivals. It leaves out ``CTRL.FORCE_RESYNC``, descriptor
-  parity errors, the cfg reset and the AXI4-Lite side, and treats ECC only
-  as copies that agree or ask for a retry.
+* The message model has no timing. It allows one channel fault, one
+  uncorrectable copy of a new read and one core reset per run, a 2-bit epoch,
+  a retry insertion queue of 2 and framing as a list of expected arrivals.
+  Its deadline may fire at any time after a lost burst, so the settle wait's
+  own deadline is not modelled. It leaves out ``CTRL.FORCE_RESYNC``,
+  descriptor parity errors, the cfg reset and the AXI4-Lite side. An
+  uncorrectable copy counts in a vote as the read it is framed as, since the
+  model has names for data and no bits.
 * The pipeline model stands one slice for four, chooses READ and VOTE
   outcomes freely and uses 3 cycles from command to FIFO entry where the
   slice takes 6. It leaves out resync, core reset, the deadline, the

@@ -8,6 +8,7 @@ const
   QUEUE_DEPTH: 2;        -- retry insertion queue
   OUT_DEPTH: 2;          -- bursts in the AXI output stage
   MAX_FAULTS: 1;
+  MAX_ECC_FAULTS: 1;     -- uncorrectable copies, besides the channel fault
   MAX_RESETS: 1;
   EXPECT_DEPTH: 4;       -- TAGS + OUT_DEPTH
 
@@ -44,6 +45,7 @@ type
     name: name_t;
     arrived: array [chan_t] of boolean;
     copy: array [chan_t] of name_t;
+    bad: array [chan_t] of boolean;   -- the copy is uncorrectable
     retries: retries_t;
   end;
 
@@ -77,6 +79,7 @@ var
   frame: array [chan_t] of array [0..DEPTH-1] of expect_t;
   frame_count: array [chan_t] of depth_t;
   next_new: array [chan_t] of tag_t;
+  owed: array [chan_t] of free_t;   -- new reads not yet framed on the channel
 
   buffer: array [slot_t] of array [chan_t] of name_t;
   last_slot: slot_t;
@@ -90,6 +93,7 @@ var
 
   intake: boolean;       -- CTRL.INTAKE_EN
   faults: 0..MAX_FAULTS;
+  ecc_faults: 0..MAX_ECC_FAULTS;
   lost: boolean;
   resets: 0..MAX_RESETS;
 
@@ -156,7 +160,23 @@ begin
   for c: chan_t do
     entries[t].arrived[c] := false;
     undefine entries[t].copy[c];
+    entries[t].bad[c] := false;
   endfor;
+end;
+
+-- A new copy framed on channel c, uncorrectable or not
+procedure frame_new(c: chan_t; name: name_t; bad: boolean);
+var t: tag_t;
+begin
+  t := next_new[c];
+  next_new[c] := next_tag(t);
+  if entries[t].state = FREE | entries[t].arrived[c] then
+    error "new copy for a burst not waiting for one";
+  endif;
+  entries[t].arrived[c] := true;
+  entries[t].copy[c] := name;
+  entries[t].bad[c] := bad;
+  owed[c] := owed[c] - 1;
 end;
 
 procedure push_request(t: tag_t);
@@ -231,6 +251,7 @@ begin
     phys_count[c] := 0;
     frame_count[c] := 0;
     next_new[c] := 0;
+    owed[c] := 0;
   endfor;
   undefine buffer;
   undefine last_slot;
@@ -243,6 +264,7 @@ begin
   expect_count := 0;
   intake := true;
   faults := 0;
+  ecc_faults := 0;
   lost := false;
   resets := 0;
 end;
@@ -263,6 +285,9 @@ begin
   undefine e.tag;
   undefine e.current;
   send(entries[alloc].name, false, e);
+  for c: chan_t do
+    owed[c] := owed[c] + 1;
+  endfor;
   expect[expect_count] := entries[alloc].name;
   expect_count := expect_count + 1;
   alloc := next_tag(alloc);
@@ -347,15 +372,24 @@ ruleset c: chan_t do
           entries[t].copy[c] := r.name;
         endif;
       else
-        t := next_new[c];
-        next_new[c] := next_tag(t);
-        if entries[t].state = FREE | entries[t].arrived[c] then
-          error "new copy for a burst not waiting for one";
-        endif;
-        entries[t].arrived[c] := true;
-        entries[t].copy[c] := r.name;
+        frame_new(c, r.name, false);
       endif;
     endif;
+  end;
+
+  -- An uncorrectable word in a new read's copy. It is framed as usual, and
+  -- a vote counts it as the read that it is framed as.
+  rule "uncorrectable copy"
+    ecc_faults < MAX_ECC_FAULTS & phys_count[c] > 0 & phase = RUN
+    & frame_count[c] > 0 & !frame[c][0].retry
+  ==>
+  var r: read_t;
+  begin
+    r := phys[c][0];
+    pop_phys(c);
+    pop_frame(c);
+    frame_new(c, r.name, true);
+    ecc_faults := ecc_faults + 1;
   end;
 
   rule "lost burst"
@@ -378,16 +412,36 @@ ruleset c: chan_t do
 end;
 
 -- SEQUENCER
+-- Two good copies must agree. With exactly one uncorrectable copy (ECC_SETTLED)
+-- the good one is taken, but only once its channel expects no further burst
+-- of any kind: a channel that lost a burst frames every later one a place
+-- early and always expects one more. Counting new reads alone is not enough,
+-- since a later retried read can take the lost read's place.
+function settled_by(c: chan_t): boolean;
+begin
+  return !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] = 0;
+end;
+
+function head_agrees(): boolean;
+begin
+  return !entries[release].bad[0] & !entries[release].bad[1]
+         & entries[release].copy[0] = entries[release].copy[1];
+end;
+
 ruleset retry: boolean do
   rule "compare head"
     phase = RUN & entries[release].state = WAIT
     & entries[release].arrived[0] & entries[release].arrived[1]
     & output_count < OUT_DEPTH
-    & (retry | entries[release].copy[0] = entries[release].copy[1])
+    & (retry | head_agrees() | settled_by(0) | settled_by(1))
   ==>
   begin
     if !retry then
-      release_head(true, entries[release].copy[0]);
+      if settled_by(1) then
+        release_head(true, entries[release].copy[1]);
+      else
+        release_head(true, entries[release].copy[0]);
+      endif;
     else
       buffer[0] := entries[release].copy;
       last_slot := 0;
@@ -478,6 +532,7 @@ begin
   for c: chan_t do
     frame_count[c] := 0;
     next_new[c] := alloc;
+    owed[c] := 0;
   endfor;
   lost := false;
   phase := RUN;
@@ -500,6 +555,7 @@ begin
   for c: chan_t do
     frame_count[c] := 0;
     next_new[c] := 0;
+    owed[c] := 0;
   endfor;
   undefine buffer;
   undefine last_slot;
@@ -583,6 +639,25 @@ cover "SLVERR without a fault"
 
 cover "resync with a retry held"
   phase = DRAIN & held.valid;
+
+cover "settled head waits for its channel"
+  phase = RUN & entries[release].state = WAIT
+  & entries[release].arrived[0] & entries[release].arrived[1]
+  & exists c: chan_t do
+      !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] > 0
+    end;
+
+cover "settled head waits with every new read framed"
+  phase = RUN & entries[release].state = WAIT
+  & entries[release].arrived[0] & entries[release].arrived[1]
+  & exists c: chan_t do
+      !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] > 0 & owed[c] = 0
+    end;
+
+cover "settled head confirmed"
+  phase = RUN & entries[release].state = WAIT
+  & entries[release].arrived[0] & entries[release].arrived[1]
+  & (settled_by(0) | settled_by(1));
 
 cover "stale retry held over a core reset"
   phase = RUN & resets = 1 & held.valid & held.epoch != epoch;

@@ -1,7 +1,7 @@
 // AXI4 read-data port: a two-entry skid buffer whose head drives the port.
 module lrc_axi_out (
   input  logic         clk_core,
-  input  logic         rst_n,
+  input  logic         clear,
 
   // beat from the release logic
   input  logic         push,
@@ -29,11 +29,14 @@ module lrc_axi_out (
 
   assign beat_in = {push_data, push_user, push_id, push_resp, push_last};
 
+  // The port registers clear only synchronously, so every change at the port
+  // follows a clk_core edge over a timed path.
   lrc_skid_buffer #(
     .WIDTH (BEAT_WIDTH)
   ) u_skid (
     .clk       (clk_core),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
+    .clear     (clear),
     .push      (push),
     .push_data (beat_in),
     .out_valid (axi_rvalid),

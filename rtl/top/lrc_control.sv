@@ -5,7 +5,7 @@ module lrc_control #(
   input  logic         clk_core,
   input  logic         clk_cfg,
   input  logic         rst_core_n,
-  input  logic         rst_axi_n,           // core reset of the AXI R output registers
+  input  logic         axi_clear,           // synchronous clear of the AXI R output registers
   input  logic         rst_cfg_n,
   input  logic         scan_en,
   input  logic         core_phase_cfg,
@@ -17,6 +17,8 @@ module lrc_control #(
   input  logic         arr_b_valid,
   input  logic         arr_b_half,
   input  logic [7:0]   arr_b_tag,
+  input  logic         a_stream_owed,
+  input  logic         b_stream_owed,
 
   // descriptor intake
   input  logic         alloc_valid,
@@ -97,6 +99,8 @@ module lrc_control #(
   logic [7:0]  arrive_a_tag;
   logic        arrive_b_valid;
   logic [7:0]  arrive_b_tag;
+  logic        stream_owed_a;
+  logic        stream_owed_b;
   logic        intake_valid;
   logic [7:0]  intake_tag;
   logic [7:0]  intake_id;
@@ -113,6 +117,8 @@ module lrc_control #(
       arrive_a_tag <= '0;
       arrive_b_valid <= 1'b0;
       arrive_b_tag <= '0;
+      stream_owed_a <= 1'b0;
+      stream_owed_b <= 1'b0;
       intake_valid <= 1'b0;
       intake_tag <= '0;
       intake_id <= '0;
@@ -127,6 +133,8 @@ module lrc_control #(
       arrive_a_tag <= arr_a_tag;
       arrive_b_valid <= arr_b_valid & arr_b_half;
       arrive_b_tag <= arr_b_tag;
+      stream_owed_a <= a_stream_owed;
+      stream_owed_b <= b_stream_owed;
       intake_valid <= alloc_valid;
       intake_tag <= alloc_tag;
       intake_id <= alloc_id;
@@ -226,6 +234,8 @@ module lrc_control #(
     .arrive_a_tag        (arrive_a_tag),
     .arrive_b_valid      (arrive_b_valid),
     .arrive_b_tag        (arrive_b_tag),
+    .stream_owed_a       (stream_owed_a),
+    .stream_owed_b       (stream_owed_b),
     .fault_valid         (fault_seen),
     .fault_kind          (fault_seen_kind),
     .epoch               (epoch_seen),
@@ -287,7 +297,7 @@ module lrc_control #(
   // AXI4 R
   lrc_axi_out u_axi_out (
     .clk_core   (clk_core),
-    .rst_n      (rst_axi_n),
+    .clear      (axi_clear),
     .push       (push),
     .push_data  (push_blank ? 256'd0 : out_data),
     .push_user  (push_blank ? 32'd0 : out_check),

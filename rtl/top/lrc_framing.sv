@@ -42,6 +42,8 @@ module lrc_framing #(
   output logic        arr_b_valid,
   output logic        arr_b_half,
   output logic [7:0]  arr_b_tag,
+  output logic        a_stream_owed,
+  output logic        b_stream_owed,
   output logic        fault_valid,
   output logic [2:0]  fault_kind
 );
@@ -145,6 +147,7 @@ module lrc_framing #(
     .frame_valid    (a_frame_valid),
     .frame_position (a_frame_position),
     .frame_tag      (a_frame_tag),
+    .stream_owed    (a_stream_owed),
     .fault          (a_fault)
   );
 
@@ -166,6 +169,7 @@ module lrc_framing #(
     .frame_valid    (b_frame_valid),
     .frame_position (b_frame_position),
     .frame_tag      (b_frame_tag),
+    .stream_owed    (b_stream_owed),
     .fault          (b_fault)
   );
 

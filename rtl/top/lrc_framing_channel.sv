@@ -22,6 +22,7 @@ module lrc_framing_channel #(
   output logic [1:0]  frame_position,
   output logic [7:0]  frame_tag,
 
+  output logic        stream_owed,        // a descriptor's burst has not started yet
   output logic        fault
 );
 
@@ -114,6 +115,8 @@ module lrc_framing_channel #(
   assign frame_keep = frame_position == 2'd0 ? upcoming_keep & upcoming_known : current_keep;
   assign frame_valid = pin_valid & frame_keep & ~drop;
   assign frame_tag = frame_position == 2'd0 ? upcoming_tag : current_tag;
+
+  assign stream_owed = upcoming_known;
 
   // FRAMING ERRORS
   assign short_run = ~pin_valid & (frame_position != 2'd0);

@@ -5,6 +5,7 @@ module lrc_intake #(
   input  logic        clk,
   input  logic        phy_reset_n,
   input  logic        rst_n,               // core reset, already includes the phy reset
+  input  logic        port_clear,          // synchronous clear of the port registers
   input  logic        scan_en,
   input  logic        core_first,
 
@@ -95,8 +96,8 @@ module lrc_intake #(
   // OPEN FLAG
   // INTAKE_EN closes intake to new reads only, through sched_free_tags, so a
   // retried read in flight can still be sent.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
       sched_desc_open <= 1'b0;
     end else begin
       sched_desc_open <= core_running & ~resync_start & ~resync_active;
@@ -125,8 +126,8 @@ module lrc_intake #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
       sched_free_tags <= '0;
     end else begin
       sched_free_tags <= intake_enable ? free_next : 9'd0;

@@ -178,6 +178,7 @@ module lrc_regs (
   ) u_b_skid (
     .clk       (clk_cfg),
     .rst_n     (rst_cfg_n),
+    .clear     (1'b0),
     .push      (write_fire),
     .push_data (write_known ? RESP_OKAY : RESP_SLVERR),
     .out_valid (cfg_bvalid),
@@ -341,6 +342,7 @@ module lrc_regs (
   ) u_r_skid (
     .clk       (clk_cfg),
     .rst_n     (rst_cfg_n),
+    .clear     (1'b0),
     .push      (read_fire),
     .push_data ({read_known ? RESP_OKAY : RESP_SLVERR, read_data}),
     .out_valid (cfg_rvalid),

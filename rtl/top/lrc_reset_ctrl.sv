@@ -10,22 +10,21 @@ module lrc_reset_ctrl (
   input  logic rst_cfg_n,
   output logic phy_reset_n,
   output logic core_reset_n,
-  output logic sched_reset_n,    // core reset of the scheduler port registers
-  output logic axi_reset_n,      // core reset of the AXI R output registers
+  output logic port_clear,       // synchronous clear of the scheduler and AXI R port registers
   output logic cfg_reset_n
 );
 
   logic       phy_sync;
   logic [2:0] phy_low_seen;
   logic       phy_assert;
+  logic       phy_hold_next;
   logic       phy_hold_n;
   logic       core_sync;
   logic       cfg_sync;
   logic [1:0] core_started;
   logic [1:0] cfg_started;
+  logic       core_release_next;
   logic       core_release;
-  logic       sched_release;
-  logic       axi_release;
   logic       cfg_release;
 
   // PHY RESET
@@ -48,9 +47,10 @@ module lrc_reset_ctrl (
   // clocks run. It asserts the reset at power-up, before the divider has ever
   // been reset, when a four-state simulation sees the divider as unknown.
   assign phy_assert = ~phy_sync & (cfg_last | &phy_low_seen);
+  assign phy_hold_next = phy_sync | phy_hold_n & ~phy_assert;
 
   always_ff @(posedge clk_root) begin
-    phy_hold_n <= phy_sync | phy_hold_n & ~phy_assert;
+    phy_hold_n <= phy_hold_next;
   end
 
   assign phy_reset_n = phy_hold_n | scan_mode;
@@ -73,39 +73,24 @@ module lrc_reset_ctrl (
     end
   end
 
+  assign core_release_next = core_sync & core_started[1];
+
   always_ff @(posedge clk_core or negedge phy_reset_n) begin
     if (!phy_reset_n) begin
       core_release <= 1'b0;
     end else begin
-      core_release <= core_sync & core_started[1];
+      core_release <= core_release_next;
     end
   end
 
   assign core_reset_n = core_release | scan_mode;
 
-  // PORT COPIES
-  // The core reset clears the scheduler and AXI R port registers through
-  // reset trees of their own, each from a copy of core_release beside them.
-  // Through the whole core tree the clear reached those ports later than
-  // their output budgets, mid-cycle.
-  always_ff @(posedge clk_core or negedge phy_reset_n) begin
-    if (!phy_reset_n) begin
-      sched_release <= 1'b0;
-    end else begin
-      sched_release <= core_sync & core_started[1];
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge phy_reset_n) begin
-    if (!phy_reset_n) begin
-      axi_release <= 1'b0;
-    end else begin
-      axi_release <= core_sync & core_started[1];
-    end
-  end
-
-  assign sched_reset_n = sched_release | scan_mode;
-  assign axi_reset_n = axi_release | scan_mode;
+  // PORT CLEAR
+  // The scheduler and AXI R port registers have no asynchronous reset. They
+  // clear synchronously at the edge where the core or block reset acts, so
+  // every change at those ports follows a clock edge over a timed path. The
+  // block reset has its own term because clk_core stops after that edge.
+  assign port_clear = ~core_release_next | ~phy_hold_next;
 
   // CFG RESET
   lrc_sync u_cfg_sync (

@@ -2,6 +2,7 @@
 module lrc_retry_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_clear,          // synchronous clear of the port registers
   input  logic        scan_en,
   input  logic        core_first,
 
@@ -33,8 +34,8 @@ module lrc_retry_port (
   assign push_seen = retry_push & core_first;
   assign valid_next = (push_seen | sched_retry_valid & ~sched_retry_ready) & ~epoch_change;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
       sched_retry_valid <= 1'b0;
     end else begin
       sched_retry_valid <= valid_next;
@@ -44,13 +45,13 @@ module lrc_retry_port (
   // PAYLOAD
   lrc_clock_gate u_payload_gate (
     .clk         (clk),
-    .enable      (push_seen),
+    .enable      (push_seen | port_clear),
     .test_enable (scan_en),
     .gated_clk   (payload_clk)
   );
 
-  always_ff @(posedge payload_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge payload_clk) begin
+    if (port_clear) begin
       sched_retry_tag <= '0;
       sched_retry_addr <= '0;
       sched_retry_epoch <= '0;

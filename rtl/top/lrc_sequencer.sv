@@ -1,4 +1,4 @@
-// In-order release sequencer: read-ahead, release and free, head retry, deadline and resync.
+// In-order release sequencer: read-ahead, release and free, head retry and settle wait, deadline and resync.
 module lrc_sequencer
   import lrc_pkg::*;
 #(
@@ -14,6 +14,8 @@ module lrc_sequencer
   input  logic [7:0]   arrive_a_tag,
   input  logic         arrive_b_valid,
   input  logic [7:0]   arrive_b_tag,
+  input  logic         stream_owed_a,      // a descriptor's burst has not started on channel A
+  input  logic         stream_owed_b,
   input  logic         fault_valid,
   input  logic [2:0]   fault_kind,
   input  logic [2:0]   epoch,
@@ -104,7 +106,9 @@ module lrc_sequencer
     RETRY_CLEAR,     // clear the head's arrival marks and look up its address
     RETRY_REQUEST,   // push the request once the address is in
     RETRY_WAIT,      // both retried copies, then VOTE
-    HEAD_ONLY,       // release of the voted head, no read-ahead
+    HEAD_ONLY,       // release of the voted or read-again head, no read-ahead
+    SETTLE_DRAIN,    // head takes a word from a channel that owes a burst: wait for an empty read pipeline, then flush
+    SETTLE_WAIT,     // until that channel owes no burst, then READ the head again
     RESYNC_DRAIN,    // loss of lockstep: wait for an empty read pipeline, then flush
     RESYNC_END       // end every tracked burst with SLVERR and wait out the drain
   } mode_t;
@@ -138,14 +142,21 @@ module lrc_sequencer
   logic        lookup_for_id;
   logic        lookup_for_id_1;
   logic        lookup_for_id_2;
+  logic        wait_a;                  // the settle wait is for channel A
+  logic        wait_b;
+  logic        framing_confirmed;       // the head's single copies are its own
 
   // HEAD VERDICT
   logic       all_valid;
   logic       any_retry;
   logic       any_split;
   logic       any_uncorrectable;
+  logic       settled_a;                 // a word of the head is channel A's copy alone
+  logic       settled_b;
   logic       limit_reached;
-  logic       head_held;                 // the visible head may not leave
+  logic       head_held;                 // the visible head needs a retry
+  logic       head_waits;                // the visible head needs a settle wait
+  logic       head_stop;                 // the visible head may not leave
   logic       arrived_a;
   logic       arrived_b;
   logic       both_in;
@@ -158,15 +169,28 @@ module lrc_sequencer
     any_retry = 1'b0;
     any_split = 1'b0;
     any_uncorrectable = 1'b0;
+    settled_a = 1'b0;
+    settled_b = 1'b0;
     for (int k = 0; k < 4; k++) begin
       any_retry |= out_verdict[3 * k +: 3] == VERDICT_RETRY;
       any_split |= out_verdict[3 * k +: 3] == VERDICT_SPLIT;
       any_uncorrectable |= out_class_a[2 * k +: 2] == CLASS_UNCORRECTABLE;
       any_uncorrectable |= out_class_b[2 * k +: 2] == CLASS_UNCORRECTABLE;
+      settled_a |= out_verdict[3 * k +: 3] == VERDICT_ECC_SETTLED & out_class_b[2 * k +: 2] == CLASS_UNCORRECTABLE;
+      settled_b |= out_verdict[3 * k +: 3] == VERDICT_ECC_SETTLED & out_class_a[2 * k +: 2] == CLASS_UNCORRECTABLE;
     end
   end
 
   assign head_held = all_valid & (any_retry | any_split & ~limit_reached);
+
+  // A channel that lost a burst frames every later burst one place early, and
+  // a single copy cannot show it. An ECC_SETTLED head therefore waits, before
+  // its first word leaves, until the channel whose copy it takes has started
+  // a burst for every descriptor. After a loss that never happens, and a
+  // deadline ends the head with SLVERR.
+  assign head_waits = all_valid & ~out_half[0] & ~framing_confirmed
+                      & (settled_a & stream_owed_a | settled_b & stream_owed_b);
+  assign head_stop = head_held | head_waits;
   assign release_mode = mode == RUN | mode == HEAD_ONLY;
 
   // ID QUEUE
@@ -204,7 +228,7 @@ module lrc_sequencer
   logic beat_error;
   logic freeing;
 
-  assign push_word = pop & all_valid & release_mode & ~head_held;
+  assign push_word = pop & all_valid & release_mode & ~head_stop;
   assign push = push_word | emit;
   assign push_blank = emit;
   assign push_last = emit ? release_half : out_half[0];
@@ -216,6 +240,9 @@ module lrc_sequencer
   // LOSS OF LOCKSTEP
   logic [5:0] watch_age;
   logic [5:0] retry_age;
+  logic [5:0] settle_stamp;
+  logic [5:0] settle_age;
+  logic       settle_unframed;
   logic       watch_b;
   logic       watch_b_q;
   logic [7:0] watch_tag_q;
@@ -224,8 +251,10 @@ module lrc_sequencer
   logic       overdue_channel;
   logic       overdue_retry_held;
   logic       overdue_retry;
+  logic       overdue_settle;
   logic       force_now;
   logic       resyncing;
+  logic       settling;
   logic       trigger;
   logic [2:0] trigger_kind;
   logic [7:0] trigger_tag;
@@ -234,6 +263,7 @@ module lrc_sequencer
   assign watch_tag = watch_b ? channel_b_pointer : channel_a_pointer;
   assign watch_age = tick - watch_stamp_q;
   assign retry_age = tick - retry_stamp;
+  assign settle_age = tick - settle_stamp;
 
   // A stamp read in the cycle of its own allocation is the old owner's, so
   // the watch only counts if a copy was already owed when it was read. Both
@@ -241,17 +271,25 @@ module lrc_sequencer
   // cycle of its 64-cycle unit.
   logic overdue_channel_next;
   logic overdue_retry_next;
+  logic overdue_settle_next;
 
   assign overdue_channel_next = watch_owed_q
                                 & (watch_b_q ? channel_b_pointer == watch_tag_q : channel_a_pointer == watch_tag_q)
                                 & watch_age >= 6'(deadline);
   assign overdue_retry_next = mode == RETRY_WAIT & ~both_in & retry_age >= 6'(deadline);
 
+  // The channel watch sees only missing new reads. A settle wait whose
+  // channel owes only a retried read's burst gets a deadline of its own, so
+  // that a loss hidden behind an old-epoch retried read ends in a resync.
+  assign settle_unframed = mode == SETTLE_WAIT
+                           & (wait_a & stream_owed_a & owed_a == 9'd0 | wait_b & stream_owed_b & owed_b == 9'd0);
+  assign overdue_settle_next = settle_unframed & settle_age >= 6'(deadline);
+
   // FORCE_RESYNC is a clk_cfg register and lasts two clk_core cycles.
   assign force_now = force_resync & core_phase_cfg;
   assign resyncing = mode == RESYNC_DRAIN | mode == RESYNC_END;
   assign overdue_retry = overdue_retry_held & mode == RETRY_WAIT;
-  assign trigger = ~resyncing & (fault_valid | overdue_channel | overdue_retry | force_now);
+  assign trigger = ~resyncing & (fault_valid | overdue_channel | overdue_retry | overdue_settle | force_now);
 
   always_comb begin
     trigger_kind = KIND_FORCED;
@@ -261,7 +299,7 @@ module lrc_sequencer
     end else if (overdue_channel) begin
       trigger_kind = KIND_DEADLINE;
       trigger_tag = watch_tag_q;
-    end else if (overdue_retry) begin
+    end else if (overdue_retry | overdue_settle) begin
       trigger_kind = KIND_DEADLINE;
     end
   end
@@ -274,6 +312,9 @@ module lrc_sequencer
   logic address_go;
   logic drained;
   logic retry_flush;
+  logic settle_flush;
+  logic head_flush;
+  logic reread_go;
   logic resync_flush;
   logic request_go;
   logic drain_over;
@@ -289,10 +330,14 @@ module lrc_sequencer
   assign drained = quiet == QUIET_CYCLES & ~lookup_valid;
   // A burst that leaves in this cycle gives its FIFO credit back at once,
   // since a READ now reaches the FIFO six cycles later.
-  assign read_go = mode == RUN & ~trigger & ~head_held & ~cmd_valid & ~lookup_valid
+  assign read_go = mode == RUN & ~trigger & ~head_stop & ~cmd_valid & ~lookup_valid
                    & ahead - 3'(freeing) < 3'd4 & 9'(ahead) < tracked & both_in;
   assign fetch_go = mode == RESYNC_END & ~lookup_valid & ahead < 3'd4 & 9'(ahead) < tracked;
   assign retry_flush = mode == RETRY_DRAIN & drained & ~trigger;
+  assign settle_flush = mode == SETTLE_DRAIN & drained & ~trigger;
+  assign head_flush = retry_flush | settle_flush;
+  assign reread_go = mode == SETTLE_WAIT & ~(wait_a & stream_owed_a) & ~(wait_b & stream_owed_b)
+                     & ~cmd_valid & ~trigger;
   assign resync_flush = mode == RESYNC_DRAIN & drained;
   assign load_go = mode == RETRY_LOAD & ~load_sent & ~trigger;
   assign address_go = mode == RETRY_CLEAR & ~lookup_valid & ~trigger;
@@ -310,7 +355,13 @@ module lrc_sequencer
       mode <= RESYNC_DRAIN;
     end else begin
       case (mode)
-        RUN: if (head_held) mode <= RETRY_DRAIN;
+        RUN: begin
+          if (head_held) begin
+            mode <= RETRY_DRAIN;
+          end else if (head_waits) begin
+            mode <= SETTLE_DRAIN;
+          end
+        end
         RETRY_DRAIN: if (retry_flush) mode <= retry_count == 3'd0 ? RETRY_LOAD : RETRY_CLEAR;
         RETRY_LOAD: if (load_sent & (&(load_seen | load_done))) mode <= RETRY_CLEAR;
         RETRY_CLEAR: if (address_go) mode <= RETRY_REQUEST;
@@ -323,6 +374,8 @@ module lrc_sequencer
             mode <= RUN;
           end
         end
+        SETTLE_DRAIN: if (settle_flush) mode <= SETTLE_WAIT;
+        SETTLE_WAIT: if (reread_go) mode <= HEAD_ONLY;
         RESYNC_DRAIN: if (resync_flush) mode <= RESYNC_END;
         RESYNC_END: if (done_go) mode <= RUN;
         default: mode <= RUN;
@@ -330,8 +383,9 @@ module lrc_sequencer
     end
   end
 
-  assign retry_active = mode != RUN & ~resyncing;
-  assign id_trim = retry_flush;
+  assign settling = mode == SETTLE_DRAIN | mode == SETTLE_WAIT | framing_confirmed;
+  assign retry_active = mode != RUN & ~resyncing & ~settling;
+  assign id_trim = head_flush;
 
   // POINTERS AND COUNTS
   logic new_a;
@@ -360,7 +414,7 @@ module lrc_sequencer
       if (done_go) begin
         read_pointer <= release_pointer;
         ahead <= '0;
-      end else if (retry_flush) begin
+      end else if (head_flush) begin
         read_pointer <= next_tag(release_pointer);
         ahead <= 3'd1;
       end else begin
@@ -403,6 +457,8 @@ module lrc_sequencer
       watch_owed_q <= 1'b0;
       overdue_channel <= 1'b0;
       overdue_retry_held <= 1'b0;
+      overdue_settle <= 1'b0;
+      settle_stamp <= '0;
     end else begin
       prescale <= prescale + 6'd1;
       if (prescale == 6'd63) begin
@@ -421,6 +477,10 @@ module lrc_sequencer
       watch_owed_q <= (watch_b ? owed_b != 9'd0 & ~new_b : owed_a != 9'd0 & ~new_a) & ~done_go;
       overdue_channel <= overdue_channel_next & ~trigger & ~resyncing;
       overdue_retry_held <= overdue_retry_next & ~trigger;
+      overdue_settle <= overdue_settle_next & ~trigger;
+      if (~settle_unframed) begin
+        settle_stamp <= tick;
+      end
     end
   end
 
@@ -469,6 +529,25 @@ module lrc_sequencer
     end
   end
 
+  // SETTLE WAIT
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_a <= 1'b0;
+      wait_b <= 1'b0;
+      framing_confirmed <= 1'b0;
+    end else begin
+      if (mode == RUN & head_waits) begin
+        wait_a <= settled_a;
+        wait_b <= settled_b;
+      end
+      if (freeing | trigger) begin
+        framing_confirmed <= 1'b0;
+      end else if (reread_go) begin
+        framing_confirmed <= 1'b1;
+      end
+    end
+  end
+
   // COMMANDS AND LOOKUPS
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -484,10 +563,13 @@ module lrc_sequencer
       lookup_for_id_1 <= 1'b0;
       lookup_for_id_2 <= 1'b0;
     end else begin
-      cmd_valid <= read_go | load_go | vote_go;
+      cmd_valid <= read_go | reread_go | load_go | vote_go;
       if (read_go) begin
         cmd_op <= OP_READ;
         cmd_tag <= read_pointer;
+      end else if (reread_go) begin
+        cmd_op <= OP_READ;
+        cmd_tag <= release_pointer;
       end else if (load_go) begin
         cmd_op <= OP_LOAD;
         cmd_tag <= release_pointer;
@@ -497,7 +579,7 @@ module lrc_sequencer
         cmd_tag <= release_pointer;
         cmd_slot <= vote_slot;
       end
-      flush <= retry_flush | resync_flush;
+      flush <= head_flush | resync_flush;
       if (cmd_valid) begin
         quiet <= '0;
       end else if (quiet != QUIET_CYCLES) begin
@@ -519,7 +601,7 @@ module lrc_sequencer
   logic pop_next;
   logic emit_next;
 
-  assign pop_next = release_mode & ~trigger & ~head_held & room_next & id_ready_next;
+  assign pop_next = release_mode & ~trigger & ~head_stop & room_next & id_ready_next;
   assign emit_next = mode == RESYNC_END & room_next & id_ready_next;
 
   always_ff @(posedge clk_core or negedge rst_n) begin

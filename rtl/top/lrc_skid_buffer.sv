@@ -4,6 +4,7 @@ module lrc_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,       // synchronous, ahead of every load
   input  logic             push,        // only while room was given for this cycle
   input  logic [WIDTH-1:0] push_data,
   output logic             out_valid,
@@ -24,7 +25,10 @@ module lrc_skid_buffer #(
   // room_next over a timed path, never through a register.
   assign take = out_valid & out_ready;
   assign head_load = ~out_valid | take;
-  assign spare_load = push & ~head_load | push & spare_valid;
+
+  // A clear also stops the spare load, so no data register loads while the
+  // logic that pushes is being reset.
+  assign spare_load = (push & ~head_load | push & spare_valid) & ~clear;
 
   assign count_next = 2'(out_valid) + 2'(spare_valid) + 2'(push) - 2'(take);
   assign room_next = count_next < 2'd2;
@@ -32,6 +36,9 @@ module lrc_skid_buffer #(
   // HEAD ENTRY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else if (clear) begin
       out_valid <= 1'b0;
       out_data <= '0;
     end else if (head_load) begin
@@ -43,6 +50,8 @@ module lrc_skid_buffer #(
   // SPARE ENTRY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (clear) begin
       spare_valid <= 1'b0;
     end else if (head_load) begin
       spare_valid <= spare_valid & push;

@@ -75,8 +75,7 @@ module lrc_top #(
   logic core_phase_cfg;
   logic phy_reset_n;
   logic core_reset_n;
-  logic sched_reset_n;
-  logic axi_reset_n;
+  logic port_clear;
   logic cfg_reset_n;
 
   // PHY SIDE
@@ -109,6 +108,8 @@ module lrc_top #(
   logic         arr_b_valid;
   logic         arr_b_half;
   logic [7:0]   arr_b_tag;
+  logic         a_stream_owed;
+  logic         b_stream_owed;
   logic         alloc_valid;
   logic [7:0]   alloc_tag;
   logic [7:0]   alloc_id;
@@ -188,10 +189,9 @@ module lrc_top #(
     .rst_core_n   (rst_core_n),
     .rst_cfg_n    (rst_cfg_n),
     .phy_reset_n  (phy_reset_n),
-    .core_reset_n  (core_reset_n),
-    .sched_reset_n (sched_reset_n),
-    .axi_reset_n   (axi_reset_n),
-    .cfg_reset_n   (cfg_reset_n)
+    .core_reset_n (core_reset_n),
+    .port_clear   (port_clear),
+    .cfg_reset_n  (cfg_reset_n)
   );
 
   // PHY CAPTURE
@@ -225,7 +225,8 @@ module lrc_top #(
   ) u_intake (
     .clk                (clk_root),
     .phy_reset_n        (phy_reset_n),
-    .rst_n              (sched_reset_n),
+    .rst_n              (core_reset_n),
+    .port_clear         (port_clear),
     .scan_en            (scan_en),
     .core_first         (core_first),
     .sched_desc_valid   (sched_desc_valid),
@@ -288,6 +289,8 @@ module lrc_top #(
     .arr_b_valid        (arr_b_valid),
     .arr_b_half         (arr_b_half),
     .arr_b_tag          (arr_b_tag),
+    .a_stream_owed      (a_stream_owed),
+    .b_stream_owed      (b_stream_owed),
     .fault_valid        (fault_valid),
     .fault_kind         (fault_kind)
   );
@@ -295,7 +298,8 @@ module lrc_top #(
   // RETRY PORT
   lrc_retry_port u_retry_port (
     .clk               (clk_root),
-    .rst_n             (sched_reset_n),
+    .rst_n             (core_reset_n),
+    .port_clear        (port_clear),
     .scan_en           (scan_en),
     .core_first        (core_first),
     .retry_push        (retry_push),
@@ -512,7 +516,7 @@ module lrc_top #(
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
     .rst_core_n     (core_reset_n),
-    .rst_axi_n      (axi_reset_n),
+    .axi_clear      (port_clear),
     .rst_cfg_n      (cfg_reset_n),
     .scan_en        (scan_en),
     .core_phase_cfg (core_phase_cfg),
@@ -522,6 +526,8 @@ module lrc_top #(
     .arr_b_valid    (arr_b_valid),
     .arr_b_half     (arr_b_half),
     .arr_b_tag      (arr_b_tag),
+    .a_stream_owed  (a_stream_owed),
+    .b_stream_owed  (b_stream_owed),
     .alloc_valid    (alloc_valid),
     .alloc_tag      (alloc_tag),
     .alloc_id       (alloc_id),

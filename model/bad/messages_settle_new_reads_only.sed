@@ -1,0 +1,3 @@
+# model: lrc_messages
+# expect: OKAY burst with another address's data
+s/^\(  return !entries\[release\]\.bad\[c\] & entries\[release\]\.bad\[1 - c\] & \)frame_count\[c\] = 0;$/\1owed[c] = 0;/
