@@ -123,10 +123,10 @@ First review
        tags) to skew plus retry round trip. At 4.69 us of skew plus retry the
        rate is about 3.38 GB/s, not 3.46.
      - Tags are freed as the last beat enters the AXI output stage. The
-       full-rate window is derived (4.58 us with the measured release
-       latency), with its shortfall of 0.12 us against 4.7 us (see LF-9).
-     - window (980 and 976 beats per 1,000 cycles at 4.60 and 4.69 us, no
-       bound yet)
+       full-rate window is derived (4.50 us for a retried head), with its
+       shortfall of 0.2 us against 4.7 us (see LF-9).
+     - window (993 and 988 beats per 1,000 cycles at 4.60 and 4.69 us, goal
+       990 at 4.69 us missed)
    * - DR-10
      - medium
      - The top's only power layer over its strips was TopMetal2, horizontal
@@ -312,14 +312,18 @@ first version of the ordering rules. The rest come from the design work.
      - slice_place_5 (62.9% utilization, no gcell edge short)
    * - LF-9
      - low
-     - The full-rate window is 4.58 us with the measured release latency of
-       9 cycles, 0.12 us short of the 4.7 us in the requirements, because a
-       tag's lifetime also holds the descriptor lead, the burst and the
-       release pipeline.
-     - None, since the fixed part of the lifetime cannot be removed without
-       more tags. It is stated in Sokoto-LRC specification, section Rate
-       and the full-rate window.
-     - window (976 beats per 1,000 cycles at 4.69 us)
+     - The rate at 4.69 us of skew plus retry is set by the head in retry,
+       whose tag also holds the first pass's lead and burst, two passes
+       through the slice read pipeline and the block's retry steps. With a
+       drain, the LOAD and an address lookup ahead of the request, and no
+       read-ahead behind the VOTE, the window was about 4.25 us.
+     - The request and the LOAD leave at the verdict with the address kept
+       in the ID queue, the drain follows the request, and read-ahead goes
+       on behind the VOTE. The window is now 4.50 us, derived in Sokoto-LRC
+       specification, section Rate and the full-rate window. The rest is the
+       slice read pipeline, and the goal stays listed as missed.
+     - window (988 beats per 1,000 cycles at 4.69 us against 990), pipeline
+       model
    * - LF-10
      - low
      - A core reset drops a presented AXI beat and a presented retry request

@@ -152,7 +152,7 @@ What the chip must provide
 * A PHY that returns both channels in descriptor order and within the
   deadline. Full rate holds while channel skew plus a retry round trip stays
   within the window derived in Sokoto-LRC specification, section Rate and the
-  full-rate window (4.58 us with the measured release latency).
+  full-rate window (4.50 us for a burst in retry).
 * Software should note that closing intake (``CTRL.INTAKE_EN`` at 0) stops
   new reads only. Retries go on, and the scheduler sees ``sched_free_tags``
   at 0.

@@ -150,9 +150,10 @@ the free cycle when a read wants the same cycle.
 
 Full rate needs a free tag every two cycles, so a tag may live at most
 ``2 x TRACKED_BURSTS`` core cycles, which is 512 cycles (4.74 us) at 256. A tag
-lives from intake until its burst's last beat enters the AXI output stage.
-Part of that lifetime is fixed and the rest is channel skew plus any retry
-round trip. The fixed part, with clean copies, is:
+is held from the cycle its descriptor is accepted until ``sched_free_tags``
+counts it again. Part of that lifetime is fixed and the rest is channel skew
+and, for a burst that is retried, the retry round trip. The fixed part of a
+clean burst is:
 
 .. list-table::
    :header-rows: 1
@@ -180,21 +181,59 @@ round trip. The fixed part, with clean copies, is:
      - 17
      -
 
-The window for skew plus retry round trip is therefore 512 - 17 = 495 core
-cycles, or 4.58 us, against the 4.7 us that the requirements allow. The
-shortfall is 0.12 us (13 cycles, about 6 tags). It comes from the fixed part
-of a tag's lifetime, which the requirements' figure leaves out. At the
-limit of 14 cycles the window would be 4.53 us and the shortfall 0.17 us. A
-retried burst also holds its tag through the block's own retry steps (drain,
-LOAD, lookup, request, VOTE and the second pass through the slice pipeline),
-and those cycles come out of the window as well. Any read latency of the
-memory and the PHY beyond the 8-cycle minimum lead comes out of the window
-cycle for cycle.
-Beyond the window the block keeps working, and the rate falls to one burst per
-(lifetime / ``TRACKED_BURSTS``) core cycles. The bench run window measured
-980 beats per 1,000 ``clk_core`` cycles with skew plus retry round trip at
-4.60 us and 976 at 4.69 us, so the shortfall costs about 2% of the rate at
-the edge of the requirements' window.
+The rate is set by the longest lifetime, and that is the head burst in retry,
+because every younger tag waits behind it. We count its skew plus retry
+round trip as the bench run window does: the skew of the first pass, and
+the time from the handshake of the retry request to the last beat of the
+later retried copy. The retried descriptor's lead and burst are part of that
+round trip. What the head holds on top of it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the retried head's lifetime
+     - clk_core cycles
+     - Source
+   * - Descriptor lead and last beat of the first pass (11 ``clk_phy``
+       cycles at least)
+     - 5.5
+     - scheduler and PHY protocol
+   * - Last beat of the later copy to the RETRY verdict at the FIFO heads
+     - 8.5
+     - slice read pipeline, window trace
+   * - Verdict to ``sched_retry_valid``, with the LOAD in the same cycle
+     - 1 to 2
+     - sequencer and retry port RTL
+   * - Last beat of the later retried copy to the VOTE result at the FIFO
+       heads
+     - 8.5
+     - slice read pipeline, window trace
+   * - Release of both beats and the free to ``sched_free_tags``
+     - 2
+     - sequencer and intake RTL
+   * - Total
+     - 25.5 to 26.5
+     -
+
+The window for skew plus retry round trip is therefore about 512 - 26 = 486
+core cycles, or 4.50 us, against the 4.7 us that the requirements allow. The
+shortfall of 0.2 us comes from the two passes through the slice read
+pipeline and the first pass's lead and burst, which the requirements'
+figure leaves out. Any read latency of the memory and the PHY beyond the
+8-cycle minimum lead comes out of the window cycle for cycle, and so does any
+wait of the scheduler beyond its four-cycle descriptor spacing. Beyond the
+window the block keeps working. The head's tag then comes back late by the
+excess, intake stops for that long once, and the bursts behind the head leave
+right after it.
+
+The bench run window measured 993 beats per 1,000 ``clk_core`` cycles with
+skew plus retry round trip at 4.60 us and 988 at 4.69 us. The bench's
+descriptor lead of 12 ``clk_phy`` cycles and its scheduler spacing add about
+3.5 cycles to the table above, so at 4.69 us the head's tag comes back about
+24 cycles late and intake loses 11 to 12 new reads once. The goal of 990 at
+4.69 us is missed and stands in ``signoff/pending``. The run record
+``runs/window.rst`` gives the changes that were tried.
 
 Release latency
 ---------------
@@ -272,8 +311,9 @@ Read-ahead and release
   meets the last write of its own burst takes the word by write-through.
 * The sequencer issues READ for the tag at the read pointer when both copies
   have arrived, fewer than four bursts are outstanding in the FIFOs and no
-  command was issued in the cycle before. The AXI ID of every READ is looked
-  up in the descriptor SRAM and queued beside the FIFOs, four deep.
+  command was issued in the cycle before. The AXI ID and the retry address
+  of every READ are looked up in the descriptor SRAM and queued beside the
+  FIFOs, four deep.
 * Release happens when every slice's FIFO head is valid. If all four verdicts
   are CLEAN, CORRECTED, ECC_SETTLED or VOTED, the burst leaves with OKAY. The
   two words are popped one a cycle while the AXI output has room.
@@ -284,27 +324,39 @@ Retry
 ~~~~~
 
 Only the burst at the release pointer is ever retried. A RETRY verdict on the
-head stops read-ahead, waits until the read pipeline is empty and flushes all
-four FIFOs. Younger read-ahead results are discarded and read again later,
-and their tags stay allocated. The sequencer then loads the head's two copies
-into retry slot 0, clears its arrival bits, re-stamps it, counts the retry and
-sends a retry request with the tag, the address from the descriptor SRAM and
-the current epoch.
+head stops read-ahead. In the cycle of the verdict, or later if a command was
+issued in the cycle before or the retry port still holds a request that the
+scheduler has not taken, the sequencer issues a LOAD of the head's two copies
+into retry slot 0, clears the head's arrival bits, re-stamps it, counts the
+retry and sends a retry request with the tag, the head's address from the ID
+queue and the current epoch.
+
+The LOAD command and the request leave their registers in the same cycle,
+and the LOAD reads the head's words in that cycle and the next. A retried
+copy needs the handshake, its descriptor lead of 8 ``clk_phy`` cycles, the
+capture and its SRAM write, so it reaches an SRAM at least four cycles after
+the LOAD has read the last word, and it never overwrites a word that the LOAD
+still needs. The sequencer then waits until
+all four slices report the LOAD done. The LOAD is the last command in the
+pipeline, so the pipeline is empty by then, and all four FIFOs are flushed.
+Younger read-ahead results are discarded and read again later, and their tags
+stay allocated.
 
 The flush also drops every entry of the ID queue behind the head. The head's
-entry stays for the vote result. The retry request is pushed only while the
-retry port holds no request that the scheduler has not taken.
+entry stays for the vote result and holds the address while the retry lasts.
 
 When both retried copies are in, the slices VOTE and vote each bit over the
 four copies in both slots. LOAD writes slot 0, the first VOTE writes slot 1,
 and every later VOTE writes the slot that was not written last, so each vote
-uses the two latest reads. All four VOTED releases the burst with OKAY. Any
-SPLIT flushes the vote's FIFO entries, clears the arrival bits and asks for
-another retry while the burst's retry count is below ``RETRY_LIMIT``.
+uses the two latest reads. Read-ahead resumes behind the VOTE at the head
+plus one, so the bursts behind a voted head leave right after it. All four
+VOTED releases the burst with OKAY. Any SPLIT asks for another retry while
+the burst's retry count is below ``RETRY_LIMIT``. That retry sends its
+request as the first one did, without a LOAD, and flushes the FIFOs, which
+drops the read-ahead behind the vote, after seven cycles with no command.
 ``RETRY_LIMIT`` counts retry requests, so with the reset value of 3 a burst
 gets at most three, and a SPLIT after the last one releases it with SLVERR and
-the voted data. Read-ahead stays stopped until the head has left and then
-resumes at the head plus one.
+the voted data.
 
 A RETRY verdict on a read-ahead burst is discarded with the flush. That burst
 is read again when it reaches the head.
@@ -1012,11 +1064,13 @@ models outside CI.
   ``clk_core`` cycle. It covers allocation, arrival marks, the slice SRAM
   writes with their hold registers, READ with read-ahead, the output FIFO,
   the ID queue, release into the two-entry output stage with RREADY free, the
-  tag free and the retry of the head.
+  tag free and the retry of the head, with the LOAD and the request at the
+  verdict and read-ahead behind the vote.
 
 Both check ownership (one owner per tag, freed in order), data (a released
-burst carries its own copies, no SRAM word is read before its write, a vote
-uses only the head's copies), order (release in tag order, RID matching the
+burst carries its own copies, no SRAM word is read before its write, a LOAD
+reads the head's copies before any retried copy is written, a vote uses only
+the head's copies), order (release in tag order, RID matching the
 read) and progress (all tags can return and every retry can end).
 
 .. list-table::
@@ -1037,13 +1091,14 @@ read) and progress (all tags can return and every retry can end).
    * - pipeline
      - 3 tags, FIFO and read-ahead of 2, retry limit 2, 3 cycles from
        command to FIFO entry, output stage of 2 beats
-     - 685,461
-     - 155 s
+     - 868,613
+     - 201 s
      - no error
 
-Every cover point was reached. Seven altered copies of the models (four of
+Every cover point was reached. Eight altered copies of the models (four of
 them the counterexamples below) each fail with their own violation, which
-shows that the properties can fail.
+shows that the properties can fail. The copy that holds the LOAD back until
+the retried copies are in fails on the LOAD order.
 
 The models found four faults in the first version of these rules, and each is
 now a directed testbench case:
@@ -1070,7 +1125,9 @@ The models leave out these parts, so they are covered only by the testbench:
   as copies that agree or ask for a retry.
 * The pipeline model stands one slice for four, chooses READ and VOTE
   outcomes freely and uses 3 cycles from command to FIFO entry where the
-  slice takes 6. It leaves out resync, core reset, the deadline, the
+  slice takes 6. A retried copy can reach its SRAM three cycles after the
+  request, where the RTL takes at least six, so the model's LOAD order check
+  is the stricter one. It leaves out resync, core reset, the deadline, the
   descriptor SRAM timing and the retry insertion queue.
 * Neither model covers a scheduler that breaks its stated rules, nor the
   double fault described under Loss of lockstep.

@@ -160,7 +160,7 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
        see LF-16
 
 The protocol models run outside CI through the Makefile's model target, and
-their seven altered copies must each fail. Not covered by any own check are
+their eight altered copies must each fail. Not covered by any own check are
 scan capture and ATPG, and hold on the shift paths, which is left to
 sign-off timing.
 
@@ -175,8 +175,8 @@ specification and are not yet in any run:
 * a current-epoch retried read for the wrong tag, a second retried read for
   one request, a burst with no descriptor and a new read presented with no
   free tag, each of which must start a resync
-* a bound in the window run. The window is derived (4.58 us with the
-  measured release latency), so the run can check the rate inside it.
+* a bound in the window run. The window is derived (4.50 us for a burst in
+  retry), so the run can check the rate inside it.
 * the ``IRQ_STATUS`` clear in the cycle that its event sets the bit, and an
   AXI4-Lite read in the cycle that a write to the same register takes effect
 * a register write with ``cfg_wstrb[0]`` at 0, which must change nothing

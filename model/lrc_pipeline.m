@@ -6,6 +6,7 @@ const
   QUEUE_DEPTH: 4;        -- reads in flight per channel
   OUT_DEPTH: 2;          -- beats in the AXI output stage
   TRIM_IDS: true;        -- the retry flush also drops the ID queue behind the head
+  LOAD_AT_VERDICT: true; -- the first retry's LOAD leaves with the request, not after the flush
 
 -- TYPES
 type
@@ -18,7 +19,7 @@ type
 
   op_t: enum { READ, LOAD, VOTE };
   verdict_t: enum { CLEAN, RETRY, VOTED, SPLIT, SLVERR };
-  mode_t: enum { RUN, DRAIN, LOADING, WAITING, VOTING };
+  mode_t: enum { RUN, DRAIN, WAITING, VOTING };
 
   burst_t: record        -- a read on a channel
     tag: tag_t;
@@ -90,7 +91,6 @@ var
   fifo: array [0..FIFO_DEPTH-1] of entry_t;
   fifo_count: 0..FIFO_DEPTH;
   head_half: half_t;
-  load_done: boolean;
   slots: array [slot_t] of pair_t;
   last_slot: slot_t;
 
@@ -155,9 +155,17 @@ begin
   assert g = generation[t] "SRAM word of another owner read";
 end;
 
+-- Once the head's RETRY verdict is out, every write to its tag is a retried copy, and it
+-- must not land before a LOAD that is still to read this SRAM.
+procedure land(var sram: array [tag_t] of boolean; w: write_t; load_pending: boolean);
+begin
+  assert !(load_pending & w.tag = release) "retried copy written before the LOAD read the head";
+  sram[w.tag] := w.gen;
+end;
+
 -- Reads win. A write meeting a read waits one cycle in the hold register.
 procedure sram_write(var hold: write_t; var sram: array [tag_t] of boolean;
-                     incoming: write_t; reading: boolean);
+                     incoming: write_t; reading: boolean; load_pending: boolean);
 begin
   if reading then
     if incoming.valid then
@@ -165,14 +173,14 @@ begin
       hold := incoming;
     endif;
   elsif hold.valid then
-    sram[hold.tag] := hold.gen;
+    land(sram, hold, load_pending);
     if incoming.valid then
       hold := incoming;
     else
       idle_write(hold);
     endif;
   elsif incoming.valid then
-    sram[incoming.tag] := incoming.gen;
+    land(sram, incoming, load_pending);
   endif;
 end;
 
@@ -209,6 +217,33 @@ begin
   head_half := 0;
   idle_command(stage1);
   idle_command(stage2);
+end;
+
+procedure issue_read(var issue: command_t; fail: boolean);
+begin
+  if !command.valid & ahead < FIFO_DEPTH & offset(read) < tracked
+     & arrived[0][read] & arrived[1][read] then
+    issue.valid := true;
+    issue.op := READ;
+    issue.tag := read;
+    issue.slot := 0;
+    issue.fail := fail;
+    assert id_count <= FIFO_DEPTH "ID queue overflow";
+    ids[id_count].tag := read;
+    ids[id_count].gen := generation[read];
+    id_count := id_count + 1;
+    read := next_tag(read);
+    ahead := ahead + 1;
+  endif;
+end;
+
+procedure issue_load(var issue: command_t);
+begin
+  issue.valid := true;
+  issue.op := LOAD;
+  issue.tag := release;
+  issue.slot := 0;
+  issue.fail := false;
 end;
 
 procedure push_request();
@@ -248,7 +283,6 @@ begin
   undefine fifo;
   fifo_count := 0;
   head_half := 0;
-  load_done := false;
   undefine slots;
   for s: slot_t do
     slots[s].valid := false;
@@ -294,6 +328,8 @@ var freed: boolean;
 var start: array [chan_t] of boolean;
 var reading_k: boolean;
 var reading_k4: boolean;
+var load_k: boolean;
+var load_k4: boolean;
 var incoming: write_t;
 var beat: beat_t;
 begin
@@ -351,24 +387,21 @@ begin
   endif;
 
   -- SEQUENCER
+  -- The first retry's LOAD and every retry request leave at the verdict, ahead of the drain.
+  -- Read-ahead goes on behind a VOTE.
   switch mode
   case RUN:
     if fifo_count > 0 & fifo[0].verdict = RETRY then
       assert fifo[0].tag = release "retry verdict for a burst behind the head";
-      mode := DRAIN;
-    elsif !command.valid & ahead < FIFO_DEPTH & offset(read) < tracked
-          & arrived[0][read] & arrived[1][read] then
-      issue.valid := true;
-      issue.op := READ;
-      issue.tag := read;
-      issue.slot := 0;
-      issue.fail := fail;
-      assert id_count <= FIFO_DEPTH "ID queue overflow";
-      ids[id_count].tag := read;
-      ids[id_count].gen := generation[read];
-      id_count := id_count + 1;
-      read := next_tag(read);
-      ahead := ahead + 1;
+      if !command.valid & !request.valid then
+        if LOAD_AT_VERDICT then
+          issue_load(issue);
+        endif;
+        push_request();
+        mode := DRAIN;
+      endif;
+    else
+      issue_read(issue, fail);
     endif;
   case DRAIN:
     if !command.valid & !stage1.valid & !stage2.valid then
@@ -381,16 +414,9 @@ begin
       endif;
       read := next_tag(release);
       ahead := 1;
-      issue.valid := true;
-      issue.op := LOAD;
-      issue.tag := release;
-      issue.slot := 0;
-      issue.fail := false;
-      mode := LOADING;
-    endif;
-  case LOADING:
-    if load_done & !request.valid then
-      push_request();
+      if !LOAD_AT_VERDICT & retries[release] = 1 then
+        issue_load(issue);
+      endif;
       mode := WAITING;
     endif;
   case WAITING:
@@ -408,26 +434,24 @@ begin
       if fifo[0].verdict = VOTED then
         mode := RUN;
       elsif retries[release] < RETRY_LIMIT then
-        if !request.valid then
-          flush();
+        if !command.valid & !request.valid then
           push_request();
-          mode := WAITING;
+          mode := DRAIN;
         endif;
       else
         fifo[0].verdict := SLVERR;
         mode := RUN;
       endif;
+    else
+      issue_read(issue, fail);
     endif;
   endswitch;
 
   -- SLICE PIPELINE
-  load_done := false;
   reading_k := command.valid;
   reading_k4 := stage1.valid;
   if stage2.valid then
-    if stage2.op = LOAD then
-      load_done := true;
-    else
+    if stage2.op != LOAD then
       assert fifo_count < FIFO_DEPTH "output FIFO overflow";
       fifo[fifo_count].tag := stage2.tag;
       fifo[fifo_count].gen := generation[stage2.tag];
@@ -468,6 +492,9 @@ begin
   command := issue;
 
   -- SRAM WRITES
+  -- A LOAD in the command register reads beats k next cycle, one in stage 1 reads beats k+4.
+  load_k := command.valid & command.op = LOAD;
+  load_k4 := load_k | stage1.valid & stage1.op = LOAD;
   for c: chan_t do
     idle_write(incoming);
     if capture[c].valid & capture[c].half = 0 then
@@ -475,15 +502,15 @@ begin
       incoming.tag := capture[c].tag;
       incoming.gen := capture[c].gen;
     endif;
-    sram_write(hold_k[c], sram_k[c], incoming, reading_k);
+    sram_write(hold_k[c], sram_k[c], incoming, reading_k, load_k);
     idle_write(incoming);
     if capture[c].valid & capture[c].half = 1 then
       incoming.valid := true;
       incoming.tag := capture[c].tag;
       incoming.gen := capture[c].gen;
     endif;
-    sram_write(hold_k4[c], sram_k4[c], incoming, reading_k4);
-    sram_write(hold_check[c], sram_check[c], incoming, reading_k);
+    sram_write(hold_k4[c], sram_k4[c], incoming, reading_k4, load_k4);
+    sram_write(hold_check[c], sram_check[c], incoming, reading_k, load_k);
   endfor;
 
   -- GEARBOX
@@ -569,6 +596,9 @@ cover "read-ahead full"
 
 cover "retry with a read-ahead burst"
   mode = DRAIN & ahead = FIFO_DEPTH;
+
+cover "read-ahead behind a vote"
+  mode = VOTING & ahead = FIFO_DEPTH;
 
 cover "second retry"
   mode = WAITING & retries[release] = RETRY_LIMIT;

@@ -99,12 +99,10 @@ module lrc_sequencer
 
   typedef enum logic [3:0] {
     RUN,             // read-ahead and release
-    RETRY_DRAIN,     // head needs a retry: wait for an empty read pipeline, then flush
-    RETRY_LOAD,      // first retry: LOAD the head's copies into slot 0
-    RETRY_CLEAR,     // clear the head's arrival marks and look up its address
-    RETRY_REQUEST,   // push the request once the address is in
+    RETRY_START,     // head needs a retry: wait for a free command slot and request port
+    RETRY_DRAIN,     // wait for an empty read pipeline, then flush
     RETRY_WAIT,      // both retried copies, then VOTE
-    HEAD_ONLY,       // release of the voted head, no read-ahead
+    HEAD_ONLY,       // read-ahead behind the VOTE until the voted head leaves
     RESYNC_DRAIN,    // loss of lockstep: wait for an empty read pipeline, then flush
     RESYNC_END       // end every tracked burst with SLVERR and wait out the drain
   } mode_t;
@@ -127,15 +125,12 @@ module lrc_sequencer
   logic        vote_slot;
   logic        load_sent;
   logic [3:0]  load_seen;
-  logic        address_ready;
-  logic        address_bad;
   logic [5:0]  retry_stamp;
   logic [5:0]  prescale;
   logic [5:0]  drain_units;
   logic        release_half;            // next beat of the head burst
   logic        burst_error;             // a beat of the head burst already left with SLVERR
   logic        emit;                    // a blank SLVERR beat this cycle
-  logic        lookup_for_id;
   logic        lookup_for_id_1;
   logic        lookup_for_id_2;
 
@@ -177,18 +172,22 @@ module lrc_sequencer
   logic       id_ready_next;
   logic       id_bad;
 
-  assign id_push = result_valid & lookup_for_id_2;
+  assign id_push = result_valid;
 
+  // The head entry stays in place through a retry, so the retry port takes
+  // the request's address straight from it.
   lrc_id_queue u_id_queue (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
     .push       (id_push),
     .push_id    (result_id),
+    .push_addr  (result_addr),
     .push_bad   (result_parity_error),
     .pop        (id_pop),
     .trim       (id_trim),
     .occupied   (id_valid),
     .head_id    (push_id),
+    .head_addr  (retry_addr),
     .head_bad   (id_bad)
   );
 
@@ -208,7 +207,7 @@ module lrc_sequencer
   assign push = push_word | emit;
   assign push_blank = emit;
   assign push_last = emit ? release_half : out_half[0];
-  assign beat_error = emit | any_split | id_bad | address_bad;
+  assign beat_error = emit | any_split | id_bad;
   assign push_resp = beat_error ? RESP_SLVERR : RESP_OKAY;
   assign freeing = push & push_last;
   assign id_pop = freeing;
@@ -271,17 +270,16 @@ module lrc_sequencer
   logic fetch_go;
   logic load_go;
   logic vote_go;
-  logic address_go;
+  logic retry_go;
   logic drained;
   logic retry_flush;
   logic resync_flush;
-  logic request_go;
   logic drain_over;
   logic done_go;
 
   // The mark of a half-1 beat is written at the end of this cycle, so the
   // registered arrival also counts here.
-  assign probe_tag = mode == RUN ? read_pointer : release_pointer;
+  assign probe_tag = release_mode ? read_pointer : release_pointer;
   assign arrived_a = probe_arrived_a | arrive_a_valid & arrive_a_tag == probe_tag;
   assign arrived_b = probe_arrived_b | arrive_b_valid & arrive_b_tag == probe_tag;
   assign both_in = arrived_a & arrived_b;
@@ -289,14 +287,20 @@ module lrc_sequencer
   assign drained = quiet == QUIET_CYCLES & ~lookup_valid;
   // A burst that leaves in this cycle gives its FIFO credit back at once,
   // since a READ now reaches the FIFO six cycles later.
-  assign read_go = mode == RUN & ~trigger & ~head_held & ~cmd_valid & ~lookup_valid
+  assign read_go = release_mode & ~trigger & ~head_held & ~cmd_valid & ~lookup_valid
                    & ahead - 3'(freeing) < 3'd4 & 9'(ahead) < tracked & both_in;
   assign fetch_go = mode == RESYNC_END & ~lookup_valid & ahead < 3'd4 & 9'(ahead) < tracked;
-  assign retry_flush = mode == RETRY_DRAIN & drained & ~trigger;
+  // A LOAD is the last command before the flush, so the flush follows its
+  // completion instead of seven quiet cycles.
+  assign retry_flush = mode == RETRY_DRAIN & (load_sent ? &(load_seen | load_done) : drained) & ~trigger;
   assign resync_flush = mode == RESYNC_DRAIN & drained;
-  assign load_go = mode == RETRY_LOAD & ~load_sent & ~trigger;
-  assign address_go = mode == RETRY_CLEAR & ~lookup_valid & ~trigger;
-  assign request_go = mode == RETRY_REQUEST & address_ready & ~retry_busy & ~retry_push & ~trigger;
+  // The retry request leaves with the LOAD command, ahead of the drain. The
+  // LOAD has read the head's copies two cycles later, and a retried copy
+  // needs its descriptor lead and the gearbox, at least six cycles, to reach
+  // an SRAM, so it never overwrites a word that the LOAD still needs.
+  assign retry_go = (release_mode & head_held | mode == RETRY_START) & ~cmd_valid & ~retry_busy & ~retry_push
+                    & ~trigger;
+  assign load_go = retry_go & retry_count == 3'd0;
   assign vote_go = mode == RETRY_WAIT & both_in & ~cmd_valid & ~trigger;
   assign drain_over = drain_units == 6'd0;
   assign done_go = mode == RESYNC_END & drain_over & tracked == 9'd0 & ~emit & ~lookup_valid
@@ -310,15 +314,13 @@ module lrc_sequencer
       mode <= RESYNC_DRAIN;
     end else begin
       case (mode)
-        RUN: if (head_held) mode <= RETRY_DRAIN;
-        RETRY_DRAIN: if (retry_flush) mode <= retry_count == 3'd0 ? RETRY_LOAD : RETRY_CLEAR;
-        RETRY_LOAD: if (load_sent & (&(load_seen | load_done))) mode <= RETRY_CLEAR;
-        RETRY_CLEAR: if (address_go) mode <= RETRY_REQUEST;
-        RETRY_REQUEST: if (request_go) mode <= RETRY_WAIT;
+        RUN: if (head_held) mode <= retry_go ? RETRY_DRAIN : RETRY_START;
+        RETRY_START: if (retry_go) mode <= RETRY_DRAIN;
+        RETRY_DRAIN: if (retry_flush) mode <= RETRY_WAIT;
         RETRY_WAIT: if (vote_go) mode <= HEAD_ONLY;
         HEAD_ONLY: begin
           if (head_held) begin
-            mode <= RETRY_DRAIN;
+            mode <= retry_go ? RETRY_DRAIN : RETRY_START;
           end else if (freeing) begin
             mode <= RUN;
           end
@@ -431,16 +433,12 @@ module lrc_sequencer
       vote_slot <= 1'b0;
       load_sent <= 1'b0;
       load_seen <= '0;
-      address_ready <= 1'b0;
-      address_bad <= 1'b0;
       retry_stamp <= '0;
-      retry_addr <= '0;
       retry_tag <= '0;
     end else begin
       if (freeing | trigger) begin
         retry_count <= '0;
-        address_bad <= 1'b0;
-      end else if (address_go) begin
+      end else if (retry_go) begin
         retry_count <= retry_count + 3'd1;
       end
       if (load_go) begin
@@ -448,21 +446,14 @@ module lrc_sequencer
       end else if (vote_go) begin
         vote_slot <= ~vote_slot;
       end
-      if (retry_flush) begin
-        load_sent <= 1'b0;
+      if (load_go) begin
+        load_sent <= 1'b1;
         load_seen <= '0;
       end else begin
-        load_sent <= load_sent | load_go;
+        load_sent <= load_sent & ~retry_flush & ~trigger;
         load_seen <= load_seen | load_done;
       end
-      if (address_go) begin
-        address_ready <= 1'b0;
-      end else if (result_valid & ~lookup_for_id_2) begin
-        address_ready <= 1'b1;
-        retry_addr <= result_addr;
-        address_bad <= address_bad | result_parity_error;
-      end
-      if (request_go) begin
+      if (retry_go) begin
         retry_stamp <= tick;
         retry_tag <= release_pointer;
       end
@@ -480,7 +471,6 @@ module lrc_sequencer
       quiet <= '0;
       lookup_valid <= 1'b0;
       lookup_tag <= '0;
-      lookup_for_id <= 1'b0;
       lookup_for_id_1 <= 1'b0;
       lookup_for_id_2 <= 1'b0;
     end else begin
@@ -503,14 +493,11 @@ module lrc_sequencer
       end else if (quiet != QUIET_CYCLES) begin
         quiet <= quiet + 3'd1;
       end
-      lookup_valid <= read_go | fetch_go | address_go;
+      lookup_valid <= read_go | fetch_go;
       if (read_go | fetch_go) begin
         lookup_tag <= read_pointer;
-      end else if (address_go) begin
-        lookup_tag <= release_pointer;
       end
-      lookup_for_id <= read_go | fetch_go;
-      lookup_for_id_1 <= lookup_valid & lookup_for_id;
+      lookup_for_id_1 <= lookup_valid;
       lookup_for_id_2 <= lookup_for_id_1;
     end
   end
@@ -559,9 +546,9 @@ module lrc_sequencer
       log_epoch <= '0;
     end else begin
       free_valid <= freeing;
-      clear_valid <= freeing | address_go;
+      clear_valid <= freeing | retry_go;
       clear_tag <= release_pointer;
-      retry_push <= request_go;
+      retry_push <= retry_go;
       resync_start <= trigger;
       resync_done <= done_go;
       if (trigger) begin
@@ -571,15 +558,15 @@ module lrc_sequencer
       end
       event_release <= freeing;
       event_slverr <= freeing & (burst_error | beat_error);
-      event_retry <= request_go;
+      event_retry <= retry_go;
       event_lockstep <= trigger;
       event_uncorrectable <= push_word & ~push_last & any_uncorrectable;
-      log_valid <= trigger | request_go | push_word & push_last & (burst_error | beat_error);
+      log_valid <= trigger | retry_go | push_word & push_last & (burst_error | beat_error);
       log_epoch <= epoch;
       if (trigger) begin
         log_kind <= trigger_kind;
         log_tag <= trigger_tag;
-      end else if (request_go) begin
+      end else if (retry_go) begin
         log_kind <= KIND_RETRY;
         log_tag <= release_pointer;
       end else begin

@@ -27,7 +27,7 @@ report and flat timing, and the sign-off runs recorded in `runs/signoff.csv`.
 |---|---|---|---|
 | Throughput, sustained | at least 990 AXI beats per 1,000 clk_core cycles | 999 | bench `workload` |
 | Release latency | at most 14 clk_core cycles | 9 | bench `latency` |
-| Full-rate window | 4.7 us of skew plus retry | 980 beats per 1,000 cycles at 4.60 us, 976 at 4.69 us | bench `window` |
+| Full-rate window | at least 990 beats per 1,000 cycles at 4.69 us of skew plus retry | 993 at 4.60 us, **988 at 4.69 us (missed)**, see `runs/window.rst` | bench `window` |
 | Outline | under 7 mm2, about 2:1 | top 3,600 x 1,867.3 um (6.72 mm2), core 3,539.5 x 1,806.8 um | `top_route_17` |
 | Slice outline | | 811.7 x 1,141.6 um, core 796.3 x 1,126.4 um | `slice_route_13` |
 | Slice utilization | 63% | 61.0% of the core less SRAMs and halos (routed) | `slice_route_13` |
@@ -57,6 +57,11 @@ report and flat timing, and the sign-off runs recorded in `runs/signoff.csv`.
   `signoff/pending`. The sweep also leaves unjudged the violations during
   power-up before its first step, presents no new read while `rst_core_n` is
   low, and does not model metastability.
+- Full-rate window (design review LF-9): 988 beats per 1,000 cycles at 4.69 us
+  of skew plus retry against the goal of 990. A burst in retry holds its tag
+  through two passes of the slice read pipeline, which leaves a window of
+  4.50 us. The attempts and the cycle count are in `runs/window.rst`, and the
+  miss is listed in `signoff/pending`.
 - A lost burst on one channel together with an uncorrectable word on the other,
   within one deadline, can return another address's data with OKAY (design
   review table, LF-7).
