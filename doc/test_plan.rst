@@ -79,10 +79,14 @@ Each run is selected by its name and has a fixed seed.
    * - resets
      - Each reset alone in traffic at its minimum length, at each
        ``clk_phy`` phase of a ``clk_cfg`` period, then all three together
-       with ``rst_cfg_n`` and ``rst_core_n`` held past ``rst_phy_n``
+       with ``rst_cfg_n`` and ``rst_core_n`` held past ``rst_phy_n``. The
+       scheduler keeps presenting while ``sched_desc_open`` is 1, so a
+       descriptor can be accepted after the ``rst_core_n`` pin has fallen.
      - an AXI4-Lite access in the first cycle after each reset, register and
        counter values, ``sched_free_tags`` back to ``TRACKED_BURSTS``,
-       traffic afterwards
+       a descriptor accepted after the ``rst_core_n`` pin fell dropped with
+       the reset (no burst leaves for it, and the reads after the reset leave
+       in order with no loss of lockstep), traffic afterwards
    * - registers
      - Reset values, unlisted offsets, writes to read-only registers, stored
        and clamped values, then writes during traffic (``DEADLINE``,
@@ -113,12 +117,30 @@ Each run is selected by its name and has a fixed seed.
        just before the data line 224 ``clk_core`` cycles later (inside one
        deadline), the same with the channels swapped, and the first order
        again 992 cycles apart (past the largest deadline at the reset
-       value). Every loss is followed by 300 reads.
+       value). Every loss is followed by 300 reads. Three settle-wait cases
+       follow. In the first, channel A runs 28 ``clk_phy`` cycles behind B,
+       the first read is uncorrectable on B and reads come slowly enough
+       that the tags run out only after ``DEADLINE`` units. The other two
+       send an old-epoch retried read (a retry request taken before a
+       forced resync) behind eight reads through zeroed lines, the last
+       uncorrectable on B, so that channel A has framed every new read and
+       owes only the retried read's burst. A's burst comes 600 ``clk_phy``
+       cycles late in one. In the other, A has lost the burst of the fifth
+       read, so the retried read's burst, which holds the data line, is
+       framed as the last read.
      - no read leaves with OKAY and data other than its own address's
        (RDATA and RUSER), SLVERR only in a loss-of-lockstep window and with
        zero data, one loss of lockstep for each lost burst, at most
        ``TRACKED_BURSTS`` + 4 SLVERR reads, ``IRQ_STATUS.LOCKSTEP``,
-       ``CNT_LOCKSTEP``, every read after reopening exact
+       ``CNT_LOCKSTEP``, every read after reopening exact. In the settle
+       cases, no retry request and ``STATUS`` showing neither retry nor
+       resync during the wait, the head held until A's burst. Under traffic
+       the wait outlasts ``DEADLINE`` units with no resync and the head
+       leaves with OKAY. With A's burst late the head leaves with OKAY just
+       after it and ``ERR_LOG`` keeps the forced resync. After the loss
+       intake closes (DEADLINE-1) x 64 + 1 to DEADLINE x 64 + 48
+       ``clk_core`` cycles after A's last burst, the head alone ends with
+       SLVERR, and ``ERR_LOG`` gives a deadline
 
 Sign-off takes at most twelve runs at each level, so the checks of
 intake_retry run inside cases. The bench still runs intake_retry alone when
@@ -243,9 +265,9 @@ Status
 
 The runs below are the bench check of the sign-off command on the RTL of
 both levels (build/check-tb/lrc_top and build/check-tb/lrc_slice,
-2026-12-24). The slice takes the same runs except lockstep_ecc, which is not in
-its list while it fails. The top's twelve runs together take 8.4 s of
-simulation and the slice's eleven 5.2 s.
+2026-12-24). The slice takes the same runs except lockstep_ecc, which is not
+in its list. The top's twelve runs together take 6.4 s of simulation and the
+slice's eleven 6.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +284,10 @@ simulation and the slice's eleven 5.2 s.
      - release latency 9 ``clk_core`` cycles, 46 bursts
    * - ecc
      - pass
-     - 1,328 bursts, 252 retry requests, 11 SLVERR
+     - 1,328 bursts, 238 retry requests, 12 SLVERR
    * - rready
      - pass
-     - 464 bursts, 143 retry requests, 14 SLVERR
+     - 464 bursts, 144 retry requests, 13 SLVERR
    * - tags
      - pass
      - 598 bursts, 11 retry requests
@@ -278,7 +300,8 @@ simulation and the slice's eleven 5.2 s.
        windows
    * - resets
      - pass
-     - 60 bursts after the resets
+     - 60 bursts after the resets, one descriptor accepted after the
+       ``rst_core_n`` pin fell and dropped in each of the four core resets
    * - registers
      - pass
      - 194 bursts, 11 retry requests
@@ -289,14 +312,20 @@ simulation and the slice's eleven 5.2 s.
      - pass
      - 69 bursts, 6 retry requests, the retried read accepted with
        ``INTAKE_EN`` at 0, no loss of lockstep
-   * - lockstep_ecc
-     - fail (listed in signoff/pending)
-     - Each fault alone passes. All three double faults fail, each with one
-       read that leaves with OKAY and the next read's word in place of the
-       uncorrectable one (B lost and A uncorrectable 224 ``clk_core`` cycles
-       apart, A lost and B uncorrectable 224 cycles apart, B lost and A
-       uncorrectable 992 cycles apart). 4 losses of lockstep, all expected,
-       16 SLVERR.
+   * - lockstep_ecc (top only)
+     - pass
+     - 1,918 bursts, 7 losses of lockstep, all expected, 22 SLVERR. Under
+       traffic the settled head left 1,029 ``clk_core`` cycles after its
+       copies with 255 reads behind it. With A's retried burst late it left
+       11 cycles after that burst. After the loss, intake closed 729 cycles
+       after A's last burst at ``DEADLINE`` 12.
+
+With the earlier bench the resets run failed on the RTL of commit 772ea45. Its
+scheduler model presented a descriptor while ``sched_desc_open`` was still 1
+after the ``rst_core_n`` pin had fallen and kept it as a read to release,
+while the block dropped it with the reset as Sokoto-LRC interface states.
+The model now drops such a descriptor as well, and takes a retry request in
+that window without counting it against a live read.
 
 From a random start state the bench judges nothing during the first block
 reset, because a register whose asynchronous reset starts low sees no reset
@@ -310,9 +339,8 @@ Sign-off draws 30 mutants over all modules of a level and 20 more in its
 control logic, and runs the level's runs on each. The slice is tested where it
 stands in the top, with every slice instance carrying the mutant. A mutant
 that no run catches gets a better test unless no legal input can show it.
-The figures below come from the twelve runs before lockstep_ecc was added and
-intake_retry moved into cases. Since every run must pass with no mutant on,
-the top's mutants check fails while lockstep_ecc fails (signoff/pending).
+The table below comes from the twelve runs before lockstep_ecc was added and
+intake_retry moved into cases.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +366,13 @@ the top's mutants check fails while lockstep_ecc fails (signoff/pending).
 and build/mutants-d/top), "now" the bench described here
 (build/mutants-d/slice2 and build/mutants-d/top2), all run on 2026-12-24 with
 the draw's default seed.
+
+On the RTL of commit 772ea45 with the present runs, lockstep_ecc and its
+settle cases included, the top catches 29 of 30 mutants over all modules
+(96.7%, against 85%) and 18 of 20 in control logic (90%, against 70%), with
+one more control mutant proved equivalent (build/check-tb/lrc_top_cm,
+2026-12-24, default seed). The RTL change moved part of the draw. The slice's
+mutants check has not been run on this RTL.
 
 The decoder survivor flipped data bit 19 (position 25) on an even-parity
 syndrome of channel B. An uncorrectable copy keeps its data bits as read, and
@@ -378,23 +413,33 @@ time, and no legal input at the top's ports can show the others:
   feed is held in reset.
 * ``u_control.arrive_b_tag`` with no reset (top). Every reader qualifies it
   with ``arrive_b_valid``, which is reset and is loaded at the same edge.
+* ``captured_half`` with no reset (slice capture, drawn in
+  ``u_slice2.u_channel_a`` on commit 772ea45). Its register is clocked
+  through a gate enabled by ``beat_valid``, which ``captured_valid`` also
+  loads at that edge, and its three readers (the early check byte enable and
+  both SRAM write enables) each AND it with ``captured_valid``, which is
+  reset. So it is read only after an edge that loaded it. An earlier draw
+  proved it equivalent, and this one stopped at the proof's limit of eight
+  time frames.
 * ``hold_valid`` of the descriptor store stuck at 1 (top). Each descriptor is
   then written one or two cycles late and rewritten while the port is idle.
   A probe over the twelve runs saw every lookup at least 6 ``clk_core``
   cycles after the allocation of its tag (latency run, at the minimum
   descriptor lead), so no lookup can see the late write.
 
-Sign-off also set aside ``stage5_tag`` with no reset, which changes only
-idle SRAM pins, and proved two top mutants equivalent (``captured_half`` of
-a slice capture and ``pin_open`` of intake, both with no reset).
+In the earlier draws sign-off also set aside ``stage5_tag`` with no reset,
+which changes only idle SRAM pins, and proved two top mutants equivalent
+(``captured_half`` of a slice capture and ``pin_open`` of intake, both with
+no reset). On commit 772ea45 it proved ``pin_open`` equivalent again.
 
 Coverage
 --------
 
-The twelve runs before lockstep_ecc give the line and branch coverage below
-(build/mutants-d/cov_slice and build/mutants-d/cov_top, 2026-12-24). The
-slice's figures count its own RTL, the top's every module. Coverage has not
-been run on the present run list.
+The slice's row comes from the twelve runs before lockstep_ecc
+(build/mutants-d/cov_slice, 2026-12-24) and has not been run again. The
+top's row comes from the present twelve runs on the RTL of commit 772ea45
+(build/check-tb/lrc_top_cm, 2026-12-24). The slice's figures count its own
+RTL, the top's every module.
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +454,8 @@ been run on the present run list.
      - 99 of 103 (96.1%)
      - saturation of the four slice log counters
    * - ``lrc_top``
-     - 1,024 of 1,028 (99.6%)
-     - 416 of 423 (98.3%)
+     - 1,064 of 1,068 (99.6%)
+     - 437 of 444 (98.4%)
      - the same four, the descriptor store's hold reload while a write
        waits (lines 65 to 67), the sequencer waiting in ``RETRY_CLEAR``
        (it always leaves in its first cycle) and its default state

@@ -165,6 +165,8 @@ module lrc_tb;
   int window_slverr_count;
   int retry_requests;
   int retried_sent;          // retried reads presented to the scheduler port
+  int retried_cycle;         // clk_phy cycle of the last one
+  int dropped_descriptors;   // presented after the rst_core_n pin fell, so dropped with the reset
   int resyncs_seen;
   int resyncs_expected;
   int max_latency;
@@ -576,6 +578,11 @@ module lrc_tb;
     int     attempt;
     request = retry_q.pop_front();
     retried_sent++;
+    retried_cycle = phy_cycle;
+    if (core_reset_active) begin
+      request.serial = -1;
+      dropped_descriptors++;
+    end
     attempt = 0;
     if (request.serial >= 0) begin
       attempt = reads[slot(request.serial)].attempts;
@@ -601,6 +608,29 @@ module lrc_tb;
     end
   endtask
 
+  // A descriptor accepted after the rst_core_n pin falls is dropped with the reset, though the port is
+  // still open for a few cycles. The PHY returns its read into the reset, where framing drops it.
+  task automatic dropped_read();
+    dropped_descriptors++;
+    sched_desc_valid = 1'b1;
+    sched_desc_retry = 1'b0;
+    sched_desc_id    = next_id;
+    sched_desc_addr  = next_address;
+    sched_desc_tag   = 8'(random_word());
+    sched_desc_epoch = 3'(random_word());
+    next_id      = next_id + 8'd1;
+    next_address = next_address + 32'h40;
+    for (int channel = 0; channel < 2; channel++) begin
+      job_t job;
+      job.serial  = -1;
+      job.attempt = 0;
+      job.start   = phy_cycle + latency[channel];
+      job.length  = 4;
+      channel_q[channel].push_back(job);
+    end
+    last_new_cycle = phy_cycle;
+  endtask
+
   task automatic scheduler_step();
     sched_desc_valid = 1'b0;
     if (phy_reset_active || sched_desc_open !== 1'b1 || phy_cycle - last_desc_cycle < 4)
@@ -609,7 +639,10 @@ module lrc_tb;
       retried_read();
       last_desc_cycle = phy_cycle;
     end else if (gen_remaining > 0 && phy_cycle - last_new_cycle >= gen_gap && sched_free_tags >= 9'd1) begin
-      new_read();
+      if (core_reset_active)
+        dropped_read();
+      else
+        new_read();
       gen_remaining--;
       last_desc_cycle = phy_cycle;
     end
@@ -703,7 +736,8 @@ module lrc_tb;
     request.due   = phy_cycle + retry_delay;
     request.serial = serial;
     if (serial < 0 || !reads[slot(serial)].live) begin
-      if (!window_open)
+      // a request taken after the rst_core_n pin falls names a read that the reset drops
+      if (!window_open && !core_reset_active)
         fail($sformatf("retry request for tag %0d, which holds no read", sched_retry_tag));
       request.serial = -1;
     end else begin
@@ -1290,13 +1324,18 @@ module lrc_tb;
   endtask
 
   task automatic core_reset(int phase, int core_cycles);
+    int dropped;
     align_to_cfg(phase);
     rst_core_n = 1'b0;
     core_reset_active = 1;
     core_reset_age = 0;
+    dropped = dropped_descriptors;
     forget_reads();
     repeat (2 * core_cycles) @(negedge clk_phy);
     scheduler_ports_idle("core reset");
+    if (dropped_descriptors > dropped)
+      $display("BENCH NOTE %0t core reset at phase %0d: descriptors accepted after the pin fell and dropped with it: %0d",
+               $time, phase, dropped_descriptors - dropped);
     rst_core_n = 1'b1;
     core_reset_active = 0;
     core_reset_age = 0;
@@ -2437,6 +2476,179 @@ module lrc_tb;
     end
   endtask
 
+  // Settle wait on an old-epoch retried read
+  // A retry request taken before a forced resync gives a retried read of the old epoch, which both channels
+  // still frame. Its read is the data line of a page, which differs from the page's zeroed lines in word w
+  // alone. Eight reads run through zeroed lines, and the last one has an uncorrectable word w on channel B.
+  // The retried read follows them, so once that read is at the head, channel A has framed every new read and
+  // owes only the retried read's burst. Without a loss, A's burst comes late and the head waits for it and
+  // then leaves with OKAY. After a loss of read 4 on A, the retried read's burst is framed as the last new
+  // read, whose word w would leave with the data line's word. A then never owes a new read, so only the wait's
+  // own deadline can end it.
+  task automatic old_epoch_retry(int page, string what);
+    int start;
+    retry_delay = 1000000;
+    next_address = SPARSE_BASE + 32'h1000 * 32'(page) + 32'h40 * 32'd63;
+    place(PLAN_MISMATCH, random_below(8), random_below(64), 1);
+    traffic(1, PLAN_CLEAN);
+    start = phy_cycle;
+    while (retry_q.size() == 0 && phy_cycle - start < 4000)
+      @(negedge clk_phy);
+    if (retry_q.size() == 0) begin
+      fail($sformatf("%s: no retry request before the forced resync", what));
+      return;
+    end
+    open_window();
+    window_zero_data = 1;
+    resyncs_expected++;
+    write_register(REG_CTRL, 32'h3);
+    wait_resync_end(30000, what);
+    window_slverr_count = 0;
+    window_okay_count = 0;
+    window_zero_data = 0;
+    write_register(REG_IRQ_STATUS, 32'hF);
+    retry_delay = 40;
+  endtask
+
+  task automatic settle_case(string what, bit lose);
+    int          word;
+    int          page;
+    int          head;
+    int          requests;
+    int          slverr_before;
+    int          burst_start;
+    int          waited;
+    int          limit;
+    logic [31:0] value;
+    logic [31:0] resume_address;
+    word = random_below(8);
+    page = 8 * lockstep_ecc_pages + word;
+    lockstep_ecc_pages++;
+    resume_address = next_address;
+    old_epoch_retry(page, what);
+    if (retry_q.size() == 0)
+      return;
+
+    // eight reads through zeroed lines, the last with channel B uncorrectable in word w
+    next_address = SPARSE_BASE + 32'h1000 * 32'(page);
+    for (int i = 0; i < 7; i++)
+      place(PLAN_CLEAN, 0, 0, 1);
+    place(PLAN_DOUBLE_B, word, random_below(72), 1 + random_below(70));
+    head = next_serial + 7;
+    if (lose) begin
+      drop_serial[0] = next_serial + 4;
+      window_zero_data = 1;
+      resyncs_expected++;
+    end
+    requests = retry_requests;
+    traffic(8, PLAN_CLEAN);
+    while (gen_remaining > 0)
+      @(negedge clk_phy);
+    next_address = resume_address;
+
+    // The retried read goes 400 cycles behind after a loss, so that the wait starts well after the head's
+    // stamp. Without one, A returns its burst 600 cycles late, inside the deadline.
+    if (lose)
+      wait_phy(400);
+    else
+      latency[0] = 12 + 600;
+    retry_q[0].due = phy_cycle;
+    while (retry_q.size() > 0)
+      @(negedge clk_phy);
+    burst_start = retried_cycle + latency[0];
+    latency[0] = 12;
+
+    // STATUS in the wait shows neither a retry nor a resync
+    wait_phy(lose ? 300 : 200);
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("%s: STATUS %h during the settle wait, expected no retry and no resync", what, value));
+    if (!reads[slot(head)].live)
+      fail($sformatf("%s: read %0d left before channel A's retried burst", what, head));
+
+    if (!lose) begin
+      while (reads[slot(head)].live && phy_cycle < burst_start + 400)
+        @(negedge clk_phy);
+      if (reads[slot(head)].live)
+        fail($sformatf("%s: read %0d still waits %0d cycles after channel A's retried burst", what, head,
+                       phy_cycle - burst_start));
+      $display("BENCH NOTE %0t %s: read %0d (tag %0d) waited for channel A's retried burst and left %0d clk_core cycles after it",
+               $time, what, head, reads[slot(head)].tag, (phy_cycle - burst_start) / 2);
+      drain(4000, what);
+      if (retry_requests != requests)
+        fail($sformatf("%s: %0d retry requests for an ECC-settled read", what, retry_requests - requests));
+      read_register(REG_ERR_LOG, value);
+      if (value[10:8] != 3'(LOG_FORCED))
+        fail($sformatf("%s: ERR_LOG %h, expected the forced resync as the last event", what, value));
+      read_register(REG_CNT_LOCKSTEP, value);
+      if (value != 32'(resyncs_seen))
+        fail($sformatf("%s: CNT_LOCKSTEP %0d, expected %0d", what, value, resyncs_seen));
+      return;
+    end
+
+    // The wait's deadline fires (DEADLINE-1) x 64 + 1 to DEADLINE x 64 cycles after the wait starts, which is
+    // a few cycles after the burst, and intake closes a few cycles later.
+    slverr_before = slverr_count;
+    limit = 2 * (64 * deadline_units + 200);
+    while (sched_desc_open === 1'b1 && phy_cycle - burst_start < limit)
+      @(negedge clk_phy);
+    waited = (phy_cycle - burst_start) / 2;
+    if (sched_desc_open === 1'b1)
+      fail($sformatf("%s: no resync %0d clk_core cycles after channel A's last burst", what, waited));
+    else if (waited <= 64 * (deadline_units - 1) || waited > 64 * deadline_units + 48)
+      fail($sformatf("%s: intake closed %0d clk_core cycles after channel A's last burst, expected %0d to %0d", what,
+                     waited, 64 * (deadline_units - 1) + 1, 64 * deadline_units + 48));
+    else
+      $display("BENCH NOTE %0t %s: read %0d (tag %0d) in a settle wait on a retried read's burst, intake closed %0d clk_core cycles after channel A's last burst, deadline %0d units of 64 cycles",
+               $time, what, head, reads[slot(head)].tag, waited, deadline_units);
+    while (reads[slot(head)].live && phy_cycle - burst_start < limit + 4000)
+      @(negedge clk_phy);
+    if (slverr_count != slverr_before + 1)
+      fail($sformatf("%s: %0d reads ended SLVERR in the resync, expected the waiting read alone", what,
+                     slverr_count - slverr_before));
+    lockstep_case(what, LOG_DEADLINE, 0);
+    drop_serial[0] = -1;
+    if (retry_requests != requests)
+      fail($sformatf("%s: %0d retry requests for an ECC-settled read", what, retry_requests - requests));
+  endtask
+
+  // Settle wait under traffic
+  // Channel A runs behind B and the first read is uncorrectable on B, so it waits while A owes the reads
+  // behind it. Reads come slowly enough that the tags run out only after DEADLINE units. Each of A's copies is
+  // in time, so the wait outlasts DEADLINE units with no resync and ends when the scheduler stops.
+  task automatic settle_traffic_case(string what);
+    int head;
+    int copies_in;
+    int waited;
+    int requests;
+    latency[0] = 40;
+    latency[1] = 12;
+    gen_gap = (2 * (64 * deadline_units + 200) + tracked - 1) / tracked;
+    if (gen_gap < 4)
+      gen_gap = 4;
+    head = next_serial;
+    requests = retry_requests;
+    place(PLAN_DOUBLE_B, random_below(8), random_below(72), 1 + random_below(70));
+    traffic(tracked + 40, PLAN_CLEAN);
+    while (next_serial <= head || reads[slot(head)].live)
+      @(negedge clk_phy);
+    copies_in = reads[slot(head)].arrival[0];
+    if (reads[slot(head)].arrival[1] > copies_in)
+      copies_in = reads[slot(head)].arrival[1];
+    waited = (phy_cycle - copies_in) / 2;
+    $display("BENCH NOTE %0t %s: read %0d (tag %0d) left %0d clk_core cycles after its copies, %0d reads behind it, deadline %0d units of 64 cycles",
+             $time, what, head, reads[slot(head)].tag, waited, next_serial - head - 1, deadline_units);
+    if (waited <= 64 * deadline_units)
+      fail($sformatf("%s: read %0d left %0d clk_core cycles after its copies, expected a wait past the deadline",
+                     what, head, waited));
+    drain(20000, what);
+    gen_gap = 4;
+    latency[0] = 12;
+    latency[1] = 30;
+    if (retry_requests != requests)
+      fail($sformatf("%s: %0d retry requests for an ECC-settled read", what, retry_requests - requests));
+  endtask
+
   // Seven reads apart the two faults come 224 clk_core cycles apart, inside one deadline. At 31 reads they
   // come 992 cycles apart, past the largest deadline at the reset value (768), since traffic that keeps
   // every stamp's copies in time keeps the shift going.
@@ -2449,7 +2661,8 @@ module lrc_tb;
     lockstep_ecc_pages = 0;
     faults = "all";
     void'($value$plusargs("faults=%s", faults));
-    if (faults != "all" && faults != "lost" && faults != "uncorrectable" && faults != "both" && faults != "late")
+    if (faults != "all" && faults != "lost" && faults != "uncorrectable" && faults != "both" && faults != "late" &&
+        faults != "settle")
       fail($sformatf("unknown fault set %s", faults));
     if (faults == "all" || faults == "uncorrectable")
       lockstep_ecc_case("uncorrectable word on channel A alone", 1, 0, 1, 7);
@@ -2461,6 +2674,11 @@ module lrc_tb;
     end
     if (faults == "all" || faults == "late")
       lockstep_ecc_case("lost burst on channel B, uncorrectable word on channel A past the deadline", 1, 1, 1, 31);
+    if (faults == "all" || faults == "settle") begin
+      settle_traffic_case("uncorrectable word on channel B, channel A behind under traffic");
+      settle_case("old-epoch retried read late on channel A", 0);
+      settle_case("lost burst on channel A ahead of an old-epoch retried read, uncorrectable word on channel B", 1);
+    end
     read_register(REG_CNT_LOCKSTEP, value);
     if (value != 32'(resyncs_expected))
       fail($sformatf("CNT_LOCKSTEP %0d, expected %0d", value, resyncs_expected));
@@ -2576,6 +2794,8 @@ module lrc_tb;
     window_slverr_count = 0;
     retry_requests = 0;
     retried_sent = 0;
+    retried_cycle = -1;
+    dropped_descriptors = 0;
     resyncs_seen = 0;
     resyncs_expected = 0;
     max_latency = 0;
