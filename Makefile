@@ -90,16 +90,22 @@ handoff: top-views
 # target fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad floorplan-check floorplan-check-bad clock-report clock-report-bad \
-  flat-timing flat-timing-bad reset-sweep reset-sweep-bad views-check views-check-bad power power-bad
+  flat-timing flat-timing-bad reset-sweep reset-sweep-bad views-check views-check-bad power power-bad \
+  split-saturation split-saturation-bad pictures
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth flow-route place-def handoff
-	status=0; \
+	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	set -o pipefail; status=0; \
 	for level in lrc_slice lrc_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)/$$level.log || status=1; \
 	done; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/checks.txt; \
+	done; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/lrc_slice.log $(SIGNOFF_OUT)/lrc_top.log; \
 	exit $$status
 
 clean:

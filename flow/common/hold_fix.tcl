@@ -108,15 +108,25 @@ incr trimmed $repaired
 # SHORT PATHS
 # The SRAMs ask about 1 ns of hold at the slow corner, which the estimates
 # hid.
+# Output ports keep a wider margin: flat timing across the hierarchy
+# counts their budgets from the mean clock arrival over the slices'
+# registers too, later than the top's own, and axi_rdata then missed hold
+# by 7 ps where the top alone met it (top_route_20).
 set paths [find_timing_paths -path_delay min -slack_max $::env(ROUTED_HOLD_MARGIN) \
   -group_path_count 10000 -endpoint_path_count 1]
+set port_paths {}
+if { [llength [all_outputs]] > 0 } {
+  set port_paths [find_timing_paths -path_delay min -to [all_outputs] -slack_max $::env(ROUTED_OUTPUT_HOLD_MARGIN) \
+    -group_path_count 10000 -endpoint_path_count 1]
+}
 set pins {}
-foreach path $paths {
+foreach path [concat $paths $port_paths] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if { [dict exists $pins $name] } { continue }
+  set margin [expr { [get_property $pin direction] eq "output" ? $::env(ROUTED_OUTPUT_HOLD_MARGIN) : $::env(ROUTED_HOLD_MARGIN) }]
   set setup [get_property $pin slack_max]
-  set cells [expr { max(1, int(ceil(($::env(ROUTED_HOLD_MARGIN) - [get_property $path slack]) / $delay_counted))) }]
+  set cells [expr { max(1, int(ceil(($margin - [get_property $path slack]) / $delay_counted))) }]
   if { $setup ne "" && $setup < $cells * $delay_slow + 0.2 } {
     utl::warn FLW 971 "Hold at $name misses by [format %.3f [get_property $path slack]] ns, and setup leaves no room for a delay cell."
     continue
@@ -167,7 +177,7 @@ foreach entry [lrange $shift_ends 0 end-1] {
   dict set pins $name [list $pin $cells]
 }
 
-utl::info FLW 972 "[llength $paths] hold paths under the margin; [dict size $pins] endpoints, scan inputs included, get delay cells."
+utl::info FLW 972 "[llength $paths] hold paths under the margin, [llength $port_paths] at outputs; [dict size $pins] endpoints, scan inputs included, get delay cells."
 
 if { [dict size $pins] > 0 || $trimmed > 0 } {
   # Only the new cells move, the slice clock delay buffers of the balance
