@@ -35,3 +35,11 @@ slice_route_13,lrc_slice,routed with fill cells and GDS (last-error registers on
 top_route_15,lrc_top,routed with fill cells and GDS (clock root moved to the east edge after placement),-0.478,not read,-0.007,not read,0,not read
 top_route_16,lrc_top,routed with fill cells and GDS (gate enables without scan_mode; root fixed after placement),+0.340,0.000,+0.055,8299,0,not read
 top_route_17,lrc_top,routed with fill cells and GDS (divider counter moved only under the fanout limit),+0.231,0.000,+0.041,7526,0,484795
+slice_route_14,lrc_slice,routed with fill cells and GDS (outline 799.7 x 1141.6 um from the routed area; reserves 0.65/0.5/0.15),+0.018,0.000,+0.065,2250,0,not read
+slice_route_15,lrc_slice,routed with fill cells and GDS (Metal2 reserve 0.35 and 0.05 above; trials out_b to out_i in closure.rst),+0.523,0.000,+0.042,1,0,not read
+slice_route_16,lrc_slice,routed with fill cells and GDS (outline 796.8 x 1141.6 um at growth 1.20),+0.158,0.000,+0.071,2,0,not read
+top_route_18,lrc_top,routed with fill cells and GDS (slice open on TopMetal1; reserves; clock root placed by script; 40.3 um channels),+0.212,0.000,+0.045,1471,0,not read
+top_route_19,lrc_top,routed with fill cells and GDS (39.84 um channels; tree skew limit 0.15),-0.429,not read,+0.068,697,0,not read
+top_skew_3,lrc_top,routed with fill cells and GDS (tree skew limit 0.3),+0.230,0.000,-0.007,544,0,not read
+top_route_20,lrc_top,routed with fill cells and GDS (port registers cleared synchronously and settle wait; reset sweep passes),+0.388,0.000,+0.083,184,0,not read
+top_route_21,lrc_top,routed with fill cells and GDS (retry timing of LF-9 merged; output hold margin 0.15),-0.206,not read,-0.016,4,0,not read

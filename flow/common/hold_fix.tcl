@@ -167,8 +167,12 @@ if { [lindex $shift_ends end] ne "end" } {
 foreach entry [lrange $shift_ends 0 end-1] {
   lassign $entry kind name slack
   set pin [sta::find_pin $name]
+  if { $pin eq "" || $pin eq "NULL" } {
+    set pin [get_ports -quiet $name]
+  }
   if { $pin eq "" || $pin eq "NULL" || [dict exists $pins $name] } { continue }
-  set cells [expr { max(1, int(ceil(($::env(ROUTED_HOLD_MARGIN) - $slack) / $delay_counted))) }]
+  set margin [expr { $kind eq "port" ? $::env(ROUTED_OUTPUT_HOLD_MARGIN) : $::env(ROUTED_HOLD_MARGIN) }]
+  set cells [expr { max(1, int(ceil(($margin - $slack) / $delay_counted))) }]
   set setup [get_property $pin slack_max]
   if { $setup ne "" && $setup < $cells * $delay_slow + 0.2 } {
     utl::warn FLW 975 "Hold in shift at $name misses by $slack ns, and setup leaves no room for a delay cell."

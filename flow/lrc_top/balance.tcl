@@ -103,3 +103,13 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
     $name $launch_low $launch_high $before $after $taken $added]
 }
 utl::info FLW 985 "Changed $removed slice clock delay buffers."
+
+# DIVIDER COUNTER ON EXTRACTED WIRES
+# Routing and the routed tree's repair move the counter back towards the
+# other registers (top_route_21: 0.206 ns short on the gate enable at the
+# slow corner), so its clock pins move up the tree again here, and their
+# nets are routed again with the rest.
+source $::env(FLOW_ROOT)/flow/lrc_top/counter_ahead.tcl
+set counter_nets [move_counter_ahead $::env(TOP_COUNTER_AHEAD)]
+lappend touched {*}$counter_nets
+incr removed [expr { [llength $counter_nets] / 2 }]

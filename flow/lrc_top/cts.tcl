@@ -56,48 +56,9 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
 }
 
 # DIVIDER COUNTER AHEAD OF THE TREE
-# The divider's clock gates stand at the root of the tree, while the tree
-# delays the divider counter like any other clk_phy register, so the gate
-# enables have a clk_phy cycle less the tree's whole latency. The counter's
-# clock pins move up the tree to the net that arrives up to
-# TOP_COUNTER_AHEAD earlier. At 0.55 ns the reset register that clears the
-# counter was 0.60 ns away, over the 0.5 ns launch-to-capture limit; 0.40
-# keeps that and the 0.8 ns skew limit. Hold repair pads the counter's
-# paths to the other registers.
-set counter_ahead $::env(TOP_COUNTER_AHEAD)
-proc loads_of { net } {
-  return [llength [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]]
-}
-set moved 0
-foreach pin [expr { $counter_ahead > 0 ? [get_pins -of_objects [get_cells u_clock_root.div_count*] -filter "is_clock"] : {} }] {
-  set leaf [get_property $pin arrival_max_rise]
-  set iterm [sta::sta_to_db_pin $pin]
-  set candidates {}
-  set net [$iterm getNet]
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } { break }
-    set input [[$driver getInst] findITerm A]
-    if { $input eq "NULL" || [$input getNet] eq "NULL" } { break }
-    set before [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
-    if { $leaf - $before > $counter_ahead } { break }
-    set net [$input getNet]
-    lappend candidates $net
-  }
-  # The highest net that still has room under the kit's fanout limit of 8
-  set target [$iterm getNet]
-  foreach net [lreverse $candidates] {
-    if { [loads_of $net] < 8 } {
-      set target $net
-      break
-    }
-  }
-  if { $target ne [$iterm getNet] } {
-    $iterm disconnect
-    $iterm connect $target
-    incr moved
-  }
-}
+source $::env(FLOW_ROOT)/flow/lrc_top/counter_ahead.tcl
+move_counter_ahead $::env(TOP_COUNTER_AHEAD)
+
 # The drivers of the gate enables are made strong; the counter was made
 # strong before its cluster was placed.
 foreach gate {u_core_gate u_cfg_gate} {
@@ -108,7 +69,6 @@ foreach gate {u_core_gate u_cfg_gate} {
   }
 }
 estimate_parasitics -placement
-utl::info FLW 986 "Divider counter: $moved clock pins moved up the tree."
 
 # FORWARDED CLOCK DRIVERS
 # Port buffering leaves a single-strength buffer in front of each

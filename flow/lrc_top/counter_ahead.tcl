@@ -1,0 +1,48 @@
+# DIVIDER COUNTER AHEAD OF THE TREE
+# The divider's clock gates stand at the root of the tree, while the tree
+# delays the divider counter like any other clk_phy register, so the gate
+# enables have a clk_phy cycle less the tree's whole latency. The counter's
+# clock pins move up the tree to the net that arrives up to
+# TOP_COUNTER_AHEAD before the clock root's other register, core_phase_cfg.
+# At 0.55 ns the reset register that clears the counter was 0.60 ns away,
+# over the 0.5 ns launch-to-capture limit; 0.40 keeps that and the 0.8 ns
+# skew limit. Hold repair pads the counter's paths to the other registers.
+# Returns the nets whose pins changed.
+proc loads_of { net } {
+  return [llength [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]]
+}
+
+proc move_counter_ahead { ahead } {
+  set reference [get_property [get_pins -of_objects [get_cells u_clock_root.core_phase_cfg*] -filter "is_clock"] arrival_max_rise]
+  set touched {}
+  foreach pin [get_pins -of_objects [get_cells u_clock_root.div_count*] -filter "is_clock"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set candidates {}
+    set net [$iterm getNet]
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } { break }
+      set input [[$driver getInst] findITerm A]
+      if { $input eq "NULL" || [$input getNet] eq "NULL" } { break }
+      set before [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
+      if { $reference - $before > $ahead } { break }
+      set net [$input getNet]
+      lappend candidates $net
+    }
+    # The highest net that still has room under the kit's fanout limit of 8
+    set target [$iterm getNet]
+    foreach net [lreverse $candidates] {
+      if { [loads_of $net] < 8 } {
+        set target $net
+        break
+      }
+    }
+    if { $target ne [$iterm getNet] } {
+      lappend touched [$iterm getNet] $target
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  utl::info FLW 986 "Divider counter: [expr { [llength $touched] / 2 }] clock pins moved up the tree, up to $ahead ns before core_phase_cfg at [format %.3f $reference] ns."
+  return $touched
+}

@@ -1,0 +1,129 @@
+Closure of the outline, routing overflow and clock root
+=======================================================
+
+These runs re-derive both outlines, take the global-route overflow of both
+levels down and rework the clock root (closure issue, items 4 to 6). Every
+run went through detailed routing and the flow's final report, so each
+figure below is extracted. Setup is the functional mode at the slow corner
+and hold the functional mode at the fast corner, from the flow's final
+report. Overflow is the router's last figure over the adjusted capacity
+(GRT-9010); in every run all those gcell edges still had free tracks.
+
+Slice outline and overflow
+--------------------------
+
+slice_route_13 used 61.0% of the core less the SRAMs and their keep-outs,
+against 63%, and its die (811.7 x 1,141.6 um, 926,600 um2) was over the new
+goal of 915,000 um2. The size script had grown the scan netlist by 24%
+(from run 5) and counted the 3.84 um gaps between SRAMs as keep-outs,
+which the own check does not. With the growth of the routed slice (21%)
+and the check's own keep-outs the die became 799.7 x 1,141.6 um.
+
+That narrower slice overflowed by 2,250 tracks, all upright and all at the
+lower ends of the two logic bands, where the wires from the south strip
+enter them (slice_route_14). The router finishes the slice in 11 s, so the
+reserve that global routing keeps on Metal2 for the speed of detailed
+routing (0.65) buys nothing here. Trials, each routed in full:
+
+===========  =====================================  ========  ========  ========
+run          change                                 overflow  setup ns  hold ns
+===========  =====================================  ========  ========  ========
+out_a (14)   new outline, Metal2 0.65, above 0.15   2,250     +0.018    +0.065
+out_b        Metal2 0.55                            745       +0.163    +0.097
+out_c        Metal2 0.45                            13        +0.441    +0.086
+out_d        Metal2 0.35                            3         +0.318    +0.102
+out_e        Metal2 0.30                            3         +0.414    +0.105
+out_f        Metal2 0.25                            3         +0.051    +0.092
+out_g        Metal2 0.35, Metal4 and above 0.05     1         +0.523    +0.042
+out_h        Metal2 0.35, Metal4 and above 0        2         +0.173    +0.105
+out_i        out_g and 50% density at band mouths   5         +0.437    +0.092
+===========  =====================================  ========  ========  ========
+
+The last tracks sit at the lower corners of the outer columns, in gcells
+that the SRAM covers in part, and no reserve or density took them away.
+The flow keeps 0.35 on Metal2 and 0.05 above. With a growth of 1.20 (the
+routed area fell to 238,927 um2 on the narrower outline) the slice is
+796.8 x 1,141.6 um (909,600 um2) and fills 62.5% of its free area on the
+first layout at that outline. Its overflow is 1 or 2 tracks on 1 or 2
+edges, not zero.
+
+The slice's abstract obstructed TopMetal1 over the whole slice, although
+the slice holds only its supply straps there (12.5 um apart). The views
+now leave TopMetal1 open, so the top can cross a slice between the straps.
+
+Top overflow
+------------
+
+top_route_17 went to detailed routing with 7,526 tracks over the adjusted
+capacity. The congestion map put 6,535 of them in upright edges of the
+middle channel, from the south strip's clock root and scheduler side to
+the north logic; the other two channels were nearly empty. The nets there
+were ordinary logic and scan nets between the strips.
+
+=====================  ==============================================  ========  ========
+run                    change                                          overflow  setup ns
+=====================  ==============================================  ========  ========
+top_route_17           30 um channels, reserves 0.65 / 0.5 / 0.15      7,526     +0.231
+run a                  slice abstract open on TopMetal1                3,101     -0.080
+run b                  channels 40 um                                  7,250     +0.354
+run c (top_route_18)   Metal2 0.35, Metal4 and above 0.05              1,471     +0.212
+run d                  the 198 crossing nets held to TopMetal1         3,598     failed
+run e                  Metal3 0.35 as well                             2,841     -0.215
+top_route_19           channels 39.84 um, slice at growth 1.20         697       -0.429
+top_skew_3             tree skew limit 0.3 ns                          544       +0.230
+=====================  ==============================================  ========  ========
+
+TopMetal1 over the slices took about 60 mm of the top's wire once it was
+open, but the router kept most crossings in the middle channel, whose
+Metal2 reserve was the largest. Holding the crossing nets to TopMetal1
+(run d) left 66,765 violations in detailed routing, mostly shorts on
+TopMetal1 and TopVia1 in the strips, where the top's own TopMetal1 straps
+stand every 25 um; that attempt was dropped. A wider channel drew more
+wires into it at the old reserves (run b). The top is not at zero overflow:
+the best routed run has 544 tracks on 534 edges, mostly in the middle
+channel and at the east end of the north logic.
+
+Clock root
+----------
+
+The tree builder's outcome moved by up to 1 ns of insertion between
+layouts that differ little, and the divider enable path (counter to the
+gates at the root) is the first to miss. Three ways were tried.
+
+* The counter's clock pins asked for 0.4 ns of early latency
+  (``set_clock_latency`` on the pins and the builder's latency-as-skew
+  option). The builder met the request to 80 ps but the whole tree came
+  out 1.4 ns later (3.47 to 4.87 ns), and the enable path missed by
+  0.42 ns.
+* The counter on a net of its own ahead of the tree, with the tree built
+  only on the root net and the two gated nets (``-clk_nets``). The root
+  net's 1,352 sinks were left with 9 ns of slew and 7 ns of latency.
+* The mux, both gates and the divider registers placed by script at the
+  clk_phy pin before the tree (``flow/lrc_top/clock_plan.tcl``), and the
+  counter's clock pins moved up the tree afterwards as before. This is
+  kept.
+
+A counter clocked from the root net itself would put 3.5 to 4 ns between
+it and every register it feeds or is reset from (phy_hold_n, the gearbox,
+the reset control), far over the 0.5 ns launch-to-capture limit; that
+needs a second counter for the gates and its own reset synchronizer at the
+root, which is an RTL change not made here. At a skew limit of 0.15 ns the
+builder padded the tree to its latest sink (top_route_19: clk_core up to
+4.85 ns, enable path -0.429 ns); at 0.3 ns, as its own report suggested,
+the latency fell to 4.16 ns and every path met (top_skew_3). Shift hold
+was then -0.007 ns at the fast corner on that run.
+
+Clock report of the two layouts, slow corner, functional mode (the project's
+clock report on the extracted SPEF):
+
+=================================  ============  ============
+figure                             top_route_18  final layout
+=================================  ============  ============
+latest register (limit 5.1 ns)     3.983         see README
+skew within a domain (0.8 ns)      0.313         see README
+launch to capture (0.5 ns)         0.276         see README
+forwarded clocks (0.4 ns)          0.244         see README
+=================================  ============  ============
+
+Not checked here: the clock report of top_route_19 and top_skew_3, and
+sign-off runs of any of these layouts.
