@@ -420,8 +420,10 @@ first version of the ordering rules. The rest come from the design work.
        clear 5.17 to 6.43 ns after ``clk_core_out`` in every step, against
        4.66 ns (0 steps on top_route_14, 92 on top_route_16: the clear's
        delay follows the layout). With the synchronous clear: core_reset
-       and the unknown-output check pass at RTL. Open until the sweep
-       passes on a top routed with it.
+       and the unknown-output check pass at RTL, and the sweep on
+       top_route_20 passes all 186 steps for both ``rst_core_n`` and
+       ``rst_cfg_n`` (no late change, no unknown output, timing-check
+       violations only on the first synchronizer flop).
    * - LF-17
      - medium
      - ``SLICE_LAST`` read a random value after reset in gate-level runs
