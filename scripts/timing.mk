@@ -128,6 +128,8 @@ flat-timing-bad: $(if $(and $(call timing_spef,lrc_slice),$(call timing_spef,lrc
 # 20 fF; 15 ps is under a third of the 50 ps hold uncertainty of every clock. The scan outputs are
 # timed in the model although the block's SDC cuts them in functional mode, since Liberty has no
 # place for an exception to a port: they are listed and not judged.
+# The slice's abstract is obstructed up to Metal5 and leaves TopMetal1 open between its supply straps; the
+# top's is obstructed up to TopMetal1.
 VIEWS_CHECK_DIR = $(abspath $(BUILD))/views_check
 VIEWS_TOLERANCE = 0.015
 VIEWS_MODEL_ONLY = scan_out*
@@ -158,7 +160,7 @@ endef
 views-check: $(SLICE_VIEWS)/lrc_slice.lef $(TOP_VIEWS)/lrc_top.lef
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
 	failed=0; \
-	$(call views_level,lrc_slice,$(SLICE_VIEWS),TopMetal1,,$(VIEWS_CHECK_DIR)); \
+	$(call views_level,lrc_slice,$(SLICE_VIEWS),TopMetal1,OBSTRUCTION_TOP=Metal5,$(VIEWS_CHECK_DIR)); \
 	$(call views_level,lrc_top,$(TOP_VIEWS),TopMetal2,SLICE_LEF=$(SLICE_VIEWS)/lrc_slice.lef,$(VIEWS_CHECK_DIR)); \
 	test $$failed = 0
 
@@ -188,7 +190,7 @@ views-check-bad: $(SLICE_VIEWS)/lrc_slice.lef
 	grep -q '^check_views lrc_slice slow: 1 failed' $(VIEWS_BAD_DIR)/model.log
 	failed=0; export LEVEL=lrc_slice LEF=$(VIEWS_BAD_DIR)/lrc_slice.lef DEF=$(SLICE_RESULTS)/6_final.def \
 	  OUT=$(VIEWS_BAD_DIR) PLATFORM_DIR=$(TIMING_PLATFORM) SRAM_DIR=$(SRAM_DIR) SUPPLY_LAYER=TopMetal1 \
-	  OBSTRUCTION_TOP=TopMetal1; \
+	  OBSTRUCTION_TOP=Metal5; \
 	$(call timing_session,$(VIEWS_BAD_DIR)/abstract.log,$(PNR) -exit -no_init scripts/check_abstract.tcl); \
 	if [ $$failed = 0 ]; then echo "check_abstract passed clk_core on the wrong layer"; exit 1; fi
 	grep '^FAIL lrc_slice: pin clk_core is on Metal3' $(VIEWS_BAD_DIR)/abstract.log
