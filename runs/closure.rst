@@ -113,17 +113,42 @@ builder padded the tree to its latest sink (top_route_19: clk_core up to
 the latency fell to 4.16 ns and every path met (top_skew_3). Shift hold
 was then -0.007 ns at the fast corner on that run.
 
-Clock report of the two layouts, slow corner, functional mode (the project's
-clock report on the extracted SPEF):
+Clock report of two layouts, before and after the RTL changes of items 1
+to 3, the 39.84 um channels, the slice at growth 1.20 and the 0.3 ns tree
+limit (the project's clock report on the extracted SPEF, slow corner,
+functional mode, worst over the partitions):
 
-=================================  ============  ============
-figure                             top_route_18  final layout
-=================================  ============  ============
-latest register (limit 5.1 ns)     3.983         see README
-skew within a domain (0.8 ns)      0.313         see README
-launch to capture (0.5 ns)         0.276         see README
-forwarded clocks (0.4 ns)          0.244         see README
-=================================  ============  ============
+=================================  ============  ============  ========
+figure (limit)                     top_route_18  top_route_22  margin
+=================================  ============  ============  ========
+latest register (5.1 ns)           3.983         4.134         0.966
+skew within a domain (0.8 ns)      0.313         0.486         0.314
+launch to capture (0.5 ns)         0.276         0.421         0.079
+forwarded clocks (0.4 ns)          0.244         0.234         0.166
+=================================  ============  ============  ========
 
-Not checked here: the clock report of top_route_19 and top_skew_3, and
-sign-off runs of any of these layouts.
+The figures moved by 0.15 ns or less, against up to 1 ns between the
+earlier layouts, but the launch-to-capture margin is small: its worst pair
+is the divider counter, 0.4 ns ahead, against a register of the tree.
+
+Runs after the RTL changes
+--------------------------
+
+======================  ==================================================  ========  ========  ========
+run                     change                                              overflow  setup ns  hold ns
+======================  ==================================================  ========  ========  ========
+top_route_20            port registers cleared synchronously, settle wait   184       +0.388    +0.083
+top_route_21            retry timing of LF-9 merged; output hold 0.15 ns    4         -0.206    -0.016
+top_route_22            counter moved ahead again after routing             74        +0.085    +0.093
+======================  ==================================================  ========  ========  ========
+
+On top_route_21 routing and the routed tree's repair had moved the divider
+counter back towards the other registers (gate enable -0.206 ns), and a
+scan output lost hold after the slice clock balance moved the slice
+(-0.016 ns in shift). The counter now moves ahead again in the hold fix on
+extracted wires, and the ports listed for shift hold get the 0.15 ns output
+margin. Flat timing on top_route_22 passes at both corners in both modes
+(setup +0.085 ns, hold +0.083 ns in shift and +0.097 ns functional).
+
+Not checked here: the clock report of top_route_19, top_skew_3 and
+top_route_21. The sign-off runs are in signoff.rst.
