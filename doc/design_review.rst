@@ -448,3 +448,56 @@ first version of the ordering rules. The rest come from the design work.
        SRAMs.
      - offgrid-check on both levels, offgrid-check-bad; top sign-off on
        top_route_17 (drc pass)
+   * - LF-19
+     - medium
+     - A burst that ends with SLVERR at the retry limit has sent its first
+       beat, and a full skid buffer keeps its second word at the FIFO head.
+       A write that raises ``RETRY_LIMIT`` in that wait makes the head a held
+       SPLIT again. The sequencer retries the half-released burst and then
+       pushes both voted words, so the burst leaves as three beats with RLAST
+       on the third and its first word twice. With RREADY high the window is
+       one cycle. The fault predates LF-9, since the held check in HEAD_ONLY
+       reads the live limit in e0be571 too.
+     - Open. A burst whose first beat has left must not be held again (for
+       example ``head_held`` masked by ``release_half``), so that its second
+       beat leaves with the first one's response. This is also what the
+       specification's rule that a ``RETRY_LIMIT`` change applies at the next
+       SPLIT asks for.
+     - No run in the repository yet. A directed bench case run outside the
+       repository shows it on the RTL of e4c4d96 and of e0be571 alike: a
+       clean read and a read split on every vote, ``RETRY_LIMIT`` 2, RREADY
+       low with the clean read's beats in the skid buffer, one RREADY cycle
+       that sends the split read's first beat, then ``RETRY_LIMIT`` 7. The
+       split read gets five more retry requests and leaves as three beats
+       (RLAST 0, 0 and 1).
+   * - LF-20
+     - none
+     - The LF-9 tag lifecycle (974a8ae and its merge eaf6003 with the settle
+       wait) was reviewed against order, retry, tag reuse, deadlines, reset,
+       rate and latency, and no failing case was found in the change. The
+       LOAD reads beat k in the cycle that the request leaves and beat k+4
+       in the next, while the first retried word needs the handshake, 8
+       ``clk_phy`` cycles of lead and the capture, so it is written at least
+       four cycles after the last LOAD read. A READ ahead of the LOAD is at
+       least two cycles older, so it writes its FIFO entry three cycles
+       after the LOAD command and its ID entry in the LOAD's own cycle,
+       while ``load_done`` trims the ID queue five cycles and flushes the
+       FIFOs six cycles after the LOAD command. The retry address is ID
+       queue entry 0, filled by the head's READ four cycles before the head
+       shows. No pop can happen while the head is held, a trim keeps entry
+       0, and a resync ends only when every tracked burst has ended and the
+       queue is empty. Read-ahead behind a VOTE reads only tags with both
+       marks, whose copies are written once per allocation, because only
+       the head is retried and an old-epoch retried read is framed but not
+       delivered. A settle wait starts only in RUN, and a HEAD_ONLY head is
+       either a VOTE result or confirmed by its second READ. ``sched_free_tags``
+       counts a tag one cycle after its last beat has entered the skid
+       buffer.
+     - None for the change. The window goal stays missed (LF-9).
+     - The sign-off bench on the RTL of e4c4d96, which is that of eaf6003
+       (16 of 16 items pass, workload 999, latency 9, window 993 and 988),
+       and make model (both models pass, 1,859,504 and 868,613 states). Not
+       checked: timing of the changed paths on a layout, gate-level runs,
+       coverage and mutants, and a scheduler that breaks its rules. The
+       pipeline model leaves out the settle wait and the resync, so their
+       meeting with the new retry order rests on reading the RTL.
