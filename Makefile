@@ -85,8 +85,9 @@ handoff: top-views
 	ls -l $(HANDOFF)/*
 
 # SIGN-OFF
-# Both levels rebuilt to GDS, the sign-off command in full on each level,
-# one at a time, then the project's own checks. Every part runs, and the
+# Both levels rebuilt to GDS, the sign-off command in full on each level
+# with its figures recorded in runs/signoff.csv, the slice first, and the
+# project's own checks beside the top's run. Every part runs, and the
 # target fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad floorplan-check floorplan-check-bad clock-report clock-report-bad \
@@ -98,13 +99,13 @@ signoff:
 	$(MAKE) synth flow-route place-def handoff
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	set -o pipefail; status=0; \
-	for level in lrc_slice lrc_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)/$$level.log || status=1; \
-	done; \
+	$(SIGNOFF) run signoff/lrc_slice.toml --record --out $(SIGNOFF_OUT)/lrc_slice 2>&1 | tee $(SIGNOFF_OUT)/lrc_slice.log || status=1; \
+	$(SIGNOFF) run signoff/lrc_top.toml --record --out $(SIGNOFF_OUT)/lrc_top > $(SIGNOFF_OUT)/lrc_top.log 2>&1 & top=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  if $(MAKE) -k --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/checks.txt; \
 	done; \
+	wait $$top || status=1; \
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/lrc_slice.log $(SIGNOFF_OUT)/lrc_top.log; \
 	exit $$status
 

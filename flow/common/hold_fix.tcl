@@ -102,6 +102,26 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } { lappend touched $net }
   }
 }
+# SRAM inputs keep a wider slew margin: sign-off saw 0.634 ns at A_ADDR of
+# the descriptor SRAM at its slow corner, against the pins' 0.5952 ns in the
+# SRAM views, where the repair above had left 0.581 ns (top_route_22). A
+# buffer drives each SRAM input whose slew here is over 70% of that limit.
+set sram_slew_limit 0.5952
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "lrc_slice" } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } { continue }
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= 0.7 * $sram_slew_limit } { continue }
+    lappend touched [$iterm getNet]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name sram_drive -net_name sram_drive_net
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    lappend ::balance_cells [$buffer getName]
+    lappend touched [$iterm getNet]
+    incr repaired
+  }
+}
 utl::info FLW 976 "Slew and load repair added or resized $repaired cells."
 incr trimmed $repaired
 

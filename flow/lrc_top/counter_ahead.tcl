@@ -41,6 +41,17 @@ proc move_counter_ahead { ahead } {
       lappend touched [$iterm getNet] $target
       $iterm disconnect
       $iterm connect $target
+
+      # The net's driver also reaches the counter now: at its old size the
+      # counter's clock pin saw 158 ps of slew at the typical corner, over
+      # the 150 ps limit (top_route_22).
+      set driver [[$target getFirstOutput] getInst]
+      if { [regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size] && $size < 8 } {
+        replace_cell [$driver getName] sg13g2_buf_8
+        if { [info exists ::balance_cells] } { lappend ::balance_cells [$driver getName] }
+        set input [[$driver findITerm A] getNet]
+        if { $input ne "NULL" } { lappend touched $input }
+      }
     }
   }
   utl::info FLW 986 "Divider counter: [expr { [llength $touched] / 2 }] clock pins moved up the tree, up to $ahead ns before core_phase_cfg at [format %.3f $reference] ns."
