@@ -12,8 +12,38 @@ proc loads_of { net } {
   return [llength [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]]
 }
 
+# The latest clock arrival among the registers that the counter feeds or
+# is fed from, gates left out
+proc counter_partners_latest {} {
+  set counter [get_cells u_clock_root.div_count*]
+  set counter_names [lmap cell $counter { get_full_name $cell }]
+  set latest 0.0
+  set ends {}
+  foreach pin [get_pins -of_objects $counter -filter "direction == output"] {
+    lappend ends {*}[get_fanout -from $pin -endpoints_only -flat]
+  }
+  foreach pin [get_pins -of_objects $counter -filter "direction == input && !is_clock"] {
+    lappend ends {*}[get_fanin -to $pin -startpoints_only -flat]
+  }
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if { [llength $cell] != 1 || [get_full_name $cell] in $counter_names } { continue }
+    if { ![string match {*sdfrbp*} [get_property $cell ref_name]] && ![string match {*dfrbp*} [get_property $cell ref_name]] } { continue }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      set time [get_property $clock_pin arrival_max_rise]
+      if { $time ne "" && $time ne "INF" && $time > $latest } { set latest $time }
+    }
+  }
+  return $latest
+}
+
 proc move_counter_ahead { ahead } {
   set reference [get_property [get_pins -of_objects [get_cells u_clock_root.core_phase_cfg*] -filter "is_clock"] arrival_max_rise]
+  # No earlier than 0.45 ns before the latest register the counter talks
+  # to, under the 0.5 ns launch-to-capture limit: measured against
+  # core_phase_cfg alone, the counter came 0.635 ns before a retry port
+  # register (top_route_23).
+  set earliest [expr { max($reference - $ahead, [counter_partners_latest] - 0.45) }]
   set touched {}
   foreach pin [get_pins -of_objects [get_cells u_clock_root.div_count*] -filter "is_clock"] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -25,7 +55,7 @@ proc move_counter_ahead { ahead } {
       set input [[$driver getInst] findITerm A]
       if { $input eq "NULL" || [$input getNet] eq "NULL" } { break }
       set before [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
-      if { $reference - $before > $ahead } { break }
+      if { $before < $earliest } { break }
       set net [$input getNet]
       lappend candidates $net
     }
@@ -54,6 +84,7 @@ proc move_counter_ahead { ahead } {
       }
     }
   }
-  utl::info FLW 986 "Divider counter: [expr { [llength $touched] / 2 }] clock pins moved up the tree, up to $ahead ns before core_phase_cfg at [format %.3f $reference] ns."
+  utl::info FLW 986 [format "Divider counter: %d clock pins moved up the tree, to no earlier than %.3f ns (core_phase_cfg at %.3f ns)." \
+    [expr { [llength $touched] / 2 }] $earliest $reference]
   return $touched
 }
