@@ -118,18 +118,19 @@ to 3, the 39.84 um channels, the slice at growth 1.20 and the 0.3 ns tree
 limit (the project's clock report on the extracted SPEF, slow corner,
 functional mode, worst over the partitions):
 
-=================================  ============  ============  ========
-figure (limit)                     top_route_18  top_route_22  margin
-=================================  ============  ============  ========
-latest register (5.1 ns)           3.983         4.134         0.966
-skew within a domain (0.8 ns)      0.313         0.486         0.314
-launch to capture (0.5 ns)         0.276         0.421         0.079
-forwarded clocks (0.4 ns)          0.244         0.234         0.166
-=================================  ============  ============  ========
+=================================  ============  ============  ============  ========
+figure (limit)                     top_route_18  top_route_22  top_route_24  margin
+=================================  ============  ============  ============  ========
+latest register (5.1 ns)           3.983         4.134         4.133         0.967
+skew within a domain (0.8 ns)      0.313         0.486         0.502         0.298
+launch to capture (0.5 ns)         0.276         0.421         0.450         0.050
+forwarded clocks (0.4 ns)          0.244         0.234         0.225         0.175
+=================================  ============  ============  ============  ========
 
-The figures moved by 0.15 ns or less, against up to 1 ns between the
+The figures moved by 0.19 ns or less, against up to 1 ns between the
 earlier layouts, but the launch-to-capture margin is small: its worst pair
-is the divider counter, 0.4 ns ahead, against a register of the tree.
+is the divider counter, moved ahead, against a register of the tree, and
+the move is now bounded at 0.45 ns before the latest such register.
 
 Runs after the RTL changes
 --------------------------
@@ -140,7 +141,18 @@ run                     change                                              over
 top_route_20            port registers cleared synchronously, settle wait   184       +0.388    +0.083
 top_route_21            retry timing of LF-9 merged; output hold 0.15 ns    4         -0.206    -0.016
 top_route_22            counter moved ahead again after routing             74        +0.085    +0.093
+top_route_23            SRAM input buffers, strong driver on counter net    22        +0.119    +0.054
+top_route_24            counter move bounded by its partner registers       22        +0.118    +0.054
 ======================  ==================================================  ========  ========  ========
+
+Sign-off of top_route_22 failed electrical (A_ADDR[4] of the descriptor
+SRAM, 0.634 ns of slew against 0.5952 ns) and clocks (the counter's clock
+pin, 158 ps against 150 ps at the typical corner). A buffer now drives each
+SRAM input over 70% of its limit, and the counter's new clock net gets a
+sg13g2_buf_8 driver; top_route_23 passed both. Its clock report then failed
+launch to capture (0.635 ns from the counter to a retry port register), as
+the move was measured against core_phase_cfg alone; top_route_24 bounds it
+by the registers the counter talks to.
 
 On top_route_21 routing and the routed tree's repair had moved the divider
 counter back towards the other registers (gate enable -0.206 ns), and a

@@ -43,3 +43,6 @@ top_route_19,lrc_top,routed with fill cells and GDS (39.84 um channels; tree ske
 top_skew_3,lrc_top,routed with fill cells and GDS (tree skew limit 0.3),+0.230,0.000,-0.007,544,0,not read
 top_route_20,lrc_top,routed with fill cells and GDS (port registers cleared synchronously and settle wait; reset sweep passes),+0.388,0.000,+0.083,184,0,not read
 top_route_21,lrc_top,routed with fill cells and GDS (retry timing of LF-9 merged; output hold margin 0.15),-0.206,not read,-0.016,4,0,not read
+top_route_22,lrc_top,routed with fill cells and GDS (counter moved ahead again after routing),+0.085,0.000,+0.093,74,0,not read
+top_route_23,lrc_top,routed with fill cells and GDS (SRAM input buffers; strong driver on the counter's net),+0.119,0.000,+0.054,22,0,not read
+top_route_24,lrc_top,routed with fill cells and GDS (counter move bounded by the registers it talks to),+0.118,0.000,+0.054,22,0,not read
