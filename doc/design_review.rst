@@ -423,7 +423,11 @@ first version of the ordering rules. The rest come from the design work.
        and the unknown-output check pass at RTL, and the sweep on
        top_route_20 passes all 186 steps for both ``rst_core_n`` and
        ``rst_cfg_n`` (no late change, no unknown output, timing-check
-       violations only on the first synchronizer flop).
+       violations only on the first synchronizer flop). On top_route_24
+       the ports stay within their budgets in every step, but 185 steps
+       show a setup violation on ``u_framing.fault_valid``, whose D input
+       follows framing registers cleared asynchronously by the core reset;
+       that path is open and listed.
    * - LF-17
      - medium
      - ``SLICE_LAST`` read a random value after reset in gate-level runs

@@ -161,3 +161,38 @@ Checks and what was not run
   corner because ``[power]`` names no corner. The fast corner was not run.
 - ``scripts/flat_timing.tcl`` now takes its flat load from ``scripts/timing_common.tcl``, which the power
   script shares. ``make flat-timing`` at the slow corner in the functional mode gave the same report as before.
+
+top_route_24
+------------
+
+``make signoff`` on commit ``d630896`` ran ``make power`` on ``top_route_24`` and ``slice_route_16``,
+again with activity on every pin (242,166 of 242,166). Power in mW at the slow corner over the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Top, own cells
+     - 26.367
+     - 16.876
+     - 0.028
+     - 43.271
+   * - Top, descriptor SRAM
+     - 4.155
+     - 0.000
+     - 0.001
+     - 4.156
+   * - Each slice
+     - 35.73 to 35.75
+     - 4.81 to 4.95
+     - 0.020
+     - 40.57 to 40.70
+   * - Whole block
+     - 173.482
+     - 36.345
+     - 0.110
+     - 209.936

@@ -109,7 +109,7 @@ reset-sweep-bad: reset-sweep-sdf
 	  print substr($$0, RSTART + 3, RLENGTH - 4); exit }' $(RESET_SWEEP_TOP)/6_final.v > $(RESET_SWEEP_BAD)/pin_net.txt
 	test -s $(RESET_SWEEP_BAD)/pin_net.txt
 	awk -v pin="$$(cat $(RESET_SWEEP_BAD)/pin_net.txt)" '/u_reset_ctrl\.u_core_sync\.q\$$_DFF_P_ / { second = 1 } \
-	  second && sub(/\.D\(\\u_reset_ctrl\.u_core_sync\.first \)/, ".D(" pin ")") { second = 0; done++ } { print } \
+	  second && sub(/\.D\([^)]*\)/, ".D(" pin ")") { second = 0; done++ } { print } \
 	  END { exit done != 1 }' $(RESET_SWEEP_TOP)/6_final.v > $(RESET_SWEEP_BAD)/lrc_top.v
 	echo "second core synchronizer flop fed from $$(cat $(RESET_SWEEP_BAD)/pin_net.txt)"
 	printf '%s\n' $(patsubst $(RESET_SWEEP_TOP)/6_final.v,$(RESET_SWEEP_BAD)/lrc_top.v,$(RESET_SWEEP_FILES)) > $(RESET_SWEEP_BAD)/files.f
