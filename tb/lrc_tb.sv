@@ -256,6 +256,7 @@ module lrc_tb;
   int    next_serial;
   int    expect_q [$];
   int    tag_owner [256];
+  int    beat_index;       // of the read at the head of expect_q, on the port
 
   function automatic int slot(int serial);
     return serial % RECORDS;
@@ -749,6 +750,8 @@ module lrc_tb;
       if (record.retry_waiting)
         fail($sformatf("second retry request for tag %0d before its retried read was sent", sched_retry_tag));
       if (!record.window && !window_open) begin
+        if (expect_q.size() > 0 && expect_q[0] == serial && beat_index == 1)
+          fail($sformatf("retry request for tag %0d (read %0d) after its first beat left", sched_retry_tag, serial));
         if (read_outcome(serial, record.attempts, result) != record.attempts + 1)
           fail($sformatf("retry request for tag %0d (read %0d, plan %0d, %0d reads) that the model does not owe",
                          sched_retry_tag, serial, record.plan, record.attempts));
@@ -766,7 +769,23 @@ module lrc_tb;
   endtask
 
   // AXI4 R
-  int      beat_index;
+  // The burst shape is checked on the port alone, so a burst with an extra beat is named as such rather
+  // than as a wrong beat of the read behind it.
+  int         port_beats;
+  logic [7:0] port_id;
+
+  function automatic void check_burst_shape();
+    if (port_beats > 0 && axi_rid !== port_id)
+      fail($sformatf("burst with RID %h: beat %0d carries RID %h", port_id, port_beats + 1, axi_rid));
+    port_id = axi_rid;
+    port_beats++;
+    if (axi_rlast === 1'b1) begin
+      if (port_beats != 2)
+        fail($sformatf("burst with RID %h left as %0d beats, RLAST on beat %0d", axi_rid, port_beats, port_beats));
+      port_beats = 0;
+    end
+  endfunction
+
   bit      first_beat_seen;
   result_t current_result;
   bit      current_settled;
@@ -820,6 +839,7 @@ module lrc_tb;
     // beats that leave before the core reset synchronizer acts are dropped with their reads
     if (core_reset_active)
       return;
+    check_burst_shape();
     if (expect_q.size() == 0) begin
       fail($sformatf("AXI beat with RID %h and no read outstanding", axi_rid));
       return;
@@ -1308,6 +1328,7 @@ module lrc_tb;
     outstanding = 0;
     beat_index = 0;
     first_beat_seen = 0;
+    port_beats = 0;
   endtask
 
   task automatic mirror_cfg_reset();
@@ -1707,6 +1728,8 @@ module lrc_tb;
         fail($sformatf("ecc mixed: SLICE_VOTE[%0d] counts %0d splits, expected %0d", k, value[31:16],
                        splits_expected[k]));
     end
+
+    test_retry_limit();
   endtask
 
   // RREADY drops at every beat position and retries behind read-ahead
@@ -2724,6 +2747,88 @@ module lrc_tb;
     check_counters("split saturation");
   endtask
 
+  // RETRY_LIMIT raised while an SLVERR burst is half released
+  // A clean read fills the skid buffer with RREADY low, and the read behind it splits on every vote and ends
+  // SLVERR at a limit of 2. One RREADY cycle makes room for its first beat, so its second word waits at the
+  // FIFO head when the limit goes to 7. The new limit goes to the register at once and to the model only
+  // after that read has left, because its last SPLIT was decided at 2.
+  task automatic test_retry_limit();
+    int          clean;
+    int          split;
+    int          later;
+    int          start;
+    int          attempts;
+    int          requests;
+    int          beats;
+    logic [1:0]  response;
+    latency[0] = 12;
+    latency[1] = 20;
+    rready_policy = READY_LOW;
+    write_register(REG_RETRY_LIMIT, 32'd2);
+
+    // both reads in, the split one past its second retried read and its last vote
+    beats = beats_total;
+    clean = next_serial;
+    split = next_serial + 1;
+    plan_q = '{PLAN_CLEAN, PLAN_SPLIT_ALWAYS};
+    traffic(2, PLAN_CLEAN);
+    start = phy_cycle;
+    while (!(next_serial > split && reads[slot(split)].attempts == 3 && retry_q.size() == 0)) begin
+      @(negedge clk_phy);
+      if (phy_cycle - start > 4000) begin
+        fail($sformatf("retry limit: read %0d has %0d reads after 4000 cycles, expected 3", split,
+                       reads[slot(split)].attempts));
+        return;
+      end
+    end
+    wait_phy(200);
+    if (beats_total != beats || axi_rvalid !== 1'b1 || axi_rid !== reads[slot(clean)].id || axi_rlast !== 1'b0)
+      fail($sformatf("retry limit: the clean read's first beat is not waiting on the port (%0d beats taken)",
+                     beats_total - beats));
+
+    // one RREADY cycle
+    @(posedge clk_core_out);
+    rready_policy = READY_ALWAYS;
+    @(posedge clk_core_out);
+    rready_policy = READY_LOW;
+    wait_phy(16);
+    if (beats_total != beats + 1 || axi_rvalid !== 1'b1 || axi_rid !== reads[slot(clean)].id || axi_rlast !== 1'b1)
+      fail($sformatf("retry limit: %0d beats taken, expected the clean read's first beat alone",
+                     beats_total - beats));
+
+    attempts = reads[slot(split)].attempts;
+    cfg_write(REG_RETRY_LIMIT, 32'd7, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("write of register %h answered %0d", REG_RETRY_LIMIT, response));
+    wait_phy(1500);
+    if (reads[slot(split)].attempts != attempts)
+      fail($sformatf("retry limit: read %0d (tag %0d) got %0d retry requests after RETRY_LIMIT went from 2 to 7 with its first beat sent",
+                     split, reads[slot(split)].tag, reads[slot(split)].attempts - attempts));
+
+    rready_policy = READY_ALWAYS;
+    start = phy_cycle;
+    while (reads[slot(split)].live && phy_cycle - start < 4000)
+      @(negedge clk_phy);
+    if (reads[slot(split)].live)
+      fail($sformatf("retry limit: read %0d not released", split));
+    retry_limit = 7;
+
+    // A stray beat of the split read then shows as a beat with no read outstanding, not as the next read's.
+    wait_phy(40);
+
+    // the next split read uses the new limit
+    later = next_serial;
+    requests = retry_requests;
+    plan_q = '{PLAN_SPLIT_ALWAYS};
+    traffic(1, PLAN_CLEAN);
+    drain(20000, "retry limit: split read at the new limit");
+    if (retry_requests - requests != 7)
+      fail($sformatf("retry limit: read %0d got %0d retry requests at RETRY_LIMIT 7", later,
+                     retry_requests - requests));
+    write_register(REG_RETRY_LIMIT, 32'd3);
+    check_counters("retry limit");
+  endtask
+
   // START
   initial begin
     int seed;
@@ -2824,6 +2929,7 @@ module lrc_tb;
     retry_taken_before = 0;
     beat_index = 0;
     first_beat_seen = 0;
+    port_beats = 0;
     poll_busy = 0;
     mirror_cfg_reset();
 
@@ -2853,6 +2959,7 @@ module lrc_tb;
       "intake_retry": test_intake_retry();
       "lockstep_ecc": test_lockstep_ecc();
       "split_saturation": test_split_saturation();
+      "retry_limit": test_retry_limit();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     if (resyncs_seen != resyncs_expected)
