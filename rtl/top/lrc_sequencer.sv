@@ -176,7 +176,10 @@ module lrc_sequencer
     end
   end
 
-  assign head_held = all_valid & (any_retry | any_split & ~limit_reached);
+  // RETRY_LIMIT is read live, so a write that raises it could hold a SPLIT
+  // head between its two beats. A burst whose first beat has left is never
+  // held again, and its second beat follows with the same response.
+  assign head_held = all_valid & ~release_half & (any_retry | any_split & ~limit_reached);
 
   // A channel that lost a burst frames every later burst one place early, and
   // a single copy cannot show it. An ECC_SETTLED head therefore waits, before
