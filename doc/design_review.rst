@@ -462,18 +462,20 @@ first version of the ordering rules. The rest come from the design work.
        on the third and its first word twice. With RREADY high the window is
        one cycle. The fault predates LF-9, since the held check in HEAD_ONLY
        reads the live limit in e0be571 too.
-     - Open. A burst whose first beat has left must not be held again (for
-       example ``head_held`` masked by ``release_half``), so that its second
-       beat leaves with the first one's response. This is also what the
-       specification's rule that a ``RETRY_LIMIT`` change applies at the next
-       SPLIT asks for.
-     - No run in the repository yet. A directed bench case run outside the
-       repository shows it on the RTL of e4c4d96 and of e0be571 alike: a
-       clean read and a read split on every vote, ``RETRY_LIMIT`` 2, RREADY
-       low with the clean read's beats in the skid buffer, one RREADY cycle
-       that sends the split read's first beat, then ``RETRY_LIMIT`` 7. The
-       split read gets five more retry requests and leaves as three beats
-       (RLAST 0, 0 and 1).
+     - Fixed in 8ee9938. ``head_held`` is masked by ``release_half``, so a
+       burst whose first beat has left is never held or retried again and
+       its second beat follows with the same response. A raised limit then
+       applies at the next SPLIT decision. A SPLIT head that has sent no beat
+       yet is still decided on the live limit, which the specification
+       allows.
+     - The directed case ``retry_limit`` (run alone with seed 41, and at the
+       end of the ``ecc`` run): a clean read and a read split on every vote,
+       ``RETRY_LIMIT`` 2, RREADY low with the clean read's beats in the skid
+       buffer, one RREADY cycle that sends the split read's first beat, then
+       ``RETRY_LIMIT`` 7. On the RTL before the fix (ba9066b) it fails with
+       five more retry requests and a burst of three beats (RLAST 0, 0 and
+       1); with the fix it passes, and the next split read takes 7 retries.
+       The bench also checks every burst's shape on the port.
    * - LF-20
      - none
      - The LF-9 tag lifecycle (974a8ae and its merge eaf6003 with the settle
