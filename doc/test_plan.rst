@@ -378,8 +378,12 @@ On the RTL of commit 772ea45 with the present runs, lockstep_ecc and its
 settle cases included, the top catches 29 of 30 mutants over all modules
 (96.7%, against 85%) and 18 of 20 in control logic (90%, against 70%), with
 one more control mutant proved equivalent (build/check-tb/lrc_top_cm,
-2026-12-24, default seed). The RTL change moved part of the draw. The slice's
-mutants check has not been run on this RTL.
+2026-12-24, default seed). The RTL change moved part of the draw. The slice
+RTL is the same on that commit and on release 1.0 (commit d630896), and the
+release run's check of the slice, with the eleven runs of its list, catches
+30 of 30 over all modules and 17 of 20 in control logic. Its three survivors
+(92, 93 and 101 in that run's draw) are the three slice mutants below, as in
+build/mutants-d/slice2.
 
 The decoder survivor flipped data bit 19 (position 25) on an even-parity
 syndrome of channel B. An uncorrectable copy keeps its data bits as read, and
@@ -403,21 +407,42 @@ time, and no legal input at the top's ports can show the others:
   the slice log with the same change. It takes about three minutes against
   40 s for all sign-off runs, so sign-off's mutants check does not run it,
   and the survivor stays listed until that check catches it.
-* ``write_through`` with its read input stuck at 0 (slice write port of the
-  beat-k SRAM). The control registers every arrival before the sequencer sees
-  it and registers every command, so a command reaches an SRAM at least one
-  cycle after the write of its tag. A write that a read displaces waits one
-  cycle, and commands are at least two cycles apart, so its tag is not read
-  in that cycle either. A probe over the twelve runs saw no cycle with a read
-  and a write of the same tag on any of the six SRAM ports. The write-through
-  can be used only at the slice's own ports, which have no bench of their
-  own.
+* ``write_through`` with the ``read_valid`` input of ``read_valid &
+  pending_valid`` stuck at 0 (beat-k write port of channel B,
+  ``u_channel_b.u_low_write``). Sign-off names that input
+  ``u_channel_a.u_check_write.read_valid`` because every beat-k and
+  check-byte port of a slice reads on the same ``cmd_valid``. The changed
+  port lets a read displace a write of its own tag and returns the old word,
+  so it shows only where a READ meets the beat-k write of its tag. The
+  control registers every arrival before the sequencer sees it and registers
+  every command, so a READ reaches the SRAM two cycles after the beat-k write
+  of its tag, or one cycle after it where a read of another tag displaced
+  that write. Commands are at least two cycles apart, so no read meets a
+  displaced write in the cycle that it waits. A probe over the twelve runs on
+  the release RTL saw a read and a pending write together in 33,164 cycles on
+  the channel B beat-k ports, none of them of the same tag. On all six ports
+  of every slice the shortest time from a write to a read of its tag was one
+  cycle. With the change in all six ports of every slice, every run still
+  passes. At the slice's own ports a READ in the cycle after a half-0 beat
+  returns the old word, but those ports have no bench of their own.
 * ``stage1_valid`` with no reset (slice command pipeline). It loads
-  ``cmd_valid`` at every ``clk_core`` edge, and every slice reset spans at
-  least one such edge, in which the sequencer, reset by the same signal,
-  holds ``cmd_valid`` at 0. Until that edge it drives only the read of the
-  beat k+4 SRAMs and the enable of a read register, and everything these
-  feed is held in reset.
+  ``cmd_valid`` at every ``clk_core`` edge. The slice reset comes from the
+  core reset register of the top, which falls just after a ``clk_core`` edge.
+  A core reset then lasts at least 2,048 edges. After a block reset, which
+  stops the clocks, the register stays low for two more edges once they run
+  again. The sequencer is held by the same signal, so ``cmd_valid`` is 0 at
+  the first edge inside every slice reset and the flop loads 0 there. Until
+  that edge it drives only the read of the beat k+4 SRAMs (at tag 0, with
+  the hold register empty) and the enable of a read register, and everything
+  that these feed is held in reset. In the resets run 4 of the 8 block
+  resets fell with a READ in stage 1. A probe that followed the flop without
+  its reset saw it load 0 at the first edge after the clocks returned, two
+  edges before the release. A copy of the slice with the change, starting
+  from 1 as sign-off starts it, passes all twelve runs. Only a slice reset
+  pulse with no ``clk_core`` edge inside shows it (as a FIFO entry that no
+  command made). The slice's own ports can give one, and so can raising
+  ``scan_mode`` during a reset, but the top gives none in functional
+  operation.
 * ``u_control.arrive_b_tag`` with no reset (top). Every reader qualifies it
   with ``arrive_b_valid``, which is reset and is loaded at the same edge.
 * ``captured_half`` with no reset (slice capture, drawn in

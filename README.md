@@ -103,10 +103,11 @@ cannot leave open.
   that burst as three beats. Open; no run in the repository covers it yet.
 - Mutant survivors: at the slice `u_log.split_sum[16]` (killed only by
   `make split-saturation`, which the sign-off mutants check does not
-  include), `read_valid` in the check-bit write and the unreset
+  include), the write-through term of channel B's beat-k write port (named
+  after its input `u_channel_a.u_check_write.read_valid`) and the unreset
   `stage1_valid`; at the top `arrive_b_tag`, `captured_half` and the
-  descriptor store's hold. Reasons for the earlier ones are in the test
-  plan; the two new slice survivors of this draw are not analysed yet.
+  descriptor store's hold. The test plan gives the reason for each. Apart
+  from the SPLIT count, no legal input at the top's ports can show them.
 - IR drop is signed off at the typical corner's power. Scaled to the slow
   corner's workload power it would come to about 1.45% for the top's VDD
   (estimate from `top_route_17`, `runs/power.rst`).
