@@ -18,6 +18,7 @@ include $(SIZE_MK)
 export TOP_SRAM_HALO = 20
 export TOP_FENCE_CELLS = u_control.u_scoreboard.
 export TOP_FENCE_SHARE = 0.6
+export TOP_FENCE_PASSES = 8
 export TOP_NORTH_WIDTH = 2200
 export TOP_ROOT_HALF_WIDTH = 50
 export TOP_ROOT_HEIGHT = 60
@@ -47,6 +48,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The clock root's cells are placed beside the clk_phy pin by
 # clock_plan.tcl before the tree is built.
 export CTS_MAX_SKEW = 0.3
+# Left to pick its own cells, the builder kept to buffers alone whenever it
+# spent skew on timing, which added about a quarter to the latency (5.2 ns
+# at the slow corner, run top_route_25). Named in full, inverters stay in.
+export CTS_MORE_ARGS = -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 export TOP_COUNTER_AHEAD ?= 0.40
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/lrc_top/clock_plan.tcl
 

@@ -64,7 +64,63 @@ foreach inst [$::block getInsts] {
     incr count
   }
 }
-utl::info FLW 936 "Scoreboard fence holds $count cells."
+utl::info FLW 936 "Scoreboard fence holds $count registers."
+
+# SCOREBOARD LOGIC
+# Synthesis names only the scoreboard's registers, so its tag decoders and
+# read multiplexers were kept out of the fence and piled up along its east
+# and west edges, where Metal3 overflowed in global routing (top_route_24).
+# A cell joins the fence when its output drives fence cells alone, or when
+# half or more of its inputs come from fence cells.
+proc in_fence { inst group } {
+  return [expr { $inst ne "NULL" && [$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq [$group getName] }]
+}
+
+for { set pass 1 } { $pass <= $::env(TOP_FENCE_PASSES) } { incr pass } {
+  set joining {}
+  foreach inst [$::block getInsts] {
+    if { [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set inputs 0
+    set fence_inputs 0
+    set sinks 0
+    set fence_sinks 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        incr inputs
+        set driver [$net getFirstOutput]
+        if { $driver ne "NULL" && [in_fence [$driver getInst] $group] } {
+          incr fence_inputs
+        }
+      } elseif { [$iterm isOutputSignal] } {
+        incr sinks [llength [$net getBTerms]]
+        foreach sink [$net getITerms] {
+          if { [$sink isInputSignal] } {
+            incr sinks
+            if { [in_fence [$sink getInst] $group] } {
+              incr fence_sinks
+            }
+          }
+        }
+      }
+    }
+    if { ($sinks > 0 && $fence_sinks == $sinks) || ($inputs > 0 && 2 * $fence_inputs >= $inputs) } {
+      lappend joining $inst
+    }
+  }
+  foreach inst $joining {
+    $group addInst $inst
+  }
+  utl::info FLW 938 "Scoreboard fence, pass $pass: [llength $joining] cells join."
+  if { [llength $joining] == 0 } {
+    break
+  }
+}
 
 # CLOCK ROOT
 # Left free, the placer drew the root mux and the divider gates to the
