@@ -164,3 +164,57 @@ margin. Flat timing on top_route_22 passes at both corners in both modes
 
 Not checked here: the clock report of top_route_19, top_skew_3 and
 top_route_21. The sign-off runs are in signoff.rst.
+
+Scoreboard fence and tree cells
+-------------------------------
+
+The congestion map of top_route_24 put 20 of its 22 tracks in one column of
+Metal3 edges at x = 2,880 um, the east edge of the scoreboard fence, on
+nets of the scoreboard's arrival and stamp bits. Synthesis names only the
+scoreboard's registers, so the fence held its 2,304 registers while its tag
+decoders and 256-way read multiplexers, kept out of the fence, piled up
+against its east and west edges (cell density 0.61 to 0.73 on both sides of
+the edge, 0.31 in the 20 um at it). A draw of the same flow without the
+change (top_route_26) overflowed by 690 tracks at the same two edges.
+
+The fence now takes a cell when its output drives fence cells alone or half
+its inputs come from fence cells, over eight passes (1,907, 1,111, 535,
+240, 170, 95, 62 and 8 cells, 4,128 in all, on top_route_29). Total
+global-route demand fell by 12% and the Metal3 column disappeared. The first such layouts had 0.3 to
+1 ns more insertion. The tree builder had spent its skew limit on timing and
+then kept to buffers alone, which it reported as 24% more latency, and the
+divider enable missed. Turning off its timing mode or its useful skew left
+the same tree. Naming the buffers and inverters explicitly (``-buf_list``)
+gave back a tree of both.
+
+=============  ================================================  ========  ========  ========  =========
+run            change (LF-19 RTL from top_route_25 on)           overflow  setup ns  hold ns   latest ns
+=============  ================================================  ========  ========  ========  =========
+top_route_24   release 1.0                                       22        +0.118    +0.054    4.332
+exp_sb         fence takes the scoreboard's logic (RTL of 1.0)   2         -0.187    +0.096    4.675
+top_route_25   the same on the LF-19 RTL                         5         -0.534    +0.101    5.213
+top_route_26   without the fence change                          690       +0.275    +0.090    3.793
+top_route_27   top_route_25, tree built without timing           8         -0.846    +0.083    5.571
+top_route_28   top_route_25, useful skew 0                       24        -0.534    +0.101    5.213
+top_route_29   top_route_25, buffers and inverters named         5         +0.117    +0.058    4.128
+top_route_30   top_route_29 with three passes of the fence       4         +0.165    +0.100    4.447
+=============  ================================================  ========  ========  ========  =========
+
+Setup is the slow corner and hold the fast corner, functional mode, from the
+flow's final report; latest is the latest register clock pin at the slow
+corner. top_route_30 drew its forwarded clock 0.449 ns from its port
+registers (limit 0.4), so the flow keeps top_route_29. Its five remaining
+tracks lie beside the clock root (three edges, one track each) and in two
+gcells at the slices' north edge whose upright capacity is 0 or 2. Sign-off
+on top_route_29 (slack, electrical and clocks alone) passed with setup
++0.021 ns and hold +0.023 ns (a framing fault register into the control at
+the fast corner), and the project's clock report passed at both corners in
+both modes (latest register 3.941 ns in the top, 3.885 ns across the
+hierarchy, skew 0.516 ns, launch to capture 0.450 ns, forwarded clocks
+0.255 ns).
+
+At the slice, 40% density under the mouths of the outer keep-out strips
+(30 um deep, ``exp_mouth``) raised the overflow from 2 to 8 tracks, as the
+50% trial out_i had. The wires there are hold buffers of south-strip paths
+into the band and the tie cells of the outer SRAMs' test inputs, which leave
+the south strip through the mouth whatever its density. The slice keeps 2.

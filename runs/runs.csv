@@ -46,3 +46,11 @@ top_route_21,lrc_top,routed with fill cells and GDS (retry timing of LF-9 merged
 top_route_22,lrc_top,routed with fill cells and GDS (counter moved ahead again after routing),+0.085,0.000,+0.093,74,0,not read
 top_route_23,lrc_top,routed with fill cells and GDS (SRAM input buffers; strong driver on the counter's net),+0.119,0.000,+0.054,22,0,not read
 top_route_24,lrc_top,routed with fill cells and GDS (counter move bounded by the registers it talks to),+0.118,0.000,+0.054,22,0,not read
+exp_sb,lrc_top,routed with fill cells and GDS (scoreboard logic in its fence; RTL of release 1.0),-0.187,-0.187,+0.096,2,0,not read
+top_route_25,lrc_top,routed with fill cells and GDS (LF-19 RTL; scoreboard logic in its fence),-0.534,-2.964,+0.101,5,0,not read
+top_route_26,lrc_top,routed with fill cells and GDS (LF-19 RTL; fence of registers alone),+0.275,0.000,+0.090,690,0,not read
+top_route_27,lrc_top,routed with fill cells and GDS (top_route_25 with the tree built without timing),-0.846,-22.017,+0.083,8,0,not read
+top_route_28,lrc_top,routed with fill cells and GDS (top_route_25 with useful skew 0),-0.534,-2.964,+0.101,24,0,not read
+top_route_29,lrc_top,routed with fill cells and GDS (top_route_25 with buffers and inverters named for the tree),+0.117,0.000,+0.058,5,0,not read
+top_route_30,lrc_top,routed with fill cells and GDS (top_route_29 with three fence passes),+0.165,0.000,+0.100,4,0,not read
+exp_mouth,lrc_slice,placed and globally routed (40% density under the outer keep-out mouths),not read,not read,not read,8,not routed,not read
