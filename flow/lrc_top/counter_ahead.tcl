@@ -28,7 +28,7 @@ proc counter_partners_latest {} {
   foreach end $ends {
     set cell [get_cells -quiet -of_objects $end]
     if { [llength $cell] != 1 || [get_full_name $cell] in $counter_names } { continue }
-    if { ![string match {*sdfrbp*} [get_property $cell ref_name]] && ![string match {*dfrbp*} [get_property $cell ref_name]] } { continue }
+    if { ![string match {*dfrbp*} [get_property $cell ref_name]] } { continue }
     foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
       set time [get_property $clock_pin arrival_max_rise]
       if { $time ne "" && $time ne "INF" && $time > $latest } { set latest $time }
