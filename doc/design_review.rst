@@ -123,10 +123,10 @@ First review
        tags) to skew plus retry round trip. At 4.69 us of skew plus retry the
        rate is about 3.38 GB/s, not 3.46.
      - Tags are freed as the last beat enters the AXI output stage. The
-       full-rate window is derived (4.50 us for a retried head), with its
+       full-rate window is derived (4.52 us for a retried head), with its
        shortfall of 0.2 us against 4.7 us (see LF-9).
-     - window (993 and 988 beats per 1,000 cycles at 4.60 and 4.69 us, goal
-       990 at 4.69 us missed)
+     - window (994 and 990 beats per 1,000 cycles at 4.60 and 4.69 us, goal
+       990 at 4.69 us met)
    * - DR-10
      - medium
      - The top's only power layer over its strips was TopMetal2, horizontal
@@ -244,10 +244,13 @@ first version of the ordering rules. The rest come from the design work.
        READ in the cycle that the check-byte write is due, the read wins and
        the SRAM returns the tag's old contents (4 cycles in the pipeline
        model).
-     - The arrival mark is written in the cycle that the half-1 beat is at
-       the slice inputs. A read that meets its own burst's write takes the
-       word by write-through.
-     - cases (arrival to read on a reused tag), latency
+     - A read that meets its own burst's write takes the word by
+       write-through. The arrival mark was also moved to the cycle that the
+       half-1 beat is at the slice inputs. Since LF-9 it is written with the
+       half-0 beat again, and the write-through alone gives the READ its
+       check bytes.
+     - cases (arrival to read on a reused tag), latency, the pipeline model
+       with write-through and its altered copy without it
    * - LF-3
      - high
      - Software writes ``CTRL.INTAKE_EN`` = 0 while a retry is outstanding.
@@ -330,10 +333,12 @@ first version of the ordering rules. The rest come from the design work.
        read-ahead behind the VOTE, the window was about 4.25 us.
      - The request and the LOAD leave at the verdict with the address kept
        in the ID queue, the drain follows the request, and read-ahead goes
-       on behind the VOTE. The window is now 4.50 us, derived in Sokoto-LRC
+       on behind the VOTE. READ and VOTE are issued on the half-0 arrival of
+       the later copy and take its check bytes by write-through, one cycle
+       earlier in each pass. The window is now 4.52 us, derived in Sokoto-LRC
        specification, section Rate and the full-rate window. The rest is the
-       slice read pipeline, and the goal stays listed as missed.
-     - window (988 beats per 1,000 cycles at 4.69 us against 990), pipeline
+       slice read pipeline.
+     - window (990 beats per 1,000 cycles at 4.69 us against 990), pipeline
        model
    * - LF-10
      - low

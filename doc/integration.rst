@@ -108,7 +108,7 @@ Scheduler and PHY
 * The PHY must return both channels in descriptor order and within the
   deadline. Full rate holds while channel skew plus a retry round trip stays
   within the window derived in Sokoto-LRC specification, section Rate and the
-  full-rate window (4.50 us for a burst in retry).
+  full-rate window (4.52 us for a burst in retry).
 * ``DEADLINE`` should be set to 9 or more where the system uses the whole
   window, because the floor of 8 can fire after 4.16 us.
 

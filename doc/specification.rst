@@ -169,7 +169,7 @@ clean burst is:
      - 2
      - PHY protocol
    * - Last beat of the later copy to RVALID of the first beat
-     - 9
+     - 8
      - bench run latency
    * - Second beat into the output stage, where the tag is freed
      - 1
@@ -178,7 +178,7 @@ clean burst is:
      - 1
      - sequencer and intake RTL
    * - Total
-     - 17
+     - 16
      -
 
 The rate is set by the longest lifetime, because every younger tag waits
@@ -201,24 +201,24 @@ is:
      - 5.5
      - scheduler and PHY protocol
    * - Last beat of the later copy to the RETRY verdict at the FIFO heads
-     - 8.5
+     - 7.5
      - slice read pipeline, window trace
    * - Verdict to ``sched_retry_valid``, with the LOAD in the same cycle
      - 1 to 2
      - sequencer and retry port RTL
    * - Last beat of the later retried copy to the VOTE result at the FIFO
        heads
-     - 8.5
+     - 7.5
      - slice read pipeline, window trace
    * - Release of both beats and the free to ``sched_free_tags``
      - 2
      - sequencer and intake RTL
    * - Total
-     - 25.5 to 26.5
+     - 23.5 to 24.5
      -
 
-The window for skew plus retry round trip is therefore about 512 - 26 = 486
-core cycles, or 4.50 us, against the 4.7 us that the requirements allow. The
+The window for skew plus retry round trip is therefore about 512 - 24 = 488
+core cycles, or 4.52 us, against the 4.7 us that the requirements allow. The
 shortfall of 0.2 us comes from the two passes through the slice read
 pipeline and the first pass's lead and burst, which the requirements'
 figure leaves out. Any read latency of the memory and the PHY beyond the
@@ -228,13 +228,13 @@ window the block keeps working. The head's tag then comes back late by the
 excess, intake stops for that long once, and the bursts behind the head leave
 right after it.
 
-The bench run window measured 993 beats per 1,000 ``clk_core`` cycles with
-skew plus retry round trip at 4.60 us and 988 at 4.69 us. The bench's
+The bench run window measured 994 beats per 1,000 ``clk_core`` cycles with
+skew plus retry round trip at 4.60 us and 990 at 4.69 us. The bench's
 descriptor lead of 12 ``clk_phy`` cycles and its scheduler spacing add about
 3.5 cycles to the table above, so at 4.69 us the head's tag comes back about
-24 cycles late and intake loses 11 to 12 new reads once. The goal of 990 at
-4.69 us is missed and stands in ``signoff/pending``. The run record
-``runs/window.rst`` gives the changes that were tried.
+22 cycles late, ``sched_free_tags`` stays at 0 for 20 cycles and intake loses
+10 new reads once. That meets the goal of 990 at 4.69 us with no read to
+spare. The run record ``runs/window.rst`` gives the changes that were tried.
 
 The settle wait lies outside this window. Under continuous traffic a head
 that waits for its channel keeps its tag until every tag is in use and the
@@ -259,13 +259,10 @@ cycles.
      - clk_core cycles
      - Source
    * - Gearbox select and slice capture register at the next ``clk_core``
-       edge. The top registers the arrival at the same edge.
+       edge. The READ, issued on the half-0 arrival one cycle earlier, is in
+       the command register from the same edge.
      - 1
-     - gearbox, slice and control RTL
-   * - Sequencer issues READ (the arrival mark being written counts at once)
-       and the command register
-     - 1
-     - sequencer RTL
+     - gearbox, slice, control and sequencer RTL
    * - Slice SRAM read of beat k and its output register
      - 2
      - slice RTL
@@ -285,10 +282,10 @@ cycles.
      - 1
      - sequencer and AXI output RTL
    * - Total
-     - 9
+     - 8
      -
 
-The bench run latency measured 9 cycles over 16 isolated bursts on the RTL,
+The bench run latency measured 8 cycles over 16 isolated bursts on the RTL,
 as the table gives, against the limit of 14. The ID lookup in the
 descriptor SRAM runs beside the slice pipeline and is ready four cycles
 before the head.
@@ -313,10 +310,16 @@ Tags
 Read-ahead and release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The scoreboard marks a copy as arrived in the cycle that its half-1 beat is
-  at the slice inputs, never with the half-0 beat. The command register then
-  keeps a READ at least one cycle behind the half-1 capture, and a read that
-  meets the last write of its own burst takes the word by write-through.
+* The scoreboard marks a copy as arrived in the cycle that its half-0 beat is
+  in the slice capture register, and the mark being written counts at once.
+  A READ issued in that cycle is in the command register when the half-1 beat
+  is captured. Its beat-k word was written a cycle before, it takes both
+  check bytes from the half-1 write by write-through, and its beat-k+4 word
+  is written before stage 1 reads it. No READ is issued any earlier.
+* A burst whose half-1 beat never comes is a short valid run, which is a
+  framing error. Its resync starts in the cycle in which a READ issued on the
+  half-0 beat reaches the slices, or up to two cycles later behind other
+  faults, and the flush drops that READ before its FIFO entry can leave.
 * The sequencer issues READ for the tag at the read pointer when both copies
   have arrived, fewer than four bursts are outstanding in the FIFOs and no
   command was issued in the cycle before. The AXI ID and the retry address
@@ -561,7 +564,8 @@ outcome in each case is as follows.
    * - Read of an SRAM address whose write is waiting or due in that cycle
      - The write goes ahead in the read's cycle and the read takes the new
        word by write-through, so a read may follow the last beat of its burst
-       at once.
+       at once. Every READ issued on the arrival of the later copy takes that
+       copy's check bytes in this way.
    * - Arrivals on both channels in one cycle
      - Both are recorded. The scoreboard has one arrival write port per
        channel.
@@ -1121,10 +1125,10 @@ models outside CI.
   that a state does not expect is an error.
 * The pipeline model is a cycle model of the scoreboard pipeline, one step per
   ``clk_core`` cycle. It covers allocation, arrival marks, the slice SRAM
-  writes with their hold registers, READ with read-ahead, the output FIFO,
-  the ID queue, release into the two-entry output stage with RREADY free, the
-  tag free and the retry of the head, with the LOAD and the request at the
-  verdict and read-ahead behind the vote.
+  writes with their hold registers and write-through, READ with read-ahead,
+  the output FIFO, the ID queue, release into the two-entry output stage with
+  RREADY free, the tag free and the retry of the head, with the LOAD and the
+  request at the verdict and read-ahead behind the vote.
 
 Both check ownership (one owner per tag, freed in order), data (a released
 burst carries its own copies, no SRAM word is read before its write, a LOAD
@@ -1151,8 +1155,8 @@ read) and progress (all tags can return and every retry can end).
    * - pipeline
      - 3 tags, FIFO and read-ahead of 2, retry limit 2, 3 cycles from
        command to FIFO entry, output stage of 2 beats
-     - 868,613
-     - 219 s
+     - 776,304
+     - 218 s
      - no error
 
 Every cover point was reached. Ten altered copies of the models (six of
@@ -1167,8 +1171,10 @@ now a directed testbench case:
   pushed their IDs twice and a later burst left with another burst's RID. The
   flush now drops the entries behind the head.
 * An arrival mark written with the half-0 beat let a READ meet the half-1
-  write still in the capture register. The mark is now written with the
-  half-1 beat.
+  write still in the capture register, in a first version of the model that
+  had no write-through. The slices' SRAM ports give such a read the new word,
+  and the model now has that write-through. With it the mark is written with
+  the half-0 beat again, and the copy without write-through still fails.
 * ``CTRL.INTAKE_EN`` at 0 closed the port to retried reads, so a retry taken
   before the write ended in a loss of lockstep. It now closes intake to new
   reads only.

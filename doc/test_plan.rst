@@ -261,7 +261,7 @@ specification and are not yet in any run:
 * a current-epoch retried read for the wrong tag, a second retried read for
   one request, a burst with no descriptor and a new read presented with no
   free tag, each of which must start a resync
-* a bound in the window run. The window is derived (4.50 us for a burst in
+* a bound in the window run. The window is derived (4.52 us for a burst in
   retry), so the run can check the rate inside it.
 * the ``IRQ_STATUS`` clear in the cycle that its event sets the bit, and an
   AXI4-Lite read in the cycle that a write to the same register takes effect
@@ -420,11 +420,16 @@ time, and no legal input at the top's ports can show the others:
   that write. Commands are at least two cycles apart, so no read meets a
   displaced write in the cycle that it waits. A probe over the twelve runs on
   the release RTL saw a read and a pending write together in 33,164 cycles on
-  the channel B beat-k ports, none of them of the same tag. On all six ports
-  of every slice the shortest time from a write to a read of its tag was one
-  cycle. With the change in all six ports of every slice, every run still
-  passes. At the slice's own ports a READ in the cycle after a half-0 beat
-  returns the old word, but those ports have no bench of their own.
+  the channel B beat-k ports, none of them of the same tag. On that RTL the
+  shortest time from a write to a read of its tag was one cycle on all six
+  ports. Since arrivals are marked at the half-0 beat (runs/window.rst,
+  attempt 5), a READ meets the half-1 write at both check-byte ports and
+  takes its word by write-through, so the same change there fails the
+  latency, window, cases and workload runs at once. The beat-k ports are
+  written one cycle earlier, with the half-0 beat, and their write-through
+  is still never used. At the slice's own ports a READ in the cycle after a
+  half-0 beat returns the old word there, but those ports have no bench of
+  their own.
 * ``stage1_valid`` with no reset (slice command pipeline). It loads
   ``cmd_valid`` at every ``clk_core`` edge. The slice reset comes from the
   core reset register of the top, which falls just after a ``clk_core`` edge.

@@ -7,6 +7,7 @@ const
   OUT_DEPTH: 2;          -- beats in the AXI output stage
   TRIM_IDS: true;        -- the retry flush also drops the ID queue behind the head
   LOAD_AT_VERDICT: true; -- the first retry's LOAD leaves with the request, not after the flush
+  WRITE_THROUGH: true;   -- a read of the address being written takes the new word
 
 -- TYPES
 type
@@ -163,24 +164,51 @@ begin
   sram[w.tag] := w.gen;
 end;
 
--- Reads win. A write meeting a read waits one cycle in the hold register.
-procedure sram_write(var hold: write_t; var sram: array [tag_t] of boolean;
-                     incoming: write_t; reading: boolean; load_pending: boolean);
+-- Reads win. A write meeting a read of another address waits one cycle in the hold register. A
+-- write to the address being read goes ahead, and the read takes the new word.
+function through(hold: write_t; incoming: write_t; reading: boolean; read_tag: tag_t): boolean;
 begin
-  if reading then
-    if incoming.valid then
-      assert !hold.valid "two writes wait on one SRAM";
-      hold := incoming;
-    endif;
+  if !WRITE_THROUGH | !reading then
+    return false;
   elsif hold.valid then
-    land(sram, hold, load_pending);
-    if incoming.valid then
-      hold := incoming;
-    else
+    return hold.tag = read_tag;
+  elsif incoming.valid then
+    return incoming.tag = read_tag;
+  endif;
+  return false;
+end;
+
+procedure sram_write(var hold: write_t; var sram: array [tag_t] of boolean;
+                     incoming: write_t; reading: boolean; read_tag: tag_t; load_pending: boolean);
+var now: boolean;
+begin
+  assert !(hold.valid & incoming.valid) "two writes wait on one SRAM";
+  now := !reading | through(hold, incoming, reading, read_tag);
+  if hold.valid then
+    if now then
+      land(sram, hold, load_pending);
       idle_write(hold);
     endif;
   elsif incoming.valid then
-    land(sram, incoming, load_pending);
+    if now then
+      land(sram, incoming, load_pending);
+    else
+      hold := incoming;
+    endif;
+  endif;
+end;
+
+-- A read checks the word that it takes, the waiting write's on a write-through.
+procedure check_read(sram: array [tag_t] of boolean; hold: write_t; incoming: write_t; t: tag_t);
+begin
+  if through(hold, incoming, true, t) then
+    if hold.valid then
+      check_word(hold.gen, t);
+    else
+      check_word(incoming.gen, t);
+    endif;
+  else
+    check_word(sram[t], t);
   endif;
 end;
 
@@ -330,7 +358,12 @@ var reading_k: boolean;
 var reading_k4: boolean;
 var load_k: boolean;
 var load_k4: boolean;
-var incoming: write_t;
+var load_now_k: boolean;
+var load_now_k4: boolean;
+var read_tag_k: tag_t;
+var read_tag_k4: tag_t;
+var low_write: array [chan_t] of write_t;
+var high_write: array [chan_t] of write_t;
 var beat: beat_t;
 begin
   start[0] := start_a;
@@ -448,8 +481,34 @@ begin
   endswitch;
 
   -- SLICE PIPELINE
+  -- The capture registers write the SRAMs in this cycle.
+  for c: chan_t do
+    idle_write(low_write[c]);
+    idle_write(high_write[c]);
+    if capture[c].valid then
+      if capture[c].half = 0 then
+        low_write[c].valid := true;
+        low_write[c].tag := capture[c].tag;
+        low_write[c].gen := capture[c].gen;
+      else
+        high_write[c].valid := true;
+        high_write[c].tag := capture[c].tag;
+        high_write[c].gen := capture[c].gen;
+      endif;
+    endif;
+  endfor;
   reading_k := command.valid;
   reading_k4 := stage1.valid;
+  load_now_k := command.valid & command.op = LOAD;
+  load_now_k4 := stage1.valid & stage1.op = LOAD;
+  read_tag_k := 0;
+  read_tag_k4 := 0;
+  if reading_k then
+    read_tag_k := command.tag;
+  endif;
+  if reading_k4 then
+    read_tag_k4 := stage1.tag;
+  endif;
   if stage2.valid then
     if stage2.op != LOAD then
       assert fifo_count < FIFO_DEPTH "output FIFO overflow";
@@ -466,7 +525,7 @@ begin
   endif;
   if stage1.valid then
     for c: chan_t do
-      check_word(sram_k4[c][stage1.tag], stage1.tag);
+      check_read(sram_k4[c], hold_k4[c], high_write[c], stage1.tag);
     endfor;
     if stage1.op != READ then
       if stage1.op = VOTE then
@@ -484,33 +543,23 @@ begin
   endif;
   if command.valid then
     for c: chan_t do
-      check_word(sram_k[c][command.tag], command.tag);
-      check_word(sram_check[c][command.tag], command.tag);
+      check_read(sram_k[c], hold_k[c], low_write[c], command.tag);
+      check_read(sram_check[c], hold_check[c], high_write[c], command.tag);
     endfor;
     stage1 := command;
   endif;
   command := issue;
 
   -- SRAM WRITES
-  -- A LOAD in the command register reads beats k next cycle, one in stage 1 reads beats k+4.
-  load_k := command.valid & command.op = LOAD;
-  load_k4 := load_k | stage1.valid & stage1.op = LOAD;
+  -- A LOAD reads beats k and the check bytes from the command register and beats k+4 from stage 1.
+  -- A retried copy must not land before its last read, nor with it, which the write-through
+  -- would hand to the LOAD.
+  load_k := load_now_k | command.valid & command.op = LOAD;
+  load_k4 := load_now_k4 | load_k | stage1.valid & stage1.op = LOAD;
   for c: chan_t do
-    idle_write(incoming);
-    if capture[c].valid & capture[c].half = 0 then
-      incoming.valid := true;
-      incoming.tag := capture[c].tag;
-      incoming.gen := capture[c].gen;
-    endif;
-    sram_write(hold_k[c], sram_k[c], incoming, reading_k, load_k);
-    idle_write(incoming);
-    if capture[c].valid & capture[c].half = 1 then
-      incoming.valid := true;
-      incoming.tag := capture[c].tag;
-      incoming.gen := capture[c].gen;
-    endif;
-    sram_write(hold_k4[c], sram_k4[c], incoming, reading_k4, load_k4);
-    sram_write(hold_check[c], sram_check[c], incoming, reading_k, load_k);
+    sram_write(hold_k[c], sram_k[c], low_write[c], reading_k, read_tag_k, load_k);
+    sram_write(hold_k4[c], sram_k4[c], high_write[c], reading_k4, read_tag_k4, load_k4);
+    sram_write(hold_check[c], sram_check[c], high_write[c], reading_k, read_tag_k, load_k);
   endfor;
 
   -- GEARBOX
@@ -538,9 +587,9 @@ begin
     endif;
     capture[c] := beat;
 
-    -- The arrival mark goes with the half-1 beat. A mark any earlier lets a READ meet a write
-    -- that is still waiting for its SRAM.
-    if beat.valid & beat.half = 1 then
+    -- The arrival mark goes with the half-0 beat. A READ issued in the next cycle meets the
+    -- half-1 write at the check SRAMs and takes the check bytes by write-through.
+    if beat.valid & beat.half = 0 then
       arrived[c][beat.tag] := true;
     endif;
   endfor;
@@ -605,6 +654,10 @@ cover "second retry"
 
 cover "write waits for a read"
   exists c: chan_t do hold_k4[c].valid | hold_check[c].valid | hold_k[c].valid end;
+
+cover "read takes its check bytes by write-through"
+  command.valid & command.op = READ
+  & exists c: chan_t do capture[c].valid & capture[c].half = 1 & capture[c].tag = command.tag end;
 
 cover "all tags in use"
   tracked = TAGS;

@@ -95,6 +95,9 @@ module lrc_control #(
   // PHY-SIDE INPUT REGISTERS
   // These come from clk_phy registers in the south strip and have one clk_phy
   // cycle to cross the slice row, so each is caught by a bare register here.
+  // A copy counts as arrived while its half-0 beat is in the slice capture
+  // register. A READ issued then meets the half-1 write at the check SRAM in
+  // the next cycle and takes the word by write-through.
   logic        arrive_a_valid;
   logic [7:0]  arrive_a_tag;
   logic        arrive_b_valid;
@@ -129,9 +132,9 @@ module lrc_control #(
       tags_in_use_seen <= '0;
       retry_busy_seen <= 1'b0;
     end else begin
-      arrive_a_valid <= arr_a_valid & arr_a_half;
+      arrive_a_valid <= arr_a_valid & ~arr_a_half;
       arrive_a_tag <= arr_a_tag;
-      arrive_b_valid <= arr_b_valid & arr_b_half;
+      arrive_b_valid <= arr_b_valid & ~arr_b_half;
       arrive_b_tag <= arr_b_tag;
       stream_owed_a <= a_stream_owed;
       stream_owed_b <= b_stream_owed;

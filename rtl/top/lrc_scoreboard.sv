@@ -10,7 +10,7 @@ module lrc_scoreboard #(
   // write ports
   input  logic       stamp_valid,      // allocation
   input  logic [7:0] stamp_tag,
-  input  logic       arrive_a_valid,   // half-1 beat of channel A at the slices
+  input  logic       arrive_a_valid,   // half-0 beat of channel A captured in the slices
   input  logic [7:0] arrive_a_tag,
   input  logic       arrive_b_valid,
   input  logic [7:0] arrive_b_tag,

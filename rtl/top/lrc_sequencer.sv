@@ -10,7 +10,7 @@ module lrc_sequencer
 
   // phy side, registered on entry
   input  logic         alloc_valid,
-  input  logic         arrive_a_valid,     // half-1 beats only
+  input  logic         arrive_a_valid,     // half-0 beats only
   input  logic [7:0]   arrive_a_tag,
   input  logic         arrive_b_valid,
   input  logic [7:0]   arrive_b_tag,
@@ -321,8 +321,8 @@ module lrc_sequencer
   logic drain_over;
   logic done_go;
 
-  // The mark of a half-1 beat is written at the end of this cycle, so the
-  // registered arrival also counts here.
+  // The mark is written at the end of this cycle, so the registered arrival
+  // also counts here.
   assign probe_tag = release_mode ? read_pointer : release_pointer;
   assign arrived_a = probe_arrived_a | arrive_a_valid & arrive_a_tag == probe_tag;
   assign arrived_b = probe_arrived_b | arrive_b_valid & arrive_b_tag == probe_tag;
