@@ -91,7 +91,7 @@ handoff: top-views
 # target fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad floorplan-check floorplan-check-bad clock-report clock-report-bad \
-  flat-timing flat-timing-bad reset-sweep reset-sweep-bad views-check views-check-bad power power-bad \
+  flat-timing flat-timing-bad reset-sweep reset-sweep-bad reset-sweep-held-bad views-check views-check-bad power power-bad \
   split-saturation split-saturation-bad pictures
 
 .PHONY: signoff

@@ -429,10 +429,14 @@ first version of the ordering rules. The rest come from the design work.
        top_route_20 passes all 186 steps for both ``rst_core_n`` and
        ``rst_cfg_n`` (no late change, no unknown output, timing-check
        violations only on the first synchronizer flop). On top_route_24
-       the ports stay within their budgets in every step, but 185 steps
+       the ports stay within their budgets in every step, and 185 steps
        show a setup violation on ``u_framing.fault_valid``, whose D input
-       follows framing registers cleared asynchronously by the core reset;
-       that path is open and listed.
+       follows registers that the core reset clears asynchronously. Its
+       own reset pin is already low at that edge, as the sweep's probe on
+       it shows, so the register holds 0 whatever D does. With such
+       violations counted apart, the sweep on top_route_24 and
+       slice_route_16 passes all 186 steps for both ``rst_core_n`` and
+       ``rst_cfg_n``.
    * - LF-17
      - medium
      - ``SLICE_LAST`` read a random value after reset in gate-level runs

@@ -240,10 +240,17 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
    * - reset sweep
      - Routed netlists with slow-corner SDF; each of ``rst_core_n`` and
        ``rst_cfg_n`` swept across a ``clk_cfg`` period in 186 steps of 100 ps
-       during traffic
-     - top_route_17: ``rst_cfg_n`` passes; ``rst_core_n`` fails (AXI R
-       outputs clear up to 6.43 ns after ``clk_core_out`` in all 186 steps),
-       see LF-16
+       during traffic. A step fails on an unknown or late port output, a
+       traffic failure or a timing-check violation. Allowed are violations
+       on the first synchronizer flop of the swept reset, and setup or hold
+       violations at a clock edge where the register's own reset pin is
+       low. A probe in the bench on every top register with an
+       asynchronous reset reports such edges, since the kit's cell model
+       checks setup and hold even while the reset holds the register. The
+       slices' registers have no probe.
+     - top_route_24 and slice_route_16: both resets pass all 186 steps;
+       185 setup violations on ``u_framing.fault_valid`` are at edges
+       where it is held in reset
 
 The protocol models run outside CI through the Makefile's model target, and
 their ten altered copies must each fail. Not covered by any own check are

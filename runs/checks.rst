@@ -43,3 +43,93 @@ logic, passed every step. The miss is listed in ``signoff/pending``.
 second core synchronizer flop from the first, and on this layout the hold
 fix had put a buffer between them, so the text it looked for was gone. The
 edit now replaces whatever drives that flop; see the README for its run.
+
+Reset sweep with held-in-reset probes
+-------------------------------------
+
+The core sweep's violations on ``u_framing.fault_valid`` come at the second
+clk_phy edge after the clk_core edge at which ``u_reset_ctrl.core_release``
+falls. The reset tree (about 4.4 ns) clears registers such as
+``u_control.u_sequencer.resync_active``, and their change reaches the D
+input of ``fault_valid`` about 12.6 ns after that edge. The register's own
+reset pin falls about 6.7 ns after the same edge (static timing with the
+clear arcs enabled: 6.72 ns arrival against a capture at 8.34 ns on the
+first clk_phy edge), so at the violating edge the register is held in reset
+and its output is 0 whatever D does. The kit's cell model checks setup with
+no condition on ``RESET_B``, and the sweep keeps notifiers at rest, so the
+simulator reports it. The register leaves reset only at the release, whose
+recovery check the release steps of the same sweep exercise.
+
+The sweep now measures this in the simulation. ``scripts/reset_sweep_held.py``
+writes a probe for every register of the top netlist with a ``RESET_B`` or
+``SET_B`` pin into ``build/reset-sweep/held_probes.sv``. A probe prints
+``HELD_IN_RESET``, the register and the edge time when its reset pin is low
+at a rising clock edge and its D input changed within 1 ns before or after
+that edge. The report counts a ``$setup`` or ``$hold`` violation whose
+register and reference time match such a line within 1 ps in a column of
+its own and lists it, and the step does not fail on it. The probes watch the
+nets of the top netlist and add each pin's SDF wire delay, because a
+reference to the cell pins made the run about six times slower. On the first
+five core steps the net form gave 595 of the 597 edges of the pin form, at
+the same picosecond. The other two came from D changes made before the
+reset pin fell, which the net form does not watch.
+
+Results on ``top_route_24`` and ``slice_route_16``, slow-corner SDF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rst_core_n``
+     - ``rst_cfg_n``
+     - Held in reset
+     - Other violations in steps
+     - Wall time, core and cfg
+   * - ``make signoff`` on d630896
+     - 185 of 186 steps fail
+     - 186 steps pass
+     - not measured
+     - 185 on ``fault_valid``
+     - 788 s and 298 s
+   * - with the probes
+     - 186 steps pass
+     - 186 steps pass
+     - 185 ``$setup`` on ``fault_valid``, 13 ps short, one in every step
+       but step 84
+     - none (3 and 2 on the first synchronizer flops, which are allowed)
+     - 1,044 s and 337 s
+
+Lines from the core report::
+
+  held-in-reset probes on 4859 registers of the top netlist, 4389 probe lines; ...
+  timing-check violations in steps 0, on the first synchronizer flop 3, held in reset 185, before the first step 713
+  held in reset on reset_sweep_tb.dut.u_framing.fault_valid$_DFFE_PP0P_: 185
+  reset sweep: PASS
+
+The SDF of these runs annotates 23,552 top cells against 24,181 in the
+sign-off run's log, so the two runs did not read the same SDF, and
+``fault_valid`` misses setup by 13 ps here against up to 66 ps there. The
+same core sweep without probes took 771 s on the same SDF, so the probes
+cost about a third more time and raise the peak memory from 254 MB to
+675 MB.
+
+``make reset-sweep-bad`` still fails as it must: the bypassed synchronizer
+flop ``u_reset_ctrl.u_core_sync.q`` is not held in reset and its three
+setup violations (steps 82 and 175) fail the run, while the 185 on
+``fault_valid`` are counted as held in reset. ``make reset-sweep-held-bad``
+runs the report again on the core run's files with the 4,389 probe lines
+taken out of a copy of the log, and the report fails with 185 timing-check
+violations. The report also fails with the probes' start line missing, with
+a probe line it cannot parse, with a probe file that names no register, and
+when the probe times are moved by 2 ps.
+
+Not covered:
+
+* The slices' registers have no probe, so a violation in a slice always
+  fails.
+* A probe watches D only while the reset pin is low. A D change made before
+  the reset pin falls is not seen, and a violation that needs it still
+  fails.
+* The timing-check report names no pin, so a setup or hold violation on
+  ``SCD`` or ``SCE`` at an edge where the register is held is counted with
+  the others. It cannot change the register either.

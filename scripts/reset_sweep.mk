@@ -21,7 +21,7 @@ RESET_SWEEP_TAG ?=
 RESET_SWEEP_PHY_INSERTION ?= $(shell awk '/^insertion clk_phy / { print ($$6 + $$8) / 2 }' \
   $(call reports,lrc_top,$(TOP_VARIANT))/final_func_slow.txt 2>/dev/null)
 
-.PHONY: reset-sweep reset-sweep-core reset-sweep-cfg reset-sweep-bad reset-sweep-sdf
+.PHONY: reset-sweep reset-sweep-core reset-sweep-cfg reset-sweep-bad reset-sweep-held-bad reset-sweep-sdf
 
 reset-sweep: reset-sweep-core reset-sweep-cfg
 
@@ -53,14 +53,23 @@ $(RESET_SWEEP_SDF)/lrc_top.sdf: $(RESET_SWEEP_TOP)/6_final.odb $(RESET_SWEEP_TOP
 
 reset-sweep-sdf: $(RESET_SWEEP_SDF)/lrc_slice.sdf $(RESET_SWEEP_SDF)/lrc_top.sdf
 
+# HELD-IN-RESET PROBES
+# One probe per register of the top netlist with an asynchronous reset, on the nets that drive its
+# pins with the SDF's wire delays. The slices' registers are in their own netlist and get none.
+RESET_SWEEP_HELD = $(RESET_SWEEP_DIR)/held_probes.sv
+
+$(RESET_SWEEP_HELD): $(RESET_SWEEP_TOP)/6_final.v $(RESET_SWEEP_SDF)/lrc_top.sdf scripts/reset_sweep_held.py
+	mkdir -p $(@D)
+	python3 scripts/reset_sweep_held.py --netlist $< --sdf $(RESET_SWEEP_SDF)/lrc_top.sdf --scope reset_sweep_tb.dut --output $@
+
 # FILE LIST
-# The kit's cell and SRAM models with their specify blocks, both netlists, the bench
+# The kit's cell and SRAM models with their specify blocks, both netlists, the bench and its probes
 RESET_SWEEP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,16 48 64,$(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x$(size)_c2_bm_bist.v)
 RESET_SWEEP_FILES = $(RESET_SWEEP_MODELS) $(RESET_SWEEP_SLICE)/6_final.v $(RESET_SWEEP_TOP)/6_final.v \
-  $(abspath tb/lrc_ref_pkg.sv) $(abspath tb/reset_sweep_tb.sv)
+  $(abspath tb/lrc_ref_pkg.sv) $(abspath tb/reset_sweep_tb.sv) $(RESET_SWEEP_HELD)
 
 RESET_SWEEP_SDF_OPTIONS = $(call sim_sdf,reset_sweep_tb.dut,$(RESET_SWEEP_SDF)/lrc_top.sdf) \
   $(foreach slice,0 1 2 3,$(call sim_sdf,reset_sweep_tb.dut.u_slice$(slice),$(RESET_SWEEP_SDF)/lrc_slice.sdf))
@@ -76,13 +85,14 @@ define reset_sweep_simulate
 	  +first_step=$(RESET_SWEEP_FIRST) +last_step=$(RESET_SWEEP_LAST) +core_cycles=$(RESET_SWEEP_CORE_CYCLES) \
 	  +period_ns=$(RESET_SWEEP_PERIOD) +phy_insertion_ns=$(RESET_SWEEP_PHY_INSERTION),$(1)/sim.log)
 	cat $(1)/time.txt
-	-grep -E '^(SWEEP (START|END|OUTPUT)|\[tchk\])' $(1)/sim.log
+	-grep -E '^(SWEEP (START|END|OUTPUT)|HELD_IN_RESET_PROBES|\[tchk\])' $(1)/sim.log
 endef
 
-# Judgement of a run, which allows violations only on the first synchronizer flop of the swept reset:
-# $(call reset_sweep_judge,FOLDER,FIRST_SYNCHRONIZER_FLOP)
+# Judgement of a run, which allows violations on the first synchronizer flop of the swept reset, and
+# setup or hold violations on a register that its probe saw held in reset at that very clock edge:
+# $(call reset_sweep_judge,FOLDER,FIRST_SYNCHRONIZER_FLOP,PROBES)
 reset_sweep_judge = python3 scripts/reset_sweep_report.py --log $(1)/sim.log --checks $(1)/checks.tsv \
-  --steps $(RESET_SWEEP_STEPS) --allow $(2) --report $(1)/report.txt
+  --probes $(3) --steps $(RESET_SWEEP_STEPS) --allow $(2) --report $(1)/report.txt
 
 $(RESET_SWEEP_DIR)/files.f: $(RESET_SWEEP_FILES)
 	mkdir -p $(@D)
@@ -90,11 +100,11 @@ $(RESET_SWEEP_DIR)/files.f: $(RESET_SWEEP_FILES)
 
 reset-sweep-core: reset-sweep-sdf $(RESET_SWEEP_DIR)/files.f
 	$(call reset_sweep_simulate,$(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG),$(RESET_SWEEP_DIR)/files.f,core,$(firstword $(subst -, ,$(RESET_SWEEP_CPUS))))
-	$(call reset_sweep_judge,$(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG),u_reset_ctrl.u_core_sync.first)
+	$(call reset_sweep_judge,$(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG),u_reset_ctrl.u_core_sync.first,$(RESET_SWEEP_HELD))
 
 reset-sweep-cfg: reset-sweep-sdf $(RESET_SWEEP_DIR)/files.f
 	$(call reset_sweep_simulate,$(RESET_SWEEP_DIR)/cfg$(RESET_SWEEP_TAG),$(RESET_SWEEP_DIR)/files.f,cfg,$(lastword $(subst -, ,$(RESET_SWEEP_CPUS))))
-	$(call reset_sweep_judge,$(RESET_SWEEP_DIR)/cfg$(RESET_SWEEP_TAG),u_reset_ctrl.u_cfg_sync.first)
+	$(call reset_sweep_judge,$(RESET_SWEEP_DIR)/cfg$(RESET_SWEEP_TAG),u_reset_ctrl.u_cfg_sync.first,$(RESET_SWEEP_HELD))
 
 # BYPASSED SYNCHRONIZER
 # A copy of the top netlist whose second core synchronizer flop takes rst_core_n straight from the
@@ -112,8 +122,28 @@ reset-sweep-bad: reset-sweep-sdf
 	  second && sub(/\.D\([^)]*\)/, ".D(" pin ")") { second = 0; done++ } { print } \
 	  END { exit done != 1 }' $(RESET_SWEEP_TOP)/6_final.v > $(RESET_SWEEP_BAD)/lrc_top.v
 	echo "second core synchronizer flop fed from $$(cat $(RESET_SWEEP_BAD)/pin_net.txt)"
-	printf '%s\n' $(patsubst $(RESET_SWEEP_TOP)/6_final.v,$(RESET_SWEEP_BAD)/lrc_top.v,$(RESET_SWEEP_FILES)) > $(RESET_SWEEP_BAD)/files.f
+	python3 scripts/reset_sweep_held.py --netlist $(RESET_SWEEP_BAD)/lrc_top.v --sdf $(RESET_SWEEP_SDF)/lrc_top.sdf \
+	  --scope reset_sweep_tb.dut --output $(RESET_SWEEP_BAD)/held_probes.sv
+	printf '%s\n' $(patsubst $(RESET_SWEEP_HELD),$(RESET_SWEEP_BAD)/held_probes.sv,$(patsubst \
+	  $(RESET_SWEEP_TOP)/6_final.v,$(RESET_SWEEP_BAD)/lrc_top.v,$(RESET_SWEEP_FILES))) > $(RESET_SWEEP_BAD)/files.f
 	$(call reset_sweep_simulate,$(RESET_SWEEP_BAD),$(RESET_SWEEP_BAD)/files.f,core,$(firstword $(subst -, ,$(RESET_SWEEP_CPUS))))
-	if $(call reset_sweep_judge,$(RESET_SWEEP_BAD),u_reset_ctrl.u_core_sync.first); then \
+	if $(call reset_sweep_judge,$(RESET_SWEEP_BAD),u_reset_ctrl.u_core_sync.first,$(RESET_SWEEP_BAD)/held_probes.sv); then \
 	  echo "reset sweep passed a bypassed synchronizer stage"; exit 1; fi
 	grep '^violations on .*u_reset_ctrl\.u_core_sync\.q\$$' $(RESET_SWEEP_BAD)/report.txt
+
+# PROBES REMOVED
+# The core run's report again, on a copy of its log without the probes' lines, must fail on the
+# violations that they classified.
+RESET_SWEEP_HELD_BAD = $(RESET_SWEEP_DIR)/held-bad$(RESET_SWEEP_TAG)
+
+reset-sweep-held-bad:
+	test -s $(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG)/sim.log
+	test -s $(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG)/checks.tsv
+	test -s $(RESET_SWEEP_HELD)
+	mkdir -p $(RESET_SWEEP_HELD_BAD)
+	grep -c '^HELD_IN_RESET ' $(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG)/sim.log
+	grep -v '^HELD_IN_RESET ' $(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG)/sim.log > $(RESET_SWEEP_HELD_BAD)/sim.log
+	cp $(RESET_SWEEP_DIR)/core$(RESET_SWEEP_TAG)/checks.tsv $(RESET_SWEEP_HELD_BAD)/checks.tsv
+	if $(call reset_sweep_judge,$(RESET_SWEEP_HELD_BAD),u_reset_ctrl.u_core_sync.first,$(RESET_SWEEP_HELD)); then \
+	  echo "reset sweep passed setup or hold violations with no probe line"; exit 1; fi
+	grep '^FAIL reset sweep: [0-9]* timing-check violations$$' $(RESET_SWEEP_HELD_BAD)/report.txt

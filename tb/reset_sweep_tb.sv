@@ -173,6 +173,9 @@ module reset_sweep_tb;
     .cfg_irq           (cfg_irq)
   );
 
+  // Registers of the top netlist held in reset at a clock edge, one probe each
+  reset_sweep_held held ();
+
   // FAILURES
   int failures;
   int step;
