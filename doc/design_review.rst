@@ -516,3 +516,54 @@ first version of the ordering rules. The rest come from the design work.
        coverage and mutants, and a scheduler that breaks its rules. The
        pipeline model leaves out the settle wait and the resync, so their
        meeting with the new retry order rests on reading the RTL.
+   * - LF-21
+     - low
+     - Since ddf37da a short valid run whose half-0 beat arrives has its
+       READ issued before the framing error flushes it. The READ still runs
+       through the decoders and the vote on the new beat k and the previous
+       owner's beat-k+4 word and check bytes, so each slice counts one more
+       decode in ``SLICE_ECC``, one more RETRY in ``SLICE_VOTE`` and logs
+       the short burst's tag in ``SLICE_LAST`` (its syndrome is unknown in a
+       four-state run at a tag's first use). Before, only an aligned
+       three-cycle run did so. No word of the burst leaves.
+     - The RTL stays. The specification (Read-ahead and release) now says
+       that such a READ can add these counts and the log entry.
+     - An independent review ran 24 short-run cases (one to three cycles on
+       A or B, four phases) on a scratch copy of the bench: on ddf37da 20
+       cases issue the READ and change the slice logs, on the RTL before
+       only the 4 aligned three-cycle ones; no word of a short burst left.
+       The repository's lockstep run reaches the case but does not read the
+       slice logs there.
+   * - LF-22
+     - low
+     - The slice's port rules in the interface document said only that a
+       hold register moves a write by a cycle if a read wants it. Since
+       ddf37da the top relies on the write-through of every check byte, so
+       a slice built to those rules alone could return the previous owner's
+       check bytes on every read.
+     - The interface document's slice command rules now state the
+       write-through and the earliest READ.
+     - The pipeline model's altered copy without write-through fails in 4
+       steps ("SRAM word read before its first write"), and the RTL
+       without the check ports' write-through fails the latency, window,
+       cases and workload runs.
+   * - LF-23
+     - none
+     - The half-0 arrival mark (ddf37da) was reviewed against reused tags,
+       back-to-back bursts, LOAD order, old-epoch copies, resync and drain,
+       the settle wait, LF-19, core and block reset, RREADY back-pressure,
+       both channel orders and both ``clk_core`` phases. With the half-0
+       beat captured in cycle T, beat k is written in T with no command in
+       that cycle, the READ is at the SRAMs in T+1 with the check write of
+       the same tag and an empty hold register, and beat k+4 is written in
+       T+1 and read in T+2. The model's write-through matches the slice
+       write port (same cycle, same address, held word first), and no model
+       rule was weakened.
+     - None for the change.
+     - Fifteen bench runs (the twelve sign-off runs, retry_limit and two
+       review runs, one with 16 forced resyncs in traffic) at 13 seeds, all
+       passing with windows 994 and 990, latency 8 and workload 999; the
+       pipeline model (776,304 states, no error) and two altered copies
+       that fail. Not run: gate-level simulation, timing, the message model
+       and sign-off. Not read: the message model, intake, the register
+       block in depth and the slice's compare, vote, FIFO and log.

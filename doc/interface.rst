@@ -698,4 +698,10 @@ Slice command rules
   SRAMs at t+1.
 * A beat's SRAM write happens in the cycle after its capture. A one-word hold
   register per SRAM moves it by one cycle if a read wants that cycle.
+* A read of the address that is being written in that cycle, or whose write
+  waits in the hold register, takes the new word (write-through). Both check
+  bytes are written with the half-1 beat, from the half-0 check byte kept in
+  the capture stage. The top presents a READ in the cycle after the half-0
+  beat's capture at the earliest, and relies on this rule for its check
+  bytes.
 * VOTE writes the new pair into ``cmd_slot`` and votes over both slots.

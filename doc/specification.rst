@@ -320,6 +320,11 @@ Read-ahead and release
   framing error. Its resync starts in the cycle in which a READ issued on the
   half-0 beat reaches the slices, or up to two cycles later behind other
   faults, and the flush drops that READ before its FIFO entry can leave.
+  The READ still passes the slices' decoders and vote before the flush, on
+  the new beat k and the previous owner's beat-k+4 word and check bytes, so
+  each slice can count one more decode in ``SLICE_ECC``, one more RETRY in
+  ``SLICE_VOTE`` and log the short burst's tag in ``SLICE_LAST``. No word of
+  the burst leaves.
 * The sequencer issues READ for the tag at the read pointer when both copies
   have arrived, fewer than four bursts are outstanding in the FIFOs and no
   command was issued in the cycle before. The AXI ID and the retry address

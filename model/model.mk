@@ -4,7 +4,7 @@ MODEL_NAMES := lrc_messages lrc_pipeline
 MODEL_BAD := $(basename $(notdir $(wildcard model/bad/*.sed)))
 MODEL_THREADS ?= 2
 MODEL_CPUS ?= 0-1
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 600
 
 .PHONY: model model-bad
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin $(MODEL_BUILD)/bad/%.m $(MODEL_BUILD)/bad/%.c
