@@ -32,6 +32,14 @@ if {![info exists ::env(LRC_VIEWS)]} {
 }
 set_load 0.020 [all_outputs]
 
+# TRANSITION
+# Sign-off reads the slow corner with about 12% more wire capacitance than
+# the flow's extraction. Behind weak drivers on long nets, with transitions
+# of 1.7 to 1.9 ns, that cost a sequencer path 0.6 ns (top_route_31), so
+# every net of the top is held to 1 ns, inside the Liberty limit of 2.5 ns.
+# The slices' scan outputs leave their own drivers at about 0.8 ns.
+set_max_transition 1.0 [current_design]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -89,7 +89,17 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Scan enable and scan mode are held by case analysis in this mode, so
+# repair would pass their trees by, while sign-off checks the slew of every
+# net in both modes (1.27 ns on the scan enable tree, top_route_32).
+set held_ports [get_ports -quiet {scan_en scan_mode}]
+if { [llength $held_ports] > 0 } {
+  unset_case_analysis $held_ports
+}
 repair_design -slew_margin 20 -cap_margin 20
+if { [llength $held_ports] > 0 } {
+  set_case_analysis 0 $held_ports
+}
 set repaired 0
 if { ![info exists ::balance_cells] } { set ::balance_cells {} }
 foreach inst [$block getInsts] {
