@@ -218,3 +218,48 @@ At the slice, 40% density under the mouths of the outer keep-out strips
 50% trial out_i had. The wires there are hold buffers of south-strip paths
 into the band and the tie cells of the outer SRAMs' test inputs, which leave
 the south strip through the mouth whatever its density. The slice keeps 2.
+
+Sign-off's slow-corner wires
+----------------------------
+
+The window change (runs/window.rst, attempt 5) gave top_route_31: flow setup
++0.038 ns, and sign-off's slack check failed by 0.449 ns on a sequencer path
+from ``watch_b`` to ``watch_stamp_q[0]``. On the flow's extraction the same
+path met by 0.147 ns. Its nets are long and their drivers weak (a
+``sg13g2_nor3_1`` into 89 fF with a 1.74 ns transition), and sign-off's slow
+corner reads about 12% more wire capacitance: scaled by 1.12, the flow's own
+SPEF gave -0.476 ns on that path, and by 1.11, -0.425 ns.
+
+Two fixes were tried.
+
+* Timing the routed level on scaled copies of its SPEF (trial rc_scale,
+  resistance and capacitance 1.12 at the slow corner and 0.88 at the fast).
+  Scaling the resistance too put 1.1 ns on the clock tree's insertion in the
+  flow's reports, against about 0.1 ns more at sign-off, and the divider
+  enable then read -0.97 ns; the flow came out of step with sign-off the
+  other way. Dropped.
+* A transition limit in the top's constraints, so that repair sizes such
+  drivers up on any extraction. At 0.75 ns (top_route_32) every path met at
+  sign-off, but the scan enable tree, which repair passes by under its case
+  analysis, reached 1.27 ns, and the slices' scan outputs 0.76 to 0.80 ns
+  from the slices' own drivers. The routed repair now lifts the case
+  analysis on ``scan_en`` and ``scan_mode`` while it repairs slew and load
+  (top_route_33, 17 pins left, all at the slice outputs). Buffers put
+  beside the slice outputs in that run changed nothing, since the slew is
+  that of the slices' own drivers, and were taken out again. The limit is
+  now 1 ns (top_route_34). This is kept.
+
+=============  ===========================================  ========  ========  ========  =========  ======================================
+run            change                                       overflow  setup ns  hold ns   latest ns  sign-off (slack, electrical, clocks)
+=============  ===========================================  ========  ========  ========  =========  ======================================
+top_route_31   half-0 arrival mark (window 990)             not read  +0.038    +0.090    4.354      setup -0.449 ns
+rc_scale       SPEF scaled for the flow's timing            not read  -0.970    +0.095    5.530      not run
+top_route_32   transitions held to 0.75 ns                  4         +0.258    +0.097    4.128      slew: 123 pins, 1.268 ns
+top_route_33   scan enable tree repaired, slice outputs     4         +0.257    +0.097    4.128      slew: 17 pins, 0.797 ns
+top_route_34   transitions held to 1 ns                     3         +0.268    +0.105    4.033      pass: setup +0.194, hold +0.026
+=============  ===========================================  ========  ========  ========  =========  ======================================
+
+The rc_scale figures are on its scaled wires. Its tree was also a slower draw
+(latency 2.56 to 4.62 ns when built, against 1.69 to 3.68 ns for
+top_route_34). The top's routed figures now move between draws by up to
+0.3 ns of insertion at the same settings, and every figure names its run.

@@ -54,3 +54,8 @@ top_route_28,lrc_top,routed with fill cells and GDS (top_route_25 with useful sk
 top_route_29,lrc_top,routed with fill cells and GDS (top_route_25 with buffers and inverters named for the tree),+0.117,0.000,+0.058,5,0,not read
 top_route_30,lrc_top,routed with fill cells and GDS (top_route_29 with three fence passes),+0.165,0.000,+0.100,4,0,not read
 exp_mouth,lrc_slice,placed and globally routed (40% density under the outer keep-out mouths),not read,not read,not read,8,not routed,not read
+top_route_31,lrc_top,routed with fill cells and GDS (half-0 arrival mark),+0.038,0.000,+0.090,not read,0,not read
+rc_scale,lrc_top,routed with fill cells and GDS (flow timed on SPEF scaled by 1.12 and 0.88; figures on scaled wires),-0.970,-0.970,+0.095,not read,0,not read
+top_route_32,lrc_top,routed with fill cells and GDS (transitions held to 0.75 ns),+0.258,0.000,+0.097,4,0,not read
+top_route_33,lrc_top,routed with fill cells and GDS (scan enable tree repaired; slice outputs buffered),+0.257,0.000,+0.097,4,0,not read
+top_route_34,lrc_top,routed with fill cells and GDS (transitions held to 1 ns),+0.268,0.000,+0.105,3,0,not read
