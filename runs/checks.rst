@@ -1,6 +1,53 @@
 Own checks of the sign-off run
 ==============================
 
+``make signoff`` on commit ``7d4d3f3`` (layouts ``slice_route_16`` and
+``top_route_34``) ran every own check beside the top's sign-off run, and
+every one passed::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+Lines from the core reset sweep's report::
+
+  held-in-reset probes on 4859 registers of the top netlist, 7162 probe lines; the slices' registers have no probe, so every violation there counts
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 4, held in reset 189, before the first step 699
+  held in reset on reset_sweep_tb.dut.u_framing.fault_kind[0]$_DFFE_PP0P_: 184
+  held in reset on reset_sweep_tb.dut.g_slice[1].u_gearbox.gb_a_tag[5]$_DFF_PP0_: 2
+  held in reset on reset_sweep_tb.dut.u_framing.arr_a_tag[5]$_DFFE_PP0P_: 2
+  held in reset on reset_sweep_tb.dut.g_slice[0].u_gearbox.gb_a_tag[0]$_DFF_PP0_: 1
+  reset sweep: PASS
+
+and from the configuration reset's::
+
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 2, held in reset 0, before the first step 699
+  reset sweep: PASS
+
+On this layout most of the violations fall on ``u_framing.fault_kind[0]``
+(98 ps short, 184 steps), whose probe saw its own reset pin low at each of
+those edges, as below for ``fault_valid`` on ``top_route_24``.
+
+Release 1.0
+-----------
+
 ``make signoff`` on commit ``d630896`` (layouts ``slice_route_16`` and
 ``top_route_24``) ran every own check beside the top's sign-off run::
 

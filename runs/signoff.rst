@@ -1,50 +1,49 @@
 Sign-off runs
 =============
 
-One ``make signoff`` from a clean checkout of commit ``d630896`` with
-``build/`` empty rebuilt both levels to GDS (``slice_route_16`` and
-``top_route_24``, byte for byte the layouts of the same commit in the
-working build), ran the sign-off command in full on each level with
-``--record`` (figures in ``signoff.csv``), the slice first, and the
-project's own checks beside the top's run. The results of the own checks
-are in ``checks.rst``.
+One ``make signoff`` from a clean checkout of commit ``7d4d3f3`` with
+``build/`` empty rebuilt both levels to GDS, ran the sign-off command in full
+on each level with ``--record`` (figures in ``signoff.csv``), the slice
+first, and the project's own checks beside the top's run. It took 57
+minutes and ended with status 0. The layouts are byte for byte those of the
+working build: the slice is ``slice_route_16`` (the slice RTL is unchanged
+since release 1.0, and the flow's later changes leave its layout as it was)
+and the top is ``top_route_34``.
 
-The top is not signed off: the full-rate window goal is missed (988
-against 990, listed in ``signoff/pending``), which leaves the goals check
-open. Every other check of both levels passed.
+Both levels are signed off, and every own check passed (``checks.rst``).
 
 Slice::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
   PASS  size         2 of 2 items passed, 2 s
-  PASS  placement    3 of 3 items passed, 6 s
-  PASS  structure    6 of 6 items passed, 6 s
-  PASS  grid         7 of 7 items passed, 15 s
-  PASS  antenna      1 of 1 items passed, 16 s
-  PASS  crossings    2 of 2 items passed, 23 s
-  PASS  equiv        6 of 6 items passed, 28 s
-  PASS  parasitics   3 of 3 items passed, 28 s
-  PASS  corners      12 of 12 items passed, 29 s
-  PASS  electrical   19 of 19 items passed, 29 s
+  PASS  placement    3 of 3 items passed, 7 s
+  PASS  structure    6 of 6 items passed, 7 s
+  PASS  grid         7 of 7 items passed, 14 s
+  PASS  antenna      1 of 1 items passed, 18 s
+  PASS  crossings    2 of 2 items passed, 24 s
+  PASS  parasitics   3 of 3 items passed, 26 s
+  PASS  corners      12 of 12 items passed, 28 s
+  PASS  electrical   19 of 19 items passed, 28 s
   PASS  slack        42 of 42 items passed, 30 s
-  PASS  macros       11 of 11 items passed, 39 s
-  PASS  design       14 of 14 items passed, 42 s
-  PASS  clocks       10 of 10 items passed, 60 s
-  PASS  constrained  19 of 19 items passed, 61 s
-  PASS  exceptions   3 of 3 items passed, 61 s
-  PASS  sdc          20 of 20 items passed, 78 s
-  PASS  rtl          7 of 7 items passed, 184 s
-  PASS  routing      6 of 6 items passed, 230 s
-  PASS  lvs          11 of 11 items passed, 330 s
-  PASS  bench        14 of 14 items passed, 359 s
-  PASS  coverage     3 of 3 items passed, 377 s
-  PASS  drc          3 of 3 items passed, 409 s
-  PASS  power        3 of 3 items passed, 429 s
-  PASS  ir           2 of 2 items passed, 445 s
-  PASS  mutants      2 of 2 items passed, 449 s
-  PASS  gatesim      22 of 22 items passed, 455 s
+  PASS  equiv        6 of 6 items passed, 31 s
+  PASS  macros       11 of 11 items passed, 42 s
+  PASS  constrained  19 of 19 items passed, 50 s
+  PASS  exceptions   3 of 3 items passed, 50 s
+  PASS  clocks       10 of 10 items passed, 50 s
+  PASS  design       14 of 14 items passed, 51 s
+  PASS  sdc          20 of 20 items passed, 53 s
+  PASS  routing      6 of 6 items passed, 224 s
+  PASS  lvs          11 of 11 items passed, 284 s
+  PASS  rtl          7 of 7 items passed, 319 s
+  PASS  coverage     3 of 3 items passed, 360 s
+  PASS  bench        14 of 14 items passed, 360 s
+  PASS  drc          3 of 3 items passed, 407 s
+  PASS  gatesim      22 of 22 items passed, 432 s
+  PASS  power        3 of 3 items passed, 442 s
+  PASS  mutants      2 of 2 items passed, 444 s
+  PASS  ir           2 of 2 items passed, 458 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -53,38 +52,76 @@ Slice::
 
 Top::
 
-  N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  size         2 of 2 items passed, 4 s
+  PASS  size         2 of 2 items passed, 3 s
   PASS  structure    7 of 7 items passed, 13 s
-  PASS  placement    3 of 3 items passed, 26 s
-  PASS  antenna      1 of 1 items passed, 37 s
-  PASS  design       14 of 14 items passed, 40 s
-  PASS  crossings    5 of 5 items passed, 42 s
-  PASS  grid         7 of 7 items passed, 48 s
-  PASS  equiv        6 of 6 items passed, 108 s
-  PASS  parasitics   3 of 3 items passed, 118 s
-  PASS  electrical   19 of 19 items passed, 123 s
-  PASS  slack        42 of 42 items passed, 128 s
-  PASS  corners      12 of 12 items passed, 128 s
-  PASS  clocks       16 of 16 items passed, 256 s
-  PASS  constrained  19 of 19 items passed, 256 s
-  PASS  exceptions   3 of 3 items passed, 256 s
-  PASS  sdc          21 of 21 items passed, 257 s
-  PASS  bench        16 of 16 items passed, 302 s
-  PASS  rtl          6 of 6 items passed, 304 s
-  PASS  macros       11 of 11 items passed, 308 s
-  PASS  routing      6 of 6 items passed, 410 s
-  PASS  coverage     3 of 3 items passed, 528 s
-  PASS  gatesim      24 of 24 items passed, 664 s
-  PASS  power        4 of 4 items passed, 714 s
-  PASS  lvs          11 of 11 items passed, 741 s
-  PASS  mutants      2 of 2 items passed, 746 s
-  PASS  ir           2 of 2 items passed, 770 s
-  PASS  drc          3 of 3 items passed, 793 s
+  PASS  placement    3 of 3 items passed, 27 s
+  PASS  crossings    5 of 5 items passed, 36 s
+  PASS  antenna      1 of 1 items passed, 38 s
+  PASS  grid         7 of 7 items passed, 74 s
+  PASS  parasitics   3 of 3 items passed, 89 s
+  PASS  design       14 of 14 items passed, 94 s
+  PASS  electrical   19 of 19 items passed, 95 s
+  PASS  equiv        6 of 6 items passed, 98 s
+  PASS  corners      12 of 12 items passed, 99 s
+  PASS  slack        42 of 42 items passed, 99 s
+  PASS  constrained  19 of 19 items passed, 201 s
+  PASS  clocks       16 of 16 items passed, 201 s
+  PASS  exceptions   3 of 3 items passed, 201 s
+  PASS  sdc          21 of 21 items passed, 203 s
+  PASS  macros       11 of 11 items passed, 235 s
+  PASS  rtl          6 of 6 items passed, 241 s
+  PASS  bench        16 of 16 items passed, 355 s
+  PASS  coverage     3 of 3 items passed, 490 s
+  PASS  routing      6 of 6 items passed, 491 s
+  PASS  power        4 of 4 items passed, 508 s
+  PASS  gatesim      24 of 24 items passed, 537 s
+  PASS  ir           2 of 2 items passed, 571 s
+  PASS  mutants      2 of 2 items passed, 642 s
+  PASS  lvs          11 of 11 items passed, 694 s
+  PASS  drc          3 of 3 items passed, 736 s
   PASS  levels       1 of 1 items passed, 0 s
-  OPEN  goals        3 of 4 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       18 figures were written to runs/signoff.csv, not compared
-  SIGNOFF OPEN lrc_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Own checks, in the order run::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+Figures of the top's run: setup +0.194 ns and hold +0.026 ns (the shift
+mode at the fast corner), workload 999, latency 8, windows 994 and 990 at
+4.60 and 4.69 us, 16,847 cells synthesized, IR drop 0.769% on VDD and
+0.726% on VSS. The slice's: setup +0.146 ns, hold +0.092 ns, 6,432 cells,
+IR drop 0.022% and 0.025%.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit ``d630896``) was signed off the same way on layouts
+``slice_route_16`` and ``top_route_24``: ``SIGNOFF PASS lrc_slice`` and
+``SIGNOFF OPEN lrc_top``, the goals check open on the full-rate window (988
+against 990). Its own checks all passed but the core reset sweep (185 of 186
+steps with a setup violation on ``u_framing.fault_valid``, whose own reset
+was low at that edge) and the ``-bad`` run of the sweep, whose netlist edit
+had stopped matching.
