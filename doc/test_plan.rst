@@ -248,9 +248,10 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
        asynchronous reset reports such edges, since the kit's cell model
        checks setup and hold even while the reset holds the register. The
        slices' registers have no probe.
-     - top_route_24 and slice_route_16: both resets pass all 186 steps;
-       185 setup violations on ``u_framing.fault_valid`` are at edges
-       where it is held in reset
+     - top_route_34 and slice_route_16 (make signoff on 7d4d3f3): both
+       resets pass all 186 steps; 189 setup violations, 184 of them on
+       ``u_framing.fault_kind[0]``, are at edges where the register is held
+       in reset
 
 The protocol models run outside CI through the Makefile's model target, and
 their ten altered copies must each fail. Not covered by any own check are
@@ -277,9 +278,12 @@ specification and are not yet in any run:
 Status
 ------
 
-The runs below are the bench check of the sign-off command on the RTL of
+On the RTL of release 1.1 (commit 7d4d3f3) the sign-off command's bench
+check passes every run at both levels, with workload 999, release latency 8
+and windows of 994 and 990 at 4.60 and 4.69 us (make signoff run,
+runs/signoff.rst). The table below is the earlier bench check on the RTL of
 both levels (build/check-tb/lrc_top and build/check-tb/lrc_slice,
-2026-12-24). The slice takes the same runs except lockstep_ecc, which is not
+2026-12-24), before the half-0 arrival mark and the retry_limit case. The slice takes the same runs except lockstep_ecc, which is not
 in its list. The top's twelve runs together take 6.4 s of simulation and the
 slice's eleven 6.1 s.
 

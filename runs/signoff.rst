@@ -115,6 +115,14 @@ mode at the fast corner), workload 999, latency 8, windows 994 and 990 at
 0.726% on VSS. The slice's: setup +0.146 ns, hold +0.092 ns, 6,432 cells,
 IR drop 0.022% and 0.025%.
 
+Release run
+-----------
+
+``signoff run --release`` on the same build, the slice first, then the top::
+
+  SIGNOFF PASS lrc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lrc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.0
 -----------
 
