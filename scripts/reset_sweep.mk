@@ -56,11 +56,14 @@ reset-sweep-sdf: $(RESET_SWEEP_SDF)/lrc_slice.sdf $(RESET_SWEEP_SDF)/lrc_top.sdf
 # HELD-IN-RESET PROBES
 # One probe per register of the top netlist with an asynchronous reset, on the nets that drive its
 # pins with the SDF's wire delays. The slices' registers are in their own netlist and get none.
+# $(call reset_sweep_probes,NETLIST,OUTPUT)
 RESET_SWEEP_HELD = $(RESET_SWEEP_DIR)/held_probes.sv
+reset_sweep_probes = python3 scripts/reset_sweep_held.py --netlist $(1) --sdf $(RESET_SWEEP_SDF)/lrc_top.sdf \
+  --scope reset_sweep_tb.dut --output $(2)
 
 $(RESET_SWEEP_HELD): $(RESET_SWEEP_TOP)/6_final.v $(RESET_SWEEP_SDF)/lrc_top.sdf scripts/reset_sweep_held.py
 	mkdir -p $(@D)
-	python3 scripts/reset_sweep_held.py --netlist $< --sdf $(RESET_SWEEP_SDF)/lrc_top.sdf --scope reset_sweep_tb.dut --output $@
+	$(call reset_sweep_probes,$<,$@)
 
 # FILE LIST
 # The kit's cell and SRAM models with their specify blocks, both netlists, the bench and its probes
@@ -122,8 +125,7 @@ reset-sweep-bad: reset-sweep-sdf
 	  second && sub(/\.D\([^)]*\)/, ".D(" pin ")") { second = 0; done++ } { print } \
 	  END { exit done != 1 }' $(RESET_SWEEP_TOP)/6_final.v > $(RESET_SWEEP_BAD)/lrc_top.v
 	echo "second core synchronizer flop fed from $$(cat $(RESET_SWEEP_BAD)/pin_net.txt)"
-	python3 scripts/reset_sweep_held.py --netlist $(RESET_SWEEP_BAD)/lrc_top.v --sdf $(RESET_SWEEP_SDF)/lrc_top.sdf \
-	  --scope reset_sweep_tb.dut --output $(RESET_SWEEP_BAD)/held_probes.sv
+	$(call reset_sweep_probes,$(RESET_SWEEP_BAD)/lrc_top.v,$(RESET_SWEEP_BAD)/held_probes.sv)
 	printf '%s\n' $(patsubst $(RESET_SWEEP_HELD),$(RESET_SWEEP_BAD)/held_probes.sv,$(patsubst \
 	  $(RESET_SWEEP_TOP)/6_final.v,$(RESET_SWEEP_BAD)/lrc_top.v,$(RESET_SWEEP_FILES))) > $(RESET_SWEEP_BAD)/files.f
 	$(call reset_sweep_simulate,$(RESET_SWEEP_BAD),$(RESET_SWEEP_BAD)/files.f,core,$(firstword $(subst -, ,$(RESET_SWEEP_CPUS))))
