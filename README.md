@@ -30,7 +30,8 @@ goal (988 against 990); `runs/signoff.rst` keeps its verdicts.
 Every figure is from that run (its logs in `build/signoff/`, the sign-off
 figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the own checks
 in `runs/checks.rst`) unless a run is named. Later commits change only
-documents and run records.
+documents, run records and, in `602e826`, the reset sweep's make rules,
+which expand to the same commands.
 
 | Target | Limit | Result | Met | Source |
 |---|---|---|---|---|
