@@ -20,6 +20,7 @@
     "rtl/slice/lrc_slice_vote.sv",
     "rtl/slice/lrc_slice_write.sv",
     "rtl/top/lrc_axi_out.sv",
+    "rtl/top/lrc_clock_phase.sv",
     "rtl/top/lrc_clock_root.sv",
     "rtl/top/lrc_control.sv",
     "rtl/top/lrc_desc_store.sv",

@@ -37,6 +37,7 @@
       "rtl/common/lrc_sram_256x48.sv",
       "rtl/common/lrc_sync.sv",
       "rtl/top/lrc_axi_out.sv",
+      "rtl/top/lrc_clock_phase.sv",
       "rtl/top/lrc_clock_root.sv",
       "rtl/top/lrc_control.sv",
       "rtl/top/lrc_desc_store.sv",

@@ -667,14 +667,54 @@ and the fast corner (1.32 V, -40 C), with 5% on-chip variation. The kit
 characterizes its SRAMs' fast view at -55 C rather than -40 C, and we use that
 view at the fast corner as it is.
 
-The divider is a two-bit counter on the root clock, reset by the block reset.
-It drives the enables of two clock gates at the root. The ``clk_core`` gate is
-enabled in every other ``clk_phy`` cycle and the ``clk_cfg`` gate in every
-fourth. Every rising edge of ``clk_core`` and ``clk_cfg`` is therefore a rising
-edge of ``clk_phy``, and the high phase is one ``clk_phy`` high phase (2.31 ns,
-well above the SRAM's 0.4 ns minimum pulse). The generated clocks are declared
-on the gate outputs with their edges. ``clk_core_out`` and ``clk_cfg_out`` are
-taps of the two gated trees buffered to the north edge.
+The divider is a two-bit counter at the clock root. It drives the enables of
+the ``clk_core`` and ``clk_cfg`` clock gates, and a third gate of the same
+cell, always open, starts the ``clk_phy`` branch, so that all three trees
+begin behind equal delays. The ``clk_core`` gate is enabled in every other
+``clk_phy`` cycle and the ``clk_cfg`` gate in every fourth. Every rising edge
+of ``clk_core`` and ``clk_cfg`` is therefore a rising edge of ``clk_phy``, and
+the high phase is one ``clk_phy`` high phase (2.31 ns, well above the SRAM's
+0.4 ns minimum pulse). The generated clocks are declared on the gate outputs
+with their edges. ``clk_core_out`` and ``clk_cfg_out`` are taps of the two
+gated trees buffered to the north edge.
+
+The divider's registers are clocked from the root net itself, ahead of the
+three trees, and have no data path to any register below them. They have
+their own synchronizer of ``rst_phy_n`` (section Resets). Before this design
+the counter was a register of the ``clk_phy`` tree that also gave the logic
+its phase, and it had to be clocked ahead of the tree after the tree was
+built: on ``top_route_34`` it set the launch-to-capture figure at 0.496 ns
+against 0.5 ns and the ``clk_phy`` skew, and its place depended on each
+tree's draw.
+
+The ``clk_phy`` logic takes the phase from the divided clocks instead. A
+register on ``clk_core`` toggles at every ``clk_core`` edge and another on
+``clk_cfg`` at every ``clk_cfg`` edge, and ``clk_phy`` registers sample both.
+A toggle that differs from its sample has moved at the edge that began the
+current ``clk_phy`` cycle. This gives three signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - Meaning, in every cycle while the block reset is released
+   * - ``core_first``
+     - this ``clk_phy`` cycle began on a ``clk_core`` edge (toggle against
+       sample, no register between)
+   * - ``cfg_last``
+     - this ``clk_phy`` cycle ends on a ``clk_cfg`` edge, registered from a
+       cycle that began on a ``clk_core`` edge without a ``clk_cfg`` edge
+   * - ``core_phase_cfg``
+     - the ``clk_core`` cycle now ending ends on a ``clk_cfg`` edge; it changes
+       only at ``clk_phy`` edges between ``clk_core`` edges
+
+``cfg_last`` relies on the divider's first ``clk_core`` edge after a block
+reset not being a ``clk_cfg`` edge, which the counter's reset value of 0
+gives. The toggles are cleared by the block reset and the divider starts two
+``clk_phy`` edges after the block reset is released, so the phase registers
+see every edge from the first. The testbench checks all three signals against
+the clock edges in every cycle when it is built with its phase checker.
 
 One clock mux at the root selects ``scan_clk`` instead of ``clk_phy`` when
 ``scan_mode`` is 1, and both gate enables are then forced on. There are two
@@ -692,8 +732,8 @@ rules are these:
   cycle before the capturing ``clk_core`` edge, and every ``clk_phy`` event is
   seen by ``clk_core`` logic exactly once.
 * A ``clk_core`` register is stable for two ``clk_phy`` cycles, and
-  ``clk_phy`` logic counts a ``clk_core`` pulse once by qualifying it with the
-  divider phase.
+  ``clk_phy`` logic counts a ``clk_core`` pulse once by qualifying it with
+  ``core_first``.
 * ``clk_core`` and ``clk_cfg`` follow the same rules, with ``clk_cfg`` edges a
   subset of ``clk_core`` edges. Configuration fields drive ``clk_phy`` and
   ``clk_core`` logic directly over paths timed at one ``clk_phy`` cycle.
@@ -709,8 +749,22 @@ resets are asserted and released on an edge of their own clock. The block
 reset is asserted only at a ``clk_phy`` edge that is also a ``clk_cfg`` edge,
 so the flops of every domain see it just after their own edge, and both
 clock gates close after a whole pulse. It is released at a ``clk_phy``
-edge. At power-up, before the divider has ever been reset, it is asserted
-after four low samples whatever the divider shows.
+edge. At power-up, before the phase registers have ever been reset, it is
+asserted after four low samples whatever they show.
+
+The divider at the clock root samples ``rst_phy_n`` through its own
+synchronizer, clocked ahead of the tree, and follows the same rule: it stops
+after the first ``clk_cfg`` edge that its synchronizer sees low, so that edge
+is the last of ``clk_core`` and ``clk_cfg``, and after four low samples at
+power-up. The root samples the pin at the same ``clk_phy`` edge as the block
+reset's synchronizer or one edge later, never earlier, because its clock
+arrives before the tree's. The block reset has therefore acted by the last
+divided edge. When the two see the pin on different edges and a ``clk_cfg``
+edge falls between them, the divided clocks run one more ``clk_cfg`` period,
+four ``clk_phy`` cycles, with every domain already in reset. The divider
+starts again at the ``clk_phy`` edge after its synchronizer sees the pin
+high, its first ``clk_core`` edge comes two edges later, and that is at least
+two edges after the block reset is released.
 
 The core and cfg resets pass through one more register after their
 synchronizers. Their synchronizers have no reset and their clocks stop
@@ -731,8 +785,9 @@ LF-16).
 
 * The AXI R registers clear at the ``clk_core`` edge at which the core
   domain enters reset. For the block reset this is the edge at which it is
-  asserted, the last one before ``clk_core`` stops, so the R outputs are 0
-  while the clock is stopped and when it returns.
+  asserted, the last one before ``clk_core`` stops or one period before
+  it, so the R outputs are 0 while the clock is stopped and when it
+  returns.
 * The scheduler registers run on ``clk_phy`` and clear one ``clk_phy`` cycle
   before the core domain enters reset, or at the edge at which the block
   reset is asserted.
@@ -755,9 +810,9 @@ LF-16).
    * - ``rst_phy_n``
      - Every domain, since the core and cfg resets are combined with it.
        It acts at a ``clk_cfg`` edge 3 to 6 ``clk_phy`` edges after the pin
-       is first sampled low. The divider is held, so ``clk_core``,
-       ``clk_cfg`` and the forwarded clocks stop after a whole pulse. The
-       epoch goes to 0.
+       is first sampled low. The divider is held from that edge or the
+       next ``clk_cfg`` edge, so ``clk_core``, ``clk_cfg`` and the forwarded
+       clocks stop together after a whole pulse. The epoch goes to 0.
      - 8 ``clk_phy`` cycles (37 ns) with ``clk_phy`` running
    * - ``rst_core_n``
      - The whole tracked-burst state as one unit: scoreboard, sequencer,
@@ -781,13 +836,19 @@ The minimum lengths are derived as follows.
   count the first ``clk_phy`` edge that samples the pin low as edge 1. The
   synchronizer output is low after edge 2, and the block reset is asserted
   at the first ``clk_cfg`` edge from edge 3 on, which is one of edges 3 to 6.
-  The divider counter is cleared there and both gates stay off. When the pin
-  is sampled high again, the reset is released at the third ``clk_phy`` edge,
-  counting the sampling edge as the first. With the pin low for 8 cycles the
-  reset therefore lasts at least 5 ``clk_phy`` cycles even when it is
-  asserted at edge 6, and ``clk_cfg`` has a gap of at least 9 cycles, so the
-  AXI bridges see a whole gap in both forwarded clocks. A shorter pulse can
-  end before a ``clk_cfg`` edge has come and then resets nothing.
+  The divider stops there, or at the next ``clk_cfg`` edge when the root
+  saw the pin one edge later. When the pin is sampled high again, the reset
+  is released at the third ``clk_phy`` edge, counting the sampling edge as
+  the first, and the divider's first ``clk_cfg`` edge follows at the sixth
+  edge of its own count. With the pin low for 8 cycles the reset therefore
+  lasts at least 5 ``clk_phy`` cycles even when it is asserted at edge 6, and
+  ``clk_cfg`` has a gap of at least 5 ``clk_phy`` cycles (9 when both
+  synchronizers see both pin edges together), so the AXI bridges see a whole
+  gap in both forwarded clocks. A shorter pulse can end before a ``clk_cfg``
+  edge has come and then resets nothing. Near that length the root and the
+  block reset can also disagree, so that the divided clocks pause for one
+  ``clk_cfg`` period without a block reset, or the block is reset while
+  they run. Both are outside the minimum length.
 * ``rst_core_n`` must outlast every read that was accepted before it, so that
   no copy of an old read lands on a new tag. A copy that is later than the
   deadline causes a loss of lockstep, so the deadline bounds the read latency
@@ -1032,8 +1093,8 @@ known yet, and the IR run with the workload's activity gives the real drop.
 Clock tree
 ----------
 
-The root mux, the divider and its two gates are held at the middle of the
-south edge, beside the ``clk_phy`` pin, and the north logic is held to the
+The root mux, the divider's registers and the three branch gates are held at
+the middle of the south edge, beside the ``clk_phy`` pin, and the north logic is held to the
 middle 2.2 mm of the north strip, so that no sink lies more than about
 2.5 mm from the root. Insertion is counted from the ``clk_phy`` pin to every
 flop and SRAM clock pin, divided clocks included, and must stay at or below
@@ -1066,12 +1127,17 @@ on-chip-variation derate).
 
 The top registers sit later in the tree than the slice pins, since the tree
 balances them against the slices' own insertion, which it reads from the
-slice timing views. The divider's gates are clocked from the root, while
-the divider counter that drives their enables is a register of the same
-tree. So that the enables meet setup, the counter is clocked 0.4 ns ahead
-of the other ``clk_phy`` registers, from a net higher up the tree. This
-keeps the domain within its skew limit and its pair with the reset register
-within the launch-to-capture limit.
+slice timing views. The tree builder works on the three branches below the
+gates, each on its own, and never on the root net. Buffers at the head of a
+branch, after its gate, then bring the middle of the ``clk_phy`` branch's
+arrivals to that of ``clk_core``, and ``clk_cfg`` to ``clk_core``, first on
+estimated wires and again on extracted ones. No clock pin moves after a tree
+is built.
+
+The divider's registers and its synchronizer are clock generation cells at
+the root, clocked ahead of the trees by design. The clock report lists their
+insertion apart and leaves them out of the ``clk_phy`` skew and insertion
+figures, since they share no path with a register of any tree.
 
 Skew within each domain must stay at or below 0.8 ns. On every
 ``clk_phy``/``clk_core`` path the skew between launch and capture must stay at
@@ -1089,10 +1155,16 @@ Test
 
 The block has full scan with every flop scanned and every clock gate's test
 enable on ``scan_en``. Chains stay under 1,200 flops. Each chain keeps to one
-clock domain, so no chain crosses from one clock tree to another and no
-lockup latch is needed. The top's chains take the divided clocks first,
-since ``clk_phy`` also reaches their registers through the gates. The
-synchronizer flops are never the last flop of a chain.
+clock tree, so no chain crosses from one tree to another. The divider's
+registers at the clock root, clocked ahead of the trees, form a chain of
+their own on bit 16, first stage of their synchronizer first, and end in a
+lockup latch that is open while the root clock is low. The latch holds
+``scan_out[16]`` for half a ``scan_clk`` period after each root edge, so no
+shift path of the root needs hold buffers against the trees' latency. The
+other chains take the divided clocks first. The synchronizer flops are never
+the last flop of a chain. In shift the divider's registers carry scan data,
+and ``scan_mode`` holds all three gates open through their test enable, so
+the divider is held out of the clock path.
 
 .. list-table::
    :header-rows: 1
@@ -1104,9 +1176,12 @@ synchronizer flops are never the last flop of a chain.
    * - Slice k
      - 4 of 615 flops
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+   * - Top, clock root
+     - 1 of 8 flops and a lockup latch
+     - ``scan_in[16]``, ``scan_out[16]``
    * - Top
-     - 16 of 270 to 313 flops
-     - ``scan_in[31:16]``, ``scan_out[31:16]``
+     - 15 of the other flops
+     - ``scan_in[31:17]``, ``scan_out[31:17]``
 
 In the RTL of ``lrc_top`` the slices' ``scan_out`` pins drive
 ``scan_out[15:0]``, and ``scan_out[31:16]`` is tied to 0 until the flow

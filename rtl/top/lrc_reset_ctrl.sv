@@ -42,10 +42,10 @@ module lrc_reset_ctrl (
     phy_low_seen <= {phy_low_seen[1:0], ~phy_sync};
   end
 
-  // A counting divider passes its clk_cfg edge within four clk_root edges of
-  // the synchronizer going low, so phy_low_seen never decides while the
-  // clocks run. It asserts the reset at power-up, before the divider has ever
-  // been reset, when a four-state simulation sees the divider as unknown.
+  // The divider runs until four edges after the synchronizer goes low, so a
+  // clk_cfg edge comes within four clk_root edges and phy_low_seen never
+  // decides while the clocks run. It asserts the reset at power-up, when a
+  // four-state simulation sees the phase registers as unknown.
   assign phy_assert = ~phy_sync & (cfg_last | &phy_low_seen);
   assign phy_hold_next = phy_sync | phy_hold_n & ~phy_assert;
 

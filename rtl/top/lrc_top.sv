@@ -164,16 +164,23 @@ module lrc_top #(
 
   // CLOCK ROOT AND RESETS
   lrc_clock_root u_clock_root (
-    .clk_phy        (clk_phy),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .rst_n          (phy_reset_n),
+    .clk_phy      (clk_phy),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .rst_phy_n    (rst_phy_n),
+    .clk_root     (clk_root),
+    .clk_core     (clk_core),
+    .clk_cfg      (clk_cfg),
+    .clk_core_out (clk_core_out),
+    .clk_cfg_out  (clk_cfg_out)
+  );
+
+  lrc_clock_phase u_clock_phase (
     .clk_root       (clk_root),
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
-    .clk_core_out   (clk_core_out),
-    .clk_cfg_out    (clk_cfg_out),
+    .rst_n          (phy_reset_n),
     .core_first     (core_first),
     .cfg_last       (cfg_last),
     .core_phase_cfg (core_phase_cfg)
