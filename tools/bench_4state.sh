@@ -4,11 +4,19 @@ cd "$(dirname "$0")/.."
 
 seed="${1:-1}"
 test="${2:-latency}"
-work=build/tb/poppy
+
+# an optional define, then extra bench files
+define="${3:-}"
+shift $(( $# < 3 ? $# : 3 ))
+
+work="${BENCH_WORK:-build/tb/poppy}"
 mkdir -p "$work"
 
+# A design file whose name is also in BENCH_RTL_DIR is read from there, for runs on an altered copy.
+replacements="${BENCH_RTL_DIR:-}"
+
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-list="$work/files.f"
+list="$work/files_${test}_${seed}.f"
 {
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -16,8 +24,24 @@ list="$work/files.f"
   for size in 256x64 256x16 256x48; do
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
   done
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))' |
+    while read -r file; do
+      if [ -n "$replacements" ] && [ -f "$replacements/$(basename "$file")" ]; then
+        echo "$replacements/$(basename "$file")"
+      else
+        echo "$file"
+      fi
+    done
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"]))'
+  for file in "$@"; do
+    echo "$file"
+  done
 } > "$list"
+
+options=()
+if [ -n "$define" ]; then
+  options+=("+define+$define")
+fi
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -27,7 +51,7 @@ run() {
   shift
   local log="$work/run_${test}_${seed}_${name}.log"
   local status=0
-  poppy sim -f "$list" --top lrc_tb --seed "$seed" --timescale 1ns/1ps -nospecify "$@" \
+  poppy sim -f "$list" --top lrc_tb --seed "$seed" --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 "${options[@]}" "$@" \
     +test="$test" +seed="$seed" +period_ns="$period" > "$log" 2>&1 || status=$?
   grep -v '^poppy: ' "$log" || true
   local last
