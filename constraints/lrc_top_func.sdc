@@ -6,11 +6,13 @@ create_clock -name clk_phy -period $phy_period -waveform [list 0 [expr {$phy_per
 
 # The dividers are clock gates on clk_phy, so clk_core and clk_cfg rise on clk_phy rising edges and stay high
 # for one clk_phy high phase. The gates have no arc from their enable to the output, so the divided clocks'
-# latency follows the clock path alone.
+# latency follows the clock path alone. clk_core leaves two gates with one enable, one for the top's
+# registers and one for the slices.
 set core_gate u_clock_root.u_core_gate.u_gate
+set slice_gate u_clock_root.u_slice_gate.u_gate
 set cfg_gate u_clock_root.u_cfg_gate.u_gate
 create_generated_clock -name clk_core -source [get_ports clk_phy] -master_clock clk_phy \
-  -edges {1 2 5} [get_pins $core_gate/GCLK]
+  -edges {1 2 5} [get_pins [list $core_gate/GCLK $slice_gate/GCLK]]
 create_generated_clock -name clk_cfg -source [get_ports clk_phy] -master_clock clk_phy \
   -edges {1 2 9} [get_pins $cfg_gate/GCLK]
 

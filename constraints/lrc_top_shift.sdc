@@ -1,8 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# In shift the root mux passes scan_clk and both clock gates are held open, so every register and SRAM
-# runs on scan_clk through the functional trees.
+# In shift the root mux passes scan_clk and every clock gate at the root is held open, so every register and
+# SRAM runs on scan_clk through the functional trees.
 set scan_period 40.0
 create_clock -name scan_clk -period $scan_period -waveform [list 0 [expr {$scan_period / 2}]] [get_ports scan_clk]
 

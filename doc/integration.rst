@@ -68,15 +68,16 @@ divided clocks is a rising edge of ``clk_phy`` and their high phase is one
   the block, divided clocks included, is at most 5.1 ns. The clock report
   gives the figure per partition, and the chip's tree must take it as the
   block's latency.
-* ``clk_core_out`` and ``clk_cfg_out`` are taps of the two gated trees,
+* ``clk_core_out`` and ``clk_cfg_out`` are taps of the top's ``clk_core``
+  and ``clk_cfg`` trees,
   buffered to the north edge. The block's constraints declare them as
   generated clocks of the gate outputs with a ratio of 1. The AXI4 bridge
   must run on ``clk_core_out`` and the AXI4-Lite bridge on ``clk_cfg_out``,
   so that both see the same edges as the block's port registers.
 * Each forwarded clock pin lands within 0.4 ns of the port registers of its
   own domain. The clock report gives the figure for the layout handed off.
-* The forwarded clocks stop after a whole pulse while the block reset is
-  asserted and restart with whole pulses. In ``shift`` they carry
+* The forwarded clocks stop together after a whole pulse while the block
+  reset is asserted and restart with whole pulses. In ``shift`` they carry
   ``scan_clk``.
 * Every path between the three functional clocks is synchronous and timed.
   The chip must not treat them as asynchronous or insert synchronizers on
@@ -129,10 +130,15 @@ released.
      - Outside logic
    * - ``rst_phy_n``
      - 8 ``clk_phy`` cycles (37 ns)
-     - Resets every domain. The block acts on it at a ``clk_cfg`` edge 3 to
-       6 ``clk_phy`` edges after the pin is first sampled low, and the
-       forwarded clocks then stop after a whole pulse, so both AXI bridges
-       must be reset with it.
+     - Resets every domain. The block acts on it at a ``clk_cfg`` edge, one
+       of ``clk_phy`` edges 3 to 6 when the first edge that samples the pin
+       low is edge 1. The forwarded clocks stop together after a whole pulse
+       at that edge or at the next ``clk_cfg`` edge, and give no edge at all
+       while the pin is low from power-up, so both AXI bridges must take it
+       as an asynchronous reset. It must also be held low while
+       ``scan_mode`` changes and for 8 ``clk_phy`` cycles after
+       ``scan_mode`` falls, so that the divider and the phase registers
+       start from their reset values.
    * - ``rst_core_n``
      - 2,048 ``clk_core`` cycles (19.0 us)
      - Resets the tracked-burst state. ``axi_rvalid`` falls without a

@@ -668,9 +668,11 @@ characterizes its SRAMs' fast view at -55 C rather than -40 C, and we use that
 view at the fast corner as it is.
 
 The divider is a two-bit counter at the clock root. It drives the enables of
-the ``clk_core`` and ``clk_cfg`` clock gates, and a third gate of the same
-cell, always open, starts the ``clk_phy`` branch, so that all three trees
-begin behind equal delays. The ``clk_core`` gate is enabled in every other
+the ``clk_core`` and ``clk_cfg`` clock gates. A second ``clk_core`` gate with
+the same enable clocks the four slices, so that their branch can be timed
+against the gearbox apart from the top's own ``clk_core`` registers, and a
+gate of the same cell, always open, starts the ``clk_phy`` branch. All four
+branches therefore begin behind equal delays. The ``clk_core`` gate is enabled in every other
 ``clk_phy`` cycle and the ``clk_cfg`` gate in every fourth. Every rising edge
 of ``clk_core`` and ``clk_cfg`` is therefore a rising edge of ``clk_phy``, and
 the high phase is one ``clk_phy`` high phase (2.31 ns, well above the SRAM's
@@ -679,7 +681,7 @@ with their edges. ``clk_core_out`` and ``clk_cfg_out`` are taps of the two
 gated trees buffered to the north edge.
 
 The divider's registers are clocked from the root net itself, ahead of the
-three trees, and have no data path to any register below them. They have
+trees, and have no data path to any register below them. They have
 their own synchronizer of ``rst_phy_n`` (section Resets). Before this design
 the counter was a register of the ``clk_phy`` tree that also gave the logic
 its phase, and it had to be clocked ahead of the tree after the tree was
@@ -711,13 +713,13 @@ current ``clk_phy`` cycle. This gives three signals:
 
 ``cfg_last`` relies on the divider's first ``clk_core`` edge after a block
 reset not being a ``clk_cfg`` edge, which the counter's reset value of 0
-gives. The toggles are cleared by the block reset and the divider starts two
-``clk_phy`` edges after the block reset is released, so the phase registers
-see every edge from the first. The testbench checks all three signals against
+gives. The toggles are cleared by the block reset, and the divider's first
+``clk_core`` edge comes two or three ``clk_phy`` edges after the block reset
+is released, so the phase registers see every edge from the first. The testbench checks all three signals against
 the clock edges in every cycle when it is built with its phase checker.
 
 One clock mux at the root selects ``scan_clk`` instead of ``clk_phy`` when
-``scan_mode`` is 1, and both gate enables are then forced on. There are two
+``scan_mode`` is 1, and every gate at the root is then forced open. There are two
 modes:
 
 * ``func``, with ``scan_mode`` at 0 and every clock as in the table
@@ -761,10 +763,11 @@ reset's synchronizer or one edge later, never earlier, because its clock
 arrives before the tree's. The block reset has therefore acted by the last
 divided edge. When the two see the pin on different edges and a ``clk_cfg``
 edge falls between them, the divided clocks run one more ``clk_cfg`` period,
-four ``clk_phy`` cycles, with every domain already in reset. The divider
-starts again at the ``clk_phy`` edge after its synchronizer sees the pin
-high, its first ``clk_core`` edge comes two edges later, and that is at least
-two edges after the block reset is released.
+four ``clk_phy`` cycles, with every domain already in reset. Counting the
+edge at which the root first samples the pin high as the first, the divider
+runs from the third edge, and its first ``clk_core`` edge is the fifth and
+its first ``clk_cfg`` edge the seventh. That is at least two edges after the
+block reset is released.
 
 The core and cfg resets pass through one more register after their
 synchronizers. Their synchronizers have no reset and their clocks stop
@@ -809,8 +812,8 @@ LF-16).
      - Minimum length
    * - ``rst_phy_n``
      - Every domain, since the core and cfg resets are combined with it.
-       It acts at a ``clk_cfg`` edge 3 to 6 ``clk_phy`` edges after the pin
-       is first sampled low. The divider is held from that edge or the
+       It acts at a ``clk_cfg`` edge, one of ``clk_phy`` edges 3 to 6 when
+       the first edge that samples the pin low is edge 1. The divider is held from that edge or the
        next ``clk_cfg`` edge, so ``clk_core``, ``clk_cfg`` and the forwarded
        clocks stop together after a whole pulse. The epoch goes to 0.
      - 8 ``clk_phy`` cycles (37 ns) with ``clk_phy`` running
@@ -839,8 +842,8 @@ The minimum lengths are derived as follows.
   The divider stops there, or at the next ``clk_cfg`` edge when the root
   saw the pin one edge later. When the pin is sampled high again, the reset
   is released at the third ``clk_phy`` edge, counting the sampling edge as
-  the first, and the divider's first ``clk_cfg`` edge follows at the sixth
-  edge of its own count. With the pin low for 8 cycles the reset therefore
+  the first, and the divider's first ``clk_cfg`` edge comes at the seventh
+  edge from the root's own first high sample. With the pin low for 8 cycles the reset therefore
   lasts at least 5 ``clk_phy`` cycles even when it is asserted at edge 6, and
   ``clk_cfg`` has a gap of at least 5 ``clk_phy`` cycles (9 when both
   synchronizers see both pin edges together), so the AXI bridges see a whole
@@ -1127,12 +1130,15 @@ on-chip-variation derate).
 
 The top registers sit later in the tree than the slice pins, since the tree
 balances them against the slices' own insertion, which it reads from the
-slice timing views. The tree builder works on the three branches below the
-gates, each on its own, and never on the root net. Buffers at the head of a
-branch, after its gate, then bring the middle of the ``clk_phy`` branch's
-arrivals to that of ``clk_core``, and ``clk_cfg`` to ``clk_core``, first on
-estimated wires and again on extracted ones. No clock pin moves after a tree
-is built.
+slice timing views. Each gate drives its branch through a strong buffer
+beside it, and the tree builder works below these four buffers, each branch
+on its own, and never on the root net. Delay buffers between a gate and its
+branch buffer then bring the middles of the four branches' arrivals
+together, first on estimated wires and again on extracted ones, and the
+slices' clock pins are evened out against their gearbox registers as
+before. No clock pin moves after a tree is built. The phase and reset
+registers are placed beside the clock root with the ``clk_phy`` registers
+they serve.
 
 The divider's registers and its synchronizer are clock generation cells at
 the root, clocked ahead of the trees by design. The clock report lists their
@@ -1190,6 +1196,12 @@ leaves ``scan_en`` and ``scan_mode`` free, and the ``shift`` constraints hold
 them at 1 by case analysis. Capture cycles run with ``scan_mode`` at 1 and
 ``scan_en`` at 0 on ``scan_clk``. That is not a timed mode of its own, and the
 functional mode's checks cover its paths at a far longer period.
+
+Shift leaves the divider and the phase registers holding scan data, and
+``scan_mode`` switches the root mux while a clock may be running. So
+``rst_phy_n`` must be low while ``scan_mode`` changes and for at least 8
+``clk_phy`` cycles after it falls. The divider then stops, the phase
+registers are cleared and the block starts as from power-up.
 
 Protocol models
 ---------------

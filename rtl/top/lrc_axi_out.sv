@@ -1,6 +1,7 @@
 // AXI4 read-data port: a two-entry skid buffer whose head drives the port.
 module lrc_axi_out (
   input  logic         clk_core,
+  input  logic         rst_n,               // block reset
   input  logic         clear,
 
   // beat from the release logic
@@ -29,13 +30,16 @@ module lrc_axi_out (
 
   assign beat_in = {push_data, push_user, push_id, push_resp, push_last};
 
-  // The port registers clear only synchronously, so every change at the port
-  // follows a clk_core edge over a timed path.
+  // The port registers clear synchronously, so every change at the port
+  // follows a clk_core edge over a timed path. The block reset also clears
+  // them directly, for power-up, when clk_core has no edge until the reset
+  // ends. At any later block reset the synchronous clear has already acted
+  // at the edge where the reset is asserted.
   lrc_skid_buffer #(
     .WIDTH (BEAT_WIDTH)
   ) u_skid (
     .clk       (clk_core),
-    .rst_n     (1'b1),
+    .rst_n     (rst_n),
     .clear     (clear),
     .push      (push),
     .push_data (beat_in),

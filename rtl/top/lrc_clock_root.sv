@@ -7,6 +7,7 @@ module lrc_clock_root (
   input  logic rst_phy_n,        // block reset pin
   output logic clk_root,         // clk_phy branch
   output logic clk_core,
+  output logic clk_slice,        // clk_core for the slices
   output logic clk_cfg,
   output logic clk_core_out,
   output logic clk_cfg_out
@@ -68,7 +69,9 @@ module lrc_clock_root (
 
   // GATES
   // The clk_phy branch passes an always-open gate of the same cell, so the
-  // three trees start from equal delays. Scan mode opens every gate.
+  // trees start from equal delays. The slices take clk_core from a gate of
+  // their own, so that their branch can be timed against the gearbox apart
+  // from the top's clk_core registers. Scan mode opens every gate.
   assign core_enable = div_count[0];
   assign cfg_enable = &div_count;
   assign gate_test = scan_en | scan_mode;
@@ -85,6 +88,13 @@ module lrc_clock_root (
     .enable      (core_enable),
     .test_enable (gate_test),
     .gated_clk   (clk_core)
+  );
+
+  lrc_clock_gate u_slice_gate (
+    .clk         (clk_select),
+    .enable      (core_enable),
+    .test_enable (gate_test),
+    .gated_clk   (clk_slice)
   );
 
   lrc_clock_gate u_cfg_gate (

@@ -5,6 +5,7 @@ module lrc_control #(
   input  logic         clk_core,
   input  logic         clk_cfg,
   input  logic         rst_core_n,
+  input  logic         rst_phy_n,           // block reset, for the AXI R registers at power-up
   input  logic         axi_clear,           // synchronous clear of the AXI R output registers
   input  logic         rst_cfg_n,
   input  logic         scan_en,
@@ -300,6 +301,7 @@ module lrc_control #(
   // AXI4 R
   lrc_axi_out u_axi_out (
     .clk_core   (clk_core),
+    .rst_n      (rst_phy_n),
     .clear      (axi_clear),
     .push       (push),
     .push_data  (push_blank ? 256'd0 : out_data),

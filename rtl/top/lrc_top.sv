@@ -69,6 +69,7 @@ module lrc_top #(
   // CLOCKS AND RESETS
   logic clk_root;
   logic clk_core;
+  logic clk_slice;              // clk_core for the four slices
   logic clk_cfg;
   logic core_first;
   logic cfg_last;
@@ -171,6 +172,7 @@ module lrc_top #(
     .rst_phy_n    (rst_phy_n),
     .clk_root     (clk_root),
     .clk_core     (clk_core),
+    .clk_slice    (clk_slice),
     .clk_cfg      (clk_cfg),
     .clk_core_out (clk_core_out),
     .clk_cfg_out  (clk_cfg_out)
@@ -373,7 +375,7 @@ module lrc_top #(
   end
 
   lrc_slice u_slice0 (
-    .clk_core          (clk_core),
+    .clk_core          (clk_slice),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
@@ -409,7 +411,7 @@ module lrc_top #(
   );
 
   lrc_slice u_slice1 (
-    .clk_core          (clk_core),
+    .clk_core          (clk_slice),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
@@ -445,7 +447,7 @@ module lrc_top #(
   );
 
   lrc_slice u_slice2 (
-    .clk_core          (clk_core),
+    .clk_core          (clk_slice),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
@@ -481,7 +483,7 @@ module lrc_top #(
   );
 
   lrc_slice u_slice3 (
-    .clk_core          (clk_core),
+    .clk_core          (clk_slice),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
@@ -523,6 +525,7 @@ module lrc_top #(
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
     .rst_core_n     (core_reset_n),
+    .rst_phy_n      (phy_reset_n),
     .axi_clear      (port_clear),
     .rst_cfg_n      (cfg_reset_n),
     .scan_en        (scan_en),
