@@ -89,9 +89,12 @@ set_output_delay {*}$cfg_clock -max 6.5 $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0.0 $cfg_outputs
 
 # RESETS
-# Each reset pin is sampled only by a two-flop synchronizer on its own clock. The pin is asynchronous to it,
-# so its path to the first stage is bounded by one period of that clock and has no hold check.
-set_max_delay $phy_period -ignore_clock_latency -from [get_ports rst_phy_n]
+# Each reset pin is sampled only by two-flop synchronizers on its own clock. The pin is asynchronous to
+# them, so its path to a first stage is bounded and has no hold check. rst_phy_n reaches the divider's
+# synchronizer at the clock root and the block reset's synchronizer in the tree, whose clock arrives over
+# 2 ns later. Its paths are bounded to 2 ns, so that the root never samples the pin on an earlier edge than
+# the block reset does (the specification, section Resets).
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_phy_n]
 set_max_delay [expr {2 * $phy_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay [expr {4 * $phy_period}] -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports rst_*]

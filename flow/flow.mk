@@ -64,10 +64,10 @@ stage_inputs = \
   "2_4_floorplan_pdn.odb||flow/$(1)/pdn.tcl" \
   "3_1_place_gp_skip_io.odb|PLACE|flow/common/scan_stitch.tcl" \
   "3_5_place_dp.odb||flow/common/place_repair.tcl" \
-  "4_1_cts.odb|CLOCK TREE|flow/common/cts_repair.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_plan.tcl flow/$(1)/counter_ahead.tcl)" \
+  "4_1_cts.odb|CLOCK TREE|flow/common/cts_repair.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/clock_plan.tcl flow/$(1)/branch_balance.tcl)" \
   "5_1_grt.odb|ROUTE|$(wildcard flow/$(1)/antennas.tcl)" \
   "5_2_route.odb||$(ROUTE_REPAIR_HOOK)" \
-  "5_3_fillcell.odb|FINISH|flow/common/hold_fix.tcl flow/common/shift_hold.tcl flow/common/extract.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/counter_ahead.tcl)"
+  "5_3_fillcell.odb|FINISH|flow/common/hold_fix.tcl flow/common/shift_hold.tcl flow/common/extract.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/branch_balance.tcl)"
 
 # Every file named above, for the stock flow's -o
 stage_files = $(abspath $(foreach word,$(subst |, ,$(subst ",,$(call stage_inputs,$(1),$(2),$(call level_inputs,$(1))))),$(if $(findstring /,$(word)),$(word))))

@@ -29,8 +29,8 @@ SCAN_SLICE_LEF ?= $(SLICE_VIEWS)/lrc_slice.lef
 SCAN_LENGTH_LIMIT ?= 1200
 SCAN_SYNC_PATTERN ?= *sync*
 
-# The divided clocks start their own trees at the gates named in the SDC
-SCAN_TOP_TREES = u_clock_root.u_core_gate.u_gate/GCLK u_clock_root.u_cfg_gate.u_gate/GCLK
+# Each branch starts its own tree at its gate in the clock root
+SCAN_TOP_TREES = $(foreach gate,phy core slice cfg,u_clock_root.u_$(gate)_gate.u_gate/GCLK)
 
 SCAN_RULES = LENGTH_LIMIT=$(SCAN_LENGTH_LIMIT) SYNC_PATTERN='$(SCAN_SYNC_PATTERN)'
 SCAN_SLICE_ENV = SCAN_CLOCK=clk_core SCAN_HIGH="scan_en rst_n"
@@ -133,7 +133,7 @@ read_lef $$::env(SLICE_LEF)
 read_def $$::env(DEF)
 set block [ord::get_db_block]
 
-foreach chain {16 17 18} {
+foreach chain {16 17 18 19} {
   set scan_out [$$block findBTerm "scan_out\[$$chain\]"]
   set end_net [$$scan_out getNet]
   $$scan_out disconnect

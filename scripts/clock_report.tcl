@@ -161,6 +161,21 @@ if { ![dict size $sinks] } {
   stop "no register clock pins in $def"
 }
 
+# CLOCK GENERATION REGISTERS
+# The divider and its reset synchronizer at the clock root are clocked from
+# the root net ahead of the three trees and talk to nothing below them.
+# They are clock generation cells, not data registers, so they are listed
+# apart and left out of the domain figures.
+set generator_pattern [setting GENERATOR_CELLS u_clock_root.*]
+set generators {}
+dict for {name sink} $sinks {
+  if { [string match $generator_pattern [dict get $sink instance]] } {
+    dict set generators $name $sink
+    dict unset sinks $name
+    dict unset sink_of [dict get $sink instance]
+  }
+}
+
 set domains {}
 foreach clock [expr { $mode eq "func" ? {clk_phy clk_core clk_cfg} : {scan_clk} }] {
   if { [llength [get_clocks -quiet $clock]] && ![[get_clocks $clock] is_virtual] } {
@@ -304,6 +319,30 @@ if { [llength $path_clocks] } {
       set start_name [get_full_name $start]
       if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
         track own [pair_skew [dict get $sinks $start_name] $sink $zero $zero] $start_name $name
+      }
+    }
+  }
+}
+
+# Clock-gate enables: every register that reaches a gate's enable, against the gate's own clock pin. The gates
+# lie above their registers in the tree, so these pairs are shown beside the register pairs, not judged with them.
+set gate_results {}
+if { [llength $path_clocks] } {
+  foreach gate_pin [get_pins -hierarchical */GATE] {
+    set instance [$gate_pin instance]
+    if { ![string match *lgcp* [get_property $instance ref_name]] } continue
+    if { [string match $generator_pattern [get_full_name $instance]] } continue
+    set clock_pin [get_pins -of_objects $instance -filter "name == CLK"]
+    set gate_sink [dict create arrivals [arrivals $clock_pin rise]]
+    foreach start [get_fanin -to $gate_pin -startpoints_only -flat -trace_arcs enabled] {
+      set start_name [get_full_name $start]
+      if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
+        set skew [pair_skew [dict get $sinks $start_name] $gate_sink $zero $zero]
+        if { $skew eq "" } continue
+        if { ![dict exists $gate_results worst] || $skew > [lindex [dict get $gate_results worst] 0] } {
+          dict set gate_results worst [list $skew $start_name [get_full_name $gate_pin]]
+        }
+        dict incr gate_results count
       }
     }
   }
@@ -476,6 +515,33 @@ if { $level eq "lrc_top" } {
 the slice's own insertion from its clock port, slice stage $slice_stage, $slice_parasitics)" $hierarchy 1
 }
 
+if { [dict size $generators] } {
+  say ""
+  say "Clock generation registers at the root, left out of the figures above"
+  foreach clock $domains {
+    set low ""
+    set high ""
+    foreach table [list $sinks $generators] {
+      dict for {name sink} $table {
+        if { [dict get $sink kind] eq "slice" || ![dict exists $sink arrivals $clock] } continue
+        lassign [dict get $sink arrivals $clock] early late
+        if { $low eq "" || $early < $low } { set low $early }
+        if { $high eq "" || $late > $high } { set high $late }
+      }
+    }
+    if { $low ne "" } {
+      say "Spread of $clock with them: [fmt [expr { $high - $low }]] ns (shown, not judged)"
+    }
+  }
+  say [format "| %-60s | %-9s | %7s | %7s |" register clock "min ns" "max ns"]
+  dict for {name sink} $generators {
+    dict for {clock range} [dict get $sink arrivals] {
+      say [format "| %-60s | %-9s | %7s | %7s |" [string range $name 0 59] $clock [fmt [lindex $range 0]] \
+        [fmt [lindex $range 1]]]
+    }
+  }
+}
+
 # LAUNCH TO CAPTURE
 say ""
 say "Launch-to-capture skew on clk_phy and clk_core paths"
@@ -503,6 +569,11 @@ limit $limit_path_skew"
     }
     say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
       [string range $launch 0 54] [string range $capture 0 54] $result]
+  }
+  if { [dict exists $gate_results worst] } {
+    lassign [dict get $gate_results worst] worst launch capture
+    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" "clock-gate enables" [dict get $gate_results count] \
+      [fmt $worst] [string range $launch 0 54] [string range $capture 0 54] "shown"]
   }
   dict for {instance ranges} $gearbox {
     lassign [dict get $ranges launch] launch_low launch_high

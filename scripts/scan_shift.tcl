@@ -438,6 +438,8 @@ foreach chain $chains {
   puts $bench "    in_bit\[$index\] = $in_bit; out_bit\[$index\] = $out_bit; length\[$index\] = $length; invert\[$index\] = $invert;"
   incr index
 }
+# The outputs are strobed at the end of each cycle, where the shift constraints time them, so that a
+# chain ending in a lockup latch, which passes its last bit at the falling edge, is read right.
 puts $bench {    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       lfsr[chain] = 32'h1234567 * (chain + 1) + 32'h9e3779b9;
       errors[chain] = 0;
@@ -449,7 +451,8 @@ puts $bench {    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         sent[chain][cycle] = lfsr[chain][0];
         stream[in_bit[chain]] = lfsr[chain][0];
       end
-      #20 clock = 1'b1;
+      #10 clock = 1'b1;
+      #20 clock = 1'b0;
       #10;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         if (cycle >= length[chain]) begin
@@ -463,7 +466,6 @@ puts $bench {    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
           end
         end
       end
-      #10 clock = 1'b0;
     end
     failed = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin

@@ -41,6 +41,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The clock root's own scan chain runs from scan_in[16] to scan_out[16] through registers on the root net,
+# ahead of the trees by design, and ends in a lockup latch that holds scan_out[16] for half a period.
+[[timing.offset]]
+name = ["u_clock_root.u_reset_sync.first*", "u_clock_root.scan_lockup"]
+reason = "the first and last stage of the clock root's own scan chain are clock generation cells on the root net, clocked about 3 ns ahead of the trees that set the mean; the chain has no other port"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -74,6 +80,11 @@ names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wd
          "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
 reason = "every writable field lies in bits 4 to 0 (DEADLINE is the widest), so only that part of byte 0 and its strobe are read"
 
+[[allow]]
+what = "latch"
+names = ["u_clock_root.scan_lockup"]
+reason = "lockup latch that ends the clock root's own scan chain; it is open while the root clock is low and holds scan_out[16] for half a scan_clk period, since the root's registers are clocked ahead of the trees"
+
 # RESETS
 # In shift, scan_mode holds every internal reset inactive, so the reset pins reach no register and
 # the shift mode has no crossing from them (an entry for it would match nothing).
@@ -81,7 +92,7 @@ reason = "every writable field lies in bits 4 to 0 (DEADLINE is the widest), so 
 scheme = "synchroniser"
 from = ["rst_phy_n"]
 modes = ["func"]
-reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_phy_sync on clk_phy"
+reason = "outside pin, sampled by two two-flop synchronizers on clk_phy: u_reset_ctrl.u_phy_sync for the block reset and u_clock_root.u_reset_sync for the divider at the clock root"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,10 +3,39 @@ set max_length $::env(SCAN_MAX_LENGTH)
 set chain_count $::env(SCAN_CHAINS)
 set first_bit $::env(SCAN_FIRST_BIT)
 
-# SCAN FLOPS BY CLOCK
-# Chains keep to one clock domain, since no lockup latches are inserted
-set domains [dict create]
+# ROOT CHAIN
+# Registers clocked from the clock root net ahead of the tree get a chain
+# of their own on the first bit, in the order given, ending in a lockup
+# latch on the root clock. Their shift paths then stay at the root, and the
+# port sees data that changes half a period after the root edge.
+set root_members {}
 set assigned [dict create]
+if { [info exists ::env(SCAN_ROOT_CELLS)] && $::env(SCAN_ROOT_CELLS) ne "" } {
+  foreach pattern $::env(SCAN_ROOT_CELLS) {
+    set found {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if { [string match $pattern $name] && [$inst findITerm SCD] ne "NULL" } {
+        lappend found [list $name $inst]
+      }
+    }
+    if { [llength $found] == 0 } {
+      utl::error FLW 947 "No scan flop matches the root chain pattern $pattern."
+    }
+    foreach item [lsort -index 0 $found] {
+      lassign $item name inst
+      if { [dict exists $assigned [$inst getName]] } { continue }
+      dict set assigned [$inst getName] root
+      lappend root_members $inst
+    }
+  }
+  incr chain_count -1
+}
+
+# SCAN FLOPS BY CLOCK
+# Other chains keep to one clock domain, since no lockup latches are
+# inserted there
+set domains [dict create]
 foreach clock $::env(SCAN_CLOCKS) {
   dict set domains $clock {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
@@ -115,6 +144,50 @@ proc scan_port { block bterm_name } {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain clock length first last"
 set chain $first_bit
+
+if { [llength $root_members] > 0 } {
+  set scan_in [scan_port $block "$::env(SCAN_IN)\[$chain\]"]
+  set scan_out [scan_port $block "$::env(SCAN_OUT)\[$chain\]"]
+  set in_net [$scan_in getNet]
+  if { $in_net eq "NULL" } {
+    set in_net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
+    $scan_in connect $in_net
+  }
+  set previous $in_net
+  foreach inst $root_members {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # Lockup latch, open while the root clock is low, and its tie
+  set last [lindex $root_members end]
+  set prefix [lindex [split [string map {\\ {}} [$last getName]] .] 0]
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] "${prefix}.scan_lockup"]
+  set tie [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_TIE)] "${prefix}.scan_lockup_tie"]
+  set tie_net [odb::dbNet_create $block "${prefix}.scan_lockup_reset_n"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+  [$latch findITerm D] connect $previous
+  set latch_net [odb::dbNet_create $block "${prefix}.scan_lockup_q"]
+  [$latch findITerm Q] connect $latch_net
+  lassign [$last getLocation] x y
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+
+  set tied_net [$scan_out getNet]
+  $scan_out disconnect
+  remove_dangling $tied_net
+  $scan_out connect $latch_net
+  puts $report "$chain root [llength $root_members] [[lindex $root_members 0] getName] [$last getName]"
+  utl::info FLW 948 "Scan chain $chain at the clock root: [llength $root_members] flops and a lockup latch."
+  incr chain
+}
 dict for {clock flops} $domains {
   set share [dict get $shares $clock]
   if { $share == 0 } { continue }

@@ -23,8 +23,15 @@ proc gap { launch_low launch_high capture_low capture_high } {
   return [expr { max($launch_high - $capture_low, $capture_high - $launch_low) }]
 }
 
-set removed 0
+# BRANCHES ON EXTRACTED WIRES
+# Routing moves the branches apart again, so their head buffers are
+# evened out first. New nets have no extracted wires until the touched
+# nets are routed again, so each step reads them without wire.
 set ::balance_cells {}
+source $::env(FLOW_ROOT)/flow/lrc_top/branch_balance.tcl
+lappend touched {*}[branch_balance [expr { ($inner_low + $inner_high) / 2 }] {}]
+
+set removed 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach slice [get_cells -filter "ref_name == lrc_slice"] {
@@ -65,9 +72,22 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
     set now [gap $launch_low $launch_high [expr { $pin_time - $shift + $inner_low }] [expr { $pin_time - $shift + $inner_high }]]
     set next [gap $launch_low $launch_high [expr { $pin_time - $shift - $step + $inner_low }] [expr { $pin_time - $shift - $step + $inner_high }]]
     if { $next >= $now } { break }
-    lappend touched [[$inst findITerm A] getNet]
+    # The nets on either side merge, and the pin's net is routed again below.
+    # The merged net is read without its wire until then, so the gap is
+    # measured again, and a removal that widened it is taken back with a
+    # buffer at the pin (top_route_40: 0.407 ns became 0.561 ns).
     remove_buffers [$inst getName]
-    set shift [expr { $shift + $step }]
+    set pin_time_after [slow_arrival $clock_pin]
+    set measured [gap $launch_low $launch_high [expr { $pin_time_after + $inner_low }] [expr { $pin_time_after + $inner_high }]]
+    if { $measured >= $now } {
+      set bbox [[sta::sta_to_db_pin $clock_pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
+        -location [list [expr { [$bbox xMin] / double($dbu) }] [expr { [$bbox yMin] / double($dbu) - 8.0 }]] \
+        -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+      lappend ::balance_cells [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst] getName]
+      break
+    }
+    set shift [expr { $pin_time - $pin_time_after }]
     incr taken
     incr removed
   }
@@ -103,13 +123,3 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
     $name $launch_low $launch_high $before $after $taken $added]
 }
 utl::info FLW 985 "Changed $removed slice clock delay buffers."
-
-# DIVIDER COUNTER ON EXTRACTED WIRES
-# Routing and the routed tree's repair move the counter back towards the
-# other registers (top_route_21: 0.206 ns short on the gate enable at the
-# slow corner), so its clock pins move up the tree again here, and their
-# nets are routed again with the rest.
-source $::env(FLOW_ROOT)/flow/lrc_top/counter_ahead.tcl
-set counter_nets [move_counter_ahead $::env(TOP_COUNTER_AHEAD)]
-lappend touched {*}$counter_nets
-incr removed [expr { [llength $counter_nets] / 2 }]

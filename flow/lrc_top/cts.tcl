@@ -30,6 +30,9 @@ proc latest { pins } {
   return $times
 }
 
+source $::env(FLOW_ROOT)/flow/lrc_top/branch_balance.tcl
+branch_balance $inner_mid {estimate_parasitics -placement}
+
 foreach slice [get_cells -filter "ref_name == lrc_slice"] {
   set name [get_full_name $slice]
   set clock_pin [get_pins $name/clk_core]
@@ -54,21 +57,6 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
   utl::info FLW 982 [format "%s: launch centre %.3f ns, capture centre %.3f ns after %d delay buffers." \
     $name $launch_mid [expr { [latest $clock_pin] + $inner_mid }] $added]
 }
-
-# DIVIDER COUNTER AHEAD OF THE TREE
-source $::env(FLOW_ROOT)/flow/lrc_top/counter_ahead.tcl
-move_counter_ahead $::env(TOP_COUNTER_AHEAD)
-
-# The drivers of the gate enables are made strong; the counter was made
-# strong before its cluster was placed.
-foreach gate {u_core_gate u_cfg_gate} {
-  set enable_driver [[[sta::sta_to_db_pin [get_pins u_clock_root.$gate.u_gate/GATE]] getNet] getFirstOutput]
-  set master [[[$enable_driver getInst] getMaster] getName]
-  if { [regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> family] } {
-    replace_cell [[$enable_driver getInst] getName] ${family}_2
-  }
-}
-estimate_parasitics -placement
 
 # FORWARDED CLOCK DRIVERS
 # Port buffering leaves a single-strength buffer in front of each

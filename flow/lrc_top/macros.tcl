@@ -29,6 +29,16 @@ foreach west [lrange $slices 0 2] east [lrange $slices 1 3] {
   odb::dbBlockage_create $::block [[$west getBBox] xMax] [$row_box yMin] [[$east getBBox] xMin] [$row_box yMax]
 }
 
+# The intake's buses to the descriptor store enter the middle channel right
+# above the clock root, and cells at its mouth left the vertical gcell edges
+# there over capacity (top_route_38: 4 tracks). The strip below the mouth
+# keeps no cells for TOP_MOUTH_DEPTH microns.
+set middle_west [[lindex $slices 1] getBBox]
+set middle_east [[lindex $slices 2] getBBox]
+set mouth_margin [dbu 10]
+odb::dbBlockage_create $::block [expr { [$middle_west xMax] - $mouth_margin }] \
+  [expr { [$row_box yMin] - [dbu $::env(TOP_MOUTH_DEPTH)] }] [expr { [$middle_east xMin] + $mouth_margin }] [$row_box yMin]
+
 # DESCRIPTOR SRAM
 # At the north edge, pins toward the sequencer
 foreach sram [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
@@ -126,7 +136,10 @@ for { set pass 1 } { $pass <= $::env(TOP_FENCE_PASSES) } { incr pass } {
 # Left free, the placer drew the root mux and the divider gates to the
 # scan and reset pins at the west edge, and the tree then ran 4.8 mm to
 # the far corner (5.4 ns of insertion at the slow corner). The clock root
-# is held at the middle of the south edge, beside the clk_phy pin.
+# is held at the middle of the south edge, beside the clk_phy pin. The
+# phase and reset registers go there too: left free, the block reset
+# register and core_phase_cfg went to the north strip, after their loads,
+# and were the clk_phy tree's latest sinks by 0.25 ns (run top_route_36).
 set root_half [dbu $::env(TOP_ROOT_HALF_WIDTH)]
 set region [odb::dbRegion_create $::block clock_root]
 $region setRegionType INCLUSIVE
@@ -135,7 +148,8 @@ odb::dbBox_create $region [expr { $middle - $root_half }] [$core yMin] [expr { $
 set group [odb::dbGroup_create $region clock_root]
 set count 0
 foreach inst [$::block getInsts] {
-  if { [string match u_clock_root.* [string map {\\ {}} [$inst getName]]] } {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [lsearch -exact [lmap pattern $::env(TOP_ROOT_CELLS) { string match $pattern $name }] 1] >= 0 } {
     $group addInst $inst
     incr count
   }
