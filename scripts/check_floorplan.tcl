@@ -202,14 +202,15 @@ check { $plain_flops == 0 && $flops > 0 } "$flops scan flops, $plain_flops flops
 # SCAN CHAINS
 # Each chain is traced through the netlist from its scan input port to its
 # scan output port, across the buffers, inverters and delay cells that
-# repair puts into the shift paths.
+# repair puts into the shift paths, and the lockup latch that ends the
+# clock root's chain.
 proc is_buffer { inst } {
-  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv|dlygate|dllrq)} [[$inst getMaster] getName]]
 }
 proc buffered { net } {
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [is_buffer [$iterm getInst]] } {
-      foreach pin {X Y} {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A D} && [is_buffer [$iterm getInst]] } {
+      foreach pin {X Y Q} {
         set output [[$iterm getInst] findITerm $pin]
         if { $output ne "NULL" && [$output getNet] ne "NULL" } {
           lappend nets {*}[buffered [$output getNet]]
