@@ -4,8 +4,9 @@ Sokoto-LRC design review
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it. Each finding below comes with the case that
 fails, and the plan now carries its fix. The plan was then reviewed a second
-time for ordering and replay hazards, and those cases follow. The last table
-lists faults that the protocol models and the design work found later.
+time for ordering and replay hazards, and those cases follow. The next table
+lists faults that the protocol models and the design work found later, and
+the last one the review of the changed clock root.
 
 A run name in the last column is either a testbench run of Sokoto-LRC test
 plan, section Runs, or a flow run of the run table in runs/. Where no run
@@ -532,8 +533,9 @@ first version of the ordering rules. The rest come from the design work.
        A or B, four phases) on a scratch copy of the bench: on ddf37da 20
        cases issue the READ and change the slice logs, on the RTL before
        only the 4 aligned three-cycle ones; no word of a short burst left.
-       The repository's lockstep run reaches the case but does not read the
-       slice logs there.
+       The lockstep run now ends with such a run on the later channel and
+       reads ``SLICE_ECC``, ``SLICE_VOTE`` and ``SLICE_LAST`` before and
+       after: all four slices log the flushed READ, as stated (LF-24).
    * - LF-22
      - low
      - The slice's port rules in the interface document said only that a
@@ -567,3 +569,128 @@ first version of the ordering rules. The rest come from the design work.
        that fail. Not run: gate-level simulation, timing, the message model
        and sign-off. Not read: the message model, intake, the register
        block in depth and the slice's compare, vote, FIFO and log.
+   * - LF-24
+     - medium, open
+     - The LF-21 behaviour is wrong for a safety log. In the lockstep run
+       (seed 13) a three-cycle valid run on channel B, the later channel,
+       flushes read 2055 (tag 7). Each slice still counts one decode of a
+       word that joins the new beat k to the previous owner's check byte
+       (uncorrectable in three slices, corrected in one), one RETRY, and
+       overwrites ``SLICE_LAST`` with tag 7 and that word's syndrome. A PHY
+       framing fault, already logged in ``ERR_LOG`` and ``CNT_LOCKSTEP``,
+       so shows up as four RETRYs and four ECC errors for data that never
+       was in memory, and the last real error's ``SLICE_LAST`` is lost.
+     - Not fixed here. The fix would count and log a READ only once its
+       FIFO entry can no longer be flushed.
+     - The lockstep run's LF-21 case accepts a slice that is unchanged or
+       that shows exactly that READ, so it keeps passing once the RTL is
+       fixed.
+
+Clock root review
+-----------------
+
+The clock root was changed so that the divider's registers sit on the root
+net ahead of the trees, with their own reset synchronizer, and the
+``clk_phy`` logic takes its phase from toggle registers on the divided
+clocks (Sokoto-LRC specification, sections Clocks and modes, Resets and
+Test). One reader who had no part in the change got the requirements and
+the changed specification, read the clock root, phase and reset RTL, and
+worked the reset releases and assertions edge by edge at each phase, both
+synchronizers on the same edge and one edge apart, random starts, scan
+shift, mode changes and the phase relation. The cases that showed no fault
+are listed after the table. The reader did not run any simulation or
+timing, and did not read the slice RTL or the framing, sequencer,
+scoreboard and retry port in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - RV-1
+     - medium
+     - At power-up the AXI R registers have no asynchronous reset and
+       ``clk_core`` has no edge while the block reset is held, so RVALID
+       can stay 1 (or unknown) through the reset. At the first
+       ``clk_core_out`` edge after release the bridge can take a beat while
+       the core domain is still in reset. The same state was possible
+       before the change.
+     - The R skid buffer takes the block reset as an asynchronous clear as
+       well. At every later block reset the synchronous clear has already
+       acted at the assertion edge, so the pins do not move.
+     - The bench judges the R port from the first ``clk_core_out`` edge
+       after every release and from power-up; the check fails on a copy
+       without the clear.
+   * - RV-2
+     - medium
+     - With the root registers counted, ``clk_phy`` spreads about 2.9 ns
+       (0.44 to 3.31 ns on top_route_38) against the 0.8 ns limit within a
+       domain.
+     - The root registers are clock generation cells with no timed path
+       to or from any register of the trees, so the skew limit is read as
+       applying to the trees' registers. The clock report lists the root
+       registers' insertion apart and prints the spread with them, not
+       judged. This reading of the target is recorded here.
+     - Clock report, every layout since top_route_35.
+   * - RV-3
+     - medium, open
+     - ``core_first`` now starts at a ``clk_core`` register and reaches the
+       enables of the gearbox and retry-port clock gates, whose clock pins
+       sit above their registers in the tree. These pairs (and the older
+       ones from ``retry_push`` and the core reset) reach about 1.0 ns of
+       launch-to-capture skew, which the register pairs of the clock report
+       did not show.
+     - The clock report now shows them in a row of their own, not judged:
+       1.040 ns on top_route_38. The enable paths are timed by sign-off's
+       gating checks, with setup to spare. Bringing them under 0.5 ns would
+       need the enables from a ``clk_phy`` register stage, a change of the
+       gearbox timing that is not made here.
+     - Clock report row "clock-gate enables"; sign-off slack (gating).
+   * - RV-4
+     - low
+     - The claim that the root never samples ``rst_phy_n`` on an earlier
+       edge than the block reset rests on the clock arrivals alone. With a
+       short pin path to the root and a 4 ns path to the tree's synchronizer,
+       the root could stop the clocks while the block is not yet in reset,
+       and the R registers would keep a loaded beat.
+     - Both synchronizers stand beside the clock root, and the constraints
+       bound both pin paths to 2 ns against a clock arrival difference of
+       about 2.5 ns at the slow corner.
+     - Constraints, sign-off slack and constrained checks; top_route_39.
+   * - RV-5
+     - low
+     - The specification counted the divider's first ``clk_cfg`` edge after
+       release as the sixth edge (it is the seventh), said the divider starts
+       two edges after release (two or three), and left the edge count of
+       the reset's action unclear. A comment claimed the power-up rule never
+       acts while the clocks run.
+     - Corrected in the specification and integration notes.
+     - Documents; the resets run checks the clock gaps.
+   * - RV-6
+     - low
+     - The integration notes still showed the old chains and said that the
+       forwarded clocks stop after a whole pulse, with nothing on power-up or
+       on a return from shift, where the divider and phase registers hold
+       scan data and the root mux can give a short pulse.
+     - The notes now give the chains, the stop at the same or the next
+       ``clk_cfg`` edge, no edge at power-up (the bridges take the block reset
+       asynchronously), and ``rst_phy_n`` held low across ``scan_mode``
+       changes. The sign-off configuration names both synchronizers.
+     - Documents.
+
+Cases worked with no fault: release with both synchronizers on one edge and
+one edge apart (phase signals right from the first ``clk_core`` edge); the
+clock arrival order of root and tree; assertion at each of the four phases,
+with the block reset and the divider stopping at the same edge and the R and
+scheduler registers cleared there; the root one edge later with the divider
+running one more ``clk_cfg`` period while every domain is in reset; 8-cycle
+pulses at each phase with every split of the synchronizers; all three resets
+together; random power-up; ``core_first`` free of glitches; a toggle's reset
+release against a divided edge (at least two edges of margin); the gearbox
+gate enable at the assertion edge; the root chain and its latch in shift;
+the root enable paths; and the SDC's clock edges at both ``clk_core``
+parities.

@@ -341,8 +341,11 @@ The RREADY path to the skid buffer enables has about 4.4 ns left of the
   edge. One that is presented then and not taken is dropped without a
   handshake, so the master's R channel must be reset with ``rst_core_n``.
 * The block reset clears every R output at the ``clk_core`` edge at which it
-  acts, the last edge before ``clk_core_out`` stops. They stay 0 while the
-  clock is stopped and until the first beat after the reset.
+  acts, the last edge before ``clk_core_out`` stops or one ``clk_cfg``
+  period before it. They stay 0 while the clock is stopped and until the
+  first beat after the reset. At power-up, when ``clk_core_out`` has no edge
+  until the block reset ends, the block reset clears them directly, so
+  RVALID is 0 at the first ``clk_core_out`` edge.
 
 AXI4-Lite registers
 -------------------

@@ -777,10 +777,14 @@ least three of their own edges. In shift mode ``scan_mode`` holds
 every internal reset inactive. Every port refuses transfers while the logic
 behind it is in reset.
 
-The scheduler and AXI R port registers have no asynchronous reset. They
-are cleared synchronously while the next state of the core release register
-or of the block reset register is low, so every change at those ports follows
-a clock edge over a path that the timer checks against the output budget.
+The scheduler and AXI R port registers are cleared synchronously while the
+next state of the core release register or of the block reset register is
+low, so every change at those ports follows a clock edge over a path that the
+timer checks against the output budget. The AXI R registers also take the
+block reset as an asynchronous clear, for power-up, when ``clk_core`` has no
+edge until the block reset ends. At any later block reset the synchronous
+clear has already acted at the assertion edge, so the asynchronous clear
+moves no pin (Sokoto-LRC design review, RV-1).
 With an asynchronous clear the AXI R outputs changed up to 1.8 ns past their
 budget in the gate-level sweep on ``top_route_17``, because the timer does not
 follow a clear from a reset pin to the output (Sokoto-LRC design review,

@@ -59,3 +59,10 @@ rc_scale,lrc_top,routed with fill cells and GDS (flow timed on SPEF scaled by 1.
 top_route_32,lrc_top,routed with fill cells and GDS (transitions held to 0.75 ns),+0.258,0.000,+0.097,4,0,not read
 top_route_33,lrc_top,routed with fill cells and GDS (scan enable tree repaired; slice outputs buffered),+0.257,0.000,+0.097,4,0,not read
 top_route_34,lrc_top,routed with fill cells and GDS (transitions held to 1 ns),+0.268,0.000,+0.105,3,0,not read
+top_route_35,lrc_top,routed with fill cells and GDS (divider at the clock root; tree builder on the three gate nets),not read,not read,not read,not read,not read,not read
+top_route_36,lrc_top,routed; stopped at fill insertion (four branches with head buffers),not read,not read,not read,not read,not read,not read
+top_route_37,lrc_top,routed with fill cells and GDS (antenna diodes read as slice-branch sinks),not read,not read,not read,not read,not read,not read
+top_route_38,lrc_top,routed with fill cells and GDS (branch drivers; phase and reset registers at the root),+0.257,0.000,+0.099,16,not read,not read
+top_route_39,lrc_top,routed with fill cells and GDS (blockage below the middle channel's mouth; rst_phy_n paths bounded),+0.150,0.000,+0.101,6,not read,not read
+top_route_40,lrc_top,routed with fill cells and GDS (core and cfg reset registers back north),+0.040,0.000,not read,3,not read,not read
+top_route_41,lrc_top,routed with fill cells and GDS (routed tree repair leaves the root registers out),+0.142,0.000,+0.103,3,0,not read
