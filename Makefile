@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/reset_sweep.mk
+include scripts/phase_check.mk
 include scripts/split_saturation.mk
 include scripts/power.mk
 include tools/equivalence_layout.mk
@@ -42,7 +43,7 @@ early-top:
 	$(SIGNOFF) run signoff/lrc_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top.early
 
 # CONTINUOUS INTEGRATION
-ci: test ci-flow
+ci: test phase-check phase-check-bad ci-flow
 
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 
@@ -90,7 +91,8 @@ handoff: top-views
 # project's own checks beside the top's run. Every part runs, and the
 # target fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CHECKS = own-checks own-checks-bad floorplan-check floorplan-check-bad clock-report clock-report-bad \
+SIGNOFF_CHECKS = own-checks own-checks-bad phase-check phase-check-bad floorplan-check floorplan-check-bad \
+  clock-report clock-report-bad \
   flat-timing flat-timing-bad reset-sweep reset-sweep-bad reset-sweep-held-bad views-check views-check-bad power power-bad \
   split-saturation split-saturation-bad pictures
 

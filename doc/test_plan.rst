@@ -12,6 +12,9 @@ port in every run, and further checks hold in every run:
 
 * no port accepts a transfer while the logic behind it is in reset
 * no control output is unknown once a reset has acted
+* ``axi_rvalid`` is a known 0 at every ``clk_core_out`` edge from the release
+  of each block reset, power-up included, until the first read accepted
+  after it has both copies in (section Status)
 * ``sched_free_tags`` never counts a tag whose burst has not been released
 * a loss of lockstep is seen only where one was caused
 
@@ -77,23 +80,40 @@ Each run is selected by its name and has a fixed seed.
      - ``sched_free_tags`` back to ``TRACKED_BURSTS``, ``CNT_BURSTS`` at 0,
        the old retried read dropped by its epoch, every later read exact
    * - lockstep
-     - A lost burst on channel B, a 3-cycle valid on channel A, both channels
-       held past the deadline with every tag in use, a retry taken before a
-       forced resync and sent after it, each followed by 300 reads
+     - A lost burst on channel B, a 3-cycle valid on channel A, then on
+       channel B, both channels held past the deadline with every tag in
+       use, a retry taken before a forced resync and sent after it, each
+       followed by 300 reads. The run ends with the LF-21 case, a 3-cycle
+       valid on channel B (18 ``clk_phy`` cycles behind A) on a read whose
+       tag was last held by a clean read.
      - at most ``TRACKED_BURSTS`` + 4 SLVERR reads per event,
        ``IRQ_STATUS.LOCKSTEP``, ``ERR_LOG`` kind, ``CNT_LOCKSTEP``, every
-       read after reopening exact
+       read after reopening exact. In the LF-21 case, every slice's
+       ``SLICE_ECC``, ``SLICE_VOTE`` and ``SLICE_LAST`` either unchanged or
+       moved by exactly the flushed READ, computed from the new beat k and
+       the earlier owner's beat-k+4 word and check bytes (its decode
+       classes, its RETRY and its tag and syndrome), and no retry request
    * - resets
      - Each reset alone in traffic at its minimum length, at each
-       ``clk_phy`` phase of a ``clk_cfg`` period, then all three together
-       with ``rst_cfg_n`` and ``rst_core_n`` held past ``rst_phy_n``. The
-       scheduler keeps presenting while ``sched_desc_open`` is 1, so a
-       descriptor can be accepted after the ``rst_core_n`` pin has fallen.
+       ``clk_phy`` phase of a ``clk_cfg`` period. Then 16 block resets of 8
+       cycles with RREADY at random and AXI4-Lite reads in flight: eight
+       alone (each phase twice), four with ``rst_core_n`` and ``rst_cfg_n``
+       falling in the same cycle as ``rst_phy_n`` and four with them falling
+       7 cycles later, when both divided clocks have stopped and their
+       synchronizers still hold 1. Those two pins rise at their own minimum
+       lengths from their fall. Last, all three together with ``rst_cfg_n``
+       and ``rst_core_n`` held past ``rst_phy_n``. The scheduler keeps
+       presenting while ``sched_desc_open`` is 1, so a descriptor can be
+       accepted after the ``rst_core_n`` pin has fallen.
      - an AXI4-Lite access in the first cycle after each reset, register and
        counter values, ``sched_free_tags`` back to ``TRACKED_BURSTS``,
        a descriptor accepted after the ``rst_core_n`` pin fell dropped with
        the reset (no burst leaves for it, and the reads after the reset leave
-       in order with no loss of lockstep), traffic afterwards
+       in order with no loss of lockstep), traffic afterwards. With the core
+       and cfg pins, the scheduler ports and RVALID idle until ``rst_core_n``
+       rises and the AXI4-Lite port idle until ``rst_cfg_n`` rises. After
+       every block reset, ``STATUS`` shows epoch 1 and all four ``CNT_*``
+       counters match.
    * - registers
      - Reset values, unlisted offsets, writes to read-only registers, stored
        and clamped values, then writes during traffic (``DEADLINE``,
@@ -189,7 +209,8 @@ Own checks
 
 These checks cover what sign-off does not measure. Each one has been seen to
 fail on a bad input (a broken chain, two close wide straps, a slice moved
-20 um, a register reset to unknown, a setup arc moved by 0.1 ns).
+20 um, a register reset to unknown, a setup arc moved by 0.1 ns,
+``core_first`` complemented).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +273,38 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
        resets pass all 186 steps; 189 setup violations, 184 of them on
        ``u_framing.fault_kind[0]``, are at edges where the register is held
        in reset
+   * - clock phase
+     - ``make phase-check``: the bench with its phase checker on the RTL in
+       the four-state simulator, from an unknown and a random start, in the
+       runs latency, resets, core_reset, lockstep and registers at their
+       sign-off seeds. In every ``clk_phy`` cycle while the block reset is
+       released and ``scan_mode`` is 0, ``core_first``, ``cfg_last`` and
+       ``core_phase_cfg`` are compared with the ``clk_core`` and ``clk_cfg``
+       edges, matched by time.
+     - all ten starts pass with no mismatch, 23 s on 4 cores
+       (build/tb-rport3/phase, 2026-12-25). The resets run checks 80,895
+       cycles and 40,447 ``clk_core`` edges from the unknown start and
+       leaves 18 cycles out. ``make phase-check-bad``: every start fails
+       with a ``core_first`` mismatch.
+
+The phase checker leaves ``core_first`` unchecked in one ``clk_phy`` cycle
+for each block reset, the cycle begun by the edge at which the reset is
+asserted. That edge is a ``clk_core`` edge, and the reset clears the phase
+registers in the same time step, so ``core_first`` reads 0 although
+``clk_core`` rose. Every register that reads ``core_first`` is held in reset
+in that cycle, so the cycle is counted apart and not as a mismatch. The
+resets run leaves out 18 such cycles from the unknown start (16 block resets
+and the two with all three resets) and 19 from the random start, where the
+power-up reset is the first. Checking starts after the first cycle with the
+block reset low, because a random start leaves the phase registers and the
+divider apart until the reset has cleared both, and a run that checks
+nothing fails. The checker reads nets inside the RTL, so it is compiled only
+into these runs and not into the sign-off bench, which also runs on flat
+netlists. ``make phase-check-bad`` runs the same five runs on a copy of the
+RTL with ``core_first`` complemented and passes only if each fails from both
+starts with a ``core_first`` mismatch. All ten did, with the first mismatch
+at 102 ns, or at 23 ns in the random start of resets
+(build/tb-rport3/phase/bad).
 
 The protocol models run outside CI through the Makefile's model target, and
 their ten altered copies must each fail. Not covered by any own check are
@@ -345,10 +398,94 @@ while the block dropped it with the reset as Sokoto-LRC interface states.
 The model now drops such a descriptor as well, and takes a retry request in
 that window without counting it against a live read.
 
-From a random start state the bench judges nothing during the first block
-reset, because a register whose asynchronous reset starts low sees no reset
-edge in simulation. We have not run the bench from a random start on this
-RTL, nor on any netlist.
+The AXI R registers are now also cleared directly by the block reset,
+because ``clk_core`` has no edge while that reset is held and at power-up
+they could show RVALID at 1 or unknown at the first ``clk_core_out`` edge
+after it. The bench judges ``axi_rvalid`` from that first edge, 5
+``clk_phy`` cycles after the release of ``rst_phy_n`` in every run. It must
+be a known 0 at every edge until the first read accepted after the release
+has both copies in, or until a fault is injected. The check fails on RVALID
+alone, whatever RREADY is. Before, RVALID was judged only from 16 ``clk_phy``
+cycles after the power-up release, when the bench's other checks start.
+
+At power-up the bench holds ``rst_phy_n`` low from time 0 and drives
+``scan_mode`` to 1 for the first 2 ``clk_phy`` cycles, with ``scan_en`` at 0
+and ``rst_core_n`` and ``rst_cfg_n`` low from the start. The pin stays low for
+16 cycles after ``scan_mode`` falls, which keeps the rule of Sokoto-LRC
+specification, section Test, for a change of ``scan_mode``. The block reset
+(``phy_reset_n``) is the block reset register ``u_reset_ctrl.phy_hold_n`` ORed
+with ``scan_mode``, so it falls with ``scan_mode`` at 9.3 ns, before the first
+rise of ``scan_clk`` at 20 ns and with no clock running. This edge is there
+for two-state simulation, where a register whose asynchronous reset starts
+low sees no reset edge. Without it, a start with the block reset register at
+0 and the divider stopped keeps the R registers at their start values until
+the first edge after the release, and the check fails on a correct design.
+The earlier bench without it failed every such start on the RTL
+(build/tb-rport2/vl/runs). Both simulators see the same sequence, with
+``scan_mode`` falling at 9.3 ns and the pin rising at 83.3 ns (traces in
+build/tb-rport3/probe and build/tb-rport3/vl/runs).
+
+We ran the twelve sign-off runs in the two-state simulator that sign-off
+uses, on the RTL and on a copy in which the R registers have no block reset
+(``rst_n`` of the skid buffer in ``lrc_axi_out`` tied to 1), from zeros,
+from a random start and from a worst start (build/tb-rport3/vl/runs,
+2026-12-25). In the worst start the block reset register, both synchronizers
+of ``rst_phy_n``, the divider's run register and its count start at 0 and
+RVALID at 1, and the rest of the state is random from the run's seed.
+Latency and ecc were also run from seeds 101 to 150 from the random and the
+worst start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Start
+     - RTL
+     - Copy
+   * - zeros
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - random
+     - 112 of 112 pass
+     - 3 of 112 fail (ecc seeds 3 and 138, latency seed 138), 109 pass
+   * - worst
+     - 112 of 112 pass
+     - 112 of 112 fail
+
+Every failing run of the copy stops at the first edge after the power-up
+release with ``RVALID 1 with RREADY 0 at clk_core_out edge 1 after block
+reset release 1`` at 106 ns. In the four-state simulator the RTL and the copy
+both pass all 24 starts of the twelve runs (build/tb-rport3/fourstate). From
+the unknown start the unknown clock edges at power-up run the synchronous
+clear. We have not looked at which state each seed gives lrc_top in the
+four-state random start. In the two-state runs the check covers 19 releases
+and 23,576 ``clk_core_out`` edges in resets, and 23,590 in the four-state
+runs.
+
+The sign-off command's bench check passes on this RTL and bench, 16 of 16
+items in 209 s on 2 cores, with workload 999, release latency 8 and windows
+of 994 and 990 at 4.60 and 4.69 us (build/tb-rport3/so, 2026-12-25).
+
+In the LF-21 case at the end of lockstep, the flushed READ (read 2055,
+tag 7) is logged in 4 of 4 slices from every start of both simulators
+(build/tb-rport3), as Sokoto-LRC specification, section Read-ahead and
+release, states.
+
+These points are open:
+
+* Apart from the R port check, the bench judges nothing from a random start
+  until 16 ``clk_phy`` cycles after the first block reset ends, because a
+  register whose asynchronous reset starts low sees no reset edge in
+  simulation.
+* The copy without the R registers' block reset is caught from every worst
+  start but from only 3 of 112 two-state random starts, and from no start
+  from zeros or in the four-state simulator. No netlist has been run with
+  the check, although sign-off's gate-level runs also start at random.
+* The check is not applied after a core reset alone, and RREADY is 0 at
+  the first edge after each release, since the bench drives it only from
+  the first ``clk_core`` edge on.
+* Gate-level runs, coverage and mutants have not been run with the R port
+  check or the LF-21 case.
 
 Mutants
 -------

@@ -144,6 +144,27 @@ module lrc_tb;
     .failures          (protocol_failures)
   );
 
+  // CLOCK PHASE CHECK
+  // Only under LRC_PHASE_CHECK, because the sign-off bench also runs on flat netlists, where these nets of
+  // the RTL do not exist.
+  int phase_failures;
+
+`ifdef LRC_PHASE_CHECK
+  lrc_phase_check u_phase_check (
+    .clk_root       (dut.clk_root),
+    .clk_core       (dut.clk_core),
+    .clk_cfg        (dut.clk_cfg),
+    .phy_reset_n    (dut.phy_reset_n),
+    .scan_mode      (scan_mode),
+    .core_first     (dut.core_first),
+    .cfg_last       (dut.cfg_last),
+    .core_phase_cfg (dut.core_phase_cfg),
+    .failures       (phase_failures)
+  );
+`else
+  initial phase_failures = 0;
+`endif
+
   // RANDOM NUMBERS
   // A generator of our own keeps both simulators on the same sequence.
   logic [63:0] random_state;
@@ -186,7 +207,11 @@ module lrc_tb;
 
   task automatic finish_bench();
     int total;
-    total = failures + protocol_failures;
+`ifdef LRC_PHASE_CHECK
+    u_phase_check.report();
+`endif
+    r_quiet_report();
+    total = failures + protocol_failures + phase_failures;
     if (credit_excess > 0)
       $display("BENCH FAIL free tags above the unreleased reads in %0d clk_phy cycles", credit_excess);
     $display("BENCH SUMMARY test=%s failures=%0d released=%0d slverr=%0d retries=%0d resyncs=%0d",
@@ -204,7 +229,7 @@ module lrc_tb;
   endfunction
 
   always @(posedge clk_phy)
-    if (failures + protocol_failures > 20)
+    if (failures + protocol_failures + phase_failures > 20)
       finish_bench();
 
   // TIME
@@ -1076,10 +1101,85 @@ module lrc_tb;
                      cfg_rise_time));
   endfunction
 
+  // R PORT AFTER A BLOCK RESET
+  // From the release of rst_phy_n, RVALID must be a known 0 at every clk_core_out edge until the first
+  // read accepted after the release has both copies in, or a fault has been injected. The divided clocks
+  // stop during the block reset, so the first edge after it samples whatever the reset left in the R
+  // registers. This starts at that edge and does not wait for judging, which begins 16 clk_phy cycles
+  // after the power-up release.
+  bit      r_quiet;            // a window is open
+  logic    r_pin_before;       // rst_phy_n at the previous falling edge of clk_phy
+  logic    r_valid_before;     // the port as the next clk_core_out edge samples it
+  logic    r_ready_before;
+  int      r_release_cycle;
+  int      r_window_edges;
+  int      r_windows;
+  int      r_edges;
+  int      r_first_edge_min;   // clk_phy cycles from a release to its first clk_core_out edge
+  int      r_first_edge_max;
+  int      r_taken;
+
+  initial begin
+    r_quiet = 0;
+    r_pin_before = 1'b0;
+    r_valid_before = 1'b0;
+    r_ready_before = 1'b0;
+    r_release_cycle = 0;
+    r_window_edges = 0;
+    r_windows = 0;
+    r_edges = 0;
+    r_first_edge_min = -1;
+    r_first_edge_max = -1;
+    r_taken = 0;
+  end
+
+  // Called at every falling edge of clk_phy. An edge of clk_core_out since the last call sampled the port
+  // as it stood then.
+  function automatic void r_quiet_check();
+    if (rst_phy_n === 1'b1 && r_pin_before !== 1'b1) begin
+      r_quiet = 1;
+      r_release_cycle = phy_cycle;
+      r_window_edges = 0;
+      r_windows++;
+    end
+    r_pin_before = rst_phy_n;
+    if (!r_quiet || !core_edge_pending || rst_phy_n !== 1'b1)
+      return;
+
+    if (r_window_edges == 0) begin
+      int cycles;
+      cycles = phy_cycle - r_release_cycle;
+      if (r_first_edge_min < 0 || cycles < r_first_edge_min)
+        r_first_edge_min = cycles;
+      if (cycles > r_first_edge_max)
+        r_first_edge_max = cycles;
+    end
+    r_window_edges++;
+    r_edges++;
+    if (r_valid_before !== 1'b0) begin
+      if (r_ready_before === 1'b1)
+        r_taken++;
+      fail($sformatf("RVALID %b with RREADY %b at clk_core_out edge %0d after block reset release %0d, before any burst could leave",
+                     r_valid_before, r_ready_before, r_window_edges, r_windows));
+    end
+
+    if (window_open || (expect_q.size() > 0 && reads[slot(expect_q[0])].arrival[0] >= 0 &&
+                        reads[slot(expect_q[0])].arrival[1] >= 0))
+      r_quiet = 0;
+  endfunction
+
+  function automatic void r_quiet_report();
+    $display("BENCH NOTE R port after block resets: %0d releases, %0d clk_core_out edges judged, first edge %0d to %0d clk_phy cycles after the release, %0d beats taken",
+             r_windows, r_edges, r_first_edge_min, r_first_edge_max, r_taken);
+    if (r_windows == 0 || r_edges == 0)
+      fail("R port after block resets: no clk_core_out edge was judged");
+  endfunction
+
   // MAIN LOOP
   // Inputs change on the falling edge of clk_phy, half a cycle from every clock edge of the design.
   always @(negedge clk_phy) begin
     output_timing_checks();
+    r_quiet_check();
     reset_checks();
     scheduler_step();
     channel_step(0);
@@ -1089,6 +1189,8 @@ module lrc_tb;
       core_edge_pending = 0;
       read_port_step();
     end
+    r_valid_before = axi_rvalid;
+    r_ready_before = axi_rready;
   end
 
   // AXI4-LITE MASTER
@@ -1379,16 +1481,17 @@ module lrc_tb;
     cfg_reset_age = 0;
   endtask
 
-  // The block reset is the chip's: the PHY and the scheduler start again with it.
-  task automatic phy_reset(int phase, int phy_cycles, bit with_core, bit with_cfg);
+  // The block reset is the chip's: the PHY and the scheduler start again with it. With with_core and
+  // with_cfg those pins fall others_after cycles after rst_phy_n and rise at their own minimum lengths, 16
+  // and 4,096 clk_phy cycles (74 ns and 19.0 us), although the divided clocks stop for part of that. At 7
+  // they fall after both divided clocks have stopped, so their synchronizers still hold 1 when the clocks
+  // return.
+  task automatic phy_reset(int phase, int phy_cycles, bit with_core, bit with_cfg, int others_after);
     realtime fall_time;
+    int      cycle;
     align_to_cfg(phase);
     rst_phy_n = 1'b0;
     fall_time = $realtime;
-    if (with_core)
-      rst_core_n = 1'b0;
-    if (with_cfg)
-      rst_cfg_n = 1'b0;
     phy_reset_active = 1;
     phy_reset_age = 0;
     forget_reads();
@@ -1399,7 +1502,18 @@ module lrc_tb;
     end
     gen_remaining = 0;
     mirror_cfg_reset();
-    repeat (phy_cycles) @(negedge clk_phy);
+
+    repeat (others_after) @(negedge clk_phy);
+    if (with_core) begin
+      rst_core_n = 1'b0;
+      core_reset_active = 1;
+      core_reset_age = 0;
+    end
+    if (with_cfg) begin
+      rst_cfg_n = 1'b0;
+      cfg_reset_active = 1;
+    end
+    repeat (phy_cycles - others_after) @(negedge clk_phy);
     scheduler_ports_idle("block reset");
     cfg_port_idle("block reset");
     check_reset_assertion(fall_time, $sformatf("block reset at phase %0d", phase));
@@ -1407,6 +1521,30 @@ module lrc_tb;
     phy_reset_active = 0;
     phy_reset_age = 0;
     open_seen = 0;
+    cycle = phy_cycles;
+
+    // The core and cfg domains stay in reset from the block reset on, so their ports stay idle until
+    // their own pins rise.
+    while ((with_cfg && rst_cfg_n !== 1'b1) || (with_core && rst_core_n !== 1'b1)) begin
+      @(negedge clk_phy);
+      cycle++;
+      if (with_cfg && rst_cfg_n === 1'b0) begin
+        cfg_port_idle($sformatf("cfg reset with the block reset at phase %0d", phase));
+        if (cycle == others_after + 16) begin
+          rst_cfg_n = 1'b1;
+          cfg_reset_active = 0;
+        end
+      end
+      if (with_core && rst_core_n === 1'b0) begin
+        scheduler_ports_idle($sformatf("core reset with the block reset at phase %0d", phase));
+        if (cycle == others_after + 2 * 2048) begin
+          rst_core_n = 1'b1;
+          core_reset_active = 0;
+          core_reset_age = 0;
+          grace_until = phy_cycle + 64;
+        end
+      end
+    end
   endtask
 
   task automatic all_resets(int phase);
@@ -1452,9 +1590,15 @@ module lrc_tb;
     rst_phy_n  = 1'b0;
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
+    scan_mode  = 1'b1;
     phy_reset_active  = 1;
     core_reset_active = 1;
     cfg_reset_active  = 1;
+
+    // scan_mode is 1 for the first 2 cycles, before scan_clk rises, so that phy_reset_n falls with it. A
+    // two-state start with the block reset register at 0 gives no other edge for the asynchronous clears.
+    repeat (2) @(negedge clk_phy);
+    scan_mode = 1'b0;
     repeat (16) @(negedge clk_phy);
     rst_phy_n = 1'b1;
     phy_reset_active = 0;
@@ -1913,10 +2057,127 @@ module lrc_tb;
     lockstep_case("forced resync", LOG_FORCED, 0);
     if (retry_q.size() != 0)
       fail("forced resync: the old-epoch retry was never sent");
+
+    short_run_logs();
     read_register(REG_CNT_LOCKSTEP, value);
     if (value != 32'(resyncs_expected))
       fail($sformatf("CNT_LOCKSTEP %0d, expected %0d", value, resyncs_expected));
   endtask
+
+  // Slice logs after a short valid run on the later channel
+  // The READ issued on the short burst's half-0 beat may pass the slices before the resync flushes it. A
+  // slice then decodes channel B's new beat k with the previous owner's beat-k+4 word and check bytes, so
+  // each slice either logs nothing or exactly that READ: its decodes in SLICE_ECC, one RETRY in SLICE_VOTE,
+  // and its tag and syndrome in SLICE_LAST. The previous owner is the read that held the tag one lap of
+  // the tags earlier, a clean read outside any resync.
+  task automatic short_run_logs();
+    string       what;
+    logic [31:0] ecc_before [4];
+    logic [31:0] vote_before [4];
+    logic [31:0] last_before [4];
+    int          serial;
+    int          previous;
+    int          requests;
+    int          logged;
+    burst_t      copy_a;
+    burst_t      copy_b;
+    burst_t      short_b;
+    what = "short valid run on channel B, slice logs";
+    latency[0] = 12;
+    latency[1] = 30;
+    for (int k = 0; k < 4; k++) begin
+      read_register(REG_SLICE_ECC + 8'(4 * k), ecc_before[k]);
+      read_register(REG_SLICE_VOTE + 8'(4 * k), vote_before[k]);
+      read_register(REG_SLICE_LAST + 8'(4 * k), last_before[k]);
+    end
+    requests = retry_requests;
+
+    serial = next_serial + 9;
+    previous = serial - tracked;
+    short_serial[1] = serial;
+    window_zero_data = 1;
+    resyncs_expected++;
+    traffic(20, PLAN_CLEAN);
+    while (next_serial <= serial)
+      @(negedge clk_phy);
+    lockstep_case(what, LOG_FRAMING_B, 0);
+    short_serial[1] = -1;
+    if (retry_requests != requests)
+      fail($sformatf("%s: %0d retry requests", what, retry_requests - requests));
+    if (previous < 0 || reads[slot(previous)].tag != reads[slot(serial)].tag ||
+        reads[slot(previous)].plan != PLAN_CLEAN || reads[slot(previous)].window) begin
+      fail($sformatf("%s: read %0d is not a clean earlier owner of tag %0d", what, previous, reads[slot(serial)].tag));
+      return;
+    end
+
+    // the copies as the slices read them
+    copy_a = copy_for(serial, 0, 0);
+    short_b = copy_for(serial, 1, 0);
+    copy_b = copy_for(previous, 1, 0);
+    for (int beat = 0; beat < 4; beat++)
+      copy_b[beat][63:0] = short_b[beat][63:0];
+
+    logged = 0;
+    for (int k = 0; k < 4; k++) begin
+      int          corrected;
+      int          uncorrectable;
+      int          retries;
+      logic [31:0] ecc_read;
+      logic [31:0] vote_read;
+      logic [31:0] last_read;
+      logic [31:0] ecc_logged;
+      logic [31:0] vote_logged;
+      logic [31:0] last_logged;
+      corrected = 0;
+      uncorrectable = 0;
+      for (int half = 0; half < 2; half++) begin
+        int classes [2];
+        classes[0] = ecc_class(copy_a[k + 4 * half]);
+        classes[1] = ecc_class(copy_b[k + 4 * half]);
+        foreach (classes[channel]) begin
+          corrected += (classes[channel] == CLASS_CORRECTED) ? 1 : 0;
+          uncorrectable += (classes[channel] == CLASS_UNCORRECTABLE) ? 1 : 0;
+        end
+      end
+      retries = (slice_read_verdict(copy_a, copy_b, k) == VERDICT_RETRY) ? 1 : 0;
+      ecc_logged = {ecc_before[k][31:16] + 16'(uncorrectable), ecc_before[k][15:0] + 16'(corrected)};
+      vote_logged = {vote_before[k][31:16], vote_before[k][15:0] + 16'(retries)};
+      last_logged = {16'h0, short_run_last(copy_a, copy_b, k, last_before[k][15:0], reads[slot(serial)].tag)};
+
+      read_register(REG_SLICE_ECC + 8'(4 * k), ecc_read);
+      read_register(REG_SLICE_VOTE + 8'(4 * k), vote_read);
+      read_register(REG_SLICE_LAST + 8'(4 * k), last_read);
+      if (ecc_read === ecc_logged && vote_read === vote_logged && last_read === last_logged)
+        logged++;
+      else if (ecc_read !== ecc_before[k] || vote_read !== vote_before[k] || last_read !== last_before[k])
+        fail($sformatf("%s: slice %0d reads SLICE_ECC %h SLICE_VOTE %h SLICE_LAST %h, expected %h %h %h unchanged or %h %h %h with the READ of read %0d (tag %0d)",
+                       what, k, ecc_read, vote_read, last_read, ecc_before[k], vote_before[k], last_before[k],
+                       ecc_logged, vote_logged, last_logged, serial, reads[slot(serial)].tag));
+    end
+    $display("BENCH NOTE %0t %s: the READ of read %0d (tag %0d) is logged in %0d of 4 slices", $time, what, serial,
+             reads[slot(serial)].tag, logged);
+  endtask
+
+  // SLICE_LAST after one READ: its tag unless both words are clean, and the syndrome of its last word
+  // with a copy that is not clean, channel A's if A is not clean
+  function automatic logic [15:0] short_run_last(burst_t copy_a, burst_t copy_b, int slice, logic [15:0] earlier,
+                                                  logic [7:0] tag);
+    logic [15:0] last;
+    last = earlier;
+    if (slice_read_verdict(copy_a, copy_b, slice) != VERDICT_CLEAN)
+      last[7:0] = tag;
+    for (int half = 0; half < 2; half++) begin
+      beat_t       copy;
+      logic [63:0] data;
+      int          class_code;
+      logic [6:0]  syndrome;
+      copy = (ecc_class(copy_a[slice + 4 * half]) != CLASS_CLEAN) ? copy_a[slice + 4 * half] : copy_b[slice + 4 * half];
+      ecc_decode(copy, data, class_code, syndrome);
+      if (class_code != CLASS_CLEAN)
+        last[15:8] = {^copy, syndrome};
+    end
+    return last;
+  endfunction
 
   // Each reset alone in traffic at every clk_phy phase of a clk_cfg period, then all together
   task automatic traffic_then(int count);
@@ -1964,11 +2225,22 @@ module lrc_tb;
       expect_register(REG_CNT_BURSTS, released_count, 32'hFFFF_FFFF);
     end
 
-    // minimum-length block resets at every phase, RREADY at random and AXI4-Lite reads in flight
+    // Minimum-length block resets at every phase, RREADY at random and AXI4-Lite reads in flight: twice
+    // alone, then with the core and cfg pins falling in the same cycle, then 7 cycles later
     rready_policy = READY_RANDOM;
-    for (int pulse = 0; pulse < 8; pulse++) begin
-      int phase;
+    for (int pulse = 0; pulse < 16; pulse++) begin
+      int    phase;
+      bit    together;
+      int    others_after;
+      string what;
+      logic [31:0] status;
       phase = pulse % 4;
+      together = pulse >= 8;
+      others_after = (pulse >= 12) ? 7 : 0;
+      if (together)
+        what = $sformatf("block reset at phase %0d, core and cfg resets %0d cycles later", phase, others_after);
+      else
+        what = $sformatf("phy reset at phase %0d", phase);
       traffic_then(60);
       fork
         cfg_poll();
@@ -1982,18 +2254,24 @@ module lrc_tb;
           fail("resets: no burst on the R channel before the block reset");
       end
       wait_phy(random_below(6));
-      phy_reset(phase, 8, 0, 0);
+      phy_reset(phase, 8, together, together, others_after);
       while (poll_busy)
         @(negedge clk_phy);
-      first_cycle_access($sformatf("phy reset at phase %0d", phase));
+      first_cycle_access(what);
+
+      // the block reset clears the epoch and the end of the core domain's reset counts it up once
+      read_register(REG_STATUS, status);
+      if (status[14:12] != 3'd1)
+        fail($sformatf("%s: STATUS epoch %0d, expected 1", what, status[14:12]));
+
       released_count = 0;
       slverr_count = 0;
       retry_requests = 0;
       traffic(60, -1);
-      drain(20000, "phy reset");
-      expect_register(REG_CNT_BURSTS, released_count, 32'hFFFF_FFFF);
+      drain(20000, what);
+      check_counters(what);
       if (sched_free_tags != 9'(tracked) && outstanding == 0)
-        fail("phy reset: free tags not back to TRACKED_BURSTS");
+        fail($sformatf("%s: free tags not back to TRACKED_BURSTS", what));
     end
     rready_policy = READY_ALWAYS;
 
@@ -2843,7 +3121,7 @@ module lrc_tb;
     rst_phy_n = 1'b0;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
-    scan_mode = 1'b0;
+    scan_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     phy_a_valid = 1'b0;
