@@ -165,9 +165,11 @@ Test
 ----
 
 The block has full scan with every flop scanned and every clock gate's test
-enable on ``scan_en``. Each chain keeps to one clock domain, so no chain needs
-a lockup latch, and every chain is under 1,200 flops. The chains as traced in
-the routed layouts by ``make scan-shift`` are these:
+enable on ``scan_en``. Each chain keeps to one clock tree. The divider's
+registers at the clock root form a chain of their own that ends in a lockup
+latch, which changes ``scan_out[16]`` at the falling edge of ``scan_clk``.
+Every chain is under 1,200 flops. The chains as traced in the routed layouts
+(top_route_41) by ``make scan-shift`` are these:
 
 .. list-table::
    :header-rows: 1
@@ -183,24 +185,30 @@ the routed layouts by ``make scan-shift`` are these:
      - 614 to 616
    * - 1 in the top
      - ``scan_in[16]``, ``scan_out[16]``
+     - clock root (``clk_phy`` ahead of the trees)
+     - 8 and a lockup latch
+   * - 1 in the top
+     - ``scan_in[17]``, ``scan_out[17]``
      - ``clk_cfg``
-     - 277
+     - 278
    * - 10 in the top
-     - ``scan_in[26:17]``, ``scan_out[26:17]``
+     - ``scan_in[27:18]``, ``scan_out[27:18]``
      - ``clk_core``
-     - 312 to 313
-   * - 5 in the top
-     - ``scan_in[31:27]``, ``scan_out[31:27]``
+     - 317 to 324
+   * - 4 in the top
+     - ``scan_in[31:28]``, ``scan_out[31:28]``
      - ``clk_phy``
-     - 270
+     - 337 to 338
 
-That is 2,462 flops in each slice and 4,756 in the top. The top's chains are
+That is 2,462 flops in each slice and 4,870 in the top. The top's chains are
 stitched by the layout flow, and ``scan_out[31:16]`` is tied to 0 in the RTL,
 so test patterns must come from the routed netlist.
 
 * Shift runs on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. With
-  ``scan_mode`` at 1 the root mux takes ``scan_clk``, the divider gates are
-  forced on and the resets are held inactive.
+  ``scan_mode`` at 1 the root mux takes ``scan_clk``, the gates at the root
+  are forced open and the resets are held inactive. ``rst_phy_n`` must be
+  low while ``scan_mode`` changes and for 8 ``clk_phy`` cycles after it
+  falls.
 * Capture runs on ``scan_clk`` with ``scan_mode`` at 1 and ``scan_en`` at 0.
   It is not a timed mode of its own.
 * In ``shift`` every data port, the scan ports included, has 10 ns of input

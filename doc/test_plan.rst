@@ -51,11 +51,14 @@ Each run is selected by its name and has a fixed seed.
        split settled by a second retry, ``RETRY_LIMIT`` at 3, 2 and 7 (a
        write of 1 stores 2), memory rewritten between a read and its retry,
        logs and interrupt causes, and every data bit of every decoder named
-       by an uncorrectable retried copy that decides its vote. The run ends
-       with the LF-19 case (``retry_limit``, also a run of its own with
+       by an uncorrectable retried copy that decides its vote. Then comes
+       the LF-19 case (``retry_limit``, also a run of its own with
        ``+test=retry_limit``): a read split on every vote sends its first
        SLVERR beat at a limit of 2 with RREADY low behind it, and
-       ``RETRY_LIMIT`` is then raised to 7
+       ``RETRY_LIMIT`` is then raised to 7. The run ends with 144 reads that
+       flip one of the 72 codeword bits in all eight words of one channel,
+       every bit on channel A and then on channel B, with the other copy
+       clean, and each must be corrected with no retry
      - classes and verdicts, corrected and voted data, ``axi_ruser``
        against ``axi_rdata``, SLVERR after the limit, the newest pair used by
        the second vote, slice ECC and vote counts, no retry request for a

@@ -23,6 +23,8 @@ module lrc_tb;
   localparam int PLAN_SWEEP_A       = 13;  // A differs in every word of the first read, its check bits name that bit in the first retry
   localparam int PLAN_SWEEP_B       = 14;
   localparam int PLAN_SPLIT_SLICES  = 15;  // channel B differs in beats 0 to 3 in every read, one bit each
+  localparam int PLAN_EVERY_WORD_A  = 16;  // the same bit flipped in all eight words of channel A, first read only
+  localparam int PLAN_EVERY_WORD_B  = 17;
 
   localparam int RECORDS = 4096;
 
@@ -354,6 +356,8 @@ module lrc_tb;
         copy[b][other] = ~copy[b][other];
         copy[b][71]    = ~copy[b][71];
       end
+      if (attempt == 0 && ((plan == PLAN_EVERY_WORD_A && channel == 0) || (plan == PLAN_EVERY_WORD_B && channel == 1)))
+        copy[b][index] = ~copy[b][index];
       if (b == beat && attempt == 0) begin
         if ((plan == PLAN_SINGLE_A && channel == 0) || (plan == PLAN_SINGLE_B && channel == 1))
           copy[b][index] = ~copy[b][index];
@@ -1874,6 +1878,36 @@ module lrc_tb;
     end
 
     test_retry_limit();
+    ecc_every_position();
+  endtask
+
+  // Each of the 72 codeword bits flipped in all eight words of one channel, the other copy clean. Every
+  // word must be corrected with no retry.
+  task automatic ecc_every_position();
+    logic [31:0] logged [4];
+    logic [31:0] value;
+    int          requests;
+    int          count;
+    for (int k = 0; k < 4; k++)
+      read_register(REG_SLICE_ECC + 8'(4 * k), logged[k]);
+    requests = retry_requests;
+    for (int channel = 0; channel < 2; channel++)
+      for (int index = 0; index < 72; index++)
+        place((channel == 0) ? PLAN_EVERY_WORD_A : PLAN_EVERY_WORD_B, 0, index, 1);
+    count = placement_q.size();
+    traffic(count, PLAN_CLEAN);
+    drain(8000, "ecc every position");
+    if (retry_requests != requests)
+      fail($sformatf("ecc every position: %0d retries for single-bit errors", retry_requests - requests));
+
+    // two corrected words per slice and read
+    for (int k = 0; k < 4; k++) begin
+      read_register(REG_SLICE_ECC + 8'(4 * k), value);
+      if (value !== {logged[k][31:16], logged[k][15:0] + 16'(2 * count)})
+        fail($sformatf("ecc every position: SLICE_ECC[%0d] reads %h, expected %h plus %0d corrected", k, value,
+                       logged[k], 2 * count));
+    end
+    check_counters("ecc every position");
   endtask
 
   // RREADY drops at every beat position and retries behind read-ahead
