@@ -1100,14 +1100,14 @@ known yet, and the IR run with the workload's activity gives the real drop.
 Clock tree
 ----------
 
-The root mux, the divider's registers and the three branch gates are held at
-the middle of the south edge, beside the ``clk_phy`` pin, and the north logic is held to the
-middle 2.2 mm of the north strip, so that no sink lies more than about
-2.5 mm from the root. Insertion is counted from the ``clk_phy`` pin to every
-flop and SRAM clock pin, divided clocks included, and must stay at or below
-5.1 ns. The table splits it at the slow corner; the measured column is the
-project's clock report on ``top_route_13`` and ``slice_route_12`` (no
-on-chip-variation derate).
+The root mux, the divider's registers and the four branch gates are held at
+the middle of the south edge, beside the ``clk_phy`` pin, and the north logic
+is held to the middle 2.2 mm of the north strip, so that no sink lies more
+than about 2.5 mm from the root. Insertion is counted from the ``clk_phy``
+pin to every flop and SRAM clock pin, divided clocks included, and must stay
+at or below 5.1 ns. The table splits it at the slow corner; the measured
+column is the project's clock report on ``top_route_41``
+and ``slice_route_16`` (no on-chip-variation derate).
 
 .. list-table::
    :header-rows: 1
@@ -1118,16 +1118,16 @@ on-chip-variation derate).
      - Measured (ns)
    * - Root mux and clock gate
      - 0.5
-     - 0.4
+     - 0.44 (the root registers, after the mux and a buffer)
    * - Top tree to the slice clock pins and the strip registers
      - 2.1
-     - 1.9 to 2.0 (slice pins), 3.3 to 3.8 (top registers)
+     - 1.2 to 1.5 (slice pins), 2.85 to 3.41 (top registers)
    * - Slice tree from its clock pin
      - 1.8
-     - 1.4 to 1.6
+     - 1.9 to 2.1
    * - Margin
      - 0.7
-     - 1.3 (latest register 3.77)
+     - 1.7 (latest register 3.41)
    * - Insertion limit
      - 5.1
      - requirements, section Targets

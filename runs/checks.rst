@@ -1,6 +1,69 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.2
+-----------
+
+``make signoff`` on commit ``de77291`` (layouts ``slice_route_16`` and
+``top_route_41``) ran every own check beside the top's sign-off run, and
+every one passed, the clock phase check and its ``-bad`` run among them::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+The clock report on the top (slow corner, ``func``): latest register
+3.406 ns, skew 0.554 ns in ``clk_phy``, 0.262 ns in ``clk_core`` (0.435 ns
+across the hierarchy) and 0.172 ns in ``clk_cfg``, launch to capture 0.376 ns
+between the top's registers and at most 0.315 ns into a slice, forwarded
+clocks 0.185 and 0.166 ns. The eight root registers and the lockup latch are
+listed apart at 0.437 to 0.439 ns. Clock-gate enable pairs reach 1.372 ns
+(shown, not judged; design review RV-3). Flat timing: setup +0.142 ns, hold
++0.103 ns functional and +0.075 ns in shift at the fast corner.
+
+Lines from the core reset sweep's report::
+
+  held-in-reset probes on 4870 registers of the top netlist, 201706 probe lines; the slices' registers have no probe, so every violation there counts
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 5, held in reset 371, before the first step 846
+  bench failures in steps: unknown outputs 0, late output changes 0, other failures 0
+  held in reset on reset_sweep_tb.dut.g_slice[0].u_gearbox.gb_a_tag[2]$_DFF_PP0_: 185
+  held in reset on reset_sweep_tb.dut.g_slice[0].u_gearbox.gb_a_tag[5]$_DFF_PP0_: 185
+  held in reset on reset_sweep_tb.dut.g_slice[0].u_gearbox.gb_b_tag[2]$_DFF_PP0_: 1
+  reset sweep: PASS
+
+and from the configuration reset's::
+
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 2, held in reset 0, before the first step 846
+  reset sweep: PASS
+
+The held-in-reset violations now fall on gearbox tag registers of slice 0,
+whose reset pin is low at that edge, in place of ``u_framing.fault_kind[0]``
+on top_route_34. Power at the slow corner with the workload's activity: top
+level 48.4 mW (own cells 44.2, descriptor SRAM 4.2), each slice 40.4 to 40.5
+mW, whole block 210.1 mW.
+
+Release 1.1
+-----------
+
 ``make signoff`` on commit ``7d4d3f3`` (layouts ``slice_route_16`` and
 ``top_route_34``) ran every own check beside the top's sign-off run, and
 every one passed::

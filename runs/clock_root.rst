@@ -102,5 +102,7 @@ The tree still moves between draws: top_route_39 and top_route_41 differ only
 in where the reset control's core and cfg registers sit and in the routed
 tree repair, and their ``clk_phy`` skew differs by 0.16 ns.
 
-Not checked on these layouts: the gate-level reset sweep, flat timing and
-power ran only in the release run (runs/signoff.rst).
+top_route_41 is the layout of release 1.2: the release run rebuilt it with
+the same figures and ran the gate-level reset sweep, flat timing, power and
+the full sign-off on it (runs/signoff.rst, runs/checks.rst). Those were not
+run on top_route_38 and top_route_39.

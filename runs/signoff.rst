@@ -1,6 +1,104 @@
 Sign-off runs
 =============
 
+Release 1.2
+-----------
+
+One ``make signoff`` from a clean checkout of commit ``de77291`` with
+``build/`` empty rebuilt both levels to GDS, ran the sign-off command in full
+on each level with ``--record`` (figures in ``signoff.csv``), the slice
+first, and the project's own checks beside the top's run. It took 65
+minutes and ended with status 0. The layouts are those of the working
+build: the slice is ``slice_route_16`` (its DEF byte for byte that of release 1.1)
+and the top ``top_route_41``, whose flow, clock report and sign-off figures
+the release build repeated exactly.
+
+Both levels are signed off, and every own check passed (``checks.rst``).
+
+Slice::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 2 s
+  PASS  placement    3 of 3 items passed, 10 s
+  PASS  structure    6 of 6 items passed, 15 s
+  PASS  antenna      1 of 1 items passed, 16 s
+  PASS  grid         7 of 7 items passed, 17 s
+  PASS  crossings    2 of 2 items passed, 24 s
+  PASS  equiv        6 of 6 items passed, 27 s
+  PASS  parasitics   3 of 3 items passed, 34 s
+  PASS  corners      12 of 12 items passed, 35 s
+  PASS  electrical   19 of 19 items passed, 36 s
+  PASS  slack        42 of 42 items passed, 37 s
+  PASS  macros       11 of 11 items passed, 40 s
+  PASS  design       14 of 14 items passed, 44 s
+  PASS  clocks       10 of 10 items passed, 68 s
+  PASS  constrained  19 of 19 items passed, 68 s
+  PASS  exceptions   3 of 3 items passed, 68 s
+  PASS  sdc          20 of 20 items passed, 72 s
+  PASS  routing      6 of 6 items passed, 166 s
+  PASS  rtl          7 of 7 items passed, 177 s
+  PASS  bench        14 of 14 items passed, 365 s
+  PASS  coverage     3 of 3 items passed, 365 s
+  PASS  lvs          11 of 11 items passed, 404 s
+  PASS  gatesim      22 of 22 items passed, 410 s
+  PASS  power        3 of 3 items passed, 433 s
+  PASS  drc          3 of 3 items passed, 433 s
+  PASS  mutants      2 of 2 items passed, 439 s
+  PASS  ir           2 of 2 items passed, 447 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 14 s
+  PASS  design       14 of 14 items passed, 15 s
+  PASS  placement    3 of 3 items passed, 27 s
+  PASS  antenna      1 of 1 items passed, 37 s
+  PASS  crossings    5 of 5 items passed, 38 s
+  PASS  grid         7 of 7 items passed, 40 s
+  PASS  parasitics   3 of 3 items passed, 93 s
+  PASS  electrical   19 of 19 items passed, 101 s
+  PASS  slack        42 of 42 items passed, 102 s
+  PASS  equiv        6 of 6 items passed, 103 s
+  PASS  corners      12 of 12 items passed, 104 s
+  PASS  clocks       16 of 16 items passed, 219 s
+  PASS  constrained  19 of 19 items passed, 220 s
+  PASS  exceptions   3 of 3 items passed, 220 s
+  PASS  sdc          21 of 21 items passed, 223 s
+  PASS  rtl          6 of 6 items passed, 262 s
+  PASS  bench        16 of 16 items passed, 472 s
+  PASS  macros       11 of 11 items passed, 500 s
+  PASS  routing      6 of 6 items passed, 506 s
+  PASS  coverage     3 of 3 items passed, 513 s
+  PASS  power        4 of 4 items passed, 520 s
+  PASS  gatesim      24 of 24 items passed, 564 s
+  PASS  ir           2 of 2 items passed, 593 s
+  PASS  mutants      2 of 2 items passed, 691 s
+  PASS  lvs          11 of 11 items passed, 712 s
+  PASS  drc          3 of 3 items passed, 753 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``signoff run --release`` on the same build, one level at a time::
+
+  SIGNOFF PASS lrc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lrc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.1
+-----------
+
 One ``make signoff`` from a clean checkout of commit ``7d4d3f3`` with
 ``build/`` empty rebuilt both levels to GDS, ran the sign-off command in full
 on each level with ``--record`` (figures in ``signoff.csv``), the slice

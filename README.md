@@ -8,12 +8,12 @@ on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
 block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
-![Routed top, top_route_34](runs/top_route_34.png)
+![Routed top, top_route_41](runs/top_route_41.png)
 
-Release 1.1 is commit `7d4d3f3`. One `make signoff` from a clean checkout of
+Release 1.2 is commit `de77291`. One `make signoff` from a clean checkout of
 that commit, with `build/` empty, rebuilt both levels to GDS (layouts
-`slice_route_16` and `top_route_34`), ran every own check beside the top's
-sign-off run, and gave:
+`slice_route_16` and `top_route_41`, the same as the working layouts), ran
+every own check beside the top's sign-off run, and gave:
 
 ```
 SIGNOFF PASS lrc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -21,17 +21,21 @@ SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
 Both levels are signed off, and every own check passed, its `-bad` runs
-included. The release run of the sign-off command (`--release`) is recorded
-below. Release 1.0 (`d630896`) left the top open on the full-rate window
-goal (988 against 990); `runs/signoff.rst` keeps its verdicts.
+included. Release 1.2 changes the clock root: the divider is clocked from
+the root net ahead of the trees and feeds only the gates, the logic takes its
+phase from the divided clocks, and no clock pin moves after a tree is built
+(`runs/clock_root.rst`). Release 1.1 (`7d4d3f3`, layouts `slice_route_16`
+and `top_route_34`) gave SIGNOFF PASS at both levels (29 and 30 passed, 30
+and 31 in its release run), and release 1.0 (`d630896`) left the top open on
+the full-rate window goal; `runs/signoff.rst` keeps their verdicts, and each
+builds from its commit.
 
 ## Targets and results
 
-Every figure is from that run (its logs in `build/signoff/`, the sign-off
-figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the own checks
-in `runs/checks.rst`) unless a run is named. Later commits change only
-documents, run records and, in `602e826`, the reset sweep's make rules,
-which expand to the same commands.
+Every figure is from the release 1.2 run (its logs in `build/signoff/`, the
+sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
+own checks in `runs/checks.rst`) unless a run is named. Later commits change
+only documents and run records.
 
 | Target | Limit | Result | Met | Source |
 |---|---|---|---|---|
@@ -42,21 +46,27 @@ which expand to the same commands.
 | Slice outline | die at most 915,000 um2 | 796.8 x 1,141.6 um, 909,600 um2 | met | sign-off goals (slice) |
 | Slice utilization | 63% (own check: 63 +- 3) | 64.5% of the core less SRAMs and keep-outs, routed | met | floorplan check |
 | Channels between slices | at most 40 um | 39.8 um | met | floorplan check |
-| Setup, slow corner | no negative slack | slice +0.146 ns, top +0.194 ns (sign-off, 5% OCV); flat across the hierarchy +0.268 ns | met | sign-off slack, flat timing |
-| Hold, fast corner | no negative slack | slice +0.092 ns, top +0.026 ns (shift mode; functional +0.107 ns); flat +0.065 ns | met | sign-off slack, flat timing |
-| Insertion from clk_phy | at most 5.1 ns | latest register 3.84 ns (slow corner) | met | clock report |
-| Skew within a domain | at most 0.8 ns | 0.50 ns (clk_phy, the top's own registers, slow) | met | clock report |
-| Launch-to-capture skew, clk_phy/clk_core paths | at most 0.5 ns | 0.496 ns (the divider counter against a framing register) | met, 4 ps to spare | clock report |
-| Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.271 ns, clk_cfg_out 0.186 ns | met | clock report |
-| Static IR drop | 1.5% per level, 3% per rail in sum | VDD: slice 0.022% + top 0.769% = 0.791%; VSS: 0.025% + 0.726% = 0.751% (typical-corner power of the workload) | met | sign-off ir |
-| Power, slow corner | reported | top level 47.5 mW (own cells 43.4, descriptor SRAM 4.2), each slice 40.4 to 40.5 mW (SRAMs 25.8), whole block 209.3 mW | reported | `make power` |
+| Setup, slow corner | no negative slack | slice +0.146 ns, top +0.125 ns (sign-off, 5% OCV); flat across the hierarchy +0.142 ns | met | sign-off slack, flat timing |
+| Hold, fast corner | no negative slack | slice +0.092 ns, top +0.095 ns (functional and shift); flat +0.103 ns functional, +0.075 ns shift | met | sign-off slack, flat timing |
+| Insertion from clk_phy | at most 5.1 ns | latest register 3.41 ns (slow corner) | met | clock report |
+| Skew within a domain | at most 0.8 ns | 0.55 ns (clk_phy, the trees' registers, slow); the eight root registers sit 0.44 ns from the pin and are listed apart | met | clock report |
+| Launch-to-capture skew, clk_phy/clk_core paths | at most 0.5 ns | 0.376 ns between registers (0.315 ns into a slice); clock-gate enable pairs 1.37 ns, shown and open (RV-3) | met for register pairs | clock report |
+| Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.185 ns, clk_cfg_out 0.166 ns | met | clock report |
+| Static IR drop | 1.5% per level, 3% per rail in sum | VDD: slice 0.022% + top 0.799% = 0.821%; VSS: 0.025% + 0.724% = 0.749% (typical-corner power of the workload) | met | sign-off ir |
+| Power, slow corner | reported | top level 48.4 mW (own cells 44.2, descriptor SRAM 4.2), each slice 40.4 to 40.5 mW (SRAMs 25.8), whole block 210.1 mW | reported | `make power` |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules, which sign-off runs below 10,000 cells only) | met | sign-off drc, lvs |
-| Global-route overflow | none before detailed routing | slice 2 tracks on 2 gcell edges, top 3 tracks; detailed routing clean | **missed** | flow logs, `runs/closure.rst` |
-| Cells, synthesized | ceilings 13,400 a slice, 33,200 at the top (planned 6,700 and 16,600) | slice 6,432, top 16,847 (42,575 in all) at `TRACKED_BURSTS` = 256 | met | sign-off size |
+| Global-route overflow | none before detailed routing | slice 2 tracks on 2 gcell edges, top 3 tracks on 2 edges; detailed routing clean | **missed** | flow logs, `runs/clock_root.rst` |
+| Cells, synthesized | ceilings 13,400 a slice, 33,200 at the top (planned 6,700 and 16,600) | slice 6,432, top 17,118 (42,846 in all) at `TRACKED_BURSTS` = 256 | met | sign-off size |
 | Coverage | 90% lines and branches | slice 100% / 96.2%, top 99.6% / 98.4% | met | sign-off coverage |
-| Mutants | 85% all, 70% control | slice 30/30, 17/20; top 29/30, 18/20 | met | sign-off mutants |
-| Scan shift | every chain | 4 slice chains and 32 top chains, no wrong bit | met | own checks |
-| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | all 186 steps pass for `rst_core_n` and `rst_cfg_n`; 189 setup violations at registers whose own reset pin was low at that edge, measured by the sweep's probes, are counted apart | met | `make reset-sweep` |
+| Mutants | 85% all, 70% control | slice 30/30, 17/20; top 29/30, 19/20 | met | sign-off mutants |
+| Scan shift | every chain | 4 slice chains and 32 top chains (the clock root's own chain with its lockup latch among them), no wrong bit | met | own checks |
+| Clock phase | the logic's phase equals the gates' in every cycle | no mismatch in 5 bench runs from unknown and random starts; every start fails on a copy with the phase inverted | met | `make phase-check` |
+| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | all 186 steps pass for `rst_core_n` and `rst_cfg_n` on the new clock root and phase logic; 371 setup violations at registers whose own reset pin was low at that edge, measured by the sweep's probes, are counted apart | met | `make reset-sweep` |
+
+The change's own clock limits (launch to capture at most 0.4 ns, skew within
+a domain at most 0.7 ns) are met on this layout and on top_route_39, a layout
+that differs from it (0.320 ns and 0.396 ns); `runs/clock_root.rst` gives
+both against top_route_34.
 
 ## Release run
 
@@ -70,40 +80,45 @@ SIGNOFF PASS lrc_top: 31 passed; not applicable: frozen, rebuilt, faults
 ## Open items
 
 - Global-route overflow is not zero at either level: slice 2 tracks at the
-  lower corner of an outer SRAM column, top 3 tracks beside the clock root
-  and at the slices' north edge, every edge with free tracks, detailed
-  routing clean. The scoreboard's logic now sits in its fence, which took
-  the top from 22 tracks to 3. Reserve, density, channel and mouth trials
-  are in `runs/closure.rst`. Listed in `signoff/pending`.
-- Clock root (closure issue, item 6): the mux, gates and divider registers
-  are placed by script at the clk_phy pin, but the divider counter is still
-  moved up the tree after it is built, bounded to 0.45 ns before the
-  registers it talks to. A counter clocked from the root by construction
-  would sit 3.5 to 4 ns from those registers, against the 0.5 ns
-  launch-to-capture limit, and needs an RTL change. Launch to capture has
-  4 ps of margin on `top_route_34`, and the tree builder's insertion moves
-  by up to 0.3 ns between draws at the same settings (`runs/closure.rst`).
-- The full-rate window meets its goal exactly (990). Intake stops for 20
-  cycles and loses 10 reads; any cycle more on the retried head's path
-  misses it again (`runs/window.rst`).
+  lower corner of an outer SRAM column, top 3 tracks at the mouth of the
+  middle channel above the clock root and on one edge beside it, every edge
+  with free tracks, detailed routing clean. The new root cluster and its
+  registers first took the top to 16 tracks; a blockage below the mouth and
+  the core and cfg reset registers back in the north strip brought it to 3
+  (`runs/clock_root.rst`; earlier trials in `runs/closure.rst`). Listed in
+  `signoff/pending`.
+- Clock-gate enables (design review, RV-3): registers that reach the enable
+  of a functional clock gate are up to 1.37 ns from the gate's clock pin,
+  which stands above its registers in the tree. `core_first` now starts at a
+  `clk_core` register and reaches the gearbox gates; older pairs from the
+  retry request and the core reset were never counted either. Sign-off times
+  them as gating checks, with slack to spare, and the clock report shows
+  them apart; bringing them under the limit needs the enables from a
+  `clk_phy` register stage, which is not done.
+- The routed tree repair undoes its one round on `clk_phy` (it reads 0.55 ns
+  before and more after), so the routed tree stays as the builder left it.
+  The tree still moves between draws: top_route_39 and top_route_41, which
+  differ in where four reset registers sit, read 0.40 and 0.55 ns of
+  `clk_phy` skew.
+- LF-24 (design review): a short valid run on the later channel still logs
+  a flushed READ in every slice (one decode, one RETRY, `SLICE_LAST`
+  overwritten). The lockstep run now reads the logs there and accepts both
+  this and an unchanged log; the RTL is not changed.
+- The full-rate window meets its goal exactly (990). Any cycle more on the
+  retried head's path misses it again (`runs/window.rst`).
 - The flow reads the slow corner's wires about 12% lighter than sign-off
-  does. The top's transitions are now held to 1 ns so that weak drivers on
-  long nets do not hide that gap, but flow figures stay 0.05 to 0.1 ns
-  better than sign-off's.
+  does; flow figures stay 0.02 to 0.1 ns better than sign-off's.
 - Mutant survivors: at the slice `u_log.split_sum[16]` (killed only by
   `make split-saturation`, which the sign-off mutants check does not
-  include), the write-through term of channel B's beat-k write port (named
-  after its input `u_channel_a.u_check_write.read_valid`) and the unreset
-  `stage1_valid`; at the top `arrive_b_tag`, `captured_half` and the
-  descriptor store's hold. The test plan gives the reason for each. Apart
-  from the SPLIT count, no legal input at the top's ports can show them.
-- LF-21 (design review): a short valid run whose half-0 beat arrives can
-  add one decode, one RETRY and a log entry to each slice's counters before
-  the framing error flushes it. The specification says so; no bench run
-  reads the slice logs in that case.
-- IR drop is signed off at the typical corner's power. Scaled to the slow
-  corner's workload power it would come to about 1.45% for the top's VDD
-  (estimate from `top_route_17`, `runs/power.rst`).
+  include), the write-through term of channel B's beat-k write port and the
+  unreset `stage1_valid`; at the top `arrive_b_tag` and the descriptor
+  store's hold. The test plan gives the reason for each.
+- The R port check after power-up catches a copy without the R registers'
+  asynchronous clear only from two-state starts that begin with the block
+  reset register low (all such starts, and 3 of 112 random ones), never in
+  the four-state simulator; no netlist run has been made with that copy.
+- IR drop is signed off at the typical corner's power (estimate at the slow
+  corner's workload power about 1.45% for the top's VDD, `runs/power.rst`).
 - The cell count is about a third of the first plan's 118,000; the locked
   ceilings follow the corrected size, and the design is neither padded
   nor cut.
@@ -119,7 +134,8 @@ versions and the step each runs are given in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: lock, design, testbench, mutant and coverage checks of both levels by `signoff` |
-| `make ci` | what CI runs: `make test`, synthesis, equivalence, both levels through routing and GDS, the route check, the early sign-off run on each placed level, the floorplan checks and the equivalence of the routed netlists |
+| `make ci` | what CI runs: `make test`, the clock phase check and its `-bad` run, synthesis, equivalence, both levels through routing and GDS, the route check, the early sign-off run on each placed level, the floorplan checks and the equivalence of the routed netlists |
+| `make phase-check` | the bench with its clock phase checker on the RTL, five runs from unknown and random starts in the four-state simulator |
 | `make signoff` | outside CI: both levels rebuilt to GDS with the hand-off, `signoff run --record` on each level, and every own check below beside the top's run; results in `build/signoff/` |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract and timing views of both levels (slice slow, typical and fast, top slow and fast), checked against the layout, and the clock report, in `build/handoff/` |
 | `make clock-report`, `make flat-timing` | insertion, skew and forwarded clocks per partition; flat timing across the hierarchy, both modes, slow and fast |
@@ -140,5 +156,8 @@ The RTL was frozen at commit `56068ac`. Every later RTL change gives its
 reason (a failing run, a report or a review finding) in its commit message:
 the synchronous clear of the port registers (LF-16), the settle wait (LF-7),
 the retry timing and the half-0 arrival mark behind the full-rate window
-(LF-9), and the hold of a half-released burst (LF-19). The specification
-states the same in its section RTL freeze.
+(LF-9), the hold of a half-released burst (LF-19), the clock root by
+construction (launch to capture 0.496 ns on top_route_34 with the divider
+counter moved up the tree), the slices' own clk_core gate (0.664 ns into a
+slice on top_route_35) and the power-up clear of the AXI R registers (RV-1).
+The specification states the same in its section RTL freeze.
