@@ -623,8 +623,10 @@ scoreboard and retry port in full.
        well. At every later block reset the synchronous clear has already
        acted at the assertion edge, so the pins do not move.
      - The bench judges the R port from the first ``clk_core_out`` edge
-       after every release and from power-up; the check fails on a copy
-       without the clear.
+       after every release, power-up included. A copy without the clear
+       fails from every two-state start with the block reset register low
+       and from 3 of 112 random starts; the four-state simulator does not
+       show it (test plan).
    * - RV-2
      - medium
      - With the root registers counted, ``clk_phy`` spreads about 2.9 ns
