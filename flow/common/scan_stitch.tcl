@@ -140,26 +140,44 @@ proc scan_port { block bterm_name } {
   return $bterm
 }
 
+# Net at a chain's scan input port, made if the port has none
+proc chain_input { block chain } {
+  set scan_in [scan_port $block "$::env(SCAN_IN)\[$chain\]"]
+  set in_net [$scan_in getNet]
+  if { $in_net eq "NULL" } {
+    set in_net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
+    $scan_in connect $in_net
+  }
+  return $in_net
+}
+
+# Members in order from the given net; returns the last member's output net
+proc stitch_members { previous members } {
+  foreach inst $members {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  return $previous
+}
+
+# The scan output was tied low in the netlist: the given net drives it now
+proc drive_scan_out { block chain net } {
+  set scan_out [scan_port $block "$::env(SCAN_OUT)\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  remove_dangling $tie_net
+  $scan_out connect $net
+}
+
 # STITCH
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain clock length first last"
 set chain $first_bit
 
 if { [llength $root_members] > 0 } {
-  set scan_in [scan_port $block "$::env(SCAN_IN)\[$chain\]"]
-  set scan_out [scan_port $block "$::env(SCAN_OUT)\[$chain\]"]
-  set in_net [$scan_in getNet]
-  if { $in_net eq "NULL" } {
-    set in_net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
-    $scan_in connect $in_net
-  }
-  set previous $in_net
-  foreach inst $root_members {
-    set scd [$inst findITerm SCD]
-    $scd disconnect
-    $scd connect $previous
-    set previous [[$inst findITerm Q] getNet]
-  }
+  set previous [stitch_members [chain_input $block $chain] $root_members]
 
   # Lockup latch, open while the root clock is low, and its tie
   set last [lindex $root_members end]
@@ -180,10 +198,7 @@ if { [llength $root_members] > 0 } {
     $cell setPlacementStatus PLACED
   }
 
-  set tied_net [$scan_out getNet]
-  $scan_out disconnect
-  remove_dangling $tied_net
-  $scan_out connect $latch_net
+  drive_scan_out $block $chain $latch_net
   puts $report "$chain root [llength $root_members] [[lindex $root_members 0] getName] [$last getName]"
   utl::info FLW 948 "Scan chain $chain at the clock root: [llength $root_members] flops and a lockup latch."
   incr chain
@@ -211,26 +226,7 @@ dict for {clock flops} $domains {
     }
     set members [concat [lrange $members $end end] [lrange $members 0 [expr { $end - 1 }]]]
 
-    set scan_in [scan_port $block "$::env(SCAN_IN)\[$chain\]"]
-    set scan_out [scan_port $block "$::env(SCAN_OUT)\[$chain\]"]
-    set in_net [$scan_in getNet]
-    if { $in_net eq "NULL" } {
-      set in_net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
-      $scan_in connect $in_net
-    }
-    set previous $in_net
-    foreach inst $members {
-      set scd [$inst findITerm SCD]
-      $scd disconnect
-      $scd connect $previous
-      set previous [[$inst findITerm Q] getNet]
-    }
-
-    # The scan output was tied low in the netlist: the last Q drives it now
-    set tie_net [$scan_out getNet]
-    $scan_out disconnect
-    remove_dangling $tie_net
-    $scan_out connect $previous
+    drive_scan_out $block $chain [stitch_members [chain_input $block $chain] $members]
     puts $report "$chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
     utl::info FLW 945 "Scan chain $chain on $clock: [llength $members] flops."
     incr chain

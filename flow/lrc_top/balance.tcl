@@ -23,6 +23,16 @@ proc gap { launch_low launch_high capture_low capture_high } {
   return [expr { max($launch_high - $capture_low, $capture_high - $launch_low) }]
 }
 
+# A delay buffer right in front of a slice clock pin; returns it
+proc pin_delay_buffer { clock_pin } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bbox [[sta::sta_to_db_pin $clock_pin] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
+    -location [list [expr { [$bbox xMin] / double($dbu) }] [expr { [$bbox yMin] / double($dbu) - 8.0 }]] \
+    -buffer_name slice_clock_delay -net_name slice_clock_delay_net
+  return [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+}
+
 # BRANCHES ON EXTRACTED WIRES
 # Routing moves the branches apart again, so their head buffers are
 # evened out first. New nets have no extracted wires until the touched
@@ -32,8 +42,6 @@ source $::env(FLOW_ROOT)/flow/lrc_top/branch_balance.tcl
 lappend touched {*}[branch_balance [expr { ($inner_low + $inner_high) / 2 }] {}]
 
 set removed 0
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach slice [get_cells -filter "ref_name == lrc_slice"] {
   set name [get_full_name $slice]
   set clock_pin [get_pins $name/clk_core]
@@ -80,11 +88,7 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
     set pin_time_after [slow_arrival $clock_pin]
     set measured [gap $launch_low $launch_high [expr { $pin_time_after + $inner_low }] [expr { $pin_time_after + $inner_high }]]
     if { $measured >= $now } {
-      set bbox [[sta::sta_to_db_pin $clock_pin] getBBox]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
-        -location [list [expr { [$bbox xMin] / double($dbu) }] [expr { [$bbox yMin] / double($dbu) - 8.0 }]] \
-        -buffer_name slice_clock_delay -net_name slice_clock_delay_net
-      lappend ::balance_cells [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst] getName]
+      lappend ::balance_cells [[pin_delay_buffer $clock_pin] getName]
       break
     }
     set shift [expr { $pin_time - $pin_time_after }]
@@ -99,11 +103,7 @@ foreach slice [get_cells -filter "ref_name == lrc_slice"] {
       set pin_time [slow_arrival $clock_pin]
       set now [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
       set old_net [[sta::sta_to_db_pin $clock_pin] getNet]
-      set bbox [[sta::sta_to_db_pin $clock_pin] getBBox]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] \
-        -location [list [expr { [$bbox xMin] / double($dbu) }] [expr { [$bbox yMin] / double($dbu) - 8.0 }]] \
-        -buffer_name slice_clock_delay -net_name slice_clock_delay_net
-      set buffer [[[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput] getInst]
+      set buffer [pin_delay_buffer $clock_pin]
       set pin_time [slow_arrival $clock_pin]
       set next [gap $launch_low $launch_high [expr { $pin_time + $inner_low }] [expr { $pin_time + $inner_high }]]
       if { $next >= $now } {

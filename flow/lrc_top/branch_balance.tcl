@@ -8,11 +8,15 @@
 # branch then gets them until its centre is within half a buffer of the
 # latest. A centre is the middle of the branch's register clock arrivals,
 # and slice clock pins count with the slice's own insertion.
-# Returns the nets whose pins changed.
+
+proc branch_gate { branch } {
+  return [[ord::get_db_block] findInst u_clock_root.u_${branch}_gate.u_gate]
+}
+
 # Clock pins of the registers, SRAMs and slices that a branch reaches,
 # through its buffers, inverters and clock gates
 proc branch_pins { branch } {
-  set todo [list [[[[ord::get_db_block] findInst u_clock_root.u_${branch}_gate.u_gate] findITerm GCLK] getNet]]
+  set todo [list [[[branch_gate $branch] findITerm GCLK] getNet]]
   set pins {}
   while { [llength $todo] > 0 } {
     set net [lindex $todo 0]
@@ -57,7 +61,7 @@ proc branch_centre { branch inner_mid } {
 # Head of a branch: the net that its gate drives, and the delay buffers
 # between the gate and the branch driver, nearest the gate first
 proc branch_head { branch } {
-  set net [[[[ord::get_db_block] findInst u_clock_root.u_${branch}_gate.u_gate] findITerm GCLK] getNet]
+  set net [[[branch_gate $branch] findITerm GCLK] getNet]
   set gate_net $net
   set chain {}
   while { 1 } {
@@ -71,21 +75,18 @@ proc branch_head { branch } {
   return [list $gate_net $chain]
 }
 
-# The short nets of a head stay out of the tree builder's and repair's reach
-proc head_nets { branch } {
-  lassign [branch_head $branch] net chain
-  set nets [list $net]
-  foreach inst $chain {
-    lappend nets [[$inst findITerm X] getNet]
-  }
-  return $nets
+# Nets of a head as branch_head gives it, the gate's net first
+proc head_nets { head } {
+  lassign $head net chain
+  return [concat [list $net] [lmap inst $chain { [$inst findITerm X] getNet }]]
 }
 
-# Keeps or frees the head: its nets, its buffers and the branch driver
+# Keeps or frees the head: its short nets stay out of the tree builder's and
+# repair's reach, with its buffers and the branch driver
 proc head_keep { branch keep } {
-  lassign [branch_head $branch] net chain
-  set nets [head_nets $branch]
-  set cells [lmap inst $chain { $inst getName }]
+  set head [branch_head $branch]
+  set nets [head_nets $head]
+  set cells [lmap inst [lindex $head 1] { $inst getName }]
   foreach iterm [[lindex $nets end] getITerms] {
     if { [$iterm isInputSignal] } { lappend cells [[$iterm getInst] getName] }
   }
@@ -98,7 +99,7 @@ proc head_add { branch } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   head_keep $branch 0
-  set gate [$block findInst u_clock_root.u_${branch}_gate.u_gate]
+  set gate [branch_gate $branch]
   set net [[$gate findITerm GCLK] getNet]
   lassign [$gate getLocation] x y
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
@@ -107,7 +108,7 @@ proc head_add { branch } {
   set buffer [lindex [lindex [branch_head $branch] 1] 0]
   lappend ::balance_cells [$buffer getName]
   head_keep $branch 1
-  return [lrange [head_nets $branch] 0 1]
+  return [lrange [head_nets [branch_head $branch]] 0 1]
 }
 
 # The buffer nearest the gate comes out. The gate takes over the buffer's
@@ -115,7 +116,7 @@ proc head_add { branch } {
 # earlier as changed is never the one destroyed.
 proc head_remove { branch } {
   head_keep $branch 0
-  set gate [[ord::get_db_block] findInst u_clock_root.u_${branch}_gate.u_gate]
+  set gate [branch_gate $branch]
   set inst [lindex [lindex [branch_head $branch] 1] 0]
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm X] getNet]
@@ -136,6 +137,7 @@ proc branch_centres { inner_mid } {
   return $centres
 }
 
+# Returns the nets whose pins changed
 proc branch_balance { inner_mid estimate } {
   set touched {}
   set half_step 0.03

@@ -1,8 +1,9 @@
 # CLOCK ROOT CLUSTER
 # The root mux stands on the first row at the clk_phy pin, the four branch
-# gates and two register clock buffers on the row above it and the
-# divider's registers on the two rows above that, so that the enable paths are a few microns long and every run
-# starts its trees from the same place.
+# gates and two register clock buffers on the row above it, the divider's
+# registers on the two rows above that and the branch drivers on the next,
+# so that the enable paths are a few microns long and every run starts its
+# trees from the same place.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_box [[lindex [[$block findBTerm clk_phy] getBPins] 0] getBBox]

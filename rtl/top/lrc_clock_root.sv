@@ -1,4 +1,4 @@
-// Clock root: scan clock mux, the divider and the three branch gates.
+// Clock root: scan clock mux, the divider and the four branch gates.
 module lrc_clock_root (
   input  logic clk_phy,
   input  logic scan_clk,
@@ -49,8 +49,8 @@ module lrc_clock_root (
   // edge is the last of clk_core and clk_cfg. The root samples the pin on
   // the same edge as the block reset's synchronizer or one edge later, never
   // earlier, so the block reset has acted by the last edge. After the pin
-  // rises, the first clk_core edge comes two clk_phy edges after the block
-  // reset has released the phase registers. reset_low_seen stops the
+  // rises, the first clk_core edge comes two or three clk_phy edges after the
+  // block reset has released the phase registers. reset_low_seen stops the
   // divider at power-up, when a four-state simulation sees it as unknown.
   always_ff @(posedge clk_select) begin
     run <= reset_sync | run & ~(&div_count) & ~(&reset_low_seen);
