@@ -35,7 +35,9 @@ builds from its commit.
 Every figure is from the release 1.2 run (its logs in `build/signoff/`, the
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
 own checks in `runs/checks.rst`) unless a run is named. Later commits change
-only documents and run records.
+documents and run records and, in `a75ffac`, comments and the structure of
+three flow scripts; that commit rebuilds both levels to the same netlists
+and the same final DEF byte for byte.
 
 | Target | Limit | Result | Met | Source |
 |---|---|---|---|---|
