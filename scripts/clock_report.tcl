@@ -53,17 +53,6 @@ proc set_max_transition { args } {
 }
 read_constraints $sdc
 
-# Insertion and skew are taken at the corner's own delays, without the SDC's 5% derates, which are the timing
-# margin for variation and are applied by the timing checks. KEEP_DERATES=1 keeps them, to compare with
-# reports that do.
-set keep_derates [setting KEEP_DERATES 0]
-if { !$keep_derates } {
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late 1.0 -net_delay
-}
-
 # PARASITICS
 if { $spef eq "none" } {
   source $platform/setRC.tcl
@@ -76,6 +65,59 @@ if { $spef eq "none" } {
   if { [llength $missing] } {
     stop "[llength $missing] drivers with loads have no parasitics in $spef, first [lindex $missing 0]"
   }
+}
+
+# GATE ENABLE SLACK
+# Setup and hold at every clock gate's enable, and at the slice pins that reach a slice gate's enable, with the
+# SDC's derates as sign-off times them. Taken before the derates are set aside below.
+proc enable_slack { pin side } {
+  set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if { ![llength $ends] } {
+    return ""
+  }
+  expr { [[lindex $ends 0] slack] * 1e9 }
+}
+
+set generator_pattern [setting GENERATOR_CELLS u_clock_root.*]
+set gate_pins {}
+foreach gate_pin [get_pins -hierarchical */GATE] {
+  set instance [$gate_pin instance]
+  if { ![string match *lgcp* [get_property $instance ref_name]] } continue
+  if { [string match $generator_pattern [get_full_name $instance]] } continue
+  lappend gate_pins $gate_pin
+}
+set enable_slacks {}
+if { $mode eq "func" } {
+  set slack_pins $gate_pins
+  if { $level eq "lrc_top" } {
+    set gate_ports {}
+    set handle [open $slice_sinks]
+    while { [gets $handle line] >= 0 } {
+      if { [lindex $line 0] eq "gate" } {
+        lappend gate_ports {*}[lrange $line 4 end]
+      }
+    }
+    close $handle
+    foreach instance [get_cells -filter "ref_name == lrc_slice"] {
+      foreach port [lsort -unique $gate_ports] {
+        lappend slack_pins [get_pins -of_objects $instance -filter "lib_pin_name == $port"]
+      }
+    }
+  }
+  foreach pin $slack_pins {
+    dict set enable_slacks [get_full_name $pin] [list [enable_slack $pin max] [enable_slack $pin min]]
+  }
+}
+
+# Insertion and skew are taken at the corner's own delays, without the SDC's 5% derates, which are the timing
+# margin for variation and are applied by the timing checks. KEEP_DERATES=1 keeps them, to compare with
+# reports that do.
+set keep_derates [setting KEEP_DERATES 0]
+if { !$keep_derates } {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
 }
 
 # The flat timing reads each level's netlist and parasitics from here while the layouts have no extraction.
@@ -166,7 +208,6 @@ if { ![dict size $sinks] } {
 # the root net ahead of the three trees and talk to nothing below them.
 # They are clock generation cells, not data registers, so they are listed
 # apart and left out of the domain figures.
-set generator_pattern [setting GENERATOR_CELLS u_clock_root.*]
 set generators {}
 dict for {name sink} $sinks {
   if { [string match $generator_pattern [dict get $sink instance]] } {
@@ -200,7 +241,7 @@ proc by_clock { sinks } {
 # that pin. The slice's figures include the SDC's driving cell at its clock port, while the top's last buffer
 # sees only the view's pin capacitance and not the slice's wire behind the pin. The two nearly cancel, which the
 # flat timing's clock table shows.
-set slice_file {}
+set slice_file [dict create gate {}]
 if { $level eq "lrc_top" } {
   set handle [open $slice_sinks]
   while { [gets $handle line] >= 0 } {
@@ -211,10 +252,12 @@ if { $level eq "lrc_top" } {
       launch { dict set slice_file launch [lindex $fields 1] [lrange $fields 2 end] }
       pathskew { dict set slice_file pathskew [lrange $fields 1 end] }
       context { dict set slice_file context [lrange $fields 1 end] }
+      gate { dict set slice_file gate [lindex $fields 1] [list [lindex $fields 2] [lindex $fields 3] [lrange $fields 4 end]] }
+      gates { dict set slice_file gates [lindex $fields 1] }
     }
   }
   close $handle
-  foreach key {sink context pathskew} {
+  foreach key {sink context pathskew gates} {
     if { ![dict exists $slice_file $key] } {
       stop "$slice_sinks has no $key lines"
     }
@@ -324,25 +367,135 @@ if { [llength $path_clocks] } {
   }
 }
 
-# Clock-gate enables: every register that reaches a gate's enable, against the gate's own clock pin. The gates
-# lie above their registers in the tree, so these pairs are shown beside the register pairs, not judged with them.
-set gate_results {}
+# CLOCK-GATE ENABLES
+# A gate's latch captures its enable at the gate's clock pin, so a register of the other clock that reaches the
+# enable is a launch and capture pair like any other and is judged with them. A register of the gate's own clock
+# is a clock-gating check, which is listed with its slack and not judged here.
+proc gate_pairs { launch_sink gate_arrivals } {
+  set cross ""
+  set same ""
+  dict for {launch_clock launch} [dict get $launch_sink arrivals] {
+    if { $launch_clock ni $::path_clocks } continue
+    dict for {gate_clock capture} $gate_arrivals {
+      if { $gate_clock ni $::path_clocks } continue
+      set skew [skew_of $launch $capture]
+      if { $launch_clock ne $gate_clock } {
+        if { $cross eq "" || $skew > $cross } { set cross $skew }
+      } else {
+        if { $same eq "" || $skew > $same } { set same $skew }
+      }
+    }
+  }
+  list $cross $same
+}
+
+# gates: {name {scope clocks arrivals cross {worst launch count} same {worst launch count} slack {setup hold}}}
+set gates {}
+proc gate_entry { name scope arrivals slack } {
+  global gates
+  dict set gates $name [dict create scope $scope clocks [dict keys $arrivals] arrivals $arrivals \
+    cross {"" "" 0} same {"" "" 0} slack $slack]
+}
+
+proc gate_launch { name launch_name launch_sink } {
+  global gates
+  lassign [gate_pairs $launch_sink [dict get $gates $name arrivals]] cross same
+  foreach {key skew} [list cross $cross same $same] {
+    if { $skew eq "" } continue
+    lassign [dict get $gates $name $key] worst launch count
+    incr count
+    if { $worst eq "" || $skew > $worst } {
+      set worst $skew
+      set launch $launch_name
+    }
+    dict set gates $name $key [list $worst $launch $count]
+    if { $key eq "cross" } {
+      track "gates [dict get $gates $name scope]" $skew $launch_name $name
+    }
+  }
+}
+
+proc slack_of { pin_name } {
+  if { [dict exists $::enable_slacks $pin_name] } {
+    return [dict get $::enable_slacks $pin_name]
+  }
+  list "" ""
+}
+
+set slice_gate_ports {}
 if { [llength $path_clocks] } {
-  foreach gate_pin [get_pins -hierarchical */GATE] {
+  foreach gate_pin $gate_pins {
     set instance [$gate_pin instance]
-    if { ![string match *lgcp* [get_property $instance ref_name]] } continue
-    if { [string match $generator_pattern [get_full_name $instance]] } continue
+    set name [get_full_name $instance]
     set clock_pin [get_pins -of_objects $instance -filter "name == CLK"]
-    set gate_sink [dict create arrivals [arrivals $clock_pin rise]]
+    gate_entry $name own [arrivals $clock_pin rise] [slack_of [get_full_name $gate_pin]]
+    set from_slice 0
     foreach start [get_fanin -to $gate_pin -startpoints_only -flat -trace_arcs enabled] {
       set start_name [get_full_name $start]
-      if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
-        set skew [pair_skew [dict get $sinks $start_name] $gate_sink $zero $zero]
-        if { $skew eq "" } continue
-        if { ![dict exists $gate_results worst] || $skew > [lindex [dict get $gate_results worst] 0] } {
-          dict set gate_results worst [list $skew $start_name [get_full_name $gate_pin]]
+      if { ![dict exists $sinks $start_name] } continue
+      if { [dict get $sinks $start_name kind] eq "slice" } {
+        set from_slice 1
+      } else {
+        gate_launch $name $start_name [dict get $sinks $start_name]
+      }
+    }
+    # A slice register reaches the enable through one of the slice's outputs
+    if { $from_slice && $level eq "lrc_top" } {
+      foreach pin [get_fanin -to $gate_pin -flat -trace_arcs enabled] {
+        set owner [$pin instance]
+        if { $owner eq "NULL" || [get_property $owner ref_name] ne "lrc_slice" } continue
+        if { [get_property $pin direction] ne "output" } continue
+        set port [get_property $pin lib_pin_name]
+        if { ![dict exists $slice_file launch $port] } continue
+        foreach inner [dict get $slice_file launch $port] {
+          set owner_name [get_full_name $owner]
+          if { [dict exists $hierarchy $owner_name/$inner] } {
+            gate_launch $name $owner_name/$inner [dict get $hierarchy $owner_name/$inner]
+          }
         }
-        dict incr gate_results count
+      }
+    }
+    # The top reads the slice gates that an input port reaches from the slice file
+    if { $level eq "lrc_slice" } {
+      foreach start [get_fanin -to $gate_pin -startpoints_only -flat -trace_arcs enabled] {
+        if { [llength [get_ports -quiet [get_full_name $start]]] } {
+          dict lappend slice_gate_ports $name [get_full_name $start]
+        }
+      }
+    }
+  }
+
+  # Slice gates behind an input port, at the top: the slice's own arrival at the gate added to the top's at the
+  # slice clock pin
+  if { $level eq "lrc_top" } {
+    foreach slice_pin [slice_pins $sinks] {
+      set instance [dict get $sinks $slice_pin instance]
+      dict for {inner entry} [dict get $slice_file gate] {
+        lassign $entry inner_min inner_max ports
+        set arrivals {}
+        dict for {clock range} [dict get $sinks $slice_pin arrivals] {
+          lassign $range top_min top_max
+          dict set arrivals $clock [list [expr { $top_min + $inner_min }] [expr { $top_max + $inner_max }]]
+        }
+        set name $instance/$inner
+        set worst_slack {"" ""}
+        foreach port $ports {
+          lassign $worst_slack setup hold
+          lassign [slack_of $instance/$port] port_setup port_hold
+          if { $port_setup ne "" && ($setup eq "" || $port_setup < $setup) } { set setup $port_setup }
+          if { $port_hold ne "" && ($hold eq "" || $port_hold < $hold) } { set hold $port_hold }
+          set worst_slack [list $setup $hold]
+        }
+        gate_entry $name $instance $arrivals $worst_slack
+        foreach port $ports {
+          set pin [get_pins -of_objects [get_cells $instance] -filter "lib_pin_name == $port"]
+          foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
+            set start_name [get_full_name $start]
+            if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
+              gate_launch $name $start_name [dict get $sinks $start_name]
+            }
+          }
+        }
       }
     }
   }
@@ -570,10 +723,28 @@ limit $limit_path_skew"
     say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
       [string range $launch 0 54] [string range $capture 0 54] $result]
   }
-  if { [dict exists $gate_results worst] } {
-    lassign [dict get $gate_results worst] worst launch capture
-    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" "clock-gate enables" [dict get $gate_results count] \
-      [fmt $worst] [string range $launch 0 54] [string range $capture 0 54] "shown"]
+  # Crossings into clock-gate enables, top gates and each slice's gates, judged as register pairs are
+  set gate_rows [list own "top gates"]
+  if { $level eq "lrc_top" } {
+    foreach instance [lsort [lmap name [slice_pins $sinks] { dict get $sinks $name instance }]] {
+      lappend gate_rows $instance "gates in $instance"
+    }
+  }
+  foreach {scope label} $gate_rows {
+    set examined [llength [lmap {name gate} $gates { expr { [dict get $gate scope] eq $scope ? 1 : [continue] } }]]
+    if { ![dict exists $path_results "gates $scope"] } {
+      say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label 0 - \
+        "no crossing into the enables of $examined gates" - ok]
+      continue
+    }
+    lassign [dict get $path_results "gates $scope"] worst launch capture count
+    set result [expr { $worst <= $limit_path_skew ? "ok" : "FAIL" }]
+    if { $result ne "ok" } {
+      fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns from $launch to the enable of $capture,\
+limit $limit_path_skew"
+    }
+    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
+      [string range $launch 0 54] [string range $capture 0 54] $result]
   }
   dict for {instance ranges} $gearbox {
     lassign [dict get $ranges launch] launch_low launch_high
@@ -591,6 +762,60 @@ limit $limit_path_skew"
     }
     say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" "inside the slice" $count [fmt $worst] \
       [string range $launch 0 54] [string range $capture 0 54] $result]
+  }
+}
+
+# CLOCK-GATE TABLES
+if { [llength $path_clocks] } {
+  say ""
+  say "Clock gates whose enable a register of the other clock reaches, one line per gate (judged above)"
+  say [format "| %-60s | %-8s | %5s | %6s | %-60s | %-6s |" gate clock pairs worst "farthest launch" result]
+  set crossing_gates 0
+  foreach name [lsort [dict keys $gates]] {
+    lassign [dict get $gates $name cross] worst launch count
+    if { !$count } continue
+    incr crossing_gates
+    say [format "| %-60s | %-8s | %5d | %6s | %-60s | %-6s |" [string range $name 0 59] \
+      [join [dict get $gates $name clocks] ,] $count [fmt $worst] [string range $launch 0 59] \
+      [expr { $worst <= $limit_path_skew ? "ok" : "FAIL" }]]
+  }
+  if { !$crossing_gates } {
+    say "| none of [dict size $gates] gates |"
+  }
+
+  # Gates of one kind are summed in one line, with indices left out
+  say ""
+  say "Clock-gating checks: registers of the gate's own clock at its enable (skew shown, not judged; slack with the\
+SDC's derates)"
+  say [format "| %-60s | %5s | %6s | %6s | %8s | %8s |" gates count pairs "skew" "setup ns" "hold ns"]
+  set groups {}
+  foreach name [lsort [dict keys $gates]] {
+    lassign [dict get $gates $name same] worst launch count
+    if { !$count } continue
+    regsub -all {\[[0-9]+\]} $name {[*]} group
+    lassign [dict get $gates $name slack] setup hold
+    if { ![dict exists $groups $group] } {
+      dict set groups $group [list 0 0 "" "" ""]
+    }
+    lassign [dict get $groups $group] members pairs skew worst_setup worst_hold
+    incr members
+    incr pairs $count
+    if { $skew eq "" || $worst > $skew } { set skew $worst }
+    if { $setup ne "" && ($worst_setup eq "" || $setup < $worst_setup) } { set worst_setup $setup }
+    if { $hold ne "" && ($worst_hold eq "" || $hold < $worst_hold) } { set worst_hold $hold }
+    dict set groups $group [list $members $pairs $skew $worst_setup $worst_hold]
+  }
+  dict for {group values} $groups {
+    lassign $values members pairs skew setup hold
+    say [format "| %-60s | %5d | %6d | %6s | %8s | %8s |" [string range $group 0 59] $members $pairs [fmt $skew] \
+      [fmt $setup] [fmt $hold]]
+  }
+  if { $level eq "lrc_slice" && [dict size $slice_gate_ports] } {
+    say ""
+    say "Slice gates whose enable an input port reaches, judged at the top"
+    dict for {name ports} $slice_gate_ports {
+      say "| [format %-60s $name] | [join [lsort -unique $ports] { }] |"
+    }
   }
 }
 
@@ -719,6 +944,12 @@ if { $level eq "lrc_slice" } {
     if { [llength $names] } {
       puts $handle "launch [get_full_name $port] [join $names " "]"
     }
+  }
+  puts $handle "gates [dict size $gates]"
+  dict for {name ports} $slice_gate_ports {
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+    set range [dict get [arrivals $clock_pin rise] $clock]
+    puts $handle "gate $name [join [lmap value $range { format %.5f $value }] " "] [join [lsort -unique $ports] " "]"
   }
   if { $mode eq "func" } {
     if { ![dict exists $path_results own] } {
