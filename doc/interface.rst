@@ -169,6 +169,8 @@ PHY protocol
   skewed against each other, and each copy must arrive before the deadline.
 * Arrivals are dropped while the core reset is active and during a resync
   drain.
+* The data pins are ignored while valid is 0 and may carry any value then,
+  unknown included.
 
 Scheduler descriptors and retries
 ---------------------------------
@@ -687,6 +689,9 @@ slice sees ``clk_phy`` and ``clk_cfg`` as virtual clocks.
 
 Slice command rules
 ~~~~~~~~~~~~~~~~~~~
+
+* ``gb_a_half``, ``gb_a_tag`` and ``gb_a_beat`` are ignored while
+  ``gb_a_valid`` is 0, and likewise on channel B.
 
 * READ and VOTE each make one FIFO entry, in command order. LOAD makes none
   and pulses ``load_done`` in cycle t+5. The top never has more than four

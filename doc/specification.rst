@@ -739,6 +739,39 @@ rules are these:
 * ``clk_core`` and ``clk_cfg`` follow the same rules, with ``clk_cfg`` edges a
   subset of ``clk_core`` edges. Configuration fields drive ``clk_phy`` and
   ``clk_core`` logic directly over paths timed at one ``clk_phy`` cycle.
+* No clock gate takes its enable from a register of another clock. A gate's
+  latch captures the enable at the gate's clock pin, which is reached
+  earlier than the registers of its tree, so such a pair would exceed the
+  launch-to-capture limit. The divider's gates at the root take their
+  enables from the root registers, on the root net.
+
+The last rule shapes three places where a gate once stood:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - How they load
+   * - Gearbox burst control (valid, half, tag and select of each channel)
+     - ``clk_phy`` enable flops, loaded when ``core_first`` is 1. The burst
+       control therefore changes only at the end of the first ``clk_phy``
+       cycle of a ``clk_core`` cycle, one ``clk_phy`` cycle before the slice
+       captures it.
+   * - Retry port payload (tag, address, epoch)
+     - ``clk_phy`` enable flops, loaded on a push qualified by ``core_first``
+       and cleared by ``port_clear``.
+   * - Slice capture register (half, tag and beat of each channel)
+     - Loaded at every ``clk_core`` edge, whether the beat is valid or not,
+       since only the 2:1 select may stand in front of it. Every register
+       load and SRAM write enable that uses it is qualified by the captured
+       valid bit. In other cycles the SRAM address and data pins follow it
+       while the SRAM is idle or reads another word.
+
+The other gates take their enables from their own clock: the PHY capture's
+delayed copies (``clk_phy``, from the pin valid register), the intake's
+allocation register (``clk_phy``), the scoreboard's stamp registers
+(``clk_core``) and every gate in a slice (``clk_core``).
 
 Resets
 ------
@@ -1159,6 +1192,12 @@ against the ``clk_phy`` branch, plus the spread of its tree to the four slice
 pins) and each slice 0.2 ns (the spread of its insertion across slices and
 corners). The forwarded clock pins must land within 0.4 ns of the port
 registers of their own domain.
+
+A path from a register into a clock gate's enable counts as launch to
+capture, with the gate's clock pin as the capture. The clock report judges
+every such crossing with the register pairs, and lists the gates reached
+from their own clock apart, as clock-gating checks with their setup and hold
+slack.
 
 Test
 ----

@@ -602,13 +602,14 @@ time, and no legal input at the top's ports can show the others:
 * ``u_control.arrive_b_tag`` with no reset (top). Every reader qualifies it
   with ``arrive_b_valid``, which is reset and is loaded at the same edge.
 * ``captured_half`` with no reset (slice capture, drawn in
-  ``u_slice2.u_channel_a`` on commit 772ea45). Its register is clocked
-  through a gate enabled by ``beat_valid``, which ``captured_valid`` also
-  loads at that edge, and its three readers (the early check byte enable and
-  both SRAM write enables) each AND it with ``captured_valid``, which is
-  reset. So it is read only after an edge that loaded it. An earlier draw
-  proved it equivalent, and this one stopped at the proof's limit of eight
-  time frames.
+  ``u_slice2.u_channel_a`` on commit 772ea45). Its three readers (the early
+  check byte enable and both SRAM write enables) each AND it with
+  ``captured_valid``, which is reset and loaded at the same edge, so it is
+  read only after an edge that loaded it. Since the RV-3 change the register
+  loads at every ``clk_core`` edge, so the same holds for a missing reset of
+  ``captured_tag`` or ``captured_beat``. An earlier draw proved it
+  equivalent, and the draw on commit 772ea45 stopped at the proof's limit of
+  eight time frames.
 * ``hold_valid`` of the descriptor store stuck at 1 (top). Each descriptor is
   then written one or two cycles late and rewritten while the port is idle.
   A probe over the twelve runs saw every lookup at least 6 ``clk_core``

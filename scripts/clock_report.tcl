@@ -307,23 +307,23 @@ proc skew_of { launch capture } {
   expr { max(abs($capture_max - $launch_min), abs($capture_min - $launch_max)) }
 }
 
-proc pair_skew { launch_sink capture_sink launch_offset capture_offset } {
-  set worst {}
+# {crossing same}: the worst skew over the pair's clocks, where the two clocks differ and where they agree
+proc pair_skew { launch_sink capture_sink } {
+  set cross ""
+  set same ""
   dict for {launch_clock launch} [dict get $launch_sink arrivals] {
     if { $launch_clock ni $::path_clocks } continue
     dict for {capture_clock capture} [dict get $capture_sink arrivals] {
       if { $capture_clock ni $::path_clocks } continue
-      set launch [list [expr { [lindex $launch 0] + [lindex $launch_offset 0] }] \
-        [expr { [lindex $launch 1] + [lindex $launch_offset 1] }]]
-      set capture [list [expr { [lindex $capture 0] + [lindex $capture_offset 0] }] \
-        [expr { [lindex $capture 1] + [lindex $capture_offset 1] }]]
       set skew [skew_of $launch $capture]
-      if { $worst eq "" || $skew > $worst } {
-        set worst $skew
+      if { $launch_clock ne $capture_clock } {
+        if { $cross eq "" || $skew > $cross } { set cross $skew }
+      } else {
+        if { $same eq "" || $skew > $same } { set same $skew }
       }
     }
   }
-  return $worst
+  list $cross $same
 }
 
 proc track { key skew launch capture } {
@@ -341,6 +341,13 @@ proc track { key skew launch capture } {
   }
 }
 
+# Crossings under the key, same-clock pairs under "KEY same"
+proc track_pair { key skews launch capture } {
+  lassign $skews cross same
+  track $key $cross $launch $capture
+  track "$key same" $same $launch $capture
+}
+
 proc data_inputs { instance clock_pin } {
   set result {}
   foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == input"] {
@@ -352,7 +359,6 @@ proc data_inputs { instance clock_pin } {
 }
 
 set path_results {}
-set zero {0.0 0.0}
 if { [llength $path_clocks] } {
   dict for {name sink} $sinks {
     if { [dict get $sink kind] eq "slice" } continue
@@ -361,7 +367,7 @@ if { [llength $path_clocks] } {
     foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
       set start_name [get_full_name $start]
       if { [dict exists $sinks $start_name] && [dict get $sinks $start_name kind] ne "slice" } {
-        track own [pair_skew [dict get $sinks $start_name] $sink $zero $zero] $start_name $name
+        track_pair own [pair_skew [dict get $sinks $start_name] $sink] $start_name $name
       }
     }
   }
@@ -371,24 +377,6 @@ if { [llength $path_clocks] } {
 # A gate's latch captures its enable at the gate's clock pin, so a register of the other clock that reaches the
 # enable is a launch and capture pair like any other and is judged with them. A register of the gate's own clock
 # is a clock-gating check, which is listed with its slack and not judged here.
-proc gate_pairs { launch_sink gate_arrivals } {
-  set cross ""
-  set same ""
-  dict for {launch_clock launch} [dict get $launch_sink arrivals] {
-    if { $launch_clock ni $::path_clocks } continue
-    dict for {gate_clock capture} $gate_arrivals {
-      if { $gate_clock ni $::path_clocks } continue
-      set skew [skew_of $launch $capture]
-      if { $launch_clock ne $gate_clock } {
-        if { $cross eq "" || $skew > $cross } { set cross $skew }
-      } else {
-        if { $same eq "" || $skew > $same } { set same $skew }
-      }
-    }
-  }
-  list $cross $same
-}
-
 # gates: {name {scope clocks arrivals cross {worst launch count} same {worst launch count} slack {setup hold}}}
 set gates {}
 proc gate_entry { name scope arrivals slack } {
@@ -399,7 +387,7 @@ proc gate_entry { name scope arrivals slack } {
 
 proc gate_launch { name launch_name launch_sink } {
   global gates
-  lassign [gate_pairs $launch_sink [dict get $gates $name arrivals]] cross same
+  lassign [pair_skew $launch_sink [dict create arrivals [dict get $gates $name arrivals]]] cross same
   foreach {key skew} [list cross $cross same $same] {
     if { $skew eq "" } continue
     lassign [dict get $gates $name $key] worst launch count
@@ -531,8 +519,8 @@ if { [llength $path_clocks] && $level eq "lrc_top" } {
         if { ![dict exists $sinks $start_name] || [dict get $sinks $start_name kind] eq "slice" } continue
         foreach inner $captures {
           if { ![dict exists $hierarchy $instance/$inner] } continue
-          track "into $instance" [pair_skew [dict get $sinks $start_name] [dict get $hierarchy $instance/$inner] \
-            $zero $zero] $start_name $instance/$inner
+          track_pair "into $instance" [pair_skew [dict get $sinks $start_name] \
+            [dict get $hierarchy $instance/$inner]] $start_name $instance/$inner
           if { [string match gb_* $port] } {
             widen gearbox $instance launch [dict get $sinks $start_name arrivals]
             widen gearbox $instance capture [dict get $hierarchy $instance/$inner arrivals]
@@ -551,8 +539,8 @@ if { [llength $path_clocks] && $level eq "lrc_top" } {
         if { [dict get $sinks $end_name kind] eq "slice" } continue
         foreach inner $launches {
           if { ![dict exists $hierarchy $instance/$inner] } continue
-          track "out of $instance" [pair_skew [dict get $hierarchy $instance/$inner] [dict get $sinks $end_name] \
-            $zero $zero] $instance/$inner $end_name
+          track_pair "out of $instance" [pair_skew [dict get $hierarchy $instance/$inner] \
+            [dict get $sinks $end_name]] $instance/$inner $end_name
         }
       }
     }
@@ -696,8 +684,16 @@ if { [dict size $generators] } {
 }
 
 # LAUNCH TO CAPTURE
+# The limit holds on every clk_phy/clk_core crossing, gate enables included. Pairs within one of the two clocks are
+# bounded by the skew within the domain and are shown in a table of their own.
+proc path_row { label entry result } {
+  lassign $entry worst launch capture count
+  say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
+    [string range $launch 0 54] [string range $capture 0 54] $result]
+}
+
 say ""
-say "Launch-to-capture skew on clk_phy and clk_core paths"
+say "Launch-to-capture skew on clk_phy/clk_core crossings"
 say [format "| %-17s | %7s | %6s | %-55s | %-55s | %-6s |" paths pairs "worst" launch capture result]
 if { ![llength $path_clocks] } {
   say "| not judged in $mode mode: the limit applies to clk_phy and clk_core paths |"
@@ -708,20 +704,29 @@ if { ![llength $path_clocks] } {
       lappend rows [list "into $instance" "top to $instance" "out of $instance" "$instance to top"]
     }
   }
+  set crossings 0
   foreach {key label} [concat {*}$rows] {
-    if { ![dict exists $path_results $key] } {
+    if { ![dict exists $path_results $key] && ![dict exists $path_results "$key same"] } {
       say [format "| %-17s | %7s | %6s | %-55s | %-55s | %-6s |" $label 0 - - - FAIL]
       fail "$level $corner $mode: no register pairs found for $label"
       continue
     }
+    if { ![dict exists $path_results $key] } {
+      say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label 0 - "no crossing on these paths" - ok]
+      continue
+    }
     lassign [dict get $path_results $key] worst launch capture count
+    incr crossings $count
     set result [expr { $worst <= $limit_path_skew ? "ok" : "FAIL" }]
     if { $result ne "ok" } {
       fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns from $launch to $capture ($label),\
 limit $limit_path_skew"
     }
-    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
-      [string range $launch 0 54] [string range $capture 0 54] $result]
+    path_row $label [dict get $path_results $key] $result
+  }
+  # At the top the gearbox must show crossings; none found means the trace lost them
+  if { $level eq "lrc_top" && !$crossings } {
+    fail "$level $corner $mode: no clk_phy/clk_core register pairs found"
   }
   # Crossings into clock-gate enables, top gates and each slice's gates, judged as register pairs are
   set gate_rows [list own "top gates"]
@@ -743,8 +748,7 @@ limit $limit_path_skew"
       fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns from $launch to the enable of $capture,\
 limit $limit_path_skew"
     }
-    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" $label $count [fmt $worst] \
-      [string range $launch 0 54] [string range $capture 0 54] $result]
+    path_row $label [dict get $path_results "gates $scope"] $result
   }
   dict for {instance ranges} $gearbox {
     lassign [dict get $ranges launch] launch_low launch_high
@@ -754,14 +758,17 @@ limit $limit_path_skew"
       "$instance launch [fmt $launch_low] to [fmt $launch_high]" "capture [fmt $capture_low] to [fmt $capture_high]" \
       "info"]
   }
-  if { $level eq "lrc_top" } {
-    lassign [dict get $slice_file pathskew] worst launch capture count
-    set result [expr { $worst <= $limit_path_skew ? "ok" : "FAIL" }]
-    if { $result ne "ok" } {
-      fail "$level $corner $mode: launch-to-capture skew [fmt $worst] ns inside the slice, limit $limit_path_skew"
+
+  say ""
+  say "Launch-to-capture skew within clk_phy and within clk_core (shown, not judged; the skew within a domain bounds it)"
+  say [format "| %-17s | %7s | %6s | %-55s | %-55s | %-6s |" paths pairs "worst" launch capture result]
+  foreach {key label} [concat {*}$rows] {
+    if { [dict exists $path_results "$key same"] } {
+      path_row $label [dict get $path_results "$key same"] shown
     }
-    say [format "| %-17s | %7d | %6s | %-55s | %-55s | %-6s |" "inside the slice" $count [fmt $worst] \
-      [string range $launch 0 54] [string range $capture 0 54] $result]
+  }
+  if { $level eq "lrc_top" } {
+    path_row "inside the slice" [dict get $slice_file pathskew] shown
   }
 }
 
@@ -952,10 +959,10 @@ if { $level eq "lrc_slice" } {
     puts $handle "gate $name [join [lmap value $range { format %.5f $value }] " "] [join [lsort -unique $ports] " "]"
   }
   if { $mode eq "func" } {
-    if { ![dict exists $path_results own] } {
+    if { ![dict exists $path_results "own same"] } {
       fail "$level $corner $mode: no register pairs for the slice file"
     } else {
-      lassign [dict get $path_results own] worst launch capture count
+      lassign [dict get $path_results "own same"] worst launch capture count
       puts $handle "pathskew [format %.5f $worst] $launch $capture $count"
     }
   } else {

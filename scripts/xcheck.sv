@@ -8,7 +8,9 @@ module lrc_xcheck_bench;
   localparam int CORE_CYCLES_AFTER = 256;
 
   // CLOCK AND INPUTS
-  // Every input but the clock and the resets is held at 0
+  // Every input but the clock, the resets and the PHY data is held at 0. The
+  // PHY data is unknown throughout, as the interface allows while its valid
+  // is 0, and reaches the slice capture registers at every clk_core edge.
   logic clk_phy = 1'b0;
   always #(PHY_PERIOD / 2.0) clk_phy = ~clk_phy;
 
@@ -20,9 +22,9 @@ module lrc_xcheck_bench;
   logic         scan_en = 1'b0;
   logic [31:0]  scan_in = '0;
   logic         phy_a_valid = 1'b0;
-  logic [143:0] phy_a_data = '0;
+  logic [143:0] phy_a_data = 'x;
   logic         phy_b_valid = 1'b0;
-  logic [143:0] phy_b_data = '0;
+  logic [143:0] phy_b_data = 'x;
   logic         sched_desc_valid = 1'b0;
   logic         sched_desc_retry = 1'b0;
   logic [7:0]   sched_desc_id = '0;

@@ -16,7 +16,6 @@ module lrc_slice_capture
   output logic [CHECK_WIDTH-1:0] check_low        // check byte of the last half-0 beat
 );
 
-  logic capture_clk;
   logic check_clk;
   logic check_enable;
 
@@ -30,14 +29,13 @@ module lrc_slice_capture
   end
 
   // BEAT
-  lrc_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (beat_valid),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  // Taken at every clk_core edge, valid or not. beat_valid comes from the
+  // gearbox's clk_phy registers, and a clock gate here would put that
+  // crossing at the gate's clock pin, above the leaves (RV-3 in the design
+  // review). An enable multiplexer is not allowed in front of this register.
+  // Every load and SRAM write enable that uses these bits is qualified by
+  // captured_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_half <= 1'b0;
       captured_tag <= '0;

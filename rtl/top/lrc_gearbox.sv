@@ -2,7 +2,6 @@
 module lrc_gearbox (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        core_first,
   input  logic        a_frame_valid,
   input  logic [1:0]  a_frame_position,
@@ -24,7 +23,6 @@ module lrc_gearbox (
   output logic [71:0] gb_b_beat
 );
 
-  logic control_clk;
   logic a_misaligned;
   logic b_misaligned;
 
@@ -33,20 +31,17 @@ module lrc_gearbox (
   // the slice captures each value once, one clk_phy cycle after its launch.
   // A burst at position 0 or 2 there is aligned and takes its pair from
   // delay 1 and the pin register; at 1 or 3 it takes delay 2 and delay 1.
-  lrc_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (core_first),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  // These are enable flops rather than a gated branch because core_first
+  // starts at a clk_core register: a gate's clock pin sits above the clk_phy
+  // leaves and would take that crossing with too much skew (RV-3 in the
+  // design review).
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gb_a_valid <= 1'b0;
       gb_a_half <= 1'b0;
       gb_a_tag <= '0;
       a_misaligned <= 1'b0;
-    end else begin
+    end else if (core_first) begin
       gb_a_valid <= a_frame_valid;
       gb_a_half <= a_frame_position[1];
       gb_a_tag <= a_frame_tag;
@@ -54,13 +49,13 @@ module lrc_gearbox (
     end
   end
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gb_b_valid <= 1'b0;
       gb_b_half <= 1'b0;
       gb_b_tag <= '0;
       b_misaligned <= 1'b0;
-    end else begin
+    end else if (core_first) begin
       gb_b_valid <= b_frame_valid;
       gb_b_half <= b_frame_position[1];
       gb_b_tag <= b_frame_tag;

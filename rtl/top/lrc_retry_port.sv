@@ -3,7 +3,6 @@ module lrc_retry_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_clear,          // synchronous clear of the port registers
-  input  logic        scan_en,
   input  logic        core_first,
 
   // from the core side
@@ -25,7 +24,6 @@ module lrc_retry_port (
 
   logic push_seen;
   logic valid_next;
-  logic payload_clk;
 
   // REQUEST VALID
   // sched_retry_ready reaches valid_next straight from the pin. A request not
@@ -43,19 +41,14 @@ module lrc_retry_port (
   end
 
   // PAYLOAD
-  lrc_clock_gate u_payload_gate (
-    .clk         (clk),
-    .enable      (push_seen | port_clear),
-    .test_enable (scan_en),
-    .gated_clk   (payload_clk)
-  );
-
-  always_ff @(posedge payload_clk) begin
+  // Enable flops rather than a gated branch, since push_seen starts at
+  // clk_core registers (RV-3 in the design review)
+  always_ff @(posedge clk) begin
     if (port_clear) begin
       sched_retry_tag <= '0;
       sched_retry_addr <= '0;
       sched_retry_epoch <= '0;
-    end else begin
+    end else if (push_seen) begin
       sched_retry_tag <= retry_tag;
       sched_retry_addr <= retry_addr;
       sched_retry_epoch <= epoch;

@@ -309,7 +309,6 @@ module lrc_top #(
     .clk               (clk_root),
     .rst_n             (core_reset_n),
     .port_clear        (port_clear),
-    .scan_en           (scan_en),
     .core_first        (core_first),
     .retry_push        (retry_push),
     .retry_tag         (retry_tag),
@@ -351,7 +350,6 @@ module lrc_top #(
     lrc_gearbox u_gearbox (
       .clk               (clk_root),
       .rst_n             (core_reset_n),
-      .scan_en           (scan_en),
       .core_first        (core_first),
       .a_frame_valid     (a_frame_valid),
       .a_frame_position  (a_frame_position),
