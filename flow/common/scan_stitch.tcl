@@ -89,16 +89,16 @@ if { $given > $chain_count } {
 
 proc location_x { inst } { return [lindex [$inst getLocation] 0] }
 
-# Serpentine order: bands four rows high from south to north, run west to
-# east and east to west in turn
-proc serpentine { insts } {
+# Serpentine order: bands four rows high from south to north (or north to
+# south), run west to east and east to west in turn
+proc serpentine { insts {southward 0} } {
   set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
   set band [expr { 4 * [$site getHeight] }]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr { $y / $band }]
-    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+    lappend keyed [list [expr { $southward ? -$row : $row }] [expr { $row % 2 ? -$x : $x }] $inst]
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
@@ -213,7 +213,16 @@ dict for {clock flops} $domains {
     if { [llength $members] == 0 } {
       utl::error FLW 946 "Chain $chain on $clock gets no flops."
     }
-    set members [serpentine $members]
+    # With both chain ports on the south edge, a chain climbs its west half
+    # and comes down its east half, so that it ends beside its scan output
+    # rather than a core's height away from it.
+    if { [info exists ::env(SCAN_RETURN)] && $::env(SCAN_RETURN) } {
+      set half [expr { [llength $members] / 2 }]
+      set members [concat [serpentine [lrange $members 0 [expr { $half - 1 }]]] \
+        [serpentine [lrange $members $half end] 1]]
+    } else {
+      set members [serpentine $members]
+    }
 
     # A chain that ends on a synchronizer's first stage fails the crossing
     # check, so synchronizer flops move off the end

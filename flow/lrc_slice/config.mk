@@ -28,9 +28,12 @@ export SLICE_SRAM_COLUMNS SLICE_SRAM_CHECKS
 export SCAN_CHAINS = 4
 export SCAN_FIRST_BIT = 0
 export SCAN_CLOCKS = clk_core
+export SCAN_RETURN = 1
 
 # PLACE
-export PLACE_DENSITY = 0.68
+# A lower target spreads the packed cells beside the SRAM and keep-out edges,
+# where the last overflowing gcell edges are (runs/gate_enables.rst).
+export PLACE_DENSITY = 0.62
 export MAX_ROUTING_LAYER = Metal5
 
 # CLOCK TREE
