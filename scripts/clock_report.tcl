@@ -341,12 +341,19 @@ proc track { key skew launch capture } {
   }
 }
 
-# Crossings under the key, same-clock pairs under "KEY same"
+# Crossings under the key and under the capturing unit (the capture register's
+# instance path without its last name), same-clock pairs under "KEY same"
 proc track_pair { key skews launch capture } {
   lassign $skews cross same
   track $key $cross $launch $capture
   track "$key same" $same $launch $capture
+  if { $cross ne "" } {
+    set unit [regsub {[./][^./]*$} [regsub {/[A-Z_]+$} $capture ""] ""]
+    dict set ::crossing_units $unit 1
+    track "unit $unit" $cross $launch $capture
+  }
 }
+set crossing_units {}
 
 proc data_inputs { instance clock_pin } {
   set result {}
@@ -757,6 +764,14 @@ limit $limit_path_skew"
       [fmt [expr { max($launch_high - $capture_low, $capture_high - $launch_low) }]] \
       "$instance launch [fmt $launch_low] to [fmt $launch_high]" "capture [fmt $capture_low] to [fmt $capture_high]" \
       "info"]
+  }
+
+  say ""
+  say "Crossings by capturing unit (the rows above, split by the capture register's instance path)"
+  say [format "| %-45s | %7s | %6s | %-55s |" unit pairs worst launch]
+  foreach unit [lsort [dict keys $crossing_units]] {
+    lassign [dict get $path_results "unit $unit"] worst launch capture count
+    say [format "| %-45s | %7d | %6s | %-55s |" [string range $unit 0 44] $count [fmt $worst] [string range $launch 0 54]]
   }
 
   say ""
