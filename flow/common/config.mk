@@ -61,6 +61,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(ROUTE_REPAIR_HOOK)
 export ROUTED_HOLD_MARGIN = 0.05
 export ROUTED_OUTPUT_HOLD_MARGIN = 0.15
+# Flat timing counts the shift-mode input budgets from a mean arrival that
+# takes in the slices' registers: axi_rready met hold by 36 ps at the top
+# alone and missed by 24 ps flat (top_route_44).
+export ROUTED_INPUT_HOLD_MARGIN = 0.1
 # Sign-off's slow corner has 12% more capacitance than the extraction rules.
 export ROUTED_SETUP_MARGIN = 0.1
 # Skew the routed trees are held to, under the 0.8 ns limit within a domain

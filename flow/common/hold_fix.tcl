@@ -201,7 +201,8 @@ foreach entry [lrange $shift_ends 0 end-1] {
     set pin [get_ports -quiet $name]
   }
   if { $pin eq "" || $pin eq "NULL" || [dict exists $pins $name] } { continue }
-  set margin [expr { $kind eq "port" ? $::env(ROUTED_OUTPUT_HOLD_MARGIN) : $::env(ROUTED_HOLD_MARGIN) }]
+  set margin [dict get [dict create port $::env(ROUTED_OUTPUT_HOLD_MARGIN) input $::env(ROUTED_INPUT_HOLD_MARGIN) \
+    pin $::env(ROUTED_HOLD_MARGIN)] $kind]
   set cells [expr { max(1, int(ceil(($margin - $slack) / $delay_counted))) }]
   set setup [get_property $pin slack_max]
   if { $setup ne "" && $setup < $cells * $delay_slow + 0.2 } {

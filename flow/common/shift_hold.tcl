@@ -16,9 +16,18 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/$::env(DESIGN_NAME)_shift.sdc
 set_propagated_clock [all_clocks]
 
-# Output ports keep the wider margin of the hold fix.
+# Output ports keep the wider margin of the hold fix, and paths from input
+# ports a margin of their own. Listed first, an end reached from an input
+# takes that margin.
 set list [open $::env(RESULTS_DIR)/shift_hold.txt w]
-set paths [find_timing_paths -path_delay min -slack_max $::env(ROUTED_HOLD_MARGIN) \
+set paths {}
+set inputs [all_inputs -no_clocks]
+if { [llength $inputs] > 0 } {
+  set paths [find_timing_paths -path_delay min -from $inputs -slack_max $::env(ROUTED_INPUT_HOLD_MARGIN) \
+    -group_path_count 10000 -endpoint_path_count 1]
+}
+set input_ends [lmap path $paths { get_full_name [get_property $path endpoint] }]
+lappend paths {*}[find_timing_paths -path_delay min -slack_max $::env(ROUTED_HOLD_MARGIN) \
   -group_path_count 10000 -endpoint_path_count 1]
 if { [llength [all_outputs]] > 0 } {
   lappend paths {*}[find_timing_paths -path_delay min -to [all_outputs] -slack_max $::env(ROUTED_OUTPUT_HOLD_MARGIN) \
@@ -29,7 +38,8 @@ foreach path $paths {
   if { [get_full_name [get_property $path endpoint]] in $listed } { continue }
   lappend listed [get_full_name [get_property $path endpoint]]
   set pin [get_property $path endpoint]
-  set kind [expr { [get_ports -quiet [get_full_name $pin]] ne "" ? "port" : "pin" }]
+  set kind [expr { [get_ports -quiet [get_full_name $pin]] ne "" ? "port" : \
+    ([get_full_name $pin] in $input_ends ? "input" : "pin") }]
   puts $list [list $kind [get_full_name $pin] [format %.3f [get_property $path slack]]]
 }
 puts $list end
