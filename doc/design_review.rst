@@ -639,19 +639,23 @@ scoreboard and retry port in full.
        judged. This reading of the target is recorded here.
      - Clock report, every layout since top_route_35.
    * - RV-3
-     - medium, open
+     - medium, closed
      - ``core_first`` now starts at a ``clk_core`` register and reaches the
        enables of the gearbox and retry-port clock gates, whose clock pins
        sit above their registers in the tree. These pairs (and the older
        ones from ``retry_push`` and the core reset) reach about 1.0 ns of
        launch-to-capture skew, which the register pairs of the clock report
-       did not show.
-     - The clock report now shows them in a row of their own, not judged:
-       1.040 ns on top_route_38. The enable paths are timed by sign-off's
-       gating checks, with setup to spare. Bringing them under 0.5 ns would
-       need the enables from a ``clk_phy`` register stage, a change of the
-       gearbox timing that is not made here.
-     - Clock report row "clock-gate enables"; sign-off slack (gating).
+       did not show. The slices' capture gates, reached from the gearbox's
+       ``clk_phy`` registers, were not in the report at all.
+     - No clock gate takes its enable from another clock: the gearbox burst
+       control and the retry payload are ``clk_phy`` enable flops, and the
+       slice capture register loads at every ``clk_core`` edge (review
+       below). The clock report judges every crossing into a gate enable,
+       at the top and in the slices. It failed on top_route_41 (13 gates,
+       up to 1.085 ns) and passes on top_route_45 and top_route_42, with no
+       gate reached from the other clock and every crossing at 0.361 ns or
+       less.
+     - Clock report; runs/gate_enables.rst; release 1.3 run.
    * - RV-4
      - low
      - The claim that the root never samples ``rst_phy_n`` on an earlier
@@ -696,3 +700,97 @@ release against a divided edge (at least two edges of margin); the gearbox
 gate enable at the assertion edge; the root chain and its latch in shift;
 the root enable paths; and the SDC's clock edges at both ``clk_core``
 parities.
+
+Clock-gate enable review
+------------------------
+
+Three clock gates took their enable from a register of the other clock: the
+gearbox burst control and the retry port payload (``clk_phy`` gates reached
+from ``clk_core`` registers through ``core_first`` and the core reset) and
+the slice capture register (a ``clk_core`` gate reached from the gearbox's
+``clk_phy`` valid registers). The burst control and the payload became
+``clk_phy`` enable flops, and the capture register now loads at every
+``clk_core`` edge (Sokoto-LRC specification, section Clocks and modes). One
+reader who had no part in the change got the requirements and the changed
+specification, read the gearbox, retry port, clock phase, clock root and
+reset RTL, the framing where it drives the gearbox, and every slice reader
+of the capture register, and worked the cases below. The reader ran a lint
+of the design and no simulation, synthesis or timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - RV-7
+     - medium
+     - The design review, README and run records still called RV-3 open
+       and unfixed, while the new RTL comments cite it as their reason,
+       and the change had no review entry of its own.
+     - RV-3 is updated with the fix and its figures, and this section
+       records the review.
+     - Clock report on the new layouts (runs/gate_enables.rst).
+   * - RV-8
+     - low
+     - The test plan still gave the gate on ``beat_valid`` as the reason
+       why ``captured_half`` without a reset is an equivalent mutant. With
+       the register loading at every edge, a missing reset of
+       ``captured_tag`` or ``captured_beat`` is equivalent for the same
+       reason as ``captured_half``.
+     - Test plan rewritten. The slice mutant run on the new RTL caught 30
+       of 30 over all modules and 17 of 20 in control, with the same three
+       survivors as before.
+     - Sign-off mutants, slice.
+   * - RV-9
+     - low
+     - The specification said that every reader qualifies the capture
+       register and that the slice SRAMs are not enabled without it. The
+       SRAM address and data pins take it unqualified, and reads enable the
+       SRAMs whatever it holds. No fault follows, since the SRAM enables
+       and the hold-register load are qualified.
+     - Specification and RTL comment reworded: every register load and SRAM
+       write enable that uses the register is qualified by the captured
+       valid bit.
+     - Documents.
+   * - RV-10
+     - low
+     - The new crossing rule named "the other clock of the pair" where two
+       pairs were in view, and gave as its reason that the enable would be
+       timed against the wrong end of the tree. The real reason is that the
+       gate's clock pin is reached earlier than its registers, which pushes
+       the pair over the limit.
+     - Rule reworded to cover every clock and to give that reason.
+     - Documents.
+   * - RV-11
+     - low
+     - Unknown PHY data in idle cycles now reaches the capture registers and
+       the SRAM data pins at every edge, and no run showed that no control
+       output turns unknown. The interface did not say that idle PHY data
+       and the slice's beat fields without their valid are ignored.
+     - The unknown-output check drives unknown PHY data throughout; it
+       passes, and its planted unknown still fails it. The interface states
+       both rules.
+     - make xcheck, xcheck-bad.
+
+Cases worked with no fault: the enable flops load on exactly the edges where
+the old gates passed a pulse, with the same values; ``rst_phy_n`` asserted
+and released at each of the four phases, including the ``core_first`` pulse
+after the divider's first ``clk_core`` edge, which finds the gearbox still
+in reset and the payload held clear by ``port_clear``; ``rst_core_n``
+asserted alone (the gearbox may load once more after the release register
+falls, as the old gate would have) and released (``core_first`` is 0 at the
+removal edge, so the flops hold their reset value); ``rst_cfg_n``, which
+reaches none of the three groups; all three resets together; recovery and
+removal on the new enable flops; the first burst after each reset, which
+needs a descriptor that intake cannot take before the slices run normally;
+scan shift, where the scan multiplexer sits ahead of the enable multiplexer;
+scan capture and the return from shift with random contents; a retry push
+together with ``port_clear``, with ``epoch_change`` and back to back, and the
+retry cycle count; the one ``clk_phy`` cycle and 2:1 select in front of the
+slice capture register; and every other gate, whose enable comes from its
+own clock. The reader noted that the idle SRAM pins now toggle, a small
+power cost in idle cycles only.

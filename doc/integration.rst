@@ -168,8 +168,10 @@ The block has full scan with every flop scanned and every clock gate's test
 enable on ``scan_en``. Each chain keeps to one clock tree. The divider's
 registers at the clock root form a chain of their own that ends in a lockup
 latch, which changes ``scan_out[16]`` at the falling edge of ``scan_clk``.
-Every chain is under 1,200 flops. The chains as traced in the routed layouts
-(top_route_41) by ``make scan-shift`` are these:
+Every chain is under 1,200 flops. A slice chain climbs the west half of its
+strip of the slice and comes back down the east half, so that it ends beside
+its ``scan_out`` pin on the south edge. The chains as traced in the routed
+layouts (top_route_45) by ``make scan-shift`` are these:
 
 .. list-table::
    :header-rows: 1

@@ -1139,8 +1139,8 @@ is held to the middle 2.2 mm of the north strip, so that no sink lies more
 than about 2.5 mm from the root. Insertion is counted from the ``clk_phy``
 pin to every flop and SRAM clock pin, divided clocks included, and must stay
 at or below 5.1 ns. The table splits it at the slow corner; the measured
-column is the project's clock report on ``top_route_41``
-and ``slice_route_16`` (no on-chip-variation derate).
+column is the project's clock report on ``top_route_45``
+and ``slice_route_19`` (no on-chip-variation derate).
 
 .. list-table::
    :header-rows: 1
@@ -1154,13 +1154,13 @@ and ``slice_route_16`` (no on-chip-variation derate).
      - 0.44 (the root registers, after the mux and a buffer)
    * - Top tree to the slice clock pins and the strip registers
      - 2.1
-     - 1.2 to 1.5 (slice pins), 2.85 to 3.41 (top registers)
+     - 1.2 to 1.4 (slice pins), 2.73 to 3.11 (top registers)
    * - Slice tree from its clock pin
      - 1.8
-     - 1.9 to 2.1
+     - 1.6 to 1.8
    * - Margin
      - 0.7
-     - 1.7 (latest register 3.41)
+     - 2.0 (latest register 3.14, in a slice)
    * - Insertion limit
      - 5.1
      - requirements, section Targets

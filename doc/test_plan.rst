@@ -232,8 +232,8 @@ fail on a bad input (a broken chain, two close wide straps, a slice moved
      - ``lrc_top`` RTL with the kit's cell and SRAM models, every register
        starting unknown, the resets at or above their minimum lengths, 21
        control outputs sampled at every ``clk_phy`` falling edge
-     - pass, 4,707 samples over 2,354 ``clk_core`` cycles, with every input
-       at 0 and no traffic
+     - pass, 4,707 samples over 2,354 ``clk_core`` cycles, with no traffic,
+       the PHY data pins unknown throughout and every other input at 0
    * - TopMetal2 spacing
      - Wide TopMetal2 parts against their neighbours over 50 um of run
      - top_route_17: no violation

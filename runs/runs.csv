@@ -66,3 +66,14 @@ top_route_38,lrc_top,routed with fill cells and GDS (branch drivers; phase and r
 top_route_39,lrc_top,routed with fill cells and GDS (blockage below the middle channel's mouth; rst_phy_n paths bounded),+0.150,0.000,+0.101,6,not read,not read
 top_route_40,lrc_top,routed with fill cells and GDS (core and cfg reset registers back north),+0.040,0.000,not read,3,not read,not read
 top_route_41,lrc_top,routed with fill cells and GDS (routed tree repair leaves the root registers out),+0.142,0.000,+0.103,3,0,not read
+slice_route_17,lrc_slice,routed with fill cells and GDS (capture register loads at every clk_core edge; RV-3),+0.413,0.000,+0.102,4,0,not read
+top_route_42,lrc_top,routed with fill cells and GDS (gearbox and retry payload enable flops; RV-3),+0.361,0.000,+0.084,4,0,not read
+slice_trial_d62,lrc_slice,routed with fill cells and GDS (placement density 0.62; same as slice_route_18),+0.225,0.000,+0.053,1,0,not read
+slice_trial_d58,lrc_slice,routed with fill cells and GDS (placement density 0.58),+0.315,0.000,+0.101,1,0,not read
+top_trial_d64,lrc_top,routed with fill cells and GDS (placement density 0.64 on slice_route_17),+0.257,0.000,+0.091,1,0,not read
+top_trial_d60,lrc_top,routed with fill cells and GDS (placement density 0.60 on slice_route_17),+0.314,0.000,+0.091,3,0,not read
+slice_route_18,lrc_slice,routed with fill cells and GDS (placement density 0.62),+0.225,0.000,+0.053,1,0,not read
+top_route_43,lrc_top,routed with fill cells and GDS (placement density 0.64; slice scan_out slew 1.30 ns at sign-off),+0.481,0.000,+0.059,2,0,not read
+slice_route_19,lrc_slice,routed with fill cells and GDS (scan chains return to their south-edge outputs),+0.202,0.000,+0.098,2,0,not read
+top_route_44,lrc_top,routed with fill cells and GDS (flat hold in shift -0.024 ns at axi_rready),+0.325,0.000,+0.105,4,0,not read
+top_route_45,lrc_top,routed with fill cells and GDS (input ports keep 0.1 ns of hold margin in shift),+0.326,0.000,+0.105,4,0,not read
