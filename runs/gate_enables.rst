@@ -150,14 +150,15 @@ crossings and same-clock pairs:
      - 0.371 (0.206)
      - 0.371 (0.158)
      - 0.382 (0.156)
-   * - Skew of ``clk_phy``, ``clk_core``, ``clk_cfg`` (0.8, 0.7)
-     - 0.554, 0.262, 0.172
-     - 0.378, 0.258, 0.248
-     - 0.401, 0.291, 0.263
-   * - Latest register (5.1)
+   * - Skew of ``clk_phy``, ``clk_core``, ``clk_cfg`` (0.8, 0.7); ``clk_core``
+       with the slices' registers
+     - 0.554, 0.262, 0.172; 0.435
+     - 0.378, 0.258, 0.248; 0.398
+     - 0.401, 0.291, 0.263; 0.291
+   * - Latest register, slices' included (5.1)
      - 3.41
-     - 3.111
-     - 2.824
+     - 3.14
+     - 2.82
    * - Forwarded ``clk_core_out``, ``clk_cfg_out`` (0.4)
      - 0.185, 0.166
      - 0.257, 0.223
