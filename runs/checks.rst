@@ -1,6 +1,67 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.3
+-----------
+
+``make signoff`` on commit ``f08572a`` (layouts ``slice_route_19`` and
+``top_route_45``) ran every own check beside the top's sign-off run, and
+every one passed::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+The clock report on the top (slow corner, ``func``): latest register
+3.144 ns (in ``u_slice3``), skew 0.378 ns in ``clk_phy``, 0.258 ns in
+``clk_core`` (0.398 ns across the hierarchy) and 0.248 ns in ``clk_cfg``.
+No clock-gate enable, at the top or in a slice, is reached from the other
+clock. The worst ``clk_phy``/``clk_core`` crossing is 0.285 ns at the top and
+0.242 ns into a slice (0.257 and 0.144 ns at the fast corner), and pairs
+within one clock reach 0.371 ns (shown). Forwarded clocks 0.257 and
+0.223 ns. The root registers and the lockup latch are listed apart at 0.44 ns.
+Flat timing: setup +0.326 ns, hold +0.098 ns functional and in shift at the
+fast corner. The unknown-output check now runs with unknown PHY data
+throughout, and passed.
+
+Lines from the core reset sweep's report::
+
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 3, held in reset 186, before the first step 249
+  bench failures in steps: unknown outputs 0, late output changes 0, other failures 0
+  held in reset on reset_sweep_tb.dut.u_framing.fault_kind[0]$_DFFE_PP0P_: 186
+  reset sweep: PASS
+
+and from the configuration reset's::
+
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 1, held in reset 0, before the first step 249
+  reset sweep: PASS
+
+The held-in-reset violations fall on ``u_framing.fault_kind[0]`` again, as on
+top_route_34, in place of the gearbox tag registers of top_route_41; the
+sweep does not say why the register moved. Power at the
+slow corner with the workload's activity: top level 48.8 mW (own cells
+44.7, descriptor SRAM 4.2), each slice 40.1 to 40.2 mW, whole block
+209.5 mW.
+
 Release 1.2
 -----------
 

@@ -183,3 +183,7 @@ The gearbox's burst control now pairs with ``core_toggle`` at 0.23 to
 0.29 ns, and the slices' capture registers with the gearbox at 0.08 to
 0.36 ns, depending on the draw. The new margin is set by the register pairs
 of the clock trees, as it was for the rest of the gearbox before.
+
+Release 1.3 (``make signoff`` on ``f08572a``, ``runs/signoff.rst``) rebuilt
+slice_route_19 and top_route_45 byte for byte and repeated these clock
+figures exactly, with SIGNOFF PASS at both levels.

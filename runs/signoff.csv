@@ -4,33 +4,33 @@ lrc_slice,bench_rdata_beats_per_kcycle,999
 lrc_slice,bench_release_latency_cycles,8
 lrc_slice,bench_window_4600ns_beats_per_kcycle,994
 lrc_slice,bench_window_4690ns_beats_per_kcycle,990
-lrc_slice,cell_area_um2,244385
+lrc_slice,cell_area_um2,241573
 lrc_slice,core_area_um2,880245
 lrc_slice,die_area_um2,909595
 lrc_slice,excepted_endpoints,8
 lrc_slice,exceptions,4
-lrc_slice,hold_slack_ns,0.092419
+lrc_slice,hold_slack_ns,0.078725
 lrc_slice,period_ns,9.2592
-lrc_slice,power_mw,29.6744
-lrc_slice,setup_slack_ns,0.146359
-lrc_slice,synth_cells,6432
-lrc_slice,timed_endpoints,15846
-lrc_slice,wire_length_um,995736
+lrc_slice,power_mw,29.7591
+lrc_slice,setup_slack_ns,0.188551
+lrc_slice,synth_cells,6431
+lrc_slice,timed_endpoints,15842
+lrc_slice,wire_length_um,998629
 lrc_top,bench_cycles,5492
 lrc_top,bench_rdata_beats_per_kcycle,999
 lrc_top,bench_release_latency_cycles,8
 lrc_top,bench_window_4600ns_beats_per_kcycle,994
 lrc_top,bench_window_4690ns_beats_per_kcycle,990
-lrc_top,cell_area_um2,509899
+lrc_top,cell_area_um2,507217
 lrc_top,core_area_um2,6.33637e+06
 lrc_top,die_area_um2,6.6614e+06
 lrc_top,excepted_endpoints,64
 lrc_top,exceptions,12
-lrc_top,hold_slack_ns,0.095065
+lrc_top,hold_slack_ns,0.093791
 lrc_top,max_delays_ns,69.7776
 lrc_top,period_ns,4.6296
-lrc_top,power_mw,166.901
-lrc_top,setup_slack_ns,0.124734
-lrc_top,synth_cells,17118
-lrc_top,timed_endpoints,27160
-lrc_top,wire_length_um,3.35715e+06
+lrc_top,power_mw,167.25
+lrc_top,setup_slack_ns,0.283663
+lrc_top,synth_cells,17033
+lrc_top,timed_endpoints,27150
+lrc_top,wire_length_um,3.39763e+06

@@ -1,6 +1,104 @@
 Sign-off runs
 =============
 
+Release 1.3
+-----------
+
+One ``make signoff`` from a clean checkout of commit ``f08572a`` with
+``build/`` empty rebuilt both levels to GDS, ran the sign-off command in full
+on each level with ``--record`` (figures in ``signoff.csv``), the slice
+first, and the project's own checks beside the top's run. It took 65
+minutes and ended with status 0. The layouts are byte for byte those of the
+working build (final DEFs compared): the slice is ``slice_route_19`` and the
+top ``top_route_45``.
+
+Both levels are signed off, and every own check passed (``checks.rst``).
+
+Slice::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 2 s
+  PASS  placement    3 of 3 items passed, 6 s
+  PASS  structure    6 of 6 items passed, 6 s
+  PASS  antenna      1 of 1 items passed, 19 s
+  PASS  grid         7 of 7 items passed, 21 s
+  PASS  crossings    2 of 2 items passed, 28 s
+  PASS  parasitics   3 of 3 items passed, 30 s
+  PASS  corners      12 of 12 items passed, 31 s
+  PASS  electrical   19 of 19 items passed, 32 s
+  PASS  slack        42 of 42 items passed, 33 s
+  PASS  equiv        6 of 6 items passed, 34 s
+  PASS  macros       11 of 11 items passed, 53 s
+  PASS  design       14 of 14 items passed, 55 s
+  PASS  constrained  19 of 19 items passed, 57 s
+  PASS  exceptions   3 of 3 items passed, 57 s
+  PASS  clocks       10 of 10 items passed, 57 s
+  PASS  sdc          20 of 20 items passed, 60 s
+  PASS  routing      6 of 6 items passed, 272 s
+  PASS  rtl          7 of 7 items passed, 312 s
+  PASS  lvs          11 of 11 items passed, 317 s
+  PASS  bench        14 of 14 items passed, 323 s
+  PASS  coverage     3 of 3 items passed, 350 s
+  PASS  drc          3 of 3 items passed, 409 s
+  PASS  gatesim      22 of 22 items passed, 413 s
+  PASS  mutants      2 of 2 items passed, 440 s
+  PASS  power        3 of 3 items passed, 442 s
+  PASS  ir           2 of 2 items passed, 453 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  design       14 of 14 items passed, 9 s
+  PASS  structure    7 of 7 items passed, 12 s
+  PASS  placement    3 of 3 items passed, 25 s
+  PASS  antenna      1 of 1 items passed, 37 s
+  PASS  grid         7 of 7 items passed, 37 s
+  PASS  crossings    5 of 5 items passed, 39 s
+  PASS  parasitics   3 of 3 items passed, 94 s
+  PASS  equiv        6 of 6 items passed, 98 s
+  PASS  electrical   19 of 19 items passed, 101 s
+  PASS  slack        42 of 42 items passed, 103 s
+  PASS  corners      12 of 12 items passed, 107 s
+  PASS  clocks       16 of 16 items passed, 208 s
+  PASS  constrained  19 of 19 items passed, 209 s
+  PASS  exceptions   3 of 3 items passed, 209 s
+  PASS  sdc          21 of 21 items passed, 209 s
+  PASS  rtl          6 of 6 items passed, 249 s
+  PASS  bench        16 of 16 items passed, 289 s
+  PASS  macros       11 of 11 items passed, 346 s
+  PASS  routing      6 of 6 items passed, 454 s
+  PASS  coverage     3 of 3 items passed, 455 s
+  PASS  gatesim      24 of 24 items passed, 585 s
+  PASS  power        4 of 4 items passed, 617 s
+  PASS  mutants      2 of 2 items passed, 659 s
+  PASS  lvs          11 of 11 items passed, 662 s
+  PASS  ir           2 of 2 items passed, 673 s
+  PASS  drc          3 of 3 items passed, 693 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``signoff run --release`` on the same build, one level at a time::
+
+  SIGNOFF PASS lrc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lrc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Sign-off figures: setup +0.284 ns at the top and +0.189 ns in the slice
+(slow corner), hold +0.094 ns and +0.079 ns (fast corner, the same in both
+modes), IR drop 0.777% and 0.032% on VDD, 0.719% and 0.027% on VSS.
+
 Release 1.2
 -----------
 

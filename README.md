@@ -8,11 +8,11 @@ on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
 block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
-![Routed top, top_route_41](runs/top_route_41.png)
+![Routed top, top_route_45](runs/top_route_45.png)
 
-Release 1.2 is commit `de77291`. One `make signoff` from a clean checkout of
+Release 1.3 is commit `f08572a`. One `make signoff` from a clean checkout of
 that commit, with `build/` empty, rebuilt both levels to GDS (layouts
-`slice_route_16` and `top_route_41`, the same as the working layouts), ran
+`slice_route_19` and `top_route_45`, the same as the working layouts), ran
 every own check beside the top's sign-off run, and gave:
 
 ```
@@ -21,23 +21,23 @@ SIGNOFF PASS lrc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
 Both levels are signed off, and every own check passed, its `-bad` runs
-included. Release 1.2 changes the clock root: the divider is clocked from
-the root net ahead of the trees and feeds only the gates, the logic takes its
-phase from the divided clocks, and no clock pin moves after a tree is built
-(`runs/clock_root.rst`). Release 1.1 (`7d4d3f3`, layouts `slice_route_16`
-and `top_route_34`) gave SIGNOFF PASS at both levels (29 and 30 passed, 30
-and 31 in its release run), and release 1.0 (`d630896`) left the top open on
-the full-rate window goal; `runs/signoff.rst` keeps their verdicts, and each
-builds from its commit.
+included. Release 1.3 takes every clock gate off the other clock: the
+gearbox burst control and the retry port payload are `clk_phy` enable flops,
+the slice capture register loads at every `clk_core` edge, and the clock
+report judges every crossing into a gate enable, at the top and in the
+slices (`runs/gate_enables.rst`). Release 1.2 (`de77291`, layouts
+`slice_route_16` and `top_route_41`) and release 1.1 (`7d4d3f3`, layouts
+`slice_route_16` and `top_route_34`) gave SIGNOFF PASS at both levels (29 and
+30 passed, 30 and 31 in their release runs), and release 1.0 (`d630896`) left
+the top open on the full-rate window goal; `runs/signoff.rst` keeps their
+verdicts, and each builds from its commit.
 
 ## Targets and results
 
-Every figure is from the release 1.2 run (its logs in `build/signoff/`, the
+Every figure is from the release 1.3 run (its logs in `build/signoff/`, the
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
 own checks in `runs/checks.rst`) unless a run is named. Later commits change
-documents and run records and, in `a75ffac`, comments and the structure of
-three flow scripts; that commit rebuilds both levels to the same netlists
-and the same final DEF byte for byte.
+only documents, run records and the reason text of `signoff/pending`.
 
 | Target | Limit | Result | Met | Source |
 |---|---|---|---|---|
@@ -46,29 +46,30 @@ and the same final DEF byte for byte.
 | Full-rate window | at least 990 beats per 1,000 cycles at 4.69 us of skew plus retry | 990 (994 at 4.60 us) | met, with nothing to spare | bench `window`, `runs/window.rst` |
 | Outline | under 7 mm2, about 2:1 | 3,567.4 x 1,867.3 um, 6.66 mm2, 1.91:1 | met | sign-off goals, floorplan check |
 | Slice outline | die at most 915,000 um2 | 796.8 x 1,141.6 um, 909,600 um2 | met | sign-off goals (slice) |
-| Slice utilization | 63% (own check: 63 +- 3) | 64.5% of the core less SRAMs and keep-outs, routed | met | floorplan check |
+| Slice utilization | 63% (own check: 63 +- 3) | 63.7% of the core less SRAMs and keep-outs, routed | met | floorplan check |
 | Channels between slices | at most 40 um | 39.8 um | met | floorplan check |
-| Setup, slow corner | no negative slack | slice +0.146 ns, top +0.125 ns (sign-off, 5% OCV); flat across the hierarchy +0.142 ns | met | sign-off slack, flat timing |
-| Hold, fast corner | no negative slack | slice +0.092 ns, top +0.095 ns (functional and shift); flat +0.103 ns functional, +0.075 ns shift | met | sign-off slack, flat timing |
-| Insertion from clk_phy | at most 5.1 ns | latest register 3.41 ns (slow corner) | met | clock report |
-| Skew within a domain | at most 0.8 ns | 0.55 ns (clk_phy, the trees' registers, slow); the eight root registers sit 0.44 ns from the pin and are listed apart | met | clock report |
-| Launch-to-capture skew, clk_phy/clk_core paths | at most 0.5 ns | 0.376 ns between registers (0.315 ns into a slice); clock-gate enable pairs 1.37 ns, shown and open (RV-3) | met for register pairs | clock report |
-| Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.185 ns, clk_cfg_out 0.166 ns | met | clock report |
-| Static IR drop | 1.5% per level, 3% per rail in sum | VDD: slice 0.022% + top 0.799% = 0.821%; VSS: 0.025% + 0.724% = 0.749% (typical-corner power of the workload) | met | sign-off ir |
-| Power, slow corner | reported | top level 48.4 mW (own cells 44.2, descriptor SRAM 4.2), each slice 40.4 to 40.5 mW (SRAMs 25.8), whole block 210.1 mW | reported | `make power` |
+| Setup, slow corner | no negative slack | slice +0.189 ns, top +0.284 ns (sign-off, 5% OCV); flat across the hierarchy +0.326 ns | met | sign-off slack, flat timing |
+| Hold, fast corner | no negative slack | slice +0.079 ns, top +0.094 ns (functional and shift); flat +0.098 ns functional and in shift | met | sign-off slack, flat timing |
+| Insertion from clk_phy | at most 5.1 ns | latest register 3.14 ns, in a slice (slow corner) | met | clock report |
+| Skew within a domain | at most 0.8 ns | clk_phy 0.378 ns, clk_core 0.258 ns (0.398 ns with the slices' registers), clk_cfg 0.248 ns (slow); the eight root registers sit 0.44 ns from the pin and are listed apart | met | clock report |
+| Launch-to-capture skew, clk_phy/clk_core crossings | at most 0.5 ns | 0.285 ns (slow), 0.257 ns (fast), over 4,933 crossings at the top and 452 into each slice; no clock-gate enable is reached from the other clock; pairs within one clock, shown apart, reach 0.371 ns | met | clock report |
+| Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.257 ns, clk_cfg_out 0.223 ns | met | clock report |
+| Static IR drop | 1.5% per level, 3% per rail in sum | VDD: slice 0.032% + top 0.777% = 0.809%; VSS: 0.027% + 0.719% = 0.746% (typical-corner power of the workload) | met | sign-off ir |
+| Power, slow corner | reported | top level 48.8 mW (own cells 44.7, descriptor SRAM 4.2), each slice 40.1 to 40.2 mW (SRAMs 25.8), whole block 209.5 mW | reported | `make power` |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules, which sign-off runs below 10,000 cells only) | met | sign-off drc, lvs |
-| Global-route overflow | none before detailed routing | slice 2 tracks on 2 gcell edges, top 3 tracks on 2 edges; detailed routing clean | **missed** | flow logs, `runs/clock_root.rst` |
-| Cells, synthesized | ceilings 13,400 a slice, 33,200 at the top (planned 6,700 and 16,600) | slice 6,432, top 17,118 (42,846 in all) at `TRACKED_BURSTS` = 256 | met | sign-off size |
+| Global-route overflow | none before detailed routing | slice 2 tracks on 2 gcell edges, top 4 tracks on 4 edges; detailed routing clean | **missed** | flow logs, `runs/gate_enables.rst` |
+| Cells, synthesized | ceilings 13,400 a slice, 33,200 at the top (planned 6,700 and 16,600) | slice 6,431, top 17,033 (42,757 in all) at `TRACKED_BURSTS` = 256 | met | sign-off size |
 | Coverage | 90% lines and branches | slice 100% / 96.2%, top 99.6% / 98.4% | met | sign-off coverage |
 | Mutants | 85% all, 70% control | slice 30/30, 17/20; top 29/30, 19/20 | met | sign-off mutants |
 | Scan shift | every chain | 4 slice chains and 32 top chains (the clock root's own chain with its lockup latch among them), no wrong bit | met | own checks |
 | Clock phase | the logic's phase equals the gates' in every cycle | no mismatch in 5 bench runs from unknown and random starts; every start fails on a copy with the phase inverted | met | `make phase-check` |
-| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | all 186 steps pass for `rst_core_n` and `rst_cfg_n` on the new clock root and phase logic; 371 setup violations at registers whose own reset pin was low at that edge, measured by the sweep's probes, are counted apart | met | `make reset-sweep` |
+| Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | all 186 steps pass for `rst_core_n` and `rst_cfg_n`; 186 setup violations at `u_framing.fault_kind[0]`, whose own reset pin was low at that edge, measured by the sweep's probes, are counted apart | met | `make reset-sweep` |
 
-The change's own clock limits (launch to capture at most 0.4 ns, skew within
-a domain at most 0.7 ns) are met on this layout and on top_route_39, a layout
-that differs from it (0.320 ns and 0.396 ns); `runs/clock_root.rst` gives
-both against top_route_34.
+The change's own clock limits (every crossing at most 0.4 ns, skew within a
+domain at most 0.7 ns) are met on this layout and on top_route_42, a layout
+of the same RTL with the slice at its former placement density and chain
+order and a different top draw (0.361 ns and 0.401 ns);
+`runs/gate_enables.rst` gives both against top_route_41, gate by gate.
 
 ## Release run
 
@@ -82,26 +83,25 @@ SIGNOFF PASS lrc_top: 31 passed; not applicable: frozen, rebuilt, faults
 ## Open items
 
 - Global-route overflow is not zero at either level: slice 2 tracks at the
-  lower corner of an outer SRAM column, top 3 tracks at the mouth of the
-  middle channel above the clock root and on one edge beside it, every edge
-  with free tracks, detailed routing clean. The new root cluster and its
-  registers first took the top to 16 tracks; a blockage below the mouth and
-  the core and cfg reset registers back in the north strip brought it to 3
-  (`runs/clock_root.rst`; earlier trials in `runs/closure.rst`). Listed in
+  lower corner of an outer SRAM column, top 4 tracks on 4 edges where the
+  gcells straddle the north edge of `u_slice1` (capacity 0 to 2), every
+  edge still routed clean in detail. The slice's lower placement density
+  (0.62) took it from 4 edges to 1 before its scan chains were turned round,
+  and 2 with them; the top's density moved its figure between 1 and 12 edges
+  from draw to draw with no trend and stays at 0.70 (`runs/gate_enables.rst`;
+  earlier trials in `runs/clock_root.rst` and `runs/closure.rst`). Listed in
   `signoff/pending`.
-- Clock-gate enables (design review, RV-3): registers that reach the enable
-  of a functional clock gate are up to 1.37 ns from the gate's clock pin,
-  which stands above its registers in the tree. `core_first` now starts at a
-  `clk_core` register and reaches the gearbox gates; older pairs from the
-  retry request and the core reset were never counted either. Sign-off times
-  them as gating checks, with slack to spare, and the clock report shows
-  them apart; bringing them under the limit needs the enables from a
-  `clk_phy` register stage, which is not done.
-- The routed tree repair undoes its one round on `clk_phy` (it reads 0.55 ns
-  before and more after), so the routed tree stays as the builder left it.
-  The tree still moves between draws: top_route_39 and top_route_41, which
-  differ in where four reset registers sit, read 0.40 and 0.55 ns of
-  `clk_phy` skew.
+- Gates reached from their own clock are clock-gating checks, listed apart
+  in the clock report with their sign-off slack and not judged against the
+  crossing limit. The widest are the PHY capture's delay gates, up to
+  1.16 ns from their enable register at the slow corner. Every gate at
+  either level keeps at least 1.12 ns of setup slack there and 0.35 ns of
+  hold slack at the fast corner (top_route_45, slice_route_19).
+- The routed tree repair makes no change on top_route_45: it aims at
+  0.4 ns between the three clocks together and reads 0.41 ns, so the routed
+  tree is the builder's. The tree still moves between draws: top_route_42
+  and top_route_45 read 0.40 and 0.38 ns of `clk_phy` skew, and their worst
+  crossings 0.361 and 0.285 ns.
 - LF-24 (design review): a short valid run on the later channel still logs
   a flushed READ in every slice (one decode, one RETRY, `SLICE_LAST`
   overwritten). The lockstep run now reads the logs there and accepts both
@@ -161,5 +161,7 @@ the retry timing and the half-0 arrival mark behind the full-rate window
 (LF-9), the hold of a half-released burst (LF-19), the clock root by
 construction (launch to capture 0.496 ns on top_route_34 with the divider
 counter moved up the tree), the slices' own clk_core gate (0.664 ns into a
-slice on top_route_35) and the power-up clear of the AXI R registers (RV-1).
-The specification states the same in its section RTL freeze.
+slice on top_route_35), the power-up clear of the AXI R registers (RV-1)
+and the enable flops and free-running slice capture register that take the
+clock gates off the other clock (RV-3, up to 1.085 ns on top_route_41). The
+specification states the same in its section RTL freeze.
