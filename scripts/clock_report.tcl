@@ -67,6 +67,34 @@ if { $spef eq "none" } {
   }
 }
 
+# SLICE FILE OF THE TOP
+set slice_file [dict create gate {}]
+if { $level eq "lrc_top" } {
+  set handle [open $slice_sinks]
+  while { [gets $handle line] >= 0 } {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+      sink { dict set slice_file sink [lindex $fields 2] [lrange $fields 3 4] }
+      capture { dict set slice_file capture [lindex $fields 1] [lrange $fields 2 end] }
+      launch { dict set slice_file launch [lindex $fields 1] [lrange $fields 2 end] }
+      pathskew { dict set slice_file pathskew [lrange $fields 1 end] }
+      context { dict set slice_file context [lrange $fields 1 end] }
+      gate { dict set slice_file gate [lindex $fields 1] [list [lindex $fields 2] [lindex $fields 3] [lrange $fields 4 end]] }
+      gates { dict set slice_file gates [lindex $fields 1] }
+    }
+  }
+  close $handle
+  foreach key {sink context pathskew gates} {
+    if { ![dict exists $slice_file $key] } {
+      stop "$slice_sinks has no $key lines"
+    }
+  }
+  lassign [dict get $slice_file context] slice_stage slice_corner slice_mode slice_parasitics
+  if { $slice_corner ne $corner || $slice_mode ne $mode } {
+    stop "$slice_sinks is for $slice_corner/$slice_mode, not $corner/$mode"
+  }
+}
+
 # GATE ENABLE SLACK
 # Setup and hold at every clock gate's enable, and at the slice pins that reach a slice gate's enable, with the
 # SDC's derates as sign-off times them. Taken before the derates are set aside below.
@@ -91,13 +119,9 @@ if { $mode eq "func" } {
   set slack_pins $gate_pins
   if { $level eq "lrc_top" } {
     set gate_ports {}
-    set handle [open $slice_sinks]
-    while { [gets $handle line] >= 0 } {
-      if { [lindex $line 0] eq "gate" } {
-        lappend gate_ports {*}[lrange $line 4 end]
-      }
+    dict for {inner entry} [dict get $slice_file gate] {
+      lappend gate_ports {*}[lindex $entry 2]
     }
-    close $handle
     foreach instance [get_cells -filter "ref_name == lrc_slice"] {
       foreach port [lsort -unique $gate_ports] {
         lappend slack_pins [get_pins -of_objects $instance -filter "lib_pin_name == $port"]
@@ -241,33 +265,6 @@ proc by_clock { sinks } {
 # that pin. The slice's figures include the SDC's driving cell at its clock port, while the top's last buffer
 # sees only the view's pin capacitance and not the slice's wire behind the pin. The two nearly cancel, which the
 # flat timing's clock table shows.
-set slice_file [dict create gate {}]
-if { $level eq "lrc_top" } {
-  set handle [open $slice_sinks]
-  while { [gets $handle line] >= 0 } {
-    set fields [split $line " "]
-    switch -- [lindex $fields 0] {
-      sink { dict set slice_file sink [lindex $fields 2] [lrange $fields 3 4] }
-      capture { dict set slice_file capture [lindex $fields 1] [lrange $fields 2 end] }
-      launch { dict set slice_file launch [lindex $fields 1] [lrange $fields 2 end] }
-      pathskew { dict set slice_file pathskew [lrange $fields 1 end] }
-      context { dict set slice_file context [lrange $fields 1 end] }
-      gate { dict set slice_file gate [lindex $fields 1] [list [lindex $fields 2] [lindex $fields 3] [lrange $fields 4 end]] }
-      gates { dict set slice_file gates [lindex $fields 1] }
-    }
-  }
-  close $handle
-  foreach key {sink context pathskew gates} {
-    if { ![dict exists $slice_file $key] } {
-      stop "$slice_sinks has no $key lines"
-    }
-  }
-  lassign [dict get $slice_file context] slice_stage slice_corner slice_mode slice_parasitics
-  if { $slice_corner ne $corner || $slice_mode ne $mode } {
-    stop "$slice_sinks is for $slice_corner/$slice_mode, not $corner/$mode"
-  }
-}
-
 proc slice_pins { sinks } {
   set result {}
   dict for {name sink} $sinks {
@@ -348,12 +345,9 @@ proc track_pair { key skews launch capture } {
   track $key $cross $launch $capture
   track "$key same" $same $launch $capture
   if { $cross ne "" } {
-    set unit [regsub {[./][^./]*$} [regsub {/[A-Z_]+$} $capture ""] ""]
-    dict set ::crossing_units $unit 1
-    track "unit $unit" $cross $launch $capture
+    track "unit [regsub {[./][^./]*$} [regsub {/[A-Z_]+$} $capture ""] ""]" $cross $launch $capture
   }
 }
-set crossing_units {}
 
 proc data_inputs { instance clock_pin } {
   set result {}
@@ -384,30 +378,20 @@ if { [llength $path_clocks] } {
 # A gate's latch captures its enable at the gate's clock pin, so a register of the other clock that reaches the
 # enable is a launch and capture pair like any other and is judged with them. A register of the gate's own clock
 # is a clock-gating check, which is listed with its slack and not judged here.
-# gates: {name {scope clocks arrivals cross {worst launch count} same {worst launch count} slack {setup hold}}}
+# gates: {name {scope clocks arrivals slack {setup hold}}}; the pairs of each gate are tracked under "gate NAME"
+# (crossings) and "gate NAME same"
 set gates {}
 proc gate_entry { name scope arrivals slack } {
   global gates
-  dict set gates $name [dict create scope $scope clocks [dict keys $arrivals] arrivals $arrivals \
-    cross {"" "" 0} same {"" "" 0} slack $slack]
+  dict set gates $name [dict create scope $scope clocks [dict keys $arrivals] arrivals $arrivals slack $slack]
 }
 
 proc gate_launch { name launch_name launch_sink } {
   global gates
   lassign [pair_skew $launch_sink [dict create arrivals [dict get $gates $name arrivals]]] cross same
-  foreach {key skew} [list cross $cross same $same] {
-    if { $skew eq "" } continue
-    lassign [dict get $gates $name $key] worst launch count
-    incr count
-    if { $worst eq "" || $skew > $worst } {
-      set worst $skew
-      set launch $launch_name
-    }
-    dict set gates $name $key [list $worst $launch $count]
-    if { $key eq "cross" } {
-      track "gates [dict get $gates $name scope]" $skew $launch_name $name
-    }
-  }
+  track "gate $name" $cross $launch_name $name
+  track "gate $name same" $same $launch_name $name
+  track "gates [dict get $gates $name scope]" $cross $launch_name $name
 }
 
 proc slack_of { pin_name } {
@@ -427,7 +411,13 @@ if { [llength $path_clocks] } {
     set from_slice 0
     foreach start [get_fanin -to $gate_pin -startpoints_only -flat -trace_arcs enabled] {
       set start_name [get_full_name $start]
-      if { ![dict exists $sinks $start_name] } continue
+      if { ![dict exists $sinks $start_name] } {
+        # The top reads the slice gates that an input port reaches from the slice file
+        if { $level eq "lrc_slice" && [llength [get_ports -quiet $start_name]] } {
+          dict lappend slice_gate_ports $name $start_name
+        }
+        continue
+      }
       if { [dict get $sinks $start_name kind] eq "slice" } {
         set from_slice 1
       } else {
@@ -447,14 +437,6 @@ if { [llength $path_clocks] } {
           if { [dict exists $hierarchy $owner_name/$inner] } {
             gate_launch $name $owner_name/$inner [dict get $hierarchy $owner_name/$inner]
           }
-        }
-      }
-    }
-    # The top reads the slice gates that an input port reaches from the slice file
-    if { $level eq "lrc_slice" } {
-      foreach start [get_fanin -to $gate_pin -startpoints_only -flat -trace_arcs enabled] {
-        if { [llength [get_ports -quiet [get_full_name $start]]] } {
-          dict lappend slice_gate_ports $name [get_full_name $start]
         }
       }
     }
@@ -769,8 +751,9 @@ limit $limit_path_skew"
   say ""
   say "Crossings by capturing unit (the rows above, split by the capture register's instance path)"
   say [format "| %-45s | %7s | %6s | %-55s |" unit pairs worst launch]
-  foreach unit [lsort [dict keys $crossing_units]] {
-    lassign [dict get $path_results "unit $unit"] worst launch capture count
+  foreach key [lsort [dict keys $path_results "unit *"]] {
+    set unit [string range $key 5 end]
+    lassign [dict get $path_results $key] worst launch capture count
     say [format "| %-45s | %7d | %6s | %-55s |" [string range $unit 0 44] $count [fmt $worst] [string range $launch 0 54]]
   }
 
@@ -794,8 +777,8 @@ if { [llength $path_clocks] } {
   say [format "| %-60s | %-8s | %5s | %6s | %-60s | %-6s |" gate clock pairs worst "farthest launch" result]
   set crossing_gates 0
   foreach name [lsort [dict keys $gates]] {
-    lassign [dict get $gates $name cross] worst launch count
-    if { !$count } continue
+    if { ![dict exists $path_results "gate $name"] } continue
+    lassign [dict get $path_results "gate $name"] worst launch capture count
     incr crossing_gates
     say [format "| %-60s | %-8s | %5d | %6s | %-60s | %-6s |" [string range $name 0 59] \
       [join [dict get $gates $name clocks] ,] $count [fmt $worst] [string range $launch 0 59] \
@@ -812,8 +795,8 @@ SDC's derates)"
   say [format "| %-60s | %5s | %6s | %6s | %8s | %8s |" gates count pairs "skew" "setup ns" "hold ns"]
   set groups {}
   foreach name [lsort [dict keys $gates]] {
-    lassign [dict get $gates $name same] worst launch count
-    if { !$count } continue
+    if { ![dict exists $path_results "gate $name same"] } continue
+    lassign [dict get $path_results "gate $name same"] worst launch capture count
     regsub -all {\[[0-9]+\]} $name {[*]} group
     lassign [dict get $gates $name slack] setup hold
     if { ![dict exists $groups $group] } {
