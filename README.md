@@ -37,7 +37,9 @@ verdicts, and each builds from its commit.
 Every figure is from the release 1.3 run (its logs in `build/signoff/`, the
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
 own checks in `runs/checks.rst`) unless a run is named. Later commits change
-only documents, run records and the reason text of `signoff/pending`.
+only documents, run records, the reason text of `signoff/pending` and, in
+`b92e579`, the structure of the clock report, whose reports on top_route_45
+and top_route_41 stay byte for byte the same.
 
 | Target | Limit | Result | Met | Source |
 |---|---|---|---|---|
