@@ -8,3 +8,9 @@ equivalence-layout-slice:
 equivalence-layout-top:
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(TOP_RESULTS) \
 	  $(SYNTH_OUT)/lrc_top $(THREADS) $(TOP_RTL)
+
+# The ECO slice's routed netlist against the patched RTL (eco/eco.mk)
+.PHONY: eco-equivalence-layout
+eco-equivalence-layout:
+	EQUIV=$(EQUIV) sh tools/eqcheck_layout.sh lrc_slice $(ECO_SLICE_RESULTS) $(BUILD)/eco/synth/lrc_slice $(THREADS) \
+	  $(ECO_SLICE_RTL)

@@ -83,3 +83,18 @@ sim_power = $(SIM) sim -f $(1) --top lrc_tb --top power_window --timescale 1ns/1
   --threads 1 $(2) > $(3) 2>&1
 sim_power_activity = $(SIM) sim -f $(1) --top lrc_tb --top power_window --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
   --threads 1 --activity $(5) --activity-scope lrc_tb.dut --activity-from $(4) $(2) > $(3) 2>&1
+
+# ECO SYNTHESIS AND EQUIVALENCE
+# The patched slice of eco/eco.mk, from its copy of the sources, with the same script and constraints.
+ECO_SYNTH_OUT = $(BUILD)/eco/synth
+.PHONY: eco-synth eco-equivalence
+eco-synth: $(BUILD)/eco/synth/lrc_slice/synth.v
+
+$(BUILD)/eco/synth/lrc_slice/synth.v: tools/synth.tcl $(BUILD)/eco/src/.applied constraints/lrc_slice_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_SLICE_RTL) >$(@D)/files.f
+	set -o pipefail; $(SYNTH) tools/synth.tcl lrc_slice $(@D) $(@D)/files.f $(THREADS) 2>&1 | tee $(@D)/synth.log
+	test -s $@
+
+eco-equivalence: $(BUILD)/eco/synth/lrc_slice/synth.v
+	EQUIV=$(EQUIV) sh tools/eqcheck.sh lrc_slice $(ECO_SYNTH_OUT)/lrc_slice $(THREADS) $(ECO_SLICE_RTL)
