@@ -14,6 +14,7 @@ include scripts/phase_check.mk
 include scripts/split_saturation.mk
 include scripts/power.mk
 include tools/equivalence_layout.mk
+include scripts/runs.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 

@@ -263,3 +263,15 @@ The rc_scale figures are on its scaled wires. Its tree was also a slower draw
 (latency 2.56 to 4.62 ns when built, against 1.69 to 3.68 ns for
 top_route_34). The top's routed figures now move between draws by up to
 0.3 ns of insertion at the same settings, and every figure names its run.
+
+Runs table
+----------
+
+New rows of ``runs.csv`` come from ``scripts/runs_row.py`` (``make runs-row``),
+which reads one routed level's flow folders and writes no row when it cannot
+read a figure. It gives setup from the worst of the four final reports, hold as
+the worst over both modes and corners, overflow as the router's last figure in
+global routing, and area as the standard cells without fill and macros. Older
+rows were read by hand, and where the run's folder has since been rebuilt, was
+saved without its area report, or holds no area for the stage the run reached,
+the area cell gives that reason instead of a figure.
