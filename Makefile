@@ -13,8 +13,9 @@ include scripts/reset_sweep.mk
 include scripts/phase_check.mk
 include scripts/split_saturation.mk
 include scripts/power.mk
-include tools/equivalence_layout.mk
 include scripts/runs.mk
+include tools/equivalence_layout.mk
+include eco/eco.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
@@ -87,30 +88,43 @@ handoff: top-views
 	ls -l $(HANDOFF)/*
 
 # SIGN-OFF
-# Both levels rebuilt to GDS, the sign-off command in full on each level
-# with its figures recorded in runs/signoff.csv, the slice first, and the
-# project's own checks beside the top's run. Every part runs, and the
-# target fails at the end if any part failed. Outside CI.
+# Release 1.4: both frozen levels rebuilt to GDS, the slice log ECO applied
+# to the routed slice and the top merged with it (eco/eco.mk), the sign-off
+# command in full on the ECO configuration of each level with its figures
+# recorded in runs/signoff.csv, the slice first, and the project's own checks
+# on the ECO layouts beside the top's run. Every part runs, and the target
+# fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad phase-check phase-check-bad floorplan-check floorplan-check-bad \
   clock-report clock-report-bad \
   flat-timing flat-timing-bad reset-sweep reset-sweep-bad reset-sweep-held-bad views-check views-check-bad power power-bad \
   split-saturation split-saturation-bad pictures
 
-.PHONY: signoff
-signoff:
-	$(MAKE) synth flow-route place-def handoff
+# $(call signoff_levels,SLICE_CONFIG,SLICE_NAME,TOP_CONFIG,TOP_NAME,SETTINGS)
+define signoff_levels
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	set -o pipefail; status=0; \
-	$(SIGNOFF) run signoff/lrc_slice.toml --record --out $(SIGNOFF_OUT)/lrc_slice 2>&1 | tee $(SIGNOFF_OUT)/lrc_slice.log || status=1; \
-	$(SIGNOFF) run signoff/lrc_top.toml --record --out $(SIGNOFF_OUT)/lrc_top > $(SIGNOFF_OUT)/lrc_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run $(1) --record --out $(SIGNOFF_OUT)/$(2) 2>&1 | tee $(SIGNOFF_OUT)/$(2).log || status=1; \
+	$(SIGNOFF) run $(3) --record --out $(SIGNOFF_OUT)/$(4) > $(SIGNOFF_OUT)/$(4).log 2>&1 & top=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) -k --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  if $(MAKE) -k --no-print-directory $$check $(5) > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/checks.txt; \
 	done; \
 	wait $$top || status=1; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/lrc_slice.log $(SIGNOFF_OUT)/lrc_top.log; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$(2).log $(SIGNOFF_OUT)/$(4).log; \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-frozen
+signoff:
+	$(MAKE) synth flow-route place-def
+	$(MAKE) eco
+	$(call signoff_levels,signoff/lrc_slice_eco.toml,lrc_slice-eco,signoff/lrc_top_eco.toml,lrc_top-eco,$(ECO_SETTINGS))
+
+# Release 1.3, the frozen design, signed off as it was released
+signoff-frozen:
+	$(MAKE) synth flow-route place-def handoff
+	$(call signoff_levels,signoff/lrc_slice.toml,lrc_slice,signoff/lrc_top.toml,lrc_top,)
 
 clean:
 	rm -rf $(BUILD)/*

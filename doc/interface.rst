@@ -497,21 +497,22 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
      - ``SLICE_ECC[k]``
      - RO
      - 0
-     - [15:0] corrected and [31:16] uncorrectable copies decoded by READ
-       and VOTE in slice k
+     - [15:0] corrected and [31:16] uncorrectable copies in the logged
+       READ and VOTE entries of slice k
    * - 0x40 + 4k
      - ``SLICE_VOTE[k]``
      - RO
      - 0
-     - [15:0] RETRY verdicts and [31:16] SPLIT verdicts of slice k
+     - [15:0] RETRY verdicts of logged READ entries and [31:16] SPLIT
+       verdicts of VOTE entries of slice k
    * - 0x50 + 4k
      - ``SLICE_LAST[k]``
      - RO
      - 0
-     - [7:0] tag of the last burst whose FIFO entry in slice k was not
-       CLEAN. [15:8] syndrome {overall parity, 7-bit position} of the last
-       word of a READ or VOTE in slice k with a copy that was not clean,
-       channel A's if A was not clean, else channel B's.
+     - [7:0] tag of the last logged entry in slice k that was not CLEAN.
+       [15:8] syndrome {overall parity, 7-bit position} of the last word of
+       a logged entry in slice k with a copy that was not clean, channel A's
+       if A was not clean, else channel B's.
 
 The ``ERR_LOG`` kinds are 1 retry, 2 SLVERR, 3 deadline, 4 framing on channel
 A, 5 framing on channel B, 6 forced resync and 7 protocol error.
@@ -523,7 +524,10 @@ A, 5 framing on channel B, 6 forced resync and 7 protocol error.
   SLVERR. A write to an unlisted offset is ignored with SLVERR. A write to a
   read-only register is ignored with OKAY.
 * The four ``CNT_*`` counters are 32 bits wide and wrap. The slice logs in
-  ``SLICE_ECC`` and ``SLICE_VOTE`` are 16 bits wide and saturate. These and
+  ``SLICE_ECC`` and ``SLICE_VOTE`` are 16 bits wide and saturate. Which READ
+  and VOTE entries are logged, and in which cycle, is given in the
+  specification (Slice log). A READ whose entry a flush drops while its
+  record is held changes none of the three slice registers. These and
   ``SLICE_LAST`` are cleared by the core reset. The other registers are
   cleared by the cfg reset, and the ``STATUS`` epoch only by the block
   reset.

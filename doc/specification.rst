@@ -319,12 +319,11 @@ Read-ahead and release
 * A burst whose half-1 beat never comes is a short valid run, which is a
   framing error. Its resync starts in the cycle in which a READ issued on the
   half-0 beat reaches the slices, or up to two cycles later behind other
-  faults, and the flush drops that READ before its FIFO entry can leave.
-  The READ still passes the slices' decoders and vote before the flush, on
-  the new beat k and the previous owner's beat-k+4 word and check bytes, so
-  each slice can count one more decode in ``SLICE_ECC``, one more RETRY in
-  ``SLICE_VOTE`` and log the short burst's tag in ``SLICE_LAST``. No word of
-  the burst leaves.
+  faults, and the flush drops that READ's FIFO entry before it can leave. The
+  READ passes the slices' decoders and vote on the new beat k and the
+  previous owner's beat-k+4 word and check bytes, but its log record is
+  still held when the flush comes (Slice log, below), so no slice log
+  changes. No word of the burst leaves.
 * The sequencer issues READ for the tag at the read pointer when both copies
   have arrived, fewer than four bursts are outstanding in the FIFOs and no
   command was issued in the cycle before. The AXI ID and the retry address
@@ -378,6 +377,61 @@ the voted data.
 A RETRY verdict on a read-ahead burst is discarded with the flush. That burst
 is read again when it reaches the head.
 
+Slice log
+~~~~~~~~~
+
+Each slice logs its READ and VOTE entries in ``SLICE_ECC``, ``SLICE_VOTE``
+and ``SLICE_LAST``. An entry's record holds the classes of its four copies,
+its verdict, its tag and the syndrome of its last word with a copy that is
+not clean. The record is made when the entry is written into the FIFO, and
+nothing is logged for a command that a flush drops before that.
+
+* A VOTE's record is committed in the cycle after its entry is written. A
+  flush never drops it.
+* A READ's record is held. It is committed in the first cycle in which the
+  next READ or VOTE entry is written, its own second word is popped, or seven
+  cycles have passed since its own entry was written. A flush in any cycle
+  before that drops it, and the READ then changes no slice log.
+* A committed record counts in the log ports from the next cycle. With a
+  command in cycle t and its entry written at the end of t+5, a VOTE's counts
+  show in t+7, and a READ's in the cycle after its second word is popped, at
+  the latest in t+13. A burst's counts therefore show before its last beat
+  can leave the AXI port. An AXI4-Lite read returns the log ports as they
+  stand in the ``clk_core`` cycle that ends at the ``clk_cfg`` edge which
+  loads its response, so no read, in the cycle of a flush or at any other
+  time, shows a dropped READ.
+
+Every flush comes after the read pipeline is empty (seven cycles with no
+command, or the LOAD's ``load_done``), so only the last entry before it can
+still be held. That decides each flush cause:
+
+* Resync after a short valid run. The flush comes nine cycles after the last
+  command, so the short burst's READ is dropped, four to seven cycles after
+  its entry. A burst entered before it has been committed by that entry and
+  stays logged. If a VOTE or a second READ of the head follows within the
+  two cycles before the resync starts, the short burst's READ is committed by
+  its entry and logged.
+* Retry of a RETRY head. The LOAD is issued at least two cycles after the
+  head's entry and the flush follows six cycles after the LOAD, so the head's
+  READ is committed before the flush, by the next entry or in its seventh
+  cycle. The RETRY is logged once per retry request.
+* Read-ahead behind a retried head. Every read-ahead entry but the last is
+  committed by the entry after it and stays logged, and the burst is logged
+  again when it is read at the head. The last one is dropped when the flush
+  comes within seven cycles of its entry, which it does when the LOAD
+  follows it at once. We keep logging the earlier ones, because they decoded
+  complete bursts from the SRAMs and the slice cannot tell a retry's flush
+  from a resync's.
+* Settle wait. The flush comes nine cycles after the last command. If the
+  head's first READ is the last entry, it is dropped and only the second READ
+  is logged. If read-ahead followed it, it stays logged.
+* Retry after a SPLIT. The VOTE's record is committed before the flush, so
+  the SPLIT and its decodes are logged. The last read-ahead entry behind the
+  VOTE is dropped as above.
+* Resync for any other cause. Entries written before the last one stay
+  logged. The last one is dropped if the flush comes within seven cycles of
+  its entry and before its second word is popped.
+
 Settle wait
 ~~~~~~~~~~~
 
@@ -403,7 +457,7 @@ has lost a burst never gets there before the resync.
   again and releases it, whatever the channel owes by then. The wait ends
   with that READ, and read-ahead resumes behind it at the head plus one, as
   it does behind a VOTE. No retry request is sent, ``STATUS`` shows no retry,
-  and nothing is logged beyond the second READ's decode counts.
+  and the logs count the second READ (Slice log, above).
 * A head that also has a RETRY verdict is retried instead. The VOTE replaces
   its words in every slice, so it needs no settle wait.
 * Under continuous traffic the wait can last until every tag is in use and

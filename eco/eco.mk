@@ -1,0 +1,137 @@
+# RELEASE 1.4 ECO
+# The frozen RTL, bench and flow stay as they are. The ECO's RTL and bench
+# changes are patches, applied here to a copy, and its layout changes are a
+# script on the routed slice database (flow/eco).
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/slice_log.patch $(wildcard eco/bench.patch)
+
+# PATCHED COPY
+# The copy's design files name its own sources, from the project's root.
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.applied
+
+$(ECO_SRC)/.applied: $(ECO_PATCHES) design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb designs design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_files.py $(ECO_SRC) design.json designs/lrc_slice.json
+	touch $@
+
+ECO_SLICE_RTL = $(call design_files,$(ECO_SRC)/designs/lrc_slice.json)
+
+# SLICE LAYOUT ECO
+# The routed slice of the frozen build is the start. The changed registers'
+# cones come from the patched netlist (cone.py); apply.tcl places only the new
+# cells, hangs the new registers on the tree and in the chains, and routes
+# what changed.
+ECO_LAYOUT = $(FLOW_BUILD)/eco/layout
+ECO_VARIANT = eco
+ECO_SLICE_RESULTS = $(call results,lrc_slice,$(ECO_VARIANT))
+ECO_THREADS ?= 8
+
+.PHONY: eco-slice-edit
+eco-slice-edit: $(BUILD)/eco/synth/lrc_slice/synth.v $(SLICE_RESULTS)/6_final.odb
+	rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT) $(ECO_SLICE_RESULTS)
+	python3 flow/eco/cone.py --netlist $(BUILD)/eco/synth/lrc_slice/synth.v \
+	  --registers $(BUILD)/eco/synth/lrc_slice/registers.tsv --old-registers $(BUILD)/synth/lrc_slice/registers.tsv \
+	  --scope u_log. --edits $(ECO_LAYOUT)/edits.tcl --report $(ECO_LAYOUT)/cone.txt
+	python3 flow/eco/port_wires.py $(SLICE_RESULTS)/6_final.def $(ECO_LAYOUT)/port_wires.tcl
+	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE) NUM_CORES=$(ECO_THREADS) \
+	  ECO_START_DB=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_EDITS=$(ECO_LAYOUT)/edits.tcl \
+	  ECO_REPORT=$(ECO_LAYOUT)/apply.txt ECO_DIR=$(ECO_LAYOUT) ECO_PORT_WIRES=$(ECO_LAYOUT)/port_wires.tcl ECO_SCOPE=u_log. ECO_CLOCK_REACH_UM=60 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply,run)
+	test -s $(ECO_LAYOUT)/eco_grt.odb
+
+.PHONY: eco-slice-route
+eco-slice-route:
+	test -s $(ECO_LAYOUT)/eco_grt.odb
+	rm -f $(ECO_SLICE_RESULTS)/5_route.odb
+	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE) NUM_CORES=$(ECO_THREADS) \
+	  ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_DIR=$(ECO_LAYOUT) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route,run)
+	test -s $(ECO_SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/5_route.sdc
+
+# The stock flow's finish and GDS steps on the routed ECO database, and the
+# routed timing report by mode and corner. The slice keeps its frozen size.
+.PHONY: eco-slice-finish
+eco-slice-finish:
+	test -s $(ECO_SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_SIZE) $(FLOW_BUILD)/lrc_slice/size_$(ECO_VARIANT).mk
+	rm -f $(ECO_SLICE_RESULTS)/6_*
+	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE),do-finish)
+	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE),do-gds)
+	test -s $(ECO_SLICE_RESULTS)/6_final.gds
+	$(call layout_record,lrc_slice,$(ECO_VARIANT),$(or $(ECO_SLICE_NAME),lrc_slice_eco),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
+	$(MAKE) --no-print-directory final-report LEVEL=lrc_slice VARIANT=$(ECO_VARIANT)
+
+# The [frozen] table of the slice's ECO configuration lists what the ECO
+# removed; the committed table must be the one this layout gives.
+.PHONY: eco-frozen-table
+eco-frozen-table:
+	python3 flow/eco/frozen.py --report $(ECO_LAYOUT)/apply.txt --start build/lrc_slice/results/$(PLATFORM_NAME)/lrc_slice/$(SLICE_VARIANT)/6_final.def \
+	  --registers "u_log.held_*" "u_log.low_syndrome*" "u_log.high_syndrome*" --output $(ECO_LAYOUT)/frozen.toml
+	diff signoff/lrc_slice_eco.frozen.toml $(ECO_LAYOUT)/frozen.toml
+
+# VIEWS AND THE TOP
+# The ECO slice's abstract and timing views, one corner a session. Its
+# abstract must equal the frozen one, so the top's database stays as it is:
+# its DEF is written again from that database and merged with the new slice
+# GDS.
+ECO_VIEWS = $(FLOW_BUILD)/eco/views
+ECO_TOP_RESULTS = $(call results,lrc_top,$(ECO_VARIANT))
+
+.PHONY: eco-slice-views eco-top
+eco-slice-views:
+	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
+	for corner in slow typ fast; do \
+	  $(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE) CORNERS=$$corner VIEWS_STAGE=6_final \
+	    VIEWS_SDC=$(SLICE_SDC) VIEWS_DIR=$(ECO_VIEWS) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner,run) || exit 1; \
+	  test -s $(ECO_VIEWS)/lrc_slice_$$corner.lib || exit 1; \
+	done
+	test -s $(ECO_VIEWS)/lrc_slice.spef
+	cmp $(SLICE_VIEWS)/lrc_slice.lef $(ECO_VIEWS)/lrc_slice.lef
+
+eco-top: eco-slice-views
+	test -s $(TOP_RESULTS)/6_final.odb
+	rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS) $(FLOW_BUILD)/lrc_top/logs/$(PLATFORM_NAME)/lrc_top/$(ECO_VARIANT)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
+	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_TOP_RESULTS)/
+	cp $(TOP_SIZE) $(FLOW_BUILD)/lrc_top/size_$(ECO_VARIANT).mk
+	$(call orfs,lrc_top,$(ECO_VARIANT),SIZE_MK=$(TOP_SIZE) STAGE=6_final \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def,run)
+	test -s $(ECO_TOP_RESULTS)/6_final.def
+	$(call orfs,lrc_top,$(ECO_VARIANT),SIZE_MK=$(TOP_SIZE) SLICE_VARIANT=$(ECO_VARIANT),do-gds)
+	test -s $(ECO_TOP_RESULTS)/6_final.gds
+	cmp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb
+	cmp $(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.v
+	printf 'layout %s\ncommit %s\n' "$$(sed -n 's/^layout //p' $(TOP_RESULTS)/6_final.record) with $$(sed -n 's/^layout //p' $(ECO_SLICE_RESULTS)/6_final.record)" \
+	  "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(ECO_TOP_RESULTS)/6_final.record
+	cat $(ECO_TOP_RESULTS)/6_final.record
+
+# THE WHOLE ECO
+# From the frozen routed levels to the ECO's hand-off: the patched sources and
+# their synthesis, the slice's layout ECO and its frozen table, the slice's
+# views and the top's merge, and the hand-off of both levels with the ECO
+# layouts. The own checks of make signoff run on the ECO with these settings.
+ECO_TOP_VIEWS = $(FLOW_BUILD)/eco/top_views
+ECO_TOP_RTL = $(call design_files,$(ECO_SRC)/design.json)
+ECO_BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_SRC)/design.json)
+ECO_SETTINGS = SLICE_VARIANT=$(ECO_VARIANT) TOP_VARIANT=$(ECO_VARIANT) SLICE_VIEWS=$(ECO_VIEWS) TOP_VIEWS=$(ECO_TOP_VIEWS) \
+  SLICE_RTL="$(ECO_SLICE_RTL)" TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+  POWER_BENCH="$(abspath $(ECO_BENCH_FILES))" SPLIT_PLANT=$(ECO_SRC)/rtl/slice/lrc_slice_log.sv \
+  BENCH_RTL_DIR=$(abspath $(ECO_SRC))/bench_rtl
+
+.PHONY: eco eco-layout eco-handoff
+eco-layout: eco-src eco-synth
+	$(MAKE) --no-print-directory eco-slice-edit eco-slice-route eco-slice-finish eco-frozen-table eco-top
+
+eco: eco-layout
+	rm -rf $(ECO_SRC)/bench_rtl && mkdir -p $(ECO_SRC)/bench_rtl
+	cp $(ECO_TOP_RTL) $(ECO_SRC)/bench_rtl/
+	$(MAKE) --no-print-directory eco-handoff
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_SETTINGS)
