@@ -45,7 +45,7 @@ early-top:
 	$(SIGNOFF) run signoff/lrc_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top.early
 
 # CONTINUOUS INTEGRATION
-ci: test phase-check phase-check-bad ci-flow
+ci: test test-eco phase-check phase-check-bad ci-flow ci-eco
 
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 

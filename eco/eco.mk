@@ -40,7 +40,7 @@ eco-slice-edit: $(BUILD)/eco/synth/lrc_slice/synth.v $(SLICE_RESULTS)/6_final.od
 	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE) NUM_CORES=$(ECO_THREADS) \
 	  ECO_START_DB=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_EDITS=$(ECO_LAYOUT)/edits.tcl \
 	  ECO_REPORT=$(ECO_LAYOUT)/apply.txt ECO_DIR=$(ECO_LAYOUT) ECO_PORT_WIRES=$(ECO_LAYOUT)/port_wires.tcl ECO_SCOPE=u_log. ECO_CLOCK_REACH_UM=60 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=eco_apply,run)
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=5_1_grt,run)
 	test -s $(ECO_LAYOUT)/eco_grt.odb
 
 .PHONY: eco-slice-route
@@ -49,7 +49,7 @@ eco-slice-route:
 	rm -f $(ECO_SLICE_RESULTS)/5_route.odb
 	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE) NUM_CORES=$(ECO_THREADS) \
 	  ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_DIR=$(ECO_LAYOUT) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route,run)
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_route,run)
 	test -s $(ECO_SLICE_RESULTS)/5_route.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_SLICE_RESULTS)/5_route.sdc
 
@@ -135,3 +135,18 @@ eco: eco-layout
 
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_SETTINGS)
+
+# One own check on the ECO: make eco-check CHECK=scan-shift
+.PHONY: eco-check
+eco-check:
+	$(MAKE) --no-print-directory $(CHECK) $(ECO_SETTINGS)
+
+# CONTINUOUS INTEGRATION
+# The patched bench with coverage and mutants on the slice, the ECO from the
+# frozen routed levels, both proofs, and the router check of the ECO slice
+.PHONY: test-eco ci-eco
+test-eco: eco-src
+	$(SIGNOFF) run signoff/lrc_slice_eco.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_slice-eco
+
+ci-eco: eco-layout eco-equivalence eco-equivalence-layout
+	$(call ROUTE_CHECK,lrc_slice,$(ECO_VARIANT),signoff/pending)

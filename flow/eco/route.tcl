@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # DETAILED ROUTING
 # The router keeps the wires of the untouched nets and routes the rest, with
 # the antenna repair of the flow's own routing step.
-set arguments [list -output_drc $::env(ECO_DIR)/route_drc.rpt -verbose 1 \
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 detailed_route {*}$arguments
 set rounds 0
@@ -25,5 +25,6 @@ check_antennas -report_file $::env(ECO_DIR)/antennas.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+report_design_area
 
 write_db $::env(RESULTS_DIR)/5_route.odb
