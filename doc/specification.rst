@@ -390,13 +390,15 @@ nothing is logged for a command that a flush drops before that.
   flush never drops it.
 * A READ's record is held. It is committed in the first cycle in which the
   next READ or VOTE entry is written, its own second word is popped, or seven
-  cycles have passed since its own entry was written. A flush in any cycle
-  before that drops it, and the READ then changes no slice log.
+  cycles have passed since its own entry was written. A flush in any of
+  these cycles, the one that would commit it included, drops it, and the
+  READ then changes no slice log.
 * A committed record counts in the log ports from the next cycle. With a
   command in cycle t and its entry written at the end of t+5, a VOTE's counts
   show in t+7, and a READ's in the cycle after its second word is popped, at
-  the latest in t+13. A burst's counts therefore show before its last beat
-  can leave the AXI port. An AXI4-Lite read returns the log ports as they
+  the latest in t+13. A burst's counts so show before its last beat leaves
+  the AXI port, except in the resync case below in which its first beat has
+  already left. An AXI4-Lite read returns the log ports as they
   stand in the ``clk_core`` cycle that ends at the ``clk_cfg`` edge which
   loads its response, so no read, in the cycle of a flush or at any other
   time, shows a dropped READ.
@@ -405,16 +407,17 @@ Every flush comes after the read pipeline is empty (seven cycles with no
 command, or the LOAD's ``load_done``), so only the last entry before it can
 still be held. That decides each flush cause:
 
-* Resync after a short valid run. The flush comes nine cycles after the last
-  command, so the short burst's READ is dropped, four to seven cycles after
-  its entry. A burst entered before it has been committed by that entry and
-  stays logged. If a VOTE or a second READ of the head follows within the
-  two cycles before the resync starts, the short burst's READ is committed by
-  its entry and logged.
+* Resync after a short valid run. The resync starts in the cycle the READ
+  reaches the slices or the next, before another command can be issued, and
+  the flush comes nine cycles after the READ, four cycles after its entry, so
+  the short burst's READ is dropped. A burst entered before it has been
+  committed by that entry and stays logged.
 * Retry of a RETRY head. The LOAD is issued at least two cycles after the
   head's entry and the flush follows six cycles after the LOAD, so the head's
   READ is committed before the flush, by the next entry or in its seventh
-  cycle. The RETRY is logged once per retry request.
+  cycle, and its RETRY is logged. ``SLICE_VOTE`` need not equal
+  ``CNT_RETRIES``, because a RETRY verdict of a read-ahead burst can be logged
+  too (below).
 * Read-ahead behind a retried head. Every read-ahead entry but the last is
   committed by the entry after it and stays logged, and the burst is logged
   again when it is read at the head. The last one is dropped when the flush
@@ -422,15 +425,29 @@ still be held. That decides each flush cause:
   follows it at once. We keep logging the earlier ones, because they decoded
   complete bursts from the SRAMs and the slice cannot tell a retry's flush
   from a resync's.
-* Settle wait. The flush comes nine cycles after the last command. If the
-  head's first READ is the last entry, it is dropped and only the second READ
-  is logged. If read-ahead followed it, it stays logged.
+* Settle wait. The flush comes nine cycles after the last command or two
+  cycles after the head shows, whichever is later. If the head's first READ
+  is the last entry and the flush comes within seven cycles of its entry, it
+  is dropped and only the second READ is logged. If read-ahead followed it,
+  or the head shows ten or more cycles after its READ (behind RREADY or
+  three bursts), both READs are logged.
 * Retry after a SPLIT. The VOTE's record is committed before the flush, so
   the SPLIT and its decodes are logged. The last read-ahead entry behind the
   VOTE is dropped as above.
 * Resync for any other cause. Entries written before the last one stay
   logged. The last one is dropped if the flush comes within seven cycles of
-  its entry and before its second word is popped.
+  its entry and before its second word is popped. When the resync starts in
+  the cycle in which that burst's first beat is pushed, the first beat leaves
+  with its data and OKAY, the second leaves blank with SLVERR, and the
+  burst's record is dropped, so its errors are in ``IRQ_STATUS`` but not in
+  the slice logs.
+
+A VOTE is never dropped, so that the SPLIT that starts another retry is
+logged. A VOTE issued on the half-0 beat of a short retried copy on the later
+channel is therefore logged, like a READ before this rule, although the
+resync that follows ends the burst with SLVERR. Holding VOTEs too would lose
+those SPLITs, and issuing the VOTE only once the framing check has passed is
+a change to the top.
 
 Settle wait
 ~~~~~~~~~~~

@@ -86,16 +86,34 @@ Each run is selected by its name and has a fixed seed.
      - A lost burst on channel B, a 3-cycle valid on channel A, then on
        channel B, both channels held past the deadline with every tag in
        use, a retry taken before a forced resync and sent after it, each
-       followed by 300 reads. The run ends with the LF-21 case, a 3-cycle
-       valid on channel B (18 ``clk_phy`` cycles behind A) on a read whose
-       tag was last held by a clean read.
+       followed by 300 reads. Then comes the LF-21 case, a 3-cycle valid on
+       channel B (18 ``clk_phy`` cycles behind A) on a read whose tag was
+       last held by a clean read. With the slice log ECO's bench the run
+       ends with the 24 short-run cases of LF-24: a valid of one, two and
+       three cycles on channel B and then on channel A, always the later
+       channel by 18 cycles, with its first beat pair at each of the four
+       ``clk_phy`` phases of a ``clk_cfg`` period. The read before each run
+       has a corrected copy on either channel or an uncorrectable copy on
+       the later channel, and the first read after the resync has the
+       other kind in another slice, followed by three clean reads. A two-
+       or three-cycle run comes right behind the read before it, and a
+       one-cycle run only after that read has left. Four AXI4-Lite reads of
+       slice log registers are timed around each flush (see below).
      - at most ``TRACKED_BURSTS`` + 4 SLVERR reads per event,
        ``IRQ_STATUS.LOCKSTEP``, ``ERR_LOG`` kind, ``CNT_LOCKSTEP``, every
        read after reopening exact. In the LF-21 case, every slice's
-       ``SLICE_ECC``, ``SLICE_VOTE`` and ``SLICE_LAST`` either unchanged or
-       moved by exactly the flushed READ, computed from the new beat k and
-       the earlier owner's beat-k+4 word and check bytes (its decode
-       classes, its RETRY and its tag and syndrome), and no retry request
+       ``SLICE_ECC``, ``SLICE_VOTE`` and ``SLICE_LAST`` unchanged, and no
+       retry request. A slice that changed is named as having logged the
+       flushed READ when it moved by exactly that READ, computed from the
+       new beat k and the earlier owner's beat-k+4 word and check bytes. In
+       each short-run case, the twelve slice log registers against the
+       reference model's slice log, which keeps both real errors and drops
+       the flushed READ, every timed read against the same model, the
+       ``ERR_LOG`` framing kind of the channel, ``IRQ_STATUS.LOCKSTEP`` and
+       no retry request. Over the cases, a read of each register kind in
+       the flush cycle and in the cycle after it. The run prints ``FIGURE
+       flushed_log_changes``, the slice log registers seen off the model
+       after a flushed READ, which must be 0
    * - resets
      - Each reset alone in traffic at its minimum length, at each
        ``clk_phy`` phase of a ``clk_cfg`` period. Then 16 block resets of 8
@@ -174,7 +192,40 @@ Each run is selected by its name and has a fixed seed.
 
 Sign-off takes at most twelve runs at each level, so the checks of
 intake_retry run inside cases. The bench still runs intake_retry alone when
-it is named.
+it is named. The short-run cases of LF-24 run inside lockstep for the same
+reason.
+
+Release 1.3's bench stays as it was, and the slice log ECO changes it by a
+patch that make applies to the ECO's copy of the sources. Its reference
+model keeps a slice log per slice: a READ's record is held until the next
+READ or VOTE entry, the pop of its own second word or seven cycles, a flush
+that comes first drops it, and a VOTE's record is committed at once (Sokoto-LRC
+specification, section Slice log). The model is seeded from the twelve
+registers before the first short-run case and carried through all 24.
+
+The bench finds each flush cycle from the pins. The READ issued on the
+half-0 beat is at the slices from the first ``clk_core`` edge after the
+``clk_phy`` edge that would capture the fourth beat pair (section Release
+latency), and the resync's flush comes nine ``clk_core`` cycles later. A
+response loaded at a ``clk_cfg`` edge returns the log ports of the
+``clk_core`` cycle that ends there, and the bench measures at the port how
+many edges after its address a response is loaded. Responses come at most
+every second ``clk_cfg`` edge, and only one of the flush cycle and the cycle
+after it ends on a ``clk_cfg`` edge, so each case lands one read there. The
+other three reads land 4, 8 and 12 cycles away, all after the short read's
+entry has committed the record before it. Phases p and p+2 move the flush by
+one ``clk_core`` cycle against the ``clk_cfg`` edges, and the register kind
+read there changes with the phase, so over the two- and three-cycle runs
+``SLICE_ECC`` and ``SLICE_VOTE`` land twice in each of the two cycles and
+``SLICE_LAST`` four times. A one-cycle run at phase 1 or 3 issues no READ
+and is flushed eight cycles earlier, which is still inside the reads'
+window, so those runs count no read in the flush cycle.
+
+A probe of the slices' command and flush ports, in a scratch copy of the
+bench that is not part of it, showed the short read's READ at the slices
+from exactly the computed edge and the flush exactly nine cycles later in
+the 20 cases that issue a READ, and every timed response loaded at its
+planned edge (lockstep, seed 13, on the patched RTL).
 
 Long runs
 ---------
@@ -471,8 +522,22 @@ of 994 and 990 at 4.60 and 4.69 us (build/tb-rport3/so, 2026-12-25).
 
 In the LF-21 case at the end of lockstep, the flushed READ (read 2055,
 tag 7) is logged in 4 of 4 slices from every start of both simulators
-(build/tb-rport3), as Sokoto-LRC specification, section Read-ahead and
-release, states.
+(build/tb-rport3), as release 1.3's specification stated in section
+Read-ahead and release.
+
+The slice log ECO's bench was run on the release 1.3 RTL and on that RTL
+with the ECO's RTL patch, each built once in the simulator, 12 runs at the
+sign-off seeds (/var/cache/lrc-tbwork, 2026-12-25). On the patched RTL all
+12 pass, lockstep with ``FIGURE flushed_log_changes 0``, workload 999,
+release latency 8 and windows of 994 and 990, in 10.0 s of simulation
+together. Lockstep takes 1.9 s for 351 us. It also passes at seeds 1 to 10,
+101 and 202. On the release 1.3 RTL lockstep fails, as it must: the LF-21
+case shows the flushed READ in all four slices, and the one-cycle runs on
+channel B at phases 0 and 2 show it in the timed reads and after the case.
+The bench then stops at its limit of 20 failures, in the third of the 24
+cases, with 22 failures and ``FIGURE flushed_log_changes 23``. The
+one-cycle run at phase 1 issues no READ and passes. The other eleven runs
+pass there.
 
 These points are open:
 
@@ -489,6 +554,15 @@ These points are open:
   the first ``clk_core`` edge on.
 * Gate-level runs, coverage and mutants have not been run with the R port
   check or the LF-21 case.
+* The short-run cases of the slice log ECO have been run on RTL only, in
+  one two-state simulator, with no gate-level run, coverage or mutants.
+  They judge the log in the flush cycle and the one after it, and at 4, 8
+  and 12 cycles away, not in every cycle of the window, and they do not
+  check the cycle in which a record is committed.
+* The specification gives the flush cycle of a short valid run only for a
+  run that issues its READ. A one-cycle run at two of the four phases
+  issues none, and the bench keeps its read before it out of reach of the
+  earlier flush instead of predicting that flush.
 
 Mutants
 -------

@@ -16,6 +16,8 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) design.json designs/lrc_slice.json $(wildcar
 	cp -r rtl tb designs design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/design_files.py $(ECO_SRC) design.json designs/lrc_slice.json
+	mkdir -p $(ECO_SRC)/bench_rtl
+	cp $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json) $(ECO_SRC)/bench_rtl/
 	touch $@
 
 ECO_SLICE_RTL = $(call design_files,$(ECO_SRC)/designs/lrc_slice.json)
@@ -63,7 +65,7 @@ eco-slice-finish:
 	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE),do-finish)
 	$(call orfs,lrc_slice,$(ECO_VARIANT),SIZE_MK=$(SLICE_SIZE),do-gds)
 	test -s $(ECO_SLICE_RESULTS)/6_final.gds
-	$(call layout_record,lrc_slice,$(ECO_VARIANT),$(or $(ECO_SLICE_NAME),lrc_slice_eco),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
+	$(call layout_record,lrc_slice,$(ECO_VARIANT),$(or $(ECO_SLICE_NAME),slice_eco_1),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
 	$(MAKE) --no-print-directory final-report LEVEL=lrc_slice VARIANT=$(ECO_VARIANT)
 
 # The [frozen] table of the slice's ECO configuration lists what the ECO
@@ -97,7 +99,7 @@ eco-slice-views:
 eco-top: eco-slice-views
 	test -s $(TOP_RESULTS)/6_final.odb
 	rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS) $(FLOW_BUILD)/lrc_top/logs/$(PLATFORM_NAME)/lrc_top/$(ECO_VARIANT)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_TOP_RESULTS)/
 	cp $(TOP_SIZE) $(FLOW_BUILD)/lrc_top/size_$(ECO_VARIANT).mk
 	$(call orfs,lrc_top,$(ECO_VARIANT),SIZE_MK=$(TOP_SIZE) STAGE=6_final \
@@ -107,9 +109,11 @@ eco-top: eco-slice-views
 	test -s $(ECO_TOP_RESULTS)/6_final.gds
 	cmp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb
 	cmp $(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.v
-	printf 'layout %s\ncommit %s\n' "$$(sed -n 's/^layout //p' $(TOP_RESULTS)/6_final.record) with $$(sed -n 's/^layout //p' $(ECO_SLICE_RESULTS)/6_final.record)" \
+	cmp $(TOP_RESULTS)/6_final.spef $(ECO_TOP_RESULTS)/6_final.spef
+	printf 'layout %s\ncommit %s\n' "$$(sed -n 's/^layout //p' $(TOP_RESULTS)/6_final.record)_$$(sed -n 's/^layout //p' $(ECO_SLICE_RESULTS)/6_final.record)" \
 	  "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" > $(ECO_TOP_RESULTS)/6_final.record
 	cat $(ECO_TOP_RESULTS)/6_final.record
+	$(MAKE) --no-print-directory final-report LEVEL=lrc_top VARIANT=$(ECO_VARIANT) SLICE_VIEWS=$(ECO_VIEWS)
 
 # THE WHOLE ECO
 # From the frozen routed levels to the ECO's hand-off: the patched sources and
@@ -122,6 +126,7 @@ ECO_BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(
 ECO_SETTINGS = SLICE_VARIANT=$(ECO_VARIANT) TOP_VARIANT=$(ECO_VARIANT) SLICE_VIEWS=$(ECO_VIEWS) TOP_VIEWS=$(ECO_TOP_VIEWS) \
   SLICE_RTL="$(ECO_SLICE_RTL)" TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
   POWER_BENCH="$(abspath $(ECO_BENCH_FILES))" SPLIT_PLANT=$(ECO_SRC)/rtl/slice/lrc_slice_log.sv \
+  XCHECK_PLANT=$(ECO_SRC)/rtl/top/lrc_intake.sv \
   BENCH_RTL_DIR=$(abspath $(ECO_SRC))/bench_rtl
 
 .PHONY: eco eco-layout eco-handoff
@@ -129,8 +134,6 @@ eco-layout: eco-src eco-synth
 	$(MAKE) --no-print-directory eco-slice-edit eco-slice-route eco-slice-finish eco-frozen-table eco-top
 
 eco: eco-layout
-	rm -rf $(ECO_SRC)/bench_rtl && mkdir -p $(ECO_SRC)/bench_rtl
-	cp $(ECO_TOP_RTL) $(ECO_SRC)/bench_rtl/
 	$(MAKE) --no-print-directory eco-handoff
 
 eco-handoff:

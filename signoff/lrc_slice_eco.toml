@@ -103,17 +103,18 @@ build = "patch -R -p1 -d build/eco/src < eco/slice_log.patch"
 fails = "bench"
 
 # GOALS
-# Bounds derived in the ECO's run record from the patch's synthesized cone:
-# 503 gates and 47 registers, so 550 cells, with up to a quarter more for the
-# repair of placed wires, the new clock leaves and hold buffers (688); the
+# Bounds derived in the ECO's run record from the patch's synthesized cone of
+# 512 gates and 47 new registers: 559 cells, with up to a quarter more for the
+# repair of placed wires, the new clock leaves and hold buffers (698); the
 # frozen synthesis's cone of the same registers, 288 gates, and the two old
-# event registers, with up to a quarter more for the buffers and diodes that
-# the routed start added to them (362); and the nets of every changed pin,
-# 925, at most twice over for the neighbours that the router takes up again
-# (1850).
+# event registers, with up to a quarter more for what the routed start added
+# to them (362); and the nets whose pins change, about 1,010 (the cone's 559
+# outputs, 136 leaves, 80 register inputs, and clock, reset, scan enable and
+# two scan links for each of 47 new registers), at most twice over for the
+# neighbours that the router takes up again (2,020).
 [[goal]]
 figure = "cells_added"
-max = 688
+max = 698
 
 [[goal]]
 figure = "cells_removed"
@@ -125,4 +126,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1850
+max = 2020
+
+# The lockstep run counts slice-log registers that a flushed READ changed.
+[[goal]]
+figure = "bench_flushed_log_changes"
+max = 0

@@ -15,10 +15,31 @@ synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The start is release 1.3's routed netlist of the top. The layout kinds need
+# the start's DEF, and the check refuses one whose layout equals the final
+# layout, which is the case here: make eco-top compares the top's database
+# with release 1.3's byte for byte instead.
 [frozen]
-start = "build/lrc_top/results/ihp-sg13g2/lrc_top/base/6_final.def"
-keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO changes the slice alone, whose abstract stays the same, so the top's layout is release 1.3's"
+start = "build/lrc_top/results/ihp-sg13g2/lrc_top/base/6_final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the ECO changes the slice alone, whose abstract stays the same, so the top's netlist is release 1.3's"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The lockstep run counts slice-log registers that a flushed READ changed.
+[[goal]]
+figure = "bench_flushed_log_changes"
+max = 0
 
 # The top holds about 60,000 cells with its slices, so the kit's extra rules are left out, as at a release.
 [decks]
