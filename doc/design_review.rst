@@ -570,7 +570,7 @@ first version of the ordering rules. The rest come from the design work.
        and sign-off. Not read: the message model, intake, the register
        block in depth and the slice's compare, vote, FIFO and log.
    * - LF-24
-     - medium, open
+     - medium, closed
      - The LF-21 behaviour is wrong for a safety log. In the lockstep run
        (seed 13) a three-cycle valid run on channel B, the later channel,
        flushes read 2055 (tag 7). Each slice still counts one decode of a
@@ -580,11 +580,14 @@ first version of the ordering rules. The rest come from the design work.
        framing fault, already logged in ``ERR_LOG`` and ``CNT_LOCKSTEP``,
        so shows up as four RETRYs and four ECC errors for data that never
        was in memory, and the last real error's ``SLICE_LAST`` is lost.
-     - Not fixed here. The fix would count and log a READ only once its
-       FIFO entry can no longer be flushed.
-     - The lockstep run's LF-21 case accepts a slice that is unchanged or
-       that shows exactly that READ, so it keeps passing once the RTL is
-       fixed.
+     - Release 1.4, an ECO on the routed slice: a READ's log record is held
+       until the next entry, its own pop or seven cycles, and a flush in
+       that time drops it (Sokoto-LRC specification, section Slice log;
+       runs/eco.rst).
+     - The ECO bench's lockstep run (the LF-21 case expects every log
+       unchanged, 24 short-run cases against the slice log model,
+       ``FIGURE flushed_log_changes 0``), failing on the frozen RTL;
+       sign-off of both levels under the ECO configurations.
 
 Clock root review
 -----------------
@@ -794,3 +797,95 @@ retry cycle count; the one ``clk_phy`` cycle and 2:1 select in front of the
 slice capture register; and every other gate, whose enable comes from its
 own clock. The reader noted that the idle SRAM pins now toggle, a small
 power cost in idle cycles only.
+
+Slice log ECO review
+--------------------
+
+The release 1.4 ECO holds each READ's log record until it can no longer be
+dropped by a flush (Sokoto-LRC specification, section Slice log). One reader
+who had no part in the change got the requirements and the changed
+specification, read the patched slice log, FIFO and slice and the top's
+sequencer, and worked each flush cause, a flush in each stage and hold
+cycle, the resets, register reads in the commit and flush cycles and
+counter saturation, with scratch sweeps of the bench (72 short valid runs,
+forced resyncs, settle waits, short retried copies) and a unit bench of the
+log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - RV-12
+     - medium, open
+     - A VOTE issued on the half-0 beat of a short retried copy on the
+       later channel is logged in every slice (a SPLIT, the decodes of the
+       mixed words and ``SLICE_LAST``), and the resync then ends the burst
+       with SLVERR. This is LF-24 on a retry. A VOTE's record is never
+       dropped.
+     - None in this ECO. Holding VOTEs like READs would drop the SPLIT that
+       starts another retry, whose flush comes four cycles after its entry,
+       and issuing the VOTE only once the framing check has passed is a
+       change to the top, which this ECO leaves as released. The
+       specification states the outcome.
+     - The bench checks the stated outcome.
+   * - RV-13
+     - medium, open
+     - A resync (forced, deadline or protocol) in the cycle in which the
+       last entry's first beat is pushed: that beat leaves with data and
+       OKAY, the second leaves blank with SLVERR, and the record is dropped,
+       so the word's errors are in ``IRQ_STATUS`` but not in the slice
+       logs.
+     - None in this ECO. Committing at the first word's pop would log the
+       first READ of every settle wait, whose first word the sequencer pops
+       without pushing. The specification states the outcome.
+     - The bench checks the stated outcome.
+   * - RV-14
+     - low
+     - Settle wait with the head showing ten or more cycles after its READ:
+       the first READ is committed by age before the flush, and the burst
+       is counted twice. The specification said it was always dropped.
+     - Specification corrected.
+     - The bench checks both outcomes.
+   * - RV-15
+     - low
+     - A RETRY verdict of a read-ahead burst is logged and logged again at
+       the head, so "the RETRY is logged once per retry request" was wrong.
+     - Specification corrected: ``SLICE_VOTE`` need not equal
+       ``CNT_RETRIES``.
+     - Documents.
+   * - RV-16
+     - low
+     - A flush in the cycle that would commit a record drops it; the
+       specification said "in any cycle before that".
+     - Specification corrected.
+     - Documents; no flush cause lands in that cycle.
+   * - RV-17
+     - low
+     - The resync after a short run starts in the READ's cycle or the next,
+       and no command can follow the READ, so the stated exception for a
+       following VOTE or READ cannot happen.
+     - Specification corrected.
+     - Documents.
+   * - RV-18
+     - low
+     - The design review, README and test plan still called LF-24 open and
+       described the old behaviour.
+     - Updated with the ECO.
+     - Documents.
+
+Cases worked with no fault: 72 short valid runs (one to three cycles, either
+channel later, skews of 0, 1 and 18 ``clk_phy`` cycles, four phases), in
+which the 60 that issue a READ drop it at age 3 and no register changes; the
+retry of a RETRY head, committed at the latest in its seventh cycle against
+a flush no earlier than the eighth; the read-ahead behind a retried head and
+the SPLIT retry; a flush in each stage (no entry, no record) and in each hold
+cycle; core and block reset with a record held; register reads in the
+commit, flush and following cycles; 16-bit saturation with increments of up
+to four; and the data path, which gains no cycle (workload 999, latency 8,
+windows 994 and 990). The reader did not run gate-level simulation or
+timing.

@@ -77,3 +77,4 @@ top_route_43,lrc_top,routed with fill cells and GDS (placement density 0.64; sli
 slice_route_19,lrc_slice,routed with fill cells and GDS (scan chains return to their south-edge outputs),+0.202,0.000,+0.098,2,0,241573
 top_route_44,lrc_top,routed with fill cells and GDS (flat hold in shift -0.024 ns at axi_rready),+0.325,0.000,+0.105,4,0,not kept: the run's folder was rebuilt by a later run
 top_route_45,lrc_top,routed with fill cells and GDS (input ports keep 0.1 ns of hold margin in shift),+0.326,0.000,+0.105,4,0,507217
+slice_eco_1,lrc_slice,"ECO on slice_route_19, the release 1.4 log fix: routed with fill cells and GDS",+0.188,0.000,+0.095,1,0,247419
