@@ -46,7 +46,8 @@ define timing_def
 	test -s $(TIMING_DIR)/$(1).def
 endef
 
-timing_spef = $(if $(filter views,$(TIMING_PARASITICS)),$(FLOW_BUILD)/$(1)/views/$(1).spef,$(wildcard \
+timing_views = $(if $(filter lrc_slice,$(1)),$(SLICE_VIEWS),$(TOP_VIEWS))
+timing_spef = $(if $(filter views,$(TIMING_PARASITICS)),$(call timing_views,$(1))/$(1).spef,$(wildcard \
   $(call timing_results,$(1))/$(TIMING_STAGE).spef))
 
 # CLOCK REPORT
