@@ -100,14 +100,15 @@ SIGNOFF_CHECKS = own-checks own-checks-bad phase-check phase-check-bad floorplan
   flat-timing flat-timing-bad reset-sweep reset-sweep-bad reset-sweep-held-bad views-check views-check-bad power power-bad \
   split-saturation split-saturation-bad pictures
 
-# $(call signoff_levels,SLICE_CONFIG,SLICE_NAME,TOP_CONFIG,TOP_NAME,SETTINGS)
+# $(call signoff_levels,SLICE_CONFIG,SLICE_NAME,TOP_CONFIG,TOP_NAME,CHECK_PREFIX): each own check runs
+# as the target CHECK_PREFIX followed by its name
 define signoff_levels
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	set -o pipefail; status=0; \
 	$(SIGNOFF) run $(1) --record --out $(SIGNOFF_OUT)/$(2) 2>&1 | tee $(SIGNOFF_OUT)/$(2).log || status=1; \
 	$(SIGNOFF) run $(3) --record --out $(SIGNOFF_OUT)/$(4) > $(SIGNOFF_OUT)/$(4).log 2>&1 & top=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) -k --no-print-directory $$check $(5) > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  if $(MAKE) -k --no-print-directory $(5)$$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$result $$check" | tee -a $(SIGNOFF_OUT)/checks.txt; \
 	done; \
 	wait $$top || status=1; \
@@ -119,7 +120,7 @@ endef
 signoff:
 	$(MAKE) synth flow-route place-def
 	$(MAKE) eco
-	$(call signoff_levels,signoff/lrc_slice_eco.toml,lrc_slice-eco,signoff/lrc_top_eco.toml,lrc_top-eco,$(ECO_SETTINGS))
+	$(call signoff_levels,signoff/lrc_slice_eco.toml,lrc_slice-eco,signoff/lrc_top_eco.toml,lrc_top-eco,eco-check CHECK=)
 
 # Release 1.3, the frozen design, signed off as it was released
 signoff-frozen:

@@ -20,7 +20,9 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) design.json designs/lrc_slice.json $(wildcar
 	cp $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json) $(ECO_SRC)/bench_rtl/
 	touch $@
 
-ECO_SLICE_RTL = $(call design_files,$(ECO_SRC)/designs/lrc_slice.json)
+# The copy exists only once eco-src has run; until then these lists are empty.
+eco_design_files = $(if $(wildcard $(1)),$(call design_files,$(1)))
+ECO_SLICE_RTL = $(call eco_design_files,$(ECO_SRC)/designs/lrc_slice.json)
 
 # SLICE LAYOUT ECO
 # The routed slice of the frozen build is the start. The changed registers'
@@ -121,8 +123,9 @@ eco-top: eco-slice-views
 # views and the top's merge, and the hand-off of both levels with the ECO
 # layouts. The own checks of make signoff run on the ECO with these settings.
 ECO_TOP_VIEWS = $(FLOW_BUILD)/eco/top_views
-ECO_TOP_RTL = $(call design_files,$(ECO_SRC)/design.json)
-ECO_BENCH_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_SRC)/design.json)
+ECO_TOP_RTL = $(call eco_design_files,$(ECO_SRC)/design.json)
+ECO_BENCH_FILES = $(if $(wildcard $(ECO_SRC)/design.json),$(shell python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_SRC)/design.json))
 ECO_SETTINGS = SLICE_VARIANT=$(ECO_VARIANT) TOP_VARIANT=$(ECO_VARIANT) SLICE_VIEWS=$(ECO_VIEWS) TOP_VIEWS=$(ECO_TOP_VIEWS) \
   SLICE_RTL="$(ECO_SLICE_RTL)" TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
   POWER_BENCH="$(abspath $(ECO_BENCH_FILES))" SPLIT_PLANT=$(ECO_SRC)/rtl/slice/lrc_slice_log.sv \
@@ -141,7 +144,7 @@ eco-handoff:
 
 # One own check on the ECO: make eco-check CHECK=scan-shift
 .PHONY: eco-check
-eco-check:
+eco-check: eco-src
 	$(MAKE) --no-print-directory $(CHECK) $(ECO_SETTINGS)
 
 # CONTINUOUS INTEGRATION
