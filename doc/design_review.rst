@@ -846,7 +846,7 @@ log.
      - The bench checks the stated outcome.
    * - RV-14
      - low
-     - Settle wait with the head showing ten or more cycles after its READ:
+     - Settle wait with the head showing eleven or more cycles after its READ:
        the first READ is committed by age before the flush, and the burst
        is counted twice. The specification said it was always dropped.
      - Specification corrected.

@@ -429,7 +429,7 @@ still be held. That decides each flush cause:
   cycles after the head shows, whichever is later. If the head's first READ
   is the last entry and the flush comes within seven cycles of its entry, it
   is dropped and only the second READ is logged. If read-ahead followed it,
-  or the head shows ten or more cycles after its READ (behind RREADY or
+  or the head shows eleven or more cycles after its READ (behind RREADY or
   three bursts), both READs are logged.
 * Retry after a SPLIT. The VOTE's record is committed before the flush, so
   the SPLIT and its decodes are logged. The last read-ahead entry behind the

@@ -98,7 +98,12 @@ Each run is selected by its name and has a fixed seed.
        other kind in another slice, followed by three clean reads. A two-
        or three-cycle run comes right behind the read before it, and a
        one-cycle run only after that read has left. Four AXI4-Lite reads of
-       slice log registers are timed around each flush (see below).
+       slice log registers are timed around each flush (see below). Then
+       come eight reads whose first copies differ in one word and whose
+       retried copy on the later channel stops after two cycles, on channel
+       B and then on channel A at each of the four phases, and a sweep of
+       ``CTRL.FORCE_RESYNC`` writes over the release of an isolated read
+       with an uncorrectable copy (section Slice log cases).
      - at most ``TRACKED_BURSTS`` + 4 SLVERR reads per event,
        ``IRQ_STATUS.LOCKSTEP``, ``ERR_LOG`` kind, ``CNT_LOCKSTEP``, every
        read after reopening exact. In the LF-21 case, every slice's
@@ -113,7 +118,15 @@ Each run is selected by its name and has a fixed seed.
        no retry request. Over the cases, a read of each register kind in
        the flush cycle and in the cycle after it. The run prints ``FIGURE
        flushed_log_changes``, the slice log registers seen off the model
-       after a flushed READ, which must be 0
+       after a flushed READ, which must be 0. For each short retried copy,
+       the twelve slice log registers with the VOTE logged (its SPLIT or
+       VOTED verdict, its decodes and ``SLICE_LAST``), SLVERR on both beats,
+       one retry request, the framing kind in ``ERR_LOG``, and timed reads
+       around t+13 for the head's READ and t+7 for the VOTE. In the sweep,
+       at least one step that starts the resync at the first beat's push,
+       where the first beat leaves with OKAY and its data, the second blank
+       with SLVERR, the slice logs unchanged and ``IRQ_STATUS.UNCORRECTABLE``
+       set, and a read that leaves with OKAY logged
    * - resets
      - Each reset alone in traffic at its minimum length, at each
        ``clk_phy`` phase of a ``clk_cfg`` period. Then 16 block resets of 8
@@ -151,11 +164,21 @@ Each run is selected by its name and has a fixed seed.
        with every tag in use and a new read waiting, RREADY low for 50 cycles
        with read-ahead full, an old-epoch retry after a core reset, and
        ``CTRL.INTAKE_EN`` written to 0 while a retry is outstanding and kept
-       for two deadlines
+       for two deadlines. With the slice log ECO's bench the run ends with
+       four isolated reads with a corrected copy, settle waits on either
+       channel with the head alone and behind two reads held by RREADY, and
+       the saturation of the corrected count of ``SLICE_ECC`` (section Slice
+       log cases)
      - RID order after the re-read, latency on a reused tag, the retried
        read sent with no free tag, no early tag credit, the old-epoch read
        dropped, the retried read accepted with ``INTAKE_EN`` at 0, no loss
-       of lockstep
+       of lockstep. The isolated reads read around t+8, when a READ
+       committed by its pop shows. After each settle wait, the twelve slice
+       log registers with the second READ alone logged when the head was
+       alone and both READs logged behind RREADY, and the head released
+       only after the owed burst began. The corrected counts at exactly
+       0xFFFD, 0xFFFC, 0xFFFB and 0xFFFE, and at 0xFFFF after commits of two
+       and then four
    * - lockstep_ecc
      - Reads one every 32 ``clk_core`` cycles through the zeroed lines of a
        sparse page up to its one data line, so that a shifted channel's
@@ -192,16 +215,19 @@ Each run is selected by its name and has a fixed seed.
 
 Sign-off takes at most twelve runs at each level, so the checks of
 intake_retry run inside cases. The bench still runs intake_retry alone when
-it is named. The short-run cases of LF-24 run inside lockstep for the same
-reason.
+it is named. The short-run cases of LF-24 and the later slice log cases run
+inside lockstep and cases for the same reason.
 
 Release 1.3's bench stays as it was, and the slice log ECO changes it by a
 patch that make applies to the ECO's copy of the sources. Its reference
-model keeps a slice log per slice: a READ's record is held until the next
-READ or VOTE entry, the pop of its own second word or seven cycles, a flush
-that comes first drops it, and a VOTE's record is committed at once (Sokoto-LRC
-specification, section Slice log). The model is seeded from the twelve
-registers before the first short-run case and carried through all 24.
+model keeps a slice log per slice as Sokoto-LRC specification, section
+Slice log, gives it. A READ's record is held until the next READ or VOTE
+entry, the pop of its own second word or the seventh cycle after its entry,
+and a flush in any of those cycles, the committing one included, drops it.
+A VOTE's record commits in the cycle after its entry, and no flush drops it.
+The model is seeded from the twelve registers before the first short-run
+case and carried through all 24, and seeded again before each later group
+of cases.
 
 The bench finds each flush cycle from the pins. The READ issued on the
 half-0 beat is at the slices from the first ``clk_core`` edge after the
@@ -226,6 +252,78 @@ bench that is not part of it, showed the short read's READ at the slices
 from exactly the computed edge and the flush exactly nine cycles later in
 the 20 cases that issue a READ, and every timed response loaded at its
 planned edge (lockstep, seed 13, on the patched RTL).
+
+Slice log cases
+---------------
+
+These cases check the outcomes that Sokoto-LRC specification, section Slice
+log, states for each flush cause, and the cycles in which records commit.
+The model is the one above. A command in cycle t is found from the pins as
+for the short runs.
+
+The commit cycles are checked with two timed reads of a slice log register
+that the record changes. The counts must show from t+13 for a READ that
+commits by age, from t+8 for one that commits by the pop of its second word
+(popped in t+7 with RREADY high) and from t+7 for a VOTE. Only one of the
+stated cycle and the cycle before it ends on a ``clk_cfg`` edge, so each
+case reads that one and a second cycle four cycles to the other side. The
+later copy's phase moves the command by one cycle against the ``clk_cfg``
+edges from case to case, so the cycle before and the stated cycle are each
+read in some case, and the bench fails if either never is. The cases are:
+
+* VOTE on a short retried copy (lockstep). The first copies of a read
+  differ in one word with a valid code. The retried copy on the later
+  channel stops after two cycles, so the VOTE is issued on its half-0 beat,
+  and the resync that follows ends the read with SLVERR. The model votes
+  the first copies against the retried ones, in which the cut channel has
+  the retried beat-k words but the first copy's check bytes and beat-k+4
+  words. A difference on the later channel therefore splits in its slice,
+  and in beat k the cut word also decodes as corrected. A difference on the
+  other channel is outvoted, so every slice gives VOTED and only
+  ``SLICE_LAST`` moves. Over the eight cases the difference is on either
+  channel and in beat k or k+4. The head's READ before the retry has its
+  RETRY verdict, no later entry and no pop, so it commits by age.
+* READ committed by its pop (cases). An isolated read with a corrected copy
+  and RREADY high. The bench also checks that its second beat is on the
+  port in t+8.
+* Forced resync at the first beat's push (lockstep). An isolated read with
+  an uncorrectable copy on either channel, and ``CTRL.FORCE_RESYNC`` taken
+  at a ``clk_cfg`` edge that each step of the sweep moves two ``clk_core``
+  cycles later, from the first edge at most 4 ``clk_phy`` cycles before
+  the READ's edge. The resync starts a fixed number of cycles after that
+  edge, so one half of the sweep meets every second cycle of the release,
+  and the two halves (phases 0 and 1 of channel B) place the READ one cycle
+  apart against the ``clk_cfg`` edges. One half therefore starts the
+  resync in the cycle in which the first beat is pushed. The port tells
+  the steps apart. A first beat with OKAY and its data and a second blank
+  with SLVERR is the stated case, and the slice logs must then be
+  unchanged while ``IRQ_STATUS.UNCORRECTABLE`` is set. Both beats with OKAY
+  means that the resync came after the second pop, which commits the
+  record, and ends the half. Both beats with SLVERR means that it came
+  before the first push. The specification gives no flush cycle for a
+  forced resync, so there the log may hold the record or not, and the
+  bench only requires one of the two.
+* Settle wait (cases). The head has an uncorrectable copy, and the next
+  read's copy on the other channel comes 400 ``clk_phy`` cycles late, so
+  the head waits for that channel. Alone, the head shows in t+6 and the
+  flush comes within seven cycles of its entry, so only the second READ is
+  logged. Behind two clean reads with RREADY low until t+30 the head shows
+  much later than t+10, its first READ commits by age, and both READs are
+  logged.
+* ``SLICE_ECC`` saturation (cases, last). Reads with the same bit wrong in
+  all eight words of both channels add four corrected copies in every
+  slice, and single errors placed in chosen slices bring the corrected
+  counts to exactly 0xFFFD, 0xFFFC, 0xFFFB and 0xFFFE (16,382 reads and 9
+  single errors from where the run has left them). A read wrong in every
+  word of channel A then adds two, which takes slice 3 to 0xFFFF from a sum
+  of 0x10000, and a read wrong in both channels adds four. Every corrected
+  count must then read 0xFFFF, and the uncorrectable counts must not move.
+
+``DEADLINE`` is set to 8 during the lockstep cases above, which shortens
+each drain. The bench makes each read's READ records once, when its
+descriptor is presented, because the simulator expands every call of the
+model's decoders in place, and records made at each call site made the
+bench's build more than three times longer.
 
 Long runs
 ---------
@@ -257,6 +355,17 @@ against a copy of the slice log whose SPLIT count wraps instead of
 saturating. That target passes only if the run is clean up to 65,534 and
 then fails on the read-back of ``SLICE_VOTE``. It did, with every slice
 reading 0x0013 after 65,555 verdicts (build/checks/split_saturation/bad).
+
+A variant of this run for the uncorrectable count of ``SLICE_ECC`` is
+proposed and not written. The corrected count saturates inside the cases
+run (section Slice log cases), but an uncorrectable copy leaves an
+ECC-settled word, and reads spaced so that no settle wait starts come only
+about one every 14 ``clk_core`` cycles. With channel A uncorrectable in
+beats 0 to 3 and channel B in beats 4 to 7, each read adds two in every
+slice, so some 32,800 reads take about 4 ms of simulated time, which we
+estimate at 25 to 40 s on one core, too long for the sign-off runs. It
+would read the count at 0xFFFD and then after commits of two, as the cases
+run does for the corrected count.
 
 Own checks
 ----------
@@ -525,9 +634,10 @@ tag 7) is logged in 4 of 4 slices from every start of both simulators
 (build/tb-rport3), as release 1.3's specification stated in section
 Read-ahead and release.
 
-The slice log ECO's bench was run on the release 1.3 RTL and on that RTL
-with the ECO's RTL patch, each built once in the simulator, 12 runs at the
-sign-off seeds (/var/cache/lrc-tbwork, 2026-12-25). On the patched RTL all
+The first slice log ECO's bench, before the slice log cases, was run on the
+release 1.3 RTL and on that RTL with the ECO's RTL patch, each built once in
+the simulator, 12 runs at the sign-off seeds (/var/cache/lrc-tbwork,
+2026-12-25). On the patched RTL all
 12 pass, lockstep with ``FIGURE flushed_log_changes 0``, workload 999,
 release latency 8 and windows of 994 and 990, in 10.0 s of simulation
 together. Lockstep takes 1.9 s for 351 us. It also passes at seeds 1 to 10,
@@ -538,6 +648,122 @@ The bench then stops at its limit of 20 failures, in the third of the 24
 cases, with 22 failures and ``FIGURE flushed_log_changes 23``. The
 one-cycle run at phase 1 issues no READ and passes. The other eleven runs
 pass there.
+
+The bench with the slice log cases was run in the same way, 12 runs at the
+sign-off seeds on the patched RTL and on the release 1.3 RTL
+(/var/cache/lrc-slog, 2026-12-25). On the patched RTL all 12 pass, lockstep
+with ``FIGURE flushed_log_changes 0``, workload 999, release latency 8 and
+windows of 994 and 990. The wall times below are from one run on one core
+of a shared machine, where the first bench took 12.5 s in the same minute.
+Under heavier load the same set took 16.2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Simulated (us)
+     - Wall (s)
+   * - workload
+     - 51
+     - 0.52
+   * - latency
+     - 24
+     - 0.20
+   * - ecc
+     - 175
+     - 1.63
+   * - rready
+     - 102
+     - 0.93
+   * - tags
+     - 47
+     - 0.43
+   * - core_reset
+     - 191
+     - 1.13
+   * - lockstep
+     - 462
+     - 3.13
+   * - resets
+     - 373
+     - 2.48
+   * - registers
+     - 98
+     - 0.66
+   * - window
+     - 81
+     - 0.53
+   * - cases
+     - 417
+     - 2.95
+   * - lockstep_ecc
+     - 188
+     - 1.07
+   * - All
+     - 2,209
+     - 15.7
+
+Lockstep and cases also pass at seeds 1 to 10, 101 and 202. In every run
+the forced resync sweep meets the stated case once, at phase 1 with the
+write taken 6 ``clk_phy`` cycles after the READ's edge. At phase 0 the
+writes taken 4 cycles before, at and 4 cycles after that edge end both
+beats with SLVERR, and the write 8 cycles after leaves both with OKAY.
+Every step that ended both beats with SLVERR (65 over the 13 seeds) left
+the slice logs without the record. The saturation case needs 16,381 or
+16,382 reads of four corrected copies and 7 to 23 single errors.
+
+On the release 1.3 RTL lockstep fails as before and stops at its limit in
+the LF-24 cases. Cases now fails too, with 6 failures: the reads that
+commit by their pop show in t+4 or t+7, and both settle waits with the
+head alone log both READs. The other ten runs pass.
+
+Each new check was seen to fail on a copy of the patched RTL with one
+change (lockstep and cases, seed 13 and 29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Bad input
+     - Result
+   * - VOTE on a short retried copy logged, counts from t+7
+     - VOTE records held like READs (``held_vote`` left out of the commit)
+     - lockstep fails from the first case on channel B: the timed VOTE
+       reads and the twelve registers miss the SPLIT, the decodes and
+       ``SLICE_LAST``
+   * - Retried head's READ by age, counts from t+13
+     - no commit by age, so every flush drops a held record
+     - fails in every case (old value in t+13 and t+16) and the RETRY
+       count misses in the twelve registers
+   * - Resync at the first beat's push drops the record
+     - record committed at the pop of the first word
+     - phase 1 step 2 shows the record in ``SLICE_ECC[3]`` and
+       ``SLICE_LAST[3]``
+   * - ``IRQ_STATUS.UNCORRECTABLE`` after that drop
+     - the uncorrectable interrupt never set
+     - phase 1 step 2 reads ``IRQ_STATUS`` 0x3
+   * - READ by its pop, counts from t+8
+     - record committed at the pop of the first word
+     - the new count shows in t+7 at phases 0 and 3
+   * - Settle wait, head alone: second READ only
+     - record committed at the pop of the first word, and the release 1.3
+       RTL
+     - both READs logged on either channel
+   * - Settle wait, head behind RREADY: both READs
+     - no commit by age
+     - the first READ missing on either channel
+   * - Corrected count saturates after commits of two and four
+     - a count that holds only once it reads 0xFFFF
+     - slice 3 reads 0x0000 after 0xFFFE plus 2, slices 1 and 2 read 2 and
+       1 after plus 4
+
+The copy that commits at the first word's pop also fails the retried
+head's READ, whose counts then show in t+9 or t+12, and logs the head's
+first READ in a settle wait. So the top pops the first word of a head that
+it then retries or holds, without pushing it. The specification names the
+second word's pop, which the patched RTL meets.
 
 These points are open:
 
@@ -554,11 +780,23 @@ These points are open:
   the first ``clk_core`` edge on.
 * Gate-level runs, coverage and mutants have not been run with the R port
   check or the LF-21 case.
-* The short-run cases of the slice log ECO have been run on RTL only, in
-  one two-state simulator, with no gate-level run, coverage or mutants.
-  They judge the log in the flush cycle and the one after it, and at 4, 8
-  and 12 cycles away, not in every cycle of the window, and they do not
-  check the cycle in which a record is committed.
+* The short-run cases and the slice log cases of the slice log ECO have
+  been run on RTL only, in one two-state simulator, with no gate-level run,
+  coverage or mutants. The short-run cases judge the log in the flush cycle
+  and the one after it, and at 4, 8 and 12 cycles away, not in every cycle
+  of the window. The commit cycle is timed for a READ by age, a READ by its
+  pop and a VOTE, not for a READ committed by the next entry.
+* Section Slice log states that a head that shows ten or more cycles after
+  its READ keeps both READs logged. By its other rules a head that shows in
+  t+10 has its flush in t+12, the cycle in which its READ would commit,
+  which drops it, so the edge may lie at t+11. The bench's late head shows
+  after t+30, and the edge is not tested.
+* The uncorrectable count of ``SLICE_ECC`` and the RETRY count of
+  ``SLICE_VOTE`` are not driven to saturation in any run (see Long runs for
+  the uncorrectable count). Some checks of the new cases have not been seen
+  to fail on a bad input: the single retry request and the framing kind
+  after a short retried copy, the second beat on the port in t+8, and the
+  head's release after the owed burst.
 * The specification gives the flush cycle of a short valid run only for a
   run that issues its READ. A one-cycle run at two of the four phases
   issues none, and the bench keeps its read before it out of reach of the
@@ -728,3 +966,5 @@ among the mutants. The split counter's saturation is reached by
 split_saturation, which sign-off's coverage does not run. The hold reload
 needs an allocation while a displaced write still waits, which allocations
 two or more cycles apart do not allow.
+The slice log ECO's bench takes the corrected count of ``SLICE_ECC`` past
+saturation in the cases run, but coverage has not been run with it.
