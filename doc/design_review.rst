@@ -832,7 +832,8 @@ log.
        and issuing the VOTE only once the framing check has passed is a
        change to the top, which this ECO leaves as released. The
        specification states the outcome.
-     - The bench checks the stated outcome.
+     - ECO bench, lockstep run (slice log cases), which fails on a copy
+       with the opposite outcome.
    * - RV-13
      - medium, open
      - A resync (forced, deadline or protocol) in the cycle in which the
@@ -843,14 +844,15 @@ log.
      - None in this ECO. Committing at the first word's pop would log the
        first READ of every settle wait, whose first word the sequencer pops
        without pushing. The specification states the outcome.
-     - The bench checks the stated outcome.
+     - ECO bench, lockstep run (slice log cases), which fails on a copy
+       with the opposite outcome.
    * - RV-14
      - low
      - Settle wait with the head showing eleven or more cycles after its READ:
        the first READ is committed by age before the flush, and the burst
        is counted twice. The specification said it was always dropped.
      - Specification corrected.
-     - The bench checks both outcomes.
+     - ECO bench, cases run (settle wait alone and behind RREADY).
    * - RV-15
      - low
      - A RETRY verdict of a read-ahead burst is logged and logged again at

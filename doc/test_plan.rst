@@ -933,6 +933,29 @@ which changes only idle SRAM pins, and proved two top mutants equivalent
 (``captured_half`` of a slice capture and ``pin_open`` of intake, both with
 no reset). On commit 772ea45 it proved ``pin_open`` equivalent again.
 
+Slice log ECO
+~~~~~~~~~~~~~
+
+With release 1.4's patched slice and the first ECO bench (the release run on
+commit f125d80), the slice catches 29 of 30 mutants over all modules and 16
+of 20 in control logic, and the top 29 of 30 and 18 of 20. The survivor over
+all modules was ``held_age + 3'd1`` with its constant's bit 0 inverted, so
+that a held READ record never ages: no run then had a READ whose record could
+commit only by age. The slice log cases (above) read the retried head's
+counts at t+13, and with that bench (commit 28446ce) the slice catches 30 of
+30 and 16 of 20, the top 29 of 30 and 19 of 20. The control survivors of the
+slice are the three above and one more:
+
+* ``stage3_op != OP_LOAD`` stuck at 1 in ``compare_low_enable`` (slice).
+  A LOAD in stage 3 then loads the compare's beat-k registers and the log's
+  beat-k syndrome. Release 1.3 caught it because the log counted the decodes
+  at the compare enables. The log now takes the classes from the compare's
+  registers, and the syndromes from its own, when an entry is written, and
+  a LOAD makes no entry. Commands are at least two cycles apart, so the
+  entry in stage 5 beside the LOAD's stage 3 reads those registers before
+  the LOAD's edge, and the next READ or VOTE loads them again in its own
+  stage 3 before its entry. No port shows the mutant.
+
 Coverage
 --------
 

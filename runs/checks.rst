@@ -1,6 +1,67 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.4
+-----------
+
+``make signoff`` on commit ``f125d80`` ran every own check on the ECO
+layouts (slice ``slice_eco_1``, the top of ``top_route_45`` merged with it),
+through ``make eco-check`` with the patched RTL and bench, beside the top's
+sign-off run, and every one passed::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+The scan shift passes through the slices' four chains (616, 616, 642 and 633
+registers, the 47 new ones included) and the top's 32. The clock report on
+the top (slow corner, ``func``): latest register 3.173 ns, a new log register
+in ``u_slice3``; skew 0.378 ns in ``clk_phy``, 0.258 ns in ``clk_core``
+(0.418 ns across the hierarchy, 0.398 ns in release 1.3) and 0.248 ns in
+``clk_cfg``; the slice's own ``clk_core`` skew 0.239 ns. No clock-gate
+enable is reached from the other clock. The worst ``clk_phy``/``clk_core``
+crossing is 0.285 ns at the top and 0.246 ns into a slice (0.257 ns at the
+fast corner), and forwarded clocks 0.257 and 0.223 ns, as in release 1.3.
+Flat timing: setup +0.326 ns, hold +0.095 ns functional and in shift at the
+fast corner. The views check passed on the ECO slice's views, whose
+abstract equals release 1.3's. The floorplan check reads the slice's
+utilization at 65.3% (63% +- 3). The unknown-output check, the phase check
+and the SPLIT saturation run used the patched RTL.
+
+Lines from the core reset sweep's report::
+
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 3, held in reset 186, before the first step 249
+  held in reset on reset_sweep_tb.dut.u_framing.fault_kind[0]$_DFFE_PP0P_: 186
+  reset sweep: PASS
+
+and from the configuration reset's::
+
+  steps run 186 of 186, clean 186
+  timing-check violations in steps 0, on the first synchronizer flop 1, held in reset 0, before the first step 249
+  reset sweep: PASS
+
+Power at the slow corner with the workload's activity: top level 48.8 mW,
+each slice 40.6 to 40.7 mW (40.1 to 40.2 in release 1.3), whole block
+211.3 mW.
+
 Release 1.3
 -----------
 

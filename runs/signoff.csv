@@ -16,6 +16,24 @@ lrc_slice,setup_slack_ns,0.188551
 lrc_slice,synth_cells,6431
 lrc_slice,timed_endpoints,15842
 lrc_slice,wire_length_um,998629
+lrc_slice-eco,bench_cycles,5492
+lrc_slice-eco,bench_flushed_log_changes,0
+lrc_slice-eco,bench_rdata_beats_per_kcycle,999
+lrc_slice-eco,bench_release_latency_cycles,8
+lrc_slice-eco,bench_window_4600ns_beats_per_kcycle,994
+lrc_slice-eco,bench_window_4690ns_beats_per_kcycle,990
+lrc_slice-eco,cell_area_um2,247419
+lrc_slice-eco,core_area_um2,880245
+lrc_slice-eco,die_area_um2,909595
+lrc_slice-eco,excepted_endpoints,8
+lrc_slice-eco,exceptions,4
+lrc_slice-eco,hold_slack_ns,0.065129
+lrc_slice-eco,period_ns,9.2592
+lrc_slice-eco,power_mw,30.2333
+lrc_slice-eco,setup_slack_ns,0.173451
+lrc_slice-eco,synth_cells,6591
+lrc_slice-eco,timed_endpoints,16112
+lrc_slice-eco,wire_length_um,1.03954e+06
 lrc_top,bench_cycles,5492
 lrc_top,bench_rdata_beats_per_kcycle,999
 lrc_top,bench_release_latency_cycles,8
@@ -34,3 +52,22 @@ lrc_top,setup_slack_ns,0.283663
 lrc_top,synth_cells,17033
 lrc_top,timed_endpoints,27150
 lrc_top,wire_length_um,3.39763e+06
+lrc_top-eco,bench_cycles,5492
+lrc_top-eco,bench_flushed_log_changes,0
+lrc_top-eco,bench_rdata_beats_per_kcycle,999
+lrc_top-eco,bench_release_latency_cycles,8
+lrc_top-eco,bench_window_4600ns_beats_per_kcycle,994
+lrc_top-eco,bench_window_4690ns_beats_per_kcycle,990
+lrc_top-eco,cell_area_um2,507217
+lrc_top-eco,core_area_um2,6.33637e+06
+lrc_top-eco,die_area_um2,6.6614e+06
+lrc_top-eco,excepted_endpoints,64
+lrc_top-eco,exceptions,12
+lrc_top-eco,hold_slack_ns,0.093791
+lrc_top-eco,max_delays_ns,69.7776
+lrc_top-eco,period_ns,4.6296
+lrc_top-eco,power_mw,169.146
+lrc_top-eco,setup_slack_ns,0.287857
+lrc_top-eco,synth_cells,17033
+lrc_top-eco,timed_endpoints,27150
+lrc_top-eco,wire_length_um,3.39763e+06

@@ -1,6 +1,118 @@
 Sign-off runs
 =============
 
+Release 1.4
+-----------
+
+One ``make signoff`` from a clean checkout of commit ``f125d80`` with
+``build/`` empty rebuilt both frozen levels to GDS, applied the slice log ECO
+and merged the top with the ECO slice, then ran the sign-off command in full
+on the ECO configuration of each level with ``--record`` (figures in
+``signoff.csv``), the slice first, and the project's own checks on the ECO
+layouts beside the top's run. It took 68 minutes and ended with
+status 0. The frozen layouts are byte for byte release 1.3's
+(``slice_route_19`` and ``top_route_45``, final DEFs compared with the
+release 1.3 build), and the ECO slice's DEF is byte for byte that of the
+working build and of a clean CI clone (``slice_eco_1``). The top's layout
+record in this build reads ``lrc_top_base_slice_eco_1``, since a clean build
+names the frozen top after its level and variant.
+
+Both levels are signed off, and every own check passed (``checks.rst``). The
+slice's frozen table passed with 642 cells added, 266 removed, none moved and
+1,473 nets rerouted (goals 698, 362, 0 and 2,020); the top's with no change
+to its netlist. The fault ``frozen_log_rtl`` (the ECO bench on the frozen log
+RTL) failed the bench, as it must.
+
+Slice::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 1 s
+  PASS  structure    6 of 6 items passed, 6 s
+  PASS  placement    3 of 3 items passed, 6 s
+  PASS  antenna      1 of 1 items passed, 12 s
+  PASS  grid         7 of 7 items passed, 13 s
+  PASS  crossings    2 of 2 items passed, 20 s
+  PASS  parasitics   3 of 3 items passed, 24 s
+  PASS  corners      12 of 12 items passed, 25 s
+  PASS  electrical   19 of 19 items passed, 26 s
+  PASS  slack        42 of 42 items passed, 26 s
+  PASS  constrained  19 of 19 items passed, 44 s
+  PASS  clocks       10 of 10 items passed, 44 s
+  PASS  exceptions   3 of 3 items passed, 44 s
+  PASS  sdc          20 of 20 items passed, 45 s
+  PASS  frozen       7 of 7 items passed, 47 s
+  PASS  design       14 of 14 items passed, 49 s
+  PASS  macros       11 of 11 items passed, 51 s
+  PASS  equiv        6 of 6 items passed, 60 s
+  PASS  routing      6 of 6 items passed, 183 s
+  PASS  rtl          7 of 7 items passed, 194 s
+  PASS  lvs          11 of 11 items passed, 306 s
+  PASS  bench        14 of 14 items passed, 330 s
+  PASS  coverage     3 of 3 items passed, 371 s
+  PASS  drc          3 of 3 items passed, 407 s
+  PASS  gatesim      22 of 22 items passed, 410 s
+  PASS  power        3 of 3 items passed, 427 s
+  PASS  ir           2 of 2 items passed, 439 s
+  PASS  mutants      2 of 2 items passed, 444 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 173 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_slice-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Top::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  design       14 of 14 items passed, 7 s
+  PASS  structure    7 of 7 items passed, 16 s
+  PASS  placement    3 of 3 items passed, 27 s
+  PASS  frozen       4 of 4 items passed, 37 s
+  PASS  crossings    5 of 5 items passed, 39 s
+  PASS  grid         7 of 7 items passed, 54 s
+  PASS  antenna      1 of 1 items passed, 62 s
+  PASS  parasitics   3 of 3 items passed, 87 s
+  PASS  electrical   19 of 19 items passed, 95 s
+  PASS  slack        42 of 42 items passed, 100 s
+  PASS  corners      12 of 12 items passed, 101 s
+  PASS  equiv        6 of 6 items passed, 101 s
+  PASS  clocks       16 of 16 items passed, 220 s
+  PASS  exceptions   3 of 3 items passed, 221 s
+  PASS  constrained  19 of 19 items passed, 221 s
+  PASS  sdc          21 of 21 items passed, 224 s
+  PASS  rtl          6 of 6 items passed, 255 s
+  PASS  routing      6 of 6 items passed, 311 s
+  PASS  macros       11 of 11 items passed, 314 s
+  PASS  bench        16 of 16 items passed, 352 s
+  PASS  gatesim      24 of 24 items passed, 459 s
+  PASS  coverage     3 of 3 items passed, 477 s
+  PASS  power        4 of 4 items passed, 625 s
+  PASS  mutants      2 of 2 items passed, 636 s
+  PASS  lvs          11 of 11 items passed, 660 s
+  PASS  ir           2 of 2 items passed, 670 s
+  PASS  drc          3 of 3 items passed, 693 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top-eco: 31 passed; not applicable: rebuilt, faults, record
+
+Release run of 1.4, ``signoff run --release`` on the same build, one level at
+a time::
+
+  SIGNOFF PASS lrc_slice-eco: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS lrc_top-eco: 32 passed; not applicable: rebuilt, faults
+
+Commit ``28446ce`` then added the bench cases of the change's review. On it,
+``signoff run --only lock,design,bench,coverage,mutants,gatesim`` (with
+``faults`` at the slice) on the same ECO layouts passed at both levels:
+slice bench 14 of 14, coverage 100% of lines and 97.4% of branches, mutants
+30 of 30 and 16 of 20, gate-level runs 22 of 22, the fault caught; top bench
+16 of 16, coverage 99.6% and 98.7%, mutants 29 of 30 and 19 of 20,
+gate-level runs 24 of 24. The full sign-off was not repeated on that commit.
+
 Release 1.3
 -----------
 
