@@ -150,3 +150,6 @@ What did not work first
   compares its netlist (ports, netlist, clock tree, logic) with release
   1.3's routed netlist, and ``make eco-top`` compares the top's database,
   netlist and parasitics with release 1.3's byte for byte.
+
+The pictures ``runs/slice_eco_1.png`` and ``runs/top_route_45_slice_eco_1.png``
+are from the GDS of the release 1.4 run (``make signoff`` on ``f125d80``).

@@ -8,7 +8,7 @@ on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
 block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
-![Routed top, top_route_45 with the slices of slice_eco_1](runs/top_route_45.png)
+![Routed top, top_route_45 with the slices of slice_eco_1](runs/top_route_45_slice_eco_1.png)
 
 Release 1.4 is commit `f125d80`. It is release 1.3 with one functional fix
 after freeze, made as an ECO: a READ that a resync flushes after a short
