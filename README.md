@@ -114,9 +114,11 @@ run), as did release 1.2 (`de77291`, `slice_route_16` and `top_route_41`)
 and release 1.1 (`7d4d3f3`, `slice_route_16` and `top_route_34`); release
 1.0 (`d630896`) left the top open on the full-rate window goal.
 `runs/signoff.rst` keeps their verdicts, and each builds from its commit.
-Release 1.3 is also built from this checkout: `make signoff-frozen` rebuilds
-its layouts, which the ECO leaves as they are, and signs them off under
-`signoff/lrc_slice.toml` and `signoff/lrc_top.toml`.
+Release 1.3's layouts are also built from this checkout, byte for byte, as
+the release 1.4 run showed; `make signoff-frozen` rebuilds them and runs
+release 1.3's configurations (`signoff/lrc_slice.toml`,
+`signoff/lrc_top.toml`) with the own checks, and was not run for this
+release.
 
 ## Open items
 
