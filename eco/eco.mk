@@ -7,17 +7,16 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/slice_log.patch $(wildcard eco/bench.patch)
 
 # PATCHED COPY
-# The copy's design files name its own sources, from the project's root.
+# The copy's design files name its own sources, from the project's root,
+# and its top RTL is gathered in bench_rtl for the four-state bench.
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.applied
 
-$(ECO_SRC)/.applied: $(ECO_PATCHES) design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
+$(ECO_SRC)/.applied: $(ECO_PATCHES) eco/design_files.py design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb designs design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/design_files.py $(ECO_SRC) design.json designs/lrc_slice.json
-	mkdir -p $(ECO_SRC)/bench_rtl
-	cp $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json) $(ECO_SRC)/bench_rtl/
 	touch $@
 
 # The copy exists only once eco-src has run; until then these lists are empty.
