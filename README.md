@@ -38,8 +38,10 @@ check passed on the ECO layouts, its `-bad` runs included. The run record is
 Later commits add to the ECO bench the cases that the review of the change
 asked for (`28446ce`: the VOTE on a short retried copy, a forced resync at a
 burst's first beat, the settle wait, the commit cycles and the saturation of
-the corrected counts) and change documents and run records only. The bench
-change leaves the layouts alone. Sign-off's bench, coverage, mutants,
+the corrected counts), gather the patched RTL for the four-state bench in
+the script that writes the ECO's design files (`fd3aaf4`, the same files),
+and change documents and run records only. Neither leaves a mark on the
+layouts. Sign-off's bench, coverage, mutants,
 gate-level and fault checks on it passed at both levels on the same ECO
 layouts (`signoff run --only lock,design,bench,coverage,mutants,gatesim`,
 with `faults` at the slice), with the figures given below as "later"; the
