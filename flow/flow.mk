@@ -14,8 +14,31 @@ TOP_SDC ?= $(FLOW_ROOT)/constraints/lrc_top_func.sdc
 SLICE_VARIANT ?= base
 SLICE_MACRO_STYLE ?= columns
 SLICE_CELL_AREA_UM2 ?=
-TOP_VARIANT ?= base
 TOP_DIE_HEIGHT ?= 1870
+
+# TOP OUTLINE
+# wide: release 1.4's top (variant base) on the frozen slice's views.
+# compact: release 1.5's top (variant compact) on the ECO slice's views,
+# with the strip heights and channels derived in the specification.
+TOP_OUTLINE ?= wide
+ifeq ($(TOP_OUTLINE),compact)
+TOP_VARIANT ?= compact
+TOP_SLICE_VIEWS = $(FLOW_BUILD)/eco/views
+TOP_SLICE_VARIANT = eco
+else
+TOP_VARIANT ?= base
+TOP_SLICE_VIEWS = $(SLICE_VIEWS)
+TOP_SLICE_VARIANT = $(SLICE_VARIANT)
+endif
+TOP_SOUTH_HEIGHT ?= 204.12
+TOP_NORTH_HEIGHT ?= 320
+TOP_CHANNELS ?= 24.96 39.84 24.96
+TOP_COMPACT_NORTH_WIDTH ?= 2200
+TOP_EDGE_KEEPOUT ?= 7.2
+TOP_COMPACT_FENCE_SHARE ?= 0.45
+TOP_PIN_DEPTH ?= 0.72
+TOP_COMPACT_FENCE_CELLS ?= u_control.u_scoreboard. u_control.u_sequencer.u_id_queue.
+TOP_SLICE_ARGS = SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_VARIANT=$(TOP_SLICE_VARIANT)
 
 PLATFORM_NAME := ihp-sg13g2
 
@@ -73,7 +96,7 @@ stage_inputs = \
 stage_files = $(abspath $(foreach word,$(subst |, ,$(subst ",,$(call stage_inputs,$(1),$(2),$(call level_inputs,$(1))))),$(if $(findstring /,$(word)),$(word))))
 
 # The top is also built from the slice's views
-level_inputs = $(if $(filter lrc_top,$(1)),$(addprefix $(SLICE_VIEWS)/,lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib))
+level_inputs = $(if $(filter lrc_top,$(1)),$(addprefix $(TOP_SLICE_VIEWS)/,lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib))
 
 define stale
 	@flow/common/stale.sh $(call results,$(1),$(2)) flow/$(1)/config.mk $(call stage_inputs,$(1),$(2),$(call level_inputs,$(1)))
@@ -173,16 +196,23 @@ $(SLICE_VIEWS)/lrc_slice.lef:
 TOP_RESULTS = $(call results,lrc_top,$(TOP_VARIANT))
 TOP_SIZE = $(FLOW_BUILD)/lrc_top/size_$(TOP_VARIANT).mk
 
-$(TOP_SIZE): $(SLICE_VIEWS)/lrc_slice.lef flow/lrc_top/size.tcl
+# The compact outline needs the ECO slice's views (make eco-layout).
+$(TOP_SIZE): $(if $(filter compact,$(TOP_OUTLINE)),,$(SLICE_VIEWS)/lrc_slice.lef) flow/lrc_top/size.tcl flow/flow.mk
 	@mkdir -p $(dir $@)
-	SLICE_LEF=$(SLICE_VIEWS)/lrc_slice.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
-	  TOP_DIE_HEIGHT=$(TOP_DIE_HEIGHT) \
-	  $(PNR) -exit -no_init flow/lrc_top/size.tcl > $@.log && grep '^export' $@.log > $@
+	test -s $(TOP_SLICE_VIEWS)/lrc_slice.lef
+	SLICE_LEF=$(TOP_SLICE_VIEWS)/lrc_slice.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+	  TOP_OUTLINE=$(TOP_OUTLINE) TOP_DIE_HEIGHT=$(TOP_DIE_HEIGHT) TOP_SOUTH_HEIGHT=$(TOP_SOUTH_HEIGHT) \
+	  TOP_NORTH_HEIGHT=$(TOP_NORTH_HEIGHT) TOP_CHANNELS="$(TOP_CHANNELS)" TOP_NORTH_WIDTH=$(TOP_COMPACT_NORTH_WIDTH) \
+	  TOP_EDGE_KEEPOUT=$(TOP_EDGE_KEEPOUT) TOP_FENCE_SHARE=$(TOP_COMPACT_FENCE_SHARE) TOP_PIN_DEPTH=$(TOP_PIN_DEPTH) \
+	  TOP_FENCE_CELLS="$(TOP_COMPACT_FENCE_CELLS)" \
+	  $(PNR) -exit -no_init flow/lrc_top/size.tcl > $@.log && grep '^export' $@.log > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 top-floorplan top-place: $(TOP_SIZE)
 	$(call netlist_in,$(TOP_NETLIST),$(TOP_SDC),$(TOP_RESULTS))
 	$(call stale,lrc_top,$(TOP_VARIANT))
-	$(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE),$(if $(filter top-floorplan,$@),floorplan,place))
+	$(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) $(TOP_SLICE_ARGS),$(if $(filter top-floorplan,$@),floorplan,place))
 	$(MAKE) --no-print-directory layout-report LEVEL=lrc_top VARIANT=$(TOP_VARIANT) STAGE=$(if $(filter top-floorplan,$@),2_floorplan,3_place)
 
 flow-place: slice-views top-place
@@ -190,7 +220,7 @@ flow-place: slice-views top-place
 top-route: $(TOP_SIZE)
 	$(call netlist_in,$(TOP_NETLIST),$(TOP_SDC),$(TOP_RESULTS))
 	$(call stale,lrc_top,$(TOP_VARIANT))
-	$(call route_level,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE))
+	$(call route_level,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) $(TOP_SLICE_ARGS))
 	$(MAKE) --no-print-directory final-report LEVEL=lrc_top VARIANT=$(TOP_VARIANT)
 
 flow-route: slice-views top-route
@@ -208,7 +238,7 @@ $(TOP_RESULTS)/6_final.odb:
 top-views: $(TOP_SIZE) $(TOP_RESULTS)/6_final.odb
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) CORNERS=$$corner VIEWS_STAGE=6_final \
+	  $(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) $(TOP_SLICE_ARGS) CORNERS=$$corner VIEWS_STAGE=6_final \
 	    VIEWS_SDC=$(TOP_SDC) VIEWS_DIR=$(TOP_VIEWS) VIEWS_OPEN_LAYERS=TopMetal2 \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner,run) || exit 1; \
 	  test -s $(TOP_VIEWS)/lrc_top_$$corner.lib || exit 1; \
@@ -227,7 +257,7 @@ place-def:
 	rm -f $(SLICE_RESULTS)/3_place.def $(TOP_RESULTS)/3_place.def
 	$(call orfs,lrc_slice,$(SLICE_VARIANT),SIZE_MK=$(SLICE_SIZE) STAGE=3_place \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def,run)
-	$(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) STAGE=3_place \
+	$(call orfs,lrc_top,$(TOP_VARIANT),SIZE_MK=$(TOP_SIZE) $(TOP_SLICE_ARGS) STAGE=3_place \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=write_def,run)
 	test -s $(SLICE_RESULTS)/3_place.def
 	test -s $(TOP_RESULTS)/3_place.def
@@ -239,7 +269,7 @@ place-def:
 .PHONY: layout-report
 layout-report:
 	rm -f $(call reports,$(LEVEL),$(VARIANT))/route_trial_$(STAGE).txt
-	$(call orfs,$(LEVEL),$(VARIANT),SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(VARIANT).mk STAGE=$(STAGE) \
+	$(call orfs,$(LEVEL),$(VARIANT),SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(VARIANT).mk $(if $(filter lrc_top,$(LEVEL)),$(TOP_SLICE_ARGS)) STAGE=$(STAGE) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/route_trial.tcl RUN_LOG_NAME_STEM=route_trial_$(STAGE),run)
 	$(if $(filter 3_place,$(STAGE)),grep -q '^worst_usage_pct ' $(call reports,$(LEVEL),$(VARIANT))/route_trial_$(STAGE).txt)
 	QT_QPA_PLATFORM=offscreen LEVEL=$(LEVEL) DEF=$(call results,$(LEVEL),$(VARIANT))/$(STAGE).def \
@@ -256,7 +286,7 @@ TIMING_CORNERS = slow fast
 final-report:
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	  rm -f $(call reports,$(LEVEL),$(VARIANT))/final_$${mode}_$$corner.txt; \
-	  $(call orfs,$(LEVEL),$(VARIANT),SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(VARIANT).mk TIMING_MODE=$$mode \
+	  $(call orfs,$(LEVEL),$(VARIANT),SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(VARIANT).mk $(if $(filter lrc_top,$(LEVEL)),$(TOP_SLICE_ARGS)) TIMING_MODE=$$mode \
 	    CORNERS=$$corner RUN_SCRIPT=$(FLOW_ROOT)/flow/common/final_report.tcl \
 	    RUN_LOG_NAME_STEM=final_$${mode}_$$corner,run) || exit 1; \
 	  grep -q '^unrouted_nets ' $(call reports,$(LEVEL),$(VARIANT))/final_$${mode}_$$corner.txt || exit 1; \

@@ -240,8 +240,13 @@ if { [dict size $pins] > 0 || $trimmed > 0 } {
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
+  # Slew repair can remove a net that was listed before it ran
+  set live [dict create]
+  foreach net [$block getNets] {
+    dict set live $net 1
+  }
   foreach net [lsort -unique $touched] {
-    if { [$net getWire] ne "NULL" } {
+    if { [dict exists $live $net] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -16,14 +16,14 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds \
 # DIE_AREA and CORE_AREA come from size.tcl, from the slice abstract.
 include $(SIZE_MK)
 export TOP_SRAM_HALO = 20
-export TOP_FENCE_CELLS = u_control.u_scoreboard.
-export TOP_FENCE_SHARE = 0.6
+export TOP_FENCE_CELLS ?= u_control.u_scoreboard.
+export TOP_FENCE_SHARE ?= 0.6
 export TOP_FENCE_PASSES = 8
-export TOP_NORTH_WIDTH = 2200
+export TOP_NORTH_WIDTH ?= 2200
 export TOP_ROOT_HALF_WIDTH = 50
 export TOP_ROOT_HEIGHT = 60
 export TOP_ROOT_CELLS = u_clock_root.* u_clock_phase.* u_reset_ctrl.u_phy_sync.* u_reset_ctrl.phy_*
-export TOP_MOUTH_DEPTH = 40
+export TOP_MOUTH_DEPTH ?= 40
 
 # SCAN
 # The slices carry their own chains on scan_in[15:0]; the top's flops take

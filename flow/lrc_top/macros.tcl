@@ -5,7 +5,11 @@ set x0 [um [$core xMin]]
 set y0 [um [$core yMin]]
 set x1 [um [$core xMax]]
 set y1 [um [$core yMax]]
-set channel $::env(TOP_CHANNEL)
+if { [info exists ::env(TOP_CHANNELS)] } {
+  set channels $::env(TOP_CHANNELS)
+} else {
+  set channels [lrepeat 3 $::env(TOP_CHANNEL)]
+}
 set halo $::env(TOP_SRAM_HALO)
 
 # SLICE ROW
@@ -20,13 +24,28 @@ foreach index {0 1 2 3} {
   $slice setLocation [dbu [site_right $x]] [dbu $y_row]
   $slice setPlacementStatus FIRM
   lappend slices $slice
-  set x [expr { [east_of $slice] + $channel }]
+  if { $index < 3 } {
+    set x [expr { [east_of $slice] + [lindex $channels $index] }]
+  }
 }
 
 # Channels take nothing of the top
 set row_box [[lindex $slices 0] getBBox]
 foreach west [lrange $slices 0 2] east [lrange $slices 1 3] {
   odb::dbBlockage_create $::block [[$west getBBox] xMax] [$row_box yMin] [[$east getBBox] xMin] [$row_box yMax]
+}
+
+# Pins of every slice edge are reached through the gcell row beside it,
+# which the top's cells would otherwise crowd with their own wires. On the
+# compact outline no cell is placed within TOP_EDGE_KEEPOUT of a slice's
+# north or south edge.
+if { [info exists ::env(TOP_EDGE_KEEPOUT)] } {
+  set keepout [dbu $::env(TOP_EDGE_KEEPOUT)]
+  foreach slice $slices {
+    set box [$slice getBBox]
+    odb::dbBlockage_create $::block [$box xMin] [expr { [$box yMin] - $keepout }] [$box xMax] [$box yMin]
+    odb::dbBlockage_create $::block [$box xMin] [$box yMax] [$box xMax] [expr { [$box yMax] + $keepout }]
+  }
 }
 
 # The intake's buses to the descriptor store enter the middle channel right
@@ -59,6 +78,9 @@ foreach sram [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
 # The fence and the north pins take the middle TOP_NORTH_WIDTH of the
 # strip: spread over the full width, the north logic put clock sinks 3.4 mm
 # from the root, and the tree's insertion over 5.1 ns at the slow corner.
+# On the compact outline the sequencer's ID queue joins the fence as well.
+# Left free, its entries went to the south strip while its read multiplexer
+# stayed north, so every entry crossed the middle channel (top_compact_d279).
 set region [odb::dbRegion_create $::block scoreboard]
 $region setRegionType INCLUSIVE
 set fence_top [expr { [$row_box yMax] + round($::env(TOP_FENCE_SHARE) * ([$core yMax] - [$row_box yMax])) }]
@@ -69,7 +91,10 @@ set group [odb::dbGroup_create $region scoreboard]
 set count 0
 foreach inst [$::block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if { ![[$inst getMaster] isBlock] && [string first $::env(TOP_FENCE_CELLS) $name] == 0 } {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [lsearch -exact [lmap prefix $::env(TOP_FENCE_CELLS) { string first $prefix $name }] 0] >= 0 } {
     $group addInst $inst
     incr count
   }
