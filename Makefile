@@ -16,6 +16,7 @@ include scripts/power.mk
 include scripts/runs.mk
 include tools/equivalence_layout.mk
 include eco/eco.mk
+include flow/compact.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
@@ -45,7 +46,7 @@ early-top:
 	$(SIGNOFF) run signoff/lrc_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top.early
 
 # CONTINUOUS INTEGRATION
-ci: test test-eco phase-check phase-check-bad ci-flow ci-eco
+ci: test test-eco phase-check phase-check-bad ci-flow ci-compact
 
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 
@@ -88,12 +89,13 @@ handoff: top-views
 	ls -l $(HANDOFF)/*
 
 # SIGN-OFF
-# Release 1.4: both frozen levels rebuilt to GDS, the slice log ECO applied
-# to the routed slice and the top merged with it (eco/eco.mk), the sign-off
-# command in full on the ECO configuration of each level with its figures
-# recorded in runs/signoff.csv, the slice first, and the project's own checks
-# on the ECO layouts beside the top's run. Every part runs, and the target
-# fails at the end if any part failed. Outside CI.
+# Release 1.5: both frozen levels rebuilt to GDS, the slice log ECO applied
+# to the routed slice (eco/eco.mk), the top laid out again in the compact
+# outline around that slice (flow/compact.mk), the sign-off command in full
+# on the slice's ECO configuration and the compact top's configuration with
+# its figures recorded in runs/signoff.csv, the slice first, and the
+# project's own checks on these layouts beside the top's run. Every part
+# runs, and the target fails at the end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad phase-check phase-check-bad floorplan-check floorplan-check-bad \
   clock-report clock-report-bad \
@@ -116,8 +118,14 @@ define signoff_levels
 	exit $$status
 endef
 
-.PHONY: signoff signoff-frozen
+.PHONY: signoff signoff-eco signoff-frozen
 signoff:
+	$(MAKE) synth flow-route place-def
+	$(MAKE) compact
+	$(call signoff_levels,signoff/lrc_slice_eco.toml,lrc_slice-eco,signoff/lrc_top_compact.toml,lrc_top-compact,compact-check CHECK=)
+
+# Release 1.4, the wide top merged with the ECO slice
+signoff-eco:
 	$(MAKE) synth flow-route place-def
 	$(MAKE) eco
 	$(call signoff_levels,signoff/lrc_slice_eco.toml,lrc_slice-eco,signoff/lrc_top_eco.toml,lrc_top-eco,eco-check CHECK=)

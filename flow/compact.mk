@@ -9,7 +9,7 @@ COMPACT_LAYOUT_NAME ?= top_compact_1
 COMPACT_SETTINGS = $(filter-out TOP_VARIANT=% TOP_VIEWS=%,$(ECO_SETTINGS)) \
   TOP_OUTLINE=compact TOP_VARIANT=$(COMPACT_VARIANT) TOP_VIEWS=$(COMPACT_TOP_VIEWS)
 
-.PHONY: compact compact-route compact-handoff compact-power-sources compact-check ci-compact
+.PHONY: compact compact-route compact-handoff compact-power-sources compact-frozen-table compact-check ci-compact
 
 # The ECO slice's views must exist (make eco-layout).
 compact-route:
@@ -27,7 +27,7 @@ compact-handoff:
 	$(MAKE) --no-print-directory handoff $(COMPACT_SETTINGS)
 
 compact: eco-layout
-	$(MAKE) --no-print-directory compact-route compact-power-sources compact-handoff
+	$(MAKE) --no-print-directory compact-route compact-power-sources compact-frozen-table compact-handoff
 
 # One own check on the compact top: make compact-check CHECK=flat-timing
 compact-check: eco-src
@@ -40,3 +40,14 @@ ci-compact: ci-eco
 	$(MAKE) --no-print-directory compact-route compact-power-sources
 	$(call ROUTE_CHECK,lrc_top,$(COMPACT_VARIANT),signoff/pending)
 	$(MAKE) --no-print-directory floorplan-check-top TOP_OUTLINE=compact
+
+# The [frozen] table of the compact top's configuration lists the registers
+# whose scan data changed, with the scan outputs; the committed table must
+# be the one this layout gives, apart from its last group, which the sign-off
+# logic check reported.
+compact-frozen-table:
+	mkdir -p $(FLOW_BUILD)/compact
+	python3 scripts/scan_frozen.py --start $(call results,lrc_top,base)/6_final.v --final $(COMPACT_RESULTS)/6_final.v \
+	  --start-path build/lrc_top/results/$(PLATFORM_NAME)/lrc_top/base/6_final.v --output $(FLOW_BUILD)/compact/frozen.toml
+	sed '/^  # added from the sign-off logic check/,/^]$$/{/^]$$/!d}' signoff/lrc_top_compact.frozen.toml \
+	  | diff - $(FLOW_BUILD)/compact/frozen.toml
