@@ -891,3 +891,85 @@ commit, flush and following cycles; 16-bit saturation with increments of up
 to four; and the data path, which gains no cycle (workload 999, latency 8,
 windows 994 and 990). The reader did not run gate-level simulation or
 timing.
+
+Compact outline review
+----------------------
+
+Release 1.5 lays the top out again in a smaller outline (Sokoto-LRC
+specification, section Floorplan). One reader who had no part in the
+floorplan got the requirements, the specification's floorplan, power grid
+and clock tree, the layout picture of top_compact_1 and the congestion maps
+of it and of top_route_45, and read the derivation, pin placement, power
+grid and clock plan against them, with the flow's scripts, the routed DEF
+and the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - RV-19
+     - medium
+     - The gearbox drivers of slice 3 sit at x = 1,432 to 2,505 um against
+       the slice's 2,510 to 3,307 um (10 of 164 under it, 986 um from the
+       pins at the median), and those of slice 0 likewise; the worst setup
+       path of the top runs from ``g_slice[3].u_gearbox.a_misaligned``
+       through the select to ``u_slice3/gb_a_beat[64]``. The specification
+       said each slice's gearbox inputs stand above the phase registers
+       that feed them. The wide outline is the same.
+     - Specification corrected: the phase registers are shared by two
+       slices each and sit in the middle of the strip. Holding each
+       gearbox in a box under its slice raised the overflow from 15 to 86
+       tracks (top_compact_ga), so the placement stays.
+     - Sign-off slack (+0.39 ns on that path in the flow, positive at
+       sign-off); runs/compact.rst.
+   * - RV-20
+     - medium
+     - The IR estimate counted straps over the whole core, but release
+       1.4's worst drop lies in the south strip, which the compact outline
+       feeds with five TopMetal2 straps of each net against six and seven.
+       Scaled by strap length and count, the top's drop would be 1.62%
+       (VDD) and 1.54% (VSS), over the 1.5% share.
+     - Measured: sign-off's IR run on top_compact_1 gives 0.854% (VDD) and
+       0.813% (VSS), worst at (1456, 186) um in the south strip. The
+       specification's estimate now names the south strip.
+     - Sign-off ir on top_compact_1.
+   * - RV-21
+     - medium
+     - The specification gave the global-route overflow as 4 tracks, the
+       router's figure at the end of its main pass. After the repairs'
+       incremental passes it ends at 15 tracks on 15 edges (9 in the south
+       strip by the middle channel's mouth and under slice 2), which is the
+       runs table's figure, against a goal of 0.
+     - The specification and run record give 15, and the goal stays in
+       ``signoff/pending`` with the attempts made.
+     - runs/compact.rst, runs table.
+   * - RV-22
+     - low
+     - The slices with their channels take 3.74 mm2, not 3.68; the fence
+       takes 45% of the north strip, not half; the clock table gave
+       top_route_45's figures; the cited run record and the runs table rows
+       did not exist yet.
+     - Corrected.
+     - Documents.
+
+Found sound, with the figures recomputed: the outline (3,337.44 x 1,727.46
+um, 5.765 mm2, 1.93 to 1); the usable tracks per micron (1.354, 1.190,
+1.979, 2.262 and 0.379, so 3.45 along a strip and 3.71 across a channel) and
+every step of the derivation; the demand figures on the wide layout (560,
+660, 105, 28 and 6) and on the compact one (509 and 642, channels 33, 100 and
+48); the slice row's north edge at 191 x 7.2 + 0.72 um with no over-capacity
+gcell there, and the pins' gcell row wholly under the slice when the edge
+sat on a boundary (top_compact_d320); five whole gcell columns in the middle
+channel; the south edges, which can't also be on the grid (1,141.56 mod 7.2 =
+3.96), with no over-capacity gcell; the pins by edge and layer, the north
+span (670.56 to 2,668.32 um), the 21 west pins beside the row and no signal
+on TopMetal2; the TopMetal2 straps (4.0 um, 16 um gaps, under the wide-line
+rule); insertion at most 3.17 ns and skews of 0.25 to 0.30 ns at the slow
+corner, crossings at most 0.29 ns and forwarded clocks within 0.15 and 0.22
+ns. The reader did not run sign-off, the clock report, DRC, LVS or an IR
+analysis, and read the clocks at the slow corner in the functional mode only.

@@ -9,14 +9,18 @@ The port-level rules are in Sokoto-LRC interface.
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,567.36 x 1,867.32 um (6.66 mm2, 1.91 to 1) with
+The block is a rectangle of 3,337.44 x 1,727.46 um (5.77 mm2, 1.93 to 1) with
 its long edges north and south, as read from the routed DEF of the layout
-that the README names. A band of 30.24 um on every side holds the pins and
-the ends of the supply straps. The core's width is four slices (796.8 um
-each, from the slice abstract), three channels of 39.84 um and a 100 um strip
-at each end of the row, rounded up to the 0.48 um site. Its height is the
-flow's 1,870 um (``TOP_DIE_HEIGHT``) less the bands, rounded down to whole
-3.78 um rows. A new slice layout can therefore change the block's width.
+that the README names (top_compact_1, release 1.5). A band of 30.24 um on
+every side holds the pins and the ends of the supply straps. The core's width
+is four slices (796.8 um each, from the slice abstract) and channels of
+24.96, 39.84 and 24.96 um, with no strip at the ends of the row. Its height is
+a south strip of 204.12 um, the slice (1,141.56 um) and a north strip of
+321.3 um. A new slice layout can therefore change the block's size, and
+``flow/lrc_top/size.tcl`` stops if the router's grid no longer fits it
+(Sokoto-LRC specification, section Floorplan). Release 1.4 was 3,567.36 x
+1,867.32 um (6.66 mm2), and ``make top-route`` without ``TOP_OUTLINE=compact``
+still builds that outline.
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +35,33 @@ flow's 1,870 um (``TOP_DIE_HEIGHT``) less the bands, rounded down to whole
      - ``clk_phy``, ``phy_*`` (290), ``sched_*`` (108)
      - 399
      - Metal4
-     - ``clk_phy`` within 20 um of the middle of the edge, beside the clock
-       root
+     - ``clk_phy`` within 20 um of the middle of the edge (at x = 1,648.8
+       um), beside the clock root; ``phy_*`` between x = 1,358.9 and 2,172.0
+       um and ``sched_*`` between 818.4 and 1,803.4 um, as placed by the
+       flow
    * - North
      - ``axi_*`` (301), ``cfg_*`` (99), ``clk_core_out``, ``clk_cfg_out``
      - 402
      - Metal4
-     - the middle 2,000 um of the edge, over the north logic
+     - the middle 2,000 um of the edge (x = 670.6 to 2,668.3 um), over the
+       north logic
    * - West
      - ``rst_phy_n``, ``rst_core_n``, ``rst_cfg_n``, ``scan_clk``,
        ``scan_mode``, ``scan_en``, ``scan_in`` (32), ``scan_out`` (32)
      - 70
      - Metal3
-     - anywhere on the edge
+     - anywhere on the edge (y = 31.5 to 1,695.5 um); the 21 pins beside
+       the slice row reach the strips through the edge band
    * - East
      - none
      -
      -
      -
 
-The exact position of each pin is in the abstract. Signals route inside the
+The exact position of each pin is in the abstract, which release 1.5 gives
+for the compact outline (``SIZE 3337.44 BY 1727.46``). Every pin keeps its
+name, direction, edge and layer from release 1.4, and only the positions
+moved. The slice abstract is release 1.4's, byte for byte. Signals route inside the
 block up to TopMetal1. TopMetal2 carries power and is the chip's to use over
 the block only where the abstract leaves it free.
 
@@ -233,16 +244,16 @@ The block has one supply, ``VDD`` and ``VSS``, with its pins on TopMetal2.
      - Position
    * - ``VDD``
      - TopMetal2
-     - 45
+     - 41
      - 4.0 um at 40 um
-     - horizontal, centred at y = 60.24 to 1,820.24 um
+     - horizontal, centred at y = 60.24 to 1,660.24 um
    * - ``VSS``
      - TopMetal2
-     - 45
+     - 42
      - 4.0 um at 40 um
-     - horizontal, centred at y = 40.24 to 1,800.24 um
+     - horizontal, centred at y = 40.24 to 1,680.24 um
 
-Every strap runs from x = 30.24 to 3,537.12 um, across the core. The chip grid
+Every strap runs from x = 30.24 to 3,307.20 um, across the core. The chip grid
 must feed both ends of every strap, on the east and west edges. Inside the
 top, Metal1 rails reach vertical TopMetal1 straps (2.2 um at 50 um), which
 join the TopMetal2 straps, and the descriptor SRAM is reached by Metal5

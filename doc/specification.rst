@@ -978,10 +978,12 @@ The minimum lengths are derived as follows.
 Floorplan
 ---------
 
-The block is a rectangle of 3,600 x 1,867 um (the plan's 3,600 x 1,870 on
-whole rows, 6.72 mm2, 1.93 to 1) with its long edges north and south. It is
-laid out along the data flow from south to north. The figures below are
-those of the placement runs top_place_2 and slice_place_5.
+The block is a rectangle of 3,337.4 x 1,727.5 um (5.77 mm2, 1.93 to 1) with
+its long edges north and south. It is laid out along the data flow from
+south to north. This is the compact outline of release 1.5
+(``TOP_OUTLINE=compact``). Release 1.4 used the wide outline of 3,567.4 x
+1,867.3 um (6.66 mm2), which the flow still builds by default. The figures
+below are those of run top_compact_1.
 
 .. list-table::
    :header-rows: 1
@@ -994,48 +996,243 @@ those of the placement runs top_place_2 and slice_place_5.
      - 30.24 all round
      - pins and the TopMetal2 feed
    * - South strip
-     - 3,539.5 x 257.0
+     - 3,277.0 x 204.1
      - PHY and scheduler pins and registers, framing, gearbox, intake, retry
        port, clock root
    * - Slice row
-     - four slices of 778.6 x 1,137.8 with three channels of 30.24, about
-       168 free at each end
+     - four slices of 796.8 x 1,141.6 with channels of 24.96, 39.84 and
+       24.96, from core edge to core edge
      - data storage and checking
    * - North strip
-     - 3,539.5 x 412.0
-     - scoreboard in its lower 60%, descriptor SRAM, sequencer, AXI4
-       output, AXI4-Lite registers, forwarded clocks
+     - 3,277.0 x 321.3
+     - scoreboard and the sequencer's ID queue in its lower 45%, descriptor
+       SRAM, sequencer, AXI4 output, AXI4-Lite registers, forwarded clocks
 
-The heights add up as 30.24 + 257.04 + 1,137.78 + 412.02 + 30.24 = 1,867.32
-um. Across, the row takes 4 x 778.56 + 3 x 30.24 = 3,204.96 um and is
-centred in the core.
+The heights add up as 30.24 + 204.12 + 1,141.56 + 321.30 + 30.24 = 1,727.46
+um, and the widths as 30.24 + 4 x 796.80 + 89.76 + 30.24 = 3,337.44 um.
+``flow/lrc_top/size.tcl`` derives both from the slice abstract and the
+settings in ``flow/flow.mk``, and stops when an edge below is off the
+router's grid.
 
-We first drew the outline round the shorter slice row with the plan's strips
-of 150 and 260 um, which gave 3,266 x 1,610 um (5.26 mm2). That outline did
-not route (run top_standin_1: 54,522 tracks over the adjusted capacity and
-13,797 gcell edges short), because about 580 gearbox bits run the length of
-the south strip. We therefore keep the plan's outline and give the height
-that the shorter slice frees to the strips: each strip gets its planned
-minimum (150 south, 260 north) and the rest is shared 40:60, which comes to
-257 and 412 um on whole rows. This outline left no gcell edge short with a
-stand-in control side (run top_standin_2) and with the real top (run
-top_place_2, 7,642 tracks over the adjusted capacity). The outline joins the
-locked limits at RTL freeze.
+Routing supply
+~~~~~~~~~~~~~~
+
+The slice abstract blocks Metal1 to Metal5 over the whole slice, and a slice
+carries a TopMetal1 supply strap every 12.3 um. Wires along a strip can
+therefore use only the strip itself, and wires between the strips only the
+channels, the row ends and the TopMetal1 tracks left between the slice
+straps. Global routing keeps a reserve on each layer for pin access and the
+detailed router. The usable tracks per micron across the direction of travel
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 16 26
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - Tracks per um
+     - Reserve
+     - Usable per um
+   * - Metal2
+     - north-south
+     - 0.48
+     - 2.08
+     - 35%
+     - 1.35
+   * - Metal3
+     - east-west
+     - 0.42
+     - 2.38
+     - 50%
+     - 1.19
+   * - Metal4
+     - north-south
+     - 0.48
+     - 2.08
+     - 5%
+     - 1.98
+   * - Metal5
+     - east-west
+     - 0.42
+     - 2.38
+     - 5%
+     - 2.26
+   * - TopMetal1
+     - north-south
+     - 2.28
+     - 0.44
+     - 5%, and 2 tracks per 50 um under the top's straps
+     - 0.38
+
+Metal1 carries the rails and the cell pins and TopMetal2 carries supply
+alone, so a strip offers 3.45 tracks per um of its height for east-west
+wires and a channel 3.71 tracks per um of its width for north-south wires.
+Over a slice only TopMetal1 is left, about 0.25 tracks per um between the
+slice's straps.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+``scripts/routing_demand.py`` counts the routed wires that cross cut lines
+in each region. On the wide outline (top_route_45) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Region
+     - Wires
+     - What they are
+   * - South strip, east-west, at its middle
+     - 560 (mean 235)
+     - 291 nets into the slices' gearbox pins, which carry the even and odd
+       halves of both PHY buses from capture and framing at the middle to
+       the gearbox under each slice, and 250 of the PHY side's own logic
+   * - North strip, east-west
+     - 660 (mean 382)
+     - scoreboard, sequencer, AXI output and registers among themselves
+   * - Middle channel, north-south
+     - 105
+     - intake and framing to the descriptor store, scoreboard and
+       sequencer, resets and the clock branches
+   * - Outer channels, north-south
+     - 28 and 6
+     - the same, toward the ends of the north logic
+   * - Row ends, north-south
+     - 5 at most
+     - nothing of note
+
+The top's cells take 150,300 um2 in the south strip and 348,800 um2 in the
+north strip, and the descriptor SRAM 596.5 x 118.8 um with a 20 um halo on
+its pin side.
+
+Derivation
+~~~~~~~~~~
+
+* South strip. The 560 wires at its middle need 560 / 3.45 = 162 um of
+  height. The router detours around crowded gcells and the strip keeps
+  7.2 um clear of the slices' south edges, so we allow about 15% more, 187
+  um. The cells need only 150,300 / 0.63 / 3,277 = 73 um. The strip height
+  is then set by the router's grid (below), which gives 204.12 um.
+* North strip. Its 660 wires need 191 um. The control cells (348,800 um2)
+  are held to the middle 2.2 mm of the strip for the clock tree's insertion
+  (section Clock tree), where at 63% they need 252 um, and the descriptor
+  SRAM with its halo takes a further 139 x 617 um of that span, 39 um over
+  2.2 mm. That gives 291 um. At 280 um the middle channel overflowed by
+  over 1,500 tracks, and at 302 um by 36 to 2,000 from run to run (below),
+  so the strip is 321.3 um.
+* Channels. The middle channel's 105 to 145 nets need 39 um, so it keeps
+  39.84 um, the widest on the site grid under the 40 um limit. The outer
+  channels' 20 to 80 nets need 22 um, and they take 24.96 um, which puts
+  the middle channel on the router's grid.
+* Row ends. Nothing routes there, so the row runs from core edge to core
+  edge. The west pins (resets and scan) reach the strips through the edge
+  band.
+
+Router grid
+~~~~~~~~~~~
+
+The router's gcells are 7.2 um square (15 Metal2 tracks) from the die's
+origin. A gcell that straddles a slice edge keeps almost none of its tracks
+under the abstract. On the wide outline the gcell row at the north edge of
+the slices lay 6.66 um over the slices, so the slices' output pins had 0 to
+2 north-south tracks to reach them, and global routing ended 4 tracks over
+there (top_route_45). The compact outline places the north edge of the
+row 0.72 um (the depth of a slice pin) above a gcell boundary, so the gcell
+row that holds the pins lies almost wholly in the strip, and the west edge
+of the middle channel on a boundary, so the channel has five whole gcell
+columns. With the rows at 3.78 um the north edge comes to 0.72 um above the
+grid for a south strip of 204.12 um, or 52.92 um, with the edge band of
+30.24 um. The setting of the router's grid origin is logged but not used by
+the router, so the floorplan is moved instead. The strips keep no cells
+within 7.2 um of a slice's north or south edge, which leaves the pins'
+gcell row to the wires that reach them.
+
+Outlines tried
+~~~~~~~~~~~~~~
+
+Each outline was placed, routed globally and routed in detail with the same
+settings (runs in ``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 20 26
+
+   * - Outline (um)
+     - mm2
+     - Strips (um)
+     - Global route overflow
+     - Note
+   * - 3,266 x 1,610 (top_standin_1)
+     - 5.26
+     - 151, 261
+     - 54,522
+     - south strip short of tracks
+   * - 3,335.5 x 1,738.8 (top_compact_a)
+     - 5.80
+     - 215, 321
+     - 7,304
+     - off the grid, north logic 2.6 mm wide
+   * - 3,337.4 x 1,670.8 (top_compact_d279)
+     - 5.58
+     - 189, 280
+     - 35
+     - middle channel over
+   * - 3,337.4 x 1,685.9 (top_compact_i280)
+     - 5.63
+     - 204, 280
+     - 1,527
+     - middle channel over
+   * - 3,337.4 x 1,708.6 (top_compact_i300)
+     - 5.70
+     - 204, 302
+     - 36
+     - 2,002 in another run (top_compact_e300)
+   * - 3,337.4 x 1,712.3 (top_compact_d320)
+     - 5.71
+     - 189, 321
+     - 6
+     - pins at the north edge in a gcell under the slice
+   * - 3,337.4 x 1,727.5 (top_compact_1)
+     - 5.77
+     - 204, 321
+     - 15
+     - release 1.5
+
+The overflow is counted after the repairs' incremental routes, as in the
+runs table. No outline reached 0, and the goal stays open
+(``signoff/pending``).
+
+The first outline drawn round the shorter slice row (top_standin_1) gave the
+south strip 151 um, which offers 151 x 3.45 = 521 tracks against the 560
+that its middle carries, and its north strip could not hold the stand-in's
+control side, 23% of which was placed in the south strip. Both strips were
+short of tracks, and 13,797 gcell edges were over.
 
 Left to connectivity, the placer put 512 scoreboard cells in the south
-strip beside framing (run top_place_1). The scoreboard is fenced into the
-lower 60% of the north strip, and the upper 40% stays open for the
-sequencer, descriptor store, AXI output and registers (run top_place_2).
-Fencing all of the control side did not route, because the placer keeps
-every unfenced repair buffer out of a fence (run top_place_fence_trial).
-Clock and repair buffers added after placement join no group, so their
-legalization must be watched at the clock-tree stage.
+strip beside framing (run top_place_1), and on the compact outline the
+sequencer's ID queue in the south strip while its read multiplexer stayed
+north (runs/compact.rst). Both are fenced into the lower 45% of the north
+strip, and the rest stays open for the sequencer, descriptor store, AXI
+output and registers. Fencing all of the
+control side did not route, because the placer keeps every unfenced repair
+buffer out of a fence (run top_place_fence_trial). Clock and repair buffers
+added after placement join no group, so their legalization must be watched
+at the clock-tree stage.
 
-Each slice takes its gearbox inputs on its south edge, directly above the
-phase registers that feed it, and gives its data, verdicts and log on its
-north edge. Control between the strips runs in the channels and around the
-row ends. Nothing of the top is placed in the channels, which stay plain at
-30.2 um against the 40 um limit.
+Each slice takes its gearbox inputs on its south edge and gives its data,
+verdicts and log on its north edge. The phase registers that feed the
+gearboxes are shared by slices 0 and 2 and by slices 1 and 3, and they sit
+with capture and framing in the middle of the south strip, under slices 1
+and 2. The gearbox registers and selects of slices 1 and 2 are under their
+slices. Those of slices 0 and 3 are placed by the phase registers, up to
+1 mm from their slices, so their select outputs run along the strip to the
+slice pins (0.39 ns of setup slack on the worst of them). Holding them under
+their slices made global routing worse (runs/compact.rst). Control between the strips runs in the channels. Nothing of the
+top is placed in the channels, which stay plain at 24.96 and 39.84 um
+against the 40 um limit.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -1091,31 +1288,38 @@ Area budget
    * - Slice cells placed
      - 0.224
      - slice_place_5
-   * - Slice, 778.56 x 1,137.78 um
-     - 0.886
-     - slice_place_5
+   * - Slice, 796.80 x 1,141.56 um
+     - 0.910
+     - slice_route_19
    * - Top cells as synthesized
      - 0.343
      - first synthesis
-   * - Top cells placed
-     - 0.446
-     - top_place_2
+   * - Top cells placed and routed
+     - 0.498
+     - top_compact_1
    * - Top SRAM 256x48 (596.48 x 118.78 um)
      - 0.071
      - SRAM views
-   * - Strips, 2 x 3,539.5 um wide, 669 um high in all
-     - 2.37
-     - top_place_2
-   * - Outline, 3,600 x 1,867.32 um
-     - 6.72
-     - top_place_2
+   * - Strips, 2 x 3,277.0 um wide, 525.4 um high in all
+     - 1.722
+     - top_compact_1
+   * - Outline, 3,337.44 x 1,727.46 um
+     - 5.765
+     - top_compact_1
+   * - Wide outline of release 1.4, 3,567.36 x 1,867.32 um
+     - 6.661
+     - top_route_45
+   * - Area recovery goal
+     - 5.80
+     - sign-off configuration of release 1.5
    * - Limit
      - 7.00
      - requirements, section Targets
 
-The outline keeps 0.28 mm2 (4%) of margin against 7 mm2. The strips are far
-larger than the top's cells need, because their height was set by routing
-and not by area.
+The compact outline takes 0.90 mm2 (13.5%) off the wide one. The strips
+are still three times the area of the top's cells, because their heights are
+set by routing (section Derivation), and the four slices with their channels
+take 3.74 mm2 of the 5.77.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -1192,14 +1396,17 @@ in the top and 1.5% in a slice. The top is analysed fed from its TopMetal2
 pins on the east and west edges, as the chip grid feeds it, and a slice from
 its TopMetal1 pins.
 
-A TopMetal2 strap runs 3,600 um across the block at 0.0145 ohm per square,
-which is 13.1 ohm for a 4 um strap. Fed from both ends and loaded evenly, its
-middle drops I x R / 8, so the whole top budget of 16.2 mV allows 9.9 mA on
-each strap. With about 45 straps per net over the core height, the straps
-alone carry about 0.45 A, before the via stacks and the TopMetal1 straps take
-their share of the drop. These are estimates. The block's current is not
-known yet, and the IR run with the workload's activity gives the real drop.
-
+A TopMetal2 strap of the compact outline runs 3,277 um across the core at
+0.0145 ohm per square, which is 11.9 ohm for a 4 um strap. Fed from both ends
+and loaded evenly, its middle drops I x R / 8, so the whole top budget of
+16.2 mV allows 10.9 mA on each strap. With 41 straps on VDD and 42 on VSS
+over the core height, the straps alone carry about 0.45 A, before the via
+stacks and the TopMetal1 straps take their share of the drop. The worst drop
+lies in the south strip, which only its own TopMetal1 straps and the five
+TopMetal2 straps of each net inside it feed (six and seven on the wide
+outline). The IR run with the workload's activity gives 0.854% on VDD and
+0.813% on VSS at the top (10.2 mV at (1456, 186) um, top_compact_1), against
+0.779% and 0.721% on the wide outline.
 
 Clock tree
 ----------
@@ -1207,11 +1414,11 @@ Clock tree
 The root mux, the divider's registers and the four branch gates are held at
 the middle of the south edge, beside the ``clk_phy`` pin, and the north logic
 is held to the middle 2.2 mm of the north strip, so that no sink lies more
-than about 2.5 mm from the root. Insertion is counted from the ``clk_phy``
+than about 2.7 mm from the root. Insertion is counted from the ``clk_phy``
 pin to every flop and SRAM clock pin, divided clocks included, and must stay
 at or below 5.1 ns. The table splits it at the slow corner; the measured
-column is the project's clock report on ``top_route_45``
-and ``slice_route_19`` (no on-chip-variation derate).
+column is the project's clock report on ``top_compact_1``
+and ``slice_eco_1`` (no on-chip-variation derate).
 
 .. list-table::
    :header-rows: 1
@@ -1225,13 +1432,13 @@ and ``slice_route_19`` (no on-chip-variation derate).
      - 0.44 (the root registers, after the mux and a buffer)
    * - Top tree to the slice clock pins and the strip registers
      - 2.1
-     - 1.2 to 1.4 (slice pins), 2.73 to 3.11 (top registers)
+     - 1.16 to 1.20 (slice pins), 2.73 to 3.02 (top registers)
    * - Slice tree from its clock pin
      - 1.8
-     - 1.6 to 1.8
+     - 1.60 to 1.83
    * - Margin
      - 0.7
-     - 2.0 (latest register 3.14, in a slice)
+     - 2.08 (latest register 3.02, in the scoreboard)
    * - Insertion limit
      - 5.1
      - requirements, section Targets
