@@ -78,3 +78,21 @@ slice_route_19,lrc_slice,routed with fill cells and GDS (scan chains return to t
 top_route_44,lrc_top,routed with fill cells and GDS (flat hold in shift -0.024 ns at axi_rready),+0.325,0.000,+0.105,4,0,not kept: the run's folder was rebuilt by a later run
 top_route_45,lrc_top,routed with fill cells and GDS (input ports keep 0.1 ns of hold margin in shift),+0.326,0.000,+0.105,4,0,507217
 slice_eco_1,lrc_slice,"ECO on slice_route_19, the release 1.4 log fix: routed with fill cells and GDS",+0.188,0.000,+0.095,1,0,247419
+top_compact_d279,lrc_top,"south 189 um, north 280 um, fence 0.6 (compact trial)",+0.444,0.000,+0.055,35,0,501486
+top_compact_d300,lrc_top,"south 189 um, north 302 um, fence 0.5 (compact trial)",+0.257,0.000,+0.070,55,0,504891
+top_compact_d320,lrc_top,"south 189 um, north 321 um, fence 0.5 (compact trial)",+0.492,0.000,+0.053,6,0,504566
+top_compact_e280,lrc_top,"south 204 um, north 280 um, fence 0.6 (compact trial)",+0.384,0.000,+0.062,533,0,504998
+top_compact_e300,lrc_top,"south 204 um, north 302 um, fence 0.5 (compact trial)",+0.275,0.000,+0.060,2002,0,506187
+top_compact_e320,lrc_top,"south 204 um, north 321 um, fence 0.5 (compact trial)",+0.341,0.000,+0.079,7,0,505782
+top_compact_h2,lrc_top,"south 204 um, north 325 um, fence 0.5 (compact trial)",+0.467,0.000,+0.061,1067,0,503378
+top_compact_h3,lrc_top,"south 204 um, north 318 um, fence 0.5 (compact trial)",+0.045,0.000,+0.093,2176,0,507557
+top_compact_h4,lrc_top,"south 204 um, north 321 um, fence 0.55 (compact trial)",+0.547,0.000,+0.097,6846,0,513005
+top_compact_i280,lrc_top,"north 280 um, ID queue fenced (compact trial)",+0.309,0.000,+0.106,1527,0,503222
+top_compact_i300,lrc_top,"north 302 um, ID queue fenced (compact trial)",+0.351,0.000,+0.065,36,0,502493
+top_compact_i317,lrc_top,"north 318 um, ID queue fenced (compact trial)",+0.412,0.000,+0.089,257,0,500205
+top_compact_i325,lrc_top,"north 325 um, ID queue fenced (compact trial)",+0.248,0.000,-0.008,6,0,502690
+top_compact_j40,lrc_top,release outline with fence 0.40 (compact trial),+0.522,0.000,+0.064,43,0,498953
+top_compact_ga,lrc_top,release outline with each gearbox boxed under its slice (compact trial),+0.365,0.000,+0.082,86,0,506091
+top_compact_gm,lrc_top,release outline with a 60 um channel mouth (compact trial),+0.466,0.000,+0.095,30,0,500705
+top_compact_k10,lrc_top,release outline with a 10 um SRAM halo (compact trial),+0.457,0.000,+0.062,1671,0,500250
+top_compact_1,lrc_top,compact outline of release 1.5: routed with fill cells and GDS,+0.390,0.000,+0.079,15,0,504144
