@@ -1011,7 +1011,7 @@ below are those of run top_compact_1.
 The heights add up as 30.24 + 204.12 + 1,141.56 + 321.30 + 30.24 = 1,727.46
 um, and the widths as 30.24 + 4 x 796.80 + 89.76 + 30.24 = 3,337.44 um.
 ``flow/lrc_top/size.tcl`` derives both from the slice abstract and the
-settings in ``flow/flow.mk``, and stops when an edge below is off the
+settings in ``flow/flow.mk``, and stops when an edge named under Router grid is off the
 router's grid.
 
 Routing supply
