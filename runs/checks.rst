@@ -1,6 +1,65 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.5
+-----------
+
+``make signoff`` on commit ``4b47f91`` ran every own check on the release
+1.5 layouts (slice ``slice_eco_1``, top ``top_compact_1``), through ``make
+compact-check`` with the patched RTL and bench, beside the top's sign-off
+run. Every one passed::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+The scan shift passes through the slices' four chains (616, 616, 642 and 633
+registers, as in release 1.4) and the top's 32 ports: the slices' 16 and the
+top's own 16, restitched by placement, which hold all 4,870 of its scan
+registers (the clock root's chain of 8 with its lockup latch and 15 chains
+of 278 to 338). The clock report on the
+top (slow corner, ``func``): latest register 3.015 ns, in the scoreboard;
+skew 0.193 ns in ``clk_phy``, 0.238 ns in ``clk_core`` (0.257 ns across the
+hierarchy) and 0.286 ns in ``clk_cfg``; the slice's own ``clk_core`` skew
+0.239 ns. No clock-gate enable is reached from the other clock. The worst
+``clk_phy``/``clk_core`` crossing is 0.150 ns at the top and 0.196 ns into a
+slice (0.100 ns at the fast corner), and the forwarded clocks land within
+0.109 and 0.199 ns. Flat timing: setup +0.392 ns, hold +0.056 ns functional
+and +0.062 ns in shift at the fast corner. The views check passed on the
+compact top's views and the ECO slice's. The TopMetal2 check finds 83
+straps, none wider than 5 um. The unknown-output check, the phase check and
+the SPLIT saturation run used the patched RTL.
+
+Lines from the reset sweep's reports::
+
+  SWEEP END core: 186 steps run, 186 without a bench failure, 5656 reads released, 0 failures, 0 late output changes
+  steps run 186 of 186, clean 186
+  SWEEP END cfg: 186 steps run, 186 without a bench failure, 7632 reads released, 0 failures, 0 late output changes
+  steps run 186 of 186, clean 186
+
+The core sweep counts 1,114 timing-check violations apart as held in reset
+(on registers whose own reset pin was low at that edge, such as
+``u_framing.fault_valid`` and three gearbox tag bits, 185 each), against 186
+on one register in release 1.4. The count follows the layout's delays; the
+sweep does not say why these registers in particular.
+
 Release 1.4
 -----------
 

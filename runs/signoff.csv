@@ -52,6 +52,25 @@ lrc_top,setup_slack_ns,0.283663
 lrc_top,synth_cells,17033
 lrc_top,timed_endpoints,27150
 lrc_top,wire_length_um,3.39763e+06
+lrc_top-compact,bench_cycles,5492
+lrc_top-compact,bench_flushed_log_changes,0
+lrc_top-compact,bench_rdata_beats_per_kcycle,999
+lrc_top-compact,bench_release_latency_cycles,8
+lrc_top-compact,bench_window_4600ns_beats_per_kcycle,994
+lrc_top-compact,bench_window_4690ns_beats_per_kcycle,990
+lrc_top-compact,cell_area_um2,504144
+lrc_top-compact,core_area_um2,5.46263e+06
+lrc_top-compact,die_area_um2,5.76529e+06
+lrc_top-compact,excepted_endpoints,64
+lrc_top-compact,exceptions,12
+lrc_top-compact,hold_slack_ns,0.046417
+lrc_top-compact,max_delays_ns,69.7776
+lrc_top-compact,period_ns,4.6296
+lrc_top-compact,power_mw,169.428
+lrc_top-compact,setup_slack_ns,0.316009
+lrc_top-compact,synth_cells,17033
+lrc_top-compact,timed_endpoints,27150
+lrc_top-compact,wire_length_um,3.09177e+06
 lrc_top-eco,bench_cycles,5492
 lrc_top-eco,bench_flushed_log_changes,0
 lrc_top-eco,bench_rdata_beats_per_kcycle,999

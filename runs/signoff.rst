@@ -1,6 +1,85 @@
 Sign-off runs
 =============
 
+Release 1.5
+-----------
+
+One ``make signoff`` from a clean checkout of commit ``4b47f91`` with
+``build/`` empty rebuilt both frozen levels to GDS, applied the slice log
+ECO, built the top in the compact outline around the ECO slice with its
+hand-off, then ran the sign-off command in full on the slice's ECO
+configuration and the compact top's configuration with ``--record``
+(figures in ``signoff.csv``), the slice first, and the project's own checks
+on these layouts beside the top's run. It took 67 minutes and
+ended with status 0.
+
+The build rebuilt release 1.4's layouts: the final DEFs of
+``slice_route_19``, ``top_route_45`` and ``slice_eco_1`` are equal to those
+of the release 1.4 build, and so are the ECO slice's abstract, Liberty at
+every corner, netlist and SPEF. Its GDS is equal record for record apart
+from the writer's dates (``scripts/gds_compare.py``). The compact top's DEF
+is equal to that of the working build (``top_compact_1``).
+
+Both levels are signed off. The slice's run is release 1.4's configuration
+on the same layout, with the same figures. The top's frozen table passed with
+its ports unchanged and the logic check's 4,557 changes all listed (the
+restitched scan chains, and 77 registers that the check counts for their
+scan-enable tree or a remapped gate); the goal ``die_area_um2`` reads
+5,765,294 against 5,800,000.
+
+Slice::
+
+  SIGNOFF PASS lrc_slice-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Top::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 12 s
+  PASS  placement    3 of 3 items passed, 15 s
+  PASS  grid         7 of 7 items passed, 24 s
+  PASS  antenna      1 of 1 items passed, 53 s
+  PASS  crossings    5 of 5 items passed, 70 s
+  PASS  parasitics   3 of 3 items passed, 71 s
+  PASS  electrical   19 of 19 items passed, 77 s
+  PASS  slack        42 of 42 items passed, 82 s
+  PASS  corners      12 of 12 items passed, 82 s
+  PASS  equiv        6 of 6 items passed, 93 s
+  PASS  design       14 of 14 items passed, 98 s
+  PASS  clocks       16 of 16 items passed, 204 s
+  PASS  exceptions   3 of 3 items passed, 204 s
+  PASS  constrained  19 of 19 items passed, 204 s
+  PASS  sdc          21 of 21 items passed, 208 s
+  PASS  routing      6 of 6 items passed, 278 s
+  PASS  rtl          6 of 6 items passed, 321 s
+  PASS  macros       11 of 11 items passed, 322 s
+  PASS  bench        16 of 16 items passed, 326 s
+  PASS  coverage     3 of 3 items passed, 394 s
+  PASS  frozen       3 of 3 items passed, 394 s
+  PASS  gatesim      24 of 24 items passed, 396 s
+  PASS  lvs          11 of 11 items passed, 527 s
+  PASS  power        4 of 4 items passed, 536 s
+  PASS  mutants      2 of 2 items passed, 555 s
+  PASS  ir           2 of 2 items passed, 571 s
+  PASS  drc          3 of 3 items passed, 582 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top-compact: 31 passed; not applicable: rebuilt, faults, record
+
+Figures of the top: setup +0.316 ns (functional, slow), hold +0.046 ns
+(shift, fast; +0.084 ns functional), die 5,765,294 um2, cell area 504,144
+um2, wire length 3,091,766 um, power 169.4 mW at the typical corner with the
+slices (clock 8.70 mW), IR drop 0.854% on VDD and 0.813% on VSS.
+
+Release run of 1.5, ``signoff run --release`` on the same build, one level at
+a time (``--out build/so/rel_slice`` and ``build/so/rel_top``)::
+
+  SIGNOFF PASS lrc_slice-eco: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS lrc_top-compact: 32 passed; not applicable: rebuilt, faults
+
 Release 1.4
 -----------
 
