@@ -37,6 +37,10 @@ whose frozen table holds the top's ports and logic to release 1.4's routed
 netlist. Every own check passed on the new layouts, its `-bad` runs
 included. The run record is `runs/compact.rst`.
 
+Later commits change documents and run records, and add
+`scripts/gds_compare.py`, which the build does not use; none leaves a mark on
+the layouts. A clean-clone CI run passed on `28a77d3`.
+
 | Area recovery | Release 1.4 | Release 1.5 |
 |---|---|---|
 | Top layout | top_route_45 (wide outline) | top_compact_1 (compact outline) |
