@@ -136,8 +136,11 @@ middle of the north strip, and the incremental passes after repair end at 15
 tracks on 15 edges: 7 in the south strip near the mouth of the middle
 channel, 2 at the slices' south edges and 6 in the north strip beside the
 descriptor SRAM. No gcell at a slice's north edge is over, where release 1.4
-had its 4. Every over-capacity edge still has free tracks, and detailed
-routing ends clean. The goal of 0 is not met and stays in
+had its 4. Every over-capacity edge still has free tracks (the router:
+"all have free tracks"), where top_route_45's 4 edges had more wires than
+free tracks, and detailed routing ends clean. The congestion maps mark the
+gcells over capacity in the report after the last repair pass (15 here, 7 on
+top_route_45, whose log ends at 4 after a further pass). The goal of 0 is not met and stays in
 ``signoff/pending``. Three fixes at the cause (the gcell grid, the ID queue
 and the fence share) took the overflow from 7,304 to 15; the gearbox boxes,
 a deeper channel mouth and a smaller SRAM halo each made it worse.

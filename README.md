@@ -141,7 +141,9 @@ it was not run for this release.
   1 track on 1 edge, and the compact top 15 tracks on 15 edges after the
   repairs' incremental routes (7 in the south strip by the middle channel's
   mouth, 2 at the slices' south edges, 6 in the north strip beside the
-  descriptor SRAM), every edge still routed clean in detail. The compact
+  descriptor SRAM), every edge still routed clean in detail. All 15 edges
+still have free tracks, where release 1.4's 4 top edges had more wires than
+free tracks. The compact
   outline removed the cause named for release 1.4's 4 tracks (gcells across
   the slices' north edge) by placing that edge on the router's grid, and
   the fences and grid took the compact top from 7,304 tracks to 15; gearbox
