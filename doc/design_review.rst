@@ -926,7 +926,7 @@ and the flow's reports.
        gearbox in a box under its slice raised the overflow from 15 to 86
        tracks (top_compact_ga), so the placement stays.
      - Sign-off slack (+0.39 ns on that path in the flow, positive at
-       sign-off); runs/compact.rst.
+       sign-off); run top_compact_ga.
    * - RV-20
      - medium
      - The IR estimate counted straps over the whole core, but release
@@ -947,7 +947,7 @@ and the flow's reports.
        runs table's figure, against a goal of 0.
      - The specification and run record give 15, and the goal stays in
        ``signoff/pending`` with the attempts made.
-     - runs/compact.rst, runs table.
+     - Runs table (top_compact_1 and the trials).
    * - RV-22
      - low
      - The slices with their channels take 3.74 mm2, not 3.68; the fence

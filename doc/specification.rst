@@ -1154,7 +1154,7 @@ Outlines tried
 ~~~~~~~~~~~~~~
 
 Each outline was placed, routed globally and routed in detail with the same
-settings (runs in ``runs/compact.rst``).
+settings (run record "Area recovery: the compact top").
 
 .. list-table::
    :header-rows: 1
@@ -1214,11 +1214,11 @@ short of tracks, and 13,797 gcell edges were over.
 Left to connectivity, the placer put 512 scoreboard cells in the south
 strip beside framing (run top_place_1), and on the compact outline the
 sequencer's ID queue in the south strip while its read multiplexer stayed
-north (runs/compact.rst). Both are fenced into the lower 45% of the north
-strip, and the rest stays open for the sequencer, descriptor store, AXI
-output and registers. Fencing all of the
-control side did not route, because the placer keeps every unfenced repair
-buffer out of a fence (run top_place_fence_trial). Clock and repair buffers
+north (run top_compact_d279). Both are fenced into the
+lower 45% of the north strip, and the rest stays open for the sequencer,
+descriptor store, AXI output and registers. Fencing all of the control side
+did not route, because the placer keeps every unfenced repair buffer out of
+a fence (run top_place_fence_trial). Clock and repair buffers
 added after placement join no group, so their legalization must be watched
 at the clock-tree stage.
 
@@ -1230,9 +1230,12 @@ and 2. The gearbox registers and selects of slices 1 and 2 are under their
 slices. Those of slices 0 and 3 are placed by the phase registers, up to
 1 mm from their slices, so their select outputs run along the strip to the
 slice pins (0.39 ns of setup slack on the worst of them). Holding them under
-their slices made global routing worse (runs/compact.rst). Control between the strips runs in the channels. Nothing of the
-top is placed in the channels, which stay plain at 24.96 and 39.84 um
-against the 40 um limit.
+their slices made global routing worse (run top_compact_ga, 86 tracks over
+against 15).
+
+Control between the strips runs in the channels. Nothing of the top is
+placed in the channels, which stay plain at 24.96 and 39.84 um against the
+40 um limit.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~

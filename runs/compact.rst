@@ -68,13 +68,16 @@ around the crowded gcells.
   but keeps its gcells on the die's origin, so the outline is moved instead.
 * Sequencer split between the strips. From one north-strip height to the
   next the overflow went from 7 to 2,176 tracks (top_compact_e320 and
-  top_compact_h3, 321 and 318 um), most of it in the middle channel. In the
-  bad runs the placer put the sequencer's ID queue (168 registers) in the
-  south strip while its read multiplexer stayed north, so every entry
-  crossed the channel. The ID queue now joins the scoreboard's fence, and
-  north strips of 302 to 325 um give 6 to 257 tracks (top_compact_i300 to
-  top_compact_i325). At 280 um the overflow stays high (1,527 tracks,
-  top_compact_i280).
+  top_compact_h3, 321 and 318 um), and in top_compact_e300 1,725 of its
+  tracks lay in the middle channel. In top_compact_d279 and
+  top_compact_a, read from their placements, the placer had put the
+  sequencer's ID queue (168 registers) in the south strip while its read
+  multiplexer stayed north, so every entry crossed the channel. The
+  placements of the other high runs were not read. The ID queue now joins
+  the scoreboard's fence (top_compact_i280 keeps all but three sequencer
+  registers north), and north strips of 302 to 325 um give 6 to 257 tracks
+  (top_compact_i300 to top_compact_i325). At 280 um the overflow stays high
+  (1,527 tracks, top_compact_i280).
 * Fence share. The scoreboard fence takes the lower 45% of the north strip,
   which leaves the sequencer and the descriptor store room around the SRAM.
 
