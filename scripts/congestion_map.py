@@ -8,11 +8,11 @@ import sys
 import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from routing_demand import read_def, read_sizes
+from routing_demand import PITCH, read_def, read_sizes
 
 # Usable tracks per um after the global-route reserve (pitch, reserve)
-HORIZONTAL = {"Metal3": (0.42, 0.50), "Metal5": (0.42, 0.05)}
-VERTICAL = {"Metal2": (0.48, 0.35), "Metal4": (0.48, 0.05), "TopMetal1": (2.28, 0.05)}
+HORIZONTAL = {"Metal3": (PITCH["Metal3"], 0.50), "Metal5": (PITCH["Metal5"], 0.05)}
+VERTICAL = {"Metal2": (PITCH["Metal2"], 0.35), "Metal4": (PITCH["Metal4"], 0.05), "TopMetal1": (PITCH["TopMetal1"], 0.05)}
 RAMP = [
     (0.05, (20, 20, 110)),
     (0.30, (0, 150, 60)),

@@ -9,6 +9,7 @@ from collections import defaultdict
 
 HORIZONTAL = ("Metal1", "Metal3", "Metal5")
 VERTICAL = ("Metal2", "Metal4", "TopMetal1")
+PITCH = {"Metal1": 0.42, "Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48, "Metal5": 0.42, "TopMetal1": 2.28}
 SKIPPED_MASTERS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 
 
@@ -30,7 +31,6 @@ def read_def(path):
     units = 1000.0
     die = None
     components = {}
-    pins = {}
     nets = {}
     section = None
     net = None
@@ -65,8 +65,6 @@ def read_def(path):
                 if word in ("PLACED", "FIXED", "FIRM") and words[index + 1] == "(":
                     where = (float(words[index + 2]) / units, float(words[index + 3]) / units, words[index + 5])
             components[name.replace("\\", "")] = (master, where)
-        elif section == "PINS" and words[0] == "-":
-            pins[words[1].replace("\\", "")] = True
         elif section == "NETS" and words[0] == "-":
             net = words[1].replace("\\", "")
             terminals = []
@@ -112,7 +110,7 @@ def crossings(intervals, cuts):
     return [bisect.bisect_left(lows, cut) - bisect.bisect_right(highs, cut) for cut in cuts]
 
 
-def classify(terminals, pin_names):
+def classify(terminals):
     kinds = set()
     for instance, pin in terminals:
         if instance == "PIN":
@@ -133,6 +131,16 @@ def classify(terminals, pin_names):
         if name in kinds:
             return name
     return "top logic"
+
+
+def nets_across(wires, layers, band, cut, net_class):
+    """Nets with a wire on the layers that lies in the band and crosses the cut, by class."""
+    by_class = defaultdict(set)
+    for layer in layers:
+        for low, high, position, net in wires[layer]:
+            if band[0] <= position < band[1] and low < cut < high:
+                by_class[net_class[net]].add(net)
+    return ", ".join("%s %d" % (name, len(members)) for name, members in sorted(by_class.items()))
 
 
 def main():
@@ -210,7 +218,7 @@ def main():
     vertical = defaultdict(list)
     net_class = {}
     for net, (terminals, segments) in nets.items():
-        net_class[net] = classify(terminals, None)
+        net_class[net] = classify(terminals)
         for layer, (xa, ya), (xb, yb) in segments:
             if ya == yb and xa != xb and layer in HORIZONTAL:
                 horizontal[layer].append((min(xa, xb), max(xa, xb), ya, net))
@@ -227,18 +235,13 @@ def main():
             intervals = [(low, high) for low, high, y, net in horizontal[layer] if y0 <= y < y1]
             counts = crossings(intervals, cuts)
             totals = [total + count for total, count in zip(totals, counts)]
-            tracks = (y1 - y0) / 0.42
+            tracks = (y1 - y0) / PITCH[layer]
             peaks[layer] = (max(counts), sum(counts) / len(counts), tracks)
         for layer, (peak, mean, tracks) in peaks.items():
             print("  %-8s peak %5d  mean %7.1f  tracks %6.0f  peak use %5.1f%%" % (layer, peak, mean, tracks, 100 * peak / tracks))
         worst = max(range(len(cuts)), key=lambda index: totals[index])
         print("  all      peak %5d at x %.0f um, mean %.1f" % (totals[worst], cuts[worst], sum(totals) / len(totals)))
-        by_class = defaultdict(set)
-        for layer in HORIZONTAL:
-            for low, high, y, net in horizontal[layer]:
-                if y0 <= y < y1 and low < cuts[worst] < high:
-                    by_class[net_class[net]].add(net)
-        print("  nets across the peak cut: " + ", ".join("%s %d" % (name, len(members)) for name, members in sorted(by_class.items())))
+        print("  nets across the peak cut: " + nets_across(horizontal, HORIZONTAL, (y0, y1), cuts[worst], net_class))
         profile = " ".join("%d" % total for total in totals[::max(1, len(totals) // 40)])
         print("  profile west to east: " + profile)
 
@@ -249,16 +252,9 @@ def main():
         for layer in VERTICAL:
             intervals = [(low, high) for low, high, x, net in vertical[layer] if x0 <= x < x1]
             counts = crossings(intervals, cuts)
-            pitch = 2.28 if layer == "TopMetal1" else 0.48
-            tracks = (x1 - x0) / pitch
+            tracks = (x1 - x0) / PITCH[layer]
             print("  %-9s %s  tracks %5.0f" % (layer, " ".join("%5d" % count for count in counts), tracks))
-        middle = cuts[1]
-        by_class = defaultdict(set)
-        for layer in VERTICAL:
-            for low, high, x, net in vertical[layer]:
-                if x0 <= x < x1 and low < middle < high:
-                    by_class[net_class[net]].add(net)
-        print("  nets across mid-row: " + ", ".join("%s %d" % (name, len(members)) for name, members in sorted(by_class.items())))
+        print("  nets across mid-row: " + nets_across(vertical, VERTICAL, (x0, x1), cuts[1], net_class))
 
 
 if __name__ == "__main__":

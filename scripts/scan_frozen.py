@@ -81,25 +81,22 @@ def source(net, netlist):
 def cone(net, netlist, memo):
     """The logic that drives a net back to registers, ports and ties, as a string that names
     every gate by its synthesis name and function, with like pins in any order."""
-    key = net
-    if key in memo:
-        return memo[key]
-    memo[key] = "loop"
+    if net in memo:
+        return memo[net]
+    memo[net] = "loop"
     name, pin, inverted = source(net, netlist)
-    instances = netlist[0]
-    gate = instances.get(name) or instances.get(name + "$") or None
-    if name in ("open", "port", "tie", "net") or gate is None:
+    # Registers are named without their synthesis suffix here, so they and
+    # ports, ties and blocks all end the cone.
+    gate = netlist[0].get(name)
+    if gate is None or REGISTER.match(gate[0]) or not gate[0].startswith("sg13g2_"):
         text = "%s:%s" % (name, pin)
     else:
         master, connections = gate
-        if REGISTER.match(master) or not master.startswith("sg13g2_"):
-            text = "%s:%s" % (name, pin)
-        else:
-            inputs = sorted("%s=%s" % (re.sub(r"\d+$", "", input_pin), cone(input_net, netlist, memo))
-                            for input_pin, input_net in connections.items() if input_pin not in OUTPUT_PINS)
-            text = "%s/%s(%s)" % (name, re.sub(r"_\d+$", "", master), ",".join(inputs))
-    memo[key] = ("~" if inverted else "") + text
-    return memo[key]
+        inputs = sorted("%s=%s" % (re.sub(r"\d+$", "", input_pin), cone(input_net, netlist, memo))
+                        for input_pin, input_net in connections.items() if input_pin not in OUTPUT_PINS)
+        text = "%s/%s(%s)" % (name, re.sub(r"_\d+$", "", master), ",".join(inputs))
+    memo[net] = ("~" if inverted else "") + text
+    return memo[net]
 
 
 def clean(name):
@@ -145,7 +142,7 @@ def main():
                 differing.add(pin)
         if not differing:
             continue
-        if not all(pin in SCAN_PINS or remapped(old_pins[pin], new_pins[pin]) for pin in differing):
+        if not all(pin in SCAN_PINS or remapped(old_pins.get(pin, ""), new_pins.get(pin, "")) for pin in differing):
             changed.append("%s (%s)" % (register, ", ".join(sorted(differing))))
         elif differing & SCAN_PINS:
             scan_only.append(register)
