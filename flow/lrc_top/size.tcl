@@ -70,8 +70,9 @@ if { $::env(TOP_OUTLINE) eq "wide" } {
   # under the abstract. Where a gcell row straddled a slice's north edge,
   # the slice's output pins had 0 to 2 upright tracks (top_route_45), and a
   # middle channel off the grid lost one of its five gcell columns. The
-  # north edge of the row and the west edge of the middle channel must lie
-  # on the gcell grid.
+  # north edge of the row must lie TOP_PIN_DEPTH (the slice pins' depth)
+  # above a gcell boundary, so that the pins' gcell row lies in the strip,
+  # and the west edge of the middle channel on a boundary.
   set gcell [expr { 15 * 0.48 }]
   set north_edge [expr { $margin_y + $south + $slice_height }]
   set middle_west [expr { $row_x + 2 * $slice_width + [lindex $channels 0] }]
