@@ -14,3 +14,9 @@ equivalence-layout-top:
 eco-equivalence-layout:
 	EQUIV=$(EQUIV) sh tools/eqcheck_layout.sh lrc_slice $(ECO_SLICE_RESULTS) $(BUILD)/eco/synth/lrc_slice $(THREADS) \
 	  $(ECO_SLICE_RTL)
+
+# The ECO top's routed netlist against the patched RTL (eco/rule.mk)
+.PHONY: rule-equivalence-layout
+rule-equivalence-layout:
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(RULE_RESULTS) \
+	  $(BUILD)/rule/synth/lrc_top $(THREADS) $(RULE_TOP_RTL)

@@ -98,3 +98,20 @@ $(BUILD)/eco/synth/lrc_slice/synth.v: tools/synth.tcl $(BUILD)/eco/src/.applied 
 
 eco-equivalence: $(BUILD)/eco/synth/lrc_slice/synth.v
 	EQUIV=$(EQUIV) sh tools/eqcheck.sh lrc_slice $(ECO_SYNTH_OUT)/lrc_slice $(THREADS) $(ECO_SLICE_RTL)
+
+# RELEASE 1.6 SYNTHESIS AND EQUIVALENCE
+# The patched top of eco/rule.mk, from its copy of the sources, with the same script and constraints.
+RULE_SYNTH_OUT = $(BUILD)/rule/synth
+.PHONY: rule-synth rule-equivalence
+rule-synth: $(RULE_SYNTH_OUT)/lrc_top/synth.v
+
+$(RULE_SYNTH_OUT)/lrc_top/synth.v: tools/synth.tcl $(BUILD)/rule/src/.applied constraints/lrc_top_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(RULE_TOP_RTL) >$(@D)/files.f
+	set -o pipefail; $(SYNTH) tools/synth.tcl lrc_top $(@D) $(@D)/files.f $(THREADS) TRACKED_BURSTS=$(TRACKED_BURSTS) 2>&1 \
+	  | tee $(@D)/synth.log
+	test -s $@
+
+rule-equivalence: $(RULE_SYNTH_OUT)/lrc_top/synth.v
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(RULE_SYNTH_OUT)/lrc_top $(THREADS) \
+	  $(RULE_TOP_RTL)
