@@ -334,6 +334,9 @@ The RREADY path to the skid buffer enables has about 4.4 ns left of the
 * An SLVERR burst from a resync carries zero data and zero ``axi_ruser``. An
   SLVERR burst after the retry limit carries the voted data and its check
   bytes.
+* A burst whose first beat has been pushed into the output stage when a
+  resync starts leaves its second beat blank with SLVERR. Its log record is
+  kept (release 1.6).
 * ``axi_ruser`` always matches ``axi_rdata`` under the SEC-DED code of
   Sokoto-LRC specification, section Error checking.
 * Every R output is 0 from the second ``clk_core`` edge after the first one
@@ -531,6 +534,17 @@ A, 5 framing on channel B, 6 forced resync and 7 protocol error.
   ``SLICE_LAST`` are cleared by the core reset. The other registers are
   cleared by the cfg reset, and the ``STATUS`` epoch only by the block
   reset.
+* The slice logs keep this rule (release 1.6; specification, Slice log, Log
+  rule): every beat that leaves the R port with its data was decoded by a
+  READ or VOTE entry that every slice logs, with its counts in the slice
+  registers before the burst's last beat leaves, and no slice logs an entry
+  that decoded a copy cut short at the end of its valid run. A burst ended
+  by a resync with zero data may still have logged entries (its RETRY READ,
+  the VOTEs of its retries, read-ahead entries), and a copy that loses beats
+  inside a valid run is misframed and logged until the resync. So, since the
+  last core reset, every ``IRQ_STATUS.UNCORRECTABLE`` has an uncorrectable
+  copy in a ``SLICE_ECC`` and every retry request (``IRQ_STATUS.RETRY``,
+  ``CNT_RETRIES``) a RETRY or SPLIT verdict in a ``SLICE_VOTE``.
 * ``ERR_LOG`` holds the last event and keeps ``[31]`` set until the cfg reset.
   Of two events in one ``clk_cfg`` cycle the later is kept.
 * A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event sets

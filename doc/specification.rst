@@ -317,9 +317,11 @@ Read-ahead and release
   check bytes from the half-1 write by write-through, and its beat-k+4 word
   is written before stage 1 reads it. No READ is issued any earlier.
 * A burst whose half-1 beat never comes is a short valid run, which is a
-  framing error. Its resync starts in the cycle in which a READ issued on the
-  half-0 beat reaches the slices, or up to two cycles later behind other
-  faults, and the flush drops that READ's FIFO entry before it can leave. The
+  framing error. When it ends the valid run, its resync starts in the cycle
+  in which a READ issued on the half-0 beat reaches the slices or the cycle
+  before, and the flush drops that READ's FIFO entry before it can leave. A
+  copy cut short inside a run is framed with the next burst's beats and
+  faults only where the run ends (Slice log, Log rule). The
   READ passes the slices' decoders and vote on the new beat k and the
   previous owner's beat-k+4 word and check bytes, but its log record is
   still held when the flush comes (Slice log, below), so no slice log
@@ -397,57 +399,177 @@ nothing is logged for a command that a flush drops before that.
   command in cycle t and its entry written at the end of t+5, a VOTE's counts
   show in t+7, and a READ's in the cycle after its second word is popped, at
   the latest in t+13. A burst's counts so show before its last beat leaves
-  the AXI port, except in the resync case below in which its first beat has
-  already left. An AXI4-Lite read returns the log ports as they
+  the AXI port, also when a resync starts after its first beat has been
+  pushed (Log rule, below). An AXI4-Lite read returns the log ports as they
   stand in the ``clk_core`` cycle that ends at the ``clk_cfg`` edge which
   loads its response, so no read, in the cycle of a flush or at any other
   time, shows a dropped READ.
 
+Log rule
+^^^^^^^^
+
+Release 1.6 makes the logs keep one rule against the R port, ``IRQ_STATUS``
+and the counters, for every burst:
+
+   Every beat that leaves the R port with its data was decoded by a READ or
+   VOTE entry that every slice logs, and that entry's counts show in the log
+   ports before the burst's last beat leaves the AXI port. No slice logs an
+   entry that decoded a copy cut short at the end of its valid run.
+
+The rule has two halves. The first says that no data leaves unlogged: every
+burst released with data (OKAY, SLVERR after the retry limit or SLVERR for a
+descriptor parity error) has the entry that released it in every log. The
+second says that no log counts a decode of a short copy, or of a word that
+a short copy left mixed with the previous owner's.
+
+What the rule does not say:
+
+* A burst whose data never leaves may still have logged entries: a READ
+  that found a RETRY, the VOTEs of its retries and read-ahead entries
+  committed by a later entry stay logged when a later resync ends the burst
+  with SLVERR and zero data. A slice cannot tell which of its entries' words
+  will leave. Holding every record until then would need a record per FIFO
+  entry and a commit signal from the top, a change to the slice ports and
+  the slice's layout that this release does not make.
+* A copy that loses beats inside a valid run, with the next burst right
+  behind it, is framed as a whole burst whose half-1 holds the next read's
+  beats, and the framing error shows only where the run ends. READs and
+  VOTEs of such misframed copies, and of every copy behind a lost burst,
+  are logged until the resync (RV-23). The sequencer cannot tell them from
+  whole copies.
+
+From the rule, for ``IRQ_STATUS`` and the counters, counted since the last
+core reset:
+
+* ``IRQ_STATUS.UNCORRECTABLE`` is set when a first beat with an
+  uncorrectable copy is pushed into the AXI output stage. That beat's entry
+  is logged, so the ``SLICE_ECC`` uncorrectable count of a slice with that
+  copy has counted it before the burst's last beat leaves the AXI port. A
+  register read made after that handshake sees both.
+* Each retry request (``IRQ_STATUS.RETRY``, ``CNT_RETRIES``) is started by a
+  RETRY verdict of the head's READ or a SPLIT of a VOTE. That entry is
+  committed before the retry's flush, and a resync after the request cannot
+  drop it, so at least one slice's ``SLICE_VOTE`` counts the verdict behind
+  every retry request, at the latest in t+13 for a READ issued in t.
+  ``SLICE_VOTE`` may count more, because read-ahead RETRY verdicts are
+  logged too.
+* ``CNT_BURSTS`` counts every burst released, those that a resync ends blank
+  included, and ``CNT_SLVERR`` counts the blank ones among the rest. No
+  counter gives the bursts that left with data alone.
+* ``SLICE_LAST`` names the tag of the last logged entry that was not CLEAN,
+  so it never names a burst through a copy cut short at the end of its run.
+
+Cases
+^^^^^
+
 Every flush comes after the read pipeline is empty (seven cycles with no
-command, or the LOAD's ``load_done``), so only the last entry before it can
-still be held. That decides each flush cause:
+command, or the LOAD's ``load_done``). A resync that starts while a VOTE,
+the last command, is in the pipeline raises one more flush before that
+(below); the flush after seven quiet cycles follows and finds the FIFOs
+empty. So only the last entry before a flush can still be held. With a
+command in cycle t, its entry is written at the end of t+5. A READ's record
+is committed at the latest in t+12 (its seventh cycle), a VOTE's in t+6,
+and a committed record counts in the log ports from the next cycle. With an
+event in ``clk_core`` cycle c, ``IRQ_STATUS`` changes at the end of c+1 or
+c+2, and ``CNT_*`` at the end of c+3 or c+4.
 
-* Resync after a short valid run. The resync starts in the cycle the READ
-  reaches the slices or the next, before another command can be issued, and
-  the flush comes nine cycles after the READ, four cycles after its entry, so
-  the short burst's READ is dropped. A burst entered before it has been
-  committed by that entry and stays logged.
-* Retry of a RETRY head. The LOAD is issued at least two cycles after the
-  head's entry and the flush follows six cycles after the LOAD, so the head's
-  READ is committed before the flush, by the next entry or in its seventh
-  cycle, and its RETRY is logged. ``SLICE_VOTE`` need not equal
-  ``CNT_RETRIES``, because a RETRY verdict of a read-ahead burst can be logged
-  too (below).
-* Read-ahead behind a retried head. Every read-ahead entry but the last is
-  committed by the entry after it and stays logged, and the burst is logged
-  again when it is read at the head. The last one is dropped when the flush
-  comes within seven cycles of its entry, which it does when the LOAD
-  follows it at once. We keep logging the earlier ones, because they decoded
-  complete bursts from the SRAMs and the slice cannot tell a retry's flush
-  from a resync's.
-* Settle wait. The flush comes nine cycles after the last command or two
-  cycles after the head shows, whichever is later. If the head's first READ
-  is the last entry and the flush comes within seven cycles of its entry, it
-  is dropped and only the second READ is logged. If read-ahead followed it,
-  or the head shows eleven or more cycles after its READ (behind RREADY or
-  three bursts), both READs are logged.
-* Retry after a SPLIT. The VOTE's record is committed before the flush, so
-  the SPLIT and its decodes are logged. The last read-ahead entry behind the
-  VOTE is dropped as above.
-* Resync for any other cause. Entries written before the last one stay
-  logged. The last one is dropped if the flush comes within seven cycles of
-  its entry and before its second word is popped. When the resync starts in
-  the cycle in which that burst's first beat is pushed, the first beat leaves
-  with its data and OKAY, the second leaves blank with SLVERR, and the
-  burst's record is dropped, so its errors are in ``IRQ_STATUS`` but not in
-  the slice logs.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-A VOTE is never dropped, so that the SPLIT that starts another retry is
-logged. A VOTE issued on the half-0 beat of a short retried copy on the later
-channel is therefore logged, like a READ before this rule, although the
-resync that follows ends the burst with SLVERR. Holding VOTEs too would lose
-those SPLITs, and issuing the VOTE only once the framing check has passed is
-a change to the top.
+   * - Case
+     - Outcome in every slice log
+     - Data at the R port
+   * - Clean or corrected burst released in order
+     - READ committed at its second word's pop or by the next entry, counts
+       from the next cycle.
+     - both beats, OKAY
+   * - Short valid run of a new read at the end of its run (LF-24)
+     - The resync starts in the READ's cycle or the next, and the flush
+       comes nine cycles after the READ, four after its entry: the READ is
+       dropped. Entries before it were committed by it and stay logged.
+     - none; SLVERR, zero data
+   * - Short retried copy on the later channel at the end of its run
+       (RV-12)
+     - The VOTE issued on its half-0 beat is the last command and in the
+       pipeline when the resync starts, in the VOTE's cycle or the next. The
+       resync raises a flush two cycles after it starts, before the VOTE's
+       entry is written, so no slice logs the VOTE. The READ whose RETRY
+       started the retry and the SPLIT VOTEs before it stay logged.
+     - none; SLVERR, zero data
+   * - Resync (forced, deadline, protocol) starting while a VOTE on whole
+       copies is the last command and in the pipeline: in the cycle the VOTE
+       reaches the slices or the three after
+     - The flush two cycles after the resync starts drops the VOTE; nothing
+       is logged for it.
+     - none; SLVERR, zero data
+   * - Resync starting later than that after a VOTE, or once a read-ahead
+       READ has followed it
+     - The VOTE is committed in t+6 and stays logged.
+     - none, unless the voted head's first beat is pushed in the cycle the
+       resync starts (next row)
+   * - Resync starting in the cycle in which a head's first word is popped,
+       pushed or not, or while a burst's second beat waits for room (RV-13)
+     - The sequencer pops the second word in the cycle after the resync
+       starts, ahead of the flush, and does not push it. That pop commits
+       the entry's READ record if it is still held (a VOTE's is committed
+       already), and its counts show from the cycle after. A head that was
+       held for a retry or a settle wait is logged in the same way.
+     - a first beat pushed keeps its data and response; the second beat
+       leaves blank with SLVERR
+   * - Resync for any other cause, no word of the head popped
+     - Entries before the last stay logged. The last is dropped if the
+       flush comes in t+12 or earlier; a resync flush and a settle flush can
+       land in t+12 itself. Otherwise it is committed by age and stays
+       logged.
+     - none; SLVERR, zero data
+   * - Retry of a RETRY head
+     - The LOAD is issued at least two cycles after the head's entry and the
+       flush follows six cycles after the LOAD, so the head's READ is
+       committed, by the next entry or in its seventh cycle, and its RETRY
+       is logged. ``SLICE_VOTE`` need not equal ``CNT_RETRIES``, because a
+       RETRY verdict of a read-ahead burst can be logged too.
+     - none yet
+   * - Read-ahead behind a retried head
+     - Every read-ahead entry but the last is committed by the entry after
+       it; the last is dropped when the flush comes within seven cycles of
+       its entry, which it does when the LOAD follows it at once. The burst
+       is logged again when it is read at the head.
+     - later, from the new READ
+   * - Retry after a SPLIT
+     - The VOTE is committed in t+6, before the retry's flush seven cycles
+       with no command later, so the SPLIT and its decodes are logged. The
+       last read-ahead entry behind the VOTE is dropped as above.
+     - none yet
+   * - SPLIT after the last retry, or VOTED
+     - The VOTE is committed in t+6 and counts from t+7, when the second
+       beat is pushed at the earliest.
+     - both beats, the voted data; SLVERR or OKAY
+   * - Settle wait
+     - The flush comes nine cycles after the last command or two cycles
+       after the head shows, whichever is later. If the head's first READ is
+       the last entry and the flush comes in t+12 or earlier, it is dropped
+       and only the second READ is logged. If read-ahead followed it, or the
+       head shows eleven or more cycles after its READ (behind RREADY or
+       three bursts), both READs are logged.
+     - both beats, from the second READ
+   * - Resync during a retry or a settle wait
+     - Entries logged before it stay logged (the RETRY READ, SPLIT VOTEs, a
+       settle wait's first READ when committed); a VOTE in the pipeline is
+       dropped as above.
+     - none; SLVERR, zero data
+   * - Flush in the cycle that would commit a held record (RV-16)
+     - Dropped. Only the resync and settle flushes can land there, in t+12.
+     - as its cause
+
+The rule holds in every row: the rows with data log the entry whose words
+left, and no logged entry decoded a copy cut short at the end of its run,
+since such a copy starts its resync in the cycle its READ or VOTE reaches
+the slices or the cycle before, which drops that command before its record
+can be committed. A VOTE is still never dropped by a retry's flush, so that
+the SPLIT that starts another retry is logged. Finishing the burst of the
+RV-13 row with its data instead of a blank beat would change the AXI output
+stage, which this release keeps as it is.
 
 Settle wait
 ~~~~~~~~~~~
@@ -523,10 +645,17 @@ A resync starts on any of these:
 The block then counts the epoch up, closes intake, withdraws a retry request
 that was not taken, and drops PHY arrivals for the drain interval of
 ``DEADLINE`` + 1 units of the tick, which covers at least ``DEADLINE`` whole
-units. It flushes the slices and ends every tracked burst that has
+units. If the head's first word is popped in the cycle the resync starts,
+or a burst's first beat has been pushed and its second has not, the second
+word is popped in the next cycle, which commits its log record, but not
+pushed. If the last command was a VOTE that reached the slices in the cycle
+the resync starts or the three before, the slices are flushed two cycles
+after the resync starts (Slice log, Log rule). The block flushes the slices
+after seven cycles with no command and ends every tracked burst that has
 not reached the AXI output stage with SLVERR, in order, with its own ID and
-zero data. Both channels' framing is then realigned to the allocation pointer,
-the retry insertion queue is cleared, the event is logged and
+zero data. Both
+channels' framing is then realigned to the allocation pointer, the retry
+insertion queue is cleared, the event is logged and
 ``IRQ_STATUS.LOCKSTEP`` is set. Intake reopens once the drain interval has
 passed and every tracked burst has been ended. Because every copy arrives
 within the deadline, the drain interval of ``DEADLINE`` units covers every read
