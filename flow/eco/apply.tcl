@@ -91,11 +91,12 @@ proc net_of { kind args } {
     port {
       return [port_net [lindex $args 0]]
     }
-    reg {
+    reg -
+    pin {
       lassign $args name pin
       set net [[find_iterm [find_inst $name] $pin] getNet]
       if { $net eq "NULL" } {
-        utl::error FLW 963 "ECO: register $name has no net on $pin."
+        utl::error FLW 963 "ECO: $name has no net on $pin."
       }
       return $net
     }
@@ -289,6 +290,16 @@ for { set round 0 } { $round < 3 } { incr round } {
         if { $other_inst eq $inst } { continue }
         if { [lsearch -exact $new_insts $other_inst] >= 0 && ![dict exists $placed [$other_inst getName]] } { continue }
         lassign [centre $other_inst] x y
+        # Where the ECO asks for it, a cell goes between its drivers and its
+        # loads alone, and a block counts at its pin, not at its middle.
+        if { [info exists ::env(ECO_PLACE_BY_PINS)] } {
+          if { [$iterm isInputSignal] != [$other isOutputSignal] } { continue }
+          if { [[$other_inst getMaster] isBlock] } {
+            set box [$other getBBox]
+            set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+            set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+          }
+        }
         incr sum_x $x
         incr sum_y $y
         incr count
@@ -507,7 +518,9 @@ proc next_member { net } {
 
 set links {}
 set chain_length [dict create]
-for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+# An ECO without new registers leaves the chains alone
+set chains [expr { [llength $new_flops] > 0 ? $::env(SCAN_CHAINS) : 0 }]
+for { set chain 0 } { $chain < $chains } { incr chain } {
   set net [port_net "$::env(SCAN_IN)\[$chain\]"]
   set previous ""
   set length 0
@@ -627,6 +640,18 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# Where the ECO asks for it, the nets that the edits left alone are held too:
+# the placement estimate of a routed start finds slew and timing to repair on
+# nets that routing has long settled.
+set held_nets {}
+if { [info exists ::env(ECO_REPAIR_TOUCHED_ONLY)] } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && ![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
@@ -641,6 +666,9 @@ foreach inst [$block getInsts] {
   if { [dict exists $start_places [$inst getName]] } {
     $inst setDoNotTouch 0
   }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Cells that the repairs added are named as the ECO's, so that a frozen-layout

@@ -27,6 +27,31 @@ def plain(name):
     return name[1:].strip() if name.startswith("\\") else name
 
 
+def expand(expr):
+    # A bus connection lists its bits from the highest down
+    expr = expr.strip()
+    if expr.startswith("{"):
+        return [plain(bit) for bit in reversed(expr.strip("{}").split(","))]
+    return [plain(expr)]
+
+
+def parse_blocks(path, masters, output_prefixes):
+    # Output pins of hardened blocks, by net
+    text = open(path).read()
+    drivers = {}
+    if not masters:
+        return drivers
+    pattern = re.compile(r"^\s*(" + "|".join(masters) + r")\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+    for master, name, pins in pattern.findall(text):
+        for pin, expr in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins):
+            if not pin.startswith(tuple(output_prefixes)):
+                continue
+            bits = expand(expr)
+            for index, net in enumerate(bits):
+                drivers[net] = (plain(name), pin if len(bits) == 1 else f"{pin}[{index}]")
+    return drivers
+
+
 def parse_netlist(path):
     text = open(path).read()
     body = text[text.index(");", text.index("module")) + 2:]
@@ -80,9 +105,14 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--block", action="append", default=[], help="hardened block module, its outputs are cone leaves")
+    parser.add_argument("--block-output", action="append", default=[], help="prefix of a block output pin")
+    parser.add_argument("--known", action="append", default=[],
+                        help="NET=REGISTER:PIN, a kept net of the patch equal to that pin's net in the start")
     args = parser.parse_args()
 
     ports, cells = parse_netlist(args.netlist)
+    block_drivers = parse_blocks(args.netlist, args.block, args.block_output)
     registers = read_registers(args.registers)
     old_registers = read_registers(args.old_registers)
     instance_source = {instance: source for source, instance in registers.items()}
@@ -109,6 +139,12 @@ def main():
     # CONES
     cone = set()
     leaves = {}
+    for entry in args.known:
+        net, target = entry.split("=")
+        source, pin = target.rsplit(":", 1)
+        if net not in drivers or source not in old_registers:
+            sys.exit(f"known net {net} or register {source} is not in the netlists")
+        leaves[net] = ("reg", old_registers[source], pin)
     stack = []
     for source in targets:
         master, connections = cells[registers[source]]
@@ -118,11 +154,14 @@ def main():
     seen = set()
     while stack:
         net = stack.pop()
-        if net in seen:
+        if net in seen or net in leaves:
             continue
         seen.add(net)
         if ports.get(net) == "input":
             leaves[net] = ("port", net)
+            continue
+        if net in block_drivers:
+            leaves[net] = ("pin",) + block_drivers[net]
             continue
         if net not in drivers:
             sys.exit(f"net {net} has no driver")
@@ -157,6 +196,8 @@ def main():
             leaf = leaves[net]
             if leaf[0] == "port":
                 return f"port {tcl(leaf[1])}"
+            if leaf[0] == "pin":
+                return f"pin {tcl(leaf[1])} {tcl(leaf[2])}"
             return f"reg {tcl(db_name(leaf[1]))} {leaf[2]}"
         return f"new {tcl(new_net(net))}"
 
@@ -215,6 +256,8 @@ def main():
         report.write(f"cone_gates {len(cone)}\n")
         report.write(f"leaves_registers {sum(1 for leaf in leaves.values() if leaf[0] == 'reg')}\n")
         report.write(f"leaves_ports {sum(1 for leaf in leaves.values() if leaf[0] == 'port')}\n")
+        if args.block:
+            report.write(f"leaves_pins {sum(1 for leaf in leaves.values() if leaf[0] == 'pin')}\n")
         for master in sorted(masters):
             report.write(f"gate {master} {masters[master]}\n")
         for source in removed:
