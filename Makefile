@@ -17,6 +17,7 @@ include scripts/runs.mk
 include tools/equivalence_layout.mk
 include eco/eco.mk
 include flow/compact.mk
+include eco/rule.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
@@ -46,7 +47,7 @@ early-top:
 	$(SIGNOFF) run signoff/lrc_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top.early
 
 # CONTINUOUS INTEGRATION
-ci: test test-eco phase-check phase-check-bad ci-flow ci-compact
+ci: test test-eco test-rule phase-check phase-check-bad ci-flow ci-compact ci-rule
 
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 
@@ -89,13 +90,14 @@ handoff: top-views
 	ls -l $(HANDOFF)/*
 
 # SIGN-OFF
-# Release 1.5: both frozen levels rebuilt to GDS, the slice log ECO applied
+# Release 1.6: both frozen levels rebuilt to GDS, the slice log ECO applied
 # to the routed slice (eco/eco.mk), the top laid out again in the compact
-# outline around that slice (flow/compact.mk), the sign-off command in full
-# on the slice's ECO configuration and the compact top's configuration with
-# its figures recorded in runs/signoff.csv, the slice first, and the
-# project's own checks on these layouts beside the top's run. Every part
-# runs, and the target fails at the end if any part failed. Outside CI.
+# outline around that slice (flow/compact.mk), the log rule ECO applied to
+# the routed compact top (eco/rule.mk), the sign-off command in full on the
+# slice's and the ECO top's configurations with their figures recorded in
+# runs/signoff.csv, the slice first, and the project's own checks on these
+# layouts beside the top's run. Every part runs, and the target fails at the
+# end if any part failed. Outside CI.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS = own-checks own-checks-bad phase-check phase-check-bad floorplan-check floorplan-check-bad \
   clock-report clock-report-bad \
@@ -118,8 +120,16 @@ define signoff_levels
 	exit $$status
 endef
 
-.PHONY: signoff signoff-eco signoff-frozen
+.PHONY: signoff signoff-compact signoff-eco signoff-frozen
 signoff:
+	$(MAKE) synth flow-route place-def
+	$(MAKE) eco-layout
+	$(MAKE) compact-route compact-power-sources
+	$(MAKE) rule
+	$(call signoff_levels,signoff/lrc_slice_rule.toml,lrc_slice-rule,signoff/lrc_top_rule.toml,lrc_top-rule,rule-check CHECK=)
+
+# Release 1.5, the compact top around the ECO slice
+signoff-compact:
 	$(MAKE) synth flow-route place-def
 	$(MAKE) compact
 	$(call signoff_levels,signoff/lrc_slice_eco.toml,lrc_slice-eco,signoff/lrc_top_compact.toml,lrc_top-compact,compact-check CHECK=)
