@@ -821,31 +821,32 @@ log.
      - Fix or reason for none
      - Covered by
    * - RV-12
-     - medium, open
+     - medium, fixed in release 1.6
      - A VOTE issued on the half-0 beat of a short retried copy on the
        later channel is logged in every slice (a SPLIT, the decodes of the
        mixed words and ``SLICE_LAST``), and the resync then ends the burst
        with SLVERR. This is LF-24 on a retry. A VOTE's record is never
        dropped.
-     - None in this ECO. Holding VOTEs like READs would drop the SPLIT that
-       starts another retry, whose flush comes four cycles after its entry,
-       and issuing the VOTE only once the framing check has passed is a
-       change to the top, which this ECO leaves as released. The
-       specification states the outcome.
-     - ECO bench, lockstep run (slice log cases), which fails on a copy
-       with the opposite outcome.
+     - Release 1.4 and 1.5 left it as stated. Release 1.6
+       (``eco/log_rule.patch``): a resync that starts while a VOTE is the
+       last command and in the slice pipeline raises a flush two cycles
+       later, which drops the VOTE before its entry is written.
+     - Release 1.6 bench, lockstep run (slice log cases: the VOTE on a
+       short retried copy logged in no slice), which fails on release
+       1.5's RTL.
    * - RV-13
-     - medium, open
+     - medium, fixed in release 1.6
      - A resync (forced, deadline or protocol) in the cycle in which the
        last entry's first beat is pushed: that beat leaves with data and
        OKAY, the second leaves blank with SLVERR, and the record is dropped,
        so the word's errors are in ``IRQ_STATUS`` but not in the slice
        logs.
-     - None in this ECO. Committing at the first word's pop would log the
-       first READ of every settle wait, whose first word the sequencer pops
-       without pushing. The specification states the outcome.
-     - ECO bench, lockstep run (slice log cases), which fails on a copy
-       with the opposite outcome.
+     - Release 1.6: the sequencer pops the second word once in the cycle
+       after such a resync starts, which commits the record; the beat is
+       not pushed and still leaves blank.
+     - Release 1.6 bench, lockstep run (forced resync at the first beat's
+       push: the record must now be in every slice) and the log rule sweep,
+       both of which fail on release 1.5's RTL.
    * - RV-14
      - low
      - Settle wait with the head showing eleven or more cycles after its READ:
@@ -973,3 +974,136 @@ rule); insertion at most 3.17 ns and skews of 0.25 to 0.30 ns at the slow
 corner, crossings at most 0.29 ns and forwarded clocks within 0.15 and 0.22
 ns. The reader did not run sign-off, the clock report, DRC, LVS or an IR
 analysis, and read the clocks at the slow corner in the functional mode only.
+
+Log rule review
+---------------
+
+Release 1.6 states one rule for the slice logs against the R port,
+``IRQ_STATUS`` and the counters (Sokoto-LRC specification, section Slice
+log, Log rule) and changes the sequencer to keep it. Two readers who had no
+part in the change got the requirements, the changed sections and the
+planned change, and worked the cases cycle by cycle before the patch was
+written, from the RTL of release 1.5. The first worked an earlier plan
+(finish the RV-13 burst with its data, a counter for the VOTE in flight)
+and the current one; the second the current one, with a unit run of the
+channel framing. Neither simulated the patched top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - RV-23
+     - medium, open
+     - A copy that loses beats inside a valid run, with the next burst right
+       behind it, is framed as a whole burst whose half-1 holds the next
+       read's beats, and its framing error shows only where the run ends (2
+       to 3 cycles after its READ for a 2- or 3-cycle loss). A read-ahead
+       READ can follow and commit the mixed READ, and a VOTE followed by a
+       READ is committed, so the logs count mixed words. The same holds for
+       every copy behind a lost burst.
+     - None: the sequencer cannot tell a misframed copy from a whole one.
+       The rule's second half is limited to a copy cut short at the end of
+       its run, and the specification states the limit.
+     - Not covered by a bench case.
+   * - RV-24
+     - medium
+     - The Log rule said every burst in ``CNT_BURSTS`` left with data.
+       ``CNT_BURSTS`` counts every burst released, those a resync ends
+       blank included, and ``CNT_SLVERR`` counts them too.
+     - Specification corrected.
+     - Release 1.6 bench, log rule sweep (counters after each resync).
+   * - RV-25
+     - low
+     - ``CNT_*`` change one ``clk_cfg`` edge after ``IRQ_STATUS`` (end of
+       c+3 or c+4 for an event in c), not at the same edge.
+     - Specification corrected.
+     - Documents.
+   * - RV-26
+     - low
+     - The row for a flush in a record's commit cycle said no flush cause
+       lands there. A resync flush and a settle flush can land in t+12.
+     - Specification corrected; the outcome (dropped) was right.
+     - Documents.
+   * - RV-27
+     - low
+     - Three statements of when a short run's resync starts ("up to two
+       cycles later behind other faults", "the READ's cycle or the next",
+       "at the latest"). Working the framing gives the READ's cycle or the
+       cycle before for a run that ends at the cut; a pending fault never
+       delays it.
+     - Specification corrected.
+     - Release 1.4 bench, the 24 short-run cases.
+   * - RV-28
+     - low
+     - No time was given for a retry request's verdict in ``SLICE_VOTE``:
+       a head READ's RETRY counts from t+13, up to five cycles after
+       ``IRQ_STATUS.RETRY``.
+     - Specification gives t+13.
+     - Documents.
+   * - RV-29
+     - low
+     - The R port bullet said "has left" where the condition is a first beat
+       pushed into the output stage; ``IRQ_STATUS.UNCORRECTABLE`` is set at
+       that push; the counter relations hold only since the last core
+       reset, which clears the logs and not ``IRQ_STATUS``.
+     - Interface and specification corrected.
+     - Documents.
+   * - RV-30
+     - high, plan
+     - Earlier plan: finishing the RV-13 burst with its data made the
+       resync's flush wait for RREADY, so a short READ behind it could be
+       committed by age in t+12 and counted.
+     - Plan changed before the patch: one pop of the second word, no push,
+       whatever the room.
+     - Release 1.6 bench, log rule sweep with the second beat waiting for
+       room.
+   * - RV-31
+     - high, plan
+     - The extra pop must last exactly one cycle; a term held while
+       ``release_half`` stays 1 pops younger entries and commits a short
+       READ's record.
+     - The patch raises it from the trigger alone, and not when the trigger
+       cycle already pops the second word.
+     - Release 1.6 bench, log rule sweep.
+   * - RV-32
+     - low, open
+     - A resync in the cycle in which the last beat of a burst released
+       with SLVERR and data is pushed loses that burst's kind-2 entry in
+       ``ERR_LOG``, though ``CNT_SLVERR`` counts it. Release 1.5 behaviour.
+     - None in this ECO; ``ERR_LOG`` keeps the later event by design.
+     - Not covered.
+   * - RV-33
+     - medium, open
+     - The settle wait misses a loss of 1 to 3 cycles inside a run: the
+       misframed channel owes no burst, so an ECC_SETTLED word taken from
+       it can leave with OKAY and wrong data when the other copy is
+       uncorrectable. Two faults are needed. Release 1.5 behaviour, found
+       while working RV-23.
+     - None in this ECO; it needs the framing and the message model to
+       change.
+     - Not covered; found by reading and a unit run of the framing.
+   * - RV-34
+     - low
+     - The row for a resync more than three cycles after a VOTE gave no
+       data, but a voted head can push its first beat in the cycle the
+       resync starts, which is the RV-13 row.
+     - Specification corrected.
+     - Documents.
+
+Cases worked with no fault: every cycle figure of the Cases table (t+5,
+t+6, t+7, t+12, t+13 and the flush two cycles after the resync starts);
+short retried copies of 1, 2 and 3 cycles on either channel and phase at
+the end of their run; LF-24 short reads; the extra pop with a younger entry
+behind the burst, never in a flush cycle and never with the heads not all
+valid; the early flush with no lookup in flight and the ID queue, ``ahead``
+and ``done_go`` as after the drained flush; the retry slot after an early
+flush, which the next LOAD rewrites; triggers in HEAD_ONLY with read-ahead
+behind a VOTE, in RETRY_DRAIN with a LOAD in flight or after a SPLIT, and in
+the settle modes; every path that releases data, which commits its entry
+before its last beat; and a core reset. The readers did not simulate the
+patched top, the gate level or the layout.
