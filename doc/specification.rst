@@ -1660,7 +1660,7 @@ Protocol models
 ---------------
 
 The ordering and replay rules were model-checked in Murphi before the
-framing, scoreboard and sequencer RTL. The Makefile's model target runs both
+framing, scoreboard and sequencer RTL. The Makefile's model target runs the
 models outside CI.
 
 * The message model covers descriptors, both channel streams with independent
@@ -1674,8 +1674,18 @@ models outside CI.
   the output FIFO, the ID queue, release into the two-entry output stage with
   RREADY free, the tag free and the retry of the head, with the LOAD and the
   request at the verdict and read-ahead behind the vote.
+* The log model (release 1.6) is a cycle model of one slice's log against
+  the sequencer: the six cycles from command to FIFO entry, the held READ
+  record with its commit and drop, the VOTE's record, release with the
+  output stage's room free in every cycle, retry, and a resync that can
+  start in any cycle outside a resync, with the extra pop and the early
+  flush of the log rule. A short copy starts its resync at the latest in
+  the cycle its READ or VOTE reaches the slices. It checks both halves of
+  the Log rule (Slice log): no beat leaves with data from an entry that is
+  not logged, checked at the push of the burst's last beat, and no logged
+  entry decoded a short copy.
 
-Both check ownership (one owner per tag, freed in order), data (a released
+The first two check ownership (one owner per tag, freed in order), data (a released
 burst carries its own copies, no SRAM word is read before its write, a LOAD
 reads the head's copies before any retried copy is written, a vote uses only
 the head's copies), order (release in tag order, RID matching the
@@ -1703,10 +1713,21 @@ read) and progress (all tags can return and every retry can end).
      - 776,304
      - 218 s
      - no error
+   * - log
+     - 3 tags, FIFO and read-ahead of 2, 6 cycles from command to FIFO
+       entry, output room free, one slice
+     - 262,455
+     - 88 s
+     - no error
 
-Every cover point was reached. Ten altered copies of the models (six of
+Every cover point was reached. Twelve altered copies of the models (six of
 them the counterexamples below) each fail with their own violation, which
-shows that the properties can fail. The copy that holds the LOAD back until
+shows that the properties can fail. The two copies of the log model with
+release 1.5's sequencer fail as RV-13 and RV-12 did: without the extra pop a
+beat leaves with data from an entry that no slice logs (the resync in the
+cycle of the first push, with the flush dropping the record at age 3), and
+without the early flush the VOTE on a short retried copy is committed in
+t+6. The copy that holds the LOAD back until
 the retried copies are in fails on the LOAD order.
 
 The models found four faults in the first version of these rules, and each is
@@ -1751,7 +1772,15 @@ The models leave out these parts, so they are covered only by the testbench:
   is the stricter one. It leaves out resync, core reset, the deadline, the
   descriptor SRAM timing, the retry insertion queue and the settle wait with
   its second READ and the read-ahead behind it.
-* Neither model covers a scheduler that breaks its stated rules.
+* The log model stands one slice for four, has no data and no register
+  side, leaves out the settle wait and the core reset, and uses a FIFO and
+  read-ahead of 2 where the RTL has 4. A run at 4 tags and a depth of 3
+  found a retry flush landing in a record's commit cycle, which drops the
+  READ as the Cases table states. The bound on when a short copy starts its
+  resync is the model's assumption; a variant that allows two cycles fails,
+  and the framing's own timing is shown by the bench's short-run cases.
+  Copies misframed inside a run (RV-23) are not modelled.
+* No model covers a scheduler that breaks its stated rules.
 
 RTL freeze
 ----------

@@ -1,6 +1,6 @@
 # PROTOCOL MODELS
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := lrc_messages lrc_pipeline
+MODEL_NAMES := lrc_messages lrc_pipeline lrc_log
 MODEL_BAD := $(basename $(notdir $(wildcard model/bad/*.sed)))
 MODEL_THREADS ?= 2
 MODEL_CPUS ?= 0-1
@@ -33,7 +33,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 
 # BROKEN COPIES
 # Each sed script names its model and the violation that the checker must report.
-$(MODEL_BUILD)/bad/%.m: model/bad/%.sed model/lrc_messages.m model/lrc_pipeline.m
+$(MODEL_BUILD)/bad/%.m: model/bad/%.sed $(addprefix model/,$(addsuffix .m,$(MODEL_NAMES)))
 	mkdir -p $(dir $@)
 	sed -f $< model/$$(sed -n 's/^# model: //p' $<).m > $@
 	! cmp -s $@ model/$$(sed -n 's/^# model: //p' $<).m
