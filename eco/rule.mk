@@ -91,8 +91,7 @@ rule-frozen-table:
 # The slice is release 1.5's, views and layout; the top's views are written
 # from the ECO layout.
 RULE_TOP_VIEWS = $(FLOW_BUILD)/rule/top_views
-RULE_SETTINGS = $(filter-out TOP_VARIANT=% TOP_VIEWS=% SLICE_RTL=% TOP_RTL=% BENCH_FILES=% POWER_BENCH=% BENCH_RTL_DIR=% \
-  SPLIT_PLANT=% XCHECK_PLANT=%,$(ECO_SETTINGS)) \
+RULE_SETTINGS = SLICE_VARIANT=$(ECO_VARIANT) SLICE_VIEWS=$(ECO_VIEWS) \
   TOP_OUTLINE=compact TOP_VARIANT=$(RULE_VARIANT) TOP_VIEWS=$(RULE_TOP_VIEWS) \
   SLICE_RTL="$(RULE_SLICE_RTL)" TOP_RTL="$(RULE_TOP_RTL)" BENCH_FILES="$(RULE_BENCH_FILES)" \
   POWER_BENCH="$(abspath $(RULE_BENCH_FILES))" SPLIT_PLANT=$(RULE_SRC)/rtl/slice/lrc_slice_log.sv \
