@@ -506,8 +506,8 @@ c+2, and ``CNT_*`` at the end of c+3 or c+4.
    * - Resync starting later than that after a VOTE, or once a read-ahead
        READ has followed it
      - The VOTE is committed in t+6 and stays logged.
-     - none, unless the voted head's first beat is pushed in the cycle the
-       resync starts (next row)
+     - both beats if the voted burst has left before the resync starts,
+       the next row if its first beat is pushed in that cycle, else none
    * - Resync starting in the cycle in which a head's first word is popped,
        pushed or not, or while a burst's second beat waits for room (RV-13)
      - The sequencer pops the second word in the cycle after the resync

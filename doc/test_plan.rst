@@ -274,15 +274,14 @@ read in some case, and the bench fails if either never is. The cases are:
 * VOTE on a short retried copy (lockstep). The first copies of a read
   differ in one word with a valid code. The retried copy on the later
   channel stops after two cycles, so the VOTE is issued on its half-0 beat,
-  and the resync that follows ends the read with SLVERR. The model votes
-  the first copies against the retried ones, in which the cut channel has
-  the retried beat-k words but the first copy's check bytes and beat-k+4
-  words. A difference on the later channel therefore splits in its slice,
-  and in beat k the cut word also decodes as corrected. A difference on the
-  other channel is outvoted, so every slice gives VOTED and only
-  ``SLICE_LAST`` moves. Over the eight cases the difference is on either
-  channel and in beat k or k+4. The head's READ before the retry has its
-  RETRY verdict, no later entry and no pop, so it commits by age.
+  and the resync that follows ends the read with SLVERR and zero data. Since
+  release 1.6 no slice may log that VOTE: the register its record would
+  change is read in t+6 or t+7 (and a second cycle four cycles to the other
+  side) and must keep its value, and after the case the twelve slice
+  registers must equal the model with the head's READ alone. Over the eight
+  cases the difference is on either channel and in beat k or k+4. The head's
+  READ before the retry has its RETRY verdict, no later entry and no pop, so
+  it commits by age and counts from t+13.
 * READ committed by its pop (cases). An isolated read with a corrected copy
   and RREADY high. The bench also checks that its second beat is on the
   port in t+8.
@@ -290,19 +289,15 @@ read in some case, and the bench fails if either never is. The cases are:
   an uncorrectable copy on either channel, and ``CTRL.FORCE_RESYNC`` taken
   at a ``clk_cfg`` edge that each step of the sweep moves two ``clk_core``
   cycles later, from the first edge at most 4 ``clk_phy`` cycles before
-  the READ's edge. The resync starts a fixed number of cycles after that
-  edge, so one half of the sweep meets every second cycle of the release,
-  and the two halves (phases 0 and 1 of channel B) place the READ one cycle
-  apart against the ``clk_cfg`` edges. One half therefore starts the
-  resync in the cycle in which the first beat is pushed. The port tells
-  the steps apart. A first beat with OKAY and its data and a second blank
-  with SLVERR is the stated case, and the slice logs must then be
-  unchanged while ``IRQ_STATUS.UNCORRECTABLE`` is set. Both beats with OKAY
-  means that the resync came after the second pop, which commits the
+  the READ's edge. The two halves (phases 0 and 1 of channel B) place the
+  READ one cycle apart against the ``clk_cfg`` edges, so one half starts the
+  resync in the cycle in which the first beat is pushed. The port tells the
+  steps apart. A first beat with OKAY and its data and a second blank with
+  SLVERR is that case, and since release 1.6 the record must then be in
+  every slice while ``IRQ_STATUS.UNCORRECTABLE`` is set. Both beats with
+  OKAY means that the resync came after the second pop, which commits the
   record, and ends the half. Both beats with SLVERR means that it came
-  before the first push. The specification gives no flush cycle for a
-  forced resync, so there the log may hold the record or not, and the
-  bench only requires one of the two.
+  before the first push, and the log may hold the record or not.
 * Settle wait (cases). The head has an uncorrectable copy, and the next
   read's copy on the other channel comes 400 ``clk_phy`` cycles late, so
   the head waits for that channel. Alone, the head shows in t+6 and the
@@ -324,6 +319,103 @@ each drain. The bench makes each read's READ records once, when its
 descriptor is presented, because the simulator expands every call of the
 model's decoders in place, and records made at each call site made the
 bench's build more than three times longer.
+
+Log rule cases
+--------------
+
+These cases (release 1.6, ``eco/bench_rule.patch``) hold the slice logs to
+the Log rule of Sokoto-LRC specification, section Slice log. They run at the
+end of ``+test=lockstep`` and alone as ``+test=log_rule``; the design
+already has the twelve bench runs that sign-off takes, so no run was added.
+They run in a process of their own, since inlined into the test process they
+made the bench's build about nine times longer. ``DEADLINE`` is 8 and
+``RETRY_LIMIT`` 3 during the cases.
+
+Each case starts drained, clears ``IRQ_STATUS``, reads the twelve slice
+registers and the four counters, and seeds the slice log model. Offsets are
+``clk_phy`` cycles from the edge at which the READ or VOTE is at the slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 24 18
+
+   * - Cases
+     - Read and cause
+     - Offsets (step)
+     - Count
+   * - forced, RREADY high
+     - isolated read, uncorrectable on B; ``FORCE_RESYNC``, two phases
+     - -4 to 16 (4)
+     - 12
+   * - forced, RREADY stalled
+     - the same behind a clean read
+     - 0 to 28 (4)
+     - 16
+   * - protocol, RREADY high
+     - isolated read, corrected on B; a current-epoch retried read that
+       answers no request
+     - 0 to 14 (2)
+     - 8
+   * - protocol, stalled
+     - the same behind a read
+     - 4 to 28 (2)
+     - 13
+   * - deadline, RREADY high and stalled
+     - uncorrectable on B, then a read lost on B in the same deadline unit
+       (one calibration case first)
+     - 8 to 22 and 12 to 36 (2)
+     - 22
+   * - VOTE on whole copies
+     - first copies differ in one word; ``FORCE_RESYNC`` from the VOTE's
+       edge, two phases
+     - -8 to 16 (4)
+     - 14
+   * - VOTE on a short retried copy
+     - a 3-cycle first retried copy, and a 2-cycle second retried copy
+       after a SPLIT, on B and on A
+     - framing error
+     - 4
+
+In the stalled cases a clean read ahead fills the output stage with RREADY
+low; RREADY is high in t+7 only and again from t+12, so the read's second
+beat waits for room, and after its first beat RREADY stays low until the
+slice logs have been read while the last beat waits.
+
+After each case the bench counts into ``FIGURE log_rule_disagreements``:
+
+* per slice, a read that left a beat with data without its entry in the
+  slice's three registers, and, with the last beat held by RREADY, an entry
+  not yet shown once the first beat left;
+* per slice, after a VOTE on a short copy, any register off the model
+  without that VOTE (the RETRY READ and earlier SPLIT VOTEs kept);
+* per slice otherwise, registers equal to neither the model with the last
+  entry committed nor the model with it dropped;
+* per case, ``IRQ_STATUS.UNCORRECTABLE`` set with no rise of a
+  ``SLICE_ECC`` uncorrectable count, and retry requests (``IRQ_STATUS.RETRY``
+  or ``CNT_RETRIES``) without as many new RETRY and SPLIT counts in
+  ``SLICE_VOTE``;
+* per case, ``CNT_BURSTS``, ``CNT_RETRIES`` and ``CNT_SLVERR`` off the
+  bursts, retry requests and SLVERR bursts seen at the port, or
+  ``CNT_LOCKSTEP`` not up by one.
+
+``IRQ_STATUS.LOCKSTEP``, the ``ERR_LOG`` kind and the port's response
+patterns are checked too and fail the run, but are not counted. The run also
+fails if a sweep misses any of its three port outcomes (no data, first beat
+alone, both beats), or if the VOTE sweep has no case without data or none
+with both beats.
+
+On release 1.5's RTL lockstep fails in the RV-12 cases and log_rule in every
+sweep where a first beat left with data; the bench stops at 20 failures, so
+on that RTL the runs end before lockstep's forced sweep and log_rule's VOTE
+cases. Three copies of the release 1.6 RTL, each with one line changed, are
+each caught by one check: a VOTE's record held like a READ's (a retry
+request without its SPLIT count, in the two second-retry cases), the
+sequencer without its extra pop (the RV-13 case and the release sweeps), and
+without its early flush (the RV-12 and short VOTE cases). A VOTE whose record
+changes nothing visible cannot be seen logged or dropped, so the short
+cases use copies whose cut word splits or decodes as corrected. Whether a
+flush lands in a held record's commit cycle is not visible at the pins and
+is not checked.
 
 Long runs
 ---------
