@@ -121,3 +121,12 @@ test-rule: rule-src
 
 ci-rule: rule-layout rule-equivalence rule-equivalence-layout
 	$(call ROUTE_CHECK,lrc_top,$(RULE_VARIANT),signoff/pending)
+
+# A map of the ECO's cells and rewired registers over the top's macros
+.PHONY: rule-map
+rule-map:
+	mkdir -p $(FLOW_BUILD)/pictures
+	python3 scripts/eco_map.py --def $(RULE_RESULTS)/6_final.def --report $(RULE_LAYOUT)/apply.txt \
+	  --registers 'u_control.u_sequencer.pop$$_DFF_PP0_' 'u_control.u_sequencer.flush$$_DFF_PP0_' \
+	  --lef $(ECO_VIEWS)/lrc_slice.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	  --output $(FLOW_BUILD)/pictures/$(or $(RULE_LAYOUT_NAME),top_rule_1)_eco.svg
