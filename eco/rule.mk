@@ -41,6 +41,9 @@ RULE_THREADS ?= 4
 RULE_SYNTH = $(RULE_BUILD)/synth/lrc_top
 
 .PHONY: rule-top-edit rule-top-route rule-top-finish rule-frozen-table
+# The repair works on placement estimates without the sign-off's 5% OCV
+# derate, which takes about 0.5 ns off a path of 10 ns such as the slices'
+# verdicts to the pop register, so it keeps 0.6 ns of setup in hand.
 rule-top-edit: $(RULE_SYNTH)/synth.v $(COMPACT_RESULTS)/6_final.odb
 	rm -rf $(RULE_LAYOUT) $(RULE_RESULTS) && mkdir -p $(RULE_LAYOUT) $(RULE_RESULTS)
 	cp $(FLOW_BUILD)/lrc_top/size_$(COMPACT_VARIANT).mk $(RULE_SIZE)
@@ -53,7 +56,7 @@ rule-top-edit: $(RULE_SYNTH)/synth.v $(COMPACT_RESULTS)/6_final.odb
 	$(call orfs,lrc_top,$(RULE_VARIANT),$(RULE_TOP_ARGS) NUM_CORES=$(RULE_THREADS) \
 	  ECO_START_DB=$(COMPACT_RESULTS)/6_final.odb ECO_SDC=$(COMPACT_RESULTS)/6_final.sdc ECO_EDITS=$(RULE_LAYOUT)/edits.tcl \
 	  ECO_REPORT=$(RULE_LAYOUT)/apply.txt ECO_DIR=$(RULE_LAYOUT) ECO_PORT_WIRES=$(RULE_LAYOUT)/port_wires.tcl \
-	  ECO_CLOCK_REACH_UM=60 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 ECO_PLACE_BY_PINS=1 ECO_REPAIR_TOUCHED_ONLY=1 \
+	  ECO_CLOCK_REACH_UM=60 ECO_SETUP_MARGIN=0.6 ECO_HOLD_MARGIN=0.1 ECO_PLACE_BY_PINS=1 ECO_REPAIR_TOUCHED_ONLY=1 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/apply.tcl RUN_LOG_NAME_STEM=5_1_grt,run)
 	test -s $(RULE_LAYOUT)/eco_grt.odb
 

@@ -290,8 +290,11 @@ for { set round 0 } { $round < 3 } { incr round } {
         if { $other_inst eq $inst } { continue }
         if { [lsearch -exact $new_insts $other_inst] >= 0 && ![dict exists $placed [$other_inst getName]] } { continue }
         lassign [centre $other_inst] x y
+        set weight 1
         # Where the ECO asks for it, a cell goes between its drivers and its
-        # loads alone, and a block counts at its pin, not at its middle.
+        # loads alone, a block counts at its pin, not at its middle, and a
+        # register's data pin counts four times, so that the gates at the end
+        # of a cone sit by the register they feed.
         if { [info exists ::env(ECO_PLACE_BY_PINS)] } {
           if { [$iterm isInputSignal] != [$other isOutputSignal] } { continue }
           if { [[$other_inst getMaster] isBlock] } {
@@ -299,10 +302,13 @@ for { set round 0 } { $round < 3 } { incr round } {
             set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
             set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
           }
+          if { [[$other getMTerm] getName] eq "D" && [$other_inst findITerm SCD] ne "NULL" } {
+            set weight 4
+          }
         }
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        incr sum_x [expr { $x * $weight }]
+        incr sum_y [expr { $y * $weight }]
+        incr count $weight
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
