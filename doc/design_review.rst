@@ -845,7 +845,7 @@ log.
        after such a resync starts, which commits the record; the beat is
        not pushed and still leaves blank.
      - Release 1.6 bench, lockstep run (forced resync at the first beat's
-       push: the record must now be in every slice) and the log rule sweep,
+       push: the record must now be in every slice) and the log rule cases,
        both of which fail on release 1.5's RTL.
    * - RV-14
      - low
@@ -1016,7 +1016,7 @@ channel framing. Neither simulated the patched top.
        ``CNT_BURSTS`` counts every burst released, those a resync ends
        blank included, and ``CNT_SLVERR`` counts them too.
      - Specification corrected.
-     - Release 1.6 bench, log rule sweep (counters after each resync).
+     - Release 1.6 bench, log rule cases (counters after each resync).
    * - RV-25
      - low
      - ``CNT_*`` change one ``clk_cfg`` edge after ``IRQ_STATUS`` (end of
@@ -1060,7 +1060,7 @@ channel framing. Neither simulated the patched top.
        committed by age in t+12 and counted.
      - Plan changed before the patch: one pop of the second word, no push,
        whatever the room.
-     - Release 1.6 bench, log rule sweep with the second beat waiting for
+     - Release 1.6 bench, log rule cases with the second beat waiting for
        room.
    * - RV-31
      - high, plan
@@ -1069,7 +1069,7 @@ channel framing. Neither simulated the patched top.
        READ's record.
      - The patch raises it from the trigger alone, and not when the trigger
        cycle already pops the second word.
-     - Release 1.6 bench, log rule sweep.
+     - Release 1.6 bench, log rule cases.
    * - RV-32
      - low, open
      - A resync in the cycle in which the last beat of a burst released
