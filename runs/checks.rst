@@ -1,6 +1,60 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.6
+-----------
+
+``make signoff`` on commit ``3c075f3`` ran every own check on the release
+1.6 layouts (slice ``slice_eco_1``, top ``top_rule_1``), through ``make
+rule-check`` with the release 1.6 RTL and bench, beside the top's sign-off
+run. Every one passed::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+The figures are release 1.5's, as the ECO changed two registers' inputs and
+no clock, register or chain. The scan shift passes through the slices' four
+chains (616, 616, 642 and 633 registers) and the top's 32 ports, which hold
+all 4,870 of the top's scan registers. The clock report on the top (slow
+corner, ``func``): latest register 3.015 ns; skew 0.193 ns in ``clk_phy``,
+0.238 ns in ``clk_core`` (0.257 ns across the hierarchy) and 0.286 ns in
+``clk_cfg``; the worst ``clk_phy``/``clk_core`` crossing 0.150 ns at the
+top and 0.196 ns into a slice (0.100 ns at the fast corner); forwarded
+clocks within 0.109 and 0.199 ns. Flat timing: setup +0.392 ns, hold +0.056
+ns functional and +0.062 ns in shift at the fast corner. Power at the slow
+corner (``make power``): top level 49.0 mW, slices 40.6 to 40.7 mW, whole
+block 211.5 mW. The views check passed on the ECO top's views. The unknown
+output check, the phase check and the SPLIT saturation run used the release
+1.6 RTL and bench.
+
+Lines from the reset sweep's reports::
+
+  SWEEP END core: 186 steps run, 186 without a bench failure, 5656 reads released, 0 failures, 0 late output changes
+  steps run 186 of 186, clean 186
+  SWEEP END cfg: 186 steps run, 186 without a bench failure, 7632 reads released, 0 failures, 0 late output changes
+  steps run 186 of 186, clean 186
+
+The core sweep counts 1,114 timing-check violations apart as held in reset,
+as in release 1.5.
+
 Release 1.5
 -----------
 

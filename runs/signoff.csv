@@ -34,6 +34,25 @@ lrc_slice-eco,setup_slack_ns,0.173451
 lrc_slice-eco,synth_cells,6591
 lrc_slice-eco,timed_endpoints,16112
 lrc_slice-eco,wire_length_um,1.03954e+06
+lrc_slice-rule,bench_cycles,5492
+lrc_slice-rule,bench_flushed_log_changes,0
+lrc_slice-rule,bench_log_rule_disagreements,0
+lrc_slice-rule,bench_rdata_beats_per_kcycle,999
+lrc_slice-rule,bench_release_latency_cycles,8
+lrc_slice-rule,bench_window_4600ns_beats_per_kcycle,994
+lrc_slice-rule,bench_window_4690ns_beats_per_kcycle,990
+lrc_slice-rule,cell_area_um2,247419
+lrc_slice-rule,core_area_um2,880245
+lrc_slice-rule,die_area_um2,909595
+lrc_slice-rule,excepted_endpoints,8
+lrc_slice-rule,exceptions,4
+lrc_slice-rule,hold_slack_ns,0.065129
+lrc_slice-rule,period_ns,9.2592
+lrc_slice-rule,power_mw,30.2333
+lrc_slice-rule,setup_slack_ns,0.173451
+lrc_slice-rule,synth_cells,6591
+lrc_slice-rule,timed_endpoints,16112
+lrc_slice-rule,wire_length_um,1.03954e+06
 lrc_top,bench_cycles,5492
 lrc_top,bench_rdata_beats_per_kcycle,999
 lrc_top,bench_release_latency_cycles,8
@@ -90,3 +109,23 @@ lrc_top-eco,setup_slack_ns,0.287857
 lrc_top-eco,synth_cells,17033
 lrc_top-eco,timed_endpoints,27150
 lrc_top-eco,wire_length_um,3.39763e+06
+lrc_top-rule,bench_cycles,5492
+lrc_top-rule,bench_flushed_log_changes,0
+lrc_top-rule,bench_log_rule_disagreements,0
+lrc_top-rule,bench_rdata_beats_per_kcycle,999
+lrc_top-rule,bench_release_latency_cycles,8
+lrc_top-rule,bench_window_4600ns_beats_per_kcycle,994
+lrc_top-rule,bench_window_4690ns_beats_per_kcycle,990
+lrc_top-rule,cell_area_um2,504508
+lrc_top-rule,core_area_um2,5.46263e+06
+lrc_top-rule,die_area_um2,5.76529e+06
+lrc_top-rule,excepted_endpoints,64
+lrc_top-rule,exceptions,12
+lrc_top-rule,hold_slack_ns,0.046518
+lrc_top-rule,max_delays_ns,69.7776
+lrc_top-rule,period_ns,4.6296
+lrc_top-rule,power_mw,169.489
+lrc_top-rule,setup_slack_ns,0.312314
+lrc_top-rule,synth_cells,17072
+lrc_top-rule,timed_endpoints,27150
+lrc_top-rule,wire_length_um,3.1045e+06

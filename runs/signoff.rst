@@ -1,6 +1,90 @@
 Sign-off runs
 =============
 
+Release 1.6
+-----------
+
+One ``make signoff`` from a clean checkout of commit ``3c075f3`` with
+``build/`` empty rebuilt both frozen levels to GDS, applied the slice log
+ECO, built the compact top, applied the log rule ECO to it with its
+hand-off, then ran the sign-off command in full on
+``signoff/lrc_slice_rule.toml`` and ``signoff/lrc_top_rule.toml`` with
+``--record`` (figures in ``signoff.csv``), the slice first, and the
+project's own checks on these layouts beside the top's run. It took
+69 minutes and ended with status 0.
+
+The build rebuilt release 1.5's layouts: the final DEFs of
+``slice_route_19``, ``top_route_45``, ``slice_eco_1`` and ``top_compact_1``
+are equal to those of the release 1.5 build, and so are the ECO slice's
+abstract, Liberty at every corner, netlist and SPEF; the GDS of
+``slice_eco_1`` and ``top_compact_1`` are equal record for record apart from
+the writer's dates (``scripts/gds_compare.py``). The ECO top's DEF
+(``top_rule_1``) is equal to that of the working build.
+
+Both levels are signed off. The slice's run is release 1.4's configuration
+on release 1.6's sources and bench, on the same layout, with the same
+figures and ``bench_log_rule_disagreements`` 0. The top's frozen table
+passed with no change to ports, pins, outline, placement, clock tree or
+logic beyond the two listed registers; its goals read 42 cells added (at
+most 56), none removed or moved, 83 nets rerouted (at most 102), die
+5,765,294 um2, ``bench_flushed_log_changes`` and
+``bench_log_rule_disagreements`` 0. Its fault, release 1.5's sequencer in a
+copy, failed the bench's lockstep run in the RV-12 case.
+
+An earlier run of the same flow on commit ``48e5ef2`` failed the top's
+slack by 0.086 ns at the slow corner on the pop register, whose two new end
+gates were placed 60 and 110 um from it; ``3c075f3`` places a cone's end
+gates by the register they feed (``runs/rule.rst``). The slice passed in
+that run as in this one.
+
+Slice::
+
+  SIGNOFF PASS lrc_slice-rule: 31 passed; not applicable: rebuilt, levels, record
+
+Top::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 3 s
+  PASS  structure    7 of 7 items passed, 12 s
+  PASS  placement    3 of 3 items passed, 18 s
+  PASS  grid         7 of 7 items passed, 48 s
+  PASS  antenna      1 of 1 items passed, 49 s
+  PASS  parasitics   3 of 3 items passed, 65 s
+  PASS  crossings    5 of 5 items passed, 68 s
+  PASS  electrical   19 of 19 items passed, 69 s
+  PASS  slack        42 of 42 items passed, 74 s
+  PASS  corners      12 of 12 items passed, 76 s
+  PASS  equiv        6 of 6 items passed, 88 s
+  PASS  design       14 of 14 items passed, 99 s
+  PASS  macros       11 of 11 items passed, 118 s
+  PASS  frozen       8 of 8 items passed, 166 s
+  PASS  clocks       16 of 16 items passed, 208 s
+  PASS  exceptions   3 of 3 items passed, 208 s
+  PASS  constrained  19 of 19 items passed, 208 s
+  PASS  sdc          21 of 21 items passed, 209 s
+  PASS  rtl          6 of 6 items passed, 326 s
+  PASS  bench        16 of 16 items passed, 330 s
+  PASS  routing      6 of 6 items passed, 383 s
+  PASS  coverage     3 of 3 items passed, 384 s
+  PASS  power        4 of 4 items passed, 403 s
+  PASS  ir           2 of 2 items passed, 450 s
+  PASS  lvs          11 of 11 items passed, 528 s
+  PASS  gatesim      24 of 24 items passed, 540 s
+  PASS  mutants      2 of 2 items passed, 573 s
+  PASS  drc          3 of 3 items passed, 589 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 350 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top-rule: 32 passed; not applicable: rebuilt, record
+
+Release run of 1.6, ``signoff run --release`` on the same build, one level at
+a time::
+
+  SIGNOFF PASS lrc_slice-rule: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS lrc_top-rule: 33 passed; not applicable: rebuilt
+
 Release 1.5
 -----------
 

@@ -8,68 +8,71 @@ on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
 block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
 
-![Routed top, top_compact_1 with the slices of slice_eco_1](runs/top_compact_1.png)
+![Routed top, top_rule_1 with the slices of slice_eco_1](runs/top_rule_1.png)
 
-Release 1.5 is commit `4b47f91`. It is release 1.4 in a smaller outline:
-the top is laid out again around the slices of release 1.4, which are used
-exactly as that release built them (`slice_eco_1`: GDS, abstract, Liberty,
-netlist and SPEF), from the same RTL and synthesized netlist. The die goes
-from 3,567.4 x 1,867.3 um (6.66 mm2) to 3,337.4 x 1,727.5 um (5.77 mm2),
-13.5% less, under the area recovery goal of 5.8 mm2. The strips' heights,
-the channels and the row ends are derived from the routing demand measured
-on release 1.4 (Sokoto-LRC specification, section Floorplan), and the outline
-is placed on the router's gcell grid. The compact outline is a second variant
-of the top's flow (`TOP_OUTLINE=compact`); the default still builds release
-1.4's top, and the release run rebuilt `slice_route_19`, `top_route_45` and
-`slice_eco_1` with DEFs equal to release 1.4's (the ECO slice's abstract,
-Liberty, netlist and SPEF too, and its GDS record for record apart from the
-writer's dates, `scripts/gds_compare.py`). One `make signoff` from a
-clean checkout of that commit, with `build/` empty, gave:
+Release 1.6 is commit `3c075f3`. It is release 1.5 with a functional ECO
+of the top's sequencer that makes the slice logs keep one rule against the
+R port, `IRQ_STATUS` and the counters (Sokoto-LRC specification, section
+Slice log, Log rule): every beat that leaves with data has its entry logged
+in every slice before the burst's last beat leaves, and no slice logs a copy
+cut short at the end of its valid run. It closes RV-12 (a VOTE on a short
+retried copy was logged) and RV-13 (a resync at the first beat's push
+dropped the record of a beat that had left). The change is the patch
+`eco/log_rule.patch` on release 1.5's sources, and its layout is an ECO on
+release 1.5's routed compact top (`top_compact_1` to `top_rule_1`): the
+28-gate cone of the sequencer's pop and flush registers, 42 cells added, none
+removed or moved, 83 nets rerouted (sign-off's counts), both proofs
+equivalent. The slices are release 1.5's (`slice_eco_1`) and keep their
+views byte for byte. The release run rebuilt `slice_route_19`,
+`top_route_45`, `slice_eco_1` and `top_compact_1` with DEFs equal to
+release 1.5's (the ECO slice's abstract, Liberty, netlist and SPEF too, and
+the GDS of both ECO levels record for record apart from the writer's dates).
+One `make signoff` from a clean checkout of that commit, with `build/`
+empty, gave:
 
 ```
-SIGNOFF PASS lrc_slice-eco: 31 passed; not applicable: rebuilt, levels, record
-SIGNOFF PASS lrc_top-compact: 31 passed; not applicable: rebuilt, faults, record
+SIGNOFF PASS lrc_slice-rule: 31 passed; not applicable: rebuilt, levels, record
+SIGNOFF PASS lrc_top-rule: 32 passed; not applicable: rebuilt, record
 ```
 
-The slice is signed off by its release 1.4 ECO configuration
-(`signoff/lrc_slice_eco.toml`) and the top by `signoff/lrc_top_compact.toml`,
-whose frozen table holds the top's ports and logic to release 1.4's routed
-netlist. Every own check passed on the new layouts, its `-bad` runs
-included. The run record is `runs/compact.rst`.
+The slice is signed off by `signoff/lrc_slice_rule.toml` (release 1.4's
+slice configuration on release 1.6's sources and bench) and the top by
+`signoff/lrc_top_rule.toml`, whose frozen table holds ports, pins, outline,
+placement, clock tree and logic to `top_compact_1` with the pop and flush
+registers listed. Every own check passed on the new layouts, its `-bad`
+runs included. The run record is `runs/rule.rst`, with the map of the
+ECO's cells (`runs/top_rule_1_eco.svg`).
 
-Later commits change documents and run records, and add
-`scripts/gds_compare.py`, which the build does not use; none leaves a mark on
-the layouts. A clean-clone CI run passed on `28a77d3`.
+Later commits change documents and run records only. A clean-clone CI run
+passed on `3c075f3` (32 minutes, `make ci-rule` and `make test-rule`
+included).
 
-| Area recovery | Release 1.4 | Release 1.5 |
+| Log rule ECO | Release 1.5 | Release 1.6 |
 |---|---|---|
-| Top layout | top_route_45 (wide outline) | top_compact_1 (compact outline) |
-| Die | 3,567.4 x 1,867.3 um, 6.66 mm2, 1.91:1 | 3,337.4 x 1,727.5 um, 5.77 mm2, 1.93:1 |
-| Top core | 3,506.9 x 1,806.8 um, 6.34 mm2 | 3,277.0 x 1,667.0 um, 5.46 mm2 |
-| South strip | 253.3 um high, 0.888 mm2 | 204.1 um, 0.669 mm2 |
-| North strip | 412.0 um high, 1.445 mm2 | 321.3 um, 1.053 mm2 |
-| Channels; row ends | 39.84 um x 3; 100 um each | 24.96, 39.84 and 24.96 um; none |
-| Top cell area (sign-off) | 507,217 um2 | 504,144 um2 |
-| Top cells and utilization, south strip | 150,305 um2, 16.9% | 148,436 um2, 22.2% |
-| Top cells and utilization, north strip | 348,837 um2, 24.1% | 348,016 um2, 33.1% |
-| Top wire length (sign-off) | 3,397,630 um | 3,091,766 um |
-| Power with the slices, clock share (sign-off, typical) | 169.1 mW, clock 8.87 mW | 169.4 mW, clock 8.70 mW |
-| Top level power, slow corner (`make power`) | 48.8 mW | 49.0 mW |
-| IR drop at the top, VDD and VSS | 0.779%, 0.721% | 0.854%, 0.813% |
-| IR drop with a slice, VDD and VSS | 0.811%, 0.748% | 0.886%, 0.840% |
+| Top layout | top_compact_1 | top_rule_1 (ECO on top_compact_1) |
+| Slice layout | slice_eco_1 | slice_eco_1, views byte for byte |
+| Sequencer cone | | 28 gates; 16 register outputs, 5 slice pins and 2 kept register inputs at its edge |
+| Cells added, removed, moved; nets rerouted (sign-off) | | 42, 0, 0; 83 (goals 56, 0, 0, 102) |
+| Top cells synthesized | 17,033 | 17,072 |
+| Top cell area (sign-off) | 504,144 um2 | 504,508 um2 |
+| Top wire length (sign-off) | 3,091,766 um | 3,104,497 um |
+| Top setup, hold (sign-off, func and shift) | +0.316 ns, +0.046 ns | +0.312 ns, +0.047 ns |
 | Slice setup, hold (sign-off) | +0.173 ns, +0.065 ns | the same layout |
-| Top setup, hold (sign-off, func and shift) | +0.288 ns, +0.094 ns | +0.316 ns, +0.046 ns |
-| Flat setup, hold | +0.326 ns, +0.095 ns | +0.392 ns, +0.056 ns |
-| Global-route overflow at the top | 4 tracks on 4 edges | 15 tracks on 15 edges |
-| Latest register from clk_phy (slow) | 3.17 ns | 3.02 ns |
-| Skew clk_phy, clk_core (with slices), clk_cfg (slow) | 0.378, 0.258 (0.418), 0.248 ns | 0.193, 0.238 (0.257), 0.286 ns |
-| Worst clk_phy/clk_core crossing, slow and fast | 0.285, 0.257 ns | 0.196, 0.100 ns |
-| Forwarded clk_core_out, clk_cfg_out (slow) | 0.257, 0.223 ns | 0.109, 0.199 ns |
-| Verdicts | PASS 31 and 31; release 32 and 32 | PASS 31 and 31; release 32 and 32 |
+| Flat setup, hold | +0.392 ns, +0.056 ns | +0.392 ns, +0.056 ns |
+| Latest register from clk_phy (slow) | 3.02 ns | 3.02 ns |
+| Skew clk_phy, clk_core (with slices), clk_cfg (slow) | 0.193, 0.238 (0.257), 0.286 ns | the same |
+| Worst clk_phy/clk_core crossing, slow and fast | 0.196, 0.100 ns | 0.196, 0.100 ns |
+| Forwarded clk_core_out, clk_cfg_out (slow) | 0.109, 0.199 ns | the same |
+| IR drop at the top, VDD and VSS | 0.854%, 0.813% | 0.855%, 0.815% |
+| Power with the slices, clock share (sign-off, typical) | 169.4 mW, clock 8.70 mW | 169.5 mW, clock 8.70 mW |
+| Global-route overflow at the top | 15 tracks on 15 edges | the same; the ECO's incremental route reported no edge over |
+| Bench: workload, latency, window at 4.69 us | 999, 8, 990 | 999, 8, 990 |
+| `flushed_log_changes`, `log_rule_disagreements` | 0, not measured | 0, 0 (release 1.5's RTL fails the new bench) |
+| Verdicts | PASS 31 and 31; release 32 and 32 | PASS 31 and 32; release 32 and 33 |
 
 ## Targets and results
 
-Every figure is from the release 1.5 run (its logs in `build/signoff/`, the
+Every figure is from the release 1.6 run (its logs in `build/signoff/`, the
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
 own checks in `runs/checks.rst`) unless a run is named.
 
@@ -83,27 +86,29 @@ own checks in `runs/checks.rst`) unless a run is named.
 | Slice outline | die at most 915,000 um2 | 796.8 x 1,141.6 um, 909,600 um2 | met | sign-off goals (slice) |
 | Slice utilization | 63% (own check: 63 +- 3) | 65.3% of the core less SRAMs and keep-outs, routed (63.7% before the ECO) | met | floorplan check |
 | Channels between slices | at most 40 um | 24.96, 39.84 and 24.96 um | met | floorplan check |
-| Setup, slow corner | no negative slack | slice +0.173 ns, top +0.316 ns (sign-off, 5% OCV); flat across the hierarchy +0.392 ns | met | sign-off slack, flat timing |
-| Hold, fast corner | no negative slack | slice +0.065 ns, top +0.046 ns (shift; +0.084 ns functional); flat +0.056 ns functional, +0.062 ns in shift | met | sign-off slack, flat timing |
+| Setup, slow corner | no negative slack | slice +0.173 ns, top +0.312 ns (sign-off, 5% OCV); flat across the hierarchy +0.392 ns | met | sign-off slack, flat timing |
+| Hold, fast corner | no negative slack | slice +0.065 ns, top +0.047 ns (shift; +0.084 ns functional); flat +0.056 ns functional, +0.062 ns in shift | met | sign-off slack, flat timing |
 | Insertion from clk_phy | at most 5.1 ns | latest register 3.02 ns, in the scoreboard (slow corner) | met | clock report |
 | Skew within a domain | at most 0.8 ns | clk_phy 0.193 ns, clk_core 0.238 ns (0.257 ns with the slices' registers), clk_cfg 0.286 ns (slow); the root registers are listed apart | met | clock report |
 | Launch-to-capture skew, clk_phy/clk_core crossings | at most 0.5 ns | 0.196 ns (slow), 0.100 ns (fast), over 4,933 crossings at the top and 452 into each slice; no clock-gate enable is reached from the other clock | met | clock report |
 | Forwarded clocks against port registers | within 0.4 ns | clk_core_out 0.109 ns, clk_cfg_out 0.199 ns | met | clock report |
-| Static IR drop | 1.5% per level, 3% per rail in sum | VDD: slice 0.032% + top 0.854% = 0.886%; VSS: 0.027% + 0.813% = 0.840% (typical-corner power of the workload) | met | sign-off ir |
+| Static IR drop | 1.5% per level, 3% per rail in sum | VDD: slice 0.032% + top 0.855% = 0.887%; VSS: 0.027% + 0.815% = 0.842% (typical-corner power of the workload) | met | sign-off ir |
 | Power, slow corner | reported | top level 49.0 mW, each slice 40.6 to 40.7 mW (SRAMs 25.8), whole block 211.4 mW | reported | `make power` |
 | DRC, LVS | clean | clean at both levels (the top without the kit's extra rules, which sign-off runs below 10,000 cells only) | met | sign-off drc, lvs |
-| Global-route overflow | none before detailed routing | slice_route_19 2 tracks on 2 gcell edges, the ECO's incremental route 1 track on 1 edge, top 15 tracks on 15 edges after repair (none at a slice edge); detailed routing clean | **missed** | flow logs, `runs/compact.rst`, `runs/eco.rst` |
-| Cells, synthesized | ceilings 13,400 a slice, 33,200 at the top (planned 6,700 and 16,600) | slice 6,591 (patched), top 17,033 | met | sign-off size |
+| Global-route overflow | none before detailed routing | slice_route_19 2 tracks on 2 gcell edges, the slice ECO's incremental route 1 track on 1 edge, top 15 tracks on 15 edges after repair (none at a slice edge), which the log rule ECO's incremental route left as it was; detailed routing clean | **missed** | flow logs, `runs/compact.rst`, `runs/eco.rst`, `runs/rule.rst` |
+| Cells, synthesized | ceilings 13,400 a slice, 33,200 at the top (planned 6,700 and 16,600) | slice 6,591 (patched), top 17,072 (patched) | met | sign-off size |
 | Coverage | 90% lines and branches | slice 100% / 97.4%, top 99.6% / 98.7% | met | sign-off coverage |
 | Mutants | 85% all, 70% control | slice 30/30, 16/20; top 29/30, 19/20 | met | sign-off mutants |
 | Scan shift | every chain | 4 slice chains (616, 616, 642, 633 flops) and 32 top chains (the clock root's own chain with its lockup latch among them), no wrong bit | met | own checks |
 | Clock phase | the logic's phase equals the gates' in every cycle | no mismatch in 5 bench runs from unknown and random starts; every start fails on a copy with the phase inverted | met | `make phase-check` |
+| Slice logs against the R port, `IRQ_STATUS` and the counters (release 1.6) | the log rule at every resync, flush, VOTE, settle wait and retry | 0 disagreements over 103 log rule cases and the slice log cases; the log model finds no error | met | sign-off goal `bench_log_rule_disagreements`, `make model` |
 | Reset sweep (DR-7) | no timing-check violation, no X, no mid-cycle port change | all 186 steps pass for `rst_core_n` and `rst_cfg_n`; 186 setup violations at `u_framing.fault_kind[0]`, whose own reset pin was low at that edge, measured by the sweep's probes, are counted apart | met | `make reset-sweep` |
 
-The ECO's own targets stay goals of the slice's configuration: cells
-added, removed and moved and nets rerouted, bounded from the patch's
-synthesized cone (`runs/eco.rst`), and `bench_flushed_log_changes` 0 at
-both levels. The compact top's goal is `die_area_um2` at most 5,800,000.
+The ECOs' own targets are goals of their configurations: cells added,
+removed and moved and nets rerouted, bounded from each patch's synthesized
+cone (the slice's in `runs/eco.rst`, the top's in `runs/rule.rst`),
+`bench_flushed_log_changes` and `bench_log_rule_disagreements` 0 at both
+levels, and `die_area_um2` at most 5,800,000 at the top.
 The clock limits of release 1.3's change (every crossing at most 0.4 ns,
 skew within a domain at most 0.7 ns) still hold.
 
@@ -112,12 +117,19 @@ skew within a domain at most 0.7 ns) still hold.
 `signoff run --release` on the same build, one level at a time:
 
 ```
-SIGNOFF PASS lrc_slice-eco: 32 passed; not applicable: rebuilt, levels
-SIGNOFF PASS lrc_top-compact: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS lrc_slice-rule: 32 passed; not applicable: rebuilt, levels
+SIGNOFF PASS lrc_top-rule: 33 passed; not applicable: rebuilt
 ```
 
 ## Earlier releases
 
+Release 1.5 (`4b47f91`, the compact top `top_compact_1` around
+`slice_eco_1`) gave SIGNOFF PASS at both levels (31 and 31 passed, 32 and 32
+in its release run); it recovered 13.5% of the die (3,567.4 x 1,867.3 um to
+3,337.4 x 1,727.5 um, 5.77 mm2), and its record is `runs/compact.rst`.
+`make signoff-compact` rebuilds it and runs its configurations
+(`signoff/lrc_slice_eco.toml`, `signoff/lrc_top_compact.toml`) with the own
+checks; it was not run for this release, whose run rebuilt the same layouts.
 Release 1.4 (`f125d80`, layouts `slice_eco_1` and `top_route_45` merged with
 it) gave SIGNOFF PASS at both levels under the ECO configurations (31 and 31
 passed, 32 and 32 in its release run). Its slice is release 1.5's, and
@@ -162,13 +174,20 @@ free tracks. The compact
   gate. They were taken from the check's report, since the project's
   script (`scripts/scan_frozen.py`) finds their data, reset and scan sources
   unchanged and does not follow the check's rule.
-- Two cases of the slice log stay as stated in the specification (section
-  Slice log) and are checked by the bench as stated: a VOTE issued on the
-  half-0 beat of a short retried copy is logged before the resync ends the
-  burst (RV-12), and a resync that starts in the cycle in which the last
-  entry's first beat is pushed drops that burst's record although the beat
-  has left (RV-13). Each needs the top to change, which this ECO leaves as
-  released.
+- The log rule's second half covers a copy cut short at the end of its
+  valid run. A copy that loses beats inside a run, with the next burst right
+  behind it, is misframed and its READs and VOTEs are logged until the
+  resync, as are copies behind a lost burst (RV-23); the sequencer cannot
+  tell them from whole copies, and no bench case covers it.
+- The settle wait misses a loss of 1 to 3 cycles inside a run, so with an
+  uncorrectable copy on the other channel a word can leave with OKAY from a
+  misframed copy (RV-33, release 1.5 behaviour found in the log rule
+  review); it needs the framing and the message model to change. A resync
+  in the cycle in which the last beat of an SLVERR burst with data is pushed
+  loses that burst's kind-2 `ERR_LOG` entry (RV-32).
+- A burst whose first beat is pushed when a resync starts still leaves its
+  second beat blank with SLVERR (release 1.6 keeps its record); finishing it
+  with its data would change the AXI output stage.
 - The ECO's scan chains differ by 26 registers (616, 616, 642 and 633): each
   new register went into the chain that passes nearest, and the log lies in
   the strips of chains 2 and 3.
@@ -210,14 +229,17 @@ versions and the step each runs are given in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: lock, design, testbench, mutant and coverage checks of both frozen levels by `signoff` |
-| `make test-eco` | the same checks of the ECO slice with the patched bench |
-| `make ci` | what CI runs: `make test` and `make test-eco`, the clock phase check and its `-bad` run, synthesis, equivalence, both frozen levels through routing and GDS, the route check, the early sign-off run on each placed level, the floorplan checks, the equivalence of the routed netlists, the ECO stage with both of its proofs and its route check (`ci-eco`), and the compact top through routing and GDS with its route check, power sources and floorplan check (`ci-compact`) |
+| `make test-eco` | the same checks of the ECO slice with release 1.4's patched bench |
+| `make test-rule` | the same checks of release 1.6 at both levels (`signoff/lrc_top_rule.toml`, `signoff/lrc_slice_rule.toml`) with the log rule bench |
+| `make ci` | what CI runs: `make test` and `make test-eco`, the clock phase check and its `-bad` run, synthesis, equivalence, both frozen levels through routing and GDS, the route check, the early sign-off run on each placed level, the floorplan checks, the equivalence of the routed netlists, the ECO stage with both of its proofs and its route check (`ci-eco`), the compact top through routing and GDS with its route check, power sources and floorplan check (`ci-compact`), and `make test-rule` with the log rule ECO on the compact top, both of its proofs and its route check (`ci-rule`) |
 | `make phase-check` | the bench with its clock phase checker on the RTL, five runs from unknown and random starts in the four-state simulator |
-| `make signoff` | outside CI, release 1.5: both frozen levels rebuilt to GDS, the ECO applied, the compact top built with its hand-off, `signoff run --record` on the slice's ECO configuration and the compact top's configuration, and every own check below on these layouts beside the top's run; results in `build/signoff/` |
+| `make signoff` | outside CI, release 1.6: both frozen levels rebuilt to GDS, the slice log ECO applied, the compact top built, the log rule ECO applied to it with its hand-off, `signoff run --record` on `signoff/lrc_slice_rule.toml` and `signoff/lrc_top_rule.toml`, and every own check below on these layouts beside the top's run; results in `build/signoff/` |
+| `make signoff-compact` | release 1.5: the compact top with its hand-off, under `signoff/lrc_slice_eco.toml` and `signoff/lrc_top_compact.toml` with the same own checks |
 | `make signoff-eco` | release 1.4: the same with the wide top merged with the ECO slice, under `signoff/lrc_slice_eco.toml` and `signoff/lrc_top_eco.toml` |
 | `make signoff-frozen` | release 1.3: both frozen levels with their hand-off, signed off under `signoff/lrc_slice.toml` and `signoff/lrc_top.toml` with the same own checks |
 | `make eco` | the ECO from the frozen routed levels: patched sources (`eco-src`), their synthesis, the slice's layout ECO, its views, the top's merge and the ECO hand-off; `make eco-check CHECK=NAME` runs one own check on the ECO layouts |
 | `make compact` | release 1.5's top: the ECO layout, then the top in the compact outline (`make top-route TOP_OUTLINE=compact`), its power sources and frozen table against the committed ones, and its hand-off; `make compact-check CHECK=NAME` runs one own check on these layouts |
+| `make rule` | release 1.6's ECO on the routed compact top: patched sources (`rule-src`), their synthesis, the layout ECO of the sequencer's cone (`flow/eco`), its frozen table against the committed one, and the hand-off; `make rule-check CHECK=NAME` runs one own check on these layouts |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract and timing views of both levels (slice slow, typical and fast, top slow and fast), checked against the layout, and the clock report, in `build/handoff/` |
 | `make clock-report`, `make flat-timing` | insertion, skew and forwarded clocks per partition; flat timing across the hierarchy, both modes, slow and fast |
 | `make reset-sweep` | gate-level run with slow-corner delays that sweeps `rst_core_n` and `rst_cfg_n` across a `clk_cfg` period in 100 ps steps |
@@ -226,15 +248,15 @@ versions and the step each runs are given in `tools/README.rst`.
 | `make power` | power per level at the slow corner with the activity of the bench's sustained workload on the routed netlists |
 | `make split-saturation` | the slice log's SPLIT count driven past saturation (about 2.5 minutes, outside the sign-off mutants check) |
 | `make pictures` | a small picture of each routed level |
-| `make model` | the Murphi models of the ordering rules (outside CI, needs `rumur`) |
+| `make model` | the Murphi models of the ordering rules and of the slice log (outside CI, needs `rumur`) |
 
 Each own check has a `-bad` target that must fail on a broken input. `build/`
 holds every output. Documents are in `doc/` and run records in `runs/`.
 
-CI leaves to `make signoff` the full sign-off of the slice's ECO
-configuration and the compact top's (timing on extracted wires at both
-corners, DRC, LVS, power, IR drop, the frozen tables, faults and goals), the
-compact top's hand-off and frozen table, and the own checks on these layouts.
+CI leaves to `make signoff` the full sign-off of release 1.6's slice and
+top configurations (timing on extracted wires at both corners, DRC, LVS,
+power, IR drop, the frozen tables, faults and goals), the ECO top's hand-off
+and frozen table, and the own checks on these layouts.
 
 ## RTL freeze
 
@@ -251,4 +273,6 @@ clock gates off the other clock (RV-3, up to 1.085 ns on top_route_41). The
 specification states the same in its section RTL freeze. Since release 1.3
 the design is frozen as released: the RTL in `rtl/` is release 1.3's, and
 release 1.4's change to the slice log (LF-24) is the patch
-`eco/slice_log.patch`, with its bench change in `eco/bench.patch`.
+`eco/slice_log.patch`, with its bench change in `eco/bench.patch`, and
+release 1.6's change to the sequencer (RV-12, RV-13) is `eco/log_rule.patch`
+after it, with its bench change in `eco/bench_rule.patch`.
