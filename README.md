@@ -72,7 +72,7 @@ included).
 
 ## Targets and results
 
-Every figure is from the release 1.6 run (its logs in `build/signoff/`, the
+Every figure is from the release 1.6 run on commit `3c075f3` (its logs in `build/signoff/`, the
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
 own checks in `runs/checks.rst`) unless a run is named.
 
