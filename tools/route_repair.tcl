@@ -6,6 +6,9 @@
 source $::env(FLOW_ROOT)/flow/common/extract.tcl
 restore_cut_resistances
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+if { [info exists ::env(WIRE_RULES)] && $::env(WIRE_RULES) ne "" } {
+  set rules $::env(WIRE_RULES)
+}
 # Cells named in ROUTED_CLOCK_SKIP clock registers that stand ahead of the
 # trees by design (the top's clock root). Their arcs are left out of the
 # timing while the trees are evened out, or the repair counts those

@@ -9,6 +9,9 @@ THREADS ?= 4
 # The router's own timing repair on extracted wires, run after detailed routing
 ROUTE_REPAIR_HOOK := $(abspath tools/route_repair.tcl)
 
+# The same repair on a routed and filled level, for a timing ECO stage (flow/common/timing_eco.tcl)
+TIMING_ECO_HOOK := $(abspath tools/timing_eco.tcl)
+
 # Wire estimates from the extraction rules, sourced by flow/common/parasitics.tcl
 ESTIMATE_HOOK := $(abspath tools/estimates.tcl)
 
@@ -115,3 +118,28 @@ $(RULE_SYNTH_OUT)/lrc_top/synth.v: tools/synth.tcl $(BUILD)/rule/src/.applied co
 rule-equivalence: $(RULE_SYNTH_OUT)/lrc_top/synth.v
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(RULE_SYNTH_OUT)/lrc_top $(THREADS) \
 	  $(RULE_TOP_RTL)
+
+# 240 MHZ GRADE SYNTHESIS AND EQUIVALENCE
+# Both levels from the grade's copy of the sources (flow/g240.mk), under the constraints at the grade's period.
+G240_SYNTH_OUT = $(BUILD)/g240/synth
+.PHONY: g240-synth g240-equivalence
+g240-synth: $(G240_SYNTH_OUT)/lrc_slice/synth.v $(G240_SYNTH_OUT)/lrc_top/synth.v
+
+$(G240_SYNTH_OUT)/lrc_slice/synth.v: tools/synth.tcl $(BUILD)/g240/src/.applied constraints/lrc_slice_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(G240_SLICE_RTL) >$(@D)/files.f
+	set -o pipefail; LRC_PHY_PERIOD=$(G240_PERIOD) $(SYNTH) tools/synth.tcl lrc_slice $(@D) $(@D)/files.f $(THREADS) 2>&1 \
+	  | tee $(@D)/synth.log
+	test -s $@
+
+$(G240_SYNTH_OUT)/lrc_top/synth.v: tools/synth.tcl $(BUILD)/g240/src/.applied constraints/lrc_top_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(G240_TOP_RTL) >$(@D)/files.f
+	set -o pipefail; LRC_PHY_PERIOD=$(G240_PERIOD) $(SYNTH) tools/synth.tcl lrc_top $(@D) $(@D)/files.f $(THREADS) \
+	  TRACKED_BURSTS=$(TRACKED_BURSTS) 2>&1 | tee $(@D)/synth.log
+	test -s $@
+
+g240-equivalence: g240-synth
+	EQUIV=$(EQUIV) sh tools/eqcheck.sh lrc_slice $(G240_SYNTH_OUT)/lrc_slice $(THREADS) $(G240_SLICE_RTL)
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(G240_SYNTH_OUT)/lrc_top $(THREADS) \
+	  $(G240_TOP_RTL)
