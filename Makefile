@@ -18,6 +18,7 @@ include tools/equivalence_layout.mk
 include eco/eco.mk
 include flow/compact.mk
 include eco/rule.mk
+include flow/g240.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 

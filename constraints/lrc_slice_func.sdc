@@ -2,7 +2,12 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 # The top's clock gate feeds clk_core, high for one clk_phy high phase.
+# The 240 MHz grade gives its clk_phy period in LRC_PHY_PERIOD (4.1666), and every other clock and
+# period-derived bound below follows it.
 set phy_period 4.6296
+if {[info exists ::env(LRC_PHY_PERIOD)]} {
+  set phy_period $::env(LRC_PHY_PERIOD)
+}
 set core_period [expr {2 * $phy_period}]
 set phy_high [expr {$phy_period / 2}]
 create_clock -name clk_core -period $core_period -waveform [list 0 $phy_high] [get_ports clk_core]

@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
+# The 240 MHz grade gives its clk_phy period in LRC_PHY_PERIOD (4.1666), and every other clock and
+# period-derived bound below follows it.
 set phy_period 4.6296
+if {[info exists ::env(LRC_PHY_PERIOD)]} {
+  set phy_period $::env(LRC_PHY_PERIOD)
+}
 create_clock -name clk_phy -period $phy_period -waveform [list 0 [expr {$phy_period / 2}]] [get_ports clk_phy]
 
 # The dividers are clock gates on clk_phy, so clk_core and clk_cfg rise on clk_phy rising edges and stay high

@@ -95,8 +95,9 @@ stage_inputs = \
 # Every file named above, for the stock flow's -o
 stage_files = $(abspath $(foreach word,$(subst |, ,$(subst ",,$(call stage_inputs,$(1),$(2),$(call level_inputs,$(1))))),$(if $(findstring /,$(word)),$(word))))
 
-# The top is also built from the slice's views
-level_inputs = $(if $(filter lrc_top,$(1)),$(addprefix $(TOP_SLICE_VIEWS)/,lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib))
+# The top is also built from the slice's views, and a level from any files
+# that LEVEL_EXTRA_INPUTS names
+level_inputs = $(if $(filter lrc_top,$(1)),$(addprefix $(TOP_SLICE_VIEWS)/,lrc_slice.lef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib)) $(LEVEL_EXTRA_INPUTS)
 
 define stale
 	@flow/common/stale.sh $(call results,$(1),$(2)) flow/$(1)/config.mk $(call stage_inputs,$(1),$(2),$(call level_inputs,$(1)))

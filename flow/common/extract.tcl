@@ -24,15 +24,45 @@ proc restore_cut_resistances {} {
 }
 
 # With keep, the SPEF stays under that name.
+#
+# Sign-off reads the slow corner's wires with 12% more capacitance than the
+# rules give and the fast corner's with 12% less, by the unit of its SPEF.
+# Where WIRE_CORNER_SCALE gives these factors by corner (the 240 MHz grade),
+# each corner of the session reads a copy scaled the same way.
 proc time_on_extracted_wires { name { keep "" } } {
   restore_cut_resistances
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
-  read_spef $spef
+  if { [info exists ::env(WIRE_CORNER_SCALE)] && $::env(WIRE_CORNER_SCALE) ne "" } {
+    read_corner_spefs $spef $::env(WIRE_CORNER_SCALE)
+  } else {
+    read_spef $spef
+  }
   if { $keep ne "" } {
     file rename -force $spef $keep
   } else {
     file delete $spef
+  }
+}
+
+proc read_corner_spefs { spef scales } {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  foreach corner $::env(CORNERS) {
+    if { ![dict exists $scales $corner] } {
+      utl::error FLW 996 "WIRE_CORNER_SCALE gives no factor for corner $corner"
+    }
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $scales $corner] PF"]
+    if { $scaled eq $text && [dict get $scales $corner] != 1 } {
+      utl::error FLW 997 "$spef has no *C_UNIT 1 PF line to scale"
+    }
+    set copy [file rootname $spef]_$corner.spef
+    set handle [open $copy w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $copy
+    file delete $copy
   }
 }

@@ -35,6 +35,17 @@ puts $summary "setup_wns [worst_of $setup]"
 puts $summary "setup_tns [format %.3f [total_negative_slack -max]]"
 puts $summary "hold_wns [worst_of $hold]"
 puts $summary "hold_tns [format %.3f [total_negative_slack -min]]"
+
+# WORST ENDPOINTS
+# For the comparison with sign-off, endpoint by endpoint
+set ends [open $::env(REPORTS_DIR)/final_${mode}_${corner}_ends.tsv w]
+foreach {check delay} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    puts $ends "$check\t[get_full_name [get_property $path endpoint]]\t[format %.4f [get_property $path slack]]"
+  }
+}
+close $ends
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set setup [find_timing_paths -path_delay max -to $clock -group_path_count 1]

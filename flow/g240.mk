@@ -1,0 +1,159 @@
+# RELEASE 1.7: THE 240 MHZ GRADE
+# Release 1.6's function and bench at clk_phy 240 MHz, laid out afresh at
+# both levels in release 1.6's outlines, with the top's pins where
+# top_rule_1 has them. The constraint files are release 1.6's, read with
+# LRC_PHY_PERIOD set. The flow times every corner on wires as sign-off reads
+# them: estimates and the router's repair from a copy of the extraction rules
+# with the slow corner's capacitance, and each extracted corner scaled by
+# its own factor (flow/common/extract.tcl).
+G240_PERIOD := 4.1666
+G240_BUILD := $(BUILD)/g240
+G240_SRC := $(G240_BUILD)/src
+G240_PATCHES := $(RULE_PATCHES) eco/bench_g240.patch
+G240_VARIANT := g240
+G240_THREADS ?= 4
+G240_WIRE_SCALE := slow 1.12 fast 0.88 typ 1
+G240_RULES := $(FLOW_BUILD)/g240/rules_slow.rules
+G240_PINS := $(FLOW_BUILD)/g240/top_pins.tcl
+G240_SLICE_VIEWS := $(FLOW_BUILD)/g240/slice_views
+G240_TOP_VIEWS := $(FLOW_BUILD)/g240/top_views
+G240_SLICE_RESULTS = $(call results,lrc_slice,$(G240_VARIANT))
+G240_TOP_RESULTS = $(call results,lrc_top,$(G240_VARIANT))
+
+# The slice keeps release 1.6's outline: its size script is given release
+# 1.4's placed area, from which that outline was derived.
+G240_SLICE_AREA := 238528
+
+# PATCHED COPY
+# Release 1.6's copy with the window cases stated at the grade's clock, and
+# design files that run every clock and bench run at the grade's period
+.PHONY: g240-src
+g240-src: $(G240_SRC)/.applied
+
+$(G240_SRC)/.applied: $(G240_PATCHES) eco/design_files.py eco/grade_design.py design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
+	rm -rf $(G240_SRC) && mkdir -p $(G240_SRC)
+	cp -r rtl tb designs design.json $(G240_SRC)/
+	for patch in $(G240_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(G240_SRC) < $$patch || exit 1; done
+	python3 eco/design_files.py $(G240_SRC) design.json designs/lrc_slice.json
+	python3 eco/grade_design.py $(G240_SRC) $(G240_PERIOD)
+	touch $@
+
+G240_TOP_RTL = $(call eco_design_files,$(G240_SRC)/design.json)
+G240_SLICE_RTL = $(call eco_design_files,$(G240_SRC)/designs/lrc_slice.json)
+G240_BENCH_FILES = $(if $(wildcard $(G240_SRC)/design.json),$(shell python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(G240_SRC)/design.json))
+
+# WIRES AND PINS
+.PHONY: g240-rules g240-pins
+g240-rules: $(G240_RULES)
+
+$(G240_RULES): scripts/scale_rules.py
+	mkdir -p $(@D)
+	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/$(PLATFORM_NAME)/rcx_patterns.rules 1.12 $@
+
+# The pins of the routed release 1.6 top (make rule-layout)
+g240-pins: $(G240_PINS)
+
+$(G240_PINS): scripts/pins_from_def.py $(RULE_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	python3 scripts/pins_from_def.py $(RULE_RESULTS)/6_final.def --tcl $@
+
+# SETTINGS OF EACH LEVEL
+G240_FLOW = LRC_PHY_PERIOD=$(G240_PERIOD) WIRE_RULES=$(G240_RULES) WIRE_CORNER_SCALE="$(G240_WIRE_SCALE)" \
+  FLOW_THREADS=$(G240_THREADS)
+G240_SLICE_SETTINGS = $(G240_FLOW) SLICE_VARIANT=$(G240_VARIANT) SLICE_NETLIST=$(abspath $(G240_SYNTH_OUT))/lrc_slice/synth.v \
+  SLICE_VIEWS=$(G240_SLICE_VIEWS) SLICE_CELL_AREA_UM2=$(G240_SLICE_AREA) LEVEL_EXTRA_INPUTS=$(G240_RULES)
+G240_TOP_SLICE_VIEWS ?= $(G240_SLICE_VIEWS)
+G240_TOP_SLICE_VARIANT ?= $(G240_VARIANT)
+G240_TOP_SETTINGS = $(G240_FLOW) TOP_OUTLINE=compact TOP_VARIANT=$(G240_VARIANT) \
+  TOP_NETLIST=$(abspath $(G240_SYNTH_OUT))/lrc_top/synth.v TOP_SLICE_VIEWS=$(G240_TOP_SLICE_VIEWS) \
+  TOP_SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT) TOP_VIEWS=$(G240_TOP_VIEWS) FOOTPRINT_TCL=$(G240_PINS) \
+  LEVEL_EXTRA_INPUTS="$(G240_RULES) $(G240_PINS)"
+
+# LAYOUT
+# The slice first; the top then places and routes on the grade slice's
+# views. For a placement trial beside the slice, the top can stand on
+# release 1.6's slice views: make g240-top-place G240_TOP_SLICE_VIEWS=build/eco/views G240_TOP_SLICE_VARIANT=eco
+.PHONY: g240-slice-place g240-slice-route g240-slice-views g240-top-place g240-top-route g240-layout
+g240-slice-place: g240-synth g240-rules
+	$(MAKE) --no-print-directory slice-place $(G240_SLICE_SETTINGS)
+
+g240-slice-route: g240-synth g240-rules
+	$(MAKE) --no-print-directory slice-route $(G240_SLICE_SETTINGS) LAYOUT_NAME=$(or $(G240_SLICE_NAME),slice_g240_1)
+
+g240-slice-views: g240-slice-route
+	$(MAKE) --no-print-directory slice-views $(G240_SLICE_SETTINGS)
+
+g240-top-place: g240-synth g240-rules g240-pins
+	$(MAKE) --no-print-directory top-place $(G240_TOP_SETTINGS)
+
+g240-top-route: g240-synth g240-rules g240-pins
+	test -s $(G240_TOP_SLICE_VIEWS)/lrc_slice.lef
+	$(MAKE) --no-print-directory top-route $(G240_TOP_SETTINGS) LAYOUT_NAME=$(or $(G240_TOP_NAME),top_g240_1)
+
+g240-layout: g240-slice-views
+	$(MAKE) --no-print-directory g240-top-route
+
+# PLACED DEF AND EARLY SIGN-OFF
+.PHONY: g240-place-def g240-early
+g240-place-def:
+	$(MAKE) --no-print-directory place-def $(G240_SLICE_SETTINGS) $(G240_TOP_SETTINGS)
+
+g240-early:
+	$(SIGNOFF) run signoff/lrc_slice_g240.toml --early $(G240_SLICE_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_slice-g240.early
+	$(SIGNOFF) run signoff/lrc_top_g240.toml --early $(G240_TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top-g240.early
+
+# CHECKS OF THE FLOW
+# The top's pins must be top_rule_1's, and the flow's slow-corner setup WNS
+# within 0.05 ns of sign-off's at each level (after the grade's sign-off).
+.PHONY: g240-pin-check g240-correlation
+g240-pin-check:
+	python3 scripts/pins_from_def.py $(G240_TOP_RESULTS)/6_final.def --compare $(RULE_RESULTS)/6_final.def
+
+g240-correlation:
+	mkdir -p $(FLOW_BUILD)/g240
+	python3 scripts/correlation.py --level lrc_slice --flow $(call reports,lrc_slice,$(G240_VARIANT)) \
+	  --signoff $(SIGNOFF_OUT)/lrc_slice-g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_slice.txt
+	python3 scripts/correlation.py --level lrc_top --flow $(call reports,lrc_top,$(G240_VARIANT)) \
+	  --signoff $(SIGNOFF_OUT)/lrc_top-g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_top.txt
+
+# PATHS BY CLASS
+# Worst setup path of each class at the slow corner, on a placed stage with
+# the trees' cost as uncertainty or on the routed level:
+# make g240-class-timing CLASS_STAGE=3_place
+CLASS_STAGE ?= 6_final
+.PHONY: g240-class-timing
+g240-class-timing:
+	$(call orfs,lrc_slice,$(G240_VARIANT),SIZE_MK=$(FLOW_BUILD)/lrc_slice/size_$(G240_VARIANT).mk $(G240_SLICE_SETTINGS) \
+	  CORNERS=slow CLASS_STAGE=$(CLASS_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/class_timing.tcl \
+	  RUN_LOG_NAME_STEM=class_timing_$(CLASS_STAGE),run)
+	$(call orfs,lrc_top,$(G240_VARIANT),SIZE_MK=$(FLOW_BUILD)/lrc_top/size_$(G240_VARIANT).mk $(G240_TOP_SETTINGS) \
+	  SLICE_VIEWS=$(G240_TOP_SLICE_VIEWS) SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT) \
+	  CORNERS=slow CLASS_STAGE=$(CLASS_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/class_timing.tcl \
+	  RUN_LOG_NAME_STEM=class_timing_$(CLASS_STAGE),run)
+	cat $(call reports,lrc_slice,$(G240_VARIANT))/class_timing_$(CLASS_STAGE)_slow.txt \
+	  $(call reports,lrc_top,$(G240_VARIANT))/class_timing_$(CLASS_STAGE)_slow.txt
+
+# TIMING ECO
+# The last misses of a routed grade level are repaired on its routed
+# database, which is then finished and streamed again:
+# make g240-eco LEVEL=lrc_top NAME=top_g240_1e
+G240_ECO_SETUP_MARGIN ?= 0.05
+G240_ECO_HOLD_MARGIN ?= 0.05
+.PHONY: g240-eco
+g240-eco:
+	test -s $(call results,$(LEVEL),$(G240_VARIANT))/5_route.odb
+	test -n "$(NAME)"
+	$(eval eco_settings := SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(G240_VARIANT).mk \
+	  $(if $(filter lrc_top,$(LEVEL)),$(G240_TOP_SETTINGS) SLICE_VIEWS=$(G240_TOP_SLICE_VIEWS) SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT),$(G240_SLICE_SETTINGS)))
+	$(call orfs,$(LEVEL),$(G240_VARIANT),$(eco_settings) TIMING_ECO_HOOK=$(TIMING_ECO_HOOK) \
+	  ECO_SETUP_MARGIN=$(G240_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(G240_ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco,run)
+	grep -q 'FLW-0960' $(FLOW_BUILD)/$(LEVEL)/logs/$(PLATFORM_NAME)/$(LEVEL)/$(G240_VARIANT)/5_4_timing_eco.log
+	rm -f $(call results,$(LEVEL),$(G240_VARIANT))/6_*
+	$(call orfs,$(LEVEL),$(G240_VARIANT),$(eco_settings),do-finish)
+	$(call orfs,$(LEVEL),$(G240_VARIANT),$(eco_settings),do-gds)
+	test -s $(call results,$(LEVEL),$(G240_VARIANT))/6_final.gds
+	$(call layout_record,$(LEVEL),$(G240_VARIANT),$(NAME),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
+	$(MAKE) --no-print-directory final-report LEVEL=$(LEVEL) VARIANT=$(G240_VARIANT) $(eco_settings) \
+	  $(if $(filter lrc_top,$(LEVEL)),TOP_OUTLINE=compact)

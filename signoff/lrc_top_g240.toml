@@ -1,0 +1,127 @@
+include = ["signoff/lrc_top_g240.limits.toml", "signoff/lrc_top_compact.power.toml"]
+name = "lrc_top_g240"
+design = "build/g240/src/design.json"
+patience = 3
+
+# Release 1.7, the 240 MHz grade: release 1.6's top sources laid out afresh
+# in release 1.6's outline around the grade's slice, judged with the copy
+# that make g240-src writes.
+[vars]
+synth = "build/g240/synth/lrc_top/synth.v"
+layout = "build/lrc_top/results/ihp-sg13g2/lrc_top/g240/6_final"
+slice_views = "build/g240/slice_views"
+
+[files]
+synth = "$synth"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The chip's floorplan takes either grade: ports, pins, their order and the
+# outline are release 1.6's (top_rule_1).
+[frozen]
+start = "build/lrc_top/results/ihp-sg13g2/lrc_top/rule/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# The grade's bench must fail on release 1.5's sequencer.
+[[fault]]
+name = "release_15_sequencer"
+build = "patch -R -p1 -d build/g240/src < eco/log_rule.patch"
+fails = "bench"
+
+# The constraint files take the grade's clk_phy period from LRC_PHY_PERIOD.
+# The top holds about 60,000 cells with its slices, so the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lrc_top_func.sdc"]
+vars = { LRC_PHY_PERIOD = "4.1666" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrc_top_shift.sdc"]
+vars = { LRC_PHY_PERIOD = "4.1666" }
+
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# The clock root's own scan chain runs from scan_in[16] to scan_out[16] through registers on the root net,
+# ahead of the trees by design, and ends in a lockup latch that holds scan_out[16] for half a period.
+[[timing.offset]]
+name = ["u_clock_root.u_reset_sync.first*", "u_clock_root.scan_lockup"]
+reason = "the first and last stage of the clock root's own scan chain are clock generation cells on the root net, clocked about 3 ns ahead of the trees that set the mean; the chain has no other port"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "lrc_slice"
+lef = "$slice_views/lrc_slice.lef"
+gds = "build/lrc_slice/results/ihp-sg13g2/lrc_slice/g240/6_final.gds"
+lib = { slow = "$slice_views/lrc_slice_slow.lib", typical = "$slice_views/lrc_slice_typ.lib", fast = "$slice_views/lrc_slice_fast.lib" }
+report = "build/signoff/lrc_slice_g240/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, in the layout flow"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the registers are 32-bit words at word-aligned offsets, so the two low address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+         "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "every writable field lies in bits 4 to 0 (DEADLINE is the widest), so only that part of byte 0 and its strobe are read"
+
+[[allow]]
+what = "latch"
+names = ["u_clock_root.scan_lockup"]
+reason = "lockup latch that ends the clock root's own scan chain; it is open while the root clock is low and holds scan_out[16] for half a scan_clk period, since the root's registers are clocked ahead of the trees"
+
+# RESETS
+# In shift, scan_mode holds every internal reset inactive, so the reset pins reach no register and
+# the shift mode has no crossing from them (an entry for it would match nothing).
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_phy_n"]
+modes = ["func"]
+reason = "outside pin, sampled by two two-flop synchronizers on clk_phy: u_reset_ctrl.u_phy_sync for the block reset and u_clock_root.u_reset_sync for the divider at the clock root"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_core_sync on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "outside pin, sampled by the two-flop synchronizer u_reset_ctrl.u_cfg_sync on clk_cfg"
