@@ -157,3 +157,43 @@ g240-eco:
 	$(call layout_record,$(LEVEL),$(G240_VARIANT),$(NAME),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
 	$(MAKE) --no-print-directory final-report LEVEL=$(LEVEL) VARIANT=$(G240_VARIANT) $(eco_settings) \
 	  $(if $(filter lrc_top,$(LEVEL)),TOP_OUTLINE=compact)
+
+# VIEWS, HAND-OFF AND OWN CHECKS
+# Every own check runs on the grade's layouts, sources and period: the
+# constraint files read LRC_PHY_PERIOD, and the benches take the period
+# from the grade's design files.
+G240_SETTINGS = LRC_PHY_PERIOD=$(G240_PERIOD) WIRE_CORNER_SCALE="$(G240_WIRE_SCALE)" \
+  SLICE_VARIANT=$(G240_VARIANT) SLICE_VIEWS=$(G240_SLICE_VIEWS) \
+  TOP_OUTLINE=compact TOP_VARIANT=$(G240_VARIANT) TOP_VIEWS=$(G240_TOP_VIEWS) \
+  TOP_SLICE_VIEWS=$(G240_SLICE_VIEWS) TOP_SLICE_VARIANT=$(G240_VARIANT) \
+  SLICE_RTL="$(G240_SLICE_RTL)" TOP_RTL="$(G240_TOP_RTL)" BENCH_FILES="$(G240_BENCH_FILES)" \
+  POWER_BENCH="$(abspath $(G240_BENCH_FILES))" POWER_PERIOD=$(G240_PERIOD) \
+  SPLIT_PLANT=$(G240_SRC)/rtl/slice/lrc_slice_log.sv XCHECK_PLANT=$(G240_SRC)/rtl/top/lrc_intake.sv \
+  BENCH_RTL_DIR=$(abspath $(G240_SRC))/bench_rtl FOOTPRINT_TCL=$(G240_PINS)
+
+.PHONY: g240-handoff g240-check
+g240-handoff:
+	$(MAKE) --no-print-directory handoff $(G240_SETTINGS)
+
+# One own check on the grade: make g240-check CHECK=flat-timing
+g240-check: g240-src
+	$(MAKE) --no-print-directory $(CHECK) $(G240_SETTINGS)
+
+# SIGN-OFF OF THE GRADE
+# Release 1.6 is built first (make signoff's layout steps), since the
+# grade's top takes its pins and frozen table from top_rule_1; then the
+# grade's slice, its views, the top on them, the hand-off, and the sign-off
+# command and own checks as for a release, the slice first.
+.PHONY: signoff-g240 g240
+g240: g240-src g240-synth
+	$(MAKE) --no-print-directory g240-layout
+	$(MAKE) --no-print-directory g240-place-def
+	$(MAKE) --no-print-directory g240-handoff
+
+signoff-g240:
+	$(MAKE) synth flow-route place-def
+	$(MAKE) eco-layout
+	$(MAKE) compact-route compact-power-sources
+	$(MAKE) rule-layout
+	$(MAKE) g240
+	$(call signoff_levels,signoff/lrc_slice_g240.toml,lrc_slice_g240,signoff/lrc_top_g240.toml,lrc_top_g240,g240-check CHECK=)
