@@ -20,3 +20,11 @@ eco-equivalence-layout:
 rule-equivalence-layout:
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(RULE_RESULTS) \
 	  $(BUILD)/rule/synth/lrc_top $(THREADS) $(RULE_TOP_RTL)
+
+# The 240 MHz grade's routed netlists against its sources (flow/g240.mk)
+.PHONY: g240-equivalence-layout
+g240-equivalence-layout:
+	EQUIV=$(EQUIV) sh tools/eqcheck_layout.sh lrc_slice $(G240_SLICE_RESULTS) $(G240_SYNTH_OUT)/lrc_slice $(THREADS) \
+	  $(G240_SLICE_RTL)
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(G240_TOP_RESULTS) \
+	  $(G240_SYNTH_OUT)/lrc_top $(THREADS) $(G240_TOP_RTL)
