@@ -13,7 +13,9 @@ work="${BENCH_WORK:-build/tb/poppy}"
 mkdir -p "$work"
 
 # A design file whose name is also in BENCH_RTL_DIR is read from there, for runs on an altered copy.
+# BENCH_DESIGN names another design file, for a copy of the sources with its own files and period.
 replacements="${BENCH_RTL_DIR:-}"
+design="${BENCH_DESIGN:-design.json}"
 
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 list="$work/files_${test}_${seed}.f"
@@ -24,7 +26,7 @@ list="$work/files_${test}_${seed}.f"
   for size in 256x64 256x16 256x48; do
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
   done
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))' |
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' "$design" |
     while read -r file; do
       if [ -n "$replacements" ] && [ -f "$replacements/$(basename "$file")" ]; then
         echo "$replacements/$(basename "$file")"
@@ -32,7 +34,7 @@ list="$work/files_${test}_${seed}.f"
         echo "$file"
       fi
     done
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"]))'
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' "$design"
   for file in "$@"; do
     echo "$file"
   done
@@ -43,7 +45,7 @@ if [ -n "$define" ]; then
   options+=("+define+$define")
 fi
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # one run: the bench and design start from unknowns, or lrc_top from a random state
 run() {
