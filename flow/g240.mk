@@ -160,8 +160,13 @@ g240-eco:
 
 # VIEWS, HAND-OFF AND OWN CHECKS
 # Every own check runs on the grade's layouts, sources and period: the
-# constraint files read LRC_PHY_PERIOD, and the benches take the period
-# from the grade's design files.
+# constraint files read LRC_PHY_PERIOD, the benches take the period from
+# the grade's design files, and the timing checks scale each corner's wires
+# by WIRE_CORNER_SCALE. The reset sweep runs clk_phy at 4.166 ns, since its
+# bench checks the forwarded clocks' periods to 2 ps and a half period must
+# fall on the simulator's 1 ps step. Its sweep of 167 steps of 100 ps covers
+# one clk_cfg period (16.667 ns). The reset sweep and power keep their runs
+# apart from release 1.6's, as their make targets reuse earlier results.
 G240_SETTINGS = LRC_PHY_PERIOD=$(G240_PERIOD) WIRE_CORNER_SCALE="$(G240_WIRE_SCALE)" \
   SLICE_VARIANT=$(G240_VARIANT) SLICE_VIEWS=$(G240_SLICE_VIEWS) \
   TOP_OUTLINE=compact TOP_VARIANT=$(G240_VARIANT) TOP_VIEWS=$(G240_TOP_VIEWS) \
@@ -169,11 +174,14 @@ G240_SETTINGS = LRC_PHY_PERIOD=$(G240_PERIOD) WIRE_CORNER_SCALE="$(G240_WIRE_SCA
   SLICE_RTL="$(G240_SLICE_RTL)" TOP_RTL="$(G240_TOP_RTL)" BENCH_FILES="$(G240_BENCH_FILES)" \
   POWER_BENCH="$(abspath $(G240_BENCH_FILES))" POWER_PERIOD=$(G240_PERIOD) \
   SPLIT_PLANT=$(G240_SRC)/rtl/slice/lrc_slice_log.sv XCHECK_PLANT=$(G240_SRC)/rtl/top/lrc_intake.sv \
-  BENCH_RTL_DIR=$(abspath $(G240_SRC))/bench_rtl FOOTPRINT_TCL=$(G240_PINS)
+  BENCH_RTL_DIR=$(abspath $(G240_SRC))/bench_rtl FOOTPRINT_TCL=$(G240_PINS) \
+  BENCH_DESIGN=$(G240_SRC)/design.json SPLIT_PERIOD=$(G240_PERIOD) XCHECK_PERIOD=$(G240_PERIOD) \
+  RESET_SWEEP_PERIOD=4.166 RESET_SWEEP_LAST=166 RESET_SWEEP_DIR=$(abspath $(G240_BUILD))/reset-sweep \
+  POWER_DIR=$(abspath $(G240_BUILD))/power
 
 .PHONY: g240-handoff g240-check
 g240-handoff:
-	$(MAKE) --no-print-directory handoff $(G240_SETTINGS)
+	$(MAKE) --no-print-directory handoff $(G240_SETTINGS) HANDOFF=$(G240_BUILD)/handoff HANDOFF_PHY_PERIOD=$(G240_PERIOD)
 
 # One own check on the grade: make g240-check CHECK=flat-timing
 g240-check: g240-src
@@ -197,3 +205,26 @@ signoff-g240:
 	$(MAKE) rule-layout
 	$(MAKE) g240
 	$(call signoff_levels,signoff/lrc_slice_g240.toml,lrc_slice_g240,signoff/lrc_top_g240.toml,lrc_top_g240,g240-check CHECK=)
+
+# CONTINUOUS INTEGRATION
+# The grade's bench with coverage and mutants at both levels, both levels
+# through detailed routing with their router checks, the early sign-off of
+# the placed levels, the floorplan checks, the top's pins and both proofs.
+# The top needs release 1.6's routed top for its pins (make rule-layout).
+.PHONY: test-g240 ci-g240 ci-g240-slice ci-g240-top
+test-g240: g240-src
+	$(SIGNOFF) run signoff/lrc_top_g240.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_top_g240
+	$(SIGNOFF) run signoff/lrc_slice_g240.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_slice_g240
+
+ci-g240-slice: g240-src g240-synth
+	$(MAKE) --no-print-directory g240-slice-views g240-equivalence
+	$(call ROUTE_CHECK,lrc_slice,$(G240_VARIANT),signoff/pending)
+
+ci-g240-top: g240-src g240-synth
+	$(MAKE) --no-print-directory g240-top-route
+	$(call ROUTE_CHECK,lrc_top,$(G240_VARIANT),signoff/pending)
+	$(MAKE) --no-print-directory g240-pin-check g240-place-def g240-early g240-equivalence-layout
+	$(MAKE) --no-print-directory floorplan-check $(G240_SETTINGS)
+
+ci-g240: ci-g240-slice
+	$(MAKE) --no-print-directory ci-g240-top

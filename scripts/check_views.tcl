@@ -109,7 +109,7 @@ if { $side eq "netlist" } {
   if { [catch { link_design $level } message] } {
     stop "link: $message"
   }
-  read_spef $spef
+  read_wires $spef
   set missing [unannotated_drivers]
   if { [llength $missing] } {
     stop "[llength $missing] drivers with loads have no parasitics in $spef, first [lindex $missing 0]"

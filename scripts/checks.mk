@@ -240,11 +240,13 @@ KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,64 16 48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x$(size)_c2_bm_bist.v)
 
-# $(call xcheck_run,FOLDER,RTL_FILES)
+# $(call xcheck_run,FOLDER,RTL_FILES). The bench runs clk_phy at 4.6296 ns unless XCHECK_PERIOD gives
+# another period.
 define xcheck_run
 	@if [ -z '$(value sim_four_state)' ]; then echo "FAIL unknown outputs: tools/tools.mk defines no sim_four_state"; exit 1; fi
 	rm -rf $(1) && mkdir -p $(1)
-	printf '%s\n' $(KIT_VERILOG) $(2) $(abspath scripts/xcheck.sv) > $(1)/files.f
+	printf '%s\n' $(if $(XCHECK_PERIOD),+define+XCHECK_PHY_PERIOD=$(XCHECK_PERIOD) )$(KIT_VERILOG) $(2) $(abspath scripts/xcheck.sv) \
+	  > $(1)/files.f
 	-$(call sim_four_state,$(1)/files.f,lrc_xcheck_bench,$(1)/sim.log)
 	grep -E '^(UNKNOWN|XCHECK)' $(1)/sim.log
 endef

@@ -59,8 +59,9 @@ if { $spef eq "none" } {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 } else {
-  read_spef $spef
-  set parasitics "extracted ([file tail $spef])"
+  read_wires $spef
+  set scale [wire_scale $corner]
+  set parasitics "extracted ([file tail $spef][expr { $scale eq "" ? "" : " x$scale" }])"
   set missing [unannotated_drivers]
   if { [llength $missing] } {
     stop "[llength $missing] drivers with loads have no parasitics in $spef, first [lindex $missing 0]"

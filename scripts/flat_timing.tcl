@@ -26,7 +26,7 @@ say "Top: $top_stage ([file tail $top_netlist], [file tail $top_spef]). Slices: 
 ([file tail $slice_netlist], [file tail $slice_spef], read with -path at $slices)."
 say "Constraints: [file tail $sdc], clocks propagated, the SDC's derates."
 say "Parasitics: [llength $unannotated] loaded drivers without parasitics; $lost_diodes antenna diodes of the SPEF\
-are not in the netlist and their pin load is left out."
+are not in the netlist and their pin load is left out.[wire_note]"
 
 # Drivers left without parasitics are timed with pin loads alone, which is optimistic, so they fail the run.
 if { [llength $unannotated] } {

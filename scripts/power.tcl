@@ -241,7 +241,7 @@ say "Layouts: top [file tail $top_netlist] and [file tail $top_spef] in [file di
 (netlist sha256 [digest $top_netlist]), slice [file tail $slice_netlist] and [file tail $slice_spef] in\
 [file dirname $slice_netlist] (netlist sha256 [digest $slice_netlist])."
 say "Parasitics: [llength $unannotated] loaded drivers without parasitics; $lost_diodes antenna diodes of the SPEF\
-are not in the netlist and their pin load is left out."
+are not in the netlist and their pin load is left out.[wire_note]"
 say ""
 say "Activity: $activity, scope $scope, [format %.3f [expr { $duration / 1e3 }]] ns from $window_start ps."
 say "Source run: $run_name on both routed netlists, without delays. Its lines:"

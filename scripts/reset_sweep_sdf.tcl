@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] corner_spef.tcl]
+
 proc setting { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "FAIL $name is not set"
@@ -30,7 +32,15 @@ if { $level eq "lrc_top" } {
 }
 read_db $stage_dir/6_final.odb
 read_sdc $stage_dir/6_final.sdc
-read_spef $stage_dir/6_final.spef
+if { [catch { corner_spef $stage_dir/6_final.spef slow [file dirname $out] } spef] } {
+  puts "FAIL $spef"
+  exit 1
+}
+read_spef $spef
+if { $spef ne "$stage_dir/6_final.spef" } {
+  file delete $spef
+  puts "reset_sweep_sdf $level: wire capacitance x[wire_scale slow] (WIRE_CORNER_SCALE)"
+}
 
 # DELAYS
 write_sdf -digits 4 -compute_unused_arcs $out

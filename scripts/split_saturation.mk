@@ -4,7 +4,8 @@
 # that point and reads SLICE_VOTE back. It passes only on the bench's BENCH PASS line. The simulator call
 # sim_bench comes from tools/tools.mk, and KIT_VERILOG from scripts/checks.mk.
 SPLIT_DIR = $(CHECKS_DIR)/split_saturation
-SPLIT_PLUSARGS = +test=split_saturation +seed=41 +period_ns=4.6296
+SPLIT_PERIOD ?= 4.6296
+SPLIT_PLUSARGS = +test=split_saturation +seed=41 +period_ns=$(SPLIT_PERIOD)
 SPLIT_CPU ?= 0
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] corner_spef.tcl]
+
 set failures 0
 set report_lines {}
 
@@ -106,6 +108,26 @@ proc read_constraints { sdc } {
   }
 }
 
+# A SPEF at the session's corner, with the read options given (-path)
+proc read_wires { spef args } {
+  if { [catch { corner_spef $spef $::corner $::out } file] } {
+    stop $file
+  }
+  try {
+    read_spef {*}$args $file
+  } finally {
+    if { $file ne $spef } {
+      file delete $file
+    }
+  }
+}
+
+# For the reports: the corner's wire factor where one is set
+proc wire_note {} {
+  set scale [wire_scale $::corner]
+  expr { $scale eq "" ? "" : " Wire capacitance x$scale at this corner (WIRE_CORNER_SCALE)." }
+}
+
 # Driver pins without parasitics whose net has a load. An SRAM output left open has no wire and is not listed.
 proc unannotated_drivers {} {
   with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
@@ -160,9 +182,9 @@ proc read_flat_layout { top_netlist top_spef slice_netlist slice_spef } {
     stop "expected 4 lrc_slice instances in the top, found [llength $slices]: $slices"
   }
 
-  read_spef $top_spef
+  read_wires $top_spef
   foreach slice $slices {
-    read_spef -path $slice $slice_spef
+    read_wires $slice_spef -path $slice
   }
 
   # The routed netlists leave out the physical-only cells, so the antenna diodes that the extraction

@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
 
+`ifndef XCHECK_PHY_PERIOD
+`define XCHECK_PHY_PERIOD 4.6296
+`endif
+
 module lrc_xcheck_bench;
-  localparam real PHY_PERIOD = 4.6296;
+  localparam real PHY_PERIOD = `XCHECK_PHY_PERIOD;
   localparam int PHY_RESET_CYCLES = 16;      // clk_phy, the minimum is 8
   localparam int CFG_RESET_CYCLES = 8;       // clk_cfg after the phy reset, the minimum is 4
   localparam int CORE_RESET_CYCLES = 2100;   // clk_core after the phy reset, the minimum is 2,048

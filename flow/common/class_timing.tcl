@@ -41,7 +41,7 @@ if { $placed } {
 
 # CLASSES
 proc worst { args } {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
   if { [llength $paths] == 0 } { return "none" }
   set path [lindex $paths 0]
   return [format "%+.3f %s -> %s" [get_property $path slack] \
