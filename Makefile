@@ -48,16 +48,29 @@ early-top:
 	$(SIGNOFF) run signoff/lrc_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CHECK_OUT)/lrc_top.early
 
 # CONTINUOUS INTEGRATION
-ci: test test-eco test-rule phase-check phase-check-bad ci-flow ci-compact ci-rule
+# .ci/run runs the benches, the release 1.6 chain and the grade's slice side
+# by side, then the grade's top, which takes its pins from release 1.6's top.
+# The wide top of releases 1.3 and 1.4 is left to ci-flow, outside CI.
+ci: test test-eco test-rule test-g240 phase-check phase-check-bad ci-release ci-g240
 
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
+
+# Release 1.6's chain: the frozen slice with its checks and proof, the slice
+# ECO, the compact top around it and the log rule ECO on that top
+ci-release: synth equivalence slice-views
+	$(call ROUTE_CHECK,lrc_slice,$(SLICE_VARIANT),signoff/pending)
+	$(MAKE) --no-print-directory route-check-bad floorplan-check-slice floorplan-check-bad equivalence-layout-slice
+	$(MAKE) --no-print-directory ci-compact
+	$(MAKE) --no-print-directory ci-rule
 
 # HAND-OFF VIEWS
 # What a level above or the chip needs of each routed level: GDS, netlist,
 # SPEF, constraints, abstract and timing views, checked against the routed
 # level, and the clock report. The SPEF is the one the views were timed on,
 # and the clock report is made on it too. The clock report is written
-# whatever its result, but every corner and mode must have run.
+# whatever its result, but every corner and mode must have run. A speed
+# grade's constraints carry its clk_phy period (HANDOFF_PHY_PERIOD), so that
+# they read alone as the layout was timed.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TIMING = $(abspath $(BUILD))/timing/6_final_views
 
@@ -72,6 +85,10 @@ handoff: top-views
 	    cp $$results/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.}; \
 	  done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  if [ -n "$(HANDOFF_PHY_PERIOD)" ]; then \
+	    sed -i 's/^set phy_period 4.6296$$/set phy_period $(HANDOFF_PHY_PERIOD)/' $(HANDOFF)/$$level/$${level}_func.sdc; \
+	    grep -qx 'set phy_period $(HANDOFF_PHY_PERIOD)' $(HANDOFF)/$$level/$${level}_func.sdc || exit 1; \
+	  fi; \
 	done
 	for view in lrc_slice.lef lrc_slice.spef lrc_slice_slow.lib lrc_slice_typ.lib lrc_slice_fast.lib; do \
 	  test -s $(SLICE_VIEWS)/$$view || { echo "missing $(SLICE_VIEWS)/$$view"; exit 1; }; \
