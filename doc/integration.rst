@@ -140,7 +140,7 @@ released.
      - Minimum length
      - Outside logic
    * - ``rst_phy_n``
-     - 8 ``clk_phy`` cycles (37 ns)
+     - 8 ``clk_phy`` cycles (37.1 ns)
      - Resets every domain. The block acts on it at a ``clk_cfg`` edge, one
        of ``clk_phy`` edges 3 to 6 when the first edge that samples the pin
        low is edge 1. The forwarded clocks stop together after a whole pulse
@@ -158,7 +158,7 @@ released.
        withdrawn. Tags are allocated from 0 again afterwards, so a scheduler
        that keeps its own copy of the tags must restart it with this reset.
    * - ``rst_cfg_n``
-     - 4 ``clk_cfg`` cycles (74 ns)
+     - 4 ``clk_cfg`` cycles (74.1 ns)
      - Returns the registers to their reset values while traffic goes on.
        The AXI4-Lite bridge must be reset with it.
 

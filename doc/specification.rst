@@ -938,7 +938,9 @@ rules are these:
   ``core_first``.
 * ``clk_core`` and ``clk_cfg`` follow the same rules, with ``clk_cfg`` edges a
   subset of ``clk_core`` edges. Configuration fields drive ``clk_phy`` and
-  ``clk_core`` logic directly over paths timed at one ``clk_phy`` cycle.
+  ``clk_core`` logic directly over paths timed at one cycle of the
+  capturing clock (one ``clk_phy`` cycle into ``clk_phy`` logic, one
+  ``clk_core`` cycle into ``clk_core`` logic).
 * No clock gate takes its enable from a register of another clock. A gate's
   latch captures the enable at the gate's clock pin, which is reached
   earlier than the registers of its tree, so such a pair would exceed the
@@ -1053,7 +1055,7 @@ LF-16).
        the first edge that samples the pin low is edge 1. The divider is held from that edge or the
        next ``clk_cfg`` edge, so ``clk_core``, ``clk_cfg`` and the forwarded
        clocks stop together after a whole pulse. The epoch goes to 0.
-     - 8 ``clk_phy`` cycles (37 ns) with ``clk_phy`` running
+     - 8 ``clk_phy`` cycles (37.1 ns) with ``clk_phy`` running
    * - ``rst_core_n``
      - The whole tracked-burst state as one unit: scoreboard, sequencer,
        descriptor intake, framing counters, retry insertion queue, gearbox
@@ -1068,7 +1070,7 @@ LF-16).
        interrupt state are cleared and the AXI4-Lite port goes idle.
        ``clk_phy`` and ``clk_core`` logic see the reset values from the next
        ``clk_cfg`` edge on, and traffic goes on under them.
-     - 4 ``clk_cfg`` cycles (74 ns)
+     - 4 ``clk_cfg`` cycles (74.1 ns)
 
 The minimum lengths are derived as follows.
 
@@ -1655,6 +1657,247 @@ Shift leaves the divider and the phase registers holding scan data, and
 ``rst_phy_n`` must be low while ``scan_mode`` changes and for at least 8
 ``clk_phy`` cycles after it falls. The divider then stops, the phase
 registers are cleared and the block starts as from power-up.
+
+240 MHz grade
+-------------
+
+The 240 MHz grade is release 1.6 with ``clk_phy`` at 4.1666 ns. ``clk_core``
+and ``clk_cfg`` stay at a half and a quarter of it (8.3332 and 16.6664 ns),
+and ``scan_clk`` stays at 40 ns. The constraints take the ``clk_phy`` period
+from ``LRC_PHY_PERIOD`` and derive the other clocks and the bounds that
+depend on the period from it.
+
+What changes:
+
+* External delays are fixed in nanoseconds, so the time left to the block at
+  each port falls by the whole period difference: 0.463 ns at the PHY and
+  scheduler ports, 0.926 ns at AXI4 and 1.852 ns at AXI4-Lite. A path within
+  one clock loses the same. A ``clk_phy``/``clk_core`` crossing and a
+  ``clk_cfg`` field into ``clk_phy`` logic lose 0.463 ns. A ``clk_cfg`` field
+  into ``clk_core`` logic, which the timer gives one ``clk_core`` cycle, loses
+  0.926 ns.
+* The bounds on the ``rst_core_n`` and ``rst_cfg_n`` pin paths (8.33 and
+  16.67 ns) and the slice budgets of half the ``clk_core`` period for its
+  commands, results and log (4.17 ns) follow the period. The gearbox input
+  budget of the slice stays at 2.3 ns (0.0 ns minimum).
+* Figures counted in cycles shrink in time. The divided clocks are high for
+  2.08 ns, and the minimum lengths of ``rst_phy_n``, ``rst_core_n`` and
+  ``rst_cfg_n`` are 33.4 ns, 17.1 us and 66.7 ns (rounded up).
+
+What stays: the function, the testbench apart from its window cases, the
+goals in cycles (990 beats per 1,000 ``clk_core`` cycles, release latency at
+most 14 cycles), the outline of 3,337.44 x 1,727.46 um with release 1.6's top
+pins, the slice outline of 796.8 x 1,141.56 um (its pins may move), the
+uncertainties, the external delays and the limits in nanoseconds or percent.
+Insertion, skew and hold do not depend on the period. Re-timed at the grade,
+release 1.6 has its latest insertion at 3.32 ns, 0.378 ns of
+launch-to-capture skew on the gearbox, forwarded clock pins within 0.122 ns
+of their port registers, and +0.089 ns (top) and +0.070 ns (slice) of hold at
+the fast corner.
+
+Full-rate window
+~~~~~~~~~~~~~~~~
+
+The window keeps its 488 ``clk_core`` cycles (section Rate and the full-rate
+window), which are 4.07 us at the grade, and the tag lifetime of 512 cycles is
+4.27 us. The 4.7 us of the requirements is that lifetime at 108 MHz. The bench
+turns a window given in nanoseconds into cycles at the clock it runs on, and
+at 4.1666 ns a 4,690 ns case would be 1,126 ``clk_phy`` cycles, past what 256
+tags hold. The bench of the grade therefore runs at 4.1666 ns and states its
+window cases in ``clk_phy`` cycles. A case of 1,013 cycles is 4,690 ns at
+216 MHz and 4,221 ns at 240 MHz, and one of 994 cycles is 4,600 and 4,142 ns.
+The goal stays at 990 beats per 1,000 ``clk_core`` cycles at 1,013 cycles.
+
+Budgets at 4.1666 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives setup slack in ns at the slow corner. The 216 MHz column is
+the sign-off of release 1.6. The 4.1666 ns column is the release 1.6 layouts
+slice_eco_1 and top_rule_1 re-timed at 4.1666 ns on wires scaled as sign-off
+reads them. Time available is the relation less the external delay or
+budget, the setup uncertainty and the setup time of the worst endpoint, and
+the 5% derate lies inside the path delays. The sign-off report keeps only the
+worst path of each endpoint, so the 216 MHz figures of the register fields are
+derived from those at 4.1666 ns by the period difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 14 13 13 10 19
+
+   * - Path class (worst path)
+     - Available
+     - 216 MHz
+     - 4.1666 ns
+     - Shortfall
+     - Plan
+   * - Gearbox, top share, slices 1 and 2 (``a_misaligned`` or
+       ``b_misaligned`` through the select to ``gb_*_beat``)
+     - 2.30, 1.85 and 1.78 used
+     - +0.553, +0.534
+     - +0.082, +0.057
+     - none
+     - Gearbox placement
+   * - Gearbox, top share, slices 0 and 3 (``u_capture_b.delay1_data`` and
+       the ``g_slice[3]`` select to the slice pins)
+     - 2.30, 1.87 and 1.92 used
+     - +0.389, +0.316
+     - -0.066, -0.156
+     - 0.07, 0.16
+     - Gearbox placement, Gearbox inputs
+   * - Gearbox, slice share (``gb_b_beat[66]`` to its capture register)
+     - 1.26
+     - +0.173
+     - -0.289
+     - 0.29
+     - Gearbox inputs
+   * - PHY capture (``phy_*``, 1.9 ns) and scheduler inputs
+       (``sched_retry_ready``, 2.3 ns)
+     - 1.79, 1.36
+     - +1.126, +0.762
+     - +0.661, +0.299
+     - none
+     - Wires
+   * - Scheduler outputs (``sched_retry_addr[0]``, 2.3 ns)
+     - 1.73
+     - +0.465
+     - -0.114
+     - 0.11
+     - Gearbox inputs
+   * - Register fields into ``clk_phy`` logic (``intake_enable``) and
+       ``clk_core`` logic (``retry_limit`` into ``read_pointer``)
+     - 3.70, 7.69
+     - +1.25, +2.68 (derived)
+     - +0.785, +1.754
+     - none
+     - Crossings
+   * - Sequencer in the north strip (``u_slice1/out_valid`` to ``pop``)
+     - 7.65
+     - +0.312
+     - -0.567
+     - 0.57
+     - Sequencer
+   * - Slice pipeline (``stage3_valid`` to the decoded word) and slice
+       commands (``flush`` into the log)
+     - 7.45, 3.52
+     - +0.699, +0.473
+     - -0.264, -0.059
+     - 0.26, 0.06
+     - Wires, Synthesis
+   * - Block reset into the AXI R registers (``phy_hold_n``, recovery)
+     - 3.69
+     - +0.326
+     - -0.070
+     - 0.07
+     - Wires, not fixed
+   * - Scan shift (``scan_clk``), top and slice
+     - 40 ns period
+     - +11.120, +25.573
+     - +10.923, +25.505
+     - none
+     - none
+
+* The top share counts the arrival at the slice pin from the mean
+  ``clk_core`` arrival at the registers of that slice (its clock pin plus
+  1.83 ns inside), and it does not depend on the period. The slack of those
+  rows is the check at the top through the timing view of the slice. The
+  shares do not add up to that check. At slice 3 the top keeps 0.38 ns of its
+  2.3 ns and the slice misses by 0.20 ns on that bit, yet the check at the
+  top misses by 0.16 ns, because the view carries the clock tree of the slice
+  at the early derate with no reconvergence credit and the top takes the
+  slice clock pin early too (0.33 ns together). A gearbox plan must meet the
+  check at the top as well as both shares.
+* In the north strip ``u_slice1/out_valid`` also reaches ``read_pointer``
+  (-0.526), the AXI skid buffer (-0.355), ``ahead`` (-0.309), the ID queue
+  (-0.282) and ``lookup_tag`` (-0.260). The phase register ``core_phase_cfg``
+  at the clock root reaches ``read_pointer`` 2.2 mm away with -0.056 (+0.385
+  at 216 MHz).
+* Without the derate the same paths gain 0.16 ns on the slice share, 0.27 ns
+  on the gearbox check at the top, 0.33 ns on the inputs, 0.19 ns on the
+  scheduler output, 0.39 and 0.54 ns on the register fields, 0.65 ns on
+  ``pop``, 0.44 ns on the block reset and 0.48 ns on the slice pipeline.
+* The flow agrees with sign-off on the worst slack of each level within
+  0.005 ns, but not on each endpoint. At 216 MHz sign-off read ``pop``
+  0.047 ns and the block reset 0.067 ns worse than the flow, which puts them
+  near -0.61 and -0.14 ns at the grade, and the ``flush`` path of the slice
+  0.069 ns better.
+* No plan is fixed yet for the block reset. Its register stands by the clock
+  root and reaches the AXI R registers 2.3 mm away through 19 buffers and an
+  OR gate (3.16 ns). The first placement trial of the grade reports it with
+  the crossings.
+
+Plans
+~~~~~
+
+Wires
+  The flow times each stage on wires as sign-off reads them, with the
+  capacitance of the slow corner 12% up in the estimates and in the router's
+  repair, and each extracted corner scaled by its factor (slow 12% up, fast
+  12% down). On nominal wires the flow of release 1.6 read the worst slack of
+  the top 0.078 ns better than sign-off (+0.390 against +0.312) and that of
+  the slice 0.015 ns better. With the scaling both agree within 0.005 ns, so
+  repair works on the real shortfalls of the grade.
+
+Synthesis
+  Both levels are synthesized at 4.1666 ns. Release 1.6 was mapped for
+  4.6296 ns, and its worst slice pipeline path still has two small XNOR cells
+  that drive 0.13 and 0.11 pF at 1.6 and 1.4 ns transitions, 2.5 ns of the
+  7.7 ns from clock to the decoded word.
+
+Gearbox inputs
+  The hold padding on the ``gb_*`` inputs of the slice comes from the
+  two-corner sessions of the flow, in which hold at the slow corner sees the
+  launch 0.5 to 0.7 ns early (the note on virtual clock latency in the slice
+  constraints). Each input of slice_eco_1 carries two delay cells of about
+  0.6 ns each at the slow corner, 1.24 ns of the 1.46 ns from pin to capture
+  register. At the fast corner hold has +0.546 ns with both cells, about
+  +0.30 ns with one and about +0.05 ns with none. The grade trims each chain
+  to the delay that the fast corner needs, about one cell, and gets back
+  about 0.6 ns at the slow corner. The slice share then has about +0.32 ns,
+  and the check at the top gains about the same through the new timing views.
+
+  The scheduler outputs of the top are padded too. ``sched_retry_addr[0]``
+  has a delay cell of 0.74 ns at the slow corner in front of its pin, added
+  by the routed hold repair, which keeps a wider hold margin on outputs.
+  Sign-off gives the port +0.545 ns of hold at the fast corner with the cell
+  and about +0.3 ns without it. At 4.1666 ns the hold repair leaves the cell
+  out, because its rule needs setup to spare the cell's delay plus 0.2 ns,
+  and the port then has about 0.6 ns.
+
+Gearbox placement
+  Timing-driven placement on scaled wires comes first. The gearbox
+  registers and selects of slices 0 and 3 are moved next to their slices
+  (Sokoto-LRC design review, RV-19) only if the placement trial shows them
+  short, because boxing each gearbox under its slice raised the global-route
+  overflow from 15 to 86 tracks in release 1.5 (run top_compact_ga). On
+  top_rule_1 the select register of slice 3 stands 1.0 mm west of its slice,
+  and the delay register on the worst path of slice 0 stands 1.2 mm east of
+  its slice. The select of slice 3 takes 1.98 ns from its clock to the slice
+  pin, of which 0.66 ns is a tree of five buffers and 0.27 ns the last wire.
+
+Sequencer
+  Synthesis at the grade and placement on scaled wires come first.
+  ``u_slice1/out_valid`` leaves the slice 4.42 ns after the clock edge, and
+  the path then spends 6.65 ns in the top, 4.57 ns of it in 15 buffers and
+  inverters on the long nets from the north edge of the slice to ``pop``,
+  which is placed 0.55 mm east of slice 1. If ``pop`` and ``read_pointer``
+  stay short, the sequencer logic is fenced closer to the north edges of the
+  slices, which also shortens the path from ``core_phase_cfg``. An RTL change
+  is the last resort. It must be a patch applied after
+  ``eco/log_rule.patch``, must add no cycle on the retried head's path
+  (section Rate and the full-rate window) and must keep the release latency
+  at or below 14 cycles (8 today).
+
+Crossings
+  The trees are held to the design figure of 0.4 ns for launch-to-capture
+  skew. Placement trials time ideal clocks, so they are timed with 0.45 ns
+  more uncertainty on the ``clk_phy``, ``clk_core`` and ``clk_cfg`` crossings
+  and 0.15 ns more within a branch. The 0.45 ns is the 5% derate on about
+  2.5 ns of clock path on each side below the root gates (0.25 ns, with the
+  gates at 0.44 ns and the gearbox launch registers at 2.91 to 3.11 ns) plus
+  the built skew (0.2 ns). A trial passes with setup met, or within 2% of the
+  period (0.083 ns on ``clk_phy``, 0.167 ns on ``clk_core``), on those
+  figures, so a crossing over one ``clk_phy`` cycle needs about 0.37 ns of
+  slack on ideal clocks.
 
 Protocol models
 ---------------
