@@ -110,12 +110,40 @@ g240-early:
 g240-pin-check:
 	python3 scripts/pins_from_def.py $(G240_TOP_RESULTS)/6_final.def --compare $(RULE_RESULTS)/6_final.def
 
+# The pin check must fail on a copy of top_rule_1 with one pin placed
+# elsewhere.
+G240_PINS_BAD = $(FLOW_BUILD)/g240/pins_bad
+.PHONY: g240-pin-check-bad
+g240-pin-check-bad:
+	rm -rf $(G240_PINS_BAD) && mkdir -p $(G240_PINS_BAD)
+	sed -E '/^ *- axi_rdata\[0\] \+ NET/,/PLACED/s/PLACED \( ([0-9]+) /PLACED ( \1480 /' $(RULE_RESULTS)/6_final.def \
+	  > $(G240_PINS_BAD)/6_final.def
+	! cmp -s $(RULE_RESULTS)/6_final.def $(G240_PINS_BAD)/6_final.def
+	if python3 scripts/pins_from_def.py $(G240_TOP_RESULTS)/6_final.def --compare $(G240_PINS_BAD)/6_final.def \
+	  > $(G240_PINS_BAD)/check.log 2>&1; then echo "the pin check passed a moved pin"; exit 1; fi
+	grep '^FAIL pin axi_rdata\[0\]' $(G240_PINS_BAD)/check.log
+
 g240-correlation:
 	mkdir -p $(FLOW_BUILD)/g240
 	python3 scripts/correlation.py --level lrc_slice --flow $(call reports,lrc_slice,$(G240_VARIANT)) \
-	  --signoff $(SIGNOFF_OUT)/lrc_slice-g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_slice.txt
+	  --signoff $(SIGNOFF_OUT)/lrc_slice_g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_slice.txt
 	python3 scripts/correlation.py --level lrc_top --flow $(call reports,lrc_top,$(G240_VARIANT)) \
-	  --signoff $(SIGNOFF_OUT)/lrc_top-g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_top.txt
+	  --signoff $(SIGNOFF_OUT)/lrc_top_g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_top.txt
+
+# The comparison must fail on the slice's reports with the flow's slow-corner
+# setup WNS made 0.1 ns better.
+G240_CORRELATION_BAD = $(FLOW_BUILD)/g240/correlation_bad
+.PHONY: g240-correlation-bad
+g240-correlation-bad:
+	rm -rf $(G240_CORRELATION_BAD) && mkdir -p $(G240_CORRELATION_BAD)
+	cp $(call reports,lrc_slice,$(G240_VARIANT))/final_func_*.txt $(call reports,lrc_slice,$(G240_VARIANT))/final_func_*_ends.tsv \
+	  $(G240_CORRELATION_BAD)/
+	awk '$$1 == "setup_wns" { $$2 = sprintf("%.3f", $$2 + 0.1) } { print }' $(call reports,lrc_slice,$(G240_VARIANT))/final_func_slow.txt \
+	  > $(G240_CORRELATION_BAD)/final_func_slow.txt
+	if python3 scripts/correlation.py --level lrc_slice --flow $(G240_CORRELATION_BAD) --signoff $(SIGNOFF_OUT)/lrc_slice_g240/timing \
+	  --limit 0.05 --output $(G240_CORRELATION_BAD)/correlation.txt; then \
+	  echo "the correlation check passed a flow report 0.1 ns off"; exit 1; fi
+	grep -q '^FAIL lrc_slice func slow setup WNS difference' $(G240_CORRELATION_BAD)/correlation.txt
 
 # PATHS BY CLASS
 # Worst setup path of each class at the slow corner, on a placed stage with
@@ -205,6 +233,7 @@ signoff-g240:
 	$(MAKE) rule-layout
 	$(MAKE) g240
 	$(call signoff_levels,signoff/lrc_slice_g240.toml,lrc_slice_g240,signoff/lrc_top_g240.toml,lrc_top_g240,g240-check CHECK=)
+	$(MAKE) --no-print-directory g240-correlation g240-correlation-bad
 
 # CONTINUOUS INTEGRATION
 # The grade's bench with coverage and mutants at both levels, both levels
@@ -223,7 +252,7 @@ ci-g240-slice: g240-src g240-synth
 ci-g240-top: g240-src g240-synth
 	$(MAKE) --no-print-directory g240-top-route
 	$(call ROUTE_CHECK,lrc_top,$(G240_VARIANT),signoff/pending)
-	$(MAKE) --no-print-directory g240-pin-check g240-place-def g240-early g240-equivalence-layout
+	$(MAKE) --no-print-directory g240-pin-check g240-pin-check-bad g240-place-def g240-early g240-equivalence-layout
 	$(MAKE) --no-print-directory floorplan-check $(G240_SETTINGS)
 
 ci-g240: ci-g240-slice
