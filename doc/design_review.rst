@@ -1107,3 +1107,127 @@ behind a VOTE, in RETRY_DRAIN with a LOAD in flight or after a SPLIT, and in
 the settle modes; every path that releases data, which commits its entry
 before its last beat; and a core reset. The readers did not simulate the
 patched top, the gate level or the layout.
+
+240 MHz grade review
+--------------------
+
+The plan of the 240 MHz grade (its limits, the work order and Sokoto-LRC
+specification, section 240 MHz grade) was read twice by readers who had no
+part in it. The first reading, of the limits and the work order, found
+GR-1 to GR-3, which the plan carried before any work. The second worked the
+specification's section ns by ns at both corners and modes before the
+grade's layouts were released (GR-4 to GR-12). The release 1.7 run is the
+grade's release run of ``make signoff-g240`` (runs/signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - high
+     - The bench turns the window's nanoseconds into cycles at the first
+       clock's period. At 4.1666 ns the 4,690 ns case is 1,126 ``clk_phy``
+       cycles, past the 512 that 256 tags hold, so a goal on it cannot be
+       met; keeping 4.6296 ns for the bench fails the power check, which
+       runs the workload at the constraints' period.
+     - The grade's goal is the same 1,013 cycles at its own clock,
+       ``bench_window_4221ns_beats_per_kcycle`` at least 990. Every bench run
+       of the grade is at 4.1666 ns, and ``eco/bench_g240.patch`` states the
+       window cases at 994 and 1,013 cycles (4,142 and 4,221 ns).
+     - Release 1.7 run, bench of both levels: 994 and 990 on release 1.6's
+       RTL at 4.1666 ns.
+   * - GR-2
+     - high
+     - Only an upper die bound was locked and the pins were placed anew:
+       a wider slice or top with every pin moved passed the limits while
+       the chip's floorplan could not take the grade.
+     - Die area locked between bounds at both levels; the top's pins are
+       placed where top_rule_1 has them (``scripts/pins_from_def.py``), and
+       the frozen tables keep ports, pins, pin order and outline against
+       top_rule_1 and ports and outline against slice_eco_1.
+     - Release 1.7 run, frozen and goals checks of both levels;
+       ``make g240-pin-check`` in CI.
+   * - GR-3
+     - medium
+     - A placement gate of 2% of the period on ideal clocks hides what the
+       trees cost on the crossings, about 0.45 ns.
+     - Placement trials timed with 0.45 ns more uncertainty on the
+       crossings and 0.15 ns within a clock.
+     - runs/g240.rst, placed and routed slack by class.
+   * - GR-4
+     - high
+     - On the same figures a crossing passes the trial with +0.367 ns on
+       ideal clocks and ends near -0.08 ns once derate and skew are paid,
+       or -0.36 ns on the gearbox at the 0.4 ns design figure.
+     - The trials decided nothing on their own: every class was judged on
+       the routed layout with its trees and at sign-off. The grade's
+       gearbox and ``clk_phy``/``clk_core`` crossings came out 0.07 to
+       0.37 ns better routed than placed, its ``clk_cfg`` fields up to
+       0.24 ns worse, all with slack left.
+     - runs/g240.rst, placed against routed by class; release 1.7 run,
+       slack and clock report.
+   * - GR-5
+     - high
+     - Trimming the slice's gearbox input padding reopens the slow-corner
+       hold that added it, and repair puts the cell back.
+     - Not applied. The grade slice's chains hold 0.88 ns of delay cells
+       (0.62 ns fewer than slice_eco_1's at the slow corner) and meet setup
+       with +0.109 ns and hold with +0.062 ns.
+     - Release 1.7 run, slice slack at both corners.
+   * - GR-6
+     - high
+     - The block reset into the AXI R registers misses recovery by
+       0.137 ns at the grade on release 1.6's layout, and the plan has no
+       fix for it.
+     - The grade's top was placed and repaired at the grade's period and
+       wires; the path meets.
+     - Release 1.7 run: recovery slack +0.450 ns (``phy_hold_n`` into
+       ``out_data[157]``).
+   * - GR-7
+     - medium
+     - Paths between the slice and top ``clk_core`` branches fit neither
+       trial class; ``pop`` could pass a trial and miss by 0.56 ns routed.
+     - Judged routed and at sign-off, as GR-4.
+     - Release 1.7 run: ``pop`` +1.528 ns, worst ``clk_core`` endpoint
+       +0.157 ns.
+   * - GR-8
+     - medium
+     - The minimum ``rst_phy_n`` length of 33 ns is less than 8 cycles at
+       the grade (33.33 ns); 37 and 74 ns at 216 MHz round the same way.
+     - Specification and integration notes give 33.4 ns at the grade and
+       37.1 and 74.1 ns at 216 MHz, rounded up.
+     - Documents. No bench case resets for exactly the minimum length.
+   * - GR-9
+     - low
+     - The shortfall column reads the flow, not sign-off, which read
+       ``pop`` 0.047 ns and the block reset 0.067 ns worse at 216 MHz.
+     - The run record gives sign-off's figures of the grade beside the
+       flow's; the flow now reads wires as sign-off does.
+     - runs/g240.rst, flow against sign-off.
+   * - GR-10
+     - low
+     - Section Clocks and modes times register fields into ``clk_core``
+       logic at one ``clk_phy`` cycle; the timer gives them one ``clk_core``
+       cycle.
+     - Specification corrected: one cycle of the capturing clock.
+     - Documents; release 1.7 run, the 8.3332 ns relation in the path
+       reports.
+   * - GR-11
+     - low
+     - The skew allotment of 0.3 ns at the top and 0.2 ns in the slice adds
+       to 0.5 ns, not the 0.4 ns design figure.
+     - Held to the measured crossing figure instead: the clock report
+       takes the top and the slice together.
+     - Release 1.7 run, clock report (worst crossing, slow and fast).
+   * - GR-12
+     - low
+     - The budget table leaves out the AXI4 R outputs, ``axi_rready``, the
+       AXI4-Lite ports and the ``clk_core`` to ``clk_phy`` crossings.
+     - The run record's class table gives them placed and routed, and
+       sign-off times every port.
+     - runs/g240.rst; release 1.7 run, port budgets.

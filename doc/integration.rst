@@ -334,6 +334,60 @@ that missed its target with its value.
 The top has no typical model, because its own flow reads no typical view of
 the slice.
 
+240 MHz grade
+-------------
+
+Release 1.7 is a speed grade of release 1.6 for a product bin at 480 MT/s.
+The chip's floorplan takes either grade: the outline, every pin's name,
+direction, layer and position, the supply straps and the function are
+release 1.6's, and the sign-off configuration of the grade holds ports,
+pins, their order and the outline to top_rule_1. The slice inside keeps its
+outline, while its pins moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.6 (216 MHz)
+     - Release 1.7 (240 MHz)
+   * - ``clk_phy``, ``clk_core``, ``clk_cfg``
+     - 4.6296, 9.2592, 18.5185 ns
+     - 4.1666, 8.3332, 16.6664 ns
+   * - ``scan_clk``, uncertainty, external delays, driver and load
+     - as in section Port timing budgets
+     - the same in ns, so the block keeps 0.463 ns less at the PHY and
+       scheduler ports, 0.926 ns less at AXI4 and 1.852 ns less at
+       AXI4-Lite
+   * - Full-rate window (1,013 ``clk_phy`` cycles of skew and retry round
+       trip)
+     - 4,690 ns
+     - 4,221 ns
+   * - Minimum length of ``rst_phy_n``, ``rst_core_n``, ``rst_cfg_n``
+     - 37.1 ns, 19.0 us, 74.1 ns
+     - 33.4 ns, 17.1 us, 66.7 ns
+   * - Latest register from the ``clk_phy`` pin (slow)
+     - 3.02 ns
+     - 2.68 ns
+   * - Forwarded ``clk_core_out``, ``clk_cfg_out`` against their port
+       registers (slow)
+     - 0.109, 0.199 ns
+     - 0.121, 0.181 ns
+   * - Power of the workload with the slices (typical), of which clock
+     - 169.5 mW, 8.70 mW
+     - 187.5 mW, 9.40 mW
+   * - Static IR drop, VDD and VSS, top plus slice
+     - 0.887%, 0.842%
+     - 0.983%, 0.922%
+
+The grade's hand-off, written by ``make g240-handoff`` into
+``build/g240/handoff``, has the same files as release 1.6's with the grade's
+layouts (top_g240_1 with slice_g240_1). Its constraint copies set the
+``clk_phy`` period to 4.1666 ns, and they read alone as the layout was
+timed. The constraint files of the repository take the grade's period from
+the environment variable ``LRC_PHY_PERIOD`` and give release 1.6's without
+it.
+
 Limits of the views
 -------------------
 

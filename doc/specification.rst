@@ -1850,10 +1850,10 @@ Gearbox inputs
   constraints). Each input of slice_eco_1 carries two delay cells of about
   0.6 ns each at the slow corner, 1.24 ns of the 1.46 ns from pin to capture
   register. At the fast corner hold has +0.546 ns with both cells, about
-  +0.30 ns with one and about +0.05 ns with none. The grade trims each chain
-  to the delay that the fast corner needs, about one cell, and gets back
-  about 0.6 ns at the slow corner. The slice share then has about +0.32 ns,
-  and the check at the top gains about the same through the new timing views.
+  +0.30 ns with one and about +0.05 ns with none. Where the slice share
+  still misses after synthesis and repair on the grade's wires, the grade
+  trims each chain to the delay that the fast corner needs, about one cell,
+  and gets back about 0.6 ns at the slow corner.
 
   The scheduler outputs of the top are padded too. ``sched_retry_addr[0]``
   has a delay cell of 0.74 ns at the slow corner in front of its pin, added
@@ -1862,6 +1862,18 @@ Gearbox inputs
   and about +0.3 ns without it. At 4.1666 ns the hold repair leaves the cell
   out, because its rule needs setup to spare the cell's delay plus 0.2 ns,
   and the port then has about 0.6 ns.
+
+Outcome
+~~~~~~~
+
+Synthesis at the grade's period and repair on the grade's wires met every
+budget, so neither gearbox plan, the sequencer fence nor an RTL change was
+needed (runs/g240.rst). At sign-off of release 1.7 the slice has +0.109 ns
+of setup, its gearbox chains carrying 0.88 ns of delay cells, and the top
++0.157 ns, on a ``core_phase_cfg`` path to the ID queue. ``pop`` has
++1.528 ns and the block reset into the AXI R registers +0.450 ns of
+recovery slack. The review of this plan is in Sokoto-LRC design review,
+section 240 MHz grade review.
 
 Gearbox placement
   Timing-driven placement on scaled wires comes first. The gearbox

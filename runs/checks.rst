@@ -1,6 +1,60 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.7
+-----------
+
+``make signoff-g240`` on commit ``2cb1937`` ran every own check on the
+grade's layouts (slice ``slice_g240_1``, top ``top_g240_1``), through
+``make g240-check`` with the grade's sources, bench and period, beside the
+top's sign-off run. The timing checks read each corner's wires scaled as
+sign-off reads them, and the benches ran ``clk_phy`` at 4.1666 ns (the reset
+sweep at 4.166 ns, on the simulator's 1 ps step, with 167 steps of 100 ps
+over one ``clk_cfg`` period). Every one passed::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad
+  PASS reset-sweep-held-bad
+  PASS views-check
+  PASS views-check-bad
+  PASS power
+  PASS power-bad
+  PASS split-saturation
+  PASS split-saturation-bad
+  PASS pictures
+
+The scan shift passes through the slice's four chains (627, 627, 627 and
+626 registers, restitched by placement) and the top's 32 ports, which hold
+all 4,870 of the top's scan registers, with no wrong bit. The clock report on the top (slow corner, ``func``): latest
+register 2.679 ns; skew 0.104 ns in ``clk_phy``, 0.291 ns in ``clk_core``
+(0.327 ns across the hierarchy) and 0.103 ns in ``clk_cfg``; the slice's own
+``clk_core`` skew 0.176 ns. The worst ``clk_phy``/``clk_core`` crossing is
+0.180 ns at the top and 0.127 ns into a slice, and the forwarded clocks land
+within 0.121 and 0.181 ns. Flat timing: setup +0.166 ns at the slow corner,
+hold +0.054 ns functional and +0.055 ns in shift at the fast corner. Power
+at the slow corner (``make power``, with the workload at 4.1666 ns): top
+level 55.2 mW, slices 45.6 to 45.7 mW, whole block 237.9 mW. The views
+check passed on both levels' views of the grade.
+
+Lines from the reset sweep's reports::
+
+  SWEEP END core: 167 steps run, 167 without a bench failure, 5093 reads released, 0 failures, 0 late output changes
+  steps run 167 of 167, clean 167
+  SWEEP END cfg: 167 steps run, 167 without a bench failure, 6854 reads released, 0 failures, 0 late output changes
+  steps run 167 of 167, clean 167
+
+The core sweep counts 175 timing-check violations apart as held in reset.
+
 Release 1.6
 -----------
 

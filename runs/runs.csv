@@ -96,3 +96,7 @@ top_compact_ga,lrc_top,release outline with each gearbox boxed under its slice (
 top_compact_gm,lrc_top,release outline with a 60 um channel mouth (compact trial),+0.466,0.000,+0.095,30,0,500705
 top_compact_k10,lrc_top,release outline with a 10 um SRAM halo (compact trial),+0.457,0.000,+0.062,1671,0,500250
 top_compact_1,lrc_top,compact outline of release 1.5: routed with fill cells and GDS,+0.390,0.000,+0.079,15,0,504144
+slice_g240_1,lrc_slice,"routed with fill cells and GDS at 240 MHz (grade synthesis, wires as sign-off reads them)",+0.103,0.000,+0.066,1,0,248101
+top_g240_1,lrc_top,routed with fill cells and GDS at 240 MHz on slice_g240_1's views,+0.166,0.000,+0.034,26,0,506600
+top_g240_2,lrc_top,top_g240_1 with the north strip above the middle channel held to 50% density over 120 by 150 um (overflow trial),+0.056,0.000,+0.055,35,0,507337
+top_g240_3,lrc_top,top_g240_1 at a placement density of 0.55 in place of 0.70 (overflow trial),+0.166,0.000,+0.058,59,0,507829

@@ -53,6 +53,25 @@ lrc_slice-rule,setup_slack_ns,0.173451
 lrc_slice-rule,synth_cells,6591
 lrc_slice-rule,timed_endpoints,16112
 lrc_slice-rule,wire_length_um,1.03954e+06
+lrc_slice_g240,bench_cycles,5492
+lrc_slice_g240,bench_flushed_log_changes,0
+lrc_slice_g240,bench_log_rule_disagreements,0
+lrc_slice_g240,bench_rdata_beats_per_kcycle,999
+lrc_slice_g240,bench_release_latency_cycles,8
+lrc_slice_g240,bench_window_4142ns_beats_per_kcycle,994
+lrc_slice_g240,bench_window_4221ns_beats_per_kcycle,990
+lrc_slice_g240,cell_area_um2,248101
+lrc_slice_g240,core_area_um2,880245
+lrc_slice_g240,die_area_um2,909595
+lrc_slice_g240,excepted_endpoints,8
+lrc_slice_g240,exceptions,4
+lrc_slice_g240,hold_slack_ns,0.061641
+lrc_slice_g240,period_ns,8.3332
+lrc_slice_g240,power_mw,33.6186
+lrc_slice_g240,setup_slack_ns,0.10872
+lrc_slice_g240,synth_cells,6911
+lrc_slice_g240,timed_endpoints,16112
+lrc_slice_g240,wire_length_um,1.01089e+06
 lrc_top,bench_cycles,5492
 lrc_top,bench_rdata_beats_per_kcycle,999
 lrc_top,bench_release_latency_cycles,8
@@ -129,3 +148,23 @@ lrc_top-rule,setup_slack_ns,0.312314
 lrc_top-rule,synth_cells,17072
 lrc_top-rule,timed_endpoints,27150
 lrc_top-rule,wire_length_um,3.1045e+06
+lrc_top_g240,bench_cycles,5492
+lrc_top_g240,bench_flushed_log_changes,0
+lrc_top_g240,bench_log_rule_disagreements,0
+lrc_top_g240,bench_rdata_beats_per_kcycle,999
+lrc_top_g240,bench_release_latency_cycles,8
+lrc_top_g240,bench_window_4142ns_beats_per_kcycle,994
+lrc_top_g240,bench_window_4221ns_beats_per_kcycle,990
+lrc_top_g240,cell_area_um2,506600
+lrc_top_g240,core_area_um2,5.46263e+06
+lrc_top_g240,die_area_um2,5.76529e+06
+lrc_top_g240,excepted_endpoints,64
+lrc_top_g240,exceptions,12
+lrc_top_g240,hold_slack_ns,0.026018
+lrc_top_g240,max_delays_ns,66.9996
+lrc_top_g240,period_ns,4.1666
+lrc_top_g240,power_mw,187.539
+lrc_top_g240,setup_slack_ns,0.157282
+lrc_top_g240,synth_cells,17420
+lrc_top_g240,timed_endpoints,27150
+lrc_top_g240,wire_length_um,3.05019e+06

@@ -1,6 +1,83 @@
 Sign-off runs
 =============
 
+Release 1.7, the 240 MHz grade
+------------------------------
+
+One ``make signoff-g240`` from a clean checkout of commit ``2cb1937`` with
+``build/`` empty rebuilt release 1.6's layouts (both frozen levels, the
+slice log ECO, the compact top and the log rule ECO), then built the grade:
+its patched sources with the window cases at the grade's clock, synthesis of
+both levels at 4.1666 ns, slice_g240_1, its views, top_g240_1 on them with
+the pins of top_rule_1, the placed DEFs and the hand-off. It then ran the
+sign-off command in full on ``signoff/lrc_slice_g240.toml`` and
+``signoff/lrc_top_g240.toml`` with ``--record`` (figures in
+``signoff.csv``), the slice first, and the own checks at the grade's clocks
+beside the top's run. It took 70 minutes and ended with status 0.
+
+The final DEFs of ``slice_route_19``, ``top_route_45``, ``slice_eco_1``,
+``top_compact_1`` and ``top_rule_1`` are equal to those of the release 1.6
+build, and the ECO slice's abstract, Liberty at every corner and SPEF are
+equal byte for byte. The grade's DEFs are equal to those of the working
+build that the trials and the first sign-off of the grade ran on.
+
+Both levels are signed off. The frozen tables passed: the top's ports,
+pins, pin order and outline equal top_rule_1's, the slice's ports and
+outline slice_eco_1's. The goals read ``bench_window_4221ns_beats_per_kcycle``
+990 (994 at 4,142 ns), ``bench_flushed_log_changes`` and
+``bench_log_rule_disagreements`` 0, and dies of 5,765,294 and 909,595 um2
+between the locked bounds. The faults (release 1.5's sequencer at both
+levels, the frozen log RTL at the slice) failed the bench. The flow's
+slow-corner setup WNS against sign-off's, run on the same build afterwards
+(``make g240-correlation``): slice -0.006 ns, top +0.009 ns.
+
+Slice::
+
+  SIGNOFF PASS lrc_slice_g240: 31 passed; not applicable: rebuilt, levels, record
+
+Top::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 4 s
+  PASS  placement    3 of 3 items passed, 20 s
+  PASS  grid         7 of 7 items passed, 57 s
+  PASS  antenna      1 of 1 items passed, 57 s
+  PASS  structure    7 of 7 items passed, 73 s
+  PASS  parasitics   3 of 3 items passed, 76 s
+  PASS  electrical   19 of 19 items passed, 82 s
+  PASS  slack        42 of 42 items passed, 84 s
+  PASS  corners      12 of 12 items passed, 86 s
+  PASS  crossings    5 of 5 items passed, 90 s
+  PASS  equiv        6 of 6 items passed, 106 s
+  PASS  frozen       4 of 4 items passed, 163 s
+  PASS  macros       11 of 11 items passed, 168 s
+  PASS  clocks       16 of 16 items passed, 182 s
+  PASS  constrained  19 of 19 items passed, 182 s
+  PASS  exceptions   3 of 3 items passed, 182 s
+  PASS  sdc          21 of 21 items passed, 216 s
+  PASS  rtl          6 of 6 items passed, 226 s
+  PASS  bench        16 of 16 items passed, 368 s
+  PASS  routing      6 of 6 items passed, 391 s
+  PASS  coverage     3 of 3 items passed, 393 s
+  PASS  power        4 of 4 items passed, 419 s
+  PASS  ir           2 of 2 items passed, 482 s
+  PASS  lvs          11 of 11 items passed, 537 s
+  PASS  gatesim      24 of 24 items passed, 539 s
+  PASS  drc          3 of 3 items passed, 585 s
+  PASS  mutants      2 of 2 items passed, 595 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 362 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lrc_top_g240: 32 passed; not applicable: rebuilt, record
+
+``signoff run --release`` on the same build, one level at a time::
+
+  SIGNOFF PASS lrc_slice_g240: 32 passed; not applicable: rebuilt, levels
+  SIGNOFF PASS lrc_top_g240: 33 passed; not applicable: rebuilt
+
 Release 1.6
 -----------
 

@@ -6,7 +6,78 @@ block stores both raw copies, checks each with (72,64) SEC-DED, compares them,
 settles a disagreement by retry and bitwise vote, and returns the data in order
 on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
-block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz).
+block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz). Release 1.6
+is the 216 MHz hand-off, and release 1.7 is a 240 MHz speed grade of it in the
+same outline and pins.
+
+## Release 1.7, the 240 MHz grade
+
+![Routed top of the 240 MHz grade, top_g240_1 with the slices of slice_g240_1](runs/top_g240_1.png)
+
+Release 1.7 is commit `2cb1937`. It is release 1.6's function and bench
+with `clk_phy` at 240 MHz (4.1666 ns), `clk_core` at 120 MHz and `clk_cfg` at
+60 MHz, for a product bin at 480 MT/s, laid out afresh at both levels in
+release 1.6's outlines: the slice as slice_g240_1 (796.8 x 1,141.6 um, its
+pins moved) and the top as top_g240_1 (3,337.4 x 1,727.5 um) with every pin
+where top_rule_1 has it, so that the chip's floorplan takes either grade. The
+constraint files are release 1.6's, read with `LRC_PHY_PERIOD=4.1666`, and
+the grade's bench states its two window cases at its clock
+(`eco/bench_g240.patch`, 994 and 1,013 cycles). Both levels were synthesized
+again at the grade's period, and the flow now reads wires as sign-off does
+(12% more capacitance at the slow corner, 12% less at the fast one), which
+took its slow-corner setup to within 0.009 ns of sign-off's at both levels.
+No RTL change, timing ECO or floorplan change was needed (`runs/g240.rst`).
+One `make signoff-g240` from a clean checkout of that commit, with `build/`
+empty, rebuilt release 1.6's layouts equal to its release (DEFs of all five
+layouts, the ECO slice's views byte for byte), built the grade and gave:
+
+```
+SIGNOFF PASS lrc_slice_g240: 31 passed; not applicable: rebuilt, levels, record
+SIGNOFF PASS lrc_top_g240: 32 passed; not applicable: rebuilt, record
+```
+
+with every own check PASS on the grade's layouts at its clocks, its `-bad`
+runs included (`runs/checks.rst`), and `signoff run --release`:
+
+```
+SIGNOFF PASS lrc_slice_g240: 32 passed; not applicable: rebuilt, levels
+SIGNOFF PASS lrc_top_g240: 33 passed; not applicable: rebuilt
+```
+
+The grade is not a new function: the open items of release 1.6 below hold
+for it too, and its global-route overflow is higher (26 tracks at the top).
+
+Every figure below is from the release 1.7 run on commit `2cb1937` (its
+sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
+own checks in `runs/checks.rst`, the flow's figures and trials in
+`runs/g240.rst`).
+
+| Target (240 MHz grade) | Limit | Result | Met | Source |
+|---|---|---|---|---|
+| Setup, slow corner | no negative slack | slice +0.109 ns, top +0.157 ns (sign-off, 5% OCV), flat +0.166 ns | met | sign-off slack, flat timing |
+| Hold | no negative slack | slice +0.062 ns, top +0.026 ns (shift; +0.061 ns functional), flat +0.054 ns functional, +0.055 ns shift | met | sign-off slack, flat timing |
+| Flow against sign-off | slow-corner setup WNS within 0.05 ns | slice -0.006 ns, top +0.009 ns | met | `make g240-correlation` |
+| Throughput, latency | 990 beats per 1,000 cycles, at most 14 cycles | 999, 8 | met | bench at 4.1666 ns |
+| Full-rate window | at least 990 at 1,013 cycles (4,221 ns) | 990 (994 at 4,142 ns) | met, with nothing to spare | sign-off goal `bench_window_4221ns_beats_per_kcycle` |
+| Outline and pins | release 1.6's, die between the locked bounds | top 5,765,294 um2, slice 909,595 um2; ports, pins, pin order and outline equal to top_rule_1's | met | sign-off goals and frozen tables |
+| Insertion from clk_phy | at most 5.1 ns | latest register 2.68 ns (slow) | met | clock report |
+| Skew within a domain | at most 0.8 ns | clk_phy 0.104, clk_core 0.291 (0.327 with the slices), clk_cfg 0.103 ns (slow) | met | clock report |
+| clk_phy/clk_core crossings | at most 0.5 ns (0.4 design figure) | 0.180 ns at the top, 0.127 ns into a slice (slow); 0.087 and 0.063 ns (fast) | met | clock report |
+| Forwarded clocks | within 0.4 ns | clk_core_out 0.121 ns, clk_cfg_out 0.181 ns | met | clock report |
+| Static IR drop | 1.5% per level, 3% per rail | VDD 0.953% + 0.030% = 0.983%, VSS 0.888% + 0.034% = 0.922% | met | sign-off ir |
+| Power | reported | 187.5 mW with the slices at the typical corner (clock 9.4 mW); 237.9 mW whole block at the slow corner | reported | sign-off power, `make power` |
+| TopMetal2 spacing, scan shift, unknown outputs, reset sweep | as release 1.6 | TM2 check clean; the slice's 4 chains and the top's 32 ports (4,870 top registers), no wrong bit; no unknown output; 167 of 167 steps clean for each reset | met | own checks |
+| DRC, LVS | clean | clean at both levels | met | sign-off drc, lvs |
+| Global-route overflow | none | slice 1 track on 1 edge; top 26 after the repairs' incremental routes (20 at the end of the main pass) after three attempts; detailed routing clean | **missed** | `runs/g240.rst`, `signoff/pending` |
+
+`make signoff-g240` builds release 1.6's layouts first, since the grade's
+top takes its pins and frozen table from top_rule_1. The hand-off (`make
+g240-handoff`, in `build/g240/handoff/`) has release 1.6's files for the
+grade's layouts, with constraint copies set to 4.1666 ns; Sokoto-LRC
+integration notes, section 240 MHz grade, give what differs for the
+integrator.
+
+## Release 1.6, the 216 MHz hand-off
 
 ![Routed top, top_rule_1 with the slices of slice_eco_1](runs/top_rule_1.png)
 
@@ -70,7 +141,7 @@ included).
 | `flushed_log_changes`, `log_rule_disagreements` | 0, not measured | 0, 0 (release 1.5's RTL fails the new bench) |
 | Verdicts | PASS 31 and 31; release 32 and 32 | PASS 31 and 32; release 32 and 33 |
 
-## Targets and results
+### Targets and results of release 1.6
 
 Every figure is from the release 1.6 run on commit `3c075f3` (its logs in `build/signoff/`, the
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
@@ -112,7 +183,7 @@ levels, and `die_area_um2` at most 5,800,000 at the top.
 The clock limits of release 1.3's change (every crossing at most 0.4 ns,
 skew within a domain at most 0.7 ns) still hold.
 
-## Release run
+### Release run of release 1.6
 
 `signoff run --release` on the same build, one level at a time:
 
@@ -148,6 +219,23 @@ it was not run for this release.
 
 ## Open items
 
+- Release 1.7's global-route overflow is 26 tracks at the top after the
+  repairs' incremental routes (20 horizontal edges at the end of the main
+  pass, at both mouths of the middle channel and in the north strip east of
+  it) and 1 track in the slice, every edge with free tracks left and
+  detailed routing clean. A partial blockage over the channel's north mouth
+  (35) and a lower placement density (59) made it worse (`runs/g240.rst`).
+  Listed in `signoff/pending`.
+- The grade's flow reads the slow corner's wires in placement, the trees
+  and the router's repair at both corners, so hold at the fast corner is
+  judged on its own wires only in the hold fix before fill and at sign-off.
+  The top's shift hold margin is +0.026 ns at sign-off (release 1.6:
+  +0.047 ns).
+- The grade's placement gate missed on one crossing: a phase register at
+  the clock root into the ID queue placed at -0.201 ns with the trees' cost
+  against -0.167 ns allowed, and routed at +0.166 ns (sign-off +0.157 ns).
+- No bench case resets for exactly the minimum length (GR-8); the
+  specification now rounds the minimum lengths up.
 - Global-route overflow is not zero at either level: slice 2 tracks at the
   lower corner of an outer SRAM column, the ECO's incremental global route
   1 track on 1 edge, and the compact top 15 tracks on 15 edges after the
@@ -231,8 +319,10 @@ versions and the step each runs are given in `tools/README.rst`.
 | `make test` | the test command: lock, design, testbench, mutant and coverage checks of both frozen levels by `signoff` |
 | `make test-eco` | the same checks of the ECO slice with release 1.4's patched bench |
 | `make test-rule` | the same checks of release 1.6 at both levels (`signoff/lrc_top_rule.toml`, `signoff/lrc_slice_rule.toml`) with the log rule bench |
-| `make ci` | what CI runs: `make test` and `make test-eco`, the clock phase check and its `-bad` run, synthesis, equivalence, both frozen levels through routing and GDS, the route check, the early sign-off run on each placed level, the floorplan checks, the equivalence of the routed netlists, the ECO stage with both of its proofs and its route check (`ci-eco`), the compact top through routing and GDS with its route check, power sources and floorplan check (`ci-compact`), and `make test-rule` with the log rule ECO on the compact top, both of its proofs and its route check (`ci-rule`) |
+| `make test-g240` | the same checks of release 1.7 at both levels (`signoff/lrc_top_g240.toml`, `signoff/lrc_slice_g240.toml`) with the grade's bench at 4.1666 ns |
+| `make ci` | what CI runs (`.ci/run` runs the groups side by side): `make test`, `test-eco`, `test-rule` and `test-g240`, the clock phase check and its `-bad` run; release 1.6's chain (`ci-release`: synthesis and its proofs, the frozen slice through routing and GDS with its route check, its floorplan check and the proof of its routed netlist, the ECO slice with both proofs and its route check, the compact top with its route check, power sources and floorplan check, the log rule ECO with both proofs and its route check); and the grade (`ci-g240`: synthesis and its proofs, both levels through routing and GDS with their route checks, the top's pins against top_rule_1, the early sign-off run on each placed level, the floorplan checks and the proofs of both routed netlists). The wide top of releases 1.3 and 1.4 is left to `make ci-flow` |
 | `make phase-check` | the bench with its clock phase checker on the RTL, five runs from unknown and random starts in the four-state simulator |
+| `make signoff-g240` | outside CI, release 1.7: release 1.6's layouts rebuilt as `make signoff` does, then the grade (`make g240`: its sources, synthesis, slice, slice views, top on them, placed DEFs and hand-off), `signoff run --record` on `signoff/lrc_slice_g240.toml` and `signoff/lrc_top_g240.toml`, and every own check at the grade's clocks beside the top's run (`make g240-check CHECK=NAME` runs one) |
 | `make signoff` | outside CI, release 1.6: both frozen levels rebuilt to GDS, the slice log ECO applied, the compact top built, the log rule ECO applied to it with its hand-off, `signoff run --record` on `signoff/lrc_slice_rule.toml` and `signoff/lrc_top_rule.toml`, and every own check below on these layouts beside the top's run; results in `build/signoff/` |
 | `make signoff-compact` | release 1.5: the compact top with its hand-off, under `signoff/lrc_slice_eco.toml` and `signoff/lrc_top_compact.toml` with the same own checks |
 | `make signoff-eco` | release 1.4: the same with the wide top merged with the ECO slice, under `signoff/lrc_slice_eco.toml` and `signoff/lrc_top_eco.toml` |
@@ -253,8 +343,8 @@ versions and the step each runs are given in `tools/README.rst`.
 Each own check has a `-bad` target that must fail on a broken input. `build/`
 holds every output. Documents are in `doc/` and run records in `runs/`.
 
-CI leaves to `make signoff` the full sign-off of release 1.6's slice and
-top configurations (timing on extracted wires at both corners, DRC, LVS,
+CI leaves to `make signoff-g240` and `make signoff` the full sign-off of
+release 1.7's and release 1.6's slice and top configurations (timing on extracted wires at both corners, DRC, LVS,
 power, IR drop, the frozen tables, faults and goals), the ECO top's hand-off
 and frozen table, and the own checks on these layouts.
 
