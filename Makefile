@@ -56,11 +56,18 @@ ci: test test-eco test-rule test-g240 phase-check phase-check-bad ci-release ci-
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 
 # Release 1.6's chain: the frozen slice with its checks and proof, the slice
-# ECO, the compact top around it and the log rule ECO on that top
+# ECO with its proofs (without release 1.4's merge into the wide top), the
+# compact top around it and the log rule ECO on that top
 ci-release: synth equivalence slice-views
 	$(call ROUTE_CHECK,lrc_slice,$(SLICE_VARIANT),signoff/pending)
 	$(MAKE) --no-print-directory route-check-bad floorplan-check-slice floorplan-check-bad equivalence-layout-slice
-	$(MAKE) --no-print-directory ci-compact
+	$(MAKE) --no-print-directory eco-src eco-synth
+	$(MAKE) --no-print-directory eco-slice-edit eco-slice-route eco-slice-finish eco-frozen-table eco-slice-views \
+	  eco-equivalence eco-equivalence-layout
+	$(call ROUTE_CHECK,lrc_slice,$(ECO_VARIANT),signoff/pending)
+	$(MAKE) --no-print-directory compact-route compact-power-sources
+	$(call ROUTE_CHECK,lrc_top,$(COMPACT_VARIANT),signoff/pending)
+	$(MAKE) --no-print-directory floorplan-check-top TOP_OUTLINE=compact
 	$(MAKE) --no-print-directory ci-rule
 
 # HAND-OFF VIEWS
