@@ -44,6 +44,13 @@ SIGNOFF PASS lrc_slice_g240: 32 passed; not applicable: rebuilt, levels
 SIGNOFF PASS lrc_top_g240: 33 passed; not applicable: rebuilt
 ```
 
+Later commits add the bad runs of the correlation and pin checks, mend the
+correlation target's folder names (its run on the release build passed:
+slice -0.006 ns, top +0.009 ns), take the slice ECO in CI without release
+1.4's wide-top merge, run CI's groups side by side, and add the records; no
+layout step changed. A clean-clone CI run with an empty HOME passed on
+`f06b352` in 21 minutes (33 on an earlier layout of the groups).
+
 The grade is not a new function: the open items of release 1.6 below hold
 for it too, and its global-route overflow is higher (26 tracks at the top).
 
