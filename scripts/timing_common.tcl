@@ -108,13 +108,19 @@ proc read_constraints { sdc } {
   }
 }
 
-# A SPEF at the session's corner, with the read options given (-path)
-proc read_wires { spef args } {
+# A SPEF at the session's corner, read once for the whole design or once
+# for each instance path given
+proc read_wires { spef { paths {} } } {
   if { [catch { corner_spef $spef $::corner $::out } file] } {
     stop $file
   }
   try {
-    read_spef {*}$args $file
+    if { [llength $paths] == 0 } {
+      read_spef $file
+    }
+    foreach path $paths {
+      read_spef -path $path $file
+    }
   } finally {
     if { $file ne $spef } {
       file delete $file
@@ -183,9 +189,7 @@ proc read_flat_layout { top_netlist top_spef slice_netlist slice_spef } {
   }
 
   read_wires $top_spef
-  foreach slice $slices {
-    read_wires $slice_spef -path $slice
-  }
+  read_wires $slice_spef $slices
 
   # The routed netlists leave out the physical-only cells, so the antenna diodes that the extraction
   # names are not in the design and their pin load (about 1 fF each) is lost. Any other cell of the
