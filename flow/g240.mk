@@ -70,6 +70,11 @@ G240_TOP_SETTINGS = $(G240_FLOW) TOP_OUTLINE=compact TOP_VARIANT=$(G240_VARIANT)
   TOP_SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT) TOP_VIEWS=$(G240_TOP_VIEWS) FOOTPRINT_TCL=$(G240_PINS) \
   LEVEL_EXTRA_INPUTS="$(G240_RULES) $(G240_PINS)"
 
+# The settings of one level for a direct call of the stock flow:
+# $(call g240_level,LEVEL)
+g240_level = SIZE_MK=$(FLOW_BUILD)/$(1)/size_$(G240_VARIANT).mk $(if $(filter lrc_top,$(1)),$(G240_TOP_SETTINGS) \
+  SLICE_VIEWS=$(G240_TOP_SLICE_VIEWS) SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT),$(G240_SLICE_SETTINGS))
+
 # LAYOUT
 # The slice first; the top then places and routes on the grade slice's
 # views. For a placement trial beside the slice, the top can stand on
@@ -152,13 +157,10 @@ g240-correlation-bad:
 CLASS_STAGE ?= 6_final
 .PHONY: g240-class-timing
 g240-class-timing:
-	$(call orfs,lrc_slice,$(G240_VARIANT),SIZE_MK=$(FLOW_BUILD)/lrc_slice/size_$(G240_VARIANT).mk $(G240_SLICE_SETTINGS) \
-	  CORNERS=slow CLASS_STAGE=$(CLASS_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/class_timing.tcl \
-	  RUN_LOG_NAME_STEM=class_timing_$(CLASS_STAGE),run)
-	$(call orfs,lrc_top,$(G240_VARIANT),SIZE_MK=$(FLOW_BUILD)/lrc_top/size_$(G240_VARIANT).mk $(G240_TOP_SETTINGS) \
-	  SLICE_VIEWS=$(G240_TOP_SLICE_VIEWS) SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT) \
-	  CORNERS=slow CLASS_STAGE=$(CLASS_STAGE) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/class_timing.tcl \
-	  RUN_LOG_NAME_STEM=class_timing_$(CLASS_STAGE),run)
+	$(call orfs,lrc_slice,$(G240_VARIANT),$(call g240_level,lrc_slice) CORNERS=slow CLASS_STAGE=$(CLASS_STAGE) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/class_timing.tcl RUN_LOG_NAME_STEM=class_timing_$(CLASS_STAGE),run)
+	$(call orfs,lrc_top,$(G240_VARIANT),$(call g240_level,lrc_top) CORNERS=slow CLASS_STAGE=$(CLASS_STAGE) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/class_timing.tcl RUN_LOG_NAME_STEM=class_timing_$(CLASS_STAGE),run)
 	cat $(call reports,lrc_slice,$(G240_VARIANT))/class_timing_$(CLASS_STAGE)_slow.txt \
 	  $(call reports,lrc_top,$(G240_VARIANT))/class_timing_$(CLASS_STAGE)_slow.txt
 
@@ -172,18 +174,16 @@ G240_ECO_HOLD_MARGIN ?= 0.05
 g240-eco:
 	test -s $(call results,$(LEVEL),$(G240_VARIANT))/5_route.odb
 	test -n "$(NAME)"
-	$(eval eco_settings := SIZE_MK=$(FLOW_BUILD)/$(LEVEL)/size_$(G240_VARIANT).mk \
-	  $(if $(filter lrc_top,$(LEVEL)),$(G240_TOP_SETTINGS) SLICE_VIEWS=$(G240_TOP_SLICE_VIEWS) SLICE_VARIANT=$(G240_TOP_SLICE_VARIANT),$(G240_SLICE_SETTINGS)))
-	$(call orfs,$(LEVEL),$(G240_VARIANT),$(eco_settings) TIMING_ECO_HOOK=$(TIMING_ECO_HOOK) \
+	$(call orfs,$(LEVEL),$(G240_VARIANT),$(call g240_level,$(LEVEL)) TIMING_ECO_HOOK=$(TIMING_ECO_HOOK) \
 	  ECO_SETUP_MARGIN=$(G240_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(G240_ECO_HOLD_MARGIN) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco,run)
 	grep -q 'FLW-0960' $(FLOW_BUILD)/$(LEVEL)/logs/$(PLATFORM_NAME)/$(LEVEL)/$(G240_VARIANT)/5_4_timing_eco.log
 	rm -f $(call results,$(LEVEL),$(G240_VARIANT))/6_*
-	$(call orfs,$(LEVEL),$(G240_VARIANT),$(eco_settings),do-finish)
-	$(call orfs,$(LEVEL),$(G240_VARIANT),$(eco_settings),do-gds)
+	$(call orfs,$(LEVEL),$(G240_VARIANT),$(call g240_level,$(LEVEL)),do-finish)
+	$(call orfs,$(LEVEL),$(G240_VARIANT),$(call g240_level,$(LEVEL)),do-gds)
 	test -s $(call results,$(LEVEL),$(G240_VARIANT))/6_final.gds
 	$(call layout_record,$(LEVEL),$(G240_VARIANT),$(NAME),$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'))
-	$(MAKE) --no-print-directory final-report LEVEL=$(LEVEL) VARIANT=$(G240_VARIANT) $(eco_settings) \
+	$(MAKE) --no-print-directory final-report LEVEL=$(LEVEL) VARIANT=$(G240_VARIANT) $(call g240_level,$(LEVEL)) \
 	  $(if $(filter lrc_top,$(LEVEL)),TOP_OUTLINE=compact)
 
 # VIEWS, HAND-OFF AND OWN CHECKS

@@ -8,13 +8,13 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # expected cost as uncertainty; a routed one on extracted wires with its
 # trees. One corner a session.
 set corner [lindex $::env(CORNERS) 0]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set placed [expr { ![string match 6_* $stage] && ![string match 5_* $stage] }]
 if { $placed } {
   source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
   read_sdc $::env(FLOW_ROOT)/constraints/$::env(DESIGN_NAME)_func.sdc
   estimate_parasitics -placement
 } else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   source $::env(FLOW_ROOT)/flow/common/extract.tcl
   time_on_extracted_wires class_$corner
   set ::clock_tree_built 1
@@ -51,7 +51,6 @@ set report [open $::env(REPORTS_DIR)/class_timing_${stage}_$corner.txt w]
 puts $report "stage $stage corner $corner [expr { $placed ? {placed, tree cost as uncertainty} : {routed, propagated clocks} }]"
 set classes {}
 if { $::env(DESIGN_NAME) eq "lrc_top" } {
-  set regs_cfg [get_cells -quiet -hierarchical u_regs*]
   lappend classes \
     gearbox_slices_1_2 [list -to [get_pins -quiet {u_slice1/gb_* u_slice2/gb_*}]] \
     gearbox_slices_0_3 [list -to [get_pins -quiet {u_slice0/gb_* u_slice3/gb_*}]] \
