@@ -47,7 +47,9 @@ SIGNOFF PASS lrc_top_g240: 33 passed; not applicable: rebuilt
 Later commits add the bad runs of the correlation and pin checks, mend the
 correlation target's folder names (its run on the release build passed:
 slice -0.006 ns, top +0.009 ns), take the slice ECO in CI without release
-1.4's wide-top merge, run CI's groups side by side, and add the records; no
+1.4's wide-top merge, run CI's groups side by side, read the slice's scaled
+SPEF once in flat timing and power (same figures), share the grade's
+per-level flow settings in one make function, and add the records; no
 layout step changed. A clean-clone CI run with an empty HOME passed on
 `f06b352` in 21 minutes (33 on an earlier layout of the groups).
 
@@ -240,7 +242,7 @@ it was not run for this release.
   +0.047 ns).
 - The grade's placement gate missed on one crossing: a phase register at
   the clock root into the ID queue placed at -0.201 ns with the trees' cost
-  against -0.167 ns allowed, and routed at +0.166 ns (sign-off +0.157 ns).
+  against -0.167 ns allowed, and routed at +0.166 ns (sign-off +0.157 ns). Listed in `signoff/pending` (`placement_gate`).
 - No bench case resets for exactly the minimum length (GR-8); the
   specification now rounds the minimum lengths up.
 - Global-route overflow is not zero at either level: slice 2 tracks at the
