@@ -51,7 +51,7 @@ slice -0.006 ns, top +0.009 ns), take the slice ECO in CI without release
 SPEF once in flat timing and power (same figures), share the grade's
 per-level flow settings in one make function, and add the records; no
 layout step changed. A clean-clone CI run with an empty HOME passed on
-`f06b352` in 21 minutes (33 on an earlier layout of the groups).
+`f06b352` and on `7ab5d8d` in 21 minutes each (33 on an earlier layout of the groups).
 
 The grade is not a new function: the open items of release 1.6 below hold
 for it too, and its global-route overflow is higher (26 tracks at the top).
