@@ -48,7 +48,7 @@ index f927190..d7aee0f 100644
    // FRAMING ERRORS
    assign short_run = ~pin_valid & (frame_position != 2'd0);
 diff --git a/rtl/top/lrc_sequencer.sv b/rtl/top/lrc_sequencer.sv
-index b9b8b1d..2d76a7d 100644
+index b9b8b1d..427722a 100644
 --- a/rtl/top/lrc_sequencer.sv
 +++ b/rtl/top/lrc_sequencer.sv
 @@ -132,6 +132,10 @@ module lrc_sequencer
@@ -62,24 +62,31 @@ index b9b8b1d..2d76a7d 100644
    logic        release_half;            // next beat of the head burst
    logic        burst_error;             // a beat of the head burst already left with SLVERR
    logic        emit;                    // a blank SLVERR beat this cycle
-@@ -260,6 +264,7 @@ module lrc_sequencer
-   logic       trigger;
+@@ -257,7 +261,7 @@ module lrc_sequencer
+   logic       force_now;
+   logic       resyncing;
+   logic       settling;
+-  logic       trigger;
++  (* keep *) logic trigger;    // kept as a net for the layout ECO, which takes it from the start
    logic [2:0] trigger_kind;
    logic [7:0] trigger_tag;
-+  logic [7:0] overdue_tag;
  
-   // The two channels share one stamp read port and take turns.
-   assign watch_tag = watch_b ? channel_b_pointer : channel_a_pointer;
-@@ -300,7 +305,7 @@ module lrc_sequencer
-       trigger_kind = fault_kind;
-     end else if (overdue_channel) begin
-       trigger_kind = KIND_DEADLINE;
--      trigger_tag = watch_tag_q;
-+      trigger_tag = overdue_tag;
-     end else if (overdue_retry | overdue_settle) begin
-       trigger_kind = KIND_DEADLINE;
-     end
-@@ -461,17 +466,23 @@ module lrc_sequencer
+@@ -272,12 +276,14 @@ module lrc_sequencer
+   // checks are registered before they act, which moves the deadline by one
+   // cycle of its 64-cycle unit.
+   logic overdue_channel_next;
++  (* keep *) logic overdue_channel_hit;  // the overdue flag's next state, which the layout ECO takes from the start
+   logic overdue_retry_next;
+   logic overdue_settle_next;
+ 
+   assign overdue_channel_next = watch_owed_q
+                                 & (watch_b_q ? channel_b_pointer == watch_tag_q : channel_a_pointer == watch_tag_q)
+                                 & watch_age >= 6'(deadline);
++  assign overdue_channel_hit = overdue_channel_next & ~trigger & ~resyncing;
+   assign overdue_retry_next = mode == RETRY_WAIT & ~both_in & retry_age >= 6'(deadline);
+ 
+   // The channel watch sees only missing new reads. A settle wait whose
+@@ -461,11 +467,16 @@ module lrc_sequencer
    end
  
    // TIME
@@ -96,14 +103,7 @@ index b9b8b1d..2d76a7d 100644
        watch_b <= 1'b0;
        watch_b_q <= 1'b0;
        watch_tag_q <= '0;
-       watch_stamp_q <= '0;
-       watch_owed_q <= 1'b0;
-       overdue_channel <= 1'b0;
-+      overdue_tag <= '0;
-       overdue_retry_held <= 1'b0;
-       overdue_settle <= 1'b0;
-       settle_stamp <= '0;
-@@ -480,9 +491,21 @@ module lrc_sequencer
+@@ -480,18 +491,34 @@ module lrc_sequencer
        if (prescale == 6'd63) begin
          tick <= tick + 6'd1;
        end
@@ -127,12 +127,18 @@ index b9b8b1d..2d76a7d 100644
        end else if (prescale == 6'd63 & ~drain_over) begin
          drain_units <= drain_units - 6'd1;
        end
-@@ -492,6 +515,8 @@ module lrc_sequencer
+       watch_b <= ~watch_b;
+       watch_b_q <= watch_b;
+-      watch_tag_q <= watch_tag;
++      // A watch that is about to act keeps its tag for the trigger, since
++      // the watch moves to the other channel in the same cycle.
++      if (~overdue_channel_hit) begin
++        watch_tag_q <= watch_tag;
++      end
        watch_stamp_q <= watch_stamp;
        watch_owed_q <= (watch_b ? owed_b != 9'd0 & ~new_b : owed_a != 9'd0 & ~new_a) & ~done_go;
-       overdue_channel <= overdue_channel_next & ~trigger & ~resyncing;
-+      // the watch has moved to the other channel by the time the flag acts
-+      overdue_tag <= watch_tag_q;
+-      overdue_channel <= overdue_channel_next & ~trigger & ~resyncing;
++      overdue_channel <= overdue_channel_hit;
        overdue_retry_held <= overdue_retry_next & ~trigger;
        overdue_settle <= overdue_settle_next & ~trigger;
        if (~settle_unframed) begin
