@@ -64,6 +64,13 @@ type
 
   phase_t: enum { RUN, DRAIN, RESET };
 
+  run_t: enum {        -- valid run of a channel
+    IDLE,              -- valid low
+    OPEN,              -- framed on burst boundaries
+    SHIFTED,           -- cycles lost, later bursts framed early
+    SHORT              -- last burst started short, run about to end
+  };
+
 -- STATE
 var
   epoch: epoch_t;
@@ -80,6 +87,7 @@ var
   frame_count: array [chan_t] of depth_t;
   next_new: array [chan_t] of tag_t;
   owed: array [chan_t] of free_t;   -- new reads not yet framed on the channel
+  run: array [chan_t] of run_t;
 
   buffer: array [slot_t] of array [chan_t] of name_t;
   last_slot: slot_t;
@@ -179,6 +187,30 @@ begin
   owed[c] := owed[c] - 1;
 end;
 
+-- A burst framed against the next expected arrival, carrying data
+procedure frame_burst(c: chan_t; data: name_t);
+var e: expect_t;
+var t: tag_t;
+begin
+  if frame_count[c] = 0 then
+    error "arrival with nothing expected";
+  endif;
+  e := frame[c][0];
+  pop_frame(c);
+  if e.retry then
+    if e.current then
+      t := e.tag;
+      if entries[t].state != RETRY_WAIT | entries[t].arrived[c] then
+        error "retried copy for a burst not waiting for one";
+      endif;
+      entries[t].arrived[c] := true;
+      entries[t].copy[c] := data;
+    endif;
+  else
+    frame_new(c, data, false);
+  endif;
+end;
+
 procedure push_request(t: tag_t);
 begin
   assert !request.valid "retry request while one is pending";
@@ -219,11 +251,20 @@ begin
   return phase = RUN;
 end;
 
+-- Arrivals are dropped until the channels are empty, so no run outlasts the drain.
+procedure end_runs();
+begin
+  for c: chan_t do
+    run[c] := IDLE;
+  endfor;
+end;
+
 procedure start_resync();
 begin
   assert faults > 0 "loss of lockstep without a fault";
   epoch := (epoch + 1) % EPOCHS;
   phase := DRAIN;
+  end_runs();
   withdraw_request();
   undefine buffer;
   undefine last_slot;
@@ -252,6 +293,7 @@ begin
     frame_count[c] := 0;
     next_new[c] := 0;
     owed[c] := 0;
+    run[c] := IDLE;
   endfor;
   undefine buffer;
   undefine last_slot;
@@ -347,41 +389,32 @@ end;
 -- CHANNELS
 ruleset c: chan_t do
   rule "arrival"
-    phys_count[c] > 0
+    phys_count[c] > 0 & (run[c] = IDLE | run[c] = OPEN)
   ==>
   var r: read_t;
-  var e: expect_t;
-  var t: tag_t;
   begin
     r := phys[c][0];
     pop_phys(c);
     if phase != RUN then
       if frame_count[c] > 0 then pop_frame(c); endif;
-    elsif frame_count[c] = 0 then
-      error "arrival with nothing expected";
     else
-      e := frame[c][0];
-      pop_frame(c);
-      if e.retry then
-        if e.current then
-          t := e.tag;
-          if entries[t].state != RETRY_WAIT | entries[t].arrived[c] then
-            error "retried copy for a burst not waiting for one";
-          endif;
-          entries[t].arrived[c] := true;
-          entries[t].copy[c] := r.name;
-        endif;
-      else
-        frame_new(c, r.name, false);
-      endif;
+      frame_burst(c, r.name);
+      run[c] := OPEN;
     endif;
+  end;
+
+  rule "run ends"
+    run[c] = OPEN
+  ==>
+  begin
+    run[c] := IDLE;
   end;
 
   -- An uncorrectable word in a new read's copy. It is framed as usual, and
   -- a vote counts it as the read that it is framed as.
   rule "uncorrectable copy"
     ecc_faults < MAX_ECC_FAULTS & phys_count[c] > 0 & phase = RUN
-    & frame_count[c] > 0 & !frame[c][0].retry
+    & frame_count[c] > 0 & !frame[c][0].retry & (run[c] = IDLE | run[c] = OPEN)
   ==>
   var r: read_t;
   begin
@@ -389,6 +422,7 @@ ruleset c: chan_t do
     pop_phys(c);
     pop_frame(c);
     frame_new(c, r.name, true);
+    run[c] := OPEN;
     ecc_faults := ecc_faults + 1;
   end;
 
@@ -409,16 +443,72 @@ ruleset c: chan_t do
     faults := faults + 1;
     start_resync();
   end;
+
+  -- One to three cycles lost inside a run, with the next burst right behind.
+  -- Framing fills the burst with the next burst's first cycles, so its copy
+  -- carries another read's data in some word.
+  rule "cycles lost in run"
+    faults < MAX_FAULTS & phys_count[c] > 1 & phase = RUN
+    & (run[c] = IDLE | run[c] = OPEN)
+  ==>
+  var data: name_t;
+  begin
+    data := phys[c][1].name;
+    pop_phys(c);
+    frame_burst(c, data);
+    faults := faults + 1;
+    run[c] := SHIFTED;
+  end;
+
+  rule "misframed burst"
+    run[c] = SHIFTED & phys_count[c] > 1
+  ==>
+  var data: name_t;
+  begin
+    data := phys[c][1].name;
+    pop_phys(c);
+    frame_burst(c, data);
+  end;
+
+  -- The run's last burst starts short. Framing counts it as started and marks
+  -- it from its half-0 beat, so its copy holds the previous owner's half-1 words.
+  rule "short burst starts"
+    run[c] = SHIFTED & phys_count[c] > 0
+  ==>
+  var data: name_t;
+  begin
+    pop_phys(c);
+    if frame_count[c] = 0 then
+      error "arrival with nothing expected";
+    elsif frame[c][0].retry then
+      data.tag := frame[c][0].tag;
+    else
+      data.tag := next_new[c];
+    endif;
+    data.gen := !generation[data.tag];
+    frame_burst(c, data);
+    run[c] := SHORT;
+  end;
+
+  rule "run ends off a boundary"
+    run[c] = SHORT
+  ==>
+  begin
+    start_resync();
+  end;
 end;
 
 -- SEQUENCER
 -- Two good copies must agree. With exactly one uncorrectable copy (ECC_SETTLED)
 -- the good one is taken, but only once its channel expects no further burst
--- of any kind: a channel that lost a burst frames every later one a place
--- early and always expects one more. Counting new reads alone is not enough,
--- since a later retried read can take the lost read's place.
+-- of any kind and its valid run has ended on a boundary. A channel that lost a
+-- burst frames every later one a place early and always expects one more.
+-- Counting new reads alone is not enough, since a later retried read can take
+-- the lost read's place. Cycles lost inside a run leave nothing owed once the
+-- run's last, short burst has started, and only the run's end shows them.
 function settled_by(c: chan_t): boolean;
 begin
+  if run[c] != IDLE then return false; endif;
   return !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] = 0;
 end;
 
@@ -545,6 +635,7 @@ rule "core reset"
 begin
   resets := resets + 1;
   phase := RESET;
+  end_runs();
   for t: tag_t do
     clear_entry(t);
   endfor;
@@ -614,6 +705,9 @@ invariant "tags in order"
     (entries[t].state = FREE) = ((t + TAGS - release) % TAGS >= TAGS - free)
   end;
 
+invariant "shifted run has a burst to finish"
+  forall c: chan_t do run[c] = SHIFTED -> phys_count[c] > 0 end;
+
 invariant "one retry at a time"
   forall t: tag_t do
     entries[t].state = RETRY_WAIT -> t = release
@@ -652,6 +746,22 @@ cover "settled head waits with every new read framed"
   & entries[release].arrived[0] & entries[release].arrived[1]
   & exists c: chan_t do
       !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] > 0 & owed[c] = 0
+    end;
+
+cover "settled head waits for its run to end"
+  phase = RUN & entries[release].state = WAIT
+  & entries[release].arrived[0] & entries[release].arrived[1]
+  & exists c: chan_t do
+      !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] = 0
+      & run[c] = OPEN
+    end;
+
+cover "settled head waits on a short burst"
+  phase = RUN & entries[release].state = WAIT
+  & entries[release].arrived[0] & entries[release].arrived[1]
+  & exists c: chan_t do
+      !entries[release].bad[c] & entries[release].bad[1 - c] & frame_count[c] = 0
+      & run[c] = SHORT
     end;
 
 cover "settled head confirmed"
