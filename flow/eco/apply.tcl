@@ -384,6 +384,41 @@ proc distance { a b } {
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
 
+# Where the ECO asks for it (ECO_SIBLINGS, a level with several clock and
+# reset domains), a new register takes its clock leaf, reset net and scan
+# link from the registers of its own module, which share its clock and
+# reset, and the chains keep to one clock domain.
+set siblings_only [expr { [info exists ::env(ECO_SIBLINGS)] && $::env(ECO_SIBLINGS) ne "" }]
+proc module_of { name } {
+  set base [lindex [split $name "\\\[\$"] 0]
+  return [string range $base 0 [string last . $base]]
+}
+set siblings [dict create]
+if { $siblings_only } {
+  foreach inst [$block getInsts] {
+    if { [$inst findITerm CLK] eq "NULL" || [$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0 } { continue }
+    dict lappend siblings [module_of [$inst getName]] $inst
+  }
+  foreach flop $new_flops {
+    if { ![dict exists $siblings [module_of [$flop getName]]] } {
+      utl::error FLW 972 "ECO: no register of the start shares the module of [$flop getName]."
+    }
+  }
+}
+proc leaves_for { flop } {
+  if { !$::siblings_only } {
+    return $::free_leaves
+  }
+  set leaves [dict create]
+  foreach sibling [dict get $::siblings [module_of [$flop getName]]] {
+    set net [[$sibling findITerm CLK] getNet]
+    if { $net ne "NULL" && [driver_of $net] ne "" } {
+      dict set leaves [$net getName] $net
+    }
+  }
+  return $leaves
+}
+
 # A register further than the reach from every leaf with room goes on a new
 # leaf buffer, eight registers at most, hung from the nearest branch net with
 # room: the net that drives a leaf buffer, so the new leaf is as deep as the
@@ -393,7 +428,7 @@ set orphans {}
 foreach flop $new_flops {
   set best ""
   set best_distance 0
-  dict for {name net} $free_leaves {
+  dict for {name net} [leaves_for $flop] {
     if { [loads $net] >= $max_fanout } { continue }
     set d [distance $flop [driver_of $net]]
     if { $best eq "" || $d < $best_distance } {
@@ -410,22 +445,39 @@ foreach flop $new_flops {
   puts $report "clock [$flop getName] [$best getName] [format %.1f [expr { $best_distance / 1000.0 }]]"
 }
 
-set branches [dict create]
-dict for {name leaf} $free_leaves {
-  set buffer [driver_of $leaf]
-  foreach iterm [$buffer getITerms] {
-    if { [$iterm isInputSignal] } {
-      dict set branches [[$iterm getNet] getName] [list [$iterm getNet] [[$buffer getMaster] getName]]
+proc branches_for { flop } {
+  set branches [dict create]
+  dict for {name leaf} [leaves_for $flop] {
+    set buffer [driver_of $leaf]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        dict set branches [[$iterm getNet] getName] [list [$iterm getNet] [[$buffer getMaster] getName]]
+      }
     }
   }
+  return $branches
 }
 
+# In sibling mode a group holds registers of one module only.
 set group_index 0
 while { [llength $orphans] > 0 } {
   set first [lindex $orphans 0]
+  set others {}
+  if { $siblings_only } {
+    set same {}
+    foreach flop $orphans {
+      if { [module_of [$flop getName]] eq [module_of [$first getName]] } {
+        lappend same $flop
+      } else {
+        lappend others $flop
+      }
+    }
+    set orphans $same
+  }
+  set branches [branches_for $first]
   set sorted [lsort -integer -index 0 [lmap flop $orphans { list [distance $first $flop] $flop }]]
   set group [lmap pair [lrange $sorted 0 [expr { $max_fanout - 1 }]] { lindex $pair 1 }]
-  set orphans [lmap pair [lrange $sorted $max_fanout end] { lindex $pair 1 }]
+  set orphans [concat [lmap pair [lrange $sorted $max_fanout end] { lindex $pair 1 }] $others]
 
   set sum_x 0
   set sum_y 0
@@ -483,13 +535,27 @@ foreach inst [$block getInsts] {
 foreach flop $new_flops {
   set best ""
   set best_distance 0
-  foreach source $reset_sources {
+  set sources [expr { $siblings_only ? [dict get $siblings [module_of [$flop getName]]] : $reset_sources }]
+  foreach source $sources {
     set net [[find_iterm $source RESET_B] getNet]
     if { $net eq "NULL" || [loads $net] >= $max_fanout } { continue }
     set d [distance $flop $source]
     if { $best eq "" || $d < $best_distance } {
       set best $net
       set best_distance $d
+    }
+  }
+  # Siblings whose reset nets are all full still give the nearest one, whose
+  # driver the repair below may size up.
+  if { $best eq "" && $siblings_only } {
+    foreach source $sources {
+      set net [[find_iterm $source RESET_B] getNet]
+      if { $net eq "NULL" } { continue }
+      set d [distance $flop $source]
+      if { $best eq "" || $d < $best_distance } {
+        set best $net
+        set best_distance $d
+      }
     }
   }
   if { $best eq "" } {
@@ -526,7 +592,8 @@ set links {}
 set chain_length [dict create]
 # An ECO without new registers leaves the chains alone
 set chains [expr { [llength $new_flops] > 0 ? $::env(SCAN_CHAINS) : 0 }]
-for { set chain 0 } { $chain < $chains } { incr chain } {
+set first_chain [expr { [info exists ::env(SCAN_FIRST_BIT)] ? $::env(SCAN_FIRST_BIT) : 0 }]
+for { set chain $first_chain } { $chain < $first_chain + $chains } { incr chain } {
   set net [port_net "$::env(SCAN_IN)\[$chain\]"]
   set previous ""
   set length 0
@@ -549,6 +616,10 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set index 0
   foreach link $links {
     lassign $link chain previous next
+    if { $siblings_only && [module_of [$next getName]] ne [module_of [$flop getName]] } {
+      incr index
+      continue
+    }
     set cost [distance $flop $next]
     if { $previous ne "" } {
       set cost [expr { $cost + [distance $previous $flop] - [distance $previous $next] }]
@@ -558,6 +629,9 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       set best_cost $cost
     }
     incr index
+  }
+  if { $best < 0 } {
+    utl::error FLW 973 "ECO: no scan link for [$flop getName]."
   }
   lassign [lindex $links $best] chain previous next
   set scd [find_iterm $next SCD]
