@@ -28,3 +28,13 @@ g240-equivalence-layout:
 	  $(G240_SLICE_RTL)
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(G240_TOP_RESULTS) \
 	  $(G240_SYNTH_OUT)/lrc_top $(THREADS) $(G240_TOP_RTL)
+
+# Release 1.8's ECO tops against their sources (flow/seq.mk)
+.PHONY: seq-equivalence-layout g240-seq-equivalence-layout
+seq-equivalence-layout:
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(SEQ_RESULTS) \
+	  $(SEQ_SYNTH_OUT)/lrc_top $(THREADS) $(SEQ_TOP_RTL)
+
+g240-seq-equivalence-layout:
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck_layout.sh lrc_top $(G240_SEQ_RESULTS) \
+	  $(G240_SEQ_SYNTH_OUT)/lrc_top $(THREADS) $(G240_SEQ_TOP_RTL)

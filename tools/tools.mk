@@ -119,6 +119,40 @@ rule-equivalence: $(RULE_SYNTH_OUT)/lrc_top/synth.v
 	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(RULE_SYNTH_OUT)/lrc_top $(THREADS) \
 	  $(RULE_TOP_RTL)
 
+# RELEASE 1.8 SYNTHESIS AND EQUIVALENCE
+# The top from the sequencer fix's copies of the sources (flow/seq.mk), for
+# the cones of the layout ECO; the slices are unchanged.
+SEQ_SYNTH_OUT = $(BUILD)/seq/synth
+.PHONY: seq-synth seq-equivalence
+seq-synth: $(SEQ_SYNTH_OUT)/lrc_top/synth.v
+
+$(SEQ_SYNTH_OUT)/lrc_top/synth.v: tools/synth.tcl $(BUILD)/seq/src/.applied constraints/lrc_top_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(SEQ_TOP_RTL) >$(@D)/files.f
+	set -o pipefail; $(SYNTH) tools/synth.tcl lrc_top $(@D) $(@D)/files.f $(THREADS) TRACKED_BURSTS=$(TRACKED_BURSTS) 2>&1 \
+	  | tee $(@D)/synth.log
+	test -s $@
+
+seq-equivalence: $(SEQ_SYNTH_OUT)/lrc_top/synth.v
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(SEQ_SYNTH_OUT)/lrc_top $(THREADS) \
+	  $(SEQ_TOP_RTL)
+
+# The same at the 240 MHz grade's period, from the grade's copy
+G240_SEQ_SYNTH_OUT = $(BUILD)/g240seq/synth
+.PHONY: g240-seq-synth g240-seq-equivalence
+g240-seq-synth: $(G240_SEQ_SYNTH_OUT)/lrc_top/synth.v
+
+$(G240_SEQ_SYNTH_OUT)/lrc_top/synth.v: tools/synth.tcl $(BUILD)/g240seq/src/.applied constraints/lrc_top_func.sdc
+	mkdir -p $(@D)
+	printf '%s\n' $(G240_SEQ_TOP_RTL) >$(@D)/files.f
+	set -o pipefail; LRC_PHY_PERIOD=$(G240_PERIOD) $(SYNTH) tools/synth.tcl lrc_top $(@D) $(@D)/files.f $(THREADS) \
+	  TRACKED_BURSTS=$(TRACKED_BURSTS) 2>&1 | tee $(@D)/synth.log
+	test -s $@
+
+g240-seq-equivalence: $(G240_SEQ_SYNTH_OUT)/lrc_top/synth.v
+	EQUIV=$(EQUIV) TRACKED_BURSTS=$(TRACKED_BURSTS) sh tools/eqcheck.sh lrc_top $(G240_SEQ_SYNTH_OUT)/lrc_top $(THREADS) \
+	  $(G240_SEQ_TOP_RTL)
+
 # 240 MHZ GRADE SYNTHESIS AND EQUIVALENCE
 # Both levels from the grade's copy of the sources (flow/g240.mk), under the constraints at the grade's period.
 G240_SYNTH_OUT = $(BUILD)/g240/synth
