@@ -1078,15 +1078,18 @@ channel framing. Neither simulated the patched top.
      - None in this ECO; ``ERR_LOG`` keeps the later event by design.
      - Not covered.
    * - RV-33
-     - medium, open
+     - medium
      - The settle wait misses a loss of 1 to 3 cycles inside a run: the
        misframed channel owes no burst, so an ECC_SETTLED word taken from
        it can leave with OKAY and wrong data when the other copy is
        uncorrectable. Two faults are needed. Release 1.5 behaviour, found
        while working RV-23.
-     - None in this ECO; it needs the framing and the message model to
-       change.
-     - Not covered; found by reading and a unit run of the framing.
+     - For the settle check a channel also owes a burst while its valid run
+       is open and for two ``clk_phy`` cycles after the run ends on a burst
+       boundary. A run that ends off a boundary reaches the sequencer as a
+       framing error first, so the head waits and the resync ends it with
+       SLVERR (Sokoto-LRC specification, section Settle wait).
+     - Bench case seq_misframe, also run at the end of lockstep_ecc; it fails on release 1.7's sequencer with 1, 2 and 3 cycles lost.
    * - RV-34
      - low
      - The row for a resync more than three cycles after a VOTE gave no

@@ -115,8 +115,8 @@ Scheduler and PHY
 * The scheduler must keep the rules of Sokoto-LRC interface, section
   Scheduler protocol. In particular it sends a descriptor at least 8
   ``clk_phy`` cycles ahead of its data, sends a retried read ahead of any new
-  read that waits for a tag, and sends or drops an accepted retry within four
-  epochs.
+  read that waits for a tag, and sends or drops an accepted retry no later
+  than the third epoch after the one in which it took the request.
 * The PHY must return both channels in descriptor order and within the
   deadline. Full rate holds while channel skew plus a retry round trip stays
   within the window derived in Sokoto-LRC specification, section Rate and the
@@ -144,9 +144,12 @@ released.
      - Resets every domain. The block acts on it at a ``clk_cfg`` edge, one
        of ``clk_phy`` edges 3 to 6 when the first edge that samples the pin
        low is edge 1. The forwarded clocks stop together after a whole pulse
-       at that edge or at the next ``clk_cfg`` edge, and give no edge at all
-       while the pin is low from power-up, so both AXI bridges must take it
-       as an asynchronous reset. It must also be held low while
+       at that edge or at the next ``clk_cfg`` edge. While the pin is low
+       from power-up, the divider runs from its power-up state until it has
+       seen four low samples, so the forwarded clocks can give edges in the
+       first six ``clk_phy`` cycles and none after. Both AXI bridges must
+       take the pin as an asynchronous reset, which holds them in reset
+       through those edges. It must also be held low while
        ``scan_mode`` changes and for 8 ``clk_phy`` cycles after
        ``scan_mode`` falls, so that the divider and the phase registers
        start from their reset values.
@@ -163,14 +166,18 @@ released.
        The AXI4-Lite bridge must be reset with it.
 
 The core reset's length covers the largest deadline, so every read issued
-before it has arrived and been dropped by the time it ends. After the block
+before it has arrived and been dropped by the time it ends. The block reset
+does not wait for reads in flight. The PHY and the scheduler must therefore
+be reset with ``rst_phy_n``, so that no read issued before it returns after
+it, or else ``rst_core_n`` must be held low for its minimum length after
+``rst_phy_n`` rises. After the block
 reset the core and cfg resets stay asserted for at least three edges of their
 own clock, until their synchronizers hold fresh values. In ``shift`` the block
 holds every internal reset inactive whatever the pins do.
 
-At the assertion of ``rst_core_n`` the AXI R outputs clear later in the
-``clk_core`` cycle than their output budget allows. This is open (Sokoto-LRC
-design review, LF-16).
+Apart from the block reset at power-up, the scheduler and AXI R port
+registers clear synchronously at an edge of their own clock, over a path
+timed against their output budget.
 
 Test
 ----
@@ -405,9 +412,11 @@ We checked each of the following on the written Liberty of top_route_17:
   ``rst_cfg_n`` carry only a setup arc against ``clk_phy``, which is the
   setup of their first synchronizer stage, and no hold, recovery or
   removal arc. The block's constraints treat the pins as asynchronous and
-  bound each at one period of its own clock with the clock latency ignored
-  (4.63, 9.26 and 18.52 ns). Liberty cannot carry that bound, so the chip
-  must keep it on the paths to these pins or cut them.
+  bound them with the clock latency ignored: ``rst_phy_n`` at 2.0 ns, so
+  that the clock root never samples the pin on an earlier edge than the
+  block reset's synchronizer, and the other two at one period of their own
+  clock (2.0, 9.26 and 18.52 ns). Liberty cannot carry these bounds, so the
+  chip must keep them on the paths to these pins or cut them.
 * Scan shift is not modelled. With ``scan_mode`` and ``scan_en`` at 0,
   ``scan_clk``, ``scan_en``, ``scan_mode`` and ``scan_in`` have no arc,
   and shift must be timed on the netlist and SPEF with the ``shift``

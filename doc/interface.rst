@@ -57,7 +57,8 @@ constraints.
      - ``rst_*``
      - west
      - own domain
-     - one period of the own clock to the synchronizer
+     - to the synchronizer, 2.0 for ``rst_phy_n`` and one period of the
+       own clock for the others
      -
 
 Clocks, resets and test
@@ -280,7 +281,8 @@ Scheduler protocol
   channel streams, but its data is dropped. A current-epoch retried read for
   a tag that is not in retry, or a second one for the same request, is a
   protocol error and starts a resync. The scheduler must send or drop an
-  accepted retry within four epochs.
+  accepted retry no later than the third epoch after the one in which it
+  took the request.
 
 AXI4 read data
 --------------
@@ -339,18 +341,19 @@ The RREADY path to the skid buffer enables has about 4.4 ns left of the
   kept (release 1.6).
 * ``axi_ruser`` always matches ``axi_rdata`` under the SEC-DED code of
   Sokoto-LRC specification, section Error checking.
-* Every R output is 0 from the second ``clk_core`` edge after the first one
-  that samples ``rst_core_n`` low, which is the third or fourth edge after
-  the pin falls. They stay 0 through the reset and until the first beat
-  after it. A beat can still be taken up to that
-  edge. One that is presented then and not taken is dropped without a
-  handshake, so the master's R channel must be reset with ``rst_core_n``.
+* Every R output is cleared at the second ``clk_core`` edge after the first
+  one that samples ``rst_core_n`` low, which is the third or fourth edge
+  after the pin falls. RVALID stays 0 from that edge until the first beat
+  after the reset, and the other R outputs may change while RVALID is 0. A
+  beat can still be taken up to that edge. One that is presented then and
+  not taken is dropped without a handshake, so the master's R channel must
+  be reset with ``rst_core_n``.
 * The block reset clears every R output at the ``clk_core`` edge at which it
   acts, the last edge before ``clk_core_out`` stops or one ``clk_cfg``
-  period before it. They stay 0 while the clock is stopped and until the
-  first beat after the reset. At power-up, when ``clk_core_out`` has no edge
-  until the block reset ends, the block reset clears them directly, so
-  RVALID is 0 at the first ``clk_core_out`` edge.
+  period before it. RVALID stays 0 from that edge until the first beat
+  after the reset, and the other R outputs may change while RVALID is 0. At
+  power-up the block reset clears them directly when it acts, because
+  ``clk_core_out`` can stop before any of its edges has seen the reset.
 
 AXI4-Lite registers
 -------------------
@@ -419,14 +422,18 @@ AXI4-Lite registers
 The port follows AXI4-Lite. It holds one write address, one write data word
 and one read address at a time, and each response leaves through a two-entry
 skid buffer. A write
-takes effect from the next ``clk_cfg`` edge after it is accepted, and a
-``DEADLINE`` write applies to every stamp from then on. During the cfg reset
+is performed in the ``clk_cfg`` cycle in which its address and data are both
+held and the response buffer has room, and takes effect from the edge that
+ends that cycle. With ``cfg_bready`` low and two responses waiting, that is
+after ``cfg_bready`` takes one. A ``DEADLINE`` write applies to every stamp
+from then on. During the cfg reset
 no ready and no valid is driven, so the master must be reset with it.
 
 Register map
 ~~~~~~~~~~~~
 
-Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
+Registers are 32 bits wide at byte addresses. The two low address bits are
+ignored. Unlisted bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +465,7 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
    * - 0x0C
      - ``STATUS``
      - RO
-     - 0
+     - 0x1000
      - [0] resync active, [1] retry active, [10:2] tags in use,
        [14:12] epoch
    * - 0x10
@@ -512,28 +519,36 @@ Registers are 32 bits wide at byte addresses. Unlisted bits read 0.
      - ``SLICE_LAST[k]``
      - RO
      - 0
-     - [7:0] tag of the last logged entry in slice k that was not CLEAN.
-       [15:8] syndrome {overall parity, 7-bit position} of the last word of
-       a logged entry in slice k with a copy that was not clean, channel A's
-       if A was not clean, else channel B's.
+     - [7:0] tag of the last logged entry in slice k whose verdict was not
+       CLEAN. [15:8] syndrome {overall parity, 7-bit position} from the last
+       logged entry in slice k with a copy that was not clean: that of its
+       beat k+4 word if a copy of that word was not clean, else of its beat
+       k word, and of channel A's copy if it was not clean, else of channel
+       B's.
 
 The ``ERR_LOG`` kinds are 1 retry, 2 SLVERR, 3 deadline, 4 framing on channel
 A, 5 framing on channel B, 6 forced resync and 7 protocol error.
 
-* ``cfg_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered.
-* Every writable field lies in byte 0. A write with ``cfg_wstrb[0]`` at 0
-  changes nothing and is answered with OKAY.
+* ``cfg_irq`` is the OR over the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``,
+  registered.
+* Every writable field lies in byte 0. A write to a listed offset with
+  ``cfg_wstrb[0]`` at 0 changes nothing and is answered with OKAY.
 * A read of an unlisted offset (0x1C, or 0x60 to 0xFC) returns 0 with
-  SLVERR. A write to an unlisted offset is ignored with SLVERR. A write to a
-  read-only register is ignored with OKAY.
+  SLVERR. A write to an unlisted offset is ignored with SLVERR, whatever its
+  strobes. A write to a read-only register is ignored with OKAY.
 * The four ``CNT_*`` counters are 32 bits wide and wrap. The slice logs in
   ``SLICE_ECC`` and ``SLICE_VOTE`` are 16 bits wide and saturate. Which READ
   and VOTE entries are logged, and in which cycle, is given in the
   specification (Slice log). A READ whose entry a flush drops while its
-  record is held changes none of the three slice registers. These and
-  ``SLICE_LAST`` are cleared by the core reset. The other registers are
-  cleared by the cfg reset, and the ``STATUS`` epoch only by the block
-  reset.
+  record is held changes none of the three slice registers. The ``CNT_*``
+  counters and the slice registers are cleared by the core reset and the
+  block reset, not by the cfg reset. The other registers are cleared by the
+  cfg reset, and the ``STATUS`` epoch only by the block reset.
+* ``STATUS`` reads 0 during the core reset, its epoch included. The epoch
+  itself is kept and shows again, counted up, when the reset ends. The block
+  reset clears the epoch, and the end of the core reset that the block reset
+  includes counts it up, so after the block reset ``STATUS`` reads 0x1000
+  (epoch 1) once intake opens.
 * The slice logs keep this rule (release 1.6; specification, Slice log, Log
   rule): every beat that leaves the R port with its data was decoded by a
   READ or VOTE entry that every slice logs, with its counts in the slice
@@ -547,6 +562,16 @@ A, 5 framing on channel B, 6 forced resync and 7 protocol error.
   ``CNT_RETRIES``) a RETRY or SPLIT verdict in a ``SLICE_VOTE``.
 * ``ERR_LOG`` holds the last event and keeps ``[31]`` set until the cfg reset.
   Of two events in one ``clk_cfg`` cycle the later is kept.
+* ``ERR_LOG[13:11]`` is the epoch in which the event happened, for a resync
+  the epoch before the resync counts it up. ``ERR_LOG[7:0]`` is, for the
+  deadline of a tracked burst with a copy missing, the tag whose copy was
+  missing (the next tag that the late channel expects), and for every other
+  event the head's tag, which is the next tag to be allocated when no burst
+  is tracked.
+* A burst that a resync ends blank counts in ``CNT_SLVERR`` and sets
+  ``IRQ_STATUS.SLVERR``, but is not logged in ``ERR_LOG``, which keeps the
+  resync's entry. The same holds for a burst whose second beat alone is
+  blank.
 * A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event sets
   it leaves the bit set.
 * A read that is answered in the cycle in which a write to the same register

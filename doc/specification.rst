@@ -228,6 +228,14 @@ window the block keeps working. The head's tag then comes back late by the
 excess, intake stops for that long once, and the bursts behind the head leave
 right after it.
 
+The R port takes one burst every two cycles, the same as full intake, so the
+cycles in which a retried head holds up release are never made up while intake
+stays at full rate. The window therefore holds for a retry that finds the
+bursts in flight at their fixed lifetime, which is the measured case (one
+retried burst after an idle start, counted as new reads lost at intake). Under
+unbroken full-rate intake each later retry, like each settle wait, stops
+intake for about its skew plus round trip.
+
 The bench run window measured 994 beats per 1,000 ``clk_core`` cycles with
 skew plus retry round trip at 4.60 us and 990 at 4.69 us. The bench's
 descriptor lead of 12 ``clk_phy`` cycles and its scheduler spacing add about
@@ -239,9 +247,9 @@ spare. The run record ``runs/window.rst`` gives the changes that were tried.
 The settle wait lies outside this window. Under continuous traffic a head
 that waits for its channel keeps its tag until every tag is in use and the
 scheduler stops (section Settle wait). Intake then stays stopped until that
-channel has started its last burst and the head has been read again and
-released, so under continuous traffic each burst with an uncorrectable copy
-stops intake once.
+channel's valid run has ended after its last burst and the head has been
+read again and released, so under continuous traffic each burst with an
+uncorrectable copy stops intake once.
 
 Release latency
 ---------------
@@ -385,8 +393,10 @@ Slice log
 Each slice logs its READ and VOTE entries in ``SLICE_ECC``, ``SLICE_VOTE``
 and ``SLICE_LAST``. An entry's record holds the classes of its four copies,
 its verdict, its tag and the syndrome of its last word with a copy that is
-not clean. The record is made when the entry is written into the FIFO, and
-nothing is logged for a command that a flush drops before that.
+not clean. A VOTE's record counts the classes of its new pair's copies,
+both words on both channels, as a READ counts its own. The record is made
+when the entry is written into the FIFO, and nothing is logged for a command
+that a flush drops before that.
 
 * A VOTE's record is committed in the cycle after its entry is written. A
   flush never drops it.
@@ -441,11 +451,12 @@ What the rule does not say:
 From the rule, for ``IRQ_STATUS`` and the counters, counted since the last
 core reset:
 
-* ``IRQ_STATUS.UNCORRECTABLE`` is set when a first beat with an
-  uncorrectable copy is pushed into the AXI output stage. That beat's entry
-  is logged, so the ``SLICE_ECC`` uncorrectable count of a slice with that
-  copy has counted it before the burst's last beat leaves the AXI port. A
-  register read made after that handshake sees both.
+* ``IRQ_STATUS.UNCORRECTABLE`` is set when a burst's first beat is pushed
+  into the AXI output stage and any copy of the entry that releases it, both
+  words on both channels, is uncorrectable. That entry is logged, so the
+  ``SLICE_ECC`` uncorrectable count of a slice with that copy has counted it
+  before the burst's last beat leaves the AXI port. A register read made
+  after that handshake sees both.
 * Each retry request (``IRQ_STATUS.RETRY``, ``CNT_RETRIES``) is started by a
   RETRY verdict of the head's READ or a SPLIT of a VOTE. That entry is
   committed before the retry's flush, and a resync after the request cannot
@@ -584,8 +595,16 @@ word with OKAY.
 
 The head therefore leaves with an ECC_SETTLED word only once the channel
 whose copy that word takes has started a burst for every descriptor accepted
-so far (framing's burst count equals the descriptor count). A channel that
-has lost a burst never gets there before the resync.
+so far and its valid run has ended on a burst boundary. A channel that has
+lost a burst never gets there before the resync.
+
+For this check a channel owes a burst while framing's burst count is behind
+the descriptor count, while its valid run is open, and for two ``clk_phy``
+cycles after its run has ended on a burst boundary. A run that ends off a
+burst boundary is a framing error, which reaches the sequencer at least one
+``clk_core`` cycle before the run's end could release the head. A word of a
+copy misframed by a loss of one to three cycles inside a run therefore never
+leaves with OKAY: the head waits and the resync ends it with SLVERR.
 
 * The check is made while the head shows its first word. When the channel
   still owes a burst, the first word is not pushed, and the sequencer stops
@@ -600,8 +619,9 @@ has lost a burst never gets there before the resync.
 * A head that also has a RETRY verdict is retried instead. The VOTE replaces
   its words in every slice, so it needs no settle wait.
 * Under continuous traffic the wait can last until every tag is in use and
-  the scheduler stops, about ``TRACKED_BURSTS`` descriptors. Only a burst
-  with an uncorrectable copy pays it.
+  the scheduler stops, about ``TRACKED_BURSTS`` descriptors, and then for the
+  run's last burst and two cycles more, which is negligible beside the wait
+  itself. Only a burst with an uncorrectable copy pays it.
 * After a loss the deadline of the missing new read ends the head with
   SLVERR in the resync. If the channel has framed every new read and only a
   retried read's burst is owed, which is how a loss behind an old-epoch
@@ -616,15 +636,18 @@ place early.
 Epochs
 ~~~~~~
 
-The epoch is a 3-bit counter that only the block reset clears. It counts up
-at the start of every resync and at the end of every core reset. A retry
-request carries the epoch, and the scheduler returns it with the retried
-read's descriptor. A retried read from an older epoch is framed, so it keeps
-its place in both channel streams, but its data is dropped. A retried read of
-the current epoch that answers no outstanding request (a wrong tag, or a
-second retried read for one request) is a protocol error and starts a
-resync. The scheduler must send or drop an accepted retry within four
-epochs, because the counter wraps after eight.
+The epoch is a 3-bit counter that only the block reset clears. It counts up at
+the start of every resync and at the end of every core reset. The block reset
+includes a core reset, whose end counts the epoch up, so after the block reset
+the epoch reads 1. A retry request carries the epoch, and the scheduler
+returns it with the retried read's descriptor. A retried read from an older
+epoch is framed, so it keeps its place in both channel streams, but its data
+is dropped. A retried read of the current epoch that answers no outstanding
+request (a wrong tag, or a second retried read for one request) is a protocol
+error and starts a resync. The scheduler must send or drop an accepted retry
+no later than the third epoch after the one in which it took the request, so
+that such reads fit beside the current retried read in the four-entry retry
+insertion queue. The counter wraps after eight.
 
 Loss of lockstep and resync
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,9 +666,10 @@ A resync starts on any of these:
 * a write of 1 to ``CTRL.FORCE_RESYNC``
 
 The block then counts the epoch up, closes intake, withdraws a retry request
-that was not taken, and drops PHY arrivals for the drain interval of
-``DEADLINE`` + 1 units of the tick, which covers at least ``DEADLINE`` whole
-units. If the head's first word is popped in the cycle the resync starts,
+that was not taken, and drops PHY arrivals for the drain interval, which
+lasts one unit of the tick more than the highest ``DEADLINE`` in force over
+the last 32 units before the resync. If the head's first word is popped in
+the cycle the resync starts,
 or a burst's first beat has been pushed and its second has not, the second
 word is popped in the next cycle, which commits its log record, but not
 pushed. If the last command was a VOTE that reached the slices in the cycle
@@ -658,8 +682,17 @@ channels' framing is then realigned to the allocation pointer, the retry
 insertion queue is cleared, the event is logged and
 ``IRQ_STATUS.LOCKSTEP`` is set. Intake reopens once the drain interval has
 passed and every tracked burst has been ended. Because every copy arrives
-within the deadline, the drain interval of ``DEADLINE`` units covers every read
-that was issued before the resync.
+within the ``DEADLINE`` that was in force when its read was stamped, the
+drain covers every read that was issued before the resync, also after a
+write lowers ``DEADLINE`` or the cfg reset returns it to 12.
+
+To do this the sequencer keeps the highest value that the ``DEADLINE`` field
+has held. The kept value drops to the field's value once the field has held
+that value unchanged for 32 unit boundaries, and the drain lasts one unit
+more than the higher of the kept value and the field. The deadline check
+itself reads the field as it stands, so lowering it can start a resync at
+once. The core reset and the block reset clear the kept value, which then
+follows the field.
 
 The deadline is counted in units of 64 core cycles from a free-running tick,
 so it fires between (``DEADLINE``-1) x 64 + 1 and ``DEADLINE`` x 64 cycles after
@@ -741,9 +774,10 @@ Per word, a READ compares the two decoded copies:
 * Both copies uncorrectable gives RETRY.
 
 A slice's verdict for the burst is the higher of its two words' verdicts in
-the order RETRY, ECC_SETTLED, CORRECTED, CLEAN. A VOTE settles each bit by
-three or four agreeing copies out of the four in both retry slots. A two-two
-split on any bit of either word gives SPLIT, otherwise VOTED. The output word
+the order RETRY, ECC_SETTLED, CORRECTED, CLEAN. A VOTE votes on the corrected
+words of the four copies in both retry slots and settles each bit by three
+or four agreeing copies. A two-two split on any bit of either word gives
+SPLIT, otherwise VOTED. The output word
 is the bitwise majority, and on a split bit it takes the new pair's channel A
 bit. Voted words are re-encoded before they leave. Verdict codes are 0 CLEAN,
 1 CORRECTED, 2 ECC_SETTLED, 3 RETRY, 4 VOTED and 5 SPLIT.
@@ -808,7 +842,9 @@ outcome in each case is as follows.
    * - Register write during traffic
      - Takes effect from the next ``clk_cfg`` edge. A ``DEADLINE`` change
        applies to every stamp from then on, so lowering it can start a
-       resync at once. A ``RETRY_LIMIT`` change applies at the next SPLIT.
+       resync at once. The drain of a resync still covers the reads stamped
+       under a higher value (section Loss of lockstep and resync). A
+       ``RETRY_LIMIT`` change applies at the next SPLIT.
    * - ``CTRL.INTAKE_EN`` cleared while a new read is presented
      - The new read is accepted if and only if ``sched_desc_open`` was 1 and
        ``sched_free_tags`` was at least 1 in the cycle it was presented.
@@ -821,7 +857,8 @@ outcome in each case is as follows.
      - A protocol error, since the first one answered the request.
    * - Framing errors on both channels in one cycle
      - Both are reported, channel A first, one ``clk_core`` cycle apart.
-       One resync follows, and ``ERR_LOG`` keeps channel B's.
+       Channel A's report starts the resync, and channel B's falls in the
+       resync and is ignored. ``ERR_LOG`` keeps channel A's entry, kind 4.
    * - A fault, a deadline or ``CTRL.FORCE_RESYNC`` while a resync runs
      - Ignored and not logged, because the drain and the realignment clear
        its cause.
@@ -1016,10 +1053,10 @@ The scheduler and AXI R port registers are cleared synchronously while the
 next state of the core release register or of the block reset register is
 low, so every change at those ports follows a clock edge over a path that the
 timer checks against the output budget. The AXI R registers also take the
-block reset as an asynchronous clear, for power-up, when ``clk_core`` has no
-edge until the block reset ends. At any later block reset the synchronous
-clear has already acted at the assertion edge, so the asynchronous clear
-moves no pin (Sokoto-LRC design review, RV-1).
+block reset as an asynchronous clear, for power-up, when ``clk_core`` can stop
+before any of its edges has seen the block reset. At any later block reset the
+synchronous clear has already acted at the assertion edge, so the asynchronous
+clear moves no pin (Sokoto-LRC design review, RV-1).
 With an asynchronous clear the AXI R outputs changed up to 1.8 ns past their
 budget in the gate-level sweep on ``top_route_17``, because the timer does not
 follow a clear from a reset pin to the output (Sokoto-LRC design review,
@@ -1029,7 +1066,9 @@ LF-16).
   domain enters reset. For the block reset this is the edge at which it is
   asserted, the last one before ``clk_core`` stops or one period before
   it, so the R outputs are 0 while the clock is stopped and when it
-  returns.
+  returns. RVALID stays 0 until the first beat after the reset, while the
+  other R outputs may change once the reset has ended, because the empty
+  output stage loads whatever the release logic offers.
 * The scheduler registers run on ``clk_phy`` and clear one ``clk_phy`` cycle
   before the core domain enters reset, or at the edge at which the block
   reset is asserted.
@@ -1062,8 +1101,9 @@ LF-16).
        control, retry request port, AXI R output, slices and event counters.
        While it is asserted, ``sched_desc_open``, ``sched_retry_valid`` and
        ``axi_rvalid`` are 0 and framing drops every PHY arrival. Register fields
-       keep their values and the counters read 0. The epoch counts up when
-       it ends.
+       keep their values and the counters read 0. ``STATUS`` reads 0, its
+       epoch included. The epoch itself is kept and counts up when the reset
+       ends.
      - 2,048 ``clk_core`` cycles (19.0 us)
    * - ``rst_cfg_n``
      - Register fields return to their reset values, ``ERR_LOG`` and the
@@ -1679,7 +1719,8 @@ What changes:
 * The bounds on the ``rst_core_n`` and ``rst_cfg_n`` pin paths (8.33 and
   16.67 ns) and the slice budgets of half the ``clk_core`` period for its
   commands, results and log (4.17 ns) follow the period. The gearbox input
-  budget of the slice stays at 2.3 ns (0.0 ns minimum).
+  budget of the slice stays at 2.3 ns (0.0 ns minimum), and the bound on the
+  ``rst_phy_n`` pin path at 2.0 ns.
 * Figures counted in cycles shrink in time. The divided clocks are high for
   2.08 ns, and the minimum lengths of ``rst_phy_n``, ``rst_core_n`` and
   ``rst_cfg_n`` are 33.4 ns, 17.1 us and 66.7 ns (rounded up).
@@ -1921,8 +1962,9 @@ models outside CI.
 * The message model covers descriptors, both channel streams with independent
   skew, the retry request and its handshake, release into the AXI output
   stage, the deadline, loss of lockstep with its resync, ``CTRL.INTAKE_EN``,
-  one core reset, and an uncorrectable copy with the settle wait. A message
-  that a state does not expect is an error.
+  one core reset, an uncorrectable copy with the settle wait, and each
+  channel's valid run, which can lose cycles and end off a burst boundary.
+  A message that a state does not expect is an error.
 * The pipeline model is a cycle model of the scoreboard pipeline, one step per
   ``clk_core`` cycle. It covers allocation, arrival marks, the slice SRAM
   writes with their hold registers and write-through, READ with read-ahead,
@@ -1959,8 +2001,8 @@ read) and progress (all tags can return and every retry can end).
      - 2 tags, 3 reads in flight per channel, retry limit 2, 2-bit epoch,
        output stage of 2 bursts, one channel fault, one uncorrectable copy,
        one core reset
-     - 1,859,504
-     - 25 s
+     - 4,525,232
+     - 102 s
      - no error
    * - pipeline
      - 3 tags, FIFO and read-ahead of 2, retry limit 2, 3 cycles from
@@ -1975,8 +2017,8 @@ read) and progress (all tags can return and every retry can end).
      - 88 s
      - no error
 
-Every cover point was reached. Twelve altered copies of the models (six of
-them the counterexamples below) each fail with their own violation, which
+Every cover point was reached. Thirteen altered copies of the models (seven
+of them the counterexamples below) each fail with their own violation, which
 shows that the properties can fail. The two copies of the log model with
 release 1.5's sequencer fail as RV-13 and RV-12 did: without the extra pop a
 beat leaves with data from an entry that no slice logs (the resync in the
@@ -2005,10 +2047,16 @@ now a directed testbench case:
 
 The message model was extended for the settle wait, and shows the double
 fault that it closes. Without the wait, a lost burst and an uncorrectable
-copy on the other channel release another read's data with OKAY in 7 steps.
-A wait on new reads alone fails in 14 steps, where an old-epoch retried read
+copy on the other channel release another read's data with OKAY in 8 steps.
+A wait on new reads alone fails in 15 steps, where an old-epoch retried read
 after a core reset takes the lost read's place. The testbench case is
-lockstep_ecc.
+lockstep_ecc. A wait that does not wait for the channel's valid run to end
+fails in 7 steps (RV-33): two reads are sent back to back in one run on one
+channel, the first loses cycles and is framed with the second read's data,
+the short rest of the run starts the last burst, so the channel owes no
+burst, and the head, uncorrectable on the other channel, leaves with OKAY
+and the second read's data before the run ends off a boundary. The
+testbench case is seq_misframe.
 
 The models leave out these parts, so they are covered only by the testbench:
 
@@ -2016,7 +2064,12 @@ The models leave out these parts, so they are covered only by the testbench:
   uncorrectable copy of a new read and one core reset per run, a 2-bit epoch,
   a retry insertion queue of 2 and framing as a list of expected arrivals.
   Its deadline may fire at any time after a lost burst, so the settle wait's
-  own deadline is not modelled. It leaves out ``CTRL.FORCE_RESYNC``,
+  own deadline is not modelled. A run may end at any point between bursts,
+  and the framing error of a run that ends off a boundary starts the resync
+  in the same step, so the two cycles that a channel still owes after its
+  run ends and the error's lead over the release are left to the bench.
+  It does not tell one, two or three lost cycles apart, allows one fault
+  per run, and puts no uncorrectable word in a misframed copy. It leaves out ``CTRL.FORCE_RESYNC``,
   descriptor parity errors, the cfg reset and the AXI4-Lite side. An
   uncorrectable copy counts in a vote as the read it is framed as, since the
   model has names for data and no bits.

@@ -417,6 +417,54 @@ cases use copies whose cut word splits or decodes as corrected. Whether a
 flush lands in a held record's commit cycle is not visible at the pins and
 is not checked.
 
+Sequencer fix cases
+-------------------
+
+These cases (release 1.8, ``eco/bench_seq.patch``) cover the three mends of
+the sequencer and framing. They run at the end of ``+test=lockstep_ecc``
+and alone as ``+test=seq_drain``, ``seq_misframe`` and ``seq_tag``, and
+count every burst or entry that breaks them into ``FIGURE
+seq_rule_errors``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - seq_drain
+     - ``DEADLINE`` written from 31 to 8 with three reads in flight, whose
+       copies come 2,400 ``clk_phy`` cycles after their descriptors; then
+       ``rst_cfg_n`` low for 4 ``clk_cfg`` cycles (back to 12) with copies
+       3,600 cycles late. Three new reads are offered when intake reopens,
+       with copies 600 cycles after their descriptors.
+     - No burst leaves with OKAY and another read's data; the three old
+       reads end with SLVERR.
+   * - seq_misframe
+     - Channel A loses 1, 2 or 3 cycles of read N inside one valid run of
+       five back-to-back bursts; channel B carries a two-bit error in the
+       word of read N that A's misframing replaces. The head's timing is
+       swept over the window: A's run at both ``clk_core`` phases and B 1 to
+       5 cycles after A (30 heads).
+     - No beat of read N leaves with OKAY and a wrong word (RV-33).
+   * - seq_tag
+     - One read alone at ``DEADLINE`` 8, its copy missing on channel A,
+       then on channel B.
+     - ``ERR_LOG`` valid, kind 3, tag equal to the missing read's.
+
+On release 1.7's sequencer seq_drain lets the old reads' data leave with
+OKAY in both variants (intake reopens after 2,090 and 3,186 cycles),
+seq_misframe lets a wrong word leave for each number of lost cycles (the
+sweep gives heads with no data, the first beat alone and both beats), and
+seq_tag logs the other channel's next tag. With the fix the old copies fall
+in the drain (intake reopens after 5,034 and 5,542 cycles), every misframed
+head leaves with no data, and both tags are right. The drain's length itself
+is not checked, and two further checks of seq_drain (no loss of lockstep
+outside the cases, SLVERR on the old reads) have not been seen to fail on a
+bad input. The issue's misframing case with three reads behind N hits the
+window at one ``clk_core`` phase only, so the case uses four.
+
 Long runs
 ---------
 
@@ -562,7 +610,7 @@ at 102 ns, or at 23 ns in the random start of resets
 (build/tb-rport3/phase/bad).
 
 The protocol models run outside CI through the Makefile's model target, and
-their ten altered copies must each fail. Not covered by any own check are
+their thirteen altered copies must each fail. Not covered by any own check are
 scan capture and ATPG, and hold on the shift paths, which is left to
 sign-off timing.
 
