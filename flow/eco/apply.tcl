@@ -479,6 +479,40 @@ while { [llength $orphans] > 0 } {
   set group [lmap pair [lrange $sorted 0 [expr { $max_fanout - 1 }]] { lindex $pair 1 }]
   set orphans [concat [lmap pair [lrange $sorted $max_fanout end] { lindex $pair 1 }] $others]
 
+  # In sibling mode a group of fewer than four registers joins the nearest
+  # leaf of its module beyond the fanout limit, and each register moves to
+  # the middle of that leaf's registers: a leaf buffer that drives a few
+  # registers clocks them early and loads a branch that also clocks the
+  # start's registers, whose hold it moves.
+  if { $siblings_only && [llength $group] < 4 } {
+    foreach flop $group {
+      set best ""
+      set best_distance 0
+      dict for {name net} [leaves_for $flop] {
+        set d [distance $flop [driver_of $net]]
+        if { $best eq "" || $d < $best_distance } {
+          set best $net
+          set best_distance $d
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$best getITerms] {
+        if { [$iterm isOutputSignal] } { continue }
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      $flop setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+      [find_iterm $flop CLK] connect $best
+      touch $best
+      puts $report "clock [$flop getName] [$best getName] [format %.1f [expr { $best_distance / 1000.0 }]], moved to its registers"
+    }
+    continue
+  }
+
   set sum_x 0
   set sum_y 0
   foreach flop $group {
@@ -642,13 +676,15 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   touch $scan_net
   touch [[find_iterm $flop Q] getNet]
 
-  # Scan enable from the nearest register's net with room, else a new one
+  # Scan enable from the nearest register's net with room, else a new one.
+  # In sibling mode the next register's net is taken whatever its load, since
+  # that register stands by the new one and a net with room may lie far off.
   set enable ""
   set enable_distance 0
   foreach candidate [list $next $previous] {
     if { $candidate eq "" } { continue }
     set net [[find_iterm $candidate SCE] getNet]
-    if { [loads $net] < $max_fanout } {
+    if { [loads $net] < $max_fanout || $siblings_only } {
       set enable $net
       break
     }
