@@ -19,6 +19,7 @@ include eco/eco.mk
 include flow/compact.mk
 include eco/rule.mk
 include flow/g240.mk
+include flow/seq.mk
 
 .PHONY: all test test-top test-slice early early-slice early-top ci ci-flow clean
 
@@ -49,9 +50,10 @@ early-top:
 
 # CONTINUOUS INTEGRATION
 # .ci/run runs the benches, the release 1.6 chain and the grade's slice side
-# by side, then the grade's top, which takes its pins from release 1.6's top.
+# by side, then release 1.8's ECO on release 1.6's top beside the grade's
+# top and its ECO; the grade's top takes its pins from release 1.6's top.
 # The wide top of releases 1.3 and 1.4 is left to ci-flow, outside CI.
-ci: test test-eco test-rule test-g240 phase-check phase-check-bad ci-release ci-g240
+ci: test test-eco test-rule test-seq test-g240 phase-check phase-check-bad ci-release ci-seq ci-g240
 
 ci-flow: synth equivalence flow-route route-check route-check-bad place-def early floorplan-check floorplan-check-bad equivalence-layout
 

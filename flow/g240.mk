@@ -128,11 +128,12 @@ g240-pin-check-bad:
 	  > $(G240_PINS_BAD)/check.log 2>&1; then echo "the pin check passed a moved pin"; exit 1; fi
 	grep '^FAIL pin axi_rdata\[0\]' $(G240_PINS_BAD)/check.log
 
+G240_TOP_CORRELATION_VARIANT ?= $(G240_VARIANT)
 g240-correlation:
 	mkdir -p $(FLOW_BUILD)/g240
 	python3 scripts/correlation.py --level lrc_slice --flow $(call reports,lrc_slice,$(G240_VARIANT)) \
 	  --signoff $(SIGNOFF_OUT)/lrc_slice_g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_slice.txt
-	python3 scripts/correlation.py --level lrc_top --flow $(call reports,lrc_top,$(G240_VARIANT)) \
+	python3 scripts/correlation.py --level lrc_top --flow $(call reports,lrc_top,$(G240_TOP_CORRELATION_VARIANT)) \
 	  --signoff $(SIGNOFF_OUT)/lrc_top_g240/timing --limit 0.05 --output $(FLOW_BUILD)/g240/correlation_top.txt
 
 # The comparison must fail on the slice's reports with the flow's slow-corner
@@ -217,9 +218,10 @@ g240-check: g240-src
 
 # SIGN-OFF OF THE GRADE
 # Release 1.6 is built first (make signoff's layout steps), since the
-# grade's top takes its pins and frozen table from top_rule_1; then the
-# grade's slice, its views, the top on them, the hand-off, and the sign-off
-# command and own checks as for a release, the slice first.
+# grade's top takes its pins from top_rule_1; then release 1.7's slice, its
+# views, the top on them and its hand-off, release 1.8's ECO on that top
+# (flow/seq.mk) with its hand-off, and the sign-off command and own checks
+# on the ECO layouts as for a release, the slice first.
 .PHONY: signoff-g240 g240
 g240: g240-src g240-synth
 	$(MAKE) --no-print-directory g240-layout
@@ -232,16 +234,18 @@ signoff-g240:
 	$(MAKE) compact-route compact-power-sources
 	$(MAKE) rule-layout
 	$(MAKE) g240
-	$(call signoff_levels,signoff/lrc_slice_g240.toml,lrc_slice_g240,signoff/lrc_top_g240.toml,lrc_top_g240,g240-check CHECK=)
-	$(MAKE) --no-print-directory g240-correlation g240-correlation-bad
+	$(MAKE) g240-seq
+	$(call signoff_levels,signoff/lrc_slice_g240.toml,lrc_slice_g240,signoff/lrc_top_g240.toml,lrc_top_g240,g240-seq-check CHECK=)
+	$(MAKE) --no-print-directory g240-correlation g240-correlation-bad G240_TOP_CORRELATION_VARIANT=$(G240_SEQ_VARIANT)
 
 # CONTINUOUS INTEGRATION
 # The grade's bench with coverage and mutants at both levels, both levels
 # through detailed routing with their router checks, the early sign-off of
 # the placed levels, the floorplan checks, the top's pins and both proofs.
 # The top needs release 1.6's routed top for its pins (make rule-layout).
+# Release 1.8's ECO of the grade's top follows (ci-g240-seq).
 .PHONY: test-g240 ci-g240 ci-g240-slice ci-g240-top
-test-g240: g240-src
+test-g240: g240-seq-src
 	$(SIGNOFF) run signoff/lrc_top_g240.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_top_g240
 	$(SIGNOFF) run signoff/lrc_slice_g240.toml --only lock,design,bench,mutants,coverage --out $(CHECK_OUT)/lrc_slice_g240
 
@@ -254,6 +258,7 @@ ci-g240-top: g240-src g240-synth
 	$(call ROUTE_CHECK,lrc_top,$(G240_VARIANT),signoff/pending)
 	$(MAKE) --no-print-directory g240-pin-check g240-pin-check-bad g240-place-def g240-early g240-equivalence-layout
 	$(MAKE) --no-print-directory floorplan-check $(G240_SETTINGS)
+	$(MAKE) --no-print-directory ci-g240-seq
 
 ci-g240: ci-g240-slice
 	$(MAKE) --no-print-directory ci-g240-top

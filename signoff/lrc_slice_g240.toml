@@ -1,10 +1,10 @@
 include = ["signoff/lrc_slice_g240.limits.toml"]
 name = "lrc_slice_g240"
-design = "build/g240/src/designs/lrc_slice.json"
+design = "build/g240seq/src/designs/lrc_slice.json"
 patience = 2
 
-# Release 1.7, the 240 MHz grade: release 1.6's slice sources laid out afresh
-# in release 1.6's outline, judged with the copy that make g240-src writes.
+# The 240 MHz grade: release 1.7's slice (slice_g240_1), judged with release
+# 1.8's sources, the copy that make g240-seq-src writes.
 [vars]
 synth = "build/g240/synth/lrc_slice/synth.v"
 layout = "build/lrc_slice/results/ihp-sg13g2/lrc_slice/g240/6_final"
@@ -103,15 +103,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, in the layout flow"
 
+# The sequencer fix's bench cases (release 1.8): reads in flight when
+# DEADLINE falls, copies misframed inside a run (RV-33) and the deadline's
+# ERR_LOG tag
+[[goal]]
+figure = "bench_seq_rule_errors"
+max = 0
+
 # FAULT
 # Release 1.5's sequencer under the grade's bench must fail it.
 [[fault]]
 name = "release_15_sequencer"
-build = "patch -R -p1 -d build/g240/src < eco/log_rule.patch"
+build = "patch -R -p1 -d build/g240seq/src < eco/log_rule.patch"
 fails = "bench"
 
 # The frozen log RTL under the grade's bench must fail it.
 [[fault]]
 name = "frozen_log_rtl"
-build = "patch -R -p1 -d build/g240/src < eco/slice_log.patch"
+build = "patch -R -p1 -d build/g240seq/src < eco/slice_log.patch"
 fails = "bench"

@@ -1,14 +1,14 @@
-include = ["signoff/lrc_top_g240.limits.toml", "signoff/lrc_top_compact.power.toml"]
+include = ["signoff/lrc_top_g240.limits.toml", "signoff/lrc_top_g240.frozen.toml", "signoff/lrc_top_compact.power.toml"]
 name = "lrc_top_g240"
-design = "build/g240/src/design.json"
+design = "build/g240seq/src/design.json"
 patience = 3
 
-# Release 1.7, the 240 MHz grade: release 1.6's top sources laid out afresh
-# in release 1.6's outline around the grade's slice, judged with the copy
-# that make g240-src writes.
+# The 240 MHz grade: release 1.8's sequencer fix as an ECO on release 1.7's
+# routed top (top_g240_1), judged with the copy that make g240-seq-src
+# writes. The slices are release 1.7's.
 [vars]
-synth = "build/g240/synth/lrc_top/synth.v"
-layout = "build/lrc_top/results/ihp-sg13g2/lrc_top/g240/6_final"
+synth = "build/g240seq/synth/lrc_top/synth.v"
+layout = "build/lrc_top/results/ihp-sg13g2/lrc_top/g240seq/6_final"
 slice_views = "build/g240/slice_views"
 
 [files]
@@ -16,16 +16,50 @@ synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The chip's floorplan takes either grade: ports, pins, their order and the
-# outline are release 1.6's (top_rule_1).
-[frozen]
-start = "build/lrc_top/results/ihp-sg13g2/lrc_top/rule/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+# The start is release 1.7's routed top, in the generated [frozen] table
+# (flow/eco/frozen.py). Its ports, pins, their order and its outline are
+# release 1.6's (make g240-pin-check), so the chip's floorplan takes either
+# grade.
 
-# The grade's bench must fail on release 1.5's sequencer.
+# GOALS OF THE ECO
+# Bounds from the patch's synthesized cones at the grade's period
+# (runs/seq.rst): 157 gates and 20 new registers, with as many again for the
+# repair on placed wires, the new clock leaves and hold buffers (354); the
+# start's cones of the 16 changed registers, 94 gates, with up to a quarter
+# more for what the routed start added to them (118); and the nets whose
+# pins change, about 325, at most twice over (650).
+[[goal]]
+figure = "cells_added"
+max = 354
+
+[[goal]]
+figure = "cells_removed"
+max = 118
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 650
+
+# The sequencer fix's bench cases (release 1.8): reads in flight when
+# DEADLINE falls, copies misframed inside a run (RV-33) and the deadline's
+# ERR_LOG tag
+[[goal]]
+figure = "bench_seq_rule_errors"
+max = 0
+
+# The grade's bench must fail on release 1.5's and release 1.7's sequencer.
 [[fault]]
 name = "release_15_sequencer"
-build = "patch -R -p1 -d build/g240/src < eco/log_rule.patch"
+build = "patch -R -p1 -d build/g240seq/src < eco/log_rule.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_17_sequencer"
+build = "patch -R -p1 -d build/g240seq/src < eco/seq_fix.patch"
 fails = "bench"
 
 # The constraint files take the grade's clk_phy period from LRC_PHY_PERIOD.
