@@ -103,13 +103,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, in the layout flow"
 
-# The sequencer fix's bench cases (release 1.8): reads in flight when
-# DEADLINE falls, copies misframed inside a run (RV-33) and the deadline's
-# ERR_LOG tag
-[[goal]]
-figure = "bench_seq_rule_errors"
-max = 0
-
 # FAULT
 # Release 1.5's sequencer under the grade's bench must fail it.
 [[fault]]

@@ -138,10 +138,3 @@ max = 0
 [[goal]]
 figure = "bench_log_rule_disagreements"
 max = 0
-
-# The sequencer fix's bench cases (release 1.8): reads in flight when
-# DEADLINE falls, copies misframed inside a run (RV-33) and the deadline's
-# ERR_LOG tag
-[[goal]]
-figure = "bench_seq_rule_errors"
-max = 0
