@@ -424,6 +424,39 @@ proc leaves_for { flop } {
 # room: the net that drives a leaf buffer, so the new leaf is as deep as the
 # others.
 set reach [expr { $::env(ECO_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron] }]
+
+# In sibling mode a new register that the placement left beyond the reach of
+# every leaf of its module moves to the middle of the registers of the
+# nearest one. A register far from its module would otherwise take a leaf
+# buffer of its own at the end of a long branch wire, which clocks it early
+# and delays the start's registers on that branch.
+if { $siblings_only } {
+  foreach flop $new_flops {
+    set best ""
+    set best_distance 0
+    dict for {name net} [leaves_for $flop] {
+      set d [distance $flop [driver_of $net]]
+      if { $best eq "" || $d < $best_distance } {
+        set best $net
+        set best_distance $d
+      }
+    }
+    if { $best_distance <= $reach } { continue }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$best getITerms] {
+      if { [$iterm isOutputSignal] } { continue }
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    $flop setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    puts $report "moved [$flop getName] [format %.1f [expr { $best_distance / 1000.0 }]] to the registers of [$best getName]"
+  }
+}
+
 set orphans {}
 foreach flop $new_flops {
   set best ""
@@ -479,39 +512,6 @@ while { [llength $orphans] > 0 } {
   set group [lmap pair [lrange $sorted 0 [expr { $max_fanout - 1 }]] { lindex $pair 1 }]
   set orphans [concat [lmap pair [lrange $sorted $max_fanout end] { lindex $pair 1 }] $others]
 
-  # In sibling mode a group of fewer than four registers joins the nearest
-  # leaf of its module beyond the fanout limit, and each register moves to
-  # the middle of that leaf's registers: a leaf buffer that drives a few
-  # registers clocks them early and loads a branch that also clocks the
-  # start's registers, whose hold it moves.
-  if { $siblings_only && [llength $group] < 4 } {
-    foreach flop $group {
-      set best ""
-      set best_distance 0
-      dict for {name net} [leaves_for $flop] {
-        set d [distance $flop [driver_of $net]]
-        if { $best eq "" || $d < $best_distance } {
-          set best $net
-          set best_distance $d
-        }
-      }
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach iterm [$best getITerms] {
-        if { [$iterm isOutputSignal] } { continue }
-        lassign [centre [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-      $flop setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
-      [find_iterm $flop CLK] connect $best
-      touch $best
-      puts $report "clock [$flop getName] [$best getName] [format %.1f [expr { $best_distance / 1000.0 }]], moved to its registers"
-    }
-    continue
-  }
 
   set sum_x 0
   set sum_y 0
@@ -676,15 +676,13 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   touch $scan_net
   touch [[find_iterm $flop Q] getNet]
 
-  # Scan enable from the nearest register's net with room, else a new one.
-  # In sibling mode the next register's net is taken whatever its load, since
-  # that register stands by the new one and a net with room may lie far off.
+  # Scan enable from the nearest register's net with room, else a new one
   set enable ""
   set enable_distance 0
   foreach candidate [list $next $previous] {
     if { $candidate eq "" } { continue }
     set net [[find_iterm $candidate SCE] getNet]
-    if { [loads $net] < $max_fanout || $siblings_only } {
+    if { [loads $net] < $max_fanout } {
       set enable $net
       break
     }
