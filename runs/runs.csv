@@ -100,3 +100,6 @@ slice_g240_1,lrc_slice,"routed with fill cells and GDS at 240 MHz (grade synthes
 top_g240_1,lrc_top,routed with fill cells and GDS at 240 MHz on slice_g240_1's views,+0.166,0.000,+0.034,26,0,506600
 top_g240_2,lrc_top,top_g240_1 with the north strip above the middle channel held to 50% density over 120 by 150 um (overflow trial),+0.056,0.000,+0.055,35,0,507337
 top_g240_3,lrc_top,top_g240_1 at a placement density of 0.55 in place of 0.70 (overflow trial),+0.166,0.000,+0.058,59,0,507829
+top_seq_fresh_1,lrc_top,"sequencer fix: the top laid out afresh at 216 MHz in the compact outline with the grade's flow settings and top_rule_1's pins (trial, working tree at 811b2cd with the first fix patch; row printed by runs_row.py before the layout was overwritten)",+0.040,0.000,+0.043,32,0,518672
+top_seq_fresh_2,lrc_top,"sequencer fix: the top laid out afresh at 216 MHz in the compact outline with release 1.5's flow settings (trial, working tree at 811b2cd with the first fix patch)",+0.324,0.000,+0.077,25,0,508008
+top_g240_4,lrc_top,"sequencer fix: the grade's top laid out afresh at 240 MHz on slice_g240_1's views (trial, working tree at 811b2cd with the first fix patch)",+0.128,0.000,+0.026,20,0,512276

@@ -72,6 +72,46 @@ lrc_slice_g240,setup_slack_ns,0.10872
 lrc_slice_g240,synth_cells,6911
 lrc_slice_g240,timed_endpoints,16112
 lrc_slice_g240,wire_length_um,1.01089e+06
+lrc_slice_seq,bench_cycles,5492
+lrc_slice_seq,bench_flushed_log_changes,0
+lrc_slice_seq,bench_log_rule_disagreements,0
+lrc_slice_seq,bench_rdata_beats_per_kcycle,999
+lrc_slice_seq,bench_release_latency_cycles,8
+lrc_slice_seq,bench_window_4600ns_beats_per_kcycle,994
+lrc_slice_seq,bench_window_4690ns_beats_per_kcycle,990
+lrc_slice_seq,cell_area_um2,247419
+lrc_slice_seq,core_area_um2,880245
+lrc_slice_seq,die_area_um2,909595
+lrc_slice_seq,excepted_endpoints,8
+lrc_slice_seq,exceptions,4
+lrc_slice_seq,hold_slack_ns,0.065129
+lrc_slice_seq,period_ns,9.2592
+lrc_slice_seq,power_mw,30.2333
+lrc_slice_seq,setup_slack_ns,0.173451
+lrc_slice_seq,synth_cells,6591
+lrc_slice_seq,timed_endpoints,16112
+lrc_slice_seq,wire_length_um,1.03954e+06
+lrc_top_seq,bench_cycles,5492
+lrc_top_seq,bench_flushed_log_changes,0
+lrc_top_seq,bench_log_rule_disagreements,0
+lrc_top_seq,bench_rdata_beats_per_kcycle,999
+lrc_top_seq,bench_release_latency_cycles,8
+lrc_top_seq,bench_seq_rule_errors,0
+lrc_top_seq,bench_window_4600ns_beats_per_kcycle,994
+lrc_top_seq,bench_window_4690ns_beats_per_kcycle,990
+lrc_top_seq,cell_area_um2,507526
+lrc_top_seq,core_area_um2,5.46263e+06
+lrc_top_seq,die_area_um2,5.76529e+06
+lrc_top_seq,excepted_endpoints,64
+lrc_top_seq,exceptions,12
+lrc_top_seq,hold_slack_ns,0.043719
+lrc_top_seq,max_delays_ns,69.7776
+lrc_top_seq,period_ns,4.6296
+lrc_top_seq,power_mw,169.739
+lrc_top_seq,setup_slack_ns,0.153855
+lrc_top_seq,synth_cells,17111
+lrc_top_seq,timed_endpoints,27250
+lrc_top_seq,wire_length_um,3.13957e+06
 lrc_top,bench_cycles,5492
 lrc_top,bench_rdata_beats_per_kcycle,999
 lrc_top,bench_release_latency_cycles,8
@@ -153,18 +193,19 @@ lrc_top_g240,bench_flushed_log_changes,0
 lrc_top_g240,bench_log_rule_disagreements,0
 lrc_top_g240,bench_rdata_beats_per_kcycle,999
 lrc_top_g240,bench_release_latency_cycles,8
+lrc_top_g240,bench_seq_rule_errors,0
 lrc_top_g240,bench_window_4142ns_beats_per_kcycle,994
 lrc_top_g240,bench_window_4221ns_beats_per_kcycle,990
-lrc_top_g240,cell_area_um2,506600
+lrc_top_g240,cell_area_um2,509181
 lrc_top_g240,core_area_um2,5.46263e+06
 lrc_top_g240,die_area_um2,5.76529e+06
 lrc_top_g240,excepted_endpoints,64
 lrc_top_g240,exceptions,12
-lrc_top_g240,hold_slack_ns,0.026018
+lrc_top_g240,hold_slack_ns,0.026306
 lrc_top_g240,max_delays_ns,66.9996
 lrc_top_g240,period_ns,4.1666
-lrc_top_g240,power_mw,187.539
-lrc_top_g240,setup_slack_ns,0.157282
-lrc_top_g240,synth_cells,17420
-lrc_top_g240,timed_endpoints,27150
-lrc_top_g240,wire_length_um,3.05019e+06
+lrc_top_g240,power_mw,187.741
+lrc_top_g240,setup_slack_ns,0.155477
+lrc_top_g240,synth_cells,17134
+lrc_top_g240,timed_endpoints,27250
+lrc_top_g240,wire_length_um,3.06189e+06

@@ -1,6 +1,38 @@
 Sign-off runs
 =============
 
+Release 1.8, the sequencer fix
+------------------------------
+
+``make signoff-seq`` and ``make signoff-g240``, each in a clean checkout
+with ``build/`` empty, rebuilt release 1.6's layouts (and release 1.7's
+grade) and applied the sequencer fix's layout ECOs. Two sign-off runs on
+these builds stopped (a slice goal that the slice's bench cannot measure,
+then the fanout of clock leaves that the ECO had filled past 8); after each
+mend the same targets ran again on the same builds at commit ``a6f83d4``,
+their layout steps finding nothing to redo but the ECOs. top_g240_1 was
+rebuilt with the figures of its ``runs.csv`` row, and the DEFs of
+top_rule_1 and of the ECO tops are equal to the working build's. The
+sign-off command ran in full with ``--record``, the slice first, and the
+own checks beside the top's run::
+
+  SIGNOFF PASS lrc_slice_seq: 31 passed; not applicable: rebuilt, levels, record
+  SIGNOFF PASS lrc_top_seq: 32 passed; not applicable: rebuilt, record
+  SIGNOFF PASS lrc_slice_g240: 31 passed; not applicable: rebuilt, levels, record
+  SIGNOFF PASS lrc_top_g240: 32 passed; not applicable: rebuilt, record
+
+Figures of the tops (216 MHz, 240 MHz): setup +0.154 and +0.155 ns, hold
++0.044 and +0.026 ns (shift mode, fast corner; functional +0.084 and
++0.061 ns), workload 999, latency 8, windows 990 at 4.69 us and at 4,221 ns,
+``bench_seq_rule_errors`` 0, cells added 237 and 208, removed 40 and 40,
+moved 0, nets rerouted 457 and 402, IR drop 0.859% and 0.955% on VDD, power
+169.7 and 187.7 mW with the slices at the typical corner, coverage 99.6% of
+lines and 98.7% of branches, mutants 29 of 30 and 19 of 20 (control), with
+the survivors of release 1.6 (``arrive_b_tag``, the descriptor store's
+hold). The faults (release 1.6's and release 1.7's sequencer) failed the
+bench. The slices' figures are their releases': setup +0.173 and +0.109 ns,
+hold +0.065 and +0.062 ns.
+
 Release 1.7, the 240 MHz grade
 ------------------------------
 
