@@ -283,7 +283,12 @@ Hand-off views
 
 ``make handoff`` copies the views below from the routed levels into
 ``build/handoff``, checks the abstracts and timing models against the layouts
-(``make views-check``) and writes the clock report. The README states
+(``make views-check``) and writes the clock report. Release 1.8's hand-offs
+are written the same way by ``make seq-handoff`` into ``build/seq/handoff``
+(top_seq_1 with slice_eco_1, 216 MHz) and by ``make g240-seq-handoff`` into
+``build/g240seq/handoff`` (top_g240_seq_1 with slice_g240_1, 240 MHz). Their
+pins, outline and supply straps are release 1.6's, and their slices are
+release 1.6's and release 1.7's, views included. The README states
 whether the database they come from is signed off, and lists every figure
 that missed its target with its value.
 
@@ -355,9 +360,9 @@ outline, while its pins moved.
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Item
-     - Release 1.6 (216 MHz)
-     - Release 1.7 (240 MHz)
+   * - Item (release 1.8's layouts)
+     - 216 MHz
+     - 240 MHz
    * - ``clk_phy``, ``clk_core``, ``clk_cfg``
      - 4.6296, 9.2592, 18.5185 ns
      - 4.1666, 8.3332, 16.6664 ns
@@ -374,18 +379,18 @@ outline, while its pins moved.
      - 37.1 ns, 19.0 us, 74.1 ns
      - 33.4 ns, 17.1 us, 66.7 ns
    * - Latest register from the ``clk_phy`` pin (slow)
-     - 3.02 ns
+     - 3.03 ns
      - 2.68 ns
    * - Forwarded ``clk_core_out``, ``clk_cfg_out`` against their port
        registers (slow)
-     - 0.109, 0.199 ns
-     - 0.121, 0.181 ns
+     - 0.109, 0.201 ns
+     - 0.120, 0.181 ns
    * - Power of the workload with the slices (typical), of which clock
-     - 169.5 mW, 8.70 mW
-     - 187.5 mW, 9.40 mW
+     - 169.7 mW, 8.77 mW
+     - 187.7 mW, 9.47 mW
    * - Static IR drop, VDD and VSS, top plus slice
-     - 0.887%, 0.842%
-     - 0.983%, 0.922%
+     - 0.891%, 0.844%
+     - 0.985%, 0.924%
 
 The grade's hand-off, written by ``make g240-handoff`` into
 ``build/g240/handoff``, has the same files as release 1.6's with the grade's
