@@ -1,6 +1,62 @@
 Own checks of the sign-off run
 ==============================
 
+Release 1.8
+-----------
+
+``make signoff-seq`` and ``make signoff-g240`` at commit ``a6f83d4`` ran the
+own checks on the ECO layouts (top_seq_1 with slice_eco_1 at 216 MHz,
+through ``make seq-check``; top_g240_seq_1 with slice_g240_1 at the
+grade's clocks, through ``make g240-seq-check``) beside the tops' sign-off
+runs. The targets run the checks one after the other, and the reset sweep
+takes most of an hour, so the checks after it (the sweep's two ``-bad``
+runs, the views check, power, split saturation and pictures) were also run
+by hand on the same builds beside the loop, each on CPUs of its own. Every
+check passed, in the loop or by hand::
+
+  PASS own-checks
+  PASS own-checks-bad
+  PASS phase-check
+  PASS phase-check-bad
+  PASS floorplan-check
+  PASS floorplan-check-bad
+  PASS clock-report
+  PASS clock-report-bad
+  PASS flat-timing
+  PASS flat-timing-bad
+  PASS reset-sweep
+  PASS reset-sweep-bad          (by hand)
+  PASS reset-sweep-held-bad     (by hand)
+  PASS views-check              (by hand)
+  PASS views-check-bad          (by hand)
+  PASS power                    (by hand)
+  PASS power-bad                (by hand)
+  PASS split-saturation         (by hand)
+  PASS split-saturation-bad     (by hand)
+  PASS pictures                 (by hand)
+
+The scan shift passes through the slices' four chains and the top's 32
+ports, which hold all 4,890 of the top's scan registers (the 4,870 of the
+starts and the ECO's 20), with no wrong bit. Clock reports and flat timing
+are in the README's table and ``runs/seq.rst``. Power at the slow corner
+(``make power``, the workload on the routed netlists): whole block 211.7 mW
+at 216 MHz (top level 49.3 mW) and 238.1 mW at 240 MHz (top level
+55.4 mW), against 211.4 and 237.9 mW before the fix.
+
+Lines from the reset sweeps' reports::
+
+  216 MHz  SWEEP END core: 186 steps run, 186 without a bench failure, 5656 reads released, 0 failures, 0 late output changes
+  216 MHz  SWEEP END cfg: 186 steps run, 186 without a bench failure, 7632 reads released, 0 failures, 0 late output changes
+  240 MHz  SWEEP END core: 167 steps run, 167 without a bench failure, 5093 reads released, 0 failures, 0 late output changes
+  240 MHz  SWEEP END cfg: 167 steps run, 167 without a bench failure, 6855 reads released, 0 failures, 0 late output changes
+
+The core sweeps count 744 (216 MHz) and 14 (240 MHz)
+timing-check violations apart as held in reset, among them the framing's
+new registers; with the probes' lines taken out of a copy of the log the
+report fails on them (``reset-sweep-held-bad``). The sweeps with the second
+core synchronizer stage bypassed fail with 5 and 4 violations
+(``reset-sweep-bad``).
+
 Release 1.7
 -----------
 

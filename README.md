@@ -6,9 +6,93 @@ block stores both raw copies, checks each with (72,64) SEC-DED, compares them,
 settles a disagreement by retry and bitwise vote, and returns the data in order
 on a 256-bit AXI4 read-data port. It is a hardened top, `lrc_top`, with four
 hardened slices, `lrc_slice`, and 25 SRAMs. `clk_phy` runs at 216 MHz and the
-block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz). Release 1.6
-is the 216 MHz hand-off, and release 1.7 is a 240 MHz speed grade of it in the
-same outline and pins.
+block divides it into `clk_core` (108 MHz) and `clk_cfg` (54 MHz). Release 1.8
+is the hand-off at 216 MHz and at a 240 MHz speed grade in the same outline
+and pins: releases 1.6 (216 MHz) and 1.7 (240 MHz) with a fix of the
+sequencer and framing, laid out as an ECO on each.
+
+## Release 1.8, the sequencer fix
+
+![Routed top at 216 MHz, top_seq_1 with the slices of slice_eco_1](runs/top_seq_1.png)
+
+(The grade's top, top_g240_seq_1, is `runs/top_g240_seq_1.png`.)
+
+Release 1.8 is commit `a6f83d4`, at 216 MHz and at the 240 MHz grade. It
+mends three faults of the top's sequencer and framing, which releases 1.6
+and 1.7 share (Sokoto-LRC specification, sections Loss of lockstep and
+resync and Settle wait; Sokoto-LRC interface, register map, `ERR_LOG`):
+
+- A resync drains for one unit more than the highest `DEADLINE` in force
+  over the last 32 units, so reads stamped before `DEADLINE` fell, by a
+  write or by the cfg reset, no longer come back after intake reopens and
+  leave with OKAY as new reads' data.
+- A channel owes the settle wait until its valid run has ended on a burst
+  boundary, so a word of a copy misframed by a loss of one to three cycles
+  inside a run never leaves with OKAY (RV-33, now closed).
+- A deadline on a copy logs the missing copy's tag in `ERR_LOG`.
+
+The change is `eco/seq_fix.patch` after `eco/log_rule.patch`, with its
+bench cases in `eco/bench_seq.patch` (seq_drain, seq_misframe and seq_tag,
+at the end of lockstep_ecc), and the message model now has each channel's
+valid run. Its layout is an ECO on each grade's routed top with the scripts
+of `flow/eco`: release 1.6's top_rule_1 becomes top_seq_1 and release 1.7's
+top_g240_1 becomes top_g240_seq_1. The cones of the 16 changed registers
+and the 20 new ones (155 and 157 gates) are taken from the patched
+synthesis, each new register is put on the clock leaf, reset net and scan
+chain of its own module, and the touched nets are routed again
+incrementally. The slices are the releases' (slice_eco_1 and slice_g240_1)
+and keep their views. The run record is `runs/seq.rst`.
+
+One `make signoff-seq` and one `make signoff-g240`, each in a clean
+checkout of `bfe9fbb` with `build/` empty, rebuilt release 1.6's five
+layouts (and for the grade release 1.7's two, top_g240_1 with the figures of
+its release) and applied the ECOs. Their sign-off stopped twice, on a slice
+goal that the slice's bench cannot measure (mended in `df66c64`) and on the
+fanout of clock leaves that the ECO had filled past 8 (mended in
+`a6f83d4`). The same targets then ran again on the same builds at
+`a6f83d4`: their layout steps redid the ECOs and found nothing else to redo,
+and the ECO tops' DEFs are equal to the working build's. The sign-off
+command gave:
+
+```
+SIGNOFF PASS lrc_slice_seq: 31 passed; not applicable: rebuilt, levels, record
+SIGNOFF PASS lrc_top_seq: 32 passed; not applicable: rebuilt, record
+SIGNOFF PASS lrc_slice_g240: 31 passed; not applicable: rebuilt, levels, record
+SIGNOFF PASS lrc_top_g240: 32 passed; not applicable: rebuilt, record
+```
+
+with every own check PASS on the ECO layouts at each grade's clocks, its
+`-bad` runs included (`runs/checks.rst`; the checks after the reset sweep
+were also run by hand on the same builds, beside the targets' sequential
+loop, which was not waited for). Every figure below is from these
+runs (the sign-off figures in `runs/signoff.csv`, excerpts in
+`runs/signoff.rst`).
+
+| Target | Limit | 216 MHz (top_seq_1) | 240 MHz (top_g240_seq_1) | Met | Source |
+|---|---|---|---|---|---|
+| Throughput, latency | 990 beats per 1,000 cycles, at most 14 cycles | 999, 8 | 999, 8 | met | bench |
+| Full-rate window | at least 990 | 990 at 4.69 us (994 at 4.60 us) | 990 at 1,013 cycles (4,221 ns) | met, with nothing to spare | bench |
+| Sequencer fix cases | no error | 0 (`bench_seq_rule_errors`); the sequencer of releases 1.6 and 1.7 fails them | 0; the same | met | sign-off goal and fault |
+| Slice log rule | no error | 0, 0 | 0, 0 | met | sign-off goals |
+| Setup, slow corner | no negative slack | slice +0.173 ns, top +0.154 ns (a new cone into a framing register; release 1.6 +0.312 ns), flat +0.391 ns | slice +0.109 ns, top +0.155 ns, flat +0.164 ns | met | sign-off slack, flat timing |
+| Hold | no negative slack | slice +0.065 ns, top +0.044 ns (shift; +0.084 ns functional), flat +0.056 ns functional, +0.062 ns shift | slice +0.062 ns, top +0.026 ns (shift; +0.061 ns functional), flat +0.054 ns, +0.055 ns | met | sign-off slack, flat timing |
+| Insertion from clk_phy | at most 5.1 ns | latest register 3.03 ns (slow) | 2.68 ns | met | clock report |
+| Skew within a domain | at most 0.8 ns (0.7 since release 1.3) | clk_phy 0.193, clk_core 0.240 (0.259 with the slices), clk_cfg 0.285 ns | 0.118, 0.291 (0.327), 0.103 ns | met | clock report |
+| clk_phy/clk_core crossings | at most 0.5 ns (0.4) | 0.150 ns at the top, 0.196 ns into a slice (slow); 0.086 and 0.100 ns (fast) | 0.180, 0.127 ns (slow); 0.087, 0.063 ns (fast) | met | clock report |
+| Forwarded clocks | within 0.4 ns | clk_core_out 0.109, clk_cfg_out 0.201 ns | 0.120, 0.181 ns | met | clock report |
+| Static IR drop | 1.5% per level, 3% per rail | VDD 0.859% + 0.032% = 0.891%, VSS 0.817% + 0.027% = 0.844% (top + slice) | VDD 0.955% + 0.030% = 0.985%, VSS 0.890% + 0.034% = 0.924% | met | sign-off ir |
+| Power (typical, with the slices) | reported | 169.7 mW (clock 8.8 mW) | 187.7 mW (clock 9.5 mW) | reported | sign-off power |
+| ECO cells added, removed, moved; nets rerouted | 350, 105, 0; 646 (216 MHz), 354, 118, 0; 650 (240 MHz), from the cones | 237, 40, 0; 457 | 208, 40, 0; 402 | met | sign-off goals |
+| Outline, ports, pins, placement and clock tree of the start | unchanged apart from the ECO's cells | top_rule_1's | top_g240_1's (pins top_rule_1's) | met | sign-off frozen |
+| Coverage, mutants (top) | 90%; 85% all, 70% control | 99.6% / 98.7%; 29/30, 19/20 | the same | met | sign-off coverage, mutants |
+| DRC, LVS | clean | clean at both levels | clean at both levels | met | sign-off drc, lvs |
+| Global-route overflow | none; not above the release's figure | 15 tracks (top_rule_1's; the ECO's incremental route stored no new congestion marker), slice 1 | 26 (top_g240_1's, the same), slice 1 | **missed** as before, held | `signoff/pending`, `runs/seq.rst` |
+
+Scan chains: the ECO put the sequencer's 16 new registers into one
+clk_core chain and the framing's 4 into one clk_phy chain, which now hold
+340 and 342 registers at 216 MHz (333 and 341 at 240 MHz) beside 278 to 338
+in the others. Releases 1.6 and 1.7 stay buildable from their commits; their
+layouts are the starts of these ECOs and are rebuilt by the targets above.
 
 ## Release 1.7, the 240 MHz grade
 
@@ -55,6 +139,7 @@ layout step changed. A clean-clone CI run with an empty HOME passed on
 
 The grade is not a new function: the open items of release 1.6 below hold
 for it too, and its global-route overflow is higher (26 tracks at the top).
+Release 1.8 supersedes it as the grade's hand-off.
 
 Every figure below is from the release 1.7 run on commit `2cb1937` (its
 sign-off figures in `runs/signoff.csv`, excerpts in `runs/signoff.rst`, the
@@ -86,7 +171,7 @@ grade's layouts, with constraint copies set to 4.1666 ns; Sokoto-LRC
 integration notes, section 240 MHz grade, give what differs for the
 integrator.
 
-## Release 1.6, the 216 MHz hand-off
+## Release 1.6, the 216 MHz layouts
 
 ![Routed top, top_rule_1 with the slices of slice_eco_1](runs/top_rule_1.png)
 
@@ -228,6 +313,29 @@ it was not run for this release.
 
 ## Open items
 
+- Release 1.8's ECO tops keep their starts' global-route overflow (15
+  tracks at 216 MHz, 26 at 240 MHz). A top laid out afresh with the fix gave
+  32 and 25 tracks at 216 MHz and 20 at 240 MHz (`runs/seq.rst`), so the
+  releases keep the ECOs, which also keep every other figure of their
+  starts.
+- At 216 MHz the ECO top's worst setup path at sign-off is +0.154 ns
+  (release 1.6: +0.312 ns), into a framing channel's new register: its
+  gates were placed before the register moved to its module, and two long
+  wires with slew buffers remain.
+- The ECOs' frozen tables hold ports, pins, pin order, outline, placement
+  and clock tree, not logic, since each new register changes the scan input
+  of its chain neighbour; the routed netlists are proven equivalent to the
+  patched RTL instead.
+- The sequencer fix's drain case checks that no old read's data leaves,
+  not the drain's length, and two of its checks (no loss of lockstep outside
+  the cases, SLVERR on the old reads) have not been seen to fail on a bad
+  input. The misframing case uses four reads behind the one that loses
+  cycles; with the issue's three the window shows at one `clk_core` phase
+  only. The slice configurations cannot hold the cases' figure, since the
+  slice's bench has no lockstep_ecc run.
+- The message model ends a valid run and reports its framing error in one
+  step, so the two cycles that a channel still owes after its run ends, and
+  the error's lead over the release, are shown by the bench alone.
 - Release 1.7's global-route overflow is 26 tracks at the top after the
   repairs' incremental routes (20 horizontal edges at the end of the main
   pass, at both mouths of the middle channel and in the north strip east of
@@ -276,12 +384,8 @@ free tracks. The compact
   behind it, is misframed and its READs and VOTEs are logged until the
   resync, as are copies behind a lost burst (RV-23); the sequencer cannot
   tell them from whole copies, and no bench case covers it.
-- The settle wait misses a loss of 1 to 3 cycles inside a run, so with an
-  uncorrectable copy on the other channel a word can leave with OKAY from a
-  misframed copy (RV-33, release 1.5 behaviour found in the log rule
-  review); it needs the framing and the message model to change. A resync
-  in the cycle in which the last beat of an SLVERR burst with data is pushed
-  loses that burst's kind-2 `ERR_LOG` entry (RV-32).
+- A resync in the cycle in which the last beat of an SLVERR burst with data
+  is pushed loses that burst's kind-2 `ERR_LOG` entry (RV-32).
 - A burst whose first beat is pushed when a resync starts still leaves its
   second beat blank with SLVERR (release 1.6 keeps its record); finishing it
   with its data would change the AXI output stage.
@@ -328,10 +432,12 @@ versions and the step each runs are given in `tools/README.rst`.
 | `make test` | the test command: lock, design, testbench, mutant and coverage checks of both frozen levels by `signoff` |
 | `make test-eco` | the same checks of the ECO slice with release 1.4's patched bench |
 | `make test-rule` | the same checks of release 1.6 at both levels (`signoff/lrc_top_rule.toml`, `signoff/lrc_slice_rule.toml`) with the log rule bench |
-| `make test-g240` | the same checks of release 1.7 at both levels (`signoff/lrc_top_g240.toml`, `signoff/lrc_slice_g240.toml`) with the grade's bench at 4.1666 ns |
-| `make ci` | what CI runs (`.ci/run` runs the groups side by side): `make test`, `test-eco`, `test-rule` and `test-g240`, the clock phase check and its `-bad` run; release 1.6's chain (`ci-release`: synthesis and its proofs, the frozen slice through routing and GDS with its route check, its floorplan check and the proof of its routed netlist, the ECO slice with both proofs and its route check, the compact top with its route check, power sources and floorplan check, the log rule ECO with both proofs and its route check); and the grade (`ci-g240`: synthesis and its proofs, both levels through routing and GDS with their route checks, the top's pins against top_rule_1, the early sign-off run on each placed level, the floorplan checks and the proofs of both routed netlists). The wide top of releases 1.3 and 1.4 is left to `make ci-flow` |
+| `make test-seq` | the same checks of release 1.8 at 216 MHz at both levels (`signoff/lrc_top_seq.toml`, `signoff/lrc_slice_seq.toml`) with the sequencer fix's bench |
+| `make test-g240` | the same checks of the grade at both levels (`signoff/lrc_top_g240.toml`, `signoff/lrc_slice_g240.toml`, release 1.8's sources) with the grade's bench at 4.1666 ns |
+| `make ci` | what CI runs (`.ci/run` runs the groups side by side): `make test`, `test-eco`, `test-rule`, `test-seq` and `test-g240`, the clock phase check and its `-bad` run; release 1.6's chain (`ci-release`: synthesis and its proofs, the frozen slice through routing and GDS with its route check, its floorplan check and the proof of its routed netlist, the ECO slice with both proofs and its route check, the compact top with its route check, power sources and floorplan check, the log rule ECO with both proofs and its route check); and the grade (`ci-g240`: synthesis and its proofs, both levels through routing and GDS with their route checks, the top's pins against top_rule_1, the early sign-off run on each placed level, the floorplan checks and the proofs of both routed netlists); and release 1.8's ECOs (`ci-seq` on top_rule_1 and `ci-g240-seq` on top_g240_1: the patched synthesis and its proof, the layout ECO with its frozen table, the route check and the proof of the routed netlist). The wide top of releases 1.3 and 1.4 is left to `make ci-flow` |
 | `make phase-check` | the bench with its clock phase checker on the RTL, five runs from unknown and random starts in the four-state simulator |
-| `make signoff-g240` | outside CI, release 1.7: release 1.6's layouts rebuilt as `make signoff` does, then the grade (`make g240`: its sources, synthesis, slice, slice views, top on them, placed DEFs and hand-off), `signoff run --record` on `signoff/lrc_slice_g240.toml` and `signoff/lrc_top_g240.toml`, and every own check at the grade's clocks beside the top's run (`make g240-check CHECK=NAME` runs one) |
+| `make signoff-seq` | outside CI, release 1.8 at 216 MHz: release 1.6's layouts rebuilt as `make signoff` does, the sequencer fix's ECO on top_rule_1 (`make seq`: its sources, synthesis, the layout ECO, its frozen table and hand-off in `build/seq/handoff/`), `signoff run --record` on `signoff/lrc_slice_seq.toml` and `signoff/lrc_top_seq.toml`, and every own check on these layouts beside the top's run (`make seq-check CHECK=NAME` runs one) |
+| `make signoff-g240` | outside CI, release 1.8 at 240 MHz: release 1.6's layouts, release 1.7's grade (`make g240`), the sequencer fix's ECO on top_g240_1 (`make g240-seq`, hand-off in `build/g240seq/handoff/`), `signoff run --record` on `signoff/lrc_slice_g240.toml` and `signoff/lrc_top_g240.toml`, and every own check at the grade's clocks beside the top's run (`make g240-seq-check CHECK=NAME` runs one), then the flow's correlation with sign-off |
 | `make signoff` | outside CI, release 1.6: both frozen levels rebuilt to GDS, the slice log ECO applied, the compact top built, the log rule ECO applied to it with its hand-off, `signoff run --record` on `signoff/lrc_slice_rule.toml` and `signoff/lrc_top_rule.toml`, and every own check below on these layouts beside the top's run; results in `build/signoff/` |
 | `make signoff-compact` | release 1.5: the compact top with its hand-off, under `signoff/lrc_slice_eco.toml` and `signoff/lrc_top_compact.toml` with the same own checks |
 | `make signoff-eco` | release 1.4: the same with the wide top merged with the ECO slice, under `signoff/lrc_slice_eco.toml` and `signoff/lrc_top_eco.toml` |
@@ -352,8 +458,9 @@ versions and the step each runs are given in `tools/README.rst`.
 Each own check has a `-bad` target that must fail on a broken input. `build/`
 holds every output. Documents are in `doc/` and run records in `runs/`.
 
-CI leaves to `make signoff-g240` and `make signoff` the full sign-off of
-release 1.7's and release 1.6's slice and top configurations (timing on extracted wires at both corners, DRC, LVS,
+CI leaves to `make signoff-seq`, `make signoff-g240` and `make signoff` the
+full sign-off of release 1.8's configurations at both grades and of release
+1.6's slice and top configurations (timing on extracted wires at both corners, DRC, LVS,
 power, IR drop, the frozen tables, faults and goals), the ECO top's hand-off
 and frozen table, and the own checks on these layouts.
 
@@ -374,4 +481,6 @@ the design is frozen as released: the RTL in `rtl/` is release 1.3's, and
 release 1.4's change to the slice log (LF-24) is the patch
 `eco/slice_log.patch`, with its bench change in `eco/bench.patch`, and
 release 1.6's change to the sequencer (RV-12, RV-13) is `eco/log_rule.patch`
-after it, with its bench change in `eco/bench_rule.patch`.
+after it, with its bench change in `eco/bench_rule.patch`, and release 1.8's
+fix of the sequencer and framing is `eco/seq_fix.patch` after that, with its
+bench cases in `eco/bench_seq.patch`.
