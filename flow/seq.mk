@@ -104,8 +104,9 @@ define seq_route_finish
 	$(MAKE) --no-print-directory final-report LEVEL=lrc_top VARIANT=$(1) TOP_OUTLINE=compact $(5)
 endef
 
-# The [frozen] table lists what the ECO added and the registers it rewired;
-# the committed table must be the one the layout gives.
+# The [frozen] table lists what the ECO added (its cells and new registers)
+# and the start cells it removed; the committed table must be the one the
+# layout gives.
 # $(call seq_frozen,VARIANT,START_VARIANT,TABLE)
 define seq_frozen
 	python3 flow/eco/frozen.py --report $(FLOW_BUILD)/$(1)/layout/apply.txt \
