@@ -12,15 +12,22 @@ ECO_PATCHES := eco/slice_log.patch $(wildcard eco/bench.patch)
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.applied
 
+# $(call patched_copy,DIR,PATCHES): every later release's copy is made the same way
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb designs design.json $(1)/
+	for patch in $(2); do patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+	python3 eco/design_files.py $(1) design.json designs/lrc_slice.json
+endef
+
 $(ECO_SRC)/.applied: $(ECO_PATCHES) eco/design_files.py design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb designs design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/design_files.py $(ECO_SRC) design.json designs/lrc_slice.json
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 	touch $@
 
 # The copy exists only once eco-src has run; until then these lists are empty.
 eco_design_files = $(if $(wildcard $(1)),$(call design_files,$(1)))
+eco_bench_files = $(if $(wildcard $(1)),$(shell python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1)))
 ECO_SLICE_RTL = $(call eco_design_files,$(ECO_SRC)/designs/lrc_slice.json)
 
 # SLICE LAYOUT ECO
@@ -123,8 +130,7 @@ eco-top: eco-slice-views
 # layouts. The own checks of make signoff run on the ECO with these settings.
 ECO_TOP_VIEWS = $(FLOW_BUILD)/eco/top_views
 ECO_TOP_RTL = $(call eco_design_files,$(ECO_SRC)/design.json)
-ECO_BENCH_FILES = $(if $(wildcard $(ECO_SRC)/design.json),$(shell python3 -c \
-  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_SRC)/design.json))
+ECO_BENCH_FILES = $(call eco_bench_files,$(ECO_SRC)/design.json)
 ECO_SETTINGS = SLICE_VARIANT=$(ECO_VARIANT) TOP_VARIANT=$(ECO_VARIANT) SLICE_VIEWS=$(ECO_VIEWS) TOP_VIEWS=$(ECO_TOP_VIEWS) \
   SLICE_RTL="$(ECO_SLICE_RTL)" TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
   POWER_BENCH="$(abspath $(ECO_BENCH_FILES))" SPLIT_PLANT=$(ECO_SRC)/rtl/slice/lrc_slice_log.sv \

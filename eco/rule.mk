@@ -12,16 +12,12 @@ RULE_PATCHES := $(ECO_PATCHES) eco/log_rule.patch $(wildcard eco/bench_rule.patc
 rule-src: $(RULE_SRC)/.applied
 
 $(RULE_SRC)/.applied: $(RULE_PATCHES) eco/design_files.py design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
-	rm -rf $(RULE_SRC) && mkdir -p $(RULE_SRC)
-	cp -r rtl tb designs design.json $(RULE_SRC)/
-	for patch in $(RULE_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(RULE_SRC) < $$patch || exit 1; done
-	python3 eco/design_files.py $(RULE_SRC) design.json designs/lrc_slice.json
+	$(call patched_copy,$(RULE_SRC),$(RULE_PATCHES))
 	touch $@
 
 RULE_TOP_RTL = $(call eco_design_files,$(RULE_SRC)/design.json)
 RULE_SLICE_RTL = $(call eco_design_files,$(RULE_SRC)/designs/lrc_slice.json)
-RULE_BENCH_FILES = $(if $(wildcard $(RULE_SRC)/design.json),$(shell python3 -c \
-  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(RULE_SRC)/design.json))
+RULE_BENCH_FILES = $(call eco_bench_files,$(RULE_SRC)/design.json)
 
 # TOP LAYOUT ECO
 # The registers whose next state the patch changes. Their cones come from

@@ -31,17 +31,13 @@ G240_SLICE_AREA := 238528
 g240-src: $(G240_SRC)/.applied
 
 $(G240_SRC)/.applied: $(G240_PATCHES) eco/design_files.py eco/grade_design.py design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
-	rm -rf $(G240_SRC) && mkdir -p $(G240_SRC)
-	cp -r rtl tb designs design.json $(G240_SRC)/
-	for patch in $(G240_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(G240_SRC) < $$patch || exit 1; done
-	python3 eco/design_files.py $(G240_SRC) design.json designs/lrc_slice.json
+	$(call patched_copy,$(G240_SRC),$(G240_PATCHES))
 	python3 eco/grade_design.py $(G240_SRC) $(G240_PERIOD)
 	touch $@
 
 G240_TOP_RTL = $(call eco_design_files,$(G240_SRC)/design.json)
 G240_SLICE_RTL = $(call eco_design_files,$(G240_SRC)/designs/lrc_slice.json)
-G240_BENCH_FILES = $(if $(wildcard $(G240_SRC)/design.json),$(shell python3 -c \
-  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(G240_SRC)/design.json))
+G240_BENCH_FILES = $(call eco_bench_files,$(G240_SRC)/design.json)
 
 # WIRES AND PINS
 .PHONY: g240-rules g240-pins

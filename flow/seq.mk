@@ -30,30 +30,21 @@ seq-src: $(SEQ_SRC)/.applied
 g240-seq-src: $(G240_SEQ_SRC)/.applied
 
 $(SEQ_SRC)/.applied: $(SEQ_PATCHES) eco/design_files.py design.json designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
-	rm -rf $(SEQ_SRC) && mkdir -p $(SEQ_SRC)
-	cp -r rtl tb designs design.json $(SEQ_SRC)/
-	for patch in $(SEQ_PATCHES); do patch -p1 --forward --no-backup-if-mismatch -d $(SEQ_SRC) < $$patch || exit 1; done
-	python3 eco/design_files.py $(SEQ_SRC) design.json designs/lrc_slice.json
+	$(call patched_copy,$(SEQ_SRC),$(SEQ_PATCHES))
 	touch $@
 
 $(G240_SEQ_SRC)/.applied: $(SEQ_PATCHES) eco/bench_g240.patch eco/design_files.py eco/grade_design.py design.json \
   designs/lrc_slice.json $(wildcard rtl/*/*.sv tb/*.sv)
-	rm -rf $(G240_SEQ_SRC) && mkdir -p $(G240_SEQ_SRC)
-	cp -r rtl tb designs design.json $(G240_SEQ_SRC)/
-	for patch in $(SEQ_PATCHES) eco/bench_g240.patch; do \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(G240_SEQ_SRC) < $$patch || exit 1; done
-	python3 eco/design_files.py $(G240_SEQ_SRC) design.json designs/lrc_slice.json
+	$(call patched_copy,$(G240_SEQ_SRC),$(SEQ_PATCHES) eco/bench_g240.patch)
 	python3 eco/grade_design.py $(G240_SEQ_SRC) $(G240_PERIOD)
 	touch $@
 
 SEQ_TOP_RTL = $(call eco_design_files,$(SEQ_SRC)/design.json)
 SEQ_SLICE_RTL = $(call eco_design_files,$(SEQ_SRC)/designs/lrc_slice.json)
-SEQ_BENCH_FILES = $(if $(wildcard $(SEQ_SRC)/design.json),$(shell python3 -c \
-  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SEQ_SRC)/design.json))
+SEQ_BENCH_FILES = $(call eco_bench_files,$(SEQ_SRC)/design.json)
 G240_SEQ_TOP_RTL = $(call eco_design_files,$(G240_SEQ_SRC)/design.json)
 G240_SEQ_SLICE_RTL = $(call eco_design_files,$(G240_SEQ_SRC)/designs/lrc_slice.json)
-G240_SEQ_BENCH_FILES = $(if $(wildcard $(G240_SEQ_SRC)/design.json),$(shell python3 -c \
-  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(G240_SEQ_SRC)/design.json))
+G240_SEQ_BENCH_FILES = $(call eco_bench_files,$(G240_SEQ_SRC)/design.json)
 
 # The patch keeps the resync trigger and the overdue flag's next state as
 # nets, which the start has at the inputs of the lockstep event and flag

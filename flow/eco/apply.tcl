@@ -512,7 +512,6 @@ while { [llength $orphans] > 0 } {
   set group [lmap pair [lrange $sorted 0 [expr { $max_fanout - 1 }]] { lindex $pair 1 }]
   set orphans [concat [lmap pair [lrange $sorted $max_fanout end] { lindex $pair 1 }] $others]
 
-
   set sum_x 0
   set sum_y 0
   foreach flop $group {
