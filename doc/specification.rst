@@ -667,8 +667,9 @@ A resync starts on any of these:
 
 The block then counts the epoch up, closes intake, withdraws a retry request
 that was not taken, and drops PHY arrivals for the drain interval, which
-lasts one unit of the tick more than the highest ``DEADLINE`` in force over
-the last 32 units before the resync. If the head's first word is popped in
+lasts one unit of the tick more than the highest ``DEADLINE`` that the field
+has held since it last held one value unchanged for 32 unit boundaries, or
+since the last core or block reset. If the head's first word is popped in
 the cycle the resync starts,
 or a burst's first beat has been pushed and its second has not, the second
 word is popped in the next cycle, which commits its log record, but not
@@ -686,13 +687,9 @@ within the ``DEADLINE`` that was in force when its read was stamped, the
 drain covers every read that was issued before the resync, also after a
 write lowers ``DEADLINE`` or the cfg reset returns it to 12.
 
-To do this the sequencer keeps the highest value that the ``DEADLINE`` field
-has held. The kept value drops to the field's value once the field has held
-that value unchanged for 32 unit boundaries, and the drain lasts one unit
-more than the higher of the kept value and the field. The deadline check
-itself reads the field as it stands, so lowering it can start a resync at
-once. The core reset and the block reset clear the kept value, which then
-follows the field.
+The sequencer keeps that highest value in a register of its own, which the
+core reset and the block reset clear. The deadline check itself reads the
+field as it stands, so lowering it can start a resync at once.
 
 The deadline is counted in units of 64 core cycles from a free-running tick,
 so it fires between (``DEADLINE``-1) x 64 + 1 and ``DEADLINE`` x 64 cycles after

@@ -18,11 +18,12 @@ Patch
 ``eco/log_rule.patch``, in copies of its own (``make seq-src`` at 216 MHz,
 ``make g240-seq-src`` with the grade's window cases and design files).
 
-- The sequencer keeps the highest ``DEADLINE`` in force over the last 32
-  units (16 registers: the field as last read, the kept value and a count
-  of unit boundaries since the field changed). The drain is one unit more
-  than the higher of the kept value and the field. The deadline check still
-  reads the field.
+- The sequencer keeps the highest ``DEADLINE`` that the field has held
+  since it last held one value unchanged for 32 unit boundaries (16
+  registers: the field as last read, the kept value and a count of unit
+  boundaries since the field changed). The drain is one unit more than the
+  higher of the kept value and the field. The deadline check still reads
+  the field.
 - A framing channel owes a burst, for the settle wait, while its valid run
   is open and for two ``clk_phy`` cycles after it ends on a burst boundary
   (2 registers a channel). A run that ends off a boundary is a framing error,

@@ -22,10 +22,11 @@ mends three faults of the top's sequencer and framing, which releases 1.6
 and 1.7 share (Sokoto-LRC specification, sections Loss of lockstep and
 resync and Settle wait; Sokoto-LRC interface, register map, `ERR_LOG`):
 
-- A resync drains for one unit more than the highest `DEADLINE` in force
-  over the last 32 units, so reads stamped before `DEADLINE` fell, by a
-  write or by the cfg reset, no longer come back after intake reopens and
-  leave with OKAY as new reads' data.
+- A resync drains for one unit more than the highest `DEADLINE` that the
+  field has held since it last held one value unchanged for 32 unit
+  boundaries, or since the last core or block reset, so reads stamped
+  before `DEADLINE` fell, by a write or by the cfg reset, no longer come
+  back after intake reopens and leave with OKAY as new reads' data.
 - A channel owes the settle wait until its valid run has ended on a burst
   boundary, so a word of a copy misframed by a loss of one to three cycles
   inside a run never leaves with OKAY (RV-33, now closed).
