@@ -384,6 +384,23 @@ proc distance { a b } {
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
 
+# The net of a list of net and anchor pairs whose anchor lies nearest to the
+# register, and that distance; an empty net where none qualifies. With room,
+# a net at the fanout limit does not qualify.
+proc nearest_net { flop pairs with_room } {
+  set best ""
+  set best_distance 0
+  foreach {net anchor} $pairs {
+    if { $with_room && [loads $net] >= $::max_fanout } { continue }
+    set d [distance $flop $anchor]
+    if { $best eq "" || $d < $best_distance } {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
 # Where the ECO asks for it (ECO_SIBLINGS, a level with several clock and
 # reset domains), a new register takes its clock leaf, reset net and scan
 # link from the registers of its own module, which share its clock and
@@ -419,6 +436,15 @@ proc leaves_for { flop } {
   return $leaves
 }
 
+# A register's clock leaves, each with its leaf buffer, for nearest_net
+proc leaf_pairs { flop } {
+  set pairs {}
+  dict for {name net} [leaves_for $flop] {
+    lappend pairs $net [driver_of $net]
+  }
+  return $pairs
+}
+
 # A register further than the reach from every leaf with room goes on a new
 # leaf buffer, eight registers at most, hung from the nearest branch net with
 # room: the net that drives a leaf buffer, so the new leaf is as deep as the
@@ -432,15 +458,7 @@ set reach [expr { $::env(ECO_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron] }]
 # and delays the start's registers on that branch.
 if { $siblings_only } {
   foreach flop $new_flops {
-    set best ""
-    set best_distance 0
-    dict for {name net} [leaves_for $flop] {
-      set d [distance $flop [driver_of $net]]
-      if { $best eq "" || $d < $best_distance } {
-        set best $net
-        set best_distance $d
-      }
-    }
+    lassign [nearest_net $flop [leaf_pairs $flop] 0] best best_distance
     if { $best_distance <= $reach } { continue }
     set sum_x 0
     set sum_y 0
@@ -459,16 +477,7 @@ if { $siblings_only } {
 
 set orphans {}
 foreach flop $new_flops {
-  set best ""
-  set best_distance 0
-  dict for {name net} [leaves_for $flop] {
-    if { [loads $net] >= $max_fanout } { continue }
-    set d [distance $flop [driver_of $net]]
-    if { $best eq "" || $d < $best_distance } {
-      set best $net
-      set best_distance $d
-    }
-  }
+  lassign [nearest_net $flop [leaf_pairs $flop] 1] best best_distance
   if { $best eq "" || $best_distance > $reach } {
     lappend orphans $flop
     continue
@@ -566,30 +575,16 @@ foreach inst [$block getInsts] {
   lappend reset_sources $inst
 }
 foreach flop $new_flops {
-  set best ""
-  set best_distance 0
-  set sources [expr { $siblings_only ? [dict get $siblings [module_of [$flop getName]]] : $reset_sources }]
-  foreach source $sources {
+  set pairs {}
+  foreach source [expr { $siblings_only ? [dict get $siblings [module_of [$flop getName]]] : $reset_sources }] {
     set net [[find_iterm $source RESET_B] getNet]
-    if { $net eq "NULL" || [loads $net] >= $max_fanout } { continue }
-    set d [distance $flop $source]
-    if { $best eq "" || $d < $best_distance } {
-      set best $net
-      set best_distance $d
-    }
+    if { $net ne "NULL" } { lappend pairs $net $source }
   }
+  lassign [nearest_net $flop $pairs 1] best best_distance
   # Siblings whose reset nets are all full still give the nearest one, whose
   # driver the repair below may size up.
   if { $best eq "" && $siblings_only } {
-    foreach source $sources {
-      set net [[find_iterm $source RESET_B] getNet]
-      if { $net eq "NULL" } { continue }
-      set d [distance $flop $source]
-      if { $best eq "" || $d < $best_distance } {
-        set best $net
-        set best_distance $d
-      }
-    }
+    lassign [nearest_net $flop $pairs 0] best best_distance
   }
   if { $best eq "" } {
     utl::error FLW 971 "ECO: no reset net has room for [$flop getName]."
