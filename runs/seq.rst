@@ -173,3 +173,20 @@ stood by the control block, before it moved to its module, so two wires of
 about 1 mm with slew buffers remain (+0.154 ns). Placing the cones after
 the move would shorten them; the release takes the layout as it is, with
 every target met.
+
+Script change after the release
+-------------------------------
+
+Commit ``f679520`` makes one proc of the ECO script's four searches for the
+nearest clock leaf or reset net of a new register. On the working build,
+whose ECO tops' DEFs equal the release runs' at ``a6f83d4``, the four ECOs
+that use the script were run with the script before and after the change
+(``make eco-slice-edit eco-slice-route eco-slice-finish eco-frozen-table``,
+``make rule-layout``, ``make seq-layout`` and ``make g240-seq-layout
+THREADS=4``): the apply reports, touched-net lists, frozen tables and final
+DEFs (header and dates left out) are equal. At 216 MHz the report holds 20
+moved registers and at 240 MHz none, so the sibling move ran at one grade
+only. The reports do not say which of the reset search's two passes chose
+a net, so whether the fallback to a full sibling net acted is not known;
+the equal DEFs hold every reset connection. ``make ci-seq`` and ``make ci-g240-seq`` (``THREADS=4``)
+passed on the rebuilt tops.

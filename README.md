@@ -95,6 +95,13 @@ clk_core chain and the framing's 4 into one clk_phy chain, which now hold
 in the others. Releases 1.6 and 1.7 stay buildable from their commits; their
 layouts are the starts of these ECOs and are rebuilt by the targets above.
 
+Later commits change documents and run records, the make files' recipes
+for the patched copies (`make -n` prints the same commands) and the ECO
+script's search for the nearest clock leaf and reset net (`f679520`), with
+which the slice, log rule and both release 1.8 ECOs rebuilt to the same
+final DEFs, frozen tables and ECO reports as `a6f83d4`'s. A clean-clone CI
+run passed on `bab9c40` in 41 minutes on an idle machine.
+
 ## Release 1.7, the 240 MHz grade
 
 ![Routed top of the 240 MHz grade, top_g240_1 with the slices of slice_g240_1](runs/top_g240_1.png)
